@@ -1,0 +1,214 @@
+Colfax-TBU design review
+========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each row below
+is a case that broke the plan as it then stood, with the decision taken and
+the test or run that covers it. Rows 1 to 13 are from the first plan. Rows 14
+to 19 were found against the revised plan, after the rebank and the changes to
+runs and invalidation. The decisions are written into *Colfax-TBU plan* and
+*Colfax-TBU interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 33 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With main-TLB slots per 64 KB region, a stream over pages mapped one by
+       one writes pages P+1 to P+4 into the slot of P. Each prefetch evicts the
+       one before, the tracker cuts the stream to lookahead 1, and with 12
+       streams every request waits for a TCU walk.
+     - serious
+     - Banks indexed by page (bank ``VPN[1:0]``, set hashed from the page
+       number and the context). A later page of a known run is filled inside
+       the slice, and the walk cache finds a run from any of its pages.
+     - Sustained workload with 4 KB mappings at 12 streams, throughput
+       reported beside the contiguous case
+   * - 2
+     - A master that hits one bank in every cycle starves a fill or an
+       invalidation. At its age limit the waiting access and the demand read
+       both need the bank at E2, and the fixed 6-cycle path can't stall.
+     - serious
+     - An access that has waited 16 cycles drops ``m<i>_req_ready`` for one
+       cycle and takes the bank when the bubble reaches E2. Micro-TLB and
+       range hits read no bank.
+     - Run hammering one bank with a fill and an invalidation pending, each
+       finished within its bound, with the bubbles counted in the throughput
+   * - 3
+     - With ``m0_rsp_ready`` low, 16 hits to page P wait in the response
+       buffer when P is invalidated. The slice reports done, the frame is
+       reused, and the master then takes 16 stale translations. A bank read at
+       E3 just before the clear also puts P back into the micro-TLB.
+     - serious
+     - A slice is done only when every response looked up before the clear
+       has left its port. A bank result read before the clear never refills
+       the micro-TLB. The interface states that a held ``rsp_ready`` delays
+       completion.
+     - Runs with ``rsp_ready`` held low across an invalidation, and with
+       requests in E1 to E4 at the clear. The message model includes the
+       response buffer.
+   * - 4
+     - If every walk in flight is marked stale, a burst of 512 page
+       invalidations to another context, one every 20 cycles, stops every walk
+       for about 10,000 cycles and stalls all four ports.
+     - serious
+     - Only walks whose context and address the invalidation covers are
+       marked. "Invalidate all" marks every walk.
+     - Sustained workload with an invalidation burst to an unrelated context,
+       throughput reported
+   * - 5
+     - A walk result in the top's fill register waits for a busy bank while
+       "invalidate all" clears the valid flops and completes. The fill then
+       writes the old entry as valid.
+     - serious
+     - A walk result not yet written when a covering invalidation is applied
+       is never written, wherever it waits: at the TCU, in the top's fill
+       register, at the walk-cache write, at the slice's fill input or in the
+       arbiter's queue.
+     - Run with a fill waiting on a busy bank during "invalidate all". The
+       message model includes every fill queue.
+   * - 6
+     - After a ``clk_tbu`` reset the top reuses walk ID 3 for page B+3, and the
+       TCU's late response for page A under ID 3 installs A's frame for B+3.
+     - serious
+     - The TCU's side of the walk and invalidation interfaces and the master
+       ports are in the ``clk_tbu`` reset domain, which the integration notes
+       require. A response whose ID is not outstanding is dropped.
+     - Reset with 16 walks outstanding and the TCU model reset with it, then
+       new walks, and a response with an unknown ID dropped
+   * - 7
+     - ``rst_fab_n`` asserts one ``clk_fab`` cycle after an AHB write raised the
+       crossing's request. Request, address and data clear after 2.0 ns, less
+       than two ``clk_tbu`` cycles (2.35 ns), so the ``clk_tbu`` side may write
+       zeros or a mix of old and new bits.
+     - serious
+     - The crossing's ``clk_fab`` half is not reset by ``rst_fab_n`` alone, so a
+       transfer under way completes whole. The AHB slave holds its first
+       access after the reset until the crossing is idle. A write cut by the
+       reset may still land.
+     - Run asserting ``rst_fab_n`` at each phase of the handshake, with the
+       written register read back
+   * - 8
+     - ``rst_tbu_n`` asserts two cycles after an invalidation was accepted. The
+       reset empties the invalidation state in the top and the slices, no
+       completion is ever sent, and the TCU hangs. Ready outputs that are
+       plain registers with a synchronous reset also accept one transfer at
+       the first edge of the reset.
+     - serious
+     - The invalidation is a held request whose ``inv_req_ready`` is its
+       completion, so one cut by a reset is applied again after it. A port is
+       in reset from the first edge at which its synchronized reset is
+       asserted, and its ready is low from that edge.
+     - Run resetting ``clk_tbu`` during an invalidation, and an access in the
+       first cycle after each reset
+   * - 9
+     - The response buffer drops ready only when it is full, while up to six
+       requests in E1 to E5 have no slot yet.
+     - minor
+     - A slot is reserved at acceptance, and ready is registered from the next
+       count.
+     - Run with a miss at the head, ``rsp_ready`` low and the buffer filling
+   * - 10
+     - The prefetch tracker lives in its macro with no valid bits, so the first
+       request after reset reads a stale or unknown count, which can make
+       ``walk_req_valid`` unknown after reset.
+     - minor
+     - 128 valid flops beside the macro, cleared by reset.
+     - Four-state simulation in which no control output is unknown after
+       reset
+   * - 11
+     - The top's clock budget of 250 ps does not reach slice 3, about 440 um
+       from the port, with the kit's default clock-wire estimate (about
+       350 ps). The port's driving cell (25 ps) and the 5% derate were left
+       out of the 595 ps cap.
+     - serious
+     - Trunk on M7 with a double-width, double-spacing rule and x16 buffers.
+       Budget 25 + 190 + 280 = 495 ps, 520 ps with the derate. A trial clock
+       tree of the slice follows the first synthesis.
+     - Trial slice clock tree at the first placement, and the flat
+       insertion-delay script at the first full pass
+   * - 12
+     - Two bank column pairs take 106.9 um of a 112 um slice, which leaves
+       5.1 um for four 2 um halos and the core margin.
+     - minor
+     - The pinless backs abut and the outer backs sit on the core edge with no
+       halo. The slice grew to about 116 x 156 um, and is now about
+       119 x 152 um after row 19.
+     - Placed floorplan checked by the floorplan script (keep-outs, macro
+       orientation, utilization)
+   * - 13
+     - The locked cell counts are 52,000 for the slice and 26,000 for the top,
+       twice the estimates, so the size check would pass a slice of 78,000
+       cells.
+     - minor
+     - No change. The figure is a ceiling on an estimate, and synthesis
+       settings alone (register keeping, scan, Vt mix, mapping) move the count
+       by up to half, while a locked figure can't be corrected later. The
+       planned size, the utilization check and the die-area goal added at RTL
+       freeze hold the real size.
+     - Cell count at the first synthesis recorded against 26,000 and 13,000,
+       with ``STREAM_TRACKERS`` set to come nearest
+   * - 14
+     - Page P is invalidated, but the entry of page P-3 describes a 16-page run
+       that holds P. A prefetch lookup or the walk cache then fills P again
+       from that run, with the old frame.
+     - serious
+     - A page invalidation reads the slots of all 16 pages of its 64 KB region
+       and clears every entry of that context whose page or run covers the
+       address. The walk cache also reads the region slot, and the stream
+       trackers drop a covered run.
+     - Run invalidating one page inside a 16-page run while a stream prefetches
+       through the run, then translating the page
+   * - 15
+     - During an invalidation scan, a slice has cleared its entry but the walk
+       cache has not. A demand to the page misses in the slice, hits in the
+       walk cache, and brings the old translation back.
+     - serious
+     - While an invalidation is open, every lookup it could cover misses at
+       every level, the walk cache first. Walks sent after it arrived are
+       answered from the new tables.
+     - Run with demands to the invalidated page throughout the scan. The
+       message model covers the order of the levels.
+   * - 16
+     - A demand joins a prefetch walk that waits in the top's walk queue, while
+       the other slices keep sending demand walks. The prefetch walk, and the
+       demand with it, wait forever.
+     - serious
+     - A prefetch slot that a demand joins is sent as demand. The walk queue
+       serves the slices' demand walks in turn, and a prefetch walk that has
+       waited 32 cycles is served as demand.
+     - Run with three slices sending demand walks in every cycle while the
+       fourth has a demand joined to a prefetch walk, with the wait bounded
+   * - 17
+     - The completion of an invalidation waits for a response that waits for a
+       walk, and the TCU holds that walk back until the invalidation completes.
+     - serious
+     - Fixed in the specification: the TCU must answer walks from the updated
+       tables while ``inv_req_valid`` is held. The interface and the
+       integration notes say so, and the testbench's TCU model follows the
+       rule.
+     - Every run with invalidations, and the deadlock check of the message
+       model
+   * - 18
+     - A run entry translates only its own page. After page 0x100 filled a
+       16-page run, a jump to 0x107 misses in the slice.
+     - minor
+     - Open. The slice resolves the page from the walk cache without a TCU
+       walk, but not in 6 cycles. A second copy of each run at its region's
+       set, read in the same cycle in another bank, would fix it, but it
+       doubles the demand traffic in the banks and is not taken now.
+     - The testbench reports the latency of this case
+   * - 19
+     - The walk-cache SRAMs are turned by 90 degrees to fit the 32 um north
+       strip. On a FinFET process their gates would then run across every
+       other gate.
+     - serious
+     - Only R0, R180, MX and MY are legal for every SRAM, and the floorplan
+       check enforces it. The north strip grows to 48 um to hold the macros
+       upright.
+     - Macro orientation check of the floorplan script on both levels

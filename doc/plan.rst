@@ -1,0 +1,584 @@
+Colfax-TBU plan
+===============
+
+Colfax-TBU translates the virtual addresses of four streaming masters into
+physical addresses for a GPU and display SoC. Each master has its own slice,
+``tbu_slice``, which is hardened once and placed four times as ``u_slice0`` to
+``u_slice3`` from west to east. The four slices share one top, ``colfax_tbu``,
+which walks the page tables through the translation control unit (TCU), keeps a
+walk cache, broadcasts fills and invalidations, and holds the AHB-Lite register
+block. The block is built on ASAP7 and runs at 850 MHz.
+
+What is seen at the ports and in the registers is specified in *Colfax-TBU
+interface*. This page describes how the block is built, and gives its
+floorplan, clocking and budgets.
+
+Slice
+-----
+
+A slice serves one master with one demand translation per cycle. It contains
+these units.
+
+=================  ===========================================================
+Unit               Contents
+=================  ===========================================================
+``slice_req``      Input register and the fixed-latency demand pipeline
+``slice_rsp``      In-order response buffer of 16 entries, with a slot
+                   reserved at acceptance
+``slice_utlb``     8-entry fully associative micro-TLB, tagged with the
+                   context, pseudo-LRU replacement
+``slice_range``    8-entry range table (base, limit, PA offset, context,
+                   attributes) in flops, written over the configuration bus
+``slice_stride``   ``STREAM_TRACKERS`` stream trackers that send prefetch
+                   lookups 1 to 4 pages ahead
+``slice_bank`` x4  One main-TLB bank: two ``tbu_sram_256x64``, address register,
+                   tag compare and PA formation, 256 valid flops
+``slice_arb``      Bank arbiter, one grant per bank per cycle
+``slice_pftrack``  128-entry prefetch tracker in one ``tbu_sram_128x64`` with
+                   128 valid flops
+``slice_miss``     8 outstanding walks, merged by page
+``slice_inv``      Applies invalidations and reports when the slice is done
+=================  ===========================================================
+
+``STREAM_TRACKERS`` is 8 by default and may be set from 4 to 12. It moves the
+slice size more than any other parameter, so it is set at the first synthesis
+to bring the slice nearest the planned 26,000 cells. If the slice is still off
+by more than the parameter can move, the planned size is corrected here. The
+design is neither padded nor cut to reach it.
+
+Demand pipeline
+~~~~~~~~~~~~~~~
+
+A demand request passes these register stages. The edges are counted from the
+edge at which the request is accepted.
+
+====  ========================================================================
+Edge  Register stage
+====  ========================================================================
+E0    Request accepted into the input register, response-buffer slot taken
+E1    Micro-TLB and range-table compare, bank and set computed, stream
+      trackers updated
+E2    Arbiter grant, set address registered in the bank's channel
+E3    Both macros of the bank sample the address
+E4    Both halves gathered, tag and context compared, PA formed and
+      registered in the bank's channel
+E5    Micro-TLB, range and bank results merged into the response buffer and
+      its output register
+E6    Master samples ``m<i>_rsp_valid``, so the hit latency is 6
+====  ========================================================================
+
+Every hit takes exactly this path, micro-TLB and range-table hits included.
+A micro-TLB hit is known at E1 and could answer earlier, but it would then pass
+older requests that are still reading a bank. Keeping one path keeps the
+responses in order without a reorder table. Micro-TLB and range-table hits do
+not read a bank, so their E2 slot is free for other bank accesses.
+
+A miss keeps its slot in the response buffer, and the slot is completed by the
+fill of its walk. Responses behind it wait, because responses leave in request
+order.
+
+The macro's read data is valid about 240 ps after E3 (estimate: 218 ps from
+the typical-only timing view of the macro, plus 10%). That leaves about 870 ps
+(estimate) at the slow corner for the two halves to reach the channel, the tag
+and context compare and the PA multiplexer before E4.
+
+Main TLB
+~~~~~~~~
+
+The main TLB has 4 banks of 256 entries, 1024 entries per slice. An entry is
+128 bits wide and is held in two ``tbu_sram_256x64`` macros, one with the high
+half and one with the low half of every entry. The arbiter still sees four
+banks, and both macros of a bank are read and written together. The bank and
+set of a page are::
+
+   bank = VPN[1:0]
+   set  = VPN[9:2] ^ VPN[17:10] ^ VPN[25:18] ^ VPN[33:26] ^ {6'b0, VPN[35:34]}
+          ^ ctx[7:0] ^ ctx[15:8]
+
+Consecutive pages therefore fall in different banks, and no two pages of one
+context in the same aligned 4 MB block (equal ``VPN[35:10]``) share a slot.
+For example, VPN 0x105 in context 0x0003 goes to bank 1, set
+0x41 ^ 0x03 = 0x42.
+
+==================  ======  =====  =============================================
+Field               Half    Bits   Use
+==================  ======  =====  =============================================
+Tag                 high    34     VPN[35:2], so that a scan reads an entry's
+                                   page without undoing the hash
+Context             high    16     Context ID
+Run                 high    3      RUN of the descriptor, 0 to 4
+PFN                 low     28     Frame of the entry's own page
+Attributes          low     8      ATTR of the descriptor
+==================  ======  =====  =============================================
+
+The other bits of both halves are written as zero. Tag, context and run are in
+the high half, so an invalidation scan reads only the high macro. The valid
+bits live in 256 flops beside each bank. Reset and "invalidate all" clear them
+in one cycle, and a lookup hits only when its valid flop is set.
+
+Runs
+~~~~
+
+A descriptor can state that its page lies in an aligned run of 2, 4, 8 or 16
+contiguous pages (*Colfax-TBU interface*, Descriptor). The slice writes such an
+entry at the slot of its own page, with its run, and a demand lookup hits only
+on the entry of its own page.
+
+Each stream tracker keeps the run, frame and attributes of the entry that its
+stream last hit. When a prefetch lookup for a later page misses and the page
+lies in that run, the slice writes the page's own entry with
+``PFN = {PFN[27:RUN], vpn[RUN-1:0]}`` as a fill, without a walk. A stream over
+a 16-page run therefore walks once, and the following 15 pages are filled
+inside the slice ahead of the demand.
+
+A demand miss on another page of a run that no tracker holds (a jump to page
+0x107 after page 0x100 filled a 16-page run, for example) sends a walk request
+to the top. The walk cache holds the run at its region slot and fills the page
+without a TCU walk, but the response then takes longer than 6 cycles.
+
+Bank arbiter
+~~~~~~~~~~~~
+
+Each bank grants one access per cycle, in this order:
+
+1. demand lookup,
+2. walk fill,
+3. invalidation read,
+4. prefetch lookup, or the write of a page filled from a tracker's run.
+
+The writes share one data register, so at most one write is granted per cycle
+in the whole slice. Only one demand lookup arrives per cycle, so demand is
+never delayed by a bank conflict.
+
+A stream that hits one bank in every cycle would starve the other accesses,
+and the fixed 6-cycle path has no stall. An access that has waited 16 cycles
+therefore drops ``m_req_ready`` for one cycle. The empty slot reaches E2 two
+cycles later, and the waiting access takes its bank in that cycle. The bubble
+counts as contention, so the hit latency of 6 still holds for every accepted
+request.
+
+Miss path
+~~~~~~~~~
+
+``slice_miss`` has 8 slots, each holding one outstanding walk. A lookup that
+misses at E4, demand or prefetch, takes a free slot, or joins the slot that
+already waits for the same page and context. A slot sends one walk request to
+the top with ``walk_req_tag`` set to its number, and sends it as demand when a
+demand waits on it.
+
+A demand that joins a prefetch slot promotes it. If the slot has not been sent
+yet, it is sent as demand. If it was already sent as prefetch, the walk queue's
+32-cycle rule bounds its wait. When all 8 slots are taken, a demand miss waits
+for a slot at the head of the miss path, and a prefetch miss is dropped.
+
+The fill for a slot arrives on the fill bus with its ``fill_tag``. The slot
+holds the descriptor until the arbiter writes it, and every demand that waits
+on the slot takes its translation from it. A descriptor with ``VALID`` clear is
+never written, and the waiting demands get a fault. A fill with ``fill_stale``
+set is never written, and the slot sends its walk again.
+
+Prefetch path
+~~~~~~~~~~~~~
+
+The stream trackers watch the pages of the demand requests at E1. A page that
+matches no tracker takes the least recently used one. When a tracker has seen
+the same page step twice, it sends prefetch lookups for the next pages along
+that step, up to its lookahead of 1 to 4 pages. A prefetch lookup has the
+lowest bank priority. When it misses, it either fills the page from the
+tracker's run or takes a miss slot and sends a prefetch walk. Prefetch is on
+while ``SCTRL.PREFETCH_EN`` is set.
+
+The prefetch tracker records each prefetched page with the stream that asked
+for it, in one ``tbu_sram_128x64`` with 128 valid flops. It counts, per stream,
+the prefetched entries that a demand later hit and those that were evicted
+unused. A stream whose prefetches are used gets more lookahead, up to 4, and a
+stream whose prefetches are evicted unused gets less, down to 1. The tracker
+reads, changes and writes back its entries, and forwards a pending write to a
+later read of the same entry. The valid flops are cleared by
+reset, so the first lookups after reset never read an unknown count.
+
+Slice boundary
+--------------
+
+Every port of ``tbu_slice`` is registered inside the slice, except the
+combinational gating of ``m_req_ready`` with ``rst_tbu_n`` that keeps the port
+from accepting a transfer in the first edge of a reset. All ports are on
+``clk_tbu``.
+
+=====================  ====  =====  ==============================================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==============================================================
+``clk_tbu``            in    1      Clock
+``rst_tbu_n``          in    1      Synchronized reset from the top, active low, used synchronously
+``slice_id``           in    2      Position of this copy, 0 to 3, tied by the top
+``scan_en``            in    1      Shift enable, also opens the slice's clock gates
+``scan_in``            in    4      Chain inputs
+``scan_out``           out   4      Chain outputs, driven low in the RTL
+``m_req_valid``        in    1      Master request, as ``m<i>_req_valid`` at the top
+``m_req_ready``        out   1      As ``m<i>_req_ready``
+``m_req_va``           in    48     As ``m<i>_req_va``
+``m_req_ctx``          in    16     As ``m<i>_req_ctx``
+``m_rsp_valid``        out   1      As ``m<i>_rsp_valid``
+``m_rsp_ready``        in    1      As ``m<i>_rsp_ready``
+``m_rsp_pa``           out   40     As ``m<i>_rsp_pa``
+``m_rsp_attr``         out   8      As ``m<i>_rsp_attr``
+``m_rsp_fault``        out   1      As ``m<i>_rsp_fault``
+``walk_req_valid``     out   1      Walk request to the top's walk queue
+``walk_req_ready``     in    1      The walk queue takes it
+``walk_req_vpn``       out   36     Page number
+``walk_req_ctx``       out   16     Context
+``walk_req_demand``    out   1      1: a demand waits on this walk; 0: prefetch only
+``walk_req_tag``       out   3      Outstanding-walk slot in the slice, 0 to 7
+``fill_valid``         in    1      Walk result on the broadcast fill bus
+``fill_slice``         in    2      Slice that the result is for, compared with ``slice_id``
+``fill_tag``           in    3      Slot that the result is for
+``fill_desc``          in    64     Descriptor for the slot's own page (format of the walk interface)
+``fill_stale``         in    1      An invalidation covered this walk: never cache it, walk again
+``inv_valid``          in    1      Invalidation open, held until the top drops it
+``inv_op``             in    2      As ``inv_req_op``
+``inv_ctx``            in    16     As ``inv_req_ctx``
+``inv_vpn``            in    36     As ``inv_req_vpn``
+``inv_done``           out   1      This slice has applied the open invalidation and every response
+                                    looked up before it has left the port; held until ``inv_valid``
+                                    falls
+``cfg_valid``          in    1      Register access, one cycle
+``cfg_write``          in    1      1: write
+``cfg_addr``           in    7      Word address in the slice's 512-byte window
+``cfg_wdata``          in    32     Write data
+``cfg_ack``            out   1      Access done, one cycle, 2 to 4 cycles after ``cfg_valid``
+``cfg_rdata``          out   32     Read data, valid with ``cfg_ack``
+``cfg_error``          out   1      The word is outside the map, valid with ``cfg_ack``
+=====================  ====  =====  ==============================================================
+
+The slice sends each outstanding-walk slot at most once until its fill
+arrives, and a slot that is given a stale fill is sent again. A fill arrives
+at most once for each request sent, so the slice needs no back-pressure on the
+fill bus: the slot holds the result until the arbiter writes it. A prefetch
+slot that a demand joins is sent as demand if it has not been sent yet.
+
+The open invalidation is a level: the top raises ``inv_valid`` with its fields,
+each slice raises ``inv_done`` when it is done, and the top drops ``inv_valid``
+one cycle after it has seen all four ``inv_done`` and the walk cache done. A
+slice drops ``inv_done`` in the cycle after ``inv_valid`` falls. The top raises
+``inv_valid`` again no earlier than the cycle after every ``inv_done`` is low.
+
+Top
+---
+
+The top holds these units.
+
+===============  ==============================================================
+Unit             Contents
+===============  ==============================================================
+``top_walkq``    Walk requests from the four slices, walk-cache lookup, walks
+                 to the TCU with up to 16 outstanding (``walk_req_id``)
+``top_wcache``   256-entry direct-mapped walk cache, 128-bit entries split over
+                 two ``tbu_sram_256x64`` as in a slice bank, 256 valid flops
+``top_fill``     One fill bus to all four slices
+``top_inv``      Invalidation unit
+``top_regs``     AHB-Lite slave on ``clk_fab``, the crossing to ``clk_tbu`` and
+                 the configuration bus to the slices
+``top_rst``      One reset synchronizer per clock domain
+===============  ==============================================================
+
+Walk queue
+~~~~~~~~~~
+
+The walk queue takes one request from each slice per cycle and serves them by
+these rules:
+
+* demand walks before prefetch walks,
+* among demand walks, the slices in turn,
+* a prefetch walk that has waited 32 cycles is served as a demand walk.
+
+Every walk is therefore sent in bounded time, and a demand that joined a
+prefetch walk already sent to the top waits at most 32 cycles longer than a
+demand walk. A served request is looked up in the walk cache. A hit goes to
+the fill bus, and a miss goes to the TCU with an ID that is not outstanding.
+Two slices that miss on one page each send their own walk.
+
+Walk cache
+~~~~~~~~~~
+
+A walk result is written at its page's slot, and a result with a run is also
+written at the slot of its 64 KB region, the aligned 16 pages that the largest
+run can cover. A lookup reads both slots, one after the other, so a run hits
+from any of its pages. The fill then carries the descriptor of the requested
+page (``PFN = {PFN[27:RUN], vpn[RUN-1:0]}``). The page slot is an 8-bit hash of
+the page number and the context, folded like a slice's set. The region slot is
+the page slot of the region's first page with bit 7 inverted, so a region
+never shares a slot with its own first page. Faults are never written.
+
+Fill bus
+~~~~~~~~
+
+The fill bus carries one walk result per cycle to all four slices, with the
+slice and the miss slot it is for. It is registered once in the top and once at
+each slice input, because it crosses the top to slice 3. A TCU response is
+never held back (``walk_rsp_ready`` is high while ``clk_tbu`` is out of
+reset). It is kept with its walk ID until the walk-cache port and the fill
+register are free. The walk-cache port takes one access per cycle, a
+completed walk first, while new lookups and invalidation scans take turns.
+
+Invalidation unit
+~~~~~~~~~~~~~~~~~
+
+``top_inv`` takes the TCU's held invalidation request and broadcasts it to the
+slices and the walk cache as an open level (``inv_valid``, see `Slice
+boundary`_). It marks as stale every walk in flight that the invalidation
+covers: the walks outstanding at the TCU, the result in the fill register and
+a walk-cache write not yet made. For a page invalidation a walk counts as
+covered when its page lies in the same 64 KB region and context, because its
+run is not known before the response. It raises ``inv_req_ready`` for one cycle once
+all four slices and the walk cache are done.
+
+Invalidation
+------------
+
+An invalidation is applied by these rules.
+
+* Covered entries are cleared at every level: micro-TLBs, main TLBs, walk
+  cache, the stream trackers' runs, and walk results not yet written.
+  "Invalidate all" clears the valid flops in one cycle. A context invalidation
+  scans every set of each bank, reading only the high macro.
+* An address invalidation reads the slots of all 16 pages of its 64 KB region
+  and clears every entry of that context whose page or run covers the address.
+  A run never leaves its aligned 64 KB region, so a neighbour's run entry
+  can't recreate the page afterwards. The 16 pages are 4 per bank, so the
+  scan takes at least 4 reads in each bank. The walk cache reads the same 16
+  page slots and the region slot, because a run is also kept at the slot of
+  the page that was walked.
+* While an invalidation is open, every lookup that it could cover misses at
+  every level and walks again. The walk cache applies this first, no later
+  than the cycle in which the slices see ``inv_valid``, so a level that is
+  already cleared can't be refilled from one that is not.
+* A walk that is outstanding when the invalidation arrives and that it covers
+  is stale and is never cached. A walk sent to the TCU after the invalidation
+  arrived is answered from the new tables (*Colfax-TBU interface*,
+  Invalidation) and may be cached.
+* A slice is done when its scan is finished and every response that was
+  looked up before the invalidation was applied has left its master port. A
+  bank result read before the clear never refills the micro-TLB.
+
+Only one invalidation is open at a time.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ========================================================
+Clock          Period      Drives
+=============  ==========  ========================================================
+``clk_tbu``    1176 ps     The slices and the top, apart from the register block's
+                           ``clk_fab`` half
+``clk_fab``    2000 ps     AHB-Lite slave and the ``clk_fab`` half of the crossing,
+                           asynchronous to ``clk_tbu``
+both           10 ns       Scan shift (mode ``shift``)
+=============  ==========  ========================================================
+
+The slices are entirely on ``clk_tbu``. Every crossing is in the top's west
+end and is listed in *Colfax-TBU crossing inventory*.
+
+Each reset input is asserted asynchronously and is synchronized in ``top_rst``
+(``u_rst.u_tbu_rst_sync`` and ``u_rst.u_fab_rst_sync``). Every functional
+register has a synchronous reset from its domain's synchronizer, because ASAP7
+has no scan flop with an asynchronous reset. What a reset of one domain alone
+does at the ports is specified in *Colfax-TBU interface*, Resets of one domain.
+Inside the block it works as follows.
+
+Register accesses to ``clk_tbu`` registers cross in a four-phase handshake.
+The ``clk_fab`` half raises the request with the address, write data and write
+flag held in its registers. The ``clk_tbu`` half synchronizes the request,
+makes the access on the configuration bus, and raises the acknowledge with the
+read data and error held in its registers. The ``clk_fab`` half then ends the
+AHB transfer and drops the request, and the ``clk_tbu`` half drops the
+acknowledge.
+
+A reset of ``clk_tbu`` alone empties every TLB, tracker, miss slot, queue and
+the walk cache, and returns the ``clk_tbu`` registers to their reset values.
+The ``clk_tbu`` half of the handshake then answers every request at once with
+ERROR and changes no register, and the bus side, which sees the reset through
+a synchronizer (``TBU_RUN``), answers accesses to ``clk_tbu`` registers with
+ERROR. The top drops a walk response whose ID is not outstanding, so a
+late response to a walk sent before the reset can't be installed for another
+page. An invalidation cut by the reset is still held by the TCU and is applied
+again after it.
+
+A reset of ``clk_fab`` alone resets the AHB slave and nothing else. The
+``clk_fab`` half of the handshake is reset only while both domains are in
+reset, not by ``rst_fab_n`` alone, so a transfer under way always completes
+whole, and a write cut by the reset may still land. The AHB slave holds its first access after the reset until the
+handshake is idle.
+
+No port accepts a transfer while the logic behind it is in reset, counted from
+the first edge at which the port's synchronized reset is asserted. In a slice
+this is the combinational gating of ``m_req_ready`` described in `Slice
+boundary`_.
+
+Scan
+----
+
+Scan is full scan with muxed-D flops (SDFH) and clock gates (ICG) that
+``scan_en`` opens. The SDFH flop has only an inverted output, so every flop
+inverts the data that passes it. Each slice has four chains, which the top
+passes to its ports as chains 4s to 4s+3. The top adds chains 16 and 17
+through its own ``clk_tbu`` registers and chain 18 through its ``clk_fab``
+registers, so no chain crosses a clock domain. Both clocks run at 10 ns in
+shift.
+
+No chain ends on the first stage of a synchronizer. The four flops of the two
+reset synchronizers are left off the chains, because their asynchronous reset
+has no scan flop in the kit.
+
+Clock insertion delay
+---------------------
+
+Insertion delay at the slow corner is capped at 595 ps at every register and
+macro clock pin, counted flat, with the port's driving cell and the 5% derate
+included. The masters' clock trees are balanced to the same figure, because
+the master ports run register to register.
+
+============================================  =========
+Part                                          Budget
+============================================  =========
+Port driving cell                             25 ps
+``clk_tbu`` port to the slice clock pins      190 ps
+Slice clock pin to its registers and macros   280 ps
+Sum                                           495 ps
+With the 5% derate                            520 ps
+Margin to 595 ps                              75 ps
+============================================  =========
+
+The top's trunk runs along the north strip on M7 with a double-width,
+double-spacing rule and x16 buffers, balanced to the four slice clock pins.
+With the kit's default clock-wire estimate, the 440 um from the west edge to
+slice 3's clock pin in the first cut would take about 350 ps. The wider slices
+now put that pin at about 450 um (x = 389 + 59.5 um), which the trial tree
+must confirm. The top's own registers are balanced to the slices' registers,
+because fills, walk requests and the configuration bus run register to
+register across the slice boundary. A trial
+clock tree of the slice follows the first synthesis, and the split between
+190 and 280 ps is revised before the floorplan is frozen.
+
+Slice port budgets
+------------------
+
+Every slice port is registered inside the slice, so the slice's constraints
+give most of the period to the top.
+
+=====================================  ==============  ============
+Slice ports                            Outside slice   Inside slice
+=====================================  ==============  ============
+Inputs from the top's logic            823 ps (70%)    353 ps
+Outputs to the top's logic             823 ps (70%)    353 ps
+Master inputs (``m_req_*``,            530 ps          646 ps
+``m_rsp_ready``)
+Master outputs (``m_rsp_*``,           590 ps          586 ps
+``m_req_ready``)
+=====================================  ==============  ============
+
+The master ports take the top's budget of 470 ps in and 530 ps out, plus 60 ps
+for the top's buffer and wire between its port and the slice pin.
+
+Power grid and IR drop
+----------------------
+
+The static IR drop limit of 3% per rail is split between the levels, because
+their drops add. A slice may drop 1.0% and the top 2.0%. Every macro is taken
+as active, at 1.5 mW for each 256x64 and 1.0 mW for each 128x64. That is
+13 mW of macro power per slice, 3 mW in the top and 55 mW in all.
+
+The slice routes signals on M1 to M6 and has its supply pins on M6, with
+straps on M5 and M6 over the macros. For the slice alone the supply is fed at
+these M6 pins. The top's grid is a mesh on M8 and M9, fed from the bumps on the
+M9 straps, and reaches down to the slices' M6 pins. The top routes its signals
+on M1 to M7.
+
+Floorplan
+---------
+
+The top is a 2.5:1 rectangle with the four slices in a row along its south
+edge and a strip along its north edge. The numbers below follow the first
+cut's area estimate and are resized after the first synthesis.
+
+Walk-cache macros
+~~~~~~~~~~~~~~~~~
+
+ASAP7 is a FinFET process, so a macro turned by 90 degrees would have its
+gates run across every other gate on the die. Only R0, R180, MX and MY are
+legal for every SRAM, and the floorplan check enforces it. The walk-cache
+macros therefore stand upright (42.0 um tall) in the north strip, which grows
+from the first cut's 32 um to 48 um: the macro height and 6 um of channel
+above the slices. The slices get shorter and wider.
+
+Slice size
+~~~~~~~~~~
+
+A slice holds about 3,400 um\ :sup:`2` of standard cells (estimate) and
+5,980 um\ :sup:`2` of macros (8 x 16.72 x 42.0 + 16.72 x 21.6). At 53%
+utilization that is 9,380 / 0.53 = 17,700 um\ :sup:`2`. We plan
+18,100 um\ :sup:`2`, 2% more, because utilization counts the well taps and the
+outline is rounded to the rows and the macro columns.
+
+With slices w wide and h tall, channels of 10 um between slices, a core margin
+of 2 um and a 48 um north strip, the top's outline is
+
+::
+
+   W = 4 w + 3 x 10 + 2 x 2 = 4 w + 34
+   H = h + 48 + 2 x 2 = 18,100 / w + 52
+
+W = 2.5 H gives 4 w\ :sup:`2` - 96 w - 45,250 = 0, so w = 119.0 um and
+h = 152.1 um. The slice is about 119 x 152 um and the top about 510 x 204 um
+(4 x 119 + 34 = 510, 152 + 52 = 204, and 510 / 204 = 2.5).
+
+The bank columns fit this width. Each bank is a column pair, and two pairs side
+by side take 2 x (2 x 16.72) = 66.9 um. The two channels then get
+(119 - 66.9) / 2 = 26 um each. The four banks take 2 x 42.0 = 84 um of the
+height, which leaves 68 um for the south part. The cells fill only about 28%
+of the area left beside the macros (3,400 of 12,100 um\ :sup:`2`), so the slice
+size is set by the macro columns and the utilization rule, not by its logic.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+Each bank is a column pair: the high half mirrored (MY, pins east) and the low
+half upright (R0, pins west), facing a 26 um channel that holds the bank's
+address register, compare and PA formation. The pinless backs of neighbouring
+pairs abut, and the outer backs sit on the core edge with no halo. The four
+banks form a 2 x 2 array in the north part, next to the fill and walk pins,
+with banks 0 and 1 in the northern row. The demand pipeline, micro-TLB, range
+table, trackers, miss slots and response buffer fill the south part next to
+the master pins. The 128x64 stands at the south-west corner, mirrored (MY,
+pins east). The slice's core fills its outline, so the outer macro backs lie
+on the slice's west and east edges, which carry no pins. The macro origins are
+given in *Colfax-TBU rebank record*.
+
+================================  =====  ======  ================================
+Pins                              Edge   Count   Average pitch
+================================  =====  ======  ================================
+Master port (``m_*``)             south  117     1.0 um
+Fill, invalidation, walk,         north  273     0.44 um
+configuration, clock, reset,
+scan, ``slice_id``
+================================  =====  ======  ================================
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The slices stand at x = 2, 131, 260 and 389 um, y = 2 um. The north strip
+runs from y = 154 to 202 um. It holds the walk-cache pair near its centre (the
+same column pair as a slice bank, with a 20 um channel), the walk queue, the
+fill register and the invalidation unit. Its west end holds the register
+block, the crossings, the reset synchronizers and the clock entry.
+
+=========================================  =====  ======
+Pins                                       Edge   Count
+=========================================  =====  ======
+Master ports 0 to 3, in slice order,       south  468
+each under its slice
+Walk and invalidation interface            north  184
+AHB-Lite, clocks, resets, scan             west   129
+=========================================  =====  ======
+
+The rebank gives 9 macros per slice, 36 in the slices and 2 in the top, 38 in
+all. None is a 256x128.
