@@ -1,0 +1,273 @@
+// Demand pipeline from the request port to the response buffer. A request is
+// registered at E0, looked up in the micro-TLB and range table at E1, reads
+// its bank from E2 to E4 unless one of those hit, and its result is merged at
+// E5. Every request takes exactly these stages, so responses stay in order.
+// Lookups that the open invalidation could cover are forced to miss.
+
+module slice_req (
+    input  logic            clk,
+    input  logic            rst_n,
+
+    input  logic            accept,
+    input  logic [47:0]     request_va,
+    input  logic [15:0]     request_ctx,
+    input  logic [3:0]      request_slot,
+
+    input  logic            inv_open,
+    input  logic [1:0]      inv_op,
+    input  logic [15:0]     inv_ctx,
+    input  logic [35:4]     inv_region,
+
+    output logic            e0_valid,
+    output logic [35:0]     e0_vpn,
+    output logic [15:0]     e0_ctx,
+    output logic [11:0]     e0_offset,
+    output logic [3:0]      e0_slot,
+
+    input  logic            utlb_hit,
+    input  logic [27:0]     utlb_pfn,
+    input  logic [7:0]      utlb_attr,
+    input  logic            range_hit_e1,
+
+    output logic            demand_valid,
+    output logic [1:0]      demand_bank,
+    output logic [7:0]      demand_set,
+
+    output logic            train_valid,
+    output logic [35:0]     train_vpn,
+    output logic [35:0]     train_vpn_next,
+    output logic [35:0]     train_vpn_prev,
+    output logic [15:0]     train_ctx,
+
+    output logic [27:0]     e2_vpn_low,
+
+    output logic [35:0]     e3_vpn,
+    output logic [15:0]     e3_ctx,
+    input  logic            range_hit_e3,
+    input  logic [27:0]     range_pfn_e3,
+    input  logic [7:0]      range_attr_e3,
+
+    input  logic [3:0]      bank_hit,
+    input  logic [3:0][27:0] bank_pfn,
+    input  logic [3:0][7:0] bank_attr,
+    input  logic [3:0][2:0] bank_run,
+
+    output logic            result_valid,
+    output logic [3:0]      result_slot,
+    output logic            result_hit,
+    output logic [27:0]     result_pfn,
+    output logic [7:0]      result_attr,
+
+    output logic            refill_valid,
+    output logic            check_valid,
+    output logic            learn_valid,
+    output logic [35:0]     hit_vpn,
+    output logic [15:0]     hit_ctx,
+    output logic [27:0]     hit_pfn,
+    output logic [7:0]      hit_attr,
+    output logic [2:0]      hit_run
+);
+
+    // E0 input register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            e0_valid <= 1'b0;
+            e0_vpn <= 36'd0;
+            e0_ctx <= 16'd0;
+            e0_offset <= 12'd0;
+            e0_slot <= 4'd0;
+        end else begin
+            e0_valid <= accept;
+            if (accept) begin
+                e0_vpn <= request_va[47:12];
+                e0_ctx <= request_ctx;
+                e0_offset <= request_va[11:0];
+                e0_slot <= request_slot;
+            end
+        end
+    end
+
+    // E1
+    logic        e0_covered;
+    logic [7:0]  e0_set;
+    logic        d1_valid;
+    logic [35:0] d1_vpn;
+    logic [15:0] d1_ctx;
+    logic [3:0]  d1_slot;
+    logic [7:0]  d1_set;
+    logic [35:0] d1_vpn_next;
+    logic [35:0] d1_vpn_prev;
+    logic        d1_block;
+
+    slice_inv_match u_block (
+        .open    (inv_open),
+        .op      (inv_op),
+        .inv_ctx (inv_ctx),
+        .inv_vpn (inv_region),
+        .vpn     (e0_vpn[35:4]),
+        .ctx     (e0_ctx),
+        .covered (e0_covered)
+    );
+
+    slice_set_hash u_hash (
+        .vpn (e0_vpn[35:2]),
+        .ctx (e0_ctx),
+        .set (e0_set)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            d1_valid <= 1'b0;
+            d1_vpn <= 36'd0;
+            d1_ctx <= 16'd0;
+            d1_slot <= 4'd0;
+            d1_set <= 8'd0;
+            d1_vpn_next <= 36'd0;
+            d1_vpn_prev <= 36'd0;
+            d1_block <= 1'b0;
+        end else begin
+            d1_valid <= e0_valid;
+            d1_vpn <= e0_vpn;
+            d1_ctx <= e0_ctx;
+            d1_slot <= e0_slot;
+            d1_set <= e0_set;
+            d1_vpn_next <= e0_vpn + 36'd1;
+            d1_vpn_prev <= e0_vpn - 36'd1;
+            d1_block <= e0_covered;
+        end
+    end
+
+    logic d1_utlb_hit;
+
+    assign d1_utlb_hit = utlb_hit & ~d1_block;
+    assign demand_valid = d1_valid & ~d1_utlb_hit & ~range_hit_e1;
+    assign demand_bank = d1_vpn[1:0];
+    assign demand_set = d1_set;
+
+    assign train_valid = d1_valid & ~range_hit_e1;
+    assign train_vpn = d1_vpn;
+    assign train_vpn_next = d1_vpn_next;
+    assign train_vpn_prev = d1_vpn_prev;
+    assign train_ctx = d1_ctx;
+
+    // E2 and E3
+    logic        d2_valid;
+    logic [35:0] d2_vpn;
+    logic [15:0] d2_ctx;
+    logic [3:0]  d2_slot;
+    logic        d2_bank_used;
+    logic        d2_block;
+    logic        d2_utlb_hit;
+    logic [27:0] d2_utlb_pfn;
+    logic [7:0]  d2_utlb_attr;
+    logic        d3_valid;
+    logic [3:0]  d3_slot;
+    logic        d3_bank_used;
+    logic        d3_block;
+    logic        d3_utlb_hit;
+    logic [27:0] d3_utlb_pfn;
+    logic [7:0]  d3_utlb_attr;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            d2_valid <= 1'b0;
+            d2_vpn <= 36'd0;
+            d2_ctx <= 16'd0;
+            d2_slot <= 4'd0;
+            d2_bank_used <= 1'b0;
+            d2_block <= 1'b0;
+            d2_utlb_hit <= 1'b0;
+            d2_utlb_pfn <= 28'd0;
+            d2_utlb_attr <= 8'd0;
+            d3_valid <= 1'b0;
+            e3_vpn <= 36'd0;
+            e3_ctx <= 16'd0;
+            d3_slot <= 4'd0;
+            d3_bank_used <= 1'b0;
+            d3_block <= 1'b0;
+            d3_utlb_hit <= 1'b0;
+            d3_utlb_pfn <= 28'd0;
+            d3_utlb_attr <= 8'd0;
+        end else begin
+            d2_valid <= d1_valid;
+            d2_vpn <= d1_vpn;
+            d2_ctx <= d1_ctx;
+            d2_slot <= d1_slot;
+            d2_bank_used <= demand_valid;
+            d2_block <= d1_block;
+            d2_utlb_hit <= d1_utlb_hit;
+            d2_utlb_pfn <= utlb_pfn;
+            d2_utlb_attr <= utlb_attr;
+            d3_valid <= d2_valid;
+            e3_vpn <= d2_vpn;
+            e3_ctx <= d2_ctx;
+            d3_slot <= d2_slot;
+            d3_bank_used <= d2_bank_used;
+            d3_block <= d2_block;
+            d3_utlb_hit <= d2_utlb_hit;
+            d3_utlb_pfn <= d2_utlb_pfn;
+            d3_utlb_attr <= d2_utlb_attr;
+        end
+    end
+
+    assign e2_vpn_low = d2_vpn[27:0];
+
+    // E4: the range table wins over the micro-TLB
+    logic        d4_valid;
+    logic [35:0] d4_vpn;
+    logic [15:0] d4_ctx;
+    logic [3:0]  d4_slot;
+    logic        d4_bank_used;
+    logic        d4_block;
+    logic        d4_early_hit;
+    logic [27:0] d4_early_pfn;
+    logic [7:0]  d4_early_attr;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            d4_valid <= 1'b0;
+            d4_vpn <= 36'd0;
+            d4_ctx <= 16'd0;
+            d4_slot <= 4'd0;
+            d4_bank_used <= 1'b0;
+            d4_block <= 1'b0;
+            d4_early_hit <= 1'b0;
+            d4_early_pfn <= 28'd0;
+            d4_early_attr <= 8'd0;
+        end else begin
+            d4_valid <= d3_valid;
+            d4_vpn <= e3_vpn;
+            d4_ctx <= e3_ctx;
+            d4_slot <= d3_slot;
+            d4_bank_used <= d3_bank_used;
+            d4_block <= d3_block;
+            d4_early_hit <= range_hit_e3 | d3_utlb_hit;
+            d4_early_pfn <= range_hit_e3 ? range_pfn_e3 : d3_utlb_pfn;
+            d4_early_attr <= range_hit_e3 ? range_attr_e3 : d3_utlb_attr;
+        end
+    end
+
+    // Merge, registered at E5 by the response buffer
+    logic [1:0] d4_bank;
+    logic       bank_selected_hit;
+
+    assign d4_bank = d4_vpn[1:0];
+    assign bank_selected_hit = bank_hit[d4_bank] & d4_bank_used & ~d4_block;
+
+    assign result_valid = d4_valid;
+    assign result_slot = d4_slot;
+    assign result_hit = d4_early_hit | bank_selected_hit;
+    assign result_pfn = d4_early_hit ? d4_early_pfn : bank_pfn[d4_bank];
+    assign result_attr = d4_early_hit ? d4_early_attr : bank_attr[d4_bank];
+
+    // Bank hits read before an invalidation must not refill anything
+    assign check_valid = d4_valid & bank_selected_hit;
+    assign refill_valid = check_valid & ~inv_open;
+    assign learn_valid = refill_valid & (bank_run[d4_bank] != 3'd0);
+    assign hit_vpn = d4_vpn;
+    assign hit_ctx = d4_ctx;
+    assign hit_pfn = bank_pfn[d4_bank];
+    assign hit_attr = bank_attr[d4_bank];
+    assign hit_run = bank_run[d4_bank];
+
+endmodule
