@@ -1,0 +1,87 @@
+# Top, functional clocks and budgets with scan_en left free (read by the layout flow)
+
+# Clocks
+create_clock -name clk_tbu -period 1176 [get_ports clk_tbu]
+create_clock -name clk_fab -period 2000 [get_ports clk_fab]
+set_clock_uncertainty -setup 35 [get_clocks {clk_tbu clk_fab}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_tbu clk_fab}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_tbu clk_fab}]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The walk-cache SRAMs have a typical view only, so they take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside_tbu [at_mean_arrival clk_tbu]
+set outside_fab [at_mean_arrival clk_fab]
+
+# Master ports
+set master_inputs [get_ports {m*_req_valid m*_req_va m*_req_ctx m*_rsp_ready}]
+set master_outputs [get_ports {m*_req_ready m*_rsp_valid m*_rsp_pa m*_rsp_attr m*_rsp_fault}]
+set_input_delay {*}$outside_tbu -max 470 $master_inputs
+set_input_delay {*}$outside_tbu -min 0 $master_inputs
+set_output_delay {*}$outside_tbu -max 530 $master_outputs
+set_output_delay {*}$outside_tbu -min 0 $master_outputs
+
+# Walk and invalidation interface
+set tcu_inputs [get_ports {walk_req_ready walk_rsp_valid walk_rsp_id walk_rsp_desc inv_req_valid inv_req_op inv_req_ctx inv_req_vpn}]
+set tcu_outputs [get_ports {walk_req_valid walk_req_id walk_req_vpn walk_req_ctx walk_rsp_ready inv_req_ready}]
+set_input_delay {*}$outside_tbu -max 640 $tcu_inputs
+set_input_delay {*}$outside_tbu -min 0 $tcu_inputs
+set_output_delay {*}$outside_tbu -max 640 $tcu_outputs
+set_output_delay {*}$outside_tbu -min 0 $tcu_outputs
+
+# AHB-Lite register port
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
+set_input_delay {*}$outside_fab -max 1000 $ahb_inputs
+set_input_delay {*}$outside_fab -min 0 $ahb_inputs
+set_output_delay {*}$outside_fab -max 1000 $ahb_outputs
+set_output_delay {*}$outside_fab -min 0 $ahb_outputs
+
+# Scan chains, half the period outside
+# Chain 18 runs through the clk_fab registers.
+set scan_in_tbu [get_ports {scan_in[17:0]}]
+set scan_out_tbu [get_ports {scan_out[17:0]}]
+set_input_delay {*}$outside_tbu -max 588 $scan_in_tbu
+set_input_delay {*}$outside_tbu -min 0 $scan_in_tbu
+set_output_delay {*}$outside_tbu -max 588 $scan_out_tbu
+set_output_delay {*}$outside_tbu -min 0 $scan_out_tbu
+set_input_delay {*}$outside_fab -max 1000 [get_ports {scan_in[18]}]
+set_input_delay {*}$outside_fab -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$outside_fab -max 1000 [get_ports {scan_out[18]}]
+set_output_delay {*}$outside_fab -min 0 [get_ports {scan_out[18]}]
+
+# scan_en only switches in shift mode, at 10 ns, so here its buffer tree gets
+# the whole functional period
+set_input_delay {*}$outside_tbu -max 0 [get_ports scan_en]
+set_input_delay {*}$outside_tbu -min 0 [get_ports scan_en]
+
+# Resets
+# Both reset inputs assert asynchronously and reach only the reset
+# synchronizers in u_rst, so they are bounded like a crossing and get no
+# removal check.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_tbu_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_tbu_n rst_fab_n}]
+
+# Crossings
+# The register port's handshake carries every path between the two clocks.
+# Its launching registers in u_regs are named here: the request, address and
+# data held on clk_fab, and the acknowledge, TBU_RUN, read data and error held
+# on clk_tbu. Each path is bounded to one clk_tbu period without the clock
+# trees, and hold is not checked between the asynchronous clocks.
+set fab_launch [get_cells {u_regs.cross_request* u_regs.cross_word* u_regs.cross_write* u_regs.cross_wdata*}]
+set tbu_launch [get_cells {u_regs.tbu_ack* u_regs.tbu_run* u_regs.tbu_rdata* u_regs.tbu_error*}]
+set_max_delay 1176 -ignore_clock_latency -from $fab_launch -to [get_clocks clk_tbu]
+set_false_path -hold -from $fab_launch -to [get_clocks clk_tbu]
+set_max_delay 1176 -ignore_clock_latency -from $tbu_launch -to [get_clocks clk_fab]
+set_false_path -hold -from $tbu_launch -to [get_clocks clk_fab]

@@ -1,0 +1,65 @@
+# Slice, functional clock and budgets with scan_en left free (read by the layout flow)
+
+# Clock
+create_clock -name clk_tbu -period 1176 [get_ports clk_tbu]
+set_clock_uncertainty -setup 35 [get_clocks clk_tbu]
+set_clock_uncertainty -hold 10 [get_clocks clk_tbu]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_tbu]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The SRAMs have a typical view only, so they take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_tbu]
+
+# Master port: the top's budget plus 60 ps for the top's buffer and wire
+set master_inputs [get_ports {m_req_valid m_req_va m_req_ctx m_rsp_ready}]
+set master_outputs [get_ports {m_req_ready m_rsp_valid m_rsp_pa m_rsp_attr m_rsp_fault}]
+set_input_delay {*}$outside -max 530 $master_inputs
+set_input_delay {*}$outside -min 0 $master_inputs
+set_output_delay {*}$outside -max 590 $master_outputs
+set_output_delay {*}$outside -min 0 $master_outputs
+
+# Walk, fill, invalidation and configuration: 70% of the period is the top's
+set top_inputs [get_ports {walk_req_ready fill_* inv_valid inv_op inv_ctx inv_vpn cfg_valid cfg_write cfg_addr cfg_wdata}]
+set top_outputs [get_ports {walk_req_valid walk_req_vpn walk_req_ctx walk_req_demand walk_req_tag inv_done cfg_ack cfg_rdata cfg_error}]
+set_input_delay {*}$outside -max 823 $top_inputs
+set_input_delay {*}$outside -min 0 $top_inputs
+set_output_delay {*}$outside -max 823 $top_outputs
+set_output_delay {*}$outside -min 0 $top_outputs
+
+# Reset from the top's synchronizer
+# rst_tbu_n also gates m_req_ready and m_rsp_valid without a register, so its
+# budget is what those paths leave: 1176 - 35 uncertainty - 590 for the master
+# output - 250 inside the slice (input buffer, gate, output buffer), about 300 ps.
+set_input_delay {*}$outside -max 300 [get_ports rst_tbu_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_tbu_n]
+
+# Position of the copy
+# slice_id is tied by the top and never switches while the slice runs, so it
+# gets no budget from the top, only a bound of one period from the port, and
+# no hold check. Case analysis can't serve, because the four copies share one
+# netlist.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports slice_id]
+set_false_path -hold -from [get_ports slice_id]
+
+# Scan chains come from and go to the top like its other signals
+set_input_delay {*}$outside -max 823 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 823 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# scan_en only switches in shift mode, at 10 ns, so here its buffer tree gets
+# the whole functional period
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
