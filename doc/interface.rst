@@ -272,7 +272,7 @@ Port             Dir   Width  Description
 ===============  ====  =====  ====================================================
 ``scan_en``      in    1      Shift enable; also enables every clock gate
 ``scan_in``      in    19     Chain inputs
-``scan_out``     out   19     Chain outputs; low in functional mode
+``scan_out``     out   19     Chain outputs; to be ignored in functional mode
 ===============  ====  =====  ====================================================
 
 Chains 4s to 4s+3 run through slice ``s``, chains 16 and 17 through the top's
@@ -280,7 +280,7 @@ Chains 4s to 4s+3 run through slice ``s``, chains 16 and 17 through the top's
 shifts on the rising edge of its clock. The scan flops have only an inverted
 output, so every flop inverts the data that passes it; the chain order and
 polarity are given in the hand-off netlist. In functional mode ``scan_en`` is
-low.
+low and ``scan_out`` follows the last flop of each chain.
 
 Resets of one domain
 --------------------

@@ -1,0 +1,71 @@
+include = "signoff/tbu_slice.limits.toml"
+design = "designs/tbu_slice.json"
+
+[files]
+synth = "build/synth/tbu_slice/synth.v"
+def = "build/flow/tbu_slice/final.def"
+gds = "build/flow/tbu_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tbu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbu_slice_shift.sdc"]
+
+# Port budgets of the slice, from the plan's clock section: the master ports
+# get the top's budget plus the top's buffer and wire, and every port to or
+# from the top's own logic leaves 70% of the period outside.
+[[timing.port]]
+name = ["m_req_valid", "m_req_va", "m_req_ctx", "m_rsp_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["m_rsp_valid", "m_rsp_pa", "m_rsp_attr", "m_rsp_fault", "m_req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.590]
+
+# The synchronized reset also gates m_req_ready at the port, so it gets what
+# that path leaves after the master output's budget
+[[timing.port]]
+name = ["rst_tbu_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan; the RTL drives scan_out low"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied to a constant by the top for each copy"
