@@ -1,0 +1,396 @@
+Colfax-TBU verification plan
+============================
+
+The block is verified at its ports by one self-checking testbench, ``tbu_tb``,
+written from *Colfax-TBU interface* alone. It places ``colfax_tbu`` once, as
+``dut``, and surrounds it with models of everything the block talks to: four
+streaming masters, the TCU and an AHB-Lite master. Every response that leaves a
+master port is checked against a reference model of the page tables, the range
+tables and the invalidation rule. The bench never looks inside the design, so
+the same runs serve the RTL, the synthesized netlist and the routed netlist.
+
+A run is selected with ``+test=NAME`` (and ``+seed=N`` where the run is
+random). ``+period_ns`` sets the ``clk_tbu`` period and defaults to 1.176 ns.
+``clk_fab`` runs at 2.0 ns except where the crossing run changes it. A run ends
+with ``BENCH PASS`` on its last line, or with ``BENCH FAIL`` after a list of
+``ERROR`` lines that give the time, the ``clk_tbu`` cycle and the check.
+
+Testbench
+---------
+
+=====================  =========================================================================
+Part                   What it does
+=====================  =========================================================================
+Master model           One per port. Plays a set of streams, or directed requests from a test,
+                       with a chosen chance of ``valid`` in each cycle. Holds ``valid`` and the
+                       fields until the request is taken and drives random fields while
+                       ``valid`` is low. Drives ``rsp_ready`` high, at random, or low on
+                       demand. Measures the latency of each response.
+TCU model              Takes walk requests (always, or at random) and answers each one 20 to 80
+                       cycles later, out of order, from the page tables as they are when the
+                       answer is driven. It updates the tables before it raises
+                       ``inv_req_valid``, holds the request until ``inv_req_ready``, keeps one
+                       invalidation open at a time and keeps answering walks while it is open.
+                       Tests can hold back the answer for one page, or send a response under an
+                       ID that is not outstanding.
+AHB-Lite master        On ``clk_fab``. Single or back-to-back transfers (NONSEQ, and SEQ when a
+                       transfer follows another), random gaps, any ``hsize``. ``ahb_hready`` is
+                       the slave's ``ahb_hreadyout``, as on a bus with one slave.
+Reference model        ``model/tbu_ref_pkg.sv``. Page tables per context, range tables and SCTRL
+                       of every slice, the register map and the rule below for which
+                       translations a response may carry.
+=====================  =========================================================================
+
+The masters and the TCU belong to the ``clk_tbu`` reset domain, as the
+integration notes require. When ``rst_tbu_n`` falls they drop ``rsp_ready``,
+``walk_req_ready``, ``walk_rsp_valid`` and ``inv_req_valid`` at once, forget
+their outstanding requests and walks, and keep an open invalidation to raise
+again after the reset. A master either keeps its next request on the port
+through the reset or raises it so that it is sampled on the first edge after
+the reset ends (chosen at random for each reset). The AHB-Lite master is reset
+with ``rst_fab_n`` and presents its next transfer on the first edge after that
+reset ends. Every reset is held for at least 16 cycles of its clock.
+
+Page tables
+~~~~~~~~~~~
+
+Every context maps pages 0 to 2\ :sup:`30`-1 in aligned runs of 16 contiguous
+pages (``RUN`` = 4), and higher pages are unmapped. A run can declare other
+regions: 4 KB pages with scattered frames (``RUN`` = 0, or 5 to 7, which mean
+the same), unmapped pages whose descriptors carry random bits besides
+``VALID`` = 0, and descriptors with random reserved bits. Frames and attributes
+come from a hash of the context and the page, so a translation from the wrong
+context or page shows. Table changes replace a whole 16-page run with new
+frames, or give one page its own descriptor and describe the rest of its run
+page by page, as the interface requires of a broken run.
+
+Which translations a response may carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TCU changes a page only together with an invalidation that covers it.
+When the response for ``(ctx, vpn)`` is transferred, it may carry the page's
+current translation, or any older one that was replaced under an invalidation
+that has not completed yet. A response transferred after the completion edge
+carries only the new one. Faults are translations too: a fault response must
+have ``pa`` and ``attr`` zero.
+
+The range table is looked up first. A register write may take effect at any
+time between the start of its AHB transfer and its end, so the model keeps
+every state that a slice's configuration went through, each with the window in
+which it could be seen. A request accepted at time *t* may use any state seen
+between *t* and four ``clk_tbu`` cycles later. If one of those states hits,
+its range translation is allowed; if one of them misses, the page tables are
+allowed too. After a rewrite ends, only the new state is seen, so a
+translation kept from the range table after its entry was switched off fails.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===============================================================
+Check                                    Fails when
+=======================================  ===============================================================
+Response                                 The ``pa``, ``attr`` or ``fault`` is not one the model allows
+Order                                    A response comes with no request outstanding (each response is
+                                         matched to the oldest request of its port)
+Response buffer                          ``m<i>_req_ready`` is high while 16 responses are outstanding
+Handshakes                               ``m<i>_rsp_valid`` or ``walk_req_valid`` falls, or a field
+                                         changes, before the transfer
+Walk IDs                                 A walk is sent under an ID that is outstanding, or a fifth
+                                         walk for one page and context is outstanding
+Completion                               ``inv_req_ready`` is high with no invalidation open, or in two
+                                         cycles in a row
+Progress                                 A port waits 3,000 cycles for a response with ``rsp_ready``
+                                         high, a request waits 3,000 cycles to be taken, or an
+                                         invalidation stays open 4,000 cycles (raised by the tests that
+                                         hold walks or ``rsp_ready`` back on purpose)
+``clk_tbu`` reset                        From the first edge that samples ``rst_tbu_n`` low until two
+                                         edges after it rises, any ``m<i>_req_ready``,
+                                         ``walk_rsp_ready`` or ``inv_req_ready`` is high, or from the
+                                         second edge on any ``m<i>_rsp_valid`` or ``walk_req_valid``;
+                                         or ``walk_rsp_ready`` is low outside reset
+``clk_fab`` reset                        ``ahb_hreadyout`` is low in reset, or ``ahb_hresp`` is ERROR
+                                         from the second edge of reset on
+AHB-Lite                                 An ERROR is not two cycles (low ``hreadyout`` then high, both
+                                         with ``hresp`` high), or the slave is not ready and OKAY with no
+                                         transfer in its data phase
+Register map                             An access that must fail gets OKAY (outside the map, ``hsize``
+                                         not 2, unaligned, a ``clk_tbu`` register in ``clk_tbu`` reset),
+                                         one that must succeed gets ERROR, or a read differs from the
+                                         model (ID, STATUS.TBU_RUN, every configuration word)
+CXLAT                                    At the end of the run, CXLAT of a slice differs from the number
+                                         of responses transferred on its port since the last
+                                         ``clk_tbu`` reset
+Unknown values                           A control output is unknown once reset has acted: every
+                                         ``*_valid`` and ``*_ready``, ``m<i>_rsp_fault``,
+                                         ``inv_req_ready``, ``ahb_hreadyout`` and ``ahb_hresp``, and the
+                                         fields of a valid response or walk request
+Watchdog                                 The run does not finish in its time, or 20 errors are seen
+=======================================  ===============================================================
+
+Around a ``clk_tbu`` reset the register checks that depend on the state of
+that domain are skipped, because the register port learns of the reset through
+a synchronizer. An access counts as in reset, or out of it, only when
+``rst_tbu_n`` has been steady for twelve periods of the slower clock plus
+10 ns before it starts.
+
+Sustained workload
+------------------
+
+The workload run measures the throughput that the specification requires and
+gives the activity for power. Each port plays 8 streams in two contexts. A
+stream walks up through contiguous memory mapped in 16-page runs, with 16
+requests per 4 KB page (one every 256 bytes), and the port picks one of its
+streams at random in every cycle. ``valid`` and ``rsp_ready`` are held high.
+Prefetch is on, as at reset. Every 1,000 to 2,000 cycles the TCU raises an
+invalidation:
+
+=====  ===============================================================================
+Share  Invalidation
+=====  ===============================================================================
+45%    One page of a context that no stream uses
+25%    A page that a stream has already passed, without a table change
+5%     A context that no stream uses
+25%    One of the three runs at and ahead of a stream gets new frames, and one page of
+       it is invalidated
+=====  ===============================================================================
+
+After a warm-up of 3,000 cycles the responses transferred on each port are
+counted over 12,000 cycles. The run prints the lowest of the four ports as
+``translations_per_cycle_min`` and fails below 0.9.
+
+The hit latency is measured afterwards in a quiet phase. Each port translates
+12 consecutive pages once and waits, then requests them again three times, one
+request at a time with gaps of 8 to 14 cycles, so that every request hits in
+the micro-TLB or a bank without contention. The latency is counted from the
+edge that accepts the request to the first edge that samples ``rsp_valid`` high
+for it. The run prints the largest as ``hit_latency_max_cycles`` and fails
+above 6. The specification gives exactly 6.
+
+``+per_page=N`` changes the number of requests per page of the workload and
+fragmented runs, to see how the throughput depends on it. The sign-off figure
+is taken with the default of 16.
+
+Runs
+----
+
+The design review rows are those of *Colfax-TBU design review*. The cases are
+those of the interface's table of where requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 28 20
+
+   * - Run
+     - Drives
+     - Checks beyond those of every run
+     - Covers
+   * - ``workload``
+     - The sustained workload above, then the quiet hit-latency phase
+     - Throughput at least 0.9 on every port, hit latency at most 6
+     - Throughput and latency requirements, row 17
+   * - ``fragmented``
+     - 12 streams per port over 4 KB pages with scattered frames for 6,000
+       cycles, with the workload's invalidations. Then 8 streams over 16-page
+       runs while a page of an unrelated context is invalidated every 20
+       cycles (the next one waits while one is open) for 6,000 cycles
+     - Reported only: ``translations_per_cycle_fragmented`` and
+       ``translations_per_cycle_inv_burst``
+     - Rows 1 and 4
+   * - ``bank``
+     - Port 0 requests 16 pages of bank 0 in turn, one per cycle. Into this
+       hammer: four demand misses in bank 0; three page invalidations of
+       hammered pages with new frames, "invalidate all" and a context
+       invalidation. Then 18 times a demand miss in bank 0 whose walk answer
+       is followed, 0 to 5 cycles later, by new frames for the page and an
+       invalidation (all, page, context). Last, ports 1 to 3 jump to a new
+       page of 4 KB memory on every request, so that their walk slots stay
+       full of demand walks, while port 0 requests three consecutive pages
+       back to back and then, 0 to 20 cycles later, the fourth, which its
+       tracker is prefetching
+     - Each miss answered within 400 cycles; page invalidations and "all"
+       complete within 800 cycles, context within 8,000; the demand that joins
+       a prefetch walk is answered within 2,000 cycles. Reported:
+       ``translations_per_cycle_bank_hammer``
+     - Rows 2, 5 and 16; fill against a lookup on one slot; fill not yet
+       written; demand and prefetch on one page
+   * - ``invalidate``
+     - 16 hits to one page wait with ``rsp_ready`` low, two more requests
+       behind them, then the page gets new frames and is invalidated; ``rsp_ready``
+       stays low for 400 cycles. A stream over ten pages with invalidations at
+       eight different offsets. A miss held at the TCU at the head of port 3
+       with 20 hits behind it, with ``rsp_ready`` high and low. Pages 0x104 and
+       0x105 of a 16-page run translated, 0x105 remapped alone and invalidated,
+       then 0x104, 0x106, 0x105 and the whole run. A page inside a run
+       invalidated while a stream prefetches through the run. All four ports
+       requesting one page through six invalidations. A context invalidation
+       raised 20 or 10 cycles before, or 0 to 4 cycles after, the walk answer of
+       a new demand. An invalidation covering the held walk of the head
+       request with a hit behind it, by page and by context
+     - Exactly 16 requests taken with ``rsp_ready`` low; the invalidation is
+       still open after 400 cycles with its 16 responses waiting; every
+       invalidation completes within its bound
+     - Rows 3, 9, 14, 15 and 17; waiting response, outstanding walk and
+       covered lookups against an invalidation
+   * - ``cases``
+     - A demand for page 0x100 of a fresh run, then for 0x107. The same page
+       requested on all four ports in one cycle, eight times, over 16-page runs
+       and 4 KB pages. Unmapped pages (beyond the mapped range, and a hole in
+       a run) requested twice each. Pages with ``RUN`` = 5, 6 and 7 and with
+       reserved bits set. Forty walk responses under IDs of walks answered
+       shortly before, each followed by requests for that walk's page
+     - Every fault request is walked again. Reported:
+       ``run_jump_latency_cycles``
+     - Row 18; two slices miss on one page; walk response with an ID not
+       outstanding
+   * - ``range``
+     - Range entries of slice 2: two overlapping entries, one in another
+       context, one above 2\ :sup:`32` pages whose frame sum wraps over 28
+       bits, one with base above limit and a single-page entry; slice 0 gets
+       an entry of its own. Random requests in and around the ranges on ports
+       0 and 2. ``RANGE_EN`` cleared and set under traffic; six rewrites of
+       entries 0 and 1 under traffic with ``RCTRL.valid`` cleared first; both
+       entries switched off
+     - Range hits take at most 6 cycles; lowest index wins; entries of one
+       slice do not act in another
+     - Range-table write against a lookup
+   * - ``tbu_reset``
+     - Three times: walks held at the TCU until 16 are outstanding, then a
+       ``clk_tbu`` reset under traffic, then responses under every lost ID
+       and requests for their pages on every port. ``rst_tbu_n`` held while
+       the register port reads and writes ``clk_tbu`` registers, ID and
+       STATUS. Six resets 0 to 5 cycles after an invalidation was raised.
+       Four resets at random points of mixed traffic with invalidations
+     - 16 walks outstanding; ERROR for ``clk_tbu`` registers in reset with no
+       effect; configuration back at its reset values; the cut invalidation
+       completes after the reset
+     - Rows 6 and 8; reset of ``clk_tbu`` alone; access in the first cycle
+       after the reset
+   * - ``fab_reset``
+     - Forty writes to a range word of slice 3, each cut by ``rst_fab_n`` at a
+       point a quarter of a ``clk_fab`` period later than the one before,
+       from its address phase on; in every other one a write to a second word
+       is driven during the reset. The first transfer after the reset reads
+       the word back. Six more resets at random points of register and
+       translation traffic
+     - The word reads old or new, never a mix; a transfer driven in reset has
+       no effect; ``clk_tbu`` configuration is kept
+     - Row 7; reset of ``clk_fab`` alone; access in the first cycle after
+       the reset
+   * - ``registers``
+     - Reads of every register after reset; write and read-back of every
+       configuration word with all ones and random data; writes to read-only
+       words; eighteen addresses outside the map or unaligned and every
+       ``hsize`` but 2, back to back; 24 pipelined configuration transfers.
+       CXLAT read with 16 responses held; ten misses with prefetch off; a
+       stride stream with prefetch on
+     - Reset values; ERROR with no effect; CXLAT equal to the responses
+       transferred; CWALK rises by exactly 10 and CPFI not at all with
+       ``PREFETCH_EN`` clear; CPFI and CPFU rise on the stream
+     - Register map, ERROR cases
+   * - ``crossing``
+     - Register traffic (ID, STATUS, SCTRL, range words, unmapped words,
+       CXLAT) with ``clk_fab`` at 1.3, 2.0, 3.7 and 9.1 ns, each started at a
+       different phase, under translation traffic on all ports
+     - A CXLAT read lies between the responses transferred before and after it
+     - Crossings at several clock ratios
+   * - ``random``
+     - Seeds 1 and 2. For 16,000 cycles: 2 to 12 streams per port, some
+       jumping at random, 1 to 16 requests per page, random ``valid`` and
+       ``rsp_ready``, walk requests taken three times in four; every 50 to
+       250 cycles a table change (new run, new page, unmapped page) under an
+       invalidation of any operation, including 3, ``rsp_ready`` held low now
+       and then, and SCTRL writes
+     - Only the checks of every run
+     - Mixed traffic
+   * - ``xcheck``
+     - A short run for the four-state simulator: misses and hits on every
+       port, streams, one invalidation and register reads
+     - The unknown-value check, which only a four-state simulator can fail
+     - Row 10
+
+Figures
+-------
+
+==========================================  =========================  ==============================
+Figure                                      Run                        Limit
+==========================================  =========================  ==============================
+``translations_per_cycle_min``              ``workload``               at least 0.9
+``hit_latency_max_cycles``                  ``workload``               at most 6
+``translations_per_cycle_fragmented``       ``fragmented``             reported
+``translations_per_cycle_inv_burst``        ``fragmented``             reported
+``translations_per_cycle_bank_hammer``      ``bank``                   reported
+``run_jump_latency_cycles``                 ``cases``                  reported
+``window_start_ns``, ``window_end_ns``      ``workload``               the measured window
+``cycles``                                  every run                  length of the run
+==========================================  =========================  ==============================
+
+Running
+-------
+
+The runs use Verilator, and the four-state run uses the simulator named in
+``tools/README.rst``. Logs go to ``build/bench/``, one per run.
+
+============================  =================================================================
+Command                       Does
+============================  =================================================================
+``make bench``                Builds the bench and runs every run; fails if any run fails
+``make bench-one TEST=NAME``  One run, with ``SEED=N`` for the random run
+``make xcheck``               The ``xcheck`` run in the four-state simulator
+============================  =================================================================
+
+The runs of ``make bench`` are ``workload``, ``fragmented``, ``bank``,
+``invalidate``, ``cases``, ``range``, ``tbu_reset``, ``fab_reset``,
+``registers``, ``crossing``, and ``random`` with seeds 1 and 2, each given as
+``+test=NAME`` and, for the random runs, ``+seed=N``. The bench entry of the
+design description lists the same twelve. The workload run also prints the
+start and end of its measured window (``window_start_ns``,
+``window_end_ns``), which bound the activity taken for power.
+
+Seeing the checks fail
+----------------------
+
+Before the RTL existed, the bench was brought up against a small behavioural
+model of the block, kept outside the repository. One fault at a time was put
+into that model, and each was caught by the run below.
+
+=================================================  ==============  ==========================================
+Fault                                              Run             Seen as
+=================================================  ==============  ==========================================
+``m0_req_ready`` not gated by the reset            ``tbu_reset``   ready high on the first edge of reset
+``walk_rsp_ready`` high in reset                   ``tbu_reset``   ``walk_rsp_ready`` high in reset
+Completion without waiting for responses           ``invalidate``  invalidation completed with 16 waiting
+                                                   ``bank``        old frame after completion
+``ready`` high with 16 responses outstanding       ``invalidate``  ready high with 16 outstanding
+Fault descriptors cached                           ``cases``       a second request got a stale frame
+Hit latency of 7                                   ``range``       range hit latency 7
+Range entries searched from the highest index      ``range``       wrong frame
+ERROR answered in one cycle                        ``registers``   ERROR did not end in its second cycle
+CXLAT counting requests                            ``registers``   CXLAT with 16 responses waiting
+Response under an unknown ID taken                 ``cases``       poisoned frame in a response
+A response field not reset                         ``xcheck``      control output unknown
+=================================================  ==============  ==========================================
+
+Limits of the bench
+-------------------
+
+These are not checked, or only loosely:
+
+* ``scan_out`` is not checked, because the chains are stitched only in the
+  layout netlist. The scan shift simulation covers the chains.
+* A hit latency below 6 cycles is reported but does not fail.
+* After the first edge of a ``clk_tbu`` reset the bench requires
+  ``m<i>_rsp_valid`` and ``walk_req_valid`` low only from the second edge,
+  because a registered valid can only fall at the first one. The readies must
+  be low from the first edge.
+* CWALK is checked exactly only with prefetch off, and CPFI and CPFU only for
+  rising. The walk cache, the micro-TLB and the prefetch tracker are seen only
+  through responses, latencies and throughput.
+* The TCU model answers every walk from the tables as they are when it drives
+  the answer, as the interface requires. Old data therefore reaches the block
+  only in answers driven before the tables changed, and the runs place the
+  invalidation 0 to 5 cycles after such an answer. A TCU that answers with
+  data it read before its tables changed is not modelled.
+* The order in which two slices' walks for one page are sent is not checked,
+  since it is free.
+* Whether ``m<i>_req_ready`` rises on the first edge after a reset ends is not
+  required; the request waiting there must be taken within the progress bound.

@@ -1,0 +1,2570 @@
+// Self-checking top-level testbench of colfax_tbu
+
+module tbu_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import tbu_ref_pkg::*;
+    import tbu_bench_pkg::*;
+
+    // Clocks and resets
+    real  tbu_period = 1.176;
+    real  fab_period = 2.0;
+    real  fab_stretch = 0.0;
+    logic clk_tbu = 1'b0;
+    logic clk_fab = 1'b0;
+    logic rst_tbu_n = 1'b1;
+    logic rst_fab_n = 1'b1;
+
+    // Master ports
+    logic        m_req_valid [4];
+    logic        m_req_ready [4];
+    logic [47:0] m_req_va [4];
+    logic [15:0] m_req_ctx [4];
+    logic        m_rsp_valid [4];
+    logic        m_rsp_ready [4];
+    logic [39:0] m_rsp_pa [4];
+    logic [7:0]  m_rsp_attr [4];
+    logic        m_rsp_fault [4];
+    logic        rsp_ready_q [4];
+
+    // Walk and invalidation interfaces
+    logic        walk_req_valid;
+    logic        walk_req_ready;
+    logic [3:0]  walk_req_id;
+    logic [35:0] walk_req_vpn;
+    logic [15:0] walk_req_ctx;
+    logic        walk_rsp_valid;
+    logic        walk_rsp_ready;
+    logic [3:0]  walk_rsp_id;
+    logic [63:0] walk_rsp_desc;
+    logic        inv_req_valid;
+    logic        inv_req_ready;
+    logic [1:0]  inv_req_op;
+    logic [15:0] inv_req_ctx;
+    logic [35:0] inv_req_vpn;
+    logic        walk_req_ready_q;
+    logic        walk_rsp_valid_q;
+    logic        inv_req_valid_q;
+
+    // Register port
+    logic        ahb_hsel;
+    logic [11:0] ahb_haddr;
+    logic [1:0]  ahb_htrans;
+    logic        ahb_hwrite;
+    logic [2:0]  ahb_hsize;
+    logic [31:0] ahb_hwdata;
+    logic        ahb_hready;
+    logic        ahb_hreadyout;
+    logic [31:0] ahb_hrdata;
+    logic        ahb_hresp;
+
+    logic        scan_en;
+    logic [18:0] scan_in;
+    logic [18:0] scan_out;
+
+    // The masters and the TCU are reset with the clk_tbu domain, so their side of
+    // each handshake drops with the reset input.
+    for (genvar p = 0; p < 4; p++) begin : g_master
+        assign m_rsp_ready[p] = rsp_ready_q[p] & rst_tbu_n;
+    end
+    assign walk_req_ready = walk_req_ready_q & rst_tbu_n;
+    assign walk_rsp_valid = walk_rsp_valid_q & rst_tbu_n;
+    assign inv_req_valid = inv_req_valid_q & rst_tbu_n;
+
+    // Single slave on the bus
+    assign ahb_hready = ahb_hreadyout;
+
+    colfax_tbu dut (
+        .clk_tbu        (clk_tbu),
+        .clk_fab        (clk_fab),
+        .rst_tbu_n      (rst_tbu_n),
+        .rst_fab_n      (rst_fab_n),
+        .m0_req_valid   (m_req_valid[0]),
+        .m0_req_ready   (m_req_ready[0]),
+        .m0_req_va      (m_req_va[0]),
+        .m0_req_ctx     (m_req_ctx[0]),
+        .m0_rsp_valid   (m_rsp_valid[0]),
+        .m0_rsp_ready   (m_rsp_ready[0]),
+        .m0_rsp_pa      (m_rsp_pa[0]),
+        .m0_rsp_attr    (m_rsp_attr[0]),
+        .m0_rsp_fault   (m_rsp_fault[0]),
+        .m1_req_valid   (m_req_valid[1]),
+        .m1_req_ready   (m_req_ready[1]),
+        .m1_req_va      (m_req_va[1]),
+        .m1_req_ctx     (m_req_ctx[1]),
+        .m1_rsp_valid   (m_rsp_valid[1]),
+        .m1_rsp_ready   (m_rsp_ready[1]),
+        .m1_rsp_pa      (m_rsp_pa[1]),
+        .m1_rsp_attr    (m_rsp_attr[1]),
+        .m1_rsp_fault   (m_rsp_fault[1]),
+        .m2_req_valid   (m_req_valid[2]),
+        .m2_req_ready   (m_req_ready[2]),
+        .m2_req_va      (m_req_va[2]),
+        .m2_req_ctx     (m_req_ctx[2]),
+        .m2_rsp_valid   (m_rsp_valid[2]),
+        .m2_rsp_ready   (m_rsp_ready[2]),
+        .m2_rsp_pa      (m_rsp_pa[2]),
+        .m2_rsp_attr    (m_rsp_attr[2]),
+        .m2_rsp_fault   (m_rsp_fault[2]),
+        .m3_req_valid   (m_req_valid[3]),
+        .m3_req_ready   (m_req_ready[3]),
+        .m3_req_va      (m_req_va[3]),
+        .m3_req_ctx     (m_req_ctx[3]),
+        .m3_rsp_valid   (m_rsp_valid[3]),
+        .m3_rsp_ready   (m_rsp_ready[3]),
+        .m3_rsp_pa      (m_rsp_pa[3]),
+        .m3_rsp_attr    (m_rsp_attr[3]),
+        .m3_rsp_fault   (m_rsp_fault[3]),
+        .walk_req_valid (walk_req_valid),
+        .walk_req_ready (walk_req_ready),
+        .walk_req_id    (walk_req_id),
+        .walk_req_vpn   (walk_req_vpn),
+        .walk_req_ctx   (walk_req_ctx),
+        .walk_rsp_valid (walk_rsp_valid),
+        .walk_rsp_ready (walk_rsp_ready),
+        .walk_rsp_id    (walk_rsp_id),
+        .walk_rsp_desc  (walk_rsp_desc),
+        .inv_req_valid  (inv_req_valid),
+        .inv_req_ready  (inv_req_ready),
+        .inv_req_op     (inv_req_op),
+        .inv_req_ctx    (inv_req_ctx),
+        .inv_req_vpn    (inv_req_vpn),
+        .ahb_hsel       (ahb_hsel),
+        .ahb_haddr      (ahb_haddr),
+        .ahb_htrans     (ahb_htrans),
+        .ahb_hwrite     (ahb_hwrite),
+        .ahb_hsize      (ahb_hsize),
+        .ahb_hwdata     (ahb_hwdata),
+        .ahb_hready     (ahb_hready),
+        .ahb_hreadyout  (ahb_hreadyout),
+        .ahb_hrdata     (ahb_hrdata),
+        .ahb_hresp      (ahb_hresp),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // Run state
+    string        test_name;
+    int           seed;
+    bit           running;
+    longint       cycle;
+    longint       fab_cycle;
+    int           error_count;
+    realtime      watchdog_limit;
+    tbu_reference reference;
+    tbu_random    rng;
+    int           requests_per_page;
+    int           workload_streams;
+
+    // Master model
+    typedef struct {
+        logic [47:0] va;
+        logic [15:0] ctx;
+        int          ticket;
+        int          delay;
+        bit          measure;
+        longint      accept_cycle;
+        realtime     accept_time;
+    } request_t;
+
+    request_t      directed [4][$];
+    request_t      pending [4][$];
+    request_t      presented [4];
+    bit            presenting [4];
+    int            next_ticket [4];
+    bit            ticket_done [int];
+    int            ticket_latency [int];
+    tbu_stream_set streams [4];
+    bit            stream_on [4];
+    int            valid_percent [4];
+    int            rsp_ready_percent [4];
+    bit            rsp_hold [4];
+    bit            valid_through_reset;
+    longint        transfers [4];
+    longint        window_transfers [4];
+    bit            window_open;
+    longint        head_valid_cycle [4];
+    int            quiet_cycles [4];
+    int            refused_cycles [4];
+    int            stall_limit;
+    bit            rsp_waiting [4];
+    logic [48:0]   rsp_waiting_fields [4];
+    int            latency_max;
+    int            latency_min;
+    int            latency_count;
+
+    // TCU model
+    typedef struct {
+        logic [3:0]  id;
+        logic [15:0] ctx;
+        logic [35:0] vpn;
+        longint      due;
+        logic [63:0] descriptor;
+    } walk_t;
+
+    typedef struct {
+        int          op;
+        logic [15:0] ctx;
+        logic [35:0] vpn;
+        int          id;
+    } invalidation_t;
+
+    walk_t         walks [$];
+    walk_t         answer;
+    bit            answering;
+    bit            answer_bogus;
+    walk_t         bogus [$];
+    walk_t         recent [$];
+    walk_t         lost_walks [$];
+    int            walk_ready_percent;
+    bit            tcu_hold_all;
+    bit            tcu_hold [page_key_t];
+    int            walks_seen [page_key_t];
+    int            walks_answered [page_key_t];
+    longint        walk_requests;
+    bit            walk_waiting;
+    logic [55:0]   walk_waiting_fields;
+    invalidation_t inv_queue [$];
+    invalidation_t inv_current;
+    bit            inv_open;
+    longint        inv_raise_cycle;
+    int            inv_limit;
+    int            inv_gap;
+    bit            inv_ready_before;
+    longint        inv_completed [int];
+    bit            stop_background;
+    pfn_t          fresh_frame;
+
+    // Reset tracking
+    bit            tbu_in_reset;
+    bit            tbu_first_edge;
+    int            tbu_release_edges;
+    int            tbu_reset_edges;
+    bit            tbu_checks;
+    realtime       tbu_reset_changed;
+    bit            fab_in_reset;
+    bit            fab_first_edge;
+    int            fab_release_edges;
+    int            fab_reset_edges;
+    bit            fab_checks;
+
+    // AHB-Lite master model
+    typedef struct {
+        logic [11:0] address;
+        bit          write;
+        logic [2:0]  size;
+        logic [31:0] wdata;
+        int          id;
+        int          gap;
+        bit          unchecked;
+        realtime     start;
+    } ahb_command_t;
+
+    ahb_command_t    ahb_queue [$];
+    ahb_command_t    ahb_address_phase;
+    ahb_command_t    ahb_data_phase;
+    bit              ahb_address_on;
+    bit              ahb_data_on;
+    bit              ahb_back_to_back;
+    int              ahb_next_id;
+    int              ahb_resp [int];
+    logic [31:0]     ahb_rdata [int];
+    tbu_slice_config ahb_pending_state [int];
+    bit              ahb_drive_in_reset;
+    bit              ahb_error_first;
+    int              ahb_transfers;
+
+    localparam int WALK_LATENCY_LOW = 20;
+    localparam int WALK_LATENCY_HIGH = 80;
+
+    localparam int AHB_OKAY = 0;
+    localparam int AHB_ERROR = 1;
+    localparam int AHB_ABORTED = 2;
+    localparam int AHB_IGNORED = 3;
+
+    // Reporting
+    function automatic void fail(string text);
+        error_count++;
+        $display("ERROR at %0.3f ns, clk_tbu cycle %0d: %s", $realtime, cycle, text);
+    endfunction
+
+    function automatic void note(string text);
+        $display("INFO  cycle %0d: %s", cycle, text);
+    endfunction
+
+    task automatic finish_run();
+        running = 1'b0;
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", error_count);
+            $display("BENCH FAIL");
+        end
+        $finish(0);
+    endtask
+
+    // Clock generators
+    task automatic run_tbu_clock();
+        forever begin
+            #(tbu_period / 2.0);
+            clk_tbu = ~clk_tbu;
+        end
+    endtask
+
+    task automatic run_fab_clock();
+        #(0.37);
+        forever begin
+            #(fab_period / 2.0);
+            clk_fab = 1'b1;
+            #(fab_period / 2.0 + fab_stretch);
+            fab_stretch = 0.0;
+            clk_fab = 1'b0;
+        end
+    endtask
+
+    task automatic run_watchdog();
+        while ($realtime < watchdog_limit) begin
+            #(1000.0);
+            if (error_count >= 20) begin
+                $display("stopping after 20 errors");
+                finish_run();
+            end
+        end
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        finish_run();
+    endtask
+
+    // clk_tbu side
+    always @(posedge clk_tbu) begin
+        if (running) begin
+            cycle = cycle + 1;
+            track_tbu_reset();
+            check_tbu_outputs();
+            for (int p = 0; p < 4; p++) begin
+                serve_port(p);
+            end
+            serve_walks();
+            serve_invalidation();
+        end
+    end
+
+    // A domain is in reset from the first edge that samples its reset input low
+    // until two edges after the input rises.
+    task automatic track_tbu_reset();
+        tbu_first_edge = 1'b0;
+        if (!rst_tbu_n) begin
+            tbu_first_edge = !tbu_in_reset;
+            tbu_in_reset = 1'b1;
+            tbu_release_edges = 2;
+        end else if (tbu_release_edges > 0) begin
+            tbu_release_edges--;
+        end else begin
+            tbu_in_reset = 1'b0;
+        end
+        if (tbu_in_reset) begin
+            tbu_reset_edges = tbu_first_edge ? 1 : tbu_reset_edges + 1;
+            if (tbu_reset_edges >= 3) begin
+                tbu_checks = 1'b1;
+            end
+        end
+        if (tbu_first_edge) begin
+            reference.registers.reset($realtime);
+        end
+    endtask
+
+    task automatic check_tbu_outputs();
+        if (!tbu_checks) begin
+            return;
+        end
+        for (int p = 0; p < 4; p++) begin
+            if ($isunknown({m_req_ready[p], m_rsp_valid[p], m_rsp_fault[p]})) begin
+                fail($sformatf("m%0d control output unknown", p));
+            end
+            if (m_rsp_valid[p] === 1'b1 && $isunknown({m_rsp_pa[p], m_rsp_attr[p]})) begin
+                fail($sformatf("m%0d response fields unknown", p));
+            end
+        end
+        if ($isunknown({walk_req_valid, walk_rsp_ready, inv_req_ready})) begin
+            fail("walk or invalidation control output unknown");
+        end
+        if (walk_req_valid === 1'b1 && $isunknown({walk_req_id, walk_req_vpn, walk_req_ctx})) begin
+            fail("walk request fields unknown");
+        end
+        if (tbu_in_reset) begin
+            for (int p = 0; p < 4; p++) begin
+                if (m_req_ready[p] !== 1'b0) begin
+                    fail($sformatf("m%0d_req_ready high in clk_tbu reset (edge %0d of reset)",
+                                   p, tbu_reset_edges));
+                end
+                if (!tbu_first_edge && m_rsp_valid[p] !== 1'b0) begin
+                    fail($sformatf("m%0d_rsp_valid high in clk_tbu reset", p));
+                end
+            end
+            if (walk_rsp_ready !== 1'b0) begin
+                fail("walk_rsp_ready high in clk_tbu reset");
+            end
+            if (inv_req_ready !== 1'b0) begin
+                fail("inv_req_ready high in clk_tbu reset");
+            end
+            if (!tbu_first_edge && walk_req_valid !== 1'b0) begin
+                fail("walk_req_valid high in clk_tbu reset");
+            end
+        end else if (walk_rsp_ready !== 1'b1) begin
+            fail("walk_rsp_ready low out of reset");
+        end
+    endtask
+
+    // Master ports
+    function automatic int ticket_key(int p, int ticket);
+        return p * 16777216 + ticket;
+    endfunction
+
+    task automatic serve_port(int p);
+        int occupancy;
+
+        occupancy = pending[p].size();
+
+        if (rsp_waiting[p] && !tbu_in_reset
+            && (m_rsp_valid[p] !== 1'b1
+                || {m_rsp_pa[p], m_rsp_attr[p], m_rsp_fault[p]} !== rsp_waiting_fields[p])) begin
+            fail($sformatf("m%0d response withdrawn or changed before it was taken", p));
+        end
+        rsp_waiting[p] = m_rsp_valid[p] && !m_rsp_ready[p] && !tbu_in_reset;
+        rsp_waiting_fields[p] = {m_rsp_pa[p], m_rsp_attr[p], m_rsp_fault[p]};
+
+        if (tbu_in_reset) begin
+            hold_port_in_reset(p);
+            return;
+        end
+
+        // Response
+        if (m_rsp_valid[p] && occupancy > 0 && head_valid_cycle[p] < 0) begin
+            head_valid_cycle[p] = cycle;
+        end
+        if (m_rsp_valid[p] && m_rsp_ready[p]) begin
+            if (occupancy == 0) begin
+                fail($sformatf("m%0d response without a request", p));
+            end else begin
+                take_response(p);
+            end
+        end else if (pending[p].size() > 0 && m_rsp_ready[p]) begin
+            quiet_cycles[p]++;
+            if (quiet_cycles[p] > stall_limit) begin
+                fail($sformatf("m%0d has waited %0d cycles for a response", p, quiet_cycles[p]));
+                quiet_cycles[p] = 0;
+            end
+        end
+
+        // Request
+        if (m_req_ready[p] && occupancy >= 16) begin
+            fail($sformatf("m%0d_req_ready high with 16 responses outstanding", p));
+        end
+        if (m_req_valid[p] && !m_req_ready[p]) begin
+            refused_cycles[p]++;
+            if (refused_cycles[p] > stall_limit) begin
+                fail($sformatf("m%0d request not taken for %0d cycles", p, refused_cycles[p]));
+                refused_cycles[p] = 0;
+            end
+        end else begin
+            refused_cycles[p] = 0;
+        end
+        if (m_req_valid[p] && m_req_ready[p]) begin
+            presented[p].accept_cycle = cycle;
+            presented[p].accept_time = $realtime;
+            pending[p].push_back(presented[p]);
+            presenting[p] = 1'b0;
+        end
+        next_request(p);
+        drive_request(p);
+        rsp_ready_q[p] <= !rsp_hold[p] && rng.chance(rsp_ready_percent[p]);
+    endtask
+
+    task automatic take_response(int p);
+        request_t head;
+        string    problem;
+        int       latency;
+        int       key;
+
+        head = pending[p].pop_front();
+        problem = reference.check(p, head.ctx, head.va, head.accept_time, m_rsp_pa[p],
+                                  m_rsp_attr[p], m_rsp_fault[p]);
+        if (problem != "") begin
+            fail($sformatf("m%0d response to the request accepted in cycle %0d: %s", p,
+                           head.accept_cycle, problem));
+        end
+        latency = int'(head_valid_cycle[p] - head.accept_cycle);
+        if (head.measure) begin
+            latency_count++;
+            if (latency > latency_max) begin
+                latency_max = latency;
+            end
+            if (latency < latency_min) begin
+                latency_min = latency;
+            end
+        end
+        if (head.ticket >= 0) begin
+            key = ticket_key(p, head.ticket);
+            ticket_done[key] = 1'b1;
+            ticket_latency[key] = latency;
+        end
+        transfers[p]++;
+        if (window_open) begin
+            window_transfers[p]++;
+        end
+        head_valid_cycle[p] = -1;
+        quiet_cycles[p] = 0;
+    endtask
+
+    task automatic next_request(int p);
+        request_t    request;
+        logic [15:0] ctx;
+        logic [47:0] va;
+
+        if (presenting[p]) begin
+            return;
+        end
+        if (directed[p].size() > 0) begin
+            request = directed[p][0];
+            if (request.delay > 0) begin
+                request.delay--;
+                directed[p][0] = request;
+            end else begin
+                presented[p] = directed[p].pop_front();
+                presenting[p] = 1'b1;
+            end
+        end else if (stream_on[p] && rng.chance(valid_percent[p])) begin
+            streams[p].next(ctx, va);
+            request.va = va;
+            request.ctx = ctx;
+            request.ticket = -1;
+            request.delay = 0;
+            request.measure = 1'b0;
+            presented[p] = request;
+            presenting[p] = 1'b1;
+        end
+    endtask
+
+    // Fields are random while valid is low, so a design that looks at them then is caught
+    task automatic drive_request(int p);
+        logic [63:0] noise;
+        noise = rng.next();
+        m_req_valid[p] <= presenting[p];
+        m_req_va[p] <= presenting[p] ? presented[p].va : noise[47:0];
+        m_req_ctx[p] <= presenting[p] ? presented[p].ctx : noise[63:48];
+    endtask
+
+    // A master in reset loses its outstanding requests. It either keeps its next
+    // request on the port or raises it so that the first edge after the reset
+    // samples it.
+    task automatic hold_port_in_reset(int p);
+        bit last_edge;
+        if (tbu_first_edge) begin
+            for (int i = 0; i < pending[p].size(); i++) begin
+                if (pending[p][i].ticket >= 0) begin
+                    ticket_done[ticket_key(p, pending[p][i].ticket)] = 1'b1;
+                    ticket_latency[ticket_key(p, pending[p][i].ticket)] = -1;
+                end
+            end
+            pending[p].delete();
+            head_valid_cycle[p] = -1;
+            quiet_cycles[p] = 0;
+            transfers[p] = 0;
+        end
+        last_edge = rst_tbu_n && tbu_release_edges == 0;
+        if (last_edge) begin
+            next_request(p);
+            drive_request(p);
+            rsp_ready_q[p] <= !rsp_hold[p] && rng.chance(rsp_ready_percent[p]);
+        end else begin
+            m_req_valid[p] <= valid_through_reset && presenting[p];
+            rsp_ready_q[p] <= 1'b0;
+        end
+    endtask
+
+    // TCU: walks
+    function automatic bit walk_id_outstanding(logic [3:0] id);
+        if (answering && !answer_bogus && answer.id == id) begin
+            return 1'b1;
+        end
+        foreach (walks[i]) begin
+            if (walks[i].id == id) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic serve_walks();
+        walk_t     walk;
+        page_key_t key;
+        int        candidates [$];
+        int        same_page;
+
+        if (tbu_in_reset) begin
+            if (tbu_first_edge) begin
+                lost_walks = walks;
+                if (answering && !answer_bogus) begin
+                    lost_walks.push_back(answer);
+                end
+                recent.delete();
+                walks.delete();
+                answering = 1'b0;
+                walk_waiting = 1'b0;
+            end
+            walk_rsp_valid_q <= 1'b0;
+            walk_req_ready_q <= (rst_tbu_n && tbu_release_edges == 0)
+                                && rng.chance(walk_ready_percent);
+            return;
+        end
+
+        // Request from the top
+        if (walk_waiting && (walk_req_valid !== 1'b1
+                             || {walk_req_id, walk_req_vpn, walk_req_ctx} !== walk_waiting_fields)) begin
+            fail("walk request withdrawn or changed before it was taken");
+        end
+        walk_waiting = walk_req_valid && !walk_req_ready;
+        walk_waiting_fields = {walk_req_id, walk_req_vpn, walk_req_ctx};
+        if (walk_req_valid && walk_req_ready) begin
+            key = page_key(walk_req_ctx, walk_req_vpn);
+            if (walk_id_outstanding(walk_req_id)) begin
+                fail($sformatf("walk ID %0d sent again while outstanding", walk_req_id));
+            end
+            same_page = 0;
+            foreach (walks[i]) begin
+                if (page_key(walks[i].ctx, walks[i].vpn) == key) begin
+                    same_page++;
+                end
+            end
+            if (same_page >= 4) begin
+                fail($sformatf("five walks outstanding for ctx %04h vpn %09h", walk_req_ctx,
+                               walk_req_vpn));
+            end
+            walk.id = walk_req_id;
+            walk.ctx = walk_req_ctx;
+            walk.vpn = walk_req_vpn;
+            walk.due = cycle + rng.range(WALK_LATENCY_LOW, WALK_LATENCY_HIGH);
+            walk.descriptor = 64'h0;
+            walks.push_back(walk);
+            walk_requests++;
+            walks_seen[key] = walks_seen.exists(key) ? walks_seen[key] + 1 : 1;
+        end
+
+        // Response to the top
+        if (answering && walk_rsp_valid && walk_rsp_ready) begin
+            if (!answer_bogus) begin
+                key = page_key(answer.ctx, answer.vpn);
+                walks_answered[key] = walks_answered.exists(key) ? walks_answered[key] + 1 : 1;
+                recent.push_back(answer);
+                if (recent.size() > 16) begin
+                    void'(recent.pop_front());
+                end
+            end
+            answering = 1'b0;
+        end
+        if (!answering) begin
+            while (bogus.size() > 0 && !answering) begin
+                answer = bogus.pop_front();
+                if (!walk_id_outstanding(answer.id)) begin
+                    answering = 1'b1;
+                    answer_bogus = 1'b1;
+                end
+            end
+        end
+        if (!answering && !tcu_hold_all) begin
+            foreach (walks[i]) begin
+                if (walks[i].due <= cycle && !tcu_hold.exists(page_key(walks[i].ctx, walks[i].vpn))) begin
+                    candidates.push_back(i);
+                end
+            end
+            if (candidates.size() > 0) begin
+                walk = walks[candidates[rng.below(candidates.size())]];
+                foreach (walks[i]) begin
+                    if (walks[i].id == walk.id) begin
+                        walks.delete(i);
+                        break;
+                    end
+                end
+                walk.descriptor = reference.tables.descriptor(walk.ctx, walk.vpn);
+                answer = walk;
+                answering = 1'b1;
+                answer_bogus = 1'b0;
+            end
+        end
+        // A response for an ID that is not outstanding must not meet a new walk with
+        // that ID on the same edge, so no walk is taken while one is presented.
+        walk_rsp_valid_q <= answering;
+        walk_rsp_id <= answer.id;
+        walk_rsp_desc <= answer.descriptor;
+        walk_req_ready_q <= !(answering && answer_bogus) && rng.chance(walk_ready_percent);
+    endtask
+
+    // TCU: invalidations
+    task automatic serve_invalidation();
+        if (tbu_in_reset) begin
+            if (tbu_first_edge && inv_open) begin
+                inv_queue.push_front(inv_current);
+                inv_open = 1'b0;
+            end
+            inv_req_valid_q <= 1'b0;
+            inv_ready_before = 1'b0;
+            return;
+        end
+
+        if (inv_req_ready) begin
+            if (inv_ready_before) begin
+                fail("inv_req_ready high in two cycles in a row");
+            end
+            if (!inv_open) begin
+                fail("inv_req_ready high with no invalidation open");
+            end else begin
+                reference.tables.complete(inv_current.id);
+                inv_completed[inv_current.id] = cycle;
+                inv_open = 1'b0;
+            end
+        end
+        inv_ready_before = inv_req_ready;
+
+        if (inv_open && cycle - inv_raise_cycle > inv_limit) begin
+            fail($sformatf("invalidation %0d (op %0d) open for %0d cycles", inv_current.id,
+                           inv_current.op, cycle - inv_raise_cycle));
+            inv_raise_cycle = cycle;
+        end
+
+        if (!inv_open && inv_queue.size() > 0) begin
+            if (inv_gap > 0) begin
+                inv_gap--;
+            end else begin
+                inv_current = inv_queue.pop_front();
+                inv_open = 1'b1;
+                inv_raise_cycle = cycle;
+                inv_gap = rng.below(3);
+            end
+        end
+        inv_req_valid_q <= inv_open;
+        inv_req_op <= 2'(inv_current.op);
+        inv_req_ctx <= inv_current.ctx;
+        inv_req_vpn <= inv_current.vpn;
+    endtask
+
+    // clk_fab side
+    always @(posedge clk_fab) begin
+        if (running) begin
+            fab_cycle = fab_cycle + 1;
+            track_fab_reset();
+            check_ahb_outputs();
+            serve_ahb();
+        end
+    end
+
+    task automatic track_fab_reset();
+        fab_first_edge = 1'b0;
+        if (!rst_fab_n) begin
+            fab_first_edge = !fab_in_reset;
+            fab_in_reset = 1'b1;
+            fab_release_edges = 2;
+        end else if (fab_release_edges > 0) begin
+            fab_release_edges--;
+        end else begin
+            fab_in_reset = 1'b0;
+        end
+        if (fab_in_reset) begin
+            fab_reset_edges = fab_first_edge ? 1 : fab_reset_edges + 1;
+            if (fab_reset_edges >= 3) begin
+                fab_checks = 1'b1;
+            end
+        end
+    endtask
+
+    task automatic check_ahb_outputs();
+        if (!fab_checks) begin
+            return;
+        end
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+            fail("ahb_hreadyout or ahb_hresp unknown");
+            return;
+        end
+        if (fab_in_reset) begin
+            if (!ahb_hreadyout) begin
+                fail("ahb_hreadyout low in clk_fab reset");
+            end
+            if (!fab_first_edge && ahb_hresp) begin
+                fail("ahb_hresp ERROR in clk_fab reset");
+            end
+            ahb_error_first = 1'b0;
+            return;
+        end
+        if (ahb_error_first && !(ahb_hresp && ahb_hreadyout)) begin
+            fail("ERROR response did not end in its second cycle");
+        end
+        if (ahb_hresp && ahb_hreadyout && !ahb_error_first) begin
+            fail("ERROR response without its first cycle");
+        end
+        if (!ahb_data_on && (!ahb_hreadyout || ahb_hresp)) begin
+            fail("ahb_hreadyout low or ERROR with no transfer in its data phase");
+        end
+        if (ahb_data_on && ahb_hreadyout && !ahb_hresp && !ahb_data_phase.write
+            && $isunknown(ahb_hrdata)) begin
+            fail("ahb_hrdata unknown at the end of a read");
+        end
+        ahb_error_first = ahb_hresp && !ahb_hreadyout;
+    endtask
+
+    task automatic abort_ahb();
+        if (ahb_data_on) begin
+            finish_ahb(ahb_data_phase, AHB_ABORTED, 32'h0);
+        end
+        if (ahb_address_on) begin
+            finish_ahb(ahb_address_phase, AHB_ABORTED, 32'h0);
+        end
+        ahb_data_on = 1'b0;
+        ahb_address_on = 1'b0;
+        ahb_back_to_back = 1'b0;
+    endtask
+
+    task automatic serve_ahb();
+        bit          master_in_reset;
+        logic [63:0] noise;
+
+        master_in_reset = fab_in_reset && !(rst_fab_n && fab_release_edges == 0);
+        if (master_in_reset && !(ahb_drive_in_reset && !rst_fab_n)) begin
+            abort_ahb();
+            noise = rng.next();
+            ahb_hsel <= noise[0];
+            ahb_htrans <= 2'b00;
+            ahb_haddr <= noise[15:4];
+            ahb_hwrite <= noise[1];
+            ahb_hsize <= 3'd2;
+            return;
+        end
+
+        // Data phase ends
+        if (ahb_data_on && ahb_hreadyout) begin
+            finish_ahb(ahb_data_phase, fab_in_reset ? AHB_IGNORED : int'(ahb_hresp), ahb_hrdata);
+            ahb_data_on = 1'b0;
+        end
+
+        // Address phase taken
+        if (ahb_address_on && ahb_hready) begin
+            ahb_data_phase = ahb_address_phase;
+            ahb_data_on = 1'b1;
+            ahb_address_on = 1'b0;
+            ahb_hwdata <= ahb_data_phase.wdata;
+        end
+
+        // Next address phase
+        ahb_back_to_back = ahb_data_on;
+        if (!ahb_address_on && ahb_queue.size() > 0) begin
+            if (ahb_queue[0].gap > 0) begin
+                ahb_command_t head;
+                head = ahb_queue[0];
+                head.gap--;
+                ahb_queue[0] = head;
+            end else begin
+                ahb_address_phase = ahb_queue.pop_front();
+                ahb_address_phase.start = $realtime;
+                ahb_address_on = 1'b1;
+                if (ahb_address_phase.write && ahb_address_phase.size == 3'd2) begin
+                    ahb_pending_state[ahb_address_phase.id] = reference.registers.begin_write(
+                        ahb_address_phase.address, ahb_address_phase.wdata, $realtime);
+                end
+            end
+        end
+        noise = rng.next();
+        if (ahb_address_on) begin
+            ahb_hsel <= 1'b1;
+            ahb_htrans <= (ahb_back_to_back && noise[0]) ? 2'b11 : 2'b10;
+            ahb_haddr <= ahb_address_phase.address;
+            ahb_hwrite <= ahb_address_phase.write;
+            ahb_hsize <= ahb_address_phase.size;
+        end else begin
+            ahb_hsel <= noise[1];
+            ahb_htrans <= 2'b00;
+            ahb_haddr <= noise[15:4];
+            ahb_hwrite <= noise[2];
+            ahb_hsize <= 3'd2;
+        end
+    endtask
+
+    // Every OKAY or ERROR is checked against the register map. The state of the
+    // clk_tbu domain is taken as known only when its reset input has been steady
+    // for a while around the transfer.
+    task automatic finish_ahb(ahb_command_t command, int resp, logic [31:0] rdata);
+        register_kind_t kind;
+        bit             settled;
+        bit             tbu_up;
+        logic [31:0]    expected;
+        realtime        margin;
+
+        ahb_resp[command.id] = resp;
+        ahb_rdata[command.id] = rdata;
+        ahb_transfers++;
+        if (ahb_pending_state.exists(command.id)) begin
+            reference.registers.end_write(command.address, ahb_pending_state[command.id],
+                                          resp == AHB_OKAY, $realtime);
+            ahb_pending_state.delete(command.id);
+        end
+        if (resp == AHB_ABORTED || resp == AHB_IGNORED || command.unchecked) begin
+            return;
+        end
+
+        kind = register_kind(command.address);
+        margin = 12.0 * ((fab_period > tbu_period) ? fab_period : tbu_period) + 10.0;
+        settled = tbu_reset_changed < command.start - margin;
+        tbu_up = rst_tbu_n;
+        if (kind == REG_OUTSIDE || command.size != 3'd2) begin
+            if (resp != AHB_ERROR) begin
+                fail($sformatf("AHB %s of %03h size %0d: OKAY where ERROR is due",
+                               command.write ? "write" : "read", command.address, command.size));
+            end
+            return;
+        end
+        if (kind == REG_ID || kind == REG_STATUS) begin
+            if (resp != AHB_OKAY) begin
+                fail($sformatf("AHB access to %03h: ERROR", command.address));
+            end else if (!command.write) begin
+                expected = (kind == REG_ID) ? ID_VALUE : {31'h0, tbu_up};
+                if (kind == REG_STATUS && !settled) begin
+                    expected[0] = rdata[0];
+                end
+                if (rdata !== expected) begin
+                    fail($sformatf("AHB read of %03h: %08h, expected %08h", command.address,
+                                   rdata, expected));
+                end
+            end
+            return;
+        end
+        if (!settled) begin
+            return;
+        end
+        if (!tbu_up) begin
+            if (resp != AHB_ERROR) begin
+                fail($sformatf("AHB access to %03h in clk_tbu reset: OKAY", command.address));
+            end
+            return;
+        end
+        if (resp != AHB_OKAY) begin
+            fail($sformatf("AHB %s of %03h: ERROR", command.write ? "write" : "read",
+                           command.address));
+            return;
+        end
+        if (!command.write && kind == REG_CONFIG) begin
+            expected = reference.registers.expected_read(command.address);
+            if (rdata !== expected) begin
+                fail($sformatf("AHB read of %03h: %08h, expected %08h", command.address, rdata,
+                               expected));
+            end
+        end
+    endtask
+
+    // Common test steps
+    task automatic wait_tbu(int cycles);
+        repeat (cycles) @(negedge clk_tbu);
+    endtask
+
+    task automatic wait_fab(int cycles);
+        repeat (cycles) @(negedge clk_fab);
+    endtask
+
+    function automatic int request(int p, logic [15:0] ctx, logic [47:0] va, bit measure = 1'b0,
+                                   int delay = 0);
+        request_t entry;
+        entry.va = va;
+        entry.ctx = ctx;
+        entry.ticket = next_ticket[p];
+        entry.delay = delay;
+        entry.measure = measure;
+        entry.accept_cycle = 0;
+        entry.accept_time = 0.0;
+        next_ticket[p]++;
+        directed[p].push_back(entry);
+        return entry.ticket;
+    endfunction
+
+    function automatic bit ticket_finished(int p, int ticket);
+        return ticket_done.exists(ticket_key(p, ticket));
+    endfunction
+
+    task automatic wait_ticket(int p, int ticket, int limit, output int latency);
+        longint start;
+        start = cycle;
+        latency = -1;
+        while (!ticket_finished(p, ticket)) begin
+            @(negedge clk_tbu);
+            if (cycle - start > limit) begin
+                fail($sformatf("m%0d request %0d not answered within %0d cycles", p, ticket, limit));
+                return;
+            end
+        end
+        latency = ticket_latency[ticket_key(p, ticket)];
+    endtask
+
+    task automatic translate(int p, logic [15:0] ctx, logic [35:0] vpn, output int latency,
+                             input int limit = 3000, input bit measure = 1'b0);
+        int ticket;
+        logic [11:0] offset;
+        offset = 12'(rng.below(1024) * 4);
+        ticket = request(p, ctx, {vpn, offset}, measure);
+        wait_ticket(p, ticket, limit, latency);
+    endtask
+
+    function automatic bit port_idle(int p);
+        return !presenting[p] && directed[p].size() == 0 && pending[p].size() == 0;
+    endfunction
+
+    task automatic quiesce(int limit = 20000);
+        longint start;
+        bit     idle;
+        for (int p = 0; p < 4; p++) begin
+            stream_on[p] = 1'b0;
+        end
+        start = cycle;
+        do begin
+            @(negedge clk_tbu);
+            idle = !inv_open && inv_queue.size() == 0 && !tbu_in_reset;
+            for (int p = 0; p < 4; p++) begin
+                idle = idle && port_idle(p);
+            end
+            if (cycle - start > limit) begin
+                fail("the block did not drain");
+                return;
+            end
+        end while (!idle);
+    endtask
+
+    task automatic set_traffic(int valid_pct, int ready_pct);
+        for (int p = 0; p < 4; p++) begin
+            valid_percent[p] = valid_pct;
+            rsp_ready_percent[p] = ready_pct;
+        end
+    endtask
+
+    function automatic logic [35:0] stream_start(int p, int s);
+        return (36'(p) << 24) | (36'(s) << 18) | (36'(rng.below(256)) << 4) | 36'(rng.below(16));
+    endfunction
+
+    // Invalidations and table changes
+    function automatic int begin_invalidation();
+        return reference.tables.open_invalidation();
+    endfunction
+
+    function automatic void raise_invalidation(int id, int op, logic [15:0] ctx, logic [35:0] vpn);
+        invalidation_t entry;
+        entry.op = op;
+        entry.ctx = ctx;
+        entry.vpn = vpn;
+        entry.id = id;
+        inv_queue.push_back(entry);
+    endfunction
+
+    function automatic int invalidate(int op, logic [15:0] ctx, logic [35:0] vpn);
+        int id;
+        id = begin_invalidation();
+        raise_invalidation(id, op, ctx, vpn);
+        return id;
+    endfunction
+
+    function automatic bit invalidation_done(int id);
+        return reference.tables.completed.exists(id);
+    endfunction
+
+    task automatic wait_invalidation(int id, int limit);
+        longint start;
+        start = cycle;
+        while (!invalidation_done(id)) begin
+            @(negedge clk_tbu);
+            if (cycle - start > limit) begin
+                fail($sformatf("invalidation %0d not complete within %0d cycles", id, limit));
+                return;
+            end
+        end
+    endtask
+
+    function automatic pfn_t fresh_frames();
+        fresh_frame = fresh_frame + 28'h10;
+        return fresh_frame;
+    endfunction
+
+    // New frames for the aligned 16-page run of vpn
+    function automatic void remap_run(int id, logic [15:0] ctx, logic [35:0] vpn);
+        logic [63:0] noise;
+        noise = rng.next();
+        reference.tables.remap_run(ctx, vpn, 4, fresh_frames(), noise[7:0], id);
+    endfunction
+
+    // One page gets its own descriptor. The rest of its 16-page block keeps its
+    // frames but is described page by page, because the run is broken.
+    function automatic void remap_page(int id, logic [15:0] ctx, logic [35:0] vpn,
+                                       logic [63:0] descriptor);
+        logic [35:0] first;
+        logic [63:0] old;
+        first = {vpn[35:4], 4'h0};
+        for (int k = 0; k < 16; k++) begin
+            old = reference.tables.descriptor(ctx, first + 36'(k));
+            if (old[0]) begin
+                old[3:1] = 3'd0;
+                reference.tables.set_descriptor(ctx, first + 36'(k), old, id);
+            end
+        end
+        reference.tables.set_descriptor(ctx, vpn, descriptor, id);
+    endfunction
+
+    // A page invalidation covers the whole run only when the page is described as
+    // part of a 16-page run. Otherwise only the page itself gets new frames.
+    function automatic void remap_under_page_invalidation(int id, logic [15:0] ctx,
+                                                          logic [35:0] vpn);
+        logic [63:0] current;
+        current = reference.tables.descriptor(ctx, vpn);
+        if (current[0] && current[3:1] == 3'd4) begin
+            remap_run(id, ctx, vpn);
+        end else begin
+            remap_page(id, ctx, vpn, fresh_page_descriptor());
+        end
+    endfunction
+
+    function automatic logic [63:0] fresh_page_descriptor();
+        logic [63:0] noise;
+        noise = rng.next();
+        return make_descriptor(1'b1, 0, noise[7:0], fresh_frames() + 28'(noise[11:8]), 24'h0);
+    endfunction
+
+    function automatic logic [63:0] fault_descriptor();
+        logic [63:0] noise;
+        noise = rng.next();
+        return {noise[63:1], 1'b0};
+    endfunction
+
+    // Resets
+    // The integration notes ask for 16 cycles of reset with the clock running
+    task automatic pulse_tbu_reset(int edges);
+        if (edges < 16) begin
+            edges = 16;
+        end
+        @(posedge clk_tbu);
+        #(tbu_period * real'(rng.range(10, 90)) / 100.0);
+        valid_through_reset = rng.chance(50);
+        rst_tbu_n = 1'b0;
+        tbu_reset_changed = $realtime;
+        repeat (edges) @(posedge clk_tbu);
+        #(tbu_period * real'(rng.range(10, 90)) / 100.0);
+        rst_tbu_n = 1'b1;
+        tbu_reset_changed = $realtime;
+    endtask
+
+    task automatic pulse_fab_reset(int edges);
+        if (edges < 16) begin
+            edges = 16;
+        end
+        @(posedge clk_fab);
+        #(fab_period * real'(rng.range(10, 90)) / 100.0);
+        rst_fab_n = 1'b0;
+        repeat (edges) @(posedge clk_fab);
+        #(fab_period * real'(rng.range(10, 90)) / 100.0);
+        rst_fab_n = 1'b1;
+    endtask
+
+    // Register access
+    function automatic int ahb_push(logic [11:0] address, bit write, logic [31:0] wdata,
+                                    logic [2:0] size = 3'd2, int gap = 0, bit unchecked = 1'b0);
+        ahb_command_t command;
+        command.address = address;
+        command.write = write;
+        command.size = size;
+        command.wdata = wdata;
+        command.id = ahb_next_id;
+        command.gap = gap;
+        command.unchecked = unchecked;
+        command.start = 0.0;
+        ahb_next_id++;
+        ahb_queue.push_back(command);
+        return command.id;
+    endfunction
+
+    task automatic ahb_wait(int id, output logic [31:0] rdata, output int resp);
+        longint start;
+        start = fab_cycle;
+        while (!ahb_resp.exists(id)) begin
+            @(negedge clk_fab);
+            if (fab_cycle - start > 2000) begin
+                fail($sformatf("AHB transfer %0d not answered within 2000 clk_fab cycles", id));
+                resp = AHB_ABORTED;
+                rdata = 32'h0;
+                return;
+            end
+        end
+        resp = ahb_resp[id];
+        rdata = ahb_rdata[id];
+    endtask
+
+    task automatic ahb_transfer(logic [11:0] address, bit write, logic [31:0] wdata,
+                                output logic [31:0] rdata, output int resp,
+                                input logic [2:0] size = 3'd2);
+        ahb_wait(ahb_push(address, write, wdata, size, rng.below(3)), rdata, resp);
+    endtask
+
+    task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+        logic [31:0] rdata;
+        int          resp;
+        ahb_transfer(address, 1'b1, data, rdata, resp);
+    endtask
+
+    task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+        int resp;
+        ahb_transfer(address, 1'b0, 32'h0, data, resp);
+    endtask
+
+    task automatic wait_tbu_running(int limit = 400);
+        logic [31:0] status;
+        for (int i = 0; i < limit; i++) begin
+            ahb_read(ADDR_STATUS, status);
+            if (status[0]) begin
+                return;
+            end
+        end
+        fail("STATUS.TBU_RUN did not rise");
+    endtask
+
+    task automatic write_range_entry(int slice, int entry, logic [35:0] base, logic [35:0] limit,
+                                     pfn_t pfn, logic [15:0] ctx, logic [7:0] attr, bit valid);
+        ahb_write(entry_register(slice, entry, OFFSET_RCTRL), 32'h0);
+        ahb_write(entry_register(slice, entry, OFFSET_RBASE), base[31:0]);
+        ahb_write(entry_register(slice, entry, OFFSET_RBASEH), {28'h0, base[35:32]});
+        ahb_write(entry_register(slice, entry, OFFSET_RLIM), limit[31:0]);
+        ahb_write(entry_register(slice, entry, OFFSET_RLIMH), {28'h0, limit[35:32]});
+        ahb_write(entry_register(slice, entry, OFFSET_RPFN), {4'h0, pfn});
+        ahb_write(entry_register(slice, entry, OFFSET_RCTX), {8'h0, attr, ctx});
+        ahb_write(entry_register(slice, entry, OFFSET_RCTRL), {31'h0, valid});
+    endtask
+
+    // CXLAT counts every response transferred since the clk_tbu reset
+    task automatic check_counters();
+        logic [31:0] value;
+        for (int s = 0; s < 4; s++) begin
+            ahb_read(slice_register(s, OFFSET_CXLAT), value);
+            if (value !== 32'(transfers[s])) begin
+                fail($sformatf("CXLAT of slice %0d reads %0d, %0d responses were transferred",
+                               s, value, transfers[s]));
+            end
+        end
+    endtask
+
+    // Throughput window
+    task automatic measure_window(int cycles, output real lowest, output real rates [4]);
+        longint start;
+        for (int p = 0; p < 4; p++) begin
+            window_transfers[p] = 0;
+        end
+        window_open = 1'b1;
+        start = cycle;
+        wait_tbu(cycles);
+        window_open = 1'b0;
+        lowest = 1.0e9;
+        for (int p = 0; p < 4; p++) begin
+            rates[p] = real'(window_transfers[p]) / real'(cycle - start);
+            if (rates[p] < lowest) begin
+                lowest = rates[p];
+            end
+        end
+        note($sformatf("window of %0d cycles: %0.3f %0.3f %0.3f %0.3f transfers per cycle",
+                       cycle - start, rates[0], rates[1], rates[2], rates[3]));
+    endtask
+
+    // Workload invalidations, mostly single pages
+    task automatic background_invalidations(int low, int high);
+        int          kind;
+        int          p;
+        int          s;
+        int          id;
+        logic [15:0] ctx;
+        logic [35:0] vpn;
+        logic [63:0] noise;
+        while (!stop_background) begin
+            wait_tbu(rng.range(low, high));
+            if (stop_background) begin
+                break;
+            end
+            kind = rng.below(100);
+            p = rng.below(4);
+            s = rng.below(streams[p].count());
+            ctx = streams[p].ctx[s];
+            vpn = streams[p].page_of(s);
+            noise = rng.next();
+            if (kind < 45) begin
+                void'(invalidate(INV_PAGE, 16'h0FFF, noise[35:0]));
+            end else if (kind < 70) begin
+                void'(invalidate(INV_PAGE, ctx, vpn - 36'd40));
+            end else if (kind < 75) begin
+                void'(invalidate(INV_CONTEXT, 16'h0FFE, 36'h0));
+            end else begin
+                vpn = vpn + 36'(rng.below(48));
+                id = begin_invalidation();
+                remap_under_page_invalidation(id, ctx, vpn);
+                raise_invalidation(id, INV_PAGE, ctx, vpn);
+            end
+        end
+    endtask
+
+    task automatic start_streams(int p, logic [15:0] ctx_base, int count, int per_page);
+        streams[p].clear();
+        for (int s = 0; s < count; s++) begin
+            streams[p].add(ctx_base + 16'(16 * p) + 16'(s % 2), stream_start(p, s), per_page);
+        end
+        stream_on[p] = 1'b1;
+    endtask
+
+    // Quiet hit latency, one request at a time to pages already translated
+    task automatic hit_latency_port(int p, logic [15:0] ctx, logic [35:0] first);
+        int latency;
+        for (int k = 0; k < 12; k++) begin
+            translate(p, ctx, first + 36'(k), latency);
+        end
+        wait_tbu(20);
+        for (int pass = 0; pass < 3; pass++) begin
+            for (int k = 0; k < 12; k++) begin
+                translate(p, ctx, first + 36'(k), latency, 200, 1'b1);
+                wait_tbu(rng.range(8, 14));
+            end
+        end
+    endtask
+
+    task automatic hit_latency_phase(logic [15:0] ctx_base);
+        fork
+            hit_latency_port(0, ctx_base, 36'h00_0800_0000);
+            hit_latency_port(1, ctx_base + 16'd16, 36'h00_0900_0000);
+            hit_latency_port(2, ctx_base + 16'd32, 36'h00_0A00_0000);
+            hit_latency_port(3, ctx_base + 16'd48, 36'h00_0B00_0000);
+        join
+    endtask
+
+    // Runs
+
+    // Sustained workload with throughput and quiet hit latency
+    task automatic test_workload();
+        realtime window_start;
+        realtime window_end;
+        real lowest;
+        real rates [4];
+        watchdog_limit = 45000.0 * tbu_period;
+        for (int p = 0; p < 4; p++) begin
+            start_streams(p, 16'h0100, workload_streams, requests_per_page);
+        end
+        set_traffic(100, 100);
+        stop_background = 1'b0;
+        fork
+            background_invalidations(1000, 2000);
+        join_none
+        wait_tbu(3000);
+        window_start = $realtime;
+        measure_window(12000, lowest, rates);
+        window_end = $realtime;
+        stop_background = 1'b1;
+        quiesce();
+        hit_latency_phase(16'h0100);
+        $display("FIGURE window_start_ns %0.1f", window_start);
+        $display("FIGURE window_end_ns %0.1f", window_end);
+        $display("FIGURE translations_per_cycle_min %0.3f", lowest);
+        $display("FIGURE hit_latency_max_cycles %0d", latency_max);
+        note($sformatf("%0d quiet hits, latency %0d to %0d cycles", latency_count, latency_min,
+                       latency_max));
+        if (lowest < 0.9) begin
+            fail($sformatf("lowest port throughput %0.3f is below 0.9", lowest));
+        end
+        if (latency_count == 0 || latency_max > 6) begin
+            fail($sformatf("hit latency %0d cycles is above 6", latency_max));
+        end
+    endtask
+
+    // 4 KB mappings at 12 streams, then an invalidation burst to another context
+    task automatic test_fragmented();
+        real    lowest;
+        real    burst;
+        real    rates [4];
+        longint done_before;
+        watchdog_limit = 30000.0 * tbu_period;
+        for (int p = 0; p < 4; p++) begin
+            reference.tables.add_region(16'h0200 + 16'(16 * p), 36'h0, DEFAULT_LAST, 1'b1, 1'b1, 0,
+                                        8'h21);
+            reference.tables.add_region(16'h0201 + 16'(16 * p), 36'h0, DEFAULT_LAST, 1'b1, 1'b1, 0,
+                                        8'h22);
+            start_streams(p, 16'h0200, 12, requests_per_page);
+        end
+        set_traffic(100, 100);
+        stop_background = 1'b0;
+        fork
+            background_invalidations(1000, 2000);
+        join_none
+        wait_tbu(2000);
+        measure_window(6000, lowest, rates);
+        stop_background = 1'b1;
+        quiesce();
+
+        for (int p = 0; p < 4; p++) begin
+            start_streams(p, 16'h0280, 8, requests_per_page);
+        end
+        wait_tbu(1500);
+        done_before = inv_completed.size();
+        fork
+            measure_window(6000, burst, rates);
+            begin
+                for (int i = 0; i < 300; i++) begin
+                    logic [63:0] noise;
+                    noise = rng.next();
+                    if (inv_queue.size() == 0) begin
+                        void'(invalidate(INV_PAGE, 16'h0FFF, noise[35:0]));
+                    end
+                    wait_tbu(20);
+                end
+            end
+        join
+        note($sformatf("%0d invalidations completed in the burst window",
+                       inv_completed.size() - done_before));
+        quiesce();
+        $display("FIGURE translations_per_cycle_fragmented %0.3f", lowest);
+        $display("FIGURE translations_per_cycle_inv_burst %0.3f", burst);
+    endtask
+
+    // One-bank hammer: pages 4k apart share bank 0 and miss the micro-TLB
+    task automatic test_bank();
+        logic [15:0] ctx;
+        logic [35:0] base;
+        logic [35:0] page;
+        int          latency;
+        int          ticket;
+        int          id;
+        int          start;
+        int          worst;
+        real         lowest;
+        real         rates [4];
+        watchdog_limit = 40000.0 * tbu_period;
+        ctx = 16'h0310;
+        base = 36'h0_0001_0000;
+        for (int k = 0; k < 16; k++) begin
+            translate(0, ctx, base + 36'(4 * k), latency);
+        end
+        streams[0].clear();
+        streams[0].add_cycle(ctx, base, 4 * 4096 + 64, 64);
+        stream_on[0] = 1'b1;
+        valid_percent[0] = 100;
+        rsp_ready_percent[0] = 100;
+        wait_tbu(200);
+
+        // Demand misses in the hammered bank
+        for (int i = 0; i < 4; i++) begin
+            page = base + 36'h400 + 36'(64 * i);
+            ticket = request(0, ctx, {page, 12'h010});
+            wait_ticket(0, ticket, 400, latency);
+            note($sformatf("miss in the hammered bank answered after %0d cycles", latency));
+            wait_tbu(50);
+        end
+
+        // Page invalidations with new frames for hammered pages, then "all" and context
+        for (int i = 0; i < 3; i++) begin
+            id = begin_invalidation();
+            remap_run(id, ctx, base + 36'(4 * (3 + i)));
+            raise_invalidation(id, INV_PAGE, ctx, base + 36'(4 * (3 + i)));
+            start = int'(cycle);
+            wait_invalidation(id, 800);
+            note($sformatf("page invalidation under the hammer took %0d cycles", cycle - start));
+            wait_tbu(100);
+        end
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        start = int'(cycle);
+        wait_invalidation(id, 800);
+        note($sformatf("invalidate all under the hammer took %0d cycles", cycle - start));
+        wait_tbu(200);
+        id = invalidate(INV_CONTEXT, ctx, 36'h0);
+        start = int'(cycle);
+        wait_invalidation(id, 8000);
+        note($sformatf("context invalidation under the hammer took %0d cycles", cycle - start));
+        wait_tbu(200);
+        measure_window(1500, lowest, rates);
+        $display("FIGURE translations_per_cycle_bank_hammer %0.3f", rates[0]);
+
+        // Fill in flight to the hammered bank when an invalidation arrives
+        for (int op = 0; op < 3; op++) begin
+            for (int delay = 0; delay < 6; delay++) begin
+                logic [15:0] fill_ctx;
+                page_key_t   key;
+                int          answered;
+                fill_ctx = (op == INV_CONTEXT) ? 16'h0311 : ctx;
+                page = base + 36'h1000 + 36'(64 * (op * 8 + delay));
+                key = page_key(fill_ctx, page);
+                answered = walks_answered.exists(key) ? walks_answered[key] : 0;
+                ticket = request(0, fill_ctx, {page, 12'h020});
+                start = int'(cycle);
+                while ((walks_answered.exists(key) ? walks_answered[key] : 0) == answered
+                       && cycle - start < 600) begin
+                    @(negedge clk_tbu);
+                end
+                wait_tbu(delay);
+                id = begin_invalidation();
+                remap_page(id, fill_ctx, page, fresh_page_descriptor());
+                raise_invalidation(id, op, fill_ctx, page);
+                wait_invalidation(id, (op == INV_CONTEXT) ? 8000 : 1500);
+                wait_ticket(0, ticket, 2000, latency);
+                translate(0, fill_ctx, page, latency, 2000);
+            end
+        end
+        quiesce();
+
+        // Demand joins a prefetch walk in slice 0 while slices 1 to 3 keep their
+        // walk slots full of demand misses
+        for (int p = 1; p < 4; p++) begin
+            reference.tables.add_region(16'h0330 + 16'(p), 36'h0, DEFAULT_LAST, 1'b1, 1'b1, 0, 8'h33);
+            streams[p].clear();
+            for (int s = 0; s < 4; s++) begin
+                streams[p].add_scatter(16'h0330 + 16'(p), 36'(p) << 24, 1 << 20);
+            end
+            stream_on[p] = 1'b1;
+            valid_percent[p] = 100;
+            rsp_ready_percent[p] = 100;
+        end
+        reference.tables.add_region(16'h0320, 36'h0, DEFAULT_LAST, 1'b1, 1'b1, 0, 8'h32);
+        wait_tbu(300);
+        worst = 0;
+        for (int i = 0; i < 6; i++) begin
+            page = 36'h0_0005_0000 + 36'(256 * i);
+            for (int k = 0; k < 3; k++) begin
+                void'(request(0, 16'h0320, {page + 36'(k), 12'h0}));
+            end
+            ticket = request(0, 16'h0320, {page + 36'd3, 12'h0}, 1'b0, 4 * i);
+            wait_ticket(0, ticket, 2000, latency);
+            if (latency > worst) begin
+                worst = latency;
+            end
+        end
+        note($sformatf("demand joining a prefetch walk: at most %0d cycles", worst));
+        quiesce();
+    endtask
+
+    // Invalidation ordering against waiting responses and walks
+    task automatic test_invalidate();
+        logic [15:0] ctx;
+        logic [35:0] page;
+        logic [35:0] other;
+        int          latency;
+        int          ticket;
+        int          tickets [$];
+        int          id;
+        page_key_t   key;
+
+        watchdog_limit = 40000.0 * tbu_period;
+
+        // 16 hits wait with rsp_ready low across a page invalidation
+        ctx = 16'h0410;
+        page = 36'h0_0002_0005;
+        translate(1, ctx, page, latency);
+        rsp_hold[1] = 1'b1;
+        wait_tbu(4);
+        for (int i = 0; i < 18; i++) begin
+            void'(request(1, ctx, {page, 12'(i * 64)}));
+        end
+        wait_tbu(60);
+        if (pending[1].size() != 16) begin
+            fail($sformatf("m1 holds %0d requests with rsp_ready low, 16 expected",
+                           pending[1].size()));
+        end
+        id = begin_invalidation();
+        remap_run(id, ctx, page);
+        raise_invalidation(id, INV_PAGE, ctx, page);
+        inv_limit = 100000;
+        wait_tbu(400);
+        if (invalidation_done(id)) begin
+            fail("invalidation completed while 16 responses looked up before it were waiting");
+        end
+        rsp_hold[1] = 1'b0;
+        wait_invalidation(id, 1000);
+        inv_limit = 4000;
+        translate(1, ctx, page, latency);
+
+        // Requests in E1 to E4 at the clear: a stream over ten pages, so that most
+        // lookups read a bank
+        ctx = 16'h0420;
+        page = 36'h0_0003_0000;
+        streams[2].clear();
+        streams[2].add_cycle(ctx, page, 5 * 4096 + 128, 50);
+        stream_on[2] = 1'b1;
+        valid_percent[2] = 100;
+        rsp_ready_percent[2] = 100;
+        wait_tbu(300);
+        for (int i = 0; i < 8; i++) begin
+            wait_tbu(40 + i);
+            id = begin_invalidation();
+            remap_run(id, ctx, page);
+            raise_invalidation(id, INV_PAGE, ctx, page + 36'(i % 3));
+            wait_invalidation(id, 1500);
+        end
+        stream_on[2] = 1'b0;
+        quiesce();
+
+        // Miss at the head with the buffer filling behind it
+        ctx = 16'h0430;
+        other = 36'h0_0004_0002;
+        page = 36'h0_0004_0100;
+        translate(3, ctx, other, latency);
+        for (int round = 0; round < 2; round++) begin
+            key = page_key(ctx, page + 36'(round));
+            tcu_hold[key] = 1'b1;
+            rsp_hold[3] = (round == 1);
+            stall_limit = 100000;
+            void'(request(3, ctx, {page + 36'(round), 12'h0}));
+            for (int i = 0; i < 20; i++) begin
+                void'(request(3, ctx, {other, 12'(i * 8)}));
+            end
+            wait_tbu(100);
+            if (pending[3].size() != 16) begin
+                fail($sformatf("m3 took %0d requests behind a miss, 16 expected",
+                               pending[3].size()));
+            end
+            tcu_hold.delete(key);
+            wait_tbu(150);
+            rsp_hold[3] = 1'b0;
+            stall_limit = 3000;
+            quiesce();
+        end
+
+        // A 16-page run, two of its pages cached, one remapped and invalidated
+        ctx = 16'h0440;
+        translate(0, ctx, 36'h104, latency);
+        translate(0, ctx, 36'h105, latency);
+        id = begin_invalidation();
+        remap_page(id, ctx, 36'h105, fresh_page_descriptor());
+        raise_invalidation(id, INV_PAGE, ctx, 36'h105);
+        wait_invalidation(id, 1500);
+        translate(0, ctx, 36'h104, latency);
+        translate(0, ctx, 36'h104, latency);
+        translate(0, ctx, 36'h106, latency);
+        translate(0, ctx, 36'h105, latency);
+        for (int k = 0; k < 16; k++) begin
+            translate(0, ctx, 36'h100 + 36'(k), latency);
+        end
+
+        // A page inside a 16-page run is invalidated while a stream prefetches
+        // through the run towards it
+        ctx = 16'h0470;
+        for (int i = 0; i < 4; i++) begin
+            page = 36'h0_0009_0000 + 36'(i * 64);
+            streams[3].clear();
+            streams[3].add(ctx, page, 4);
+            stream_on[3] = 1'b1;
+            valid_percent[3] = 100;
+            rsp_ready_percent[3] = 100;
+            while (streams[3].page_of(0) < page + 36'd4 + 36'(i)) begin
+                @(negedge clk_tbu);
+            end
+            id = begin_invalidation();
+            remap_page(id, ctx, page + 36'd8, fresh_page_descriptor());
+            raise_invalidation(id, INV_PAGE, ctx, page + 36'd8);
+            wait_invalidation(id, 1500);
+            while (streams[3].page_of(0) < page + 36'd20) begin
+                @(negedge clk_tbu);
+            end
+            stream_on[3] = 1'b0;
+            quiesce();
+            translate(3, ctx, page + 36'd8, latency);
+        end
+
+        // Demands to the invalidated page from every port throughout the scan
+        ctx = 16'h0480;
+        page = 36'h0_000A_0007;
+        for (int p = 0; p < 4; p++) begin
+            streams[p].clear();
+            streams[p].add_cycle(ctx, page, 64, 1);
+            streams[p].add_cycle(ctx, page + 36'd1, 64, 1);
+            stream_on[p] = 1'b1;
+            valid_percent[p] = 100;
+            rsp_ready_percent[p] = 90;
+        end
+        for (int i = 0; i < 6; i++) begin
+            wait_tbu(150);
+            id = begin_invalidation();
+            if (i % 2 == 0) begin
+                remap_under_page_invalidation(id, ctx, page);
+                raise_invalidation(id, INV_PAGE, ctx, page);
+            end else begin
+                remap_page(id, ctx, page, fresh_page_descriptor());
+                raise_invalidation(id, (i == 3) ? INV_CONTEXT : INV_PAGE, ctx, page);
+            end
+            wait_invalidation(id, 2000);
+        end
+        wait_tbu(150);
+        quiesce();
+
+        // Context invalidation around the walk of a new demand
+        for (int offset = -2; offset <= 4; offset++) begin
+            int answered;
+            ctx = 16'h0458 + 16'(offset);
+            page = 36'h0_0006_0000 + 36'(offset + 2);
+            key = page_key(ctx, page);
+            tcu_hold[key] = 1'b1;
+            ticket = request(1, ctx, {page, 12'h0});
+            while (!walks_seen.exists(key)) begin
+                @(negedge clk_tbu);
+            end
+            if (offset < 0) begin
+                id = begin_invalidation();
+                remap_run(id, ctx, page);
+                raise_invalidation(id, INV_CONTEXT, ctx, 36'h0);
+                wait_tbu(-offset * 10);
+                tcu_hold.delete(key);
+            end else begin
+                answered = walks_answered.exists(key) ? walks_answered[key] : 0;
+                tcu_hold.delete(key);
+                while ((walks_answered.exists(key) ? walks_answered[key] : 0) == answered) begin
+                    @(negedge clk_tbu);
+                end
+                wait_tbu(offset);
+                id = begin_invalidation();
+                remap_run(id, ctx, page);
+                raise_invalidation(id, INV_CONTEXT, ctx, 36'h0);
+            end
+            wait_invalidation(id, 2000);
+            wait_ticket(1, ticket, 2000, latency);
+            translate(1, ctx, page, latency);
+            translate(1, ctx, page + 36'd1, latency);
+        end
+
+        // Invalidation covering the walk of the head request, with a hit behind it
+        for (int variant = 0; variant < 2; variant++) begin
+            ctx = 16'h0460 + 16'(variant);
+            other = 36'h0_0007_0003;
+            page = 36'h0_0007_0040;
+            translate(2, ctx, other, latency);
+            key = page_key(ctx, page);
+            tcu_hold[key] = 1'b1;
+            tickets.delete();
+            tickets.push_back(request(2, ctx, {page, 12'h0}));
+            tickets.push_back(request(2, ctx, {other, 12'h0}));
+            while (!walks_seen.exists(key)) begin
+                @(negedge clk_tbu);
+            end
+            id = begin_invalidation();
+            remap_run(id, ctx, page);
+            raise_invalidation(id, (variant == 0) ? INV_PAGE : INV_CONTEXT, ctx, page);
+            wait_tbu(30);
+            tcu_hold.delete(key);
+            wait_invalidation(id, 2000);
+            foreach (tickets[i]) begin
+                wait_ticket(2, tickets[i], 2000, latency);
+            end
+            translate(2, ctx, page, latency);
+        end
+        quiesce();
+    endtask
+
+    // Run jump, shared misses, faults, odd descriptors and unknown IDs
+    task automatic test_cases();
+        logic [15:0] ctx;
+        logic [35:0] page;
+        int          latency;
+        int          walks_before;
+        int          tickets [4];
+        page_key_t   key;
+        watchdog_limit = 30000.0 * tbu_period;
+
+        // A run filled by a demand for 0x100, then a jump to 0x107
+        ctx = 16'h0510;
+        translate(0, ctx, 36'h100, latency);
+        wait_tbu(30);
+        translate(0, ctx, 36'h107, latency, 3000, 1'b0);
+        $display("FIGURE run_jump_latency_cycles %0d", latency);
+
+        // Four slices miss on one page in the same cycle
+        reference.tables.add_region(16'h0521, 36'h0, DEFAULT_LAST, 1'b1, 1'b1, 0, 8'h52);
+        for (int i = 0; i < 8; i++) begin
+            ctx = (i % 2 == 0) ? 16'h0520 : 16'h0521;
+            page = 36'h0_0008_0000 + 36'(37 * i);
+            for (int p = 0; p < 4; p++) begin
+                tickets[p] = request(p, ctx, {page, 12'(p * 16)});
+            end
+            for (int p = 0; p < 4; p++) begin
+                wait_ticket(p, tickets[p], 2000, latency);
+            end
+        end
+
+        // Faults are answered with zero fields and walked every time
+        ctx = 16'h0530;
+        reference.tables.add_region(16'h0531, 36'h1000, 36'h100F, 1'b0, 1'b0, 0, 8'h53);
+        for (int i = 0; i < 4; i++) begin
+            ctx = (i < 2) ? 16'h0530 : 16'h0531;
+            page = (i < 2) ? 36'h4_0000_0000 + 36'(i * 3) : 36'h1000 + 36'(i * 5);
+            key = page_key(ctx, page);
+            translate(1, ctx, page, latency);
+            walks_before = walks_seen.exists(key) ? walks_seen[key] : 0;
+            wait_tbu(20);
+            translate(1, ctx, page, latency);
+            if ((walks_seen.exists(key) ? walks_seen[key] : 0) <= walks_before) begin
+                fail($sformatf("second request to faulting page %09h was not walked", page));
+            end
+        end
+        translate(1, 16'h0531, 36'h0FFF, latency);
+        translate(1, 16'h0531, 36'h1010, latency);
+
+        // RUN values 5 to 7 mean a single page, and reserved bits are ignored
+        reference.tables.add_region(16'h0540, 36'h2000, 36'h201F, 1'b1, 1'b1, 5, 8'h54);
+        reference.tables.add_region(16'h0540, 36'h2020, 36'h203F, 1'b1, 1'b1, 6, 8'h55);
+        reference.tables.add_region(16'h0540, 36'h2040, 36'h205F, 1'b1, 1'b1, 7, 8'h56);
+        reference.tables.add_region(16'h0550, 36'h0, DEFAULT_LAST, 1'b1, 1'b0, 4, 8'h57, 1'b1);
+        streams[2].clear();
+        streams[2].add_cycle(16'h0540, 36'h2000, 1024, 96);
+        streams[3].clear();
+        streams[3].add(16'h0550, 36'h0_0009_0000, 4);
+        for (int p = 2; p < 4; p++) begin
+            stream_on[p] = 1'b1;
+            valid_percent[p] = 80;
+            rsp_ready_percent[p] = 80;
+        end
+
+        // Responses for IDs that are not outstanding are dropped. Each reuses the ID
+        // of a walk answered a short time ago, and that page is then translated on
+        // every port, so a response taken for the old walk would show.
+        for (int i = 0; i < 40; i++) begin
+            walk_t fake;
+            wait_tbu(rng.range(5, 40));
+            if (recent.size() == 0) begin
+                continue;
+            end
+            fake = recent[rng.below(recent.size())];
+            fake.descriptor = make_descriptor(1'b1, 4, 8'hEE, 28'hDEAD000, 24'h0);
+            bogus.push_back(fake);
+            wait_tbu(4);
+            for (int p = 0; p < 2; p++) begin
+                void'(request(p, fake.ctx, {fake.vpn, 12'h0}));
+            end
+        end
+        wait_tbu(500);
+        quiesce();
+    endtask
+
+    // Range table rules, RANGE_EN and rewrites under traffic
+    task automatic test_range();
+        logic [15:0] ctx;
+        logic [31:0] value;
+        int          latency;
+        watchdog_limit = 60000.0 * tbu_period;
+        ctx = 16'h0600;
+        write_range_entry(2, 0, 36'h0_0004_0000, 36'h0_0004_00FF, 28'h0ABCD00, ctx, 8'h5A, 1'b1);
+        write_range_entry(2, 1, 36'h0_0004_0080, 36'h0_0004_01FF, 28'h0123400, ctx, 8'hA5, 1'b1);
+        write_range_entry(2, 2, 36'h0_0004_0000, 36'h0_0004_01FF, 28'h0777000, 16'h0601, 8'h11,
+                          1'b1);
+        write_range_entry(2, 3, 36'hA_0000_0000, 36'hA_0000_0010, 28'hFFFFFF8, ctx, 8'h33, 1'b1);
+        write_range_entry(2, 4, 36'h0_0004_0300, 36'h0_0004_02FF, 28'h0100000, ctx, 8'h44, 1'b1);
+        write_range_entry(2, 7, 36'h0_0004_0400, 36'h0_0004_0400, 28'h0200000, ctx, 8'h77, 1'b1);
+        write_range_entry(0, 5, 36'h0_0004_0000, 36'h0_0004_00FF, 28'h0300000, 16'h0602, 8'h66,
+                          1'b1);
+
+        // Quiet range hits take the hit path
+        for (int i = 0; i < 4; i++) begin
+            translate(2, ctx, 36'h0_0004_0010 + 36'(i), latency, 200);
+            if (latency > 6) begin
+                fail($sformatf("range hit latency %0d cycles", latency));
+            end
+            wait_tbu(10);
+        end
+
+        for (int p = 0; p < 4; p += 2) begin
+            streams[p].clear();
+            streams[p].add_scatter(ctx, 36'h0_0003_FF00, 1536);
+            streams[p].add_scatter(16'h0601, 36'h0_0003_FF00, 1536);
+            streams[p].add_scatter(16'h0602, 36'h0_0003_FF00, 1536);
+            streams[p].add_scatter(ctx, 36'hA_0000_0000, 24);
+            stream_on[p] = 1'b1;
+            valid_percent[p] = 70;
+            rsp_ready_percent[p] = 80;
+        end
+        wait_tbu(1500);
+
+        // RANGE_EN off and on under traffic
+        ahb_write(slice_register(2, OFFSET_SCTRL), 32'h1);
+        wait_tbu(800);
+        ahb_write(slice_register(2, OFFSET_SCTRL), 32'h3);
+        wait_tbu(500);
+
+        // Rewrites under traffic with the valid bit cleared first
+        for (int i = 0; i < 6; i++) begin
+            logic [63:0] noise;
+            noise = rng.next();
+            write_range_entry(2, i % 2, 36'h0_0003_FF80 + 36'(noise[7:0]),
+                              36'h0_0004_0100 + 36'(noise[15:8]), 28'(noise[63:36]),
+                              (i == 3) ? 16'h0601 : ctx, noise[23:16], 1'b1);
+            wait_tbu(300);
+        end
+
+        // An entry switched off sends its pages back to the page tables
+        ahb_write(entry_register(2, 0, OFFSET_RCTRL), 32'h0);
+        ahb_write(entry_register(2, 1, OFFSET_RCTRL), 32'h0);
+        wait_tbu(600);
+        quiesce();
+        for (int e = 0; e < 8; e++) begin
+            ahb_read(entry_register(2, e, OFFSET_RBASE), value);
+            ahb_read(entry_register(2, e, OFFSET_RCTX), value);
+        end
+    endtask
+
+    // clk_tbu resets with walks outstanding, with an invalidation open and in traffic
+    task automatic test_tbu_reset();
+        logic [31:0] value;
+        int          resp;
+        int          id;
+        int          latency;
+        logic [35:0] page;
+        longint      start;
+        watchdog_limit = 50000.0 * tbu_period;
+
+        for (int p = 0; p < 4; p++) begin
+            reference.tables.add_region(16'h0700 + 16'(p), 36'h0, DEFAULT_LAST, 1'b1, 1'b1, 0, 8'h70);
+            streams[p].clear();
+            for (int s = 0; s < 3; s++) begin
+                streams[p].add_scatter(16'h0700 + 16'(p), 36'(p) << 24, 1 << 16);
+            end
+            stream_on[p] = 1'b1;
+        end
+        set_traffic(100, 100);
+        ahb_write(entry_register(1, 6, OFFSET_RBASE), 32'h1234_5678);
+        ahb_write(slice_register(3, OFFSET_SCTRL), 32'h2);
+
+        // 16 walks outstanding at the reset
+        for (int round = 0; round < 3; round++) begin
+            tcu_hold_all = 1'b1;
+            stall_limit = 100000;
+            start = cycle;
+            while (walks.size() < 16 && cycle - start < 3000) begin
+                @(negedge clk_tbu);
+            end
+            if (walks.size() != 16) begin
+                fail($sformatf("%0d walks outstanding, 16 expected", walks.size()));
+            end
+            wait_tbu(50);
+            pulse_tbu_reset(16 + round);
+            tcu_hold_all = 1'b0;
+            stall_limit = 3000;
+            @(negedge clk_tbu);
+            foreach (lost_walks[i]) begin
+                walk_t fake;
+                fake = lost_walks[i];
+                fake.descriptor = make_descriptor(1'b1, 0, 8'hEE, 28'hDEAD000 + 28'(i), 24'h0);
+                bogus.push_back(fake);
+            end
+            wait_tbu(20);
+            foreach (lost_walks[i]) begin
+                for (int p = 0; p < 4; p++) begin
+                    void'(request(p, lost_walks[i].ctx, {lost_walks[i].vpn, 12'h0}));
+                end
+            end
+            wait_tbu(600);
+        end
+
+        // Register port while clk_tbu is held in reset
+        @(posedge clk_tbu);
+        #(tbu_period * 0.4);
+        rst_tbu_n = 1'b0;
+        tbu_reset_changed = $realtime;
+        wait_fab(40);
+        ahb_transfer(entry_register(1, 6, OFFSET_RBASE), 1'b0, 32'h0, value, resp);
+        ahb_transfer(entry_register(1, 6, OFFSET_RBASE), 1'b1, 32'hFFFF_0000, value, resp);
+        ahb_transfer(slice_register(0, OFFSET_CXLAT), 1'b0, 32'h0, value, resp);
+        ahb_transfer(ADDR_STATUS, 1'b0, 32'h0, value, resp);
+        ahb_transfer(ADDR_ID, 1'b0, 32'h0, value, resp);
+        #(tbu_period * 0.3);
+        rst_tbu_n = 1'b1;
+        tbu_reset_changed = $realtime;
+        wait_tbu_running();
+        wait_fab(20);
+        ahb_read(entry_register(1, 6, OFFSET_RBASE), value);
+        ahb_read(slice_register(3, OFFSET_SCTRL), value);
+        wait_tbu(300);
+
+        // Reset while an invalidation is open
+        set_traffic(100, 70);
+        for (int k = 0; k < 6; k++) begin
+            page = 36'h0_000A_0000 + 36'(k * 32);
+            for (int p = 0; p < 4; p++) begin
+                start_streams(p, 16'h0710, 4, 4);
+            end
+            wait_tbu(400);
+            id = begin_invalidation();
+            remap_run(id, 16'h0711, streams[0].page_of(1));
+            raise_invalidation(id, (k % 2 == 0) ? INV_PAGE : INV_CONTEXT, 16'h0711,
+                               streams[0].page_of(1));
+            while (!inv_open) begin
+                @(negedge clk_tbu);
+            end
+            wait_tbu(k);
+            pulse_tbu_reset(16);
+            if (invalidation_done(id)) begin
+                note($sformatf("invalidation %0d completed before the reset", id));
+            end
+            wait_invalidation(id, 3000);
+            wait_tbu(200);
+        end
+
+        // Resets at random points of mixed traffic
+        for (int k = 0; k < 4; k++) begin
+            for (int p = 0; p < 4; p++) begin
+                start_streams(p, 16'h0720, 6, 1 + rng.below(8));
+            end
+            set_traffic(60 + rng.below(41), 50 + rng.below(51));
+            fork
+                background_invalidations(100, 300);
+            join_none
+            stop_background = 1'b0;
+            wait_tbu(rng.range(300, 900));
+            pulse_tbu_reset(rng.range(16, 30));
+            stop_background = 1'b1;
+            wait_tbu(300);
+        end
+        quiesce();
+        translate(0, 16'h0720, 36'h0_000B_0000, latency);
+    endtask
+
+    // clk_fab reset at each phase of a register write, and in mid-traffic
+    task automatic test_fab_reset();
+        logic [11:0] target;
+        logic [11:0] bystander;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        int          id;
+        int          resp;
+        int          landed;
+        watchdog_limit = 50000.0 * tbu_period;
+        for (int p = 0; p < 4; p++) begin
+            start_streams(p, 16'h0800, 4, 4);
+        end
+        set_traffic(90, 80);
+        stop_background = 1'b0;
+        fork
+            background_invalidations(300, 900);
+        join_none
+
+        target = entry_register(3, 7, OFFSET_RBASE);
+        bystander = entry_register(3, 7, OFFSET_RLIM);
+        ahb_write(bystander, 32'h0BAD_CAFE);
+        landed = 0;
+        for (int step = 0; step < 40; step++) begin
+            old_value = 32'hA5C3_0F00 ^ 32'(step * 32'h0101_0101);
+            new_value = ~old_value;
+            ahb_write(target, old_value);
+            wait_fab(rng.range(1, 4));
+            id = ahb_push(target, 1'b1, new_value);
+            while (!(ahb_address_on && ahb_address_phase.id == id)
+                   && !(ahb_data_on && ahb_data_phase.id == id) && !ahb_resp.exists(id)) begin
+                @(negedge clk_fab);
+            end
+            #(fab_period * real'(step) / 4.0 + 0.05);
+            ahb_drive_in_reset = step % 2;
+            if (ahb_drive_in_reset) begin
+                void'(ahb_push(bystander, 1'b1, 32'hFFFF_FFFF));
+            end
+            rst_fab_n = 1'b0;
+            repeat (16) @(posedge clk_fab);
+            #(fab_period * 0.4);
+            ahb_drive_in_reset = 1'b0;
+            ahb_queue.delete();
+            id = ahb_push(target, 1'b0, 32'h0, 3'd2, 0, 1'b1);
+            rst_fab_n = 1'b1;
+            ahb_wait(id, value, resp);
+            if (value !== old_value && value !== new_value) begin
+                fail($sformatf("register write cut by the clk_fab reset left %08h (old %08h, new %08h)",
+                               value, old_value, new_value));
+            end
+            if (value === new_value) begin
+                landed++;
+            end
+            reference.registers.force_value(target, value, $realtime);
+            ahb_read(bystander, value);
+        end
+        note($sformatf("%0d of 40 writes cut by the reset landed", landed));
+
+        // Resets at random points, with the configuration kept
+        ahb_write(slice_register(1, OFFSET_SCTRL), 32'h1);
+        for (int k = 0; k < 6; k++) begin
+            fork
+                pulse_fab_reset(rng.range(16, 24));
+                begin
+                    for (int i = 0; i < 6; i++) begin
+                        ahb_read(rng.chance(50) ? ADDR_ID : slice_register(rng.below(4), OFFSET_SCTRL),
+                                 value);
+                    end
+                end
+            join
+            ahb_read(ADDR_ID, value);
+            ahb_read(slice_register(1, OFFSET_SCTRL), value);
+            ahb_read(bystander, value);
+        end
+        stop_background = 1'b1;
+        quiesce();
+    endtask
+
+    // Register map, reset values, access errors and counters
+    task automatic test_registers();
+        logic [31:0] value;
+        logic [31:0] before_walks;
+        logic [31:0] before_prefetches;
+        logic [31:0] before_used;
+        logic [11:0] address;
+        logic [11:0] bad [$];
+        int          ids [$];
+        int          resp;
+        int          latency;
+        watchdog_limit = 80000.0 * tbu_period;
+
+        // Reset values
+        ahb_read(ADDR_ID, value);
+        ahb_read(ADDR_STATUS, value);
+        for (int s = 0; s < 4; s++) begin
+            for (int offset = 0; offset < 'h100; offset += 4) begin
+                ahb_read(slice_register(s, offset), value);
+            end
+            ahb_read(slice_register(s, OFFSET_SCTRL), value);
+            for (int offset = OFFSET_CXLAT; offset <= OFFSET_CPFU; offset += 4) begin
+                ahb_read(slice_register(s, offset), value);
+                if (value !== 32'h0) begin
+                    fail($sformatf("counter %03h reads %08h after reset", slice_register(s, offset),
+                                   value));
+                end
+            end
+        end
+
+        // Read and write every configuration word
+        for (int s = 0; s < 4; s++) begin
+            for (int offset = 0; offset < 'h100; offset += 4) begin
+                if (offset % ENTRY_STRIDE == OFFSET_RCTRL) begin
+                    continue;
+                end
+                ahb_write(slice_register(s, offset), 32'hFFFF_FFFF);
+                ahb_read(slice_register(s, offset), value);
+                ahb_write(slice_register(s, offset), rng.next());
+                ahb_read(slice_register(s, offset), value);
+            end
+            ahb_write(slice_register(s, OFFSET_SCTRL), 32'hFFFF_FFFC);
+            ahb_read(slice_register(s, OFFSET_SCTRL), value);
+            ahb_write(slice_register(s, OFFSET_SCTRL), 32'h3);
+        end
+
+        // Read-only words ignore writes
+        ahb_write(ADDR_ID, 32'h0);
+        ahb_write(ADDR_STATUS, 32'h0);
+        ahb_read(ADDR_ID, value);
+        ahb_write(slice_register(2, OFFSET_CWALK), 32'hFFFF_FFFF);
+        ahb_read(slice_register(2, OFFSET_CWALK), value);
+        if (value !== 32'h0) begin
+            fail("a write changed CWALK");
+        end
+
+        // ERROR cases, back to back
+        bad = '{12'h008, 12'h00C, 12'h100, 12'h3FC, 12'h504, 12'h508, 12'h50C, 12'h520, 12'h5FC,
+                12'h904, 12'hB20, 12'hC00, 12'hFFC, 12'h001, 12'h402, 12'h403, 12'h611, 12'h006};
+        foreach (bad[i]) begin
+            ids.push_back(ahb_push(bad[i], i % 2, 32'hFFFF_FFFF));
+            ids.push_back(ahb_push(ADDR_ID, 1'b0, 32'h0));
+        end
+        for (int size = 0; size < 8; size++) begin
+            if (size != 2) begin
+                ids.push_back(ahb_push(ADDR_ID, 1'b0, 32'h0, 3'(size)));
+                ids.push_back(ahb_push(entry_register(1, 2, OFFSET_RPFN), 1'b1, 32'h0, 3'(size)));
+                ids.push_back(ahb_push(slice_register(3, OFFSET_SCTRL), 1'b0, 32'h0, 3'(size)));
+            end
+        end
+        foreach (ids[i]) begin
+            ahb_wait(ids[i], value, resp);
+        end
+        ahb_read(entry_register(1, 2, OFFSET_RPFN), value);
+
+        // Pipelined configuration traffic
+        ids.delete();
+        for (int i = 0; i < 24; i++) begin
+            address = entry_register(i % 4, 5 + i % 3, 4 * rng.below(7));
+            ids.push_back(ahb_push(address, rng.chance(50), rng.next()));
+        end
+        foreach (ids[i]) begin
+            ahb_wait(ids[i], value, resp);
+        end
+        for (int s = 0; s < 4; s++) begin
+            for (int e = 5; e < 8; e++) begin
+                for (int offset = 0; offset < ENTRY_STRIDE; offset += 4) begin
+                    ahb_read(entry_register(s, e, offset), value);
+                end
+            end
+        end
+
+        // CXLAT counts responses, not requests, so it is read with 16 requests held
+        rsp_hold[0] = 1'b1;
+        for (int i = 0; i < 20; i++) begin
+            void'(request(0, 16'h0902, {36'h0_000C_8000 + 36'(i % 3), 12'h0}));
+        end
+        wait_tbu(400);
+        ahb_read(slice_register(0, OFFSET_CXLAT), value);
+        if (value !== 32'(transfers[0])) begin
+            fail($sformatf("CXLAT reads %0d with %0d responses transferred and %0d waiting", value,
+                           transfers[0], pending[0].size()));
+        end
+        rsp_hold[0] = 1'b0;
+        quiesce();
+
+        // CWALK counts demand walks exactly with prefetch off
+        ahb_write(slice_register(1, OFFSET_SCTRL), 32'h0);
+        ahb_read(slice_register(1, OFFSET_CWALK), before_walks);
+        ahb_read(slice_register(1, OFFSET_CPFI), before_prefetches);
+        for (int i = 0; i < 10; i++) begin
+            translate(1, 16'h0900, 36'h0_000C_0000 + 36'(i * 21), latency);
+        end
+        ahb_read(slice_register(1, OFFSET_CWALK), value);
+        if (value - before_walks != 32'd10) begin
+            fail($sformatf("CWALK rose by %0d for 10 misses", value - before_walks));
+        end
+        ahb_read(slice_register(1, OFFSET_CPFI), value);
+        if (value != before_prefetches) begin
+            fail("CPFI rose with PREFETCH_EN clear");
+        end
+
+        // A stride stream with prefetch on issues prefetches that demands then use
+        ahb_write(slice_register(1, OFFSET_SCTRL), 32'h3);
+        ahb_read(slice_register(1, OFFSET_CPFI), before_prefetches);
+        ahb_read(slice_register(1, OFFSET_CPFU), before_used);
+        streams[1].clear();
+        streams[1].add(16'h0901, 36'h0_000D_0000, 4);
+        stream_on[1] = 1'b1;
+        valid_percent[1] = 100;
+        rsp_ready_percent[1] = 100;
+        wait_tbu(600);
+        quiesce();
+        ahb_read(slice_register(1, OFFSET_CPFI), value);
+        if (value == before_prefetches) begin
+            fail("CPFI did not rise on a stride stream");
+        end
+        ahb_read(slice_register(1, OFFSET_CPFU), value);
+        if (value == before_used) begin
+            fail("CPFU did not rise on a stride stream");
+        end
+    endtask
+
+    // Register traffic at several clk_fab periods and phases
+    task automatic test_crossing();
+        real         periods [4];
+        real         phases [4];
+        logic [31:0] value;
+        logic [11:0] address;
+        longint      low;
+        watchdog_limit = 120000.0 * tbu_period;
+        periods = '{1.3, 2.0, 3.7, 9.1};
+        phases = '{0.41, 1.07, 0.19, 3.3};
+        for (int p = 0; p < 4; p++) begin
+            start_streams(p, 16'h0A00, 4, 8);
+        end
+        set_traffic(80, 80);
+        for (int r = 0; r < 4; r++) begin
+            fab_period = periods[r];
+            fab_stretch = phases[r];
+            wait_fab(10);
+            note($sformatf("clk_fab period %0.2f ns", fab_period));
+            for (int i = 0; i < 30; i++) begin
+                case (rng.below(6))
+                    0: ahb_read(ADDR_ID, value);
+                    1: ahb_read(ADDR_STATUS, value);
+                    2: ahb_write(slice_register(rng.below(4), OFFSET_SCTRL), {30'h0, 1'b1, rng.chance(50)});
+                    3: begin
+                        address = entry_register(rng.below(4), 4 + rng.below(4), 4 * rng.below(7));
+                        ahb_write(address, rng.next());
+                        ahb_read(address, value);
+                    end
+                    4: begin
+                        int s;
+                        s = rng.below(4);
+                        low = transfers[s];
+                        ahb_read(slice_register(s, OFFSET_CXLAT), value);
+                        if (longint'(value) < low || longint'(value) > transfers[s]) begin
+                            fail($sformatf("CXLAT of slice %0d read %0d outside %0d to %0d", s, value,
+                                           low, transfers[s]));
+                        end
+                    end
+                    default: ahb_read(12'h100 + 12'(4 * rng.below(64)), value);
+                endcase
+            end
+        end
+        fab_period = 2.0;
+        wait_fab(10);
+        quiesce();
+    endtask
+
+    // Random mix of everything with table changes under every kind of invalidation
+    task automatic random_table_change();
+        int          p;
+        int          s;
+        int          id;
+        int          op;
+        logic [15:0] ctx;
+        logic [35:0] vpn;
+        p = rng.below(4);
+        if (streams[p].count() == 0) begin
+            return;
+        end
+        s = rng.below(streams[p].count());
+        ctx = streams[p].ctx[s];
+        vpn = streams[p].page_of(s) + 36'(rng.range(-2, 6));
+        id = begin_invalidation();
+        op = rng.below(4);
+        case (rng.below(4))
+            0: begin
+                if (op == INV_PAGE) begin
+                    remap_under_page_invalidation(id, ctx, vpn);
+                end else begin
+                    remap_run(id, ctx, vpn);
+                end
+            end
+            1: remap_page(id, ctx, vpn, fresh_page_descriptor());
+            2: remap_page(id, ctx, vpn, fault_descriptor());
+            default: ;
+        endcase
+        if (op == 0 || op == 3) begin
+            raise_invalidation(id, op, 16'h0, 36'h0);
+        end else begin
+            raise_invalidation(id, op, ctx, (op == INV_PAGE) ? vpn : 36'(rng.next()));
+        end
+    endtask
+
+    task automatic test_random();
+        longint finish_cycle;
+        int     per_page;
+        watchdog_limit = 40000.0 * tbu_period;
+        for (int p = 0; p < 4; p++) begin
+            reference.tables.add_region(16'h0B10 + 16'(16 * p), 36'h0, DEFAULT_LAST, 1'b1, 1'b1,
+                                        rng.chance(20) ? 6 : 0, 8'hB0);
+        end
+        walk_ready_percent = 70;
+        finish_cycle = cycle + 16000;
+        while (cycle < finish_cycle) begin
+            for (int p = 0; p < 4; p++) begin
+                if (rng.chance(40)) begin
+                    per_page = 1 << rng.below(5);
+                    streams[p].clear();
+                    for (int s = 0; s < rng.range(2, 12); s++) begin
+                        if (rng.chance(15)) begin
+                            streams[p].add_scatter(16'h0B00 + 16'(16 * p) + 16'(s % 2),
+                                                   stream_start(p, s), 4096);
+                        end else begin
+                            streams[p].add(16'h0B00 + 16'(16 * p) + 16'(s % 2 + 16 * rng.below(2)),
+                                           stream_start(p, s), per_page);
+                        end
+                    end
+                    stream_on[p] = 1'b1;
+                    valid_percent[p] = rng.range(30, 100);
+                    rsp_ready_percent[p] = rng.range(30, 100);
+                end
+            end
+            for (int i = 0; i < 8; i++) begin
+                wait_tbu(rng.range(50, 250));
+                if (inv_queue.size() < 2) begin
+                    random_table_change();
+                end
+                if (rng.chance(15)) begin
+                    int p;
+                    p = rng.below(4);
+                    rsp_hold[p] = 1'b1;
+                    wait_tbu(rng.range(10, 120));
+                    rsp_hold[p] = 1'b0;
+                end
+                if (rng.chance(10)) begin
+                    fork
+                        ahb_write(slice_register(rng.below(4), OFFSET_SCTRL),
+                                  {30'h0, 1'b1, rng.chance(60)});
+                    join_none
+                end
+            end
+        end
+        quiesce();
+    endtask
+
+    // Short run for the four-state simulator
+    task automatic test_xcheck();
+        int latency;
+        logic [31:0] value;
+        watchdog_limit = 20000.0 * tbu_period;
+        for (int p = 0; p < 4; p++) begin
+            translate(p, 16'h0C00, 36'h0_000E_0000 + 36'(p * 64), latency);
+            translate(p, 16'h0C00, 36'h0_000E_0000 + 36'(p * 64), latency);
+        end
+        for (int p = 0; p < 4; p++) begin
+            start_streams(p, 16'h0C10, 4, 8);
+        end
+        set_traffic(80, 80);
+        wait_tbu(500);
+        void'(invalidate(INV_PAGE, 16'h0C11, streams[1].page_of(1)));
+        wait_tbu(300);
+        ahb_read(ADDR_ID, value);
+        ahb_read(slice_register(0, OFFSET_SCTRL), value);
+        quiesce();
+    endtask
+
+    // Defaults and the first reset. Every variable is set here, because netlist
+    // runs start the bench's variables at random values.
+    task automatic initialise();
+        running = 1'b1;
+        cycle = 0;
+        fab_cycle = 0;
+        error_count = 0;
+        watchdog_limit = 100000.0;
+        fresh_frame = 28'hE000000;
+        stall_limit = 3000;
+        inv_limit = 4000;
+        walk_ready_percent = 100;
+        latency_max = 0;
+        latency_min = 1000;
+        latency_count = 0;
+        valid_through_reset = 1'b0;
+        window_open = 1'b0;
+        reference = new(tbu_period);
+        for (int p = 0; p < 4; p++) begin
+            streams[p] = new(seed * 16 + p);
+            stream_on[p] = 1'b0;
+            valid_percent[p] = 100;
+            rsp_ready_percent[p] = 100;
+            rsp_hold[p] = 1'b0;
+            presenting[p] = 1'b0;
+            presented[p].va = '0;
+            presented[p].ctx = '0;
+            presented[p].ticket = -1;
+            presented[p].delay = 0;
+            presented[p].measure = 1'b0;
+            presented[p].accept_cycle = 0;
+            presented[p].accept_time = 0.0;
+            next_ticket[p] = 0;
+            transfers[p] = 0;
+            window_transfers[p] = 0;
+            head_valid_cycle[p] = -1;
+            quiet_cycles[p] = 0;
+            refused_cycles[p] = 0;
+            rsp_waiting[p] = 1'b0;
+            rsp_waiting_fields[p] = '0;
+            m_req_valid[p] = 1'b0;
+            m_req_va[p] = '0;
+            m_req_ctx[p] = '0;
+            rsp_ready_q[p] = 1'b0;
+        end
+        answering = 1'b0;
+        answer_bogus = 1'b0;
+        answer.id = '0;
+        answer.ctx = '0;
+        answer.vpn = '0;
+        answer.due = 0;
+        answer.descriptor = '0;
+        tcu_hold_all = 1'b0;
+        walk_requests = 0;
+        walk_waiting = 1'b0;
+        walk_waiting_fields = '0;
+        inv_open = 1'b0;
+        inv_raise_cycle = 0;
+        inv_gap = 0;
+        inv_ready_before = 1'b0;
+        stop_background = 1'b0;
+        tbu_in_reset = 1'b0;
+        tbu_first_edge = 1'b0;
+        tbu_release_edges = 0;
+        tbu_reset_edges = 0;
+        tbu_checks = 1'b0;
+        fab_in_reset = 1'b0;
+        fab_first_edge = 1'b0;
+        fab_release_edges = 0;
+        fab_reset_edges = 0;
+        fab_checks = 1'b0;
+        ahb_address_on = 1'b0;
+        ahb_data_on = 1'b0;
+        ahb_back_to_back = 1'b0;
+        ahb_next_id = 0;
+        ahb_drive_in_reset = 1'b0;
+        ahb_error_first = 1'b0;
+        ahb_transfers = 0;
+        fab_stretch = 0.0;
+        fab_period = 2.0;
+        walk_req_ready_q = 1'b0;
+        walk_rsp_valid_q = 1'b0;
+        walk_rsp_id = '0;
+        walk_rsp_desc = '0;
+        inv_req_valid_q = 1'b0;
+        inv_req_op = '0;
+        inv_req_ctx = '0;
+        inv_req_vpn = '0;
+        inv_current.op = 0;
+        inv_current.ctx = '0;
+        inv_current.vpn = '0;
+        inv_current.id = 0;
+        ahb_hsel = 1'b0;
+        ahb_haddr = '0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        ahb_hwdata = '0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        tbu_reset_changed = 0.0;
+    endtask
+
+    task automatic first_reset();
+        #(0.3);
+        rst_tbu_n = 1'b0;
+        rst_fab_n = 1'b0;
+        tbu_reset_changed = $realtime;
+        repeat (20) @(posedge clk_fab);
+        #(0.4);
+        rst_fab_n = 1'b1;
+        @(posedge clk_tbu);
+        #(tbu_period * 0.45);
+        rst_tbu_n = 1'b1;
+        tbu_reset_changed = $realtime;
+        wait_tbu(10);
+        wait_tbu_running();
+    endtask
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("period_ns=%f", tbu_period)) begin
+            tbu_period = 1.176;
+        end
+        if (!$value$plusargs("per_page=%d", requests_per_page)) begin
+            requests_per_page = 16;
+        end
+        // One stream for each stream tracker of a slice, as the plan sets them
+        if (!$value$plusargs("streams=%d", workload_streams)) begin
+            workload_streams = 4;
+        end
+        rng = new(seed);
+        initialise();
+        $display("test %s, seed %0d, clk_tbu period %0.3f ns", test_name, seed, tbu_period);
+        fork
+            run_tbu_clock();
+            run_fab_clock();
+            run_watchdog();
+        join_none
+        first_reset();
+        case (test_name)
+            "workload": test_workload();
+            "fragmented": test_fragmented();
+            "bank": test_bank();
+            "invalidate": test_invalidate();
+            "cases": test_cases();
+            "range": test_range();
+            "tbu_reset": test_tbu_reset();
+            "fab_reset": test_fab_reset();
+            "registers": test_registers();
+            "crossing": test_crossing();
+            "random": test_random();
+            "xcheck": test_xcheck();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        quiesce();
+        check_counters();
+        note($sformatf("%0d cycles, %0d %0d %0d %0d responses, %0d walks, %0d invalidations, %0d AHB transfers",
+                       cycle, transfers[0], transfers[1], transfers[2], transfers[3], walk_requests,
+                       inv_completed.size(), ahb_transfers));
+        $display("FIGURE cycles %0d", cycle);
+        finish_run();
+    end
+
+endmodule
