@@ -101,13 +101,7 @@ module slice_arb (
 
     // Shared write data, registered at E2
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            write_tag <= 34'd0;
-            write_ctx <= 16'd0;
-            write_run <= 3'd0;
-            write_pfn <= 28'd0;
-            write_attr <= 8'd0;
-        end else if (fill_grant) begin
+        if (fill_grant) begin
             write_tag <= fill_tag;
             write_ctx <= fill_ctx;
             write_run <= fill_run;

@@ -119,17 +119,29 @@ module slice_bank #(
     logic [7:0] stage3_set;
     logic       stage3_entry_valid;
 
+    // The compare key is chosen by one-hot flops, to keep the kind decode
+    // and its fan-out off the path from the macro read
+    logic stage3_use_demand;
+    logic stage3_use_prefetch;
+    logic stage3_use_inv;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage3_valid <= 1'b0;
             stage3_kind <= KIND_DEMAND;
             stage3_set <= 8'd0;
             stage3_entry_valid <= 1'b0;
+            stage3_use_demand <= 1'b0;
+            stage3_use_prefetch <= 1'b0;
+            stage3_use_inv <= 1'b0;
         end else begin
             stage3_valid <= stage2_valid & ~stage2_write;
             stage3_kind <= stage2_kind;
             stage3_set <= stage2_set;
             stage3_entry_valid <= entry_valid[stage2_set] & ~(clear_pending & (clear_set == stage2_set));
+            stage3_use_demand <= (stage2_kind == KIND_DEMAND) | (stage2_kind == KIND_WRITE);
+            stage3_use_prefetch <= stage2_kind == KIND_PREFETCH;
+            stage3_use_inv <= stage2_kind == KIND_INV;
         end
     end
 
@@ -151,22 +163,8 @@ module slice_bank #(
     assign entry_ctx = high_rdata[49:34];
     assign entry_run = high_rdata[52:50];
 
-    always_comb begin
-        case (stage3_kind)
-            KIND_PREFETCH: begin
-                key_vpn = prefetch_vpn;
-                key_ctx = prefetch_ctx;
-            end
-            KIND_INV: begin
-                key_vpn = inv_vpn;
-                key_ctx = inv_ctx;
-            end
-            default: begin
-                key_vpn = demand_vpn;
-                key_ctx = demand_ctx;
-            end
-        endcase
-    end
+    assign key_vpn = ({36{stage3_use_demand}} & demand_vpn) | ({36{stage3_use_prefetch}} & prefetch_vpn) | ({36{stage3_use_inv}} & inv_vpn);
+    assign key_ctx = ({16{stage3_use_demand}} & demand_ctx) | ({16{stage3_use_prefetch}} & prefetch_ctx) | ({16{stage3_use_inv}} & inv_ctx);
 
     always_comb begin
         case (entry_run)
@@ -194,21 +192,21 @@ module slice_bank #(
             result_valid <= 1'b0;
             result_kind <= KIND_DEMAND;
             result_hit <= 1'b0;
-            result_pfn <= 28'd0;
-            result_attr <= 8'd0;
-            result_run <= 3'd0;
             clear_pending <= 1'b0;
             clear_set <= 8'd0;
         end else begin
-            result_valid <= stage3_valid & (stage3_kind != KIND_INV);
+            result_valid <= stage3_valid & ~stage3_use_inv;
             result_kind <= stage3_kind;
-            result_hit <= lookup_hit & (stage3_kind != KIND_INV);
-            result_pfn <= low_rdata[27:0];
-            result_attr <= low_rdata[35:28];
-            result_run <= entry_run;
-            clear_pending <= stage3_valid & (stage3_kind == KIND_INV) & scan_covered;
+            result_hit <= lookup_hit & ~stage3_use_inv;
+            clear_pending <= stage3_valid & stage3_use_inv & scan_covered;
             clear_set <= stage3_set;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        result_pfn <= low_rdata[27:0];
+        result_attr <= low_rdata[35:28];
+        result_run <= entry_run;
     end
 
     logic unused_rdata;

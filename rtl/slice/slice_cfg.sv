@@ -43,15 +43,15 @@ module slice_cfg (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             request_valid <= 1'b0;
-            request_write <= 1'b0;
-            request_addr <= 7'd0;
-            request_wdata <= 32'd0;
         end else begin
             request_valid <= cfg_valid;
-            request_write <= cfg_write;
-            request_addr <= cfg_addr;
-            request_wdata <= cfg_wdata;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        request_write <= cfg_write;
+        request_addr <= cfg_addr;
+        request_wdata <= cfg_wdata;
     end
 
     // Decode
@@ -123,13 +123,15 @@ module slice_cfg (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             cfg_ack <= 1'b0;
-            cfg_rdata <= 32'd0;
             cfg_error <= 1'b0;
         end else begin
             cfg_ack <= request_valid;
-            cfg_rdata <= (request_valid && !request_write) ? read_data : 32'd0;
             cfg_error <= request_valid & ~(in_range | is_sctrl | is_counter);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        cfg_rdata <= request_write ? 32'd0 : read_data;
     end
 
 endmodule

@@ -34,14 +34,15 @@ module slice_inv (
         if (!rst_n) begin
             open <= 1'b0;
             op <= 2'd0;
-            ctx <= 16'd0;
-            vpn <= 36'd0;
         end else begin
             open <= inv_valid;
             op <= (inv_op == 2'd3) ? 2'd0 : inv_op;
-            ctx <= inv_ctx;
-            vpn <= inv_vpn;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        ctx <= inv_ctx;
+        vpn <= inv_vpn;
     end
 
     logic active;

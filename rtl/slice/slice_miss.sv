@@ -1,15 +1,18 @@
 // Eight outstanding-walk slots, merged by page and context. A demand miss
 // joins the slot of its page or takes a free one, and a prefetch miss takes
-// one only while three are left; both can be served in one cycle. A slot is offered to the walk queue once;
-// its fill completes every waiting response at once and is then held until
-// the arbiter writes it into its bank. Written slots keep their translation
-// for later joins until they are reused. A stale fill, or a walk that an
-// invalidation covered, is never written, and is sent again if a demand waits.
+// one only while three are left; both can be served in one cycle. A slot is
+// offered to the walk queue once, and a new offer can follow every accepted
+// one. Its fill completes every waiting response at once and is then held
+// until the arbiter writes it into its bank. Written slots keep their
+// translation for later joins until they are reused. A stale fill, or a walk
+// that an invalidation covered, is never written, and is sent again if a
+// demand waits.
 
 module slice_miss (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        port_rst_n,
+    input  logic        scan_en,
     input  logic [1:0]  slice_id,
 
     input  logic        demand_valid,
@@ -59,11 +62,11 @@ module slice_miss (
     output logic        record_valid,
     output logic [3:0]  record_tracker,
 
+    input  logic [1:0]  inv_op_in,
+    input  logic [15:0] inv_ctx_in,
+    input  logic [35:4] inv_vpn_in,
     input  logic        inv_start,
-    input  logic        inv_open,
-    input  logic [1:0]  inv_op,
-    input  logic [15:0] inv_ctx,
-    input  logic [35:4] inv_region
+    input  logic        inv_open
 );
 
     localparam logic [2:0] WALK_FREE = 3'd0;
@@ -92,10 +95,16 @@ module slice_miss (
         end
     endfunction
 
-    // Fill input register; descriptor bits 63:40 are reserved
+    // Fill input, two stages. The top may send a fill one cycle ahead of the
+    // invalidation that covers it, so the second stage lines the fill up with
+    // the start cycle of that invalidation, where it is taken as stale.
     logic [1:0]  slice_number;
+    logic        fill_port_valid;
+    logic [1:0]  fill_port_slice;
+    logic [2:0]  fill_port_tag;
+    logic [39:0] fill_port_desc;
+    logic        fill_port_stale;
     logic        fill_in_valid;
-    logic [1:0]  fill_in_slice;
     logic [2:0]  fill_in_tag;
     logic [39:0] fill_in_desc;
     logic        fill_in_stale;
@@ -103,19 +112,23 @@ module slice_miss (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             slice_number <= 2'd0;
+            fill_port_valid <= 1'b0;
             fill_in_valid <= 1'b0;
-            fill_in_slice <= 2'd0;
-            fill_in_tag <= 3'd0;
-            fill_in_desc <= 40'd0;
-            fill_in_stale <= 1'b0;
         end else begin
             slice_number <= slice_id;
-            fill_in_valid <= fill_valid;
-            fill_in_slice <= fill_slice;
-            fill_in_tag <= fill_tag;
-            fill_in_desc <= fill_desc[39:0];
-            fill_in_stale <= fill_stale;
+            fill_port_valid <= fill_valid;
+            fill_in_valid <= fill_port_valid & (fill_port_slice == slice_number);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        fill_port_slice <= fill_slice;
+        fill_port_tag <= fill_tag;
+        fill_port_desc <= fill_desc[39:0];
+        fill_port_stale <= fill_stale;
+        fill_in_tag <= fill_port_tag;
+        fill_in_desc <= fill_port_desc;
+        fill_in_stale <= fill_port_stale;
     end
 
     // Fill decode; run values 5 to 7 are taken as 0
@@ -126,8 +139,10 @@ module slice_miss (
     logic [7:0]  fill_attr;
     logic [2:0]  fill_run;
 
-    assign fill_hit = fill_in_valid & (fill_in_slice == slice_number) & (state[fill_in_tag] == WALK_SENT);
-    assign fill_is_stale = fill_in_stale | stale[fill_in_tag];
+    logic [7:0] covered;
+
+    assign fill_hit = fill_in_valid & (state[fill_in_tag] == WALK_SENT);
+    assign fill_is_stale = fill_in_stale | stale[fill_in_tag] | (inv_start & covered[fill_in_tag]);
     assign fill_fault = ~fill_in_desc[0];
     assign fill_pfn = fill_fault ? 28'd0 : fill_in_desc[39:12];
     assign fill_attr = fill_fault ? 8'd0 : fill_in_desc[11:4];
@@ -229,6 +244,10 @@ module slice_miss (
     logic       walk_accept;
     logic       walk_load;
     logic [2:0] walk_select;
+    logic       walk_busy;
+    logic [2:0] walk_slot;
+    logic       accepted;
+    logic [2:0] accepted_slot;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -237,35 +256,56 @@ module slice_miss (
         end
     end
 
-    assign walk_accept = walk_valid & walk_ready;
-    // The register is loaded only when empty, which keeps walk_req_ready off
-    // the wide load path at the cost of one idle cycle between requests
-    assign walk_load = ~walk_valid & (|sendable);
+    // walk_ready reaches only the load enable and the accept, because the
+    // port arrives late in the cycle. An accepted slot turns to WALK_SENT
+    // one cycle later and stays offered until then.
+    assign walk_accept = walk_busy & walk_ready;
+    assign walk_load = (~walk_busy | walk_ready) & (|sendable);
     assign walk_select = (|sendable_demand) ? lowest_index(sendable_demand) : lowest_index(sendable);
     assign walk_demand_sent = walk_accept & walk_demand;
 
-    // walk_valid takes the reset input itself, as rsp_valid does
+    // walk_valid takes the reset input itself, as rsp_valid does. walk_busy
+    // and walk_slot are copies of walk_valid and walk_tag for the slice's own
+    // use, which keeps the output ports on lightly loaded flops.
     always_ff @(posedge clk) begin
         if (!rst_n || !port_rst_n) begin
             walk_valid <= 1'b0;
+            walk_busy <= 1'b0;
         end else if (walk_load) begin
             walk_valid <= 1'b1;
+            walk_busy <= 1'b1;
         end else if (walk_ready) begin
             walk_valid <= 1'b0;
+            walk_busy <= 1'b0;
         end
+    end
+
+    // The fields are clock-gated, so the late walk_ready drives one gate
+    // enable rather than a multiplexer in every bit
+    logic walk_clk;
+
+    tbu_clock_gate u_walk_gate (
+        .clk       (clk),
+        .enable    (walk_load),
+        .scan_en   (scan_en),
+        .gated_clk (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+        walk_vpn <= vpn[walk_select];
+        walk_ctx <= ctx[walk_select];
+        walk_demand <= demand[walk_select];
+        walk_tag <= walk_select;
+        walk_slot <= walk_select;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            walk_vpn <= 36'd0;
-            walk_ctx <= 16'd0;
-            walk_demand <= 1'b0;
-            walk_tag <= 3'd0;
-        end else if (walk_load) begin
-            walk_vpn <= vpn[walk_select];
-            walk_ctx <= ctx[walk_select];
-            walk_demand <= demand[walk_select];
-            walk_tag <= walk_select;
+            accepted <= 1'b0;
+            accepted_slot <= 3'd0;
+        end else begin
+            accepted <= walk_accept;
+            accepted_slot <= walk_slot;
         end
     end
 
@@ -295,27 +335,26 @@ module slice_miss (
         if (!rst_n) begin
             write_valid <= 1'b0;
             write_slot <= 3'd0;
-            write_bank <= 2'd0;
             write_set <= 8'd0;
-            write_vpn <= 36'd0;
-            write_ctx <= 16'd0;
-            write_run <= 3'd0;
-            write_pfn <= 28'd0;
-            write_attr <= 8'd0;
         end else if (inv_start) begin
             write_valid <= 1'b0;
         end else if (write_load) begin
             write_valid <= 1'b1;
             write_slot <= write_select;
-            write_bank <= vpn[write_select][1:0];
             write_set <= select_set;
+        end else if (write_grant) begin
+            write_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_load) begin
+            write_bank <= vpn[write_select][1:0];
             write_vpn <= vpn[write_select];
             write_ctx <= ctx[write_select];
             write_run <= held_run[write_select];
             write_pfn <= held_pfn[write_select];
             write_attr <= held_attr[write_select];
-        end else if (write_grant) begin
-            write_valid <= 1'b0;
         end
     end
 
@@ -323,15 +362,24 @@ module slice_miss (
     assign record_valid = write_grant & ~demand[write_slot];
     assign record_tracker = tracker[write_slot];
 
-    // Invalidation cover per slot
-    logic [7:0] covered;
+    // Invalidation cover per slot, from a copy of the invalidation register
+    // that only this unit loads, to keep its fan-out off the cover path
+    logic [1:0]  cover_op;
+    logic [15:0] cover_ctx;
+    logic [35:4] cover_region;
+
+    always_ff @(posedge clk) begin
+        cover_op <= (inv_op_in == 2'd3) ? 2'd0 : inv_op_in;
+        cover_ctx <= inv_ctx_in;
+        cover_region <= inv_vpn_in;
+    end
 
     for (genvar i = 0; i < 8; i++) begin : g_cover
         slice_inv_match u_match (
             .open    (1'b1),
-            .op      (inv_op),
-            .inv_ctx (inv_ctx),
-            .inv_vpn (inv_region),
+            .op      (cover_op),
+            .inv_ctx (cover_ctx),
+            .inv_vpn (cover_region),
             .vpn     (vpn[i][35:4]),
             .ctx     (ctx[i]),
             .covered (covered[i])
@@ -345,21 +393,10 @@ module slice_miss (
             state <= '0;
             demand <= 8'd0;
             stale <= 8'd0;
-            offered <= 8'd0;
-            vpn <= '0;
-            ctx <= '0;
-            tracker <= '0;
-            held_pfn <= '0;
-            held_attr <= '0;
-            held_run <= '0;
         end else begin
             for (int i = 0; i < 8; i++) begin
-                if (walk_accept && walk_tag == 3'(i)) begin
+                if (accepted && accepted_slot == 3'(i)) begin
                     state[i] <= WALK_SENT;
-                    offered[i] <= 1'b0;
-                end
-                if (walk_load && walk_select == 3'(i)) begin
-                    offered[i] <= 1'b1;
                 end
                 if (demand_join && match_slot == 3'(i)) begin
                     demand[i] <= 1'b1;
@@ -367,7 +404,6 @@ module slice_miss (
                 if (fill_hit && fill_in_tag == 3'(i)) begin
                     if (fill_is_stale) begin
                         stale[i] <= 1'b0;
-                        offered[i] <= 1'b0;
                         if (demand[i] || (demand_join && match_slot == 3'(i))) begin
                             state[i] <= WALK_PEND;
                         end else begin
@@ -377,19 +413,16 @@ module slice_miss (
                         state[i] <= WALK_FREE;
                     end else begin
                         state[i] <= WALK_HOLD;
-                        held_pfn[i] <= fill_pfn;
-                        held_attr[i] <= fill_attr;
-                        held_run[i] <= fill_run;
                     end
                 end
                 if (write_grant && write_slot == 3'(i)) begin
                     state[i] <= WALK_DONE;
                 end
                 if (inv_start && covered[i]) begin
-                    if ((state[i] == WALK_SENT && !(fill_hit && fill_in_tag == 3'(i))) || (walk_accept && walk_tag == 3'(i))) begin
+                    if ((state[i] == WALK_SENT && !(fill_hit && fill_in_tag == 3'(i))) || (accepted && accepted_slot == 3'(i))) begin
                         stale[i] <= 1'b1;
                     end
-                    if (state[i] == WALK_HOLD || state[i] == WALK_DONE || (fill_hit && fill_in_tag == 3'(i) && !fill_is_stale && !fill_fault)) begin
+                    if (state[i] == WALK_HOLD || state[i] == WALK_DONE) begin
                         state[i] <= WALK_FREE;
                     end
                 end
@@ -397,18 +430,54 @@ module slice_miss (
                     state[i] <= WALK_PEND;
                     demand[i] <= 1'b1;
                     stale[i] <= 1'b0;
-                    offered[i] <= 1'b0;
-                    vpn[i] <= demand_vpn;
-                    ctx[i] <= demand_ctx;
                 end else if (allocate_prefetch && prefetch_slot == 3'(i)) begin
                     state[i] <= WALK_PEND;
                     demand[i] <= 1'b0;
                     stale[i] <= 1'b0;
-                    offered[i] <= 1'b0;
-                    vpn[i] <= prefetch_vpn;
-                    ctx[i] <= prefetch_ctx;
-                    tracker[i] <= prefetch_tracker;
                 end
+            end
+        end
+    end
+
+    // Offered flags. Setting a flag never meets a clear of the same slot,
+    // because only a pending slot that is not offered can be loaded, and the
+    // port's ready is kept to the last gate.
+    logic [7:0] offer_now;
+    logic [7:0] offer_clear;
+    logic       walk_free;
+
+    assign walk_free = ~walk_busy | walk_ready;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            offer_now[i] = (|sendable) & (walk_select == 3'(i));
+            offer_clear[i] = (accepted & (accepted_slot == 3'(i))) | (fill_hit & (fill_in_tag == 3'(i)) & fill_is_stale) | (allocate_demand & (reusable_slot == 3'(i))) | (allocate_prefetch & (prefetch_slot == 3'(i)));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            offered <= 8'd0;
+        end else begin
+            offered <= (offer_now & {8{walk_free}}) | (offered & ~offer_clear);
+        end
+    end
+
+    // Slot payload, valid only while the state says so
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 8; i++) begin
+            if (fill_hit && fill_in_tag == 3'(i) && !fill_is_stale && !fill_fault) begin
+                held_pfn[i] <= fill_pfn;
+                held_attr[i] <= fill_attr;
+                held_run[i] <= fill_run;
+            end
+            if (allocate_demand && reusable_slot == 3'(i)) begin
+                vpn[i] <= demand_vpn;
+                ctx[i] <= demand_ctx;
+            end else if (allocate_prefetch && prefetch_slot == 3'(i)) begin
+                vpn[i] <= prefetch_vpn;
+                ctx[i] <= prefetch_ctx;
+                tracker[i] <= prefetch_tracker;
             end
         end
     end

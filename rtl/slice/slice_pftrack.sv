@@ -46,12 +46,14 @@ module slice_pftrack #(
         if (!rst_n) begin
             check_pending <= 1'b0;
             check_index <= 7'd0;
-            check_tag <= 52'd0;
         end else begin
             check_pending <= check_valid;
-            check_index <= entry_index(check_vpn[13:0], check_ctx[6:0]);
-            check_tag <= {check_ctx, check_vpn};
+            check_index <= check_valid ? entry_index(check_vpn[13:0], check_ctx[6:0]) : check_index;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        check_tag <= {check_ctx, check_vpn};
     end
 
     // Held record; a new record while one waits is dropped
@@ -63,19 +65,26 @@ module slice_pftrack #(
 
     assign hold_write = hold_valid & ~check_pending;
 
+    logic hold_load;
+
+    assign hold_load = record_valid & (~hold_valid | hold_write);
+
     always_ff @(posedge clk) begin
         if (!rst_n || clear_all) begin
             hold_valid <= 1'b0;
             hold_index <= 7'd0;
-            hold_tag <= 52'd0;
-            hold_tracker <= 4'd0;
-        end else if (record_valid && (!hold_valid || hold_write)) begin
+        end else if (hold_load) begin
             hold_valid <= 1'b1;
             hold_index <= entry_index(record_vpn[13:0], record_ctx[6:0]);
-            hold_tag <= {record_ctx, record_vpn};
-            hold_tracker <= record_tracker;
         end else if (hold_write) begin
             hold_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (hold_load) begin
+            hold_tag <= {record_ctx, record_vpn};
+            hold_tracker <= record_tracker;
         end
     end
 
@@ -107,16 +116,17 @@ module slice_pftrack #(
         if (!rst_n) begin
             compare_valid <= 1'b0;
             compare_index <= 7'd0;
-            compare_tag <= 52'd0;
             compare_entry_valid <= 1'b0;
-            compare_tracker <= 4'd0;
         end else begin
             compare_valid <= check_pending;
             compare_index <= check_index;
-            compare_tag <= check_tag;
             compare_entry_valid <= entry_valid[check_index] & ~(used_now & (compare_index == check_index));
-            compare_tracker <= entry_tracker[check_index];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        compare_tag <= check_tag;
+        compare_tracker <= entry_tracker[check_index];
     end
 
     // A write is newer than a clear of the same entry at the same edge
@@ -124,8 +134,23 @@ module slice_pftrack #(
     logic [3:0] evicted_tracker;
 
     assign evicted = hold_write & entry_valid[hold_index] & ~(used_now & (compare_index == hold_index));
-    assign evicted_tracker = entry_tracker[hold_index];
     assign used = used_now;
+
+    // An eviction debits its stream one cycle later, which keeps the 128-way
+    // read of the stream number off the score update
+    logic evicted_late;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            evicted_late <= 1'b0;
+        end else begin
+            evicted_late <= evicted;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        evicted_tracker <= entry_tracker[hold_index];
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n || clear_all) begin
@@ -141,9 +166,7 @@ module slice_pftrack #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            entry_tracker <= '0;
-        end else if (hold_write) begin
+        if (hold_write) begin
             entry_tracker[hold_index] <= hold_tracker;
         end
     end
@@ -160,7 +183,7 @@ module slice_pftrack #(
                 raised[t] = raised[t] + 4'd1;
             end
             lowered[t] = raised[t];
-            if (evicted && evicted_tracker == 4'(t)) begin
+            if (evicted_late && evicted_tracker == 4'(t)) begin
                 lowered[t] = (raised[t] < 4'd2) ? 4'd0 : raised[t] - 4'd2;
             end
         end

@@ -1,7 +1,7 @@
 // Range table of eight entries. The base, limit, context and valid bit are
-// compared at E1. The frame offset (frame minus base) and the attributes used
-// at E2 are recomputed one cycle after a field write, so a lookup compared
-// in the cycle of a write still selects the fields it was compared with.
+// compared at E1, and the lowest hit selects its frame offset (frame minus
+// base) and attributes at E2. The offset is worked out after each field
+// write, so the lookup adds it to the page without a subtract of its own.
 
 module slice_range (
     input  logic        clk,
@@ -9,8 +9,8 @@ module slice_range (
     input  logic        scan_en,
     input  logic        range_enable,
 
-    input  logic [35:0] lookup_vpn,
-    input  logic [15:0] lookup_ctx,
+    input  logic [47:12] request_va,
+    input  logic [15:0] request_ctx,
     output logic        hit_e1,
 
     input  logic [27:0] vpn_e2,
@@ -34,14 +34,38 @@ module slice_range (
     logic [7:0][27:0]  entry_offset;
     logic [7:0][7:0]   entry_used_attr;
     logic [7:0]        recompute;
+    logic [7:0]        recompute_high;
+
+    // The table keeps its own copy of the E0 request, which takes the wide
+    // fan-out of the compare off the demand pipeline's register
+    logic [35:0] lookup_vpn;
+    logic [15:0] lookup_ctx;
+
+    always_ff @(posedge clk) begin
+        lookup_vpn <= request_va;
+        lookup_ctx <= request_ctx;
+    end
 
     // Compare at E1
     logic [7:0] entry_hit;
     logic [7:0] hit_vector;
 
+    // Magnitude compare from four 9-bit pieces, so that no carry runs the
+    // whole 36 bits
+    function automatic logic at_least(input logic [35:0] a, input logic [35:0] b);
+        logic [3:0] greater;
+        logic [3:0] equal;
+
+        for (int k = 0; k < 4; k++) begin
+            greater[k] = a[9 * k +: 9] > b[9 * k +: 9];
+            equal[k] = a[9 * k +: 9] == b[9 * k +: 9];
+        end
+        at_least = greater[3] | (equal[3] & (greater[2] | (equal[2] & (greater[1] | (equal[1] & (greater[0] | equal[0]))))));
+    endfunction
+
     always_comb begin
         for (int e = 0; e < 8; e++) begin
-            entry_hit[e] = range_enable & entry_valid[e] & (entry_ctx[e] == lookup_ctx) & (lookup_vpn >= entry_base[e]) & (lookup_vpn <= entry_limit[e]);
+            entry_hit[e] = range_enable & entry_valid[e] & (entry_ctx[e] == lookup_ctx) & at_least(lookup_vpn, entry_base[e]) & at_least(entry_limit[e], lookup_vpn);
         end
     end
 
@@ -76,26 +100,36 @@ module slice_range (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             hit_e2 <= 1'b0;
-            offset_e2 <= 28'd0;
-            attr_e2 <= 8'd0;
         end else begin
             hit_e2 <= hit_e1;
-            offset_e2 <= select_offset;
-            attr_e2 <= select_attr;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        offset_e2 <= select_offset;
+        attr_e2 <= select_attr;
     end
 
     // Frame at E3, over 28 bits
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             hit_e3 <= 1'b0;
-            pfn_e3 <= 28'd0;
-            attr_e3 <= 8'd0;
         end else begin
             hit_e3 <= hit_e2;
-            pfn_e3 <= vpn_e2 + offset_e2;
-            attr_e3 <= attr_e2;
         end
+    end
+
+    logic [14:0] low_sum;
+    logic [13:0] high_sum;
+    logic [13:0] high_sum_carry;
+
+    assign low_sum = {1'b0, vpn_e2[13:0]} + {1'b0, offset_e2[13:0]};
+    assign high_sum = vpn_e2[27:14] + offset_e2[27:14];
+    assign high_sum_carry = vpn_e2[27:14] + offset_e2[27:14] + 14'd1;
+
+    always_ff @(posedge clk) begin
+        pfn_e3 <= {low_sum[14] ? high_sum_carry : high_sum, low_sum[13:0]};
+        attr_e3 <= attr_e2;
     end
 
     // Field writes
@@ -108,10 +142,12 @@ module slice_range (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             recompute <= 8'd0;
+            recompute_high <= 8'd0;
         end else begin
             for (int e = 0; e < 8; e++) begin
                 recompute[e] <= write_valid & (write_entry == 3'(e));
             end
+            recompute_high <= recompute;
         end
     end
 
@@ -123,7 +159,7 @@ module slice_range (
 
         tbu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (entry_write | recompute[e] | ~rst_n),
+            .enable    (entry_write | recompute[e] | recompute_high[e] | ~rst_n),
             .scan_en   (scan_en),
             .gated_clk (entry_clk)
         );
@@ -145,28 +181,40 @@ module slice_range (
                 pfn <= 28'd0;
                 ctx <= 16'd0;
                 attr <= 8'd0;
-                offset <= 28'd0;
-                used_attr <= 8'd0;
-            end else begin
-                if (entry_write) begin
-                    case (write_field)
-                        3'd0: base[31:0] <= write_data;
-                        3'd1: base[35:32] <= write_data[3:0];
-                        3'd2: limit[31:0] <= write_data;
-                        3'd3: limit[35:32] <= write_data[3:0];
-                        3'd4: pfn <= write_data[27:0];
-                        3'd5: begin
-                            ctx <= write_data[15:0];
-                            attr <= write_data[23:16];
-                        end
-                        3'd6: valid <= write_data[0];
-                        default: ;
-                    endcase
-                end
-                if (recompute[e]) begin
-                    offset <= pfn - base[27:0];
-                    used_attr <= attr;
-                end
+            end else if (entry_write) begin
+                case (write_field)
+                    3'd0: base[31:0] <= write_data;
+                    3'd1: base[35:32] <= write_data[3:0];
+                    3'd2: limit[31:0] <= write_data;
+                    3'd3: limit[35:32] <= write_data[3:0];
+                    3'd4: pfn <= write_data[27:0];
+                    3'd5: begin
+                        ctx <= write_data[15:0];
+                        attr <= write_data[23:16];
+                    end
+                    3'd6: valid <= write_data[0];
+                    default: ;
+                endcase
+            end
+        end
+
+        // Offset in two steps, the low half first and the upper half with
+        // its borrow in the next cycle. The fields are written one access at
+        // a time, several cycles apart, so the offset settles long before
+        // software sets the entry valid.
+        logic [14:0] low_difference;
+        logic        borrow;
+
+        assign low_difference = {1'b0, pfn[13:0]} - {1'b0, base[13:0]};
+
+        always_ff @(posedge entry_clk) begin
+            if (recompute[e]) begin
+                offset[13:0] <= low_difference[13:0];
+                borrow <= low_difference[14];
+                used_attr <= attr;
+            end
+            if (recompute_high[e]) begin
+                offset[27:14] <= pfn[27:14] - base[27:14] - {13'd0, borrow};
             end
         end
 

@@ -72,19 +72,18 @@ module slice_req (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             e0_valid <= 1'b0;
-            e0_vpn <= 36'd0;
-            e0_ctx <= 16'd0;
-            e0_offset <= 12'd0;
-            e0_slot <= 4'd0;
         end else begin
             e0_valid <= accept;
-            if (accept) begin
-                e0_vpn <= request_va[47:12];
-                e0_ctx <= request_ctx;
-                e0_offset <= request_va[11:0];
-                e0_slot <= request_slot;
-            end
         end
+    end
+
+    // The payload is sampled in every cycle, so the late accept reaches only
+    // e0_valid
+    always_ff @(posedge clk) begin
+        e0_vpn <= request_va[47:12];
+        e0_ctx <= request_ctx;
+        e0_offset <= request_va[11:0];
+        e0_slot <= request_slot;
     end
 
     // E1
@@ -115,26 +114,27 @@ module slice_req (
         .set (e0_set)
     );
 
+    // The set reaches a macro address, so it is loaded only with a request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             d1_valid <= 1'b0;
-            d1_vpn <= 36'd0;
-            d1_ctx <= 16'd0;
-            d1_slot <= 4'd0;
             d1_set <= 8'd0;
-            d1_vpn_next <= 36'd0;
-            d1_vpn_prev <= 36'd0;
             d1_block <= 1'b0;
         end else begin
             d1_valid <= e0_valid;
-            d1_vpn <= e0_vpn;
-            d1_ctx <= e0_ctx;
-            d1_slot <= e0_slot;
-            d1_set <= e0_set;
-            d1_vpn_next <= e0_vpn + 36'd1;
-            d1_vpn_prev <= e0_vpn - 36'd1;
             d1_block <= e0_covered;
+            if (e0_valid) begin
+                d1_set <= e0_set;
+            end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        d1_vpn <= e0_vpn;
+        d1_ctx <= e0_ctx;
+        d1_slot <= e0_slot;
+        d1_vpn_next <= e0_vpn + 36'd1;
+        d1_vpn_prev <= e0_vpn - 36'd1;
     end
 
     logic d1_utlb_hit;
@@ -171,43 +171,36 @@ module slice_req (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             d2_valid <= 1'b0;
-            d2_vpn <= 36'd0;
-            d2_ctx <= 16'd0;
-            d2_slot <= 4'd0;
             d2_bank_used <= 1'b0;
             d2_block <= 1'b0;
             d2_utlb_hit <= 1'b0;
-            d2_utlb_pfn <= 28'd0;
-            d2_utlb_attr <= 8'd0;
             d3_valid <= 1'b0;
-            e3_vpn <= 36'd0;
-            e3_ctx <= 16'd0;
-            d3_slot <= 4'd0;
             d3_bank_used <= 1'b0;
             d3_block <= 1'b0;
             d3_utlb_hit <= 1'b0;
-            d3_utlb_pfn <= 28'd0;
-            d3_utlb_attr <= 8'd0;
         end else begin
             d2_valid <= d1_valid;
-            d2_vpn <= d1_vpn;
-            d2_ctx <= d1_ctx;
-            d2_slot <= d1_slot;
             d2_bank_used <= demand_valid;
             d2_block <= d1_block;
             d2_utlb_hit <= d1_utlb_hit;
-            d2_utlb_pfn <= utlb_pfn;
-            d2_utlb_attr <= utlb_attr;
             d3_valid <= d2_valid;
-            e3_vpn <= d2_vpn;
-            e3_ctx <= d2_ctx;
-            d3_slot <= d2_slot;
             d3_bank_used <= d2_bank_used;
             d3_block <= d2_block;
             d3_utlb_hit <= d2_utlb_hit;
-            d3_utlb_pfn <= d2_utlb_pfn;
-            d3_utlb_attr <= d2_utlb_attr;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        d2_vpn <= d1_vpn;
+        d2_ctx <= d1_ctx;
+        d2_slot <= d1_slot;
+        d2_utlb_pfn <= utlb_pfn;
+        d2_utlb_attr <= utlb_attr;
+        e3_vpn <= d2_vpn;
+        e3_ctx <= d2_ctx;
+        d3_slot <= d2_slot;
+        d3_utlb_pfn <= d2_utlb_pfn;
+        d3_utlb_attr <= d2_utlb_attr;
     end
 
     assign e2_vpn_low = d2_vpn[27:0];
@@ -226,25 +219,23 @@ module slice_req (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             d4_valid <= 1'b0;
-            d4_vpn <= 36'd0;
-            d4_ctx <= 16'd0;
-            d4_slot <= 4'd0;
             d4_bank_used <= 1'b0;
             d4_block <= 1'b0;
             d4_early_hit <= 1'b0;
-            d4_early_pfn <= 28'd0;
-            d4_early_attr <= 8'd0;
         end else begin
             d4_valid <= d3_valid;
-            d4_vpn <= e3_vpn;
-            d4_ctx <= e3_ctx;
-            d4_slot <= d3_slot;
             d4_bank_used <= d3_bank_used;
             d4_block <= d3_block;
             d4_early_hit <= range_hit_e3 | d3_utlb_hit;
-            d4_early_pfn <= range_hit_e3 ? range_pfn_e3 : d3_utlb_pfn;
-            d4_early_attr <= range_hit_e3 ? range_attr_e3 : d3_utlb_attr;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        d4_vpn <= e3_vpn;
+        d4_ctx <= e3_ctx;
+        d4_slot <= d3_slot;
+        d4_early_pfn <= range_hit_e3 ? range_pfn_e3 : d3_utlb_pfn;
+        d4_early_attr <= range_hit_e3 ? range_attr_e3 : d3_utlb_attr;
     end
 
     // Merge, registered at E5 by the response buffer

@@ -75,6 +75,16 @@ module slice_rsp (
     assign transfer = rsp_valid & rsp_ready;
     assign count_next = count + {4'd0, accept} - {4'd0, transfer};
 
+    // The buffer is full after this edge when it holds 16 and sends nothing,
+    // or holds 15, accepts and sends nothing. No request is accepted at 16.
+    logic count_15;
+    logic count_16;
+    logic full_next;
+
+    assign count_15 = count == 5'd15;
+    assign count_16 = count[4];
+    assign full_next = ~transfer & (count_16 | (count_15 & accept));
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count <= 5'd0;
@@ -83,7 +93,7 @@ module slice_rsp (
         end else begin
             count <= count_next;
             tail <= tail + {3'd0, accept};
-            ready <= (count_next != 5'd16) & ~bubble_request;
+            ready <= ~full_next & ~bubble_request;
         end
     end
 
@@ -110,23 +120,49 @@ module slice_rsp (
         end
     end
 
+    // The next word is chosen without rsp_ready, which then only enables the
+    // load, because the master's ready arrives late in the cycle
+    logic        load_output;
+    logic [39:0] next_pa;
+    logic [7:0]  next_attr;
+    logic        next_fault;
+
+    assign load_output = load_slot | load_bypass;
+
+    always_comb begin
+        if (head_done) begin
+            next_pa = slot_fault[head] ? 40'd0 : {slot_word[head][35:8], slot_offset[head]};
+            next_attr = slot_fault[head] ? 8'd0 : slot_word[head][7:0];
+            next_fault = slot_fault[head];
+        end else begin
+            next_pa = {result_pfn, slot_offset[head]};
+            next_attr = result_attr;
+            next_fault = 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head <= 4'd0;
-            rsp_pa <= 40'd0;
-            rsp_attr <= 8'd0;
             rsp_fault <= 1'b0;
-        end else if (load_slot) begin
+        end else if (load_output) begin
             head <= head + 4'd1;
-            rsp_pa <= slot_fault[head] ? 40'd0 : {slot_word[head][35:8], slot_offset[head]};
-            rsp_attr <= slot_fault[head] ? 8'd0 : slot_word[head][7:0];
-            rsp_fault <= slot_fault[head];
-        end else if (load_bypass) begin
-            head <= head + 4'd1;
-            rsp_pa <= {result_pfn, slot_offset[head]};
-            rsp_attr <= result_attr;
-            rsp_fault <= 1'b0;
+            rsp_fault <= next_fault;
         end
+    end
+
+    logic output_clk;
+
+    tbu_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (load_output),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        rsp_pa <= next_pa;
+        rsp_attr <= next_attr;
     end
 
     // Oldest miss first
@@ -160,14 +196,15 @@ module slice_rsp (
         if (!rst_n) begin
             pick_valid <= 1'b0;
             pick_slot <= 4'd0;
-            pick_vpn <= 36'd0;
-            pick_ctx <= 16'd0;
         end else begin
             pick_valid <= pick_found;
             pick_slot <= pick_next;
-            pick_vpn <= slot_word[pick_next];
-            pick_ctx <= slot_ctx[pick_next];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        pick_vpn <= slot_word[pick_next];
+        pick_ctx <= slot_ctx[pick_next];
     end
 
     // Slot states
@@ -188,7 +225,6 @@ module slice_rsp (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             slot_state <= '0;
-            slot_tag <= '0;
         end else begin
             for (int i = 0; i < 16; i++) begin
                 if (write_request[i]) begin
@@ -204,7 +240,6 @@ module slice_rsp (
                 end else if (pick_valid && pick_slot == 4'(i)) begin
                     if (outcome_wait) begin
                         slot_state[i] <= SLOT_WAIT;
-                        slot_tag[i] <= outcome_tag;
                     end else if (outcome_done) begin
                         slot_state[i] <= SLOT_DONE;
                     end else begin
@@ -221,6 +256,15 @@ module slice_rsp (
         end
     end
 
+    // Walk slot of a waiting response
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 16; i++) begin
+            if (pick_valid && pick_slot == 4'(i)) begin
+                slot_tag[i] <= outcome_tag;
+            end
+        end
+    end
+
     // Slot data, clock-gated per slot
     for (genvar i = 0; i < 16; i++) begin : g_slot
         logic slot_write;
@@ -230,7 +274,7 @@ module slice_rsp (
 
         tbu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (slot_write | ~rst_n),
+            .enable    (slot_write),
             .scan_en   (scan_en),
             .gated_clk (slot_clk)
         );
@@ -241,12 +285,7 @@ module slice_rsp (
         logic        fault;
 
         always_ff @(posedge slot_clk) begin
-            if (!rst_n) begin
-                word <= 36'd0;
-                ctx <= 16'd0;
-                offset <= 12'd0;
-                fault <= 1'b0;
-            end else if (write_request[i]) begin
+            if (write_request[i]) begin
                 word <= request_vpn;
                 ctx <= request_ctx;
                 offset <= request_offset;

@@ -153,7 +153,7 @@ module slice_stride #(
 
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
-            wanting[t] = prefetch_enable & valid[t] & confirmed[t] & (ahead[t] <= {1'b0, distance[t]}) & ~touched[t] & ~(pick_valid & (pick_tracker == 4'(t)));
+            wanting[t] = prefetch_enable & valid[t] & confirmed[t] & (ahead[t] <= {1'b0, distance[t]}) & ~(pick_valid & (pick_tracker == 4'(t)));
             wanting_after[t] = wanting[t] & (4'(t) >= issue_pointer);
         end
     end
@@ -166,7 +166,9 @@ module slice_stride #(
 
     assign pick_index = pick_tracker[INDEX_BITS-1:0];
 
-    // A tracker that training touches in the same cycle drops its pick
+    // The pick ignores training in its own cycle to keep the tracker compare
+    // off the pick path. A tracker that training touches when its page is
+    // loaded drops the pick instead.
     assign page_load = pick_valid & page_ready & ~touched[pick_index] & valid[pick_index] & confirmed[pick_index];
 
     always_ff @(posedge clk) begin
@@ -194,14 +196,17 @@ module slice_stride #(
     always_ff @(posedge clk) begin
         if (!rst_n || inv_start) begin
             page_valid <= 1'b0;
-            page_vpn <= 36'd0;
-            page_ctx <= 16'd0;
             page_tracker <= 4'd0;
         end else if (page_ready) begin
             page_valid <= page_load;
+            page_tracker <= pick_tracker;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (page_ready) begin
             page_vpn <= next[pick_index];
             page_ctx <= ctx[pick_index];
-            page_tracker <= pick_tracker;
         end
     end
 
@@ -229,19 +234,19 @@ module slice_stride #(
         if (!rst_n || inv_start) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
-            request_bank <= 2'd0;
             request_set <= 8'd0;
-            request_vpn <= 36'd0;
-            request_ctx <= 16'd0;
-            request_run <= 3'd0;
-            request_pfn <= 28'd0;
-            request_attr <= 8'd0;
-            request_tracker <= 4'd0;
         end else if (request_ready) begin
             request_valid <= page_valid;
             request_write <= page_in_run;
+            if (page_valid) begin
+                request_set <= page_set;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (request_ready) begin
             request_bank <= page_vpn[1:0];
-            request_set <= page_set;
             request_vpn <= page_vpn;
             request_ctx <= page_ctx;
             request_run <= page_run;
@@ -258,41 +263,39 @@ module slice_stride #(
 
     assign page_step = backward[pick_index] ? next[pick_index] - 36'd1 : next[pick_index] + 36'd1;
 
+    logic [TRACKERS-1:0] train_update;
+    logic [TRACKERS-1:0] step_continues;
+
+    always_comb begin
+        for (int t = 0; t < TRACKERS; t++) begin
+            train_update[t] = train_valid & train_found & (train_tracker == 4'(t)) & ~same_page[t];
+            step_continues[t] = confirmed[t] & (backward[t] == step_down[t]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid <= '0;
             confirmed <= '0;
             backward <= '0;
-            ctx <= '0;
-            last <= '0;
-            next <= '0;
             ahead <= '0;
             replace_pointer <= 4'd0;
         end else begin
             for (int t = 0; t < TRACKERS; t++) begin
-                if (train_valid && train_found && train_tracker == 4'(t) && !same_page[t]) begin
-                    last[t] <= train_vpn;
-                    if (confirmed[t] && (backward[t] == step_down[t])) begin
+                if (train_update[t]) begin
+                    if (step_continues[t]) begin
                         ahead[t] <= (ahead[t] == 3'd0) ? 3'd0 : ahead[t] - 3'd1;
-                        if (ahead[t] == 3'd0) begin
-                            next[t] <= step_down[t] ? train_vpn_prev : train_vpn_next;
-                        end
                     end else begin
                         confirmed[t] <= 1'b1;
                         backward[t] <= step_down[t];
                         ahead[t] <= 3'd0;
-                        next[t] <= step_down[t] ? train_vpn_prev : train_vpn_next;
                     end
                 end else if (alloc_valid && victim == 4'(t)) begin
                     valid[t] <= 1'b1;
                     confirmed[t] <= 1'b0;
                     backward[t] <= 1'b0;
-                    ctx[t] <= train_ctx;
-                    last[t] <= train_vpn;
-                    next[t] <= train_vpn;
                     ahead[t] <= 3'd0;
                 end else if (page_load && pick_tracker == 4'(t)) begin
-                    next[t] <= page_step;
                     ahead[t] <= ahead[t] + 3'd1;
                 end
                 if (inv_start && inv_op == 2'd0) begin
@@ -305,6 +308,49 @@ module slice_stride #(
         end
     end
 
+    // Tracker pages, read only while the tracker is valid
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < TRACKERS; t++) begin
+            if (train_update[t]) begin
+                last[t] <= train_vpn;
+                if (!step_continues[t] || ahead[t] == 3'd0) begin
+                    next[t] <= step_down[t] ? train_vpn_prev : train_vpn_next;
+                end
+            end else if (alloc_valid && victim == 4'(t)) begin
+                ctx[t] <= train_ctx;
+                last[t] <= train_vpn;
+                next[t] <= train_vpn;
+            end else if (page_load && pick_tracker == 4'(t)) begin
+                next[t] <= page_step;
+            end
+        end
+    end
+
+    // Learn requests are registered first, to keep the bank result and the
+    // fill write off the tracker compare
+    logic        learn_late;
+    logic [35:0] learn_late_vpn;
+    logic [15:0] learn_late_ctx;
+    logic [2:0]  learn_late_run;
+    logic [27:0] learn_late_pfn;
+    logic [7:0]  learn_late_attr;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            learn_late <= 1'b0;
+        end else begin
+            learn_late <= learn_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        learn_late_vpn <= learn_vpn;
+        learn_late_ctx <= learn_ctx;
+        learn_late_run <= learn_run;
+        learn_late_pfn <= learn_pfn;
+        learn_late_attr <= learn_attr;
+    end
+
     // Learned runs, clock-gated per tracker. A run is learned by the tracker
     // whose last page lies in it, and forgotten when the tracker is reused or
     // an invalidation touches its context.
@@ -312,7 +358,7 @@ module slice_stride #(
 
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
-            learn_hit[t] = learn_valid & valid[t] & (ctx[t] == learn_ctx) & (last[t][35:4] == learn_vpn[35:4]) & (((last[t][3:0] ^ learn_vpn[3:0]) & ~run_mask(learn_run)) == 4'd0);
+            learn_hit[t] = learn_late & valid[t] & (ctx[t] == learn_late_ctx) & (last[t][35:4] == learn_late_vpn[35:4]) & (((last[t][3:0] ^ learn_late_vpn[3:0]) & ~run_mask(learn_late_run)) == 4'd0);
         end
     end
 
@@ -337,7 +383,7 @@ module slice_stride #(
 
         tbu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (learn_hit[t] | ~rst_n),
+            .enable    (learn_hit[t]),
             .scan_en   (scan_en),
             .gated_clk (run_clk)
         );
@@ -348,17 +394,10 @@ module slice_stride #(
         logic [7:0]  attr;
 
         always_ff @(posedge run_clk) begin
-            if (!rst_n) begin
-                vpn <= 36'd0;
-                size <= 3'd0;
-                pfn <= 28'd0;
-                attr <= 8'd0;
-            end else begin
-                vpn <= learn_vpn;
-                size <= learn_run;
-                pfn <= learn_pfn;
-                attr <= learn_attr;
-            end
+            vpn <= learn_late_vpn;
+            size <= learn_late_run;
+            pfn <= learn_late_pfn;
+            attr <= learn_late_attr;
         end
 
         assign run_vpn[t] = vpn;
@@ -382,45 +421,50 @@ module slice_stride #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lookup_valid_e2 <= 1'b0;
-            lookup_vpn_e2 <= 36'd0;
-            lookup_ctx_e2 <= 16'd0;
-            lookup_tracker_e2 <= 4'd0;
             lookup_valid_e3 <= 1'b0;
-            lookup_vpn_e3 <= 36'd0;
-            lookup_ctx_e3 <= 16'd0;
-            lookup_tracker_e3 <= 4'd0;
             lookup_valid_e4 <= 1'b0;
-            lookup_vpn_e4 <= 36'd0;
-            lookup_ctx_e4 <= 16'd0;
-            lookup_tracker_e4 <= 4'd0;
         end else begin
             lookup_valid_e2 <= request_grant & ~request_write;
-            lookup_vpn_e2 <= request_vpn;
-            lookup_ctx_e2 <= request_ctx;
-            lookup_tracker_e2 <= request_tracker;
             lookup_valid_e3 <= lookup_valid_e2;
-            lookup_vpn_e3 <= lookup_vpn_e2;
-            lookup_ctx_e3 <= lookup_ctx_e2;
-            lookup_tracker_e3 <= lookup_tracker_e2;
             lookup_valid_e4 <= lookup_valid_e3;
-            lookup_vpn_e4 <= lookup_vpn_e3;
-            lookup_ctx_e4 <= lookup_ctx_e3;
-            lookup_tracker_e4 <= lookup_tracker_e3;
         end
     end
 
-    // A lookup that the open invalidation could cover is taken as a miss
+    always_ff @(posedge clk) begin
+        lookup_vpn_e2 <= request_vpn;
+        lookup_ctx_e2 <= request_ctx;
+        lookup_tracker_e2 <= request_tracker;
+        lookup_vpn_e3 <= lookup_vpn_e2;
+        lookup_ctx_e3 <= lookup_ctx_e2;
+        lookup_tracker_e3 <= lookup_tracker_e2;
+        lookup_vpn_e4 <= lookup_vpn_e3;
+        lookup_ctx_e4 <= lookup_ctx_e3;
+        lookup_tracker_e4 <= lookup_tracker_e3;
+    end
+
+    // A lookup that the open invalidation could cover is taken as a miss.
+    // The match is registered at E3, so it is not used in the first cycle of
+    // the invalidation, before it has seen the fields. A lookup there read its
+    // bank before the invalidation was applied, as any earlier one did.
+    logic lookup_match_e3;
+    logic lookup_match_e4;
     logic lookup_covered;
 
     slice_inv_match u_cover (
-        .open    (inv_open),
+        .open    (1'b1),
         .op      (inv_op),
         .inv_ctx (inv_ctx),
         .inv_vpn (inv_region),
-        .vpn     (lookup_vpn_e4[35:4]),
-        .ctx     (lookup_ctx_e4),
-        .covered (lookup_covered)
+        .vpn     (lookup_vpn_e3[35:4]),
+        .ctx     (lookup_ctx_e3),
+        .covered (lookup_match_e3)
     );
+
+    always_ff @(posedge clk) begin
+        lookup_match_e4 <= lookup_match_e3;
+    end
+
+    assign lookup_covered = inv_open & ~inv_start & lookup_match_e4;
 
     assign miss_valid = lookup_valid_e4 & (~bank_hit[lookup_vpn_e4[1:0]] | lookup_covered);
     assign miss_vpn = lookup_vpn_e4;

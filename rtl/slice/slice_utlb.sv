@@ -55,13 +55,14 @@ module slice_utlb (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             hit <= 1'b0;
-            hit_pfn <= 28'd0;
-            hit_attr <= 8'd0;
         end else begin
             hit <= lookup_valid & (|lookup_match);
-            hit_pfn <= match_pfn;
-            hit_attr <= match_attr;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        hit_pfn <= match_pfn;
+        hit_attr <= match_attr;
     end
 
     // Refill way
@@ -158,7 +159,7 @@ module slice_utlb (
 
         tbu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (way_write | ~rst_n),
+            .enable    (way_write),
             .scan_en   (scan_en),
             .gated_clk (way_clk)
         );
@@ -169,17 +170,10 @@ module slice_utlb (
         logic [7:0]  way_attr;
 
         always_ff @(posedge way_clk) begin
-            if (!rst_n) begin
-                way_vpn <= 36'd0;
-                way_ctx <= 16'd0;
-                way_pfn <= 28'd0;
-                way_attr <= 8'd0;
-            end else begin
-                way_vpn <= refill_vpn;
-                way_ctx <= refill_ctx;
-                way_pfn <= refill_pfn;
-                way_attr <= refill_attr;
-            end
+            way_vpn <= refill_vpn;
+            way_ctx <= refill_ctx;
+            way_pfn <= refill_pfn;
+            way_attr <= refill_attr;
         end
 
         assign entry_vpn[w] = way_vpn;

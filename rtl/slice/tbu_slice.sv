@@ -1,7 +1,7 @@
 // Colfax-TBU slice: translation for one master port
 
 module tbu_slice #(
-    parameter int STREAM_TRACKERS = 8
+    parameter int STREAM_TRACKERS = 4
 ) (
     input  logic        clk_tbu,
     input  logic        rst_tbu_n,
@@ -262,8 +262,8 @@ module tbu_slice #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .range_enable (range_enable),
-        .lookup_vpn   (e0_vpn),
-        .lookup_ctx   (e0_ctx),
+        .request_va   (m_req_va[47:12]),
+        .request_ctx  (m_req_ctx),
         .hit_e1       (range_hit_e1),
         .vpn_e2       (e2_vpn_low),
         .hit_e3       (range_hit_e3),
@@ -428,6 +428,7 @@ module tbu_slice #(
         .clk              (clk_tbu),
         .rst_n            (rst_n),
         .port_rst_n       (rst_tbu_n),
+        .scan_en          (scan_en),
         .slice_id         (slice_id),
         .demand_valid     (pick_valid),
         .demand_vpn       (pick_vpn),
@@ -471,11 +472,11 @@ module tbu_slice #(
         .learn_valid      (fill_learn),
         .record_valid     (fill_record),
         .record_tracker   (fill_record_tracker),
+        .inv_op_in        (inv_op),
+        .inv_ctx_in       (inv_ctx),
+        .inv_vpn_in       (inv_vpn[35:4]),
         .inv_start        (inv_start),
-        .inv_open         (inv_open),
-        .inv_op           (inv_open_op),
-        .inv_ctx          (inv_open_ctx),
-        .inv_region       (inv_open_vpn[35:4])
+        .inv_open         (inv_open)
     );
 
     // Runs are learned from fill writes first, then from demand bank hits
