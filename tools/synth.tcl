@@ -58,6 +58,11 @@ read_rtl {*}$options {*}$sources
 # Functional constraints
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
+# Clock gates in place of load-enable multiplexers
+# Registers that load together from one enable of eight bits or more share a
+# gate, which removes about one cell for every such flop.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+
 synthesize -stages $out/stages
 
 # Netlist and reports
