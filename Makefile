@@ -1,0 +1,34 @@
+# Colfax-TBU build. Every result lands under build/, which may be a link.
+
+SHELL := /bin/bash
+BUILD ?= build
+export BUILD
+
+.PHONY: all lint bench model synth place signoff ci clean
+
+all: place
+
+include tools/tools.mk
+-include tb/bench.mk
+-include formal/model.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
+
+# Continuous integration: the README's test command
+.PHONY: ci early-slice early-top equiv-slice-placed
+
+ci:
+	scripts/ci_steps.sh
+
+# Constraints and taps of each level before routing
+early-slice: place-slice
+	signoff run signoff/tbu_slice.toml --early $(BUILD)/flow/tbu_slice/tbu_slice_placed.def
+
+early-top: synth-top
+	signoff run signoff/colfax_tbu.toml --early $(BUILD)/synth/colfax_tbu/synth.v
+
+# The placed slice, scan flops and chains included, against the RTL
+equiv-slice-placed: place-slice
+	$(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/flow/tbu_slice/tbu_slice_placed.v

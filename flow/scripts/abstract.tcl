@@ -1,0 +1,18 @@
+# Views of the placed slice for the top
+
+# One corner a session: with both loaded, the fast view would take the slow
+# clock-to-output.
+
+source [file dirname [info script]]/corner_libs.tcl
+set corner $::env(CORNER_NAME)
+read_corner_libs $corner
+read_db $::env(DB)
+read_sdc $::env(VIEW_SDC)
+source [file dirname [info script]]/parasitics.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name tbu_slice_${corner} -cell_name tbu_slice $::env(OUT)/tbu_slice_${corner}.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/tbu_slice.lef
+}

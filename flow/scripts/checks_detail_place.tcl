@@ -1,0 +1,3 @@
+# Flow checks on the legal placement
+source [file dirname [info script]]/flow_checks.tcl
+run_flow_checks 1

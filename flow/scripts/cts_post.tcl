@@ -1,0 +1,75 @@
+# SRAM clock pins onto the register tree
+
+set block [ord::get_db_block]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffered_from {net root} {
+  while {[$net getName] ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each SRAM joins the leaf net of the nearest register that is clocked
+# through buffers alone from the SRAM's own clock, so that no SRAM ends up
+# behind a register clock gate.
+foreach entry $::sram_clock_pins {
+  lassign $entry name root
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  lassign [pin_centre $iterm] x y
+
+  set best ""
+  set best_distance 1e18
+  set checked [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set leaf [$block findITerm [get_full_name $pin]]
+    if {$leaf eq "NULL" || [$leaf getNet] eq "NULL" || [[[$leaf getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$leaf getNet]
+    if {![dict exists $checked [$net getName]]} {
+      dict set checked [$net getName] [buffered_from $net $root]
+    }
+    if {![dict get $checked [$net getName]]} {
+      continue
+    }
+    lassign [pin_centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 963 "No register clock net behind buffers from $root for SRAM $name."
+  }
+  $iterm connect $best
+  utl::info FLW 964 "SRAM $name clocked from [$best getName], [expr {$best_distance / 1000.0}] um away."
+}
+
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints find only once the tree is built, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
