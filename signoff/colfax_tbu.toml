@@ -14,13 +14,14 @@ sdc = ["constraints/colfax_tbu_func.sdc"]
 name = "shift"
 sdc = ["constraints/colfax_tbu_shift.sdc"]
 
-# Scan chains in functional mode: the chain ends are ordinary flops, timed
-# with half the period outside
+# Scan ports in functional mode. The chain ends are ordinary flops whose
+# values nobody reads while scan_en is low, so the tester's side gets a short
+# budget and the chains may run across the die to the west edge.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
 
 [[macro]]
 name = "fakeram_256x64"
