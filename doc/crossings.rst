@@ -53,22 +53,59 @@ receives it.
   which takes at least two ``clk_tbu`` cycles after the request falls, and the
   request falls only after the acknowledge has been seen in ``clk_fab``.
 * ``TBU_RUN`` (X5) changes only when ``clk_tbu`` enters or leaves reset, and a
-  reset lasts at least 16 ``clk_tbu`` cycles (*Colfax-TBU integration notes*,
-  Resets), that is 18.8 ns or more than nine ``clk_fab`` cycles.
+  reset lasts at least 16 cycles of the slower clock (*Colfax-TBU interface*,
+  Clocks and resets), that is at least 32 ns, 16 ``clk_fab`` cycles.
 
 The held data of X2 is loaded at the edge at which the request rises and does
 not change until the acknowledge has been seen and has fallen again. The held
-data of X4 is loaded before the acknowledge rises and does not change while
-it is high, even when ``clk_tbu`` is reset, because ``u_regs.tbu_ack`` has no
-reset and the read data changes only while the acknowledge is low.
+data of X4 is loaded at the edge at which the acknowledge rises and does not
+change while it is high, even when ``clk_tbu`` is reset, because
+``u_regs.tbu_ack`` has no reset and the read data changes only while the
+acknowledge is low.
 
-The handshake is reset only while both domains are in reset, so that a reset
-of one domain never cuts it. ``u_regs.u_req_sync`` and
-``u_regs.u_tbu_run_sync`` have no reset, because they must follow their
-sources while their own domain is in reset. ``u_regs.u_ack_sync`` and the
-``clk_fab`` holding registers are reset only when ``rst_fab_n`` is asserted
-and ``TBU_RUN`` is low. During a reset of ``clk_tbu`` alone the ``clk_tbu``
-half answers every request at once with ERROR and changes no register.
+Reset rule
+----------
+
+Each half of the handshake is reset only while both domains are in reset, as
+at power-on, so that the reset of one domain never cuts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Registers
+     - Clock
+     - Reset
+   * - ``u_regs.cross_request``, ``u_regs.cross_word``,
+       ``u_regs.cross_write``, ``u_regs.cross_wdata``, ``u_regs.u_ack_sync``
+     - ``clk_fab``
+     - While the synchronized ``rst_fab_n`` is asserted and the synchronized
+       ``TBU_RUN`` is low
+   * - ``u_regs.tbu_ack``
+     - ``clk_tbu``
+     - None
+   * - ``u_regs.tbu_rdata``, ``u_regs.tbu_error``
+     - ``clk_tbu``
+     - None. Cleared while ``clk_tbu`` is in reset and the acknowledge is low
+   * - ``u_regs.tbu_run``
+     - ``clk_tbu``
+     - Low while ``clk_tbu`` is in reset
+   * - ``u_regs.u_req_sync``
+     - ``clk_tbu``
+     - None
+   * - ``u_regs.u_tbu_run_sync``
+     - ``clk_fab``
+     - None
+
+During a reset of ``clk_fab`` alone the ``clk_fab`` half finishes any open
+handshake and drops the answer, so a write cut by that reset lands whole.
+During a reset of ``clk_tbu`` alone the ``clk_tbu`` half answers every request
+at once with ERROR and changes no configuration register, and a slice access
+that was under way when the reset came is answered with ERROR too. The two
+synchronizers without a reset must keep following their sources while their
+own domain is in reset, and they settle two edges after their sources are
+reset. The AHB slave (``u_regs.bus_*`` and ``u_regs.held_*``) is reset by
+``rst_fab_n`` alone.
 
 Constraints
 -----------
@@ -103,6 +140,12 @@ and it fails on an entry whose names match nothing, so a row that no longer
 exists can't stay. A change to a crossing changes this table and the entry in
 the same commit.
 
+At the first placement the top's sign-off configuration does not hold these
+entries yet, so the crossing check has not been run against this inventory.
+The rows above were compared with the register block's RTL signal by signal.
+
 The check does not judge pulse width, data stability or reconvergence. These
-are covered in the testbench by the register accesses under each reset alone
-(*Colfax-TBU verification plan*).
+are covered in the testbench (*Colfax-TBU verification plan*) by the bench runs
+``+test=tbu_reset`` and ``+test=fab_reset``, which make register accesses
+under each reset alone, and ``+test=crossing``, which runs register traffic
+with ``clk_fab`` at 1.3, 2.0, 3.7 and 9.1 ns.

@@ -6,7 +6,10 @@ working concrete cases through it and recomputing its budgets. Each row below
 is a case that broke the plan as it then stood, with the decision taken and
 the test or run that covers it. Rows 1 to 13 are from the first plan. Rows 14
 to 19 were found against the revised plan, after the rebank and the changes to
-runs and invalidation. The decisions are written into *Colfax-TBU plan* and
+runs and invalidation. Rows 20 to 22 were found at the first synthesis and
+placement. Bench runs are named by their ``+test=NAME`` in *Colfax-TBU
+verification plan*, and the message model is described in *Colfax-TBU model
+check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
 
 .. list-table::
@@ -27,8 +30,8 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - Banks indexed by page (bank ``VPN[1:0]``, set hashed from the page
        number and the context). A later page of a known run is filled inside
        the slice, and the walk cache finds a run from any of its pages.
-     - Sustained workload with 4 KB mappings at 12 streams, throughput
-       reported beside the contiguous case
+     - ``+test=fragmented`` (12 streams per port over 4 KB pages, reported
+       beside ``+test=workload``)
    * - 2
      - A master that hits one bank in every cycle starves a fill or an
        invalidation. At its age limit the waiting access and the demand read
@@ -37,8 +40,7 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - An access that has waited 16 cycles drops ``m<i>_req_ready`` for one
        cycle and takes the bank when the bubble reaches E2. Micro-TLB and
        range hits read no bank.
-     - Run hammering one bank with a fill and an invalidation pending, each
-       finished within its bound, with the bubbles counted in the throughput
+     - ``+test=bank``
    * - 3
      - With ``m0_rsp_ready`` low, 16 hits to page P wait in the response
        buffer when P is invalidated. The slice reports done, the frame is
@@ -49,9 +51,8 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        has left its port. A bank result read before the clear never refills
        the micro-TLB. The interface states that a held ``rsp_ready`` delays
        completion.
-     - Runs with ``rsp_ready`` held low across an invalidation, and with
-       requests in E1 to E4 at the clear. The message model includes the
-       response buffer.
+     - ``+test=invalidate``, and the message model, which includes the
+       response buffer
    * - 4
      - If every walk in flight is marked stale, a burst of 512 page
        invalidations to another context, one every 20 cycles, stops every walk
@@ -59,8 +60,7 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - serious
      - Only walks whose context and address the invalidation covers are
        marked. "Invalidate all" marks every walk.
-     - Sustained workload with an invalidation burst to an unrelated context,
-       throughput reported
+     - ``+test=fragmented`` (invalidation burst to an unrelated context)
    * - 5
      - A walk result in the top's fill register waits for a busy bank while
        "invalidate all" clears the valid flops and completes. The fill then
@@ -70,8 +70,8 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        is never written, wherever it waits: at the TCU, in the top's fill
        register, at the walk-cache write, at the slice's fill input or in the
        arbiter's queue.
-     - Run with a fill waiting on a busy bank during "invalidate all". The
-       message model includes every fill queue.
+     - ``+test=bank``, and the message model, which includes every fill
+       queue
    * - 6
      - After a ``clk_tbu`` reset the top reuses walk ID 3 for page B+3, and the
        TCU's late response for page A under ID 3 installs A's frame for B+3.
@@ -79,8 +79,7 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - The TCU's side of the walk and invalidation interfaces and the master
        ports are in the ``clk_tbu`` reset domain, which the integration notes
        require. A response whose ID is not outstanding is dropped.
-     - Reset with 16 walks outstanding and the TCU model reset with it, then
-       new walks, and a response with an unknown ID dropped
+     - ``+test=tbu_reset`` and ``+test=cases``
    * - 7
      - ``rst_fab_n`` asserts one ``clk_fab`` cycle after an AHB write raised the
        crossing's request. Request, address and data clear after 2.0 ns, less
@@ -91,8 +90,7 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        transfer under way completes whole. The AHB slave holds its first
        access after the reset until the crossing is idle. A write cut by the
        reset may still land.
-     - Run asserting ``rst_fab_n`` at each phase of the handshake, with the
-       written register read back
+     - ``+test=fab_reset``
    * - 8
      - ``rst_tbu_n`` asserts two cycles after an invalidation was accepted. The
        reset empties the invalidation state in the top and the slices, no
@@ -104,23 +102,21 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        completion, so one cut by a reset is applied again after it. A port is
        in reset from the first edge at which its synchronized reset is
        asserted, and its ready is low from that edge.
-     - Run resetting ``clk_tbu`` during an invalidation, and an access in the
-       first cycle after each reset
+     - ``+test=tbu_reset`` and ``+test=fab_reset``
    * - 9
      - The response buffer drops ready only when it is full, while up to six
        requests in E1 to E5 have no slot yet.
      - minor
      - A slot is reserved at acceptance, and ready is registered from the next
        count.
-     - Run with a miss at the head, ``rsp_ready`` low and the buffer filling
+     - ``+test=invalidate``
    * - 10
      - The prefetch tracker lives in its macro with no valid bits, so the first
        request after reset reads a stale or unknown count, which can make
        ``walk_req_valid`` unknown after reset.
      - minor
      - 128 valid flops beside the macro, cleared by reset.
-     - Four-state simulation in which no control output is unknown after
-       reset
+     - ``+test=xcheck`` in the four-state simulator (``make xcheck``)
    * - 11
      - The top's clock budget of 250 ps does not reach slice 3, about 440 um
        from the port, with the kit's default clock-wire estimate (about
@@ -130,17 +126,18 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - Trunk on M7 with a double-width, double-spacing rule and x16 buffers.
        Budget 25 + 190 + 280 = 495 ps, 520 ps with the derate. A trial clock
        tree of the slice follows the first synthesis.
-     - Trial slice clock tree at the first placement, and the flat
-       insertion-delay script at the first full pass
+     - Trial clock tree of the slice (``make cts-slice-trial``), see row 21,
+       and the flat insertion-delay script at the first full pass
    * - 12
      - Two bank column pairs take 106.9 um of a 112 um slice, which leaves
        5.1 um for four 2 um halos and the core margin.
      - minor
      - The pinless backs abut and the outer backs sit on the core edge with no
-       halo. The slice grew to about 116 x 156 um, and is now about
-       119 x 152 um after row 19.
-     - Placed floorplan checked by the floorplan script (keep-outs, macro
-       orientation, utilization)
+       halo. The slice grew to about 116 x 156 um, then to about
+       119 x 152 um after row 19. The floorplan generator now sizes it from
+       the netlist, at 133.704 x 174.960 um with 33.41 um channels.
+     - Floorplan check on the placed DEF of the slice (``make
+       check-floorplan``, in CI) and of the top (``make check-floorplan-top``)
    * - 13
      - The locked cell counts are 52,000 for the slice and 26,000 for the top,
        twice the estimates, so the size check would pass a slice of 78,000
@@ -151,8 +148,9 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        by up to half, while a locked figure can't be corrected later. The
        planned size, the utilization check and the die-area goal added at RTL
        freeze hold the real size.
-     - Cell count at the first synthesis recorded against 26,000 and 13,000,
-       with ``STREAM_TRACKERS`` set to come nearest
+     - First synthesis: 34,839 cells in the slice at ``STREAM_TRACKERS`` = 4
+       and 9,895 in the top (*Colfax-TBU plan*, Size). The planned slice size
+       is corrected to about 35,000 cells
    * - 14
      - Page P is invalidated, but the entry of page P-3 describes a 16-page run
        that holds P. A prefetch lookup or the walk cache then fills P again
@@ -162,8 +160,7 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        and clears every entry of that context whose page or run covers the
        address. The walk cache also reads the region slot, and the stream
        trackers drop a covered run.
-     - Run invalidating one page inside a 16-page run while a stream prefetches
-       through the run, then translating the page
+     - ``+test=invalidate``
    * - 15
      - During an invalidation scan, a slice has cleared its entry but the walk
        cache has not. A demand to the page misses in the slice, hits in the
@@ -172,8 +169,8 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - While an invalidation is open, every lookup it could cover misses at
        every level, the walk cache first. Walks sent after it arrived are
        answered from the new tables.
-     - Run with demands to the invalidated page throughout the scan. The
-       message model covers the order of the levels.
+     - ``+test=invalidate``, and the message model, which covers the order of
+       the levels
    * - 16
      - A demand joins a prefetch walk that waits in the top's walk queue, while
        the other slices keep sending demand walks. The prefetch walk, and the
@@ -182,8 +179,7 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - A prefetch slot that a demand joins is sent as demand. The walk queue
        serves the slices' demand walks in turn, and a prefetch walk that has
        waited 32 cycles is served as demand.
-     - Run with three slices sending demand walks in every cycle while the
-       fourth has a demand joined to a prefetch walk, with the wait bounded
+     - ``+test=bank``
    * - 17
      - The completion of an invalidation waits for a response that waits for a
        walk, and the TCU holds that walk back until the invalidation completes.
@@ -192,8 +188,8 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        tables while ``inv_req_valid`` is held. The interface and the
        integration notes say so, and the testbench's TCU model follows the
        rule.
-     - Every run with invalidations, and the deadlock check of the message
-       model
+     - ``+test=workload``, ``+test=invalidate`` and every other run with
+       invalidations, and the deadlock check of the message model
    * - 18
      - A run entry translates only its own page. After page 0x100 filled a
        16-page run, a jump to 0x107 misses in the slice.
@@ -202,7 +198,8 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
        walk, but not in 6 cycles. A second copy of each run at its region's
        set, read in the same cycle in another bank, would fix it, but it
        doubles the demand traffic in the banks and is not taken now.
-     - The testbench reports the latency of this case
+     - ``+test=cases`` reports the latency of this case
+       (``run_jump_latency_cycles``, 19 cycles on the RTL)
    * - 19
      - The walk-cache SRAMs are turned by 90 degrees to fit the 32 um north
        strip. On a FinFET process their gates would then run across every
@@ -211,4 +208,34 @@ runs and invalidation. The decisions are written into *Colfax-TBU plan* and
      - Only R0, R180, MX and MY are legal for every SRAM, and the floorplan
        check enforces it. The north strip grows to 48 um to hold the macros
        upright.
-     - Macro orientation check of the floorplan script on both levels
+     - Floorplan check on the placed DEF of both levels (macro orientation)
+   * - 20
+     - The 70% rule gives ``rst_tbu_n`` 823 ps outside the slice. The reset also
+       gates ``m_req_ready`` without a register, and that output is due 590 ps
+       before the edge, so the ready path needs the reset by about 300 ps and
+       misses by about 500 ps.
+     - serious
+     - ``rst_tbu_n`` gets 300 ps outside the slice. The top must deliver the
+       synchronized reset to all four slices within that, over about 500 um to
+       slice 3.
+     - Port budget check of the slice's sign-off configuration, and the flat
+       timing script at the first full pass
+   * - 21
+     - The trial clock tree of the slice reaches its last clock pin at 282 ps
+       with the derate, against 294 ps for the 280 ps share with the derate,
+       and routing may add 21 ps. Slice 3's clock pin is now about 517 um from
+       the port instead of 440 um.
+     - minor
+     - No change yet. The 75 ps margin above the top's 190 ps share covers the
+       overrun. The split is revised with the top's trial tree before the
+       floorplan is frozen.
+     - Trial clock trees of the slice and the top, and the flat
+       insertion-delay script at the first full pass
+   * - 22
+     - At 588 ps outside, the top's ``scan_out`` ports miss by up to 112 ps at
+       the top's first placement, because the chains of slices 2 and 3 end
+       far from the west edge.
+     - minor
+     - The scan ports get 150 ps outside in functional mode. The chain ends
+       are ordinary flops whose values nobody reads while ``scan_en`` is low.
+     - Port budget check of the top's sign-off configuration

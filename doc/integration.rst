@@ -25,16 +25,18 @@ out) hold only when the masters' clock trees reach their registers with the
 same insertion delay as the block. The block's insertion delay is at most
 595 ps at the slow corner, and its measured value is in the Liberty views.
 The walk and invalidation interface has 640 ps each way and the AHB-Lite
-port 1000 ps each way.
+port 1000 ps each way. In functional mode the scan ports have 150 ps outside
+the block, because nobody reads the chain ends while ``scan_en`` is low.
+The budgets are listed in *Colfax-TBU plan*, Top port budgets.
 
 Resets
 ------
 
 Both resets are active low and are asserted asynchronously. Each is
-synchronized inside the block. Hold each reset for at least 16 cycles of its
-clock with the clock running, so that every synchronous reset in the domain
-acts and the other domain's synchronizer sees it. At power-up assert both
-together.
+synchronized inside the block. Hold each reset for at least 16 cycles of the
+slower of the two clocks (32 ns with ``clk_fab`` at 2 ns), with both clocks
+running, so that every synchronous reset in the domain acts and the other
+domain's synchronizer sees it. At power-up assert both together.
 
 The TCU's side of the walk and invalidation interfaces and all four master
 ports belong to the ``clk_tbu`` reset domain and must be reset with
@@ -76,15 +78,17 @@ make taking a response depend on an invalidation completing.
 Floorplan and pins
 ------------------
 
-The block is a 2.5:1 rectangle of about 510 x 204 um (*Colfax-TBU plan*,
-Floorplan). The exact outline and pin shapes are in the LEF.
+The block is a 2.5:1 rectangle of 567.054 x 225.180 um at the first placement
+(*Colfax-TBU plan*, Floorplan). The outline follows the cell count and may
+still change before the floorplan is frozen. The exact outline and pin shapes
+are in the LEF.
 
 ======  ===========================================================================
 Edge    Pins
 ======  ===========================================================================
-South   Master ports 0 to 3 in slice order, from west to east, each under its slice
-North   Walk interface (``walk_*``) and invalidation interface (``inv_*``)
-West    AHB-Lite (``ahb_*``), clocks, resets and scan
+South   Master ports 0 to 3 in slice order, from west to east, each under its slice, on M5
+North   Walk interface (``walk_*``) and invalidation interface (``inv_*``), near the centre, on M5
+West    AHB-Lite (``ahb_*``), clocks, resets and scan, beside the north strip, on M4
 ======  ===========================================================================
 
 The block routes its signals on M1 to M7, and M8 and M9 over it hold its power
@@ -104,7 +108,8 @@ Scan
 
 The block has 19 scan chains, which shift at 100 MHz while ``scan_en`` is high.
 ``scan_en`` also opens every clock gate. In functional mode ``scan_en`` must be
-low, and ``scan_out`` is then low.
+low. ``scan_out`` then follows the last flop of each chain and is not held low,
+so the chip must ignore it.
 
 =========  ============  =========================================
 Chains     Clock         Registers

@@ -27,7 +27,7 @@ Port           Dir   Description
 =============  ====  ==================================================================
 
 Each reset input must stay asserted for at least 16 cycles of the slower of
-the two clocks. Each reset is synchronized inside the block by its own
+the two clocks (32 ns with ``clk_fab`` at 2 ns). Each reset is synchronized inside the block by its own
 synchronizer. A port is
 in reset from the first rising edge of its clock at which its synchronized reset
 is asserted, until two rising edges of that clock after the reset input has
@@ -73,10 +73,11 @@ that misses returns its response after the walk that it caused, and every
 later response waits for it.
 
 Each slice sustains one translation per cycle on a hitting stream. On the
-streaming workload of the verification plan (prefetch and invalidations on, up
-to 12 streams per port) the specification requires at least 0.9 transfers per
-cycle on each master port, counted over the measured window with ``valid`` and
-``rsp_ready`` held high by the master.
+streaming workload defined in *Colfax-TBU verification plan* (prefetch and
+invalidations on, 16 requests per 4 KB page, and one stream per stream tracker,
+that is 4 streams per port) the specification requires at least 0.9 transfers
+per cycle on each master port, counted over the measured window with ``valid``
+and ``rsp_ready`` held high by the master.
 
 Translation
 -----------

@@ -40,11 +40,11 @@ Unit               Contents
 ``slice_inv``      Applies invalidations and reports when the slice is done
 =================  ===========================================================
 
-``STREAM_TRACKERS`` is 8 by default and may be set from 4 to 12. It moves the
-slice size more than any other parameter, so it is set at the first synthesis
-to bring the slice nearest the planned 26,000 cells. If the slice is still off
-by more than the parameter can move, the planned size is corrected here. The
-design is neither padded nor cut to reach it.
+``STREAM_TRACKERS`` may be set from 4 to 12 and is 4. Each tracker follows one
+stream, so the sustained throughput is specified for four streams per port. The
+parameter moves the slice size more than any other, by about 790 cells a
+tracker, and 4 is the value that brings the slice nearest the requirements'
+estimate (see `Size`_).
 
 Demand pipeline
 ~~~~~~~~~~~~~~~
@@ -196,6 +196,36 @@ stream whose prefetches are evicted unused gets less, down to 1. The tracker
 reads, changes and writes back its entries, and forwards a pending write to a
 later read of the same entry. The valid flops are cleared by
 reset, so the first lookups after reset never read an unknown count.
+
+Throughput
+~~~~~~~~~~
+
+A slice accepts one demand request per cycle and keeps that rate while the
+requests hit, because every hit takes the fixed path above and a bank conflict
+never delays demand. The sustained rate is measured on the streaming workload
+of *Colfax-TBU verification plan* (Sustained workload). Each port plays one
+stream per stream tracker, that is 4 streams per port in two contexts, and
+picks one of them at random in every cycle. A stream walks up through
+contiguous memory mapped in 16-page runs with 16 requests per 4 KB page (one
+every 256 bytes). Prefetch is on, ``valid`` and ``rsp_ready`` are held high and
+the TCU raises an invalidation every 1,000 to 2,000 cycles.
+
+With four streams taking turns, each stream reaches its next page about every
+64 cycles, so a lookahead of one page already hides a walk of 20 to 80 cycles,
+and a 16-page run needs one walk for its 16 pages. The bench run
+``+test=workload`` on the RTL measured these figures.
+
+====================================  ========  ============
+Figure                                Measured  Required
+====================================  ========  ============
+Translations per cycle, lowest port   0.986     at least 0.9
+Hit latency                           6 cycles  at most 6
+====================================  ========  ============
+
+More streams per port than trackers are outside the requirement. The run
+``+test=fragmented`` reports how far the rate falls then: 0.362 with 12 streams
+per port over 4 KB pages, and 0.646 with 8 streams under a page invalidation to
+an unrelated context every 20 cycles.
 
 Slice boundary
 --------------
@@ -362,6 +392,12 @@ An invalidation is applied by these rules.
 
 Only one invalidation is open at a time.
 
+The order of invalidations, fills and responses is the protocol of this block,
+and it is model-checked apart from the RTL (*Colfax-TBU model check*). The
+message model holds the slices, the walk queue, the walk cache, every fill
+queue, the response buffer and the TCU. The bank pipeline model follows one
+slice's bank pipeline cycle by cycle.
+
 Clocks and resets
 -----------------
 
@@ -451,33 +487,151 @@ Margin to 595 ps                              75 ps
 The top's trunk runs along the north strip on M7 with a double-width,
 double-spacing rule and x16 buffers, balanced to the four slice clock pins.
 With the kit's default clock-wire estimate, the 440 um from the west edge to
-slice 3's clock pin in the first cut would take about 350 ps. The wider slices
-now put that pin at about 450 um (x = 389 + 59.5 um), which the trial tree
-must confirm. The top's own registers are balanced to the slices' registers,
-because fills, walk requests and the configuration bus run register to
-register across the slice boundary. A trial
-clock tree of the slice follows the first synthesis, and the split between
-190 and 280 ps is revised before the floorplan is frozen.
+slice 3's clock pin in the first cut would take about 350 ps. In the
+generator's floorplan that pin is at x = 432.24 + 68.32 = 500.56 um on the
+strip's lower edge, and the ``clk_tbu`` port is 16.5 um above that edge, so the
+trunk to slice 3 is about 517 um long. The top's own registers are balanced to
+the slices' registers, because fills, walk requests and the configuration bus
+run register to register across the slice boundary.
+
+Trial clock tree of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built a trial clock tree on the placement of the first synthesis,
+``STREAM_TRACKERS`` = 4 (``make cts-slice-trial``). It uses SLVT buffers,
+because an LVT tree of an earlier trial came to 320 ps. Its 636 buffers are
+under 2% of the slice's cells, well inside the SLVT limit of 35%. The SRAM
+clock pins are taken off the clock net before the tree is built and joined to
+the register tree afterwards. Otherwise the tree builder gives the macros a
+tree of their own, clocked well before the registers around them. Latencies
+are at the slow corner with the 5% derate, from the slice's clock pin.
+
+===========================================  ==============================
+Figure                                       Trial tree
+===========================================  ==============================
+Buffers                                      636, SLVT ``BUFx12f`` to ``BUFx24``
+Levels                                       8
+Skew of the tree as built, without derate    35 ps
+Insertion delay, registers and macros        193 to 282 ps
+Insertion delay, SRAM clock pins             211 to 282 ps (estimate)
+Spread of arrivals with the derate           89 ps
+===========================================  ==============================
+
+The SRAM figures are estimates, because the macros have a typical-only timing
+view. The spread is larger than the skew of the tree because the clock gates
+are reached about 147 ps before their registers and because of the derate.
+
+The 280 ps share is 294 ps with the derate, so the latest pin has 12 ps in
+hand before routing, and the tree builder expects routing to add up to 21 ps.
+The slice's share therefore has no margin yet. The top's share of 190 ps has
+the 75 ps margin of the budget above it, which can take the slice's overrun,
+but the trunk to slice 3 has also grown from 440 to about 517 um. A trial tree
+of the top follows its first placement, and the split between 190 and 280 ps
+is revised before the floorplan is frozen.
 
 Slice port budgets
 ------------------
 
 Every slice port is registered inside the slice, so the slice's constraints
-give most of the period to the top.
+give most of the period to the top. Budgets count from the mean clock arrival
+at the slice's registers.
 
-=====================================  ==============  ============
-Slice ports                            Outside slice   Inside slice
-=====================================  ==============  ============
-Inputs from the top's logic            823 ps (70%)    353 ps
-Outputs to the top's logic             823 ps (70%)    353 ps
-Master inputs (``m_req_*``,            530 ps          646 ps
-``m_rsp_ready``)
-Master outputs (``m_rsp_*``,           590 ps          586 ps
-``m_req_ready``)
-=====================================  ==============  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice ports
+     - Outside slice
+     - Inside slice
+   * - Inputs from the top's logic
+     - 823 ps (70%)
+     - 353 ps
+   * - Outputs to the top's logic
+     - 823 ps (70%)
+     - 353 ps
+   * - Master inputs (``m_req_*``, ``m_rsp_ready``)
+     - 530 ps
+     - 646 ps
+   * - Master outputs (``m_rsp_*``, ``m_req_ready``)
+     - 590 ps
+     - 586 ps
+   * - ``rst_tbu_n``
+     - 300 ps
+     - 876 ps
+   * - ``scan_in``, ``scan_out``
+     - 150 ps
+     - 1026 ps
+   * - ``scan_en``
+     - 0 ps
+     - 1176 ps
+   * - ``slice_id``
+     - tied
+     - at most 1176 ps from the port, no hold check
 
 The master ports take the top's budget of 470 ps in and 530 ps out, plus 60 ps
 for the top's buffer and wire between its port and the slice pin.
+
+``rst_tbu_n`` is the top's synchronized reset. It gates ``m_req_ready`` without
+a register, so that no request is accepted at the first edge of a reset, and it
+is the synchronous reset of the ``m_rsp_valid`` and ``walk_req_valid``
+registers, so that both are low after that edge. The rest of the slice is
+reset from a register one cycle later. The budget is what the ready path
+leaves: 1176 ps less 35 ps of uncertainty, 590 ps for the master output and
+about 250 ps in the slice (input buffer, gate, output buffer) is about 300 ps.
+The top must therefore deliver the synchronized reset to all four slices
+within 300 ps of the clock at its registers. Its synchronizer is at the west
+end, and slice 3's reset pin is at x = 501 um.
+
+``scan_en`` switches only between shift cycles, which are 10 ns apart. In
+functional mode sign-off holds it at 0 by case analysis, and its buffer tree is
+built for slew and load rather than speed. The scan ports get 150 ps outside
+for the reason given under `Top port budgets`_. ``slice_id`` is tied to the copy's number by
+the top and never switches while the slice runs. It is bounded by one period
+from the port and has no hold check. Case analysis can't serve here, because
+the four copies share one netlist.
+
+Top port budgets
+----------------
+
+The top's ports take the specification's budgets, counted from the mean clock
+arrival at the top's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Ports
+     - Clock
+     - Outside the block
+   * - Master requests (``m<i>_req_*``, ``m<i>_rsp_ready``)
+     - ``clk_tbu``
+     - 470 ps
+   * - Master responses (``m<i>_rsp_*``, ``m<i>_req_ready``)
+     - ``clk_tbu``
+     - 530 ps
+   * - Walk and invalidation interface
+     - ``clk_tbu``
+     - 640 ps each way
+   * - AHB-Lite
+     - ``clk_fab``
+     - 1000 ps each way
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - chain's own
+     - 150 ps each way
+   * - ``scan_en`` in functional mode
+     - both
+     - 0 ps
+   * - ``rst_tbu_n``, ``rst_fab_n``
+     - none
+     - at most 1176 ps to the reset synchronizers, no hold or removal check
+   * - Every port in scan shift
+     - 10 ns clocks
+     - 3 ns each way
+
+The chain ends are ordinary flops whose values nobody reads while ``scan_en`` is
+low, so the scan ports get a short budget outside in functional mode and the
+chains may run across the die to the west edge. ``scan_out`` is not held low in
+functional mode. It follows the last flop of its chain.
 
 Power grid and IR drop
 ----------------------
@@ -490,15 +644,49 @@ as active, at 1.5 mW for each 256x64 and 1.0 mW for each 128x64. That is
 The slice routes signals on M1 to M6 and has its supply pins on M6, with
 straps on M5 and M6 over the macros. For the slice alone the supply is fed at
 these M6 pins. The top's grid is a mesh on M8 and M9, fed from the bumps on the
-M9 straps, and reaches down to the slices' M6 pins. The top routes its signals
-on M1 to M7.
+M9 straps, and reaches down to the slices' M6 pins through M7 straps. The top
+routes its signals on M1 to M7.
+
+Size
+----
+
+The requirements estimate 26,000 cells per slice and 13,000 in the top. The
+first synthesis of the slice, with every payload register behind a load-enable
+multiplexer, gave these counts.
+
+===================  =======
+``STREAM_TRACKERS``  Cells
+===================  =======
+4                    39,126
+8                    42,513
+12                   45,411
+===================  =======
+
+A tracker costs about 790 cells. Synthesis then turned every load enable of
+eight bits or more into a clock gate, which gave 34,839 cells at
+``STREAM_TRACKERS`` = 4, with 8,791 flops and 11,196 um\ :sup:`2` of cell area
+including the macros. Four is the value within 4 to 12 that comes nearest
+26,000, and the slice is still about a third over the estimate, more than the
+parameter can move. The planned size of the slice is therefore corrected to
+about 35,000 cells. The design is neither padded nor cut to meet the estimate.
+The size check allows 1.5 times the locked 52,000 cells, so it is not at risk.
+
+With the slices as black boxes, the top has 10,234 cells at the first synthesis
+and 9,895 with the clock gates (2,957 flops), about a quarter under its
+estimate. The block holds about 149,000 cells before placement
+(4 x 34,839 + 9,895), against the 117,000 of the requirements.
 
 Floorplan
 ---------
 
 The top is a 2.5:1 rectangle with the four slices in a row along its south
-edge and a strip along its north edge. The numbers below follow the first
-cut's area estimate and are resized after the first synthesis.
+edge and a strip along its north edge. The floorplan generator
+(``flow/floorplan.py``) derives both outlines, the macro sites and the pin
+positions from the synthesized netlists and the LEF sizes, so every figure
+below follows the cell count and changes with it. It writes its derivation
+beside the floorplan (``floorplan.txt`` in each level's floorplan folder). The
+figures here are those of the first synthesis with ``STREAM_TRACKERS`` = 4 and
+of its placement.
 
 Walk-cache macros
 ~~~~~~~~~~~~~~~~~
@@ -506,79 +694,118 @@ Walk-cache macros
 ASAP7 is a FinFET process, so a macro turned by 90 degrees would have its
 gates run across every other gate on the die. Only R0, R180, MX and MY are
 legal for every SRAM, and the floorplan check enforces it. The walk-cache
-macros therefore stand upright (42.0 um tall) in the north strip, which grows
-from the first cut's 32 um to 48 um: the macro height and 6 um of channel
-above the slices. The slices get shorter and wider.
+macros therefore stand upright (42.0 um tall) in the north strip. The strip is
+48 um high, the macro height and a band of 3 um above and below it, so that
+the strip's rows run past the macros.
 
 Slice size
 ~~~~~~~~~~
 
-A slice holds about 3,400 um\ :sup:`2` of standard cells (estimate) and
-5,980 um\ :sup:`2` of macros (8 x 16.72 x 42.0 + 16.72 x 21.6). At 53%
-utilization that is 9,380 / 0.53 = 17,700 um\ :sup:`2`. We plan
-18,100 um\ :sup:`2`, 2% more, because utilization counts the well taps and the
-outline is rounded to the rows and the macro columns.
+The generator adds up the area that the slice's core must hold and divides it
+by the utilization target. Utilization counts standard cells, taps and macros
+over the core, without fill or decap.
 
-With slices w wide and h tall, channels of 10 um between slices, a core margin
-of 2 um and a 48 um north strip, the top's outline is
+=====================================================  ====================
+Part                                                   Area (um\ :sup:`2`)
+=====================================================  ====================
+Standard cells of the netlist, at their LEF sizes      5,347.9
+Scan flops in place of plain flops                     640.9
+Placement growth, 4% (buffers, ``scan_en`` tree)       239.5
+Well taps and end caps (estimate)                      189.4
+Macros (8 x 16.72 x 42.0 + 16.72 x 21.6)               5,979.1
+Sum                                                    12,396.8
+Core at 53% (12,396.8 / 0.53)                          23,390.1
+=====================================================  ====================
+
+The shape comes from the top. With slices W wide and H tall, gaps g = 10 um
+between them, a core margin m = 1.08 um and a strip S = 48 um, a 2.5:1 top
+needs
 
 ::
 
-   W = 4 w + 3 x 10 + 2 x 2 = 4 w + 34
-   H = h + 48 + 2 x 2 = 18,100 / w + 52
+   2 m + 4 W + 3 g = 2.5 (2 m + H + S)
+   W H = 23,390.1
 
-W = 2.5 H gives 4 w\ :sup:`2` - 96 w - 45,250 = 0, so w = 119.0 um and
-h = 152.1 um. The slice is about 119 x 152 um and the top about 510 x 204 um
-(4 x 119 + 34 = 510, 152 + 52 = 204, and 510 / 204 = 2.5).
+which gives 2.5 H\ :sup:`2` + 93.24 H - 93,560 = 0 and H = 175.70 um. The
+height is rounded to 174.96 um, a multiple of 2.16 um, where the 0.27 um rows
+and the macros' 0.048 um track grid meet, so both bank rows stay on the grid
+with the upper one on the north edge. The width is then
+23,390.1 / 174.96 = 133.69 um, rounded to the 0.054 um site, 133.704 um. The
+slice is 133.704 x 174.960 um, and its core fills the outline. The placement
+of the first synthesis, ``STREAM_TRACKERS`` = 4, came to 52.8% utilization after
+detailed placement.
 
-The bank columns fit this width. Each bank is a column pair, and two pairs side
-by side take 2 x (2 x 16.72) = 66.9 um. The two channels then get
-(119 - 66.9) / 2 = 26 um each. The four banks take 2 x 42.0 = 84 um of the
-height, which leaves 68 um for the south part. The cells fill only about 28%
-of the area left beside the macros (3,400 of 12,100 um\ :sup:`2`), so the slice
-size is set by the macro columns and the utilization rule, not by its logic.
+The bank channels take what the four macro columns leave,
+(133.704 - 4 x 16.72) / 2 = 33.41 um each. The two bank rows take
+2 x 42.0 = 84 um of the height, and the south part keeps the remaining
+90.96 um.
+
+===========================  ==========================  ==========================
+Figure                       First cut (estimate)        Generator, first synthesis
+===========================  ==========================  ==========================
+Standard cells of the slice  3,400 um\ :sup:`2`          5,348 um\ :sup:`2`
+Slice                        119 x 152 um                133.704 x 174.960 um
+Bank channels                26 um                       33.41 um
+Top                          510 x 204 um                567.054 x 225.180 um
+===========================  ==========================  ==========================
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
 Each bank is a column pair: the high half mirrored (MY, pins east) and the low
-half upright (R0, pins west), facing a 26 um channel that holds the bank's
+half upright (R0, pins west), facing a 33.41 um channel that holds the bank's
 address register, compare and PA formation. The pinless backs of neighbouring
-pairs abut, and the outer backs sit on the core edge with no halo. The four
-banks form a 2 x 2 array in the north part, next to the fill and walk pins,
-with banks 0 and 1 in the northern row. The demand pipeline, micro-TLB, range
-table, trackers, miss slots and response buffer fill the south part next to
-the master pins. The 128x64 stands at the south-west corner, mirrored (MY,
-pins east). The slice's core fills its outline, so the outer macro backs lie
-on the slice's west and east edges, which carry no pins. The macro origins are
-given in *Colfax-TBU rebank record*.
+pairs abut, and the outer backs sit on the core edge. The four banks form a
+2 x 2 array in the north part, next to the fill and walk pins, with banks 0
+and 1 in the northern row at y = 132.96 um and banks 2 and 3 at y = 90.96 um.
+The pairs stand at x = 0 (MY), 50.13 (R0), 66.85 (MY) and 116.98 um (R0). The
+demand pipeline, micro-TLB, range table, trackers, miss slots and response
+buffer fill the south part next to the master pins. The 128x64 stands at the
+south-west corner, at (0, 0), mirrored (MY, pins east). Every macro has a
+keep-out of 1.08 um (four rows), which keeps cells off its M4 pins. The outer
+macro backs lie on the slice's west and east edges, which carry no pins. The
+placed macro origins are given in *Colfax-TBU rebank record*.
 
-================================  =====  ======  ================================
-Pins                              Edge   Count   Average pitch
-================================  =====  ======  ================================
-Master port (``m_*``)             south  117     1.0 um
-Fill, invalidation, walk,         north  273     0.44 um
-configuration, clock, reset,
-scan, ``slice_id``
-================================  =====  ======  ================================
+Every pin is on M5. The north pins run from the west edge in the order
+configuration, walk, ``scan_in``, ``slice_id``, clock, reset, ``scan_en``,
+``scan_out``, fill and invalidation. The south pins start clear of the 128x64
+in the corner.
+
+==============================  =====  =====  ===========================
+Pins                            Edge   Count  Pitch
+==============================  =====  =====  ===========================
+Master port (``m_*``)           south  117    0.960 um, x = 20.1 to 131.4
+Every other port                north  273    0.480 um, x = 1.6 to 132.2
+==============================  =====  =====  ===========================
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The slices stand at x = 2, 131, 260 and 389 um, y = 2 um. The north strip
-runs from y = 154 to 202 um. It holds the walk-cache pair near its centre (the
-same column pair as a slice bank, with a 20 um channel), the walk queue, the
-fill register and the invalidation unit. Its west end holds the register
-block, the crossings, the reset synchronizers and the clock entry.
+The slices stand on the M5 track grid, so that the top's master pins line up
+with the slices' own. Their pitch is 133.704 + 10 um rounded up to 0.048 um,
+143.712 um, which leaves gaps of 10.008 um. The slices stand at x = 1.104,
+144.816, 288.528 and 432.240 um and y = 1.080 um, all R0. The die is
 
-=========================================  =====  ======
-Pins                                       Edge   Count
-=========================================  =====  ======
-Master ports 0 to 3, in slice order,       south  468
-each under its slice
-Walk and invalidation interface            north  184
-AHB-Lite, clocks, resets, scan             west   129
-=========================================  =====  ======
+::
+
+   W = 2 x 1.104 + 3 x 143.712 + 133.704 = 567.048 um, to the site grid 567.054 um
+   H = 2 x 1.08 + (174.96 + 48), to the row grid 2.16 + 223.02 = 225.180 um
+
+and W / H = 2.52. The core is 1.08 um inside the die.
+
+The north strip runs from y = 176.04 to 224.10 um. The walk-cache pair stands
+at its centre (x = 283.53 um) as one column pair with a 20 um channel, at
+y = 179.04 um. The strip also holds the walk queue, the fill register and the
+invalidation unit. Its west end holds the register block, the crossings, the
+reset synchronizers and the clock entry.
+
+=========================================  =====  ======  =====  ============================
+Pins                                       Edge   Count   Layer  Placement
+=========================================  =====  ======  =====  ============================
+Master ports 0 to 3, in slice order        south  468     M5     under the slice pin each feeds
+Walk and invalidation interface            north  184     M5     0.384 um, x = 248.4 to 318.7
+AHB-Lite, clocks, resets, scan             west   129     M4     0.336 um, y = 179.1 to 222.1
+=========================================  =====  ======  =====  ============================
 
 The rebank gives 9 macros per slice, 36 in the slices and 2 in the top, 38 in
 all. None is a 256x128.

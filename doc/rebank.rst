@@ -29,56 +29,67 @@ Sum                                     9          2           38
 The 256x64 is 16.72 x 42.0 um and the 128x64 is 16.72 x 21.6 um, with all
 signal pins on one long edge. A slice holds 5,980 um\ :sup:`2` of macros.
 
-Planned placement
------------------
+Placement
+---------
 
 Only R0, R180, MX and MY are legal for every SRAM, because ASAP7 is a FinFET
 process. Each bank is a column pair whose pins face a channel that holds the
 bank's address register, compare and PA formation. The pinless backs of
-neighbouring pairs abut, and the outer backs sit on the core edge.
+neighbouring pairs abut, and the outer backs sit on the core edge. Every macro
+has a keep-out of 1.08 um.
 
-Origins are the lower-left corners of the placed macros, in um from the lower
-left of the slice's core, for a slice of 119.0 x 152.0 um with 26.06 um
-channels. The macro placement script snaps them to the kit's grid.
+The positions below are read back from the placed DEF of both levels, from the
+placement of the first synthesis, ``STREAM_TRACKERS`` = 4. The floorplan
+generator sets them and the macro placement script fixes them, and the
+floorplan check compares the placed DEF with the generator's sites. Origins
+are the lower-left corners of the placed macros in um. The DEF names the
+orientations N and FN, which are R0 and MY.
 
-=======================  ===========  ======  ============  =================
-Macro                    Orientation  Pins    Origin x      Origin y
-=======================  ===========  ======  ============  =================
-Bank 0, high half        MY           east    0.00          110.00
-Bank 0, low half         R0           west    42.78         110.00
-Bank 1, high half        MY           east    59.50         110.00
-Bank 1, low half         R0           west    102.28        110.00
-Bank 2, high half        MY           east    0.00          68.00
-Bank 2, low half         R0           west    42.78         68.00
-Bank 3, high half        MY           east    59.50         68.00
-Bank 3, low half         R0           west    102.28        68.00
-Prefetch tracker         MY           east    0.00          0.00
-=======================  ===========  ======  ============  =================
+In the slice, origins are from the lower left of the core, which fills the
+133.704 x 174.960 um outline. The channels between the two halves of a bank
+are 33.412 um wide.
 
-In the top, the two walk-cache macros stand upright in the north strip near its
-centre, as one column pair with a 20 um channel. Origins are in um from the
-lower left of the top's die (510 x 204 um).
+=================  ===================================  ======  =====  ========  ========
+Macro              Instance                             Orient  Pins   Origin x  Origin y
+=================  ===================================  ======  =====  ========  ========
+Bank 0, high half  ``g_bank[0].u_bank.u_high.u_macro``  MY      east   0.000     132.960
+Bank 0, low half   ``g_bank[0].u_bank.u_low.u_macro``   R0      west   50.132    132.960
+Bank 1, high half  ``g_bank[1].u_bank.u_high.u_macro``  MY      east   66.852    132.960
+Bank 1, low half   ``g_bank[1].u_bank.u_low.u_macro``   R0      west   116.984   132.960
+Bank 2, high half  ``g_bank[2].u_bank.u_high.u_macro``  MY      east   0.000     90.960
+Bank 2, low half   ``g_bank[2].u_bank.u_low.u_macro``   R0      west   50.132    90.960
+Bank 3, high half  ``g_bank[3].u_bank.u_high.u_macro``  MY      east   66.852    90.960
+Bank 3, low half   ``g_bank[3].u_bank.u_low.u_macro``   R0      west   116.984   90.960
+Prefetch tracker   ``u_pftrack.u_tags.u_macro``         MY      east   0.000     0.000
+=================  ===================================  ======  =====  ========  ========
 
-=======================  ===========  ======  ============  =================
-Macro                    Orientation  Pins    Origin x      Origin y
-=======================  ===========  ======  ============  =================
-Walk cache, high half    MY           east    228.28        160.00
-Walk cache, low half     R0           west    265.00        160.00
-=======================  ===========  ======  ============  =================
+In the top, origins are from the lower left of the die (567.054 x 225.180 um).
+The four slices are placed as blocks, all R0, and their macros keep the
+positions above inside each slice. The low half of bank 3 in slice 3, for
+example, is at (432.240 + 116.984, 1.080 + 90.960) = (549.224, 92.040) um.
 
-This placement is planned. The placed positions and orientations are read
-back from the placed databases of both levels, and this record is corrected
-where they differ.
+=======================  ===============================  ======  =====  ========  ========
+Block or macro           Instance                         Orient  Pins   Origin x  Origin y
+=======================  ===============================  ======  =====  ========  ========
+Slice 0                  ``u_slice0``                     R0             1.104     1.080
+Slice 1                  ``u_slice1``                     R0             144.816   1.080
+Slice 2                  ``u_slice2``                     R0             288.528   1.080
+Slice 3                  ``u_slice3``                     R0             432.240   1.080
+Walk cache, high half    ``u_wcache.u_sram_hi.u_macro``   MY      east   256.807   179.040
+Walk cache, low half     ``u_wcache.u_sram_lo.u_macro``   R0      west   293.527   179.040
+=======================  ===============================  ======  =====  ========  ========
 
 Cost
 ----
 
 The read of a bank now comes from two macros. Both sample the address at E3
 and their read data is valid about 240 ps later (estimate, from the macros'
-typical-only timing view with 10% added). The two halves meet in the channel
-between them, at most 26 um away, and the tag and context compare and the PA
-multiplexer must finish before E4. This leaves about 870 ps (estimate) at the
-slow corner, and the hit latency of 6 cycles does not change.
+typical-only timing view with 10% added). The two halves meet in the 33.4 um
+channel between them, and the tag and context compare and the PA multiplexer
+must finish before E4. This leaves about 870 ps (estimate) at the slow corner,
+and the hit latency of 6 cycles does not change. The bench run
+``+test=workload`` on the RTL measured a hit latency of 6 cycles and 0.986
+translations per cycle on the lowest port, so the rebank changed neither.
 
 The arbiter's grants now fan out to eight macros per slice instead of four.
 Each bank registers its grant and set address in its own channel at E2, and
@@ -86,7 +97,10 @@ that register drives only the bank's two macros. The long wire from the
 arbiter to the four channels is in the E1 to E2 path, which holds no macro.
 
 A slice has twice as many macro clock pins to balance within the 280 ps
-allowed inside the slice. Each bank lookup clocks two macros, and the IR plan
-counts every macro as active at 1.5 mW. The eight macros take the same area as
-four 256x128 would have, but they stand side by side and leave two 26 um
-channels, which sets the slice's width.
+allowed inside the slice. The trial clock tree on the same placement reached
+them at 211 to 282 ps (estimate, from the macros' typical-only view) with the
+derate, against 193 to 282 ps at all clock pins. Each bank lookup clocks two
+macros, and the IR plan counts every macro as active at 1.5 mW. The eight
+macros take the same area as four 256x128 would have. They stand as four
+columns of 16.72 um, and the width that the slice's area gives leaves two
+channels of 33.4 um between their pin edges.
