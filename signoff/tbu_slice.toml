@@ -34,6 +34,14 @@ name = ["rst_tbu_n"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
+# Scan ports in the functional mode: nobody reads the chain ends while
+# scan_en is low, so the top's wire to the west edge gets the period
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
