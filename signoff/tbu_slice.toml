@@ -77,3 +77,8 @@ reason = "scan flops are swapped in and chained after the floorplan; the RTL dri
 scheme = "static"
 from = ["slice_id"]
 reason = "tied to a constant by the top for each copy"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_desc[40]", "fill_desc[41]", "fill_desc[42]", "fill_desc[43]", "fill_desc[44]", "fill_desc[45]", "fill_desc[46]", "fill_desc[47]", "fill_desc[48]", "fill_desc[49]", "fill_desc[50]", "fill_desc[51]", "fill_desc[52]", "fill_desc[53]", "fill_desc[54]", "fill_desc[55]", "fill_desc[56]", "fill_desc[57]", "fill_desc[58]", "fill_desc[59]", "fill_desc[60]", "fill_desc[61]", "fill_desc[62]", "fill_desc[63]"]
+reason = "bits 63:40 of a walk descriptor are reserved and ignored, as the interface specifies"
