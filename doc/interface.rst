@@ -95,7 +95,11 @@ response is decided in this order.
    gives a response with ``fault`` set.
 
 A translation may come from a copy cached in the slice or the walk cache. The
-rules of `Invalidation`_ say which copies can still be returned.
+rules of `Invalidation`_ say which copies can still be returned. A walk result
+that no invalidation covers is cached in the slice, and the demands waiting on
+it are answered from it without a second walk. A page whose entry is in the
+slice's main TLB hits with the latency above as long as no other page has
+taken its slot and no invalidation has covered it since.
 
 Walk interface
 --------------

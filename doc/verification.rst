@@ -93,6 +93,9 @@ Response                                 The ``pa``, ``attr`` or ``fault`` is no
 Order                                    A response comes with no request outstanding (each response is
                                          matched to the oldest request of its port)
 Response buffer                          ``m<i>_req_ready`` is high while 16 responses are outstanding
+Bubble                                   ``m<i>_req_ready`` is low in two cycles in a row while fewer
+                                         than 15 responses are outstanding, more than 8 cycles after a
+                                         ``clk_tbu`` reset
 Handshakes                               ``m<i>_rsp_valid`` or ``walk_req_valid`` falls, or a field
                                          changes, before the transfer
 Walk IDs                                 A walk is sent under an ID that is outstanding, or a fifth
@@ -164,7 +167,16 @@ request at a time with gaps of 8 to 14 cycles, so that every request hits in
 the micro-TLB or a bank without contention. The latency is counted from the
 edge that accepts the request to the first edge that samples ``rsp_valid`` high
 for it. The run prints the largest as ``hit_latency_max_cycles`` and fails
-above 6. The specification gives exactly 6.
+unless every one is exactly 6.
+
+The quiet phase then checks the main-TLB sets. After "invalidate all", with
+prefetch off, each port translates 72 pages in a context of its own whose
+pages are all mapped as 4 KB pages. In every bank they take the sets 0x00 and
+0xFF and every set one address bit away from either, with random upper VPN
+bits, using the set hash of the plan (``tlb_set`` in the reference model). No
+two of them share a bank and set, so each must hit with latency 6 when it is
+requested again. A set address line that is stuck, or a miss slot whose fill
+is never written, shows as a miss there.
 
 ``+per_page=N`` changes the number of requests per page of the workload and
 fragmented runs, to see how the throughput depends on it. The sign-off figure
@@ -197,9 +209,12 @@ those of the interface's table of where requests meet.
        ``translations_per_cycle_inv_burst``
      - Rows 1 and 4
    * - ``bank``
-     - Port 0 requests 16 pages of bank 0 in turn, one per cycle. Into this
-       hammer: four demand misses in bank 0; three page invalidations of
-       hammered pages with new frames, "invalidate all" and a context
+     - Port 0 requests 16 pages of bank 0 in turn, one per cycle. Ports 1 to
+       3 each request 256 pages of bank 0 in turn, one in every set, which
+       leaves no micro-TLB hit, and so no free bank cycle, while an
+       invalidation is open. Into this hammer: four demand misses in bank 0;
+       three page invalidations of hammered pages with new frames. Ports 1 to
+       3 then stop, and port 0 goes on through "invalidate all" and a context
        invalidation. Then 18 times a demand miss in bank 0 whose walk answer
        is followed, 0 to 5 cycles later, by new frames for the page and an
        invalidation (all, page, context). Last, ports 1 to 3 jump to a new
@@ -207,8 +222,10 @@ those of the interface's table of where requests meet.
        full of demand walks, while port 0 requests three consecutive pages
        back to back and then, 0 to 20 cycles later, the fourth, which its
        tracker is prefetching
-     - Each miss answered within 400 cycles; page invalidations and "all"
-       complete within 800 cycles, context within 8,000; the demand that joins
+     - Each miss answered within 400 cycles; page invalidations complete
+       within 200 cycles (four reads a bank, each waiting at most 16 cycles
+       for its bubble and 4 more for the bubble to reach the bank, then 16
+       responses owed), "all" within 800, context within 8,000; the demand that joins
        a prefetch walk is answered within 2,000 cycles. Reported:
        ``translations_per_cycle_bank_hammer``
      - Rows 2, 5 and 16; fill against a lookup on one slot; fill not yet
@@ -225,7 +242,10 @@ those of the interface's table of where requests meet.
        requesting one page through six invalidations. A context invalidation
        raised 20 or 10 cycles before, or 0 to 4 cycles after, the walk answer of
        a new demand. An invalidation covering the held walk of the head
-       request with a hit behind it, by page and by context
+       request with a hit behind it, by page and by context. 256 consecutive
+       4 KB pages, one for each walk-cache slot, translated, remapped under a
+       context invalidation and translated again, then one page of each
+       16-page block remapped under a page invalidation
      - Exactly 16 requests taken with ``rsp_ready`` low; the invalidation is
        still open after 400 cycles with its 16 responses waiting; every
        invalidation completes within its bound
@@ -237,7 +257,11 @@ those of the interface's table of where requests meet.
        and 4 KB pages. Unmapped pages (beyond the mapped range, and a hole in
        a run) requested twice each. Pages with ``RUN`` = 5, 6 and 7 and with
        reserved bits set. Forty walk responses under IDs of walks answered
-       shortly before, each followed by requests for that walk's page
+       shortly before, each followed by requests for that walk's page. After
+       "invalidate all", each port fills its micro-TLB with eight pages of one
+       context and requests the same pages in the 16 contexts one bit away.
+       Then, for each context bit, two streams over the same pages in the two
+       contexts that differ in it
      - Every fault request is walked again. Reported:
        ``run_jump_latency_cycles``
      - Row 18; two slices miss on one page; walk response with an ID not
@@ -249,8 +273,12 @@ those of the interface's table of where requests meet.
        an entry of its own. Random requests in and around the ranges on ports
        0 and 2. ``RANGE_EN`` cleared and set under traffic; six rewrites of
        entries 0 and 1 under traffic with ``RCTRL.valid`` cleared first; both
-       entries switched off
-     - Range hits take at most 6 cycles; lowest index wins; entries of one
+       entries switched off. Then all eight entries of every slice, each with
+       a random context and attributes, hit quietly at base, middle and limit,
+       missed just past the limit and from another context; the same again
+       with the attributes inverted. Last, each entry switched off and on
+       three times while its port requests pages of it in every cycle
+     - Range hits take exactly 6 cycles; lowest index wins; entries of one
        slice do not act in another
      - Range-table write against a lookup
    * - ``tbu_reset``
@@ -259,10 +287,13 @@ those of the interface's table of where requests meet.
        and requests for their pages on every port. ``rst_tbu_n`` held while
        the register port reads and writes ``clk_tbu`` registers, ID and
        STATUS. Six resets 0 to 5 cycles after an invalidation was raised.
-       Four resets at random points of mixed traffic with invalidations
+       Four resets at random points of mixed traffic with invalidations.
+       Three times, pages translated before a reset (256 consecutive 4 KB
+       pages on port 0, then eight pages on every port) get new frames just
+       before it with no invalidation, and are translated after it
      - 16 walks outstanding; ERROR for ``clk_tbu`` registers in reset with no
        effect; configuration back at its reset values; the cut invalidation
-       completes after the reset
+       completes after the reset; only new frames after the reset
      - Rows 6 and 8; reset of ``clk_tbu`` alone; access in the first cycle
        after the reset
    * - ``fab_reset``
@@ -281,11 +312,14 @@ those of the interface's table of where requests meet.
        configuration word with all ones and random data; writes to read-only
        words; eighteen addresses outside the map or unaligned and every
        ``hsize`` but 2, back to back; 24 pipelined configuration transfers.
-       CXLAT read with 16 responses held; ten misses with prefetch off; a
-       stride stream with prefetch on
+       CXLAT read with 16 responses held; ten misses with prefetch off, then
+       twice ten misses held at the TCU while a page invalidation of another
+       16-page block and a context invalidation of another context are
+       applied; a stride stream on every port with prefetch on
      - Reset values; ERROR with no effect; CXLAT equal to the responses
-       transferred; CWALK rises by exactly 10 and CPFI not at all with
-       ``PREFETCH_EN`` clear; CPFI and CPFU rise on the stream
+       transferred; CWALK rises by exactly 10 for each ten misses and CPFI not
+       at all with ``PREFETCH_EN`` clear; each held page walked once and then
+       hit in 6 cycles; CPFI and CPFU of every slice rise on its stream
      - Register map, ERROR cases
    * - ``crossing``
      - Register traffic (ID, STATUS, SCTRL, range words, unmapped words,
@@ -370,6 +404,27 @@ Response under an unknown ID taken                 ``cases``       poisoned fram
 A response field not reset                         ``xcheck``      control output unknown
 =================================================  ==============  ==========================================
 
+The checks added after the RTL existed were each seen to fail on a mutant of
+the sign-off mutant check (``+signoff_mutant=N`` on its bench build), or on a
+copy of the RTL with the fault put in:
+
+=================================================  ==============  ============================================
+Fault                                              Run             Seen as
+=================================================  ==============  ============================================
+Walk-cache scan clear missing one slot             ``invalidate``  old frame after a context invalidation
+Walk-cache valid bit of one slot not reset         ``tbu_reset``   old frame after the reset
+Learned run given a context one bit away           ``cases``       frame of the other context
+Micro-TLB context compare, one bit inverted        ``cases``       frame of the other context
+Range entry attributes wrong after a write         ``range``       wrong attributes after ``RCTRL.valid`` set
+Bubble never requested                             ``bank``        page invalidation not complete in 200
+Bubble held for two cycles                         ``bank``        ready low for two cycles
+Set address bit stuck in one bank macro            ``workload``    set-line page answered after 102 cycles
+Miss slot never written to its bank                ``workload``    set-line page answered after 9 cycles
+Request VPN bit stuck in a response-buffer slot    ``workload``    wrong frame
+Walk slot covered by any page of its context       ``registers``   CWALK rose by 11 for 10 misses
+Prefetch-tracker record lost, or tag bit stuck     ``registers``   CPFU of slice 3 did not rise
+=================================================  ==============  ============================================
+
 Limits of the bench
 -------------------
 
@@ -377,14 +432,24 @@ These are not checked, or only loosely:
 
 * ``scan_out`` is not checked, because the chains are stitched only in the
   layout netlist. The scan shift simulation covers the chains.
-* A hit latency below 6 cycles is reported but does not fail.
+* Whether a request hits is not visible at the ports. The bench takes a page
+  as cached, and requires a hit in exactly 6 cycles, only in quiet phases
+  where nothing since its translation can have displaced it: fewer pages than
+  the sets they use, prefetch off where prefetches could write those sets,
+  and no invalidation that covers it. It also takes a walk that no
+  invalidation can cover (another context, or a page outside the 16-page
+  block of a page invalidation) as one that is used, not repeated. The
+  interface does not state either rule.
 * After the first edge of a ``clk_tbu`` reset the bench requires
   ``m<i>_rsp_valid`` and ``walk_req_valid`` low only from the second edge,
   because a registered valid can only fall at the first one. The readies must
   be low from the first edge.
 * CWALK is checked exactly only with prefetch off, and CPFI and CPFU only for
-  rising. The walk cache, the micro-TLB and the prefetch tracker are seen only
-  through responses, latencies and throughput.
+  rising. No run is long enough for a counter to reach 2\ :sup:`31`, so the
+  upper counter bits and the wrap at 2\ :sup:`32` are not checked. The walk
+  cache, the micro-TLB and the prefetch tracker are seen only through
+  responses, latencies and throughput, so their replacement order, and the
+  direction and reach of the stream trackers, are not checked.
 * The TCU model answers every walk from the tables as they are when it drives
   the answer, as the interface requires. Old data therefore reaches the block
   only in answers driven before the tables changed, and the runs place the

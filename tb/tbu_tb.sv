@@ -158,6 +158,8 @@ module tbu_tb;
     tbu_random    rng;
     int           requests_per_page;
     int           workload_streams;
+    logic [15:0]  range_sweep_ctx [4][8];
+    logic [7:0]   range_sweep_attr [4][8];
 
     // Master model
     typedef struct {
@@ -195,6 +197,9 @@ module tbu_tb;
     int            latency_max;
     int            latency_min;
     int            latency_count;
+    bit            bubble_before [4];
+    int            occupancy_before [4];
+    longint        tbu_ready_cycle;
 
     // TCU model
     typedef struct {
@@ -362,6 +367,9 @@ module tbu_tb;
         end else if (tbu_release_edges > 0) begin
             tbu_release_edges--;
         end else begin
+            if (tbu_in_reset) begin
+                tbu_ready_cycle = cycle;
+            end
             tbu_in_reset = 1'b0;
         end
         if (tbu_in_reset) begin
@@ -424,6 +432,7 @@ module tbu_tb;
 
     task automatic serve_port(int p);
         int occupancy;
+        bit bubble_now;
 
         occupancy = pending[p].size();
 
@@ -458,10 +467,20 @@ module tbu_tb;
             end
         end
 
-        // Request
+        // Request. Ready low with room in the buffer is a bubble, which lasts
+        // exactly one cycle. The count is taken from two edges back, because
+        // ready follows the count with a register.
         if (m_req_ready[p] && occupancy >= 16) begin
             fail($sformatf("m%0d_req_ready high with 16 responses outstanding", p));
         end
+        bubble_now = m_req_ready[p] === 1'b0 && occupancy_before[p] < 15 && occupancy < 15
+                     && cycle - tbu_ready_cycle > 8;
+        if (bubble_now && bubble_before[p]) begin
+            fail($sformatf("m%0d_req_ready low for two cycles with %0d responses outstanding", p,
+                           occupancy));
+        end
+        bubble_before[p] = bubble_now;
+        occupancy_before[p] = occupancy;
         if (m_req_valid[p] && !m_req_ready[p]) begin
             refused_cycles[p]++;
             if (refused_cycles[p] > stall_limit) begin
@@ -1010,6 +1029,34 @@ module tbu_tb;
         wait_ticket(p, ticket, limit, latency);
     endtask
 
+    // A quiet request to a page that must still be cached, so it hits with the
+    // exact hit latency
+    task automatic expect_hit(int p, logic [15:0] ctx, logic [35:0] vpn, string what);
+        int latency;
+        translate(p, ctx, vpn, latency, 400);
+        if (latency != 6) begin
+            fail($sformatf("m%0d %s: ctx %04h vpn %09h answered after %0d cycles, a hit takes 6",
+                           p, what, ctx, vpn, latency));
+        end
+    endtask
+
+    // A random page of the given main-TLB bank and set. The set hash is linear
+    // in vpn[9:2], so those bits are corrected last.
+    function automatic logic [35:0] page_in_set(logic [15:0] ctx, logic [1:0] bank,
+                                                logic [7:0] set);
+        logic [35:0] vpn;
+        vpn = 36'(rng.next());
+        vpn[1:0] = bank;
+        vpn[9:2] = vpn[9:2] ^ tlb_set(vpn, ctx) ^ set;
+        return vpn;
+    endfunction
+
+    task automatic set_prefetch(bit enable);
+        for (int s = 0; s < 4; s++) begin
+            ahb_write(slice_register(s, OFFSET_SCTRL), {30'h0, 1'b1, enable});
+        end
+    endtask
+
     function automatic bit port_idle(int p);
         return !presenting[p] && directed[p].size() == 0 && pending[p].size() == 0;
     endfunction
@@ -1338,6 +1385,49 @@ module tbu_tb;
         join
     endtask
 
+    // Pairs of main-TLB sets one address bit apart in every bank, on pages with
+    // random VPN and context bits. Each page is translated once and then
+    // requested again, and must hit, because no two of them share a set.
+    task automatic set_lines_port(int p, logic [15:0] ctx);
+        logic [35:0] pages [$];
+        logic [7:0]  set;
+        int          latency;
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hC4);
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int base = 0; base < 2; base++) begin
+                for (int bit_index = -1; bit_index < 8; bit_index++) begin
+                    set = (base == 0) ? 8'h00 : 8'hFF;
+                    if (bit_index >= 0) begin
+                        set[bit_index] = ~set[bit_index];
+                    end
+                    pages.push_back(page_in_set(ctx, 2'(bank), set));
+                end
+            end
+        end
+        foreach (pages[i]) begin
+            translate(p, ctx, pages[i], latency);
+        end
+        wait_tbu(20);
+        foreach (pages[i]) begin
+            expect_hit(p, ctx, pages[i], "set line");
+            wait_tbu(rng.range(1, 5));
+        end
+    endtask
+
+    task automatic set_lines_phase();
+        int id;
+        set_prefetch(1'b0);
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        fork
+            set_lines_port(0, 16'h3C5A);
+            set_lines_port(1, 16'hC3A5);
+            set_lines_port(2, 16'h5AC3);
+            set_lines_port(3, 16'hA53C);
+        join
+        set_prefetch(1'b1);
+    endtask
+
     // Runs
 
     // Sustained workload with throughput and quiet hit latency
@@ -1362,6 +1452,7 @@ module tbu_tb;
         stop_background = 1'b1;
         quiesce();
         hit_latency_phase(16'h0100);
+        set_lines_phase();
         $display("FIGURE window_start_ns %0.1f", window_start);
         $display("FIGURE window_end_ns %0.1f", window_end);
         $display("FIGURE translations_per_cycle_min %0.3f", lowest);
@@ -1371,8 +1462,8 @@ module tbu_tb;
         if (lowest < 0.9) begin
             fail($sformatf("lowest port throughput %0.3f is below 0.9", lowest));
         end
-        if (latency_count == 0 || latency_max > 6) begin
-            fail($sformatf("hit latency %0d cycles is above 6", latency_max));
+        if (latency_count == 0 || latency_max != 6 || latency_min != 6) begin
+            fail($sformatf("hit latency %0d to %0d cycles, a hit takes 6", latency_min, latency_max));
         end
     endtask
 
@@ -1425,7 +1516,28 @@ module tbu_tb;
         $display("FIGURE translations_per_cycle_inv_burst %0.3f", burst);
     endtask
 
-    // One-bank hammer: pages 4k apart share bank 0 and miss the micro-TLB
+    task automatic hammer_port(int p, logic [15:0] ctx, logic [35:0] base, int pages, int step);
+        int latency;
+        int tickets [$];
+        for (int k = 0; k < pages; k++) begin
+            tickets.push_back(request(p, ctx, {base + 36'(4 * k), 12'h0}));
+        end
+        foreach (tickets[i]) begin
+            wait_ticket(p, tickets[i], 3000, latency);
+        end
+        streams[p].clear();
+        streams[p].add_cycle(ctx, base, step, 4 * pages);
+        stream_on[p] = 1'b1;
+        valid_percent[p] = 100;
+        rsp_ready_percent[p] = 100;
+    endtask
+
+    // One-bank hammer on every port: pages 4k apart share a bank. Port 0 plays
+    // 16 of them and moves on to the next bank every 64 requests, as its
+    // offset creeps up. The other ports stay on 256 pages of bank 0, one in
+    // each set, so that the micro-TLB, which takes no refill while an
+    // invalidation is open, gives them no hit for 248 requests and every
+    // request reads the bank.
     task automatic test_bank();
         logic [15:0] ctx;
         logic [35:0] base;
@@ -1440,14 +1552,12 @@ module tbu_tb;
         watchdog_limit = 40000.0 * tbu_period;
         ctx = 16'h0310;
         base = 36'h0_0001_0000;
-        for (int k = 0; k < 16; k++) begin
-            translate(0, ctx, base + 36'(4 * k), latency);
-        end
-        streams[0].clear();
-        streams[0].add_cycle(ctx, base, 4 * 4096 + 64, 64);
-        stream_on[0] = 1'b1;
-        valid_percent[0] = 100;
-        rsp_ready_percent[0] = 100;
+        fork
+            hammer_port(0, ctx, base, 16, 4 * 4096 + 64);
+            hammer_port(1, 16'h0341, base, 256, 4 * 4096);
+            hammer_port(2, 16'h0342, base, 256, 4 * 4096);
+            hammer_port(3, 16'h0343, base, 256, 4 * 4096);
+        join
         wait_tbu(200);
 
         // Demand misses in the hammered bank
@@ -1465,9 +1575,12 @@ module tbu_tb;
             remap_run(id, ctx, base + 36'(4 * (3 + i)));
             raise_invalidation(id, INV_PAGE, ctx, base + 36'(4 * (3 + i)));
             start = int'(cycle);
-            wait_invalidation(id, 800);
+            wait_invalidation(id, 200);
             note($sformatf("page invalidation under the hammer took %0d cycles", cycle - start));
             wait_tbu(100);
+        end
+        for (int p = 1; p < 4; p++) begin
+            stream_on[p] = 1'b0;
         end
         id = invalidate(INV_ALL, 16'h0, 36'h0);
         start = int'(cycle);
@@ -1537,6 +1650,49 @@ module tbu_tb;
         end
         note($sformatf("demand joining a prefetch walk: at most %0d cycles", worst));
         quiesce();
+    endtask
+
+    task automatic sweep_pages(int p, logic [15:0] ctx, logic [35:0] first, int count);
+        int tickets [$];
+        int latency;
+        for (int k = 0; k < count; k++) begin
+            tickets.push_back(request(p, ctx, {first + 36'(k), 12'(k * 16)}));
+        end
+        foreach (tickets[i]) begin
+            wait_ticket(p, tickets[i], 3000, latency);
+        end
+    endtask
+
+    // 256 consecutive 4 KB pages, one for each walk-cache slot, translated,
+    // given new frames under a context invalidation and translated again. Then
+    // one page of each 16-page block is remapped under a page invalidation.
+    task automatic walk_cache_sweep();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        int          id;
+        ctx = 16'h04A0;
+        first = 36'h0_00B0_0000;
+        reference.tables.add_region(ctx, first, first + 36'hFF, 1'b1, 1'b1, 0, 8'h4A);
+        for (int round = 0; round < 3; round++) begin
+            sweep_pages(0, ctx, first, 256);
+            if (round == 0) begin
+                id = begin_invalidation();
+                for (int k = 0; k < 256; k++) begin
+                    remap_page(id, ctx, first + 36'(k), fresh_page_descriptor());
+                end
+                raise_invalidation(id, INV_CONTEXT, ctx, 36'h0);
+                wait_invalidation(id, 8000);
+            end else if (round == 1) begin
+                for (int block = 0; block < 16; block++) begin
+                    logic [35:0] page;
+                    page = first + 36'(block * 16 + rng.below(16));
+                    id = begin_invalidation();
+                    remap_page(id, ctx, page, fresh_page_descriptor());
+                    raise_invalidation(id, INV_PAGE, ctx, page);
+                    wait_invalidation(id, 1500);
+                end
+            end
+        end
     endtask
 
     // Invalidation ordering against waiting responses and walks
@@ -1752,6 +1908,59 @@ module tbu_tb;
             translate(2, ctx, page, latency);
         end
         quiesce();
+        walk_cache_sweep();
+    endtask
+
+    // Micro-TLB entries of one context against lookups of the same pages in the
+    // sixteen contexts one bit away. The eight pages lie in different runs, so
+    // that only the repeated requests refill the micro-TLB.
+    task automatic context_bits_port(int p, logic [15:0] ctx, logic [35:0] first);
+        int latency;
+        for (int k = 0; k < 8; k++) begin
+            translate(p, ctx, first + 36'(32 * k + 3), latency);
+            translate(p, ctx, first + 36'(32 * k + 3), latency);
+        end
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            for (int k = 0; k < 8; k++) begin
+                translate(p, ctx ^ (16'h1 << bit_index), first + 36'(32 * k + 3), latency);
+            end
+        end
+    endtask
+
+    // Two streams over the same pages in contexts one bit apart, for each bit
+    task automatic context_streams_port(int p, logic [15:0] ctx, logic [35:0] first);
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            streams[p].clear();
+            streams[p].add(ctx, first + 36'(bit_index * 512), 4);
+            streams[p].add(ctx ^ (16'h1 << bit_index), first + 36'(bit_index * 512), 4);
+            stream_on[p] = 1'b1;
+            wait_tbu(300);
+            stream_on[p] = 1'b0;
+            while (!port_idle(p)) begin
+                @(negedge clk_tbu);
+            end
+        end
+    endtask
+
+    task automatic context_phase();
+        int id;
+        quiesce();
+        set_traffic(100, 100);
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        fork
+            context_bits_port(0, 16'h4D2B, 36'h0_0010_0000);
+            context_bits_port(1, 16'hB2D4, 36'h0_0011_0000);
+            context_bits_port(2, 16'h2B4D, 36'h0_0012_0000);
+            context_bits_port(3, 16'hD4B2, 36'h0_0013_0000);
+        join
+        fork
+            context_streams_port(0, 16'h6E19, 36'h0_0014_0000);
+            context_streams_port(1, 16'h916E, 36'h0_0015_0000);
+            context_streams_port(2, 16'h196E, 36'h0_0016_0000);
+            context_streams_port(3, 16'hE691, 36'h0_0017_0000);
+        join
+        quiesce();
     endtask
 
     // Run jump, shared misses, faults, odd descriptors and unknown IDs
@@ -1762,7 +1971,7 @@ module tbu_tb;
         int          walks_before;
         int          tickets [4];
         page_key_t   key;
-        watchdog_limit = 30000.0 * tbu_period;
+        watchdog_limit = 60000.0 * tbu_period;
 
         // A run filled by a demand for 0x100, then a jump to 0x107
         ctx = 16'h0510;
@@ -1836,7 +2045,77 @@ module tbu_tb;
         end
         wait_tbu(500);
         quiesce();
+        context_phase();
     endtask
+
+    // Every entry of every slice, each with its own context and attributes. The
+    // second pass gives every entry the complement of its first attributes.
+    task automatic range_entries_port(int p, int pass);
+        logic [35:0] base;
+        logic [15:0] ctx;
+        int          latency;
+        for (int e = 0; e < 8; e++) begin
+            base = range_sweep_base(p, e, pass);
+            ctx = range_sweep_ctx[p][e];
+            expect_hit(p, ctx, base, "range entry base");
+            expect_hit(p, ctx, base + 36'd21, "range entry");
+            expect_hit(p, ctx, base + 36'd31, "range entry limit");
+            translate(p, ctx, base + 36'd32, latency);
+            translate(p, ctx ^ 16'h0100, base + 36'd5, latency);
+        end
+    endtask
+
+    task automatic range_entries_phase();
+        logic [63:0] noise;
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int s = 0; s < 4; s++) begin
+                for (int e = 0; e < 8; e++) begin
+                    noise = rng.next();
+                    if (pass == 0) begin
+                        range_sweep_ctx[s][e] = noise[15:0];
+                        range_sweep_attr[s][e] = noise[23:16];
+                    end else begin
+                        range_sweep_attr[s][e] = ~range_sweep_attr[s][e];
+                    end
+                    write_range_entry(s, e, range_sweep_base(s, e, pass),
+                                      range_sweep_base(s, e, pass) + 36'd31,
+                                      28'(noise[63:36]), range_sweep_ctx[s][e],
+                                      range_sweep_attr[s][e], 1'b1);
+                end
+            end
+            fork
+                range_entries_port(0, pass);
+                range_entries_port(1, pass);
+                range_entries_port(2, pass);
+                range_entries_port(3, pass);
+            join
+        end
+
+        // Each entry switched off and on three times while its own port
+        // requests pages of it every cycle
+        set_traffic(100, 100);
+        for (int e = 0; e < 8; e++) begin
+            for (int p = 0; p < 4; p++) begin
+                streams[p].clear();
+                streams[p].add_scatter(range_sweep_ctx[p][e], range_sweep_base(p, e, 1), 40);
+                stream_on[p] = 1'b1;
+            end
+            for (int k = 0; k < 3; k++) begin
+                for (int s = 0; s < 4; s++) begin
+                    ahb_write(entry_register(s, e, OFFSET_RCTRL), 32'h0);
+                    ahb_write(entry_register(s, e, OFFSET_RCTRL), 32'h1);
+                end
+            end
+            for (int p = 0; p < 4; p++) begin
+                stream_on[p] = 1'b0;
+            end
+        end
+        quiesce();
+    endtask
+
+    function automatic logic [35:0] range_sweep_base(int s, int e, int pass);
+        return 36'h8_0000_0000 + 36'(((s * 8 + e) * 2 + pass) * 64);
+    endfunction
 
     // Range table rules, RANGE_EN and rewrites under traffic
     task automatic test_range();
@@ -1900,6 +2179,53 @@ module tbu_tb;
         for (int e = 0; e < 8; e++) begin
             ahb_read(entry_register(2, e, OFFSET_RBASE), value);
             ahb_read(entry_register(2, e, OFFSET_RCTX), value);
+        end
+        range_entries_phase();
+    endtask
+
+    // Pages translated before a clk_tbu reset get new frames just before it,
+    // with no invalidation, because the reset empties every cache. After it
+    // they must show the new frames. The first round has one page for each
+    // walk-cache slot, the next two use every port.
+    task automatic reset_empties_caches();
+        int          id;
+        int          latency;
+        logic [35:0] page;
+        quiesce();
+        reference.tables.add_region(16'h0738, 36'h0_000D_8000, 36'h0_000D_80FF, 1'b1, 1'b1, 0, 8'h73);
+        sweep_pages(0, 16'h0738, 36'h0_000D_8000, 256);
+        id = begin_invalidation();
+        for (int k = 0; k < 256; k++) begin
+            remap_page(id, 16'h0738, 36'h0_000D_8000 + 36'(k), fresh_page_descriptor());
+        end
+        pulse_tbu_reset(16);
+        reference.tables.complete(id);
+        wait_tbu_running();
+        sweep_pages(0, 16'h0738, 36'h0_000D_8000, 256);
+        for (int round = 0; round < 2; round++) begin
+            for (int p = 0; p < 4; p++) begin
+                for (int k = 0; k < 8; k++) begin
+                    page = 36'h0_000C_8000 + 36'((p * 8 + k) * 16 + round * 3);
+                    translate(p, 16'h0730 + 16'(p), page, latency);
+                    translate(p, 16'h0730 + 16'(p), page, latency);
+                end
+            end
+            id = begin_invalidation();
+            for (int p = 0; p < 4; p++) begin
+                for (int k = 0; k < 8; k++) begin
+                    remap_run(id, 16'h0730 + 16'(p), 36'h0_000C_8000 + 36'((p * 8 + k) * 16));
+                end
+            end
+            pulse_tbu_reset(16);
+            reference.tables.complete(id);
+            wait_tbu_running();
+            for (int p = 0; p < 4; p++) begin
+                for (int k = 0; k < 8; k++) begin
+                    page = 36'h0_000C_8000 + 36'((p * 8 + k) * 16 + round * 3);
+                    translate(p, 16'h0730 + 16'(p), page, latency);
+                    translate(p, 16'h0730 + 16'(p), page + 36'd1, latency);
+                end
+            end
         end
     endtask
 
@@ -2017,6 +2343,7 @@ module tbu_tb;
         end
         quiesce();
         translate(0, 16'h0720, 36'h0_000B_0000, latency);
+        reset_empties_caches();
     endtask
 
     // clk_fab reset at each phase of a register write, and in mid-traffic
@@ -2103,7 +2430,10 @@ module tbu_tb;
         logic [31:0] value;
         logic [31:0] before_walks;
         logic [31:0] before_prefetches;
-        logic [31:0] before_used;
+        logic [31:0] prefetches_before [4];
+        logic [31:0] used_before [4];
+        logic [35:0] held [$];
+        int          id;
         logic [11:0] address;
         logic [11:0] bad [$];
         int          ids [$];
@@ -2204,7 +2534,11 @@ module tbu_tb;
         rsp_hold[0] = 1'b0;
         quiesce();
 
-        // CWALK counts demand walks exactly with prefetch off
+        // CWALK counts demand walks exactly with prefetch off. The first ten
+        // misses are walked one by one. The next ten are held at the TCU while
+        // a page invalidation of another 16-page block and a context
+        // invalidation of another context are applied, and neither covers
+        // them, so each of their pages is walked exactly once.
         ahb_write(slice_register(1, OFFSET_SCTRL), 32'h0);
         ahb_read(slice_register(1, OFFSET_CWALK), before_walks);
         ahb_read(slice_register(1, OFFSET_CPFI), before_prefetches);
@@ -2215,29 +2549,72 @@ module tbu_tb;
         if (value - before_walks != 32'd10) begin
             fail($sformatf("CWALK rose by %0d for 10 misses", value - before_walks));
         end
+        for (int round = 0; round < 2; round++) begin
+            held.delete();
+            for (int i = 0; i < 10; i++) begin
+                held.push_back(36'h0_000C_4000 + 36'(round * 4096 + i * 37));
+                tcu_hold[page_key(16'h0900, held[i])] = 1'b1;
+            end
+            ahb_read(slice_register(1, OFFSET_CWALK), before_walks);
+            ids.delete();
+            foreach (held[i]) begin
+                ids.push_back(request(1, 16'h0900, {held[i], 12'h0}));
+            end
+            wait_tbu(150);
+            id = invalidate(INV_PAGE, 16'h0900, 36'h0_000C_2005);
+            void'(invalidate(INV_CONTEXT, 16'h0901, 36'h0));
+            while (!inv_open) begin
+                @(negedge clk_tbu);
+            end
+            wait_tbu(5 + 20 * round);
+            foreach (held[i]) begin
+                tcu_hold.delete(page_key(16'h0900, held[i]));
+            end
+            foreach (ids[i]) begin
+                wait_ticket(1, ids[i], 2000, latency);
+            end
+            quiesce();
+            ahb_read(slice_register(1, OFFSET_CWALK), value);
+            if (value - before_walks != 32'd10) begin
+                fail($sformatf("CWALK rose by %0d for 10 misses across invalidations that do not cover them",
+                               value - before_walks));
+            end
+            foreach (held[i]) begin
+                if (walks_seen[page_key(16'h0900, held[i])] != 1) begin
+                    fail($sformatf("page %09h walked %0d times, no invalidation covered it", held[i],
+                                   walks_seen[page_key(16'h0900, held[i])]));
+                end
+                expect_hit(1, 16'h0900, held[i], "uncovered walk");
+            end
+        end
         ahb_read(slice_register(1, OFFSET_CPFI), value);
         if (value != before_prefetches) begin
             fail("CPFI rose with PREFETCH_EN clear");
         end
 
-        // A stride stream with prefetch on issues prefetches that demands then use
+        // A stride stream with prefetch on issues prefetches that demands then
+        // use, in every slice
         ahb_write(slice_register(1, OFFSET_SCTRL), 32'h3);
-        ahb_read(slice_register(1, OFFSET_CPFI), before_prefetches);
-        ahb_read(slice_register(1, OFFSET_CPFU), before_used);
-        streams[1].clear();
-        streams[1].add(16'h0901, 36'h0_000D_0000, 4);
-        stream_on[1] = 1'b1;
-        valid_percent[1] = 100;
-        rsp_ready_percent[1] = 100;
+        for (int s = 0; s < 4; s++) begin
+            ahb_read(slice_register(s, OFFSET_CPFI), prefetches_before[s]);
+            ahb_read(slice_register(s, OFFSET_CPFU), used_before[s]);
+            streams[s].clear();
+            streams[s].add(16'h0901 + 16'(s), 36'h0_000D_0000 + 36'(s * 4096), 4);
+            stream_on[s] = 1'b1;
+            valid_percent[s] = 100;
+            rsp_ready_percent[s] = 100;
+        end
         wait_tbu(600);
         quiesce();
-        ahb_read(slice_register(1, OFFSET_CPFI), value);
-        if (value == before_prefetches) begin
-            fail("CPFI did not rise on a stride stream");
-        end
-        ahb_read(slice_register(1, OFFSET_CPFU), value);
-        if (value == before_used) begin
-            fail("CPFU did not rise on a stride stream");
+        for (int s = 0; s < 4; s++) begin
+            ahb_read(slice_register(s, OFFSET_CPFI), value);
+            if (value == prefetches_before[s]) begin
+                fail($sformatf("CPFI of slice %0d did not rise on a stride stream", s));
+            end
+            ahb_read(slice_register(s, OFFSET_CPFU), value);
+            if (value == used_before[s]) begin
+                fail($sformatf("CPFU of slice %0d did not rise on a stride stream", s));
+            end
         end
     endtask
 
@@ -2438,6 +2815,8 @@ module tbu_tb;
             refused_cycles[p] = 0;
             rsp_waiting[p] = 1'b0;
             rsp_waiting_fields[p] = '0;
+            bubble_before[p] = 1'b0;
+            occupancy_before[p] = 0;
             m_req_valid[p] = 1'b0;
             m_req_va[p] = '0;
             m_req_ctx[p] = '0;
@@ -2499,6 +2878,7 @@ module tbu_tb;
         scan_en = 1'b0;
         scan_in = '0;
         tbu_reset_changed = 0.0;
+        tbu_ready_cycle = 0;
     endtask
 
     task automatic first_reset();
