@@ -48,23 +48,44 @@ set_input_delay {*}$outside_fab -min 0 $ahb_inputs
 set_output_delay {*}$outside_fab -max 1000 $ahb_outputs
 set_output_delay {*}$outside_fab -min 0 $ahb_outputs
 
-# Scan chains, half the period outside
-# Chain 18 runs through the clk_fab registers.
+# Scan chains
+# The tester's side of each chain end takes 150 ps, so that chains from the
+# slices can reach the west edge within the period. Chain 18 runs through the
+# clk_fab registers.
 set scan_in_tbu [get_ports {scan_in[17:0]}]
 set scan_out_tbu [get_ports {scan_out[17:0]}]
-set_input_delay {*}$outside_tbu -max 588 $scan_in_tbu
+set_input_delay {*}$outside_tbu -max 150 $scan_in_tbu
 set_input_delay {*}$outside_tbu -min 0 $scan_in_tbu
-set_output_delay {*}$outside_tbu -max 588 $scan_out_tbu
+set_output_delay {*}$outside_tbu -max 150 $scan_out_tbu
 set_output_delay {*}$outside_tbu -min 0 $scan_out_tbu
-set_input_delay {*}$outside_fab -max 1000 [get_ports {scan_in[18]}]
+set_input_delay {*}$outside_fab -max 150 [get_ports {scan_in[18]}]
 set_input_delay {*}$outside_fab -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$outside_fab -max 1000 [get_ports {scan_out[18]}]
+set_output_delay {*}$outside_fab -max 150 [get_ports {scan_out[18]}]
 set_output_delay {*}$outside_fab -min 0 [get_ports {scan_out[18]}]
 
-# scan_en only switches in shift mode, at 10 ns, so here its buffer tree gets
-# the whole functional period
+# Scan enable, against both clocks
 set_input_delay {*}$outside_tbu -max 0 [get_ports scan_en]
 set_input_delay {*}$outside_tbu -min 0 [get_ports scan_en]
+set_input_delay {*}$outside_fab -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside_fab -min 0 -add_delay [get_ports scan_en]
+
+# scan_en holds still while the functional clocks run and changes only between
+# shift cycles, which are 10 ns apart. Its paths therefore get four periods of
+# the capturing clock (4704 ps at clk_tbu and 8000 ps at clk_fab, both under
+# the shift period) in the layout flow, so that repair buffers its net for slew
+# and load without sizing it for speed. Hold stays on the usual edge. Sign-off
+# holds scan_en by case analysis in both modes, where these paths do not
+# exist, so only the flow reads the relaxation.
+if {[info exists ::env(FLOW_SDC)]} {
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+  # Each flop takes scan_en against its own clock's delay. The asynchronous
+  # pairing has no common period, and with the multicycle its hold check
+  # would ask for two nanoseconds of delay, so it is removed.
+  set_false_path -from [get_clocks clk_tbu] -through [get_ports scan_en] -to [get_clocks clk_fab]
+  set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_tbu]
+}
 
 # Resets
 # Both reset inputs assert asynchronously and reach only the reset

@@ -23,12 +23,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_tbu]
 
 # Master port: the top's budget plus 60 ps for the top's buffer and wire
+# The top joins these pins straight to its own ports, with no row between
+# them for hold buffers, and its clock tree can put the slice's registers a
+# few tens of picoseconds either side of its own. The slice therefore holds
+# its master ports with 40 ps to spare each way.
 set master_inputs [get_ports {m_req_valid m_req_va m_req_ctx m_rsp_ready}]
 set master_outputs [get_ports {m_req_ready m_rsp_valid m_rsp_pa m_rsp_attr m_rsp_fault}]
 set_input_delay {*}$outside -max 530 $master_inputs
-set_input_delay {*}$outside -min 0 $master_inputs
+set_input_delay {*}$outside -min -40 $master_inputs
 set_output_delay {*}$outside -max 590 $master_outputs
-set_output_delay {*}$outside -min 0 $master_outputs
+set_output_delay {*}$outside -min -40 $master_outputs
 
 # Walk, fill, invalidation and configuration: 70% of the period is the top's
 set top_inputs [get_ports {walk_req_ready fill_* inv_valid inv_op inv_ctx inv_vpn cfg_valid cfg_write cfg_addr cfg_wdata}]
@@ -53,13 +57,25 @@ set_input_delay {*}$outside -min 0 [get_ports rst_tbu_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports slice_id]
 set_false_path -hold -from [get_ports slice_id]
 
-# Scan chains come from and go to the top like its other signals
-set_input_delay {*}$outside -max 823 [get_ports scan_in]
+# Scan chains
+# The tester's side of each chain end takes 150 ps, so that the top's wire to
+# its west edge fits in the period.
+set_input_delay {*}$outside -max 150 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 823 [get_ports scan_out]
+set_output_delay {*}$outside -max 150 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
-# scan_en only switches in shift mode, at 10 ns, so here its buffer tree gets
-# the whole functional period
+# Scan enable
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# scan_en holds still while the functional clock runs and changes only between
+# shift cycles, which are 10 ns apart. Its paths therefore get four clk_tbu
+# periods (4704 ps, under the shift period) in the layout flow, so that repair
+# buffers its net for slew and load without sizing it for speed. Hold stays on
+# the usual edge. Sign-off holds scan_en by case analysis in both modes, where
+# these paths do not exist, so only the flow reads the relaxation.
+if {[info exists ::env(FLOW_SDC)]} {
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
+}

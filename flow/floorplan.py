@@ -22,8 +22,9 @@ TRACK_OFFSET = 0.012
 MACRO_Y_GRID = 0.048
 
 # Keep-outs and margins (um)
-# Four rows round every macro keep cells off its M4 pins, and the bands above
-# and below the walk cache let the strip's rows run past it. The walk cache's
+# Four rows round every macro keep cells off its M4 pins. The strip is the
+# walk cache's height plus two bands, which lie together below the macros and
+# let slice 3's pins and the strip's rows pass under them. The walk cache's
 # channel holds its compare and fill register between the two pin edges.
 MACRO_HALO = 1.08
 SLICE_GAP = 10.0
@@ -33,6 +34,10 @@ WCACHE_CHANNEL = 20.0
 PIN_EDGE_CLEARANCE = 0.5
 PIN_LENGTH = 0.24
 PIN_WIDTH = 0.024
+# The bank rows stand one grid step apart. Abutted, the lowest read pin of an
+# upper macro lies 48 nm from the lower macro's M4 obstruction, which breaks
+# the M4 spacing rule in a way that no routing can mend.
+BANK_ROW_GAP = 2.16
 
 # Repair buffers and the scan_en tree, as a share of the netlist's cell area;
 # the first placed slices came out within a point of the target with it.
@@ -245,7 +250,7 @@ def slice_floorplan(args, sizes):
     sites = []
     columns = [(0.0, "MY"), (bank_width + channel, "R0"),
                (2 * bank_width + channel, "MY"), (3 * bank_width + 2 * channel, "R0")]
-    rows = [height - bank_height, height - 2 * bank_height]
+    rows = [height - bank_height, height - 2 * bank_height - BANK_ROW_GAP]
     for bank in range(4):
         row = rows[bank // 2]
         pair = (bank % 2) * 2
@@ -341,11 +346,15 @@ def top_floorplan(args, sizes):
             "x": round(x0 + index * pitch, 4), "y": round(y0, 4), "orient": "R0",
             "width": slice_width, "height": slice_height})
 
-    # Walk cache at the strip's centre
-    centre = die_width / 2
-    cache_y = snap_near(strip_bottom + (strip - cache_height) / 2, MACRO_Y_GRID)
-    for half, x, orient in (("hi", centre - WCACHE_CHANNEL / 2 - cache_width, "MY"),
-                            ("lo", centre + WCACHE_CHANNEL / 2, "R0")):
+    # Walk cache at the strip's east end, against the north edge
+    # At the strip's centre the pair left the nets that cross it (over 800)
+    # only M6 above the macros and the two 3 um bands, and global routing
+    # overflowed there. At the east end only slice 3's east pins lie under it,
+    # and they leave through the 6 um band below it.
+    cache_x = snap_down(die_width - TOP_MARGIN - cache_width, SITE_WIDTH)
+    cache_y = snap_down(strip_top - cache_height, MACRO_Y_GRID)
+    for half, x, orient in (("hi", cache_x - WCACHE_CHANNEL - cache_width, "MY"),
+                            ("lo", cache_x, "R0")):
         sites.append({
             "role": f"wcache_{half}", "master": "fakeram_256x64",
             "pattern": rf"(.*[./])?u_wcache[./]u_sram_{half}([./].*)?",
@@ -365,7 +374,10 @@ def top_floorplan(args, sizes):
             pins[name] = {"side": "S", "layer": "M5", "x": round(x, 4), "y": 0.0}
 
     north_names = groups["walk"] + groups["inv"]
-    north_x, north_pitch = spread(north_names, centre - 60.0, centre + 60.0, M5_PITCH, pitch_cap=0.384)
+    # The walk queue sits west of the pair, so the walk and invalidation
+    # pins spread over the 150 um beside it.
+    north_end = cache_x - WCACHE_CHANNEL - cache_width - MACRO_HALO
+    north_x, north_pitch = spread(north_names, north_end - 150.0, north_end, M5_PITCH, pitch_cap=0.96)
     for name, x in north_x.items():
         pins[name] = {"side": "N", "layer": "M5", "x": x, "y": die_height}
 

@@ -1,9 +1,13 @@
-# Layout of the slice and the top through placement, on the stock flow
+# Layout of the slice and the top on the stock flow, stage by stage
 
-.PHONY: place place-slice place-top cts-slice-trial slice-abstract check-floorplan check-floorplan-top \
-	check-floorplan-bad check-flow-bad
+.PHONY: place place-slice place-top layout layout-slice layout-top slice-views \
+	check-floorplan check-floorplan-top check-floorplan-bad check-flow-bad
 
+# Threads
+# Floorplan and placement run in CI beside other jobs; the later stages get more.
 FLOW_THREADS ?= 4
+LAYOUT_THREADS ?= 8
+
 FLOW_WORK := $(abspath $(BUILD))/flow
 OPENROAD_EXE ?= $(shell command -v openroad)
 IMAGE_EXE ?= openroad
@@ -12,7 +16,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl flow/*/config.mk flow/*/pdn.tcl)
 
 # Inputs of each level
 NETLIST_tbu_slice ?= $(BUILD)/synth/tbu_slice/synth.v
@@ -39,23 +42,135 @@ $(FLOW_WORK)/libs/%_fast.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	sed '1s/^library *( *$* *)/library ($*_fast)/' $< > $@
 	@head -1 $@ | grep -q '$*_fast' || { echo "$@: library name not replaced"; rm -f $@; exit 1; }
 
-# Stock flow call for one level: $(call stock_flow,LEVEL,TARGETS)
+# Hand-off views of the routed slice, which the top is built from
+SLICE_VIEWS := $(FLOW_WORK)/tbu_slice
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/tbu_slice.lef $(SLICE_VIEWS)/tbu_slice_slow.lib \
+	$(SLICE_VIEWS)/tbu_slice_typical.lib $(SLICE_VIEWS)/tbu_slice_fast.lib
+
+# Stock flow call for one level: $(call stock_flow,LEVEL,TARGETS,THREADS)
 WORK_tbu_slice := $(FLOW_WORK)/tbu_slice
 WORK_colfax_tbu := $(FLOW_WORK)/colfax_tbu
 RESULTS_tbu_slice := $(WORK_tbu_slice)/results/asap7/tbu_slice/base
 RESULTS_colfax_tbu := $(WORK_colfax_tbu)/results/asap7/colfax_tbu/base
+LOGS_tbu_slice := $(WORK_tbu_slice)/logs/asap7/tbu_slice/base
+LOGS_colfax_tbu := $(WORK_colfax_tbu)/logs/asap7/colfax_tbu/base
+REPORTS_tbu_slice := $(WORK_tbu_slice)/reports/asap7/tbu_slice/base
+REPORTS_colfax_tbu := $(WORK_colfax_tbu)/reports/asap7/colfax_tbu/base
 stock_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(WORK_$(1)) \
 	FLOORPLAN_DIR=$(WORK_$(1))/floorplan FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) \
 	SDC_FILE=$(abspath $(FLOW_SDC_$(1))) SCAN_EXCLUDE=$(WORK_$(1))/floorplan/scan_exclude.txt \
-	SCAN_CHAINS="$(SCAN_CHAINS_$(1))" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SLICE_VIEWS=$(FLOW_WORK)/tbu_slice/abstract \
-	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-	-o $(RESULTS_$(1))/1_2_yosys.v -o $(RESULTS_$(1))/1_2_yosys.sdc $(2)
+	SCAN_CHAINS="$(SCAN_CHAINS_$(1))" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SLICE_VIEWS=$(SLICE_VIEWS) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(3) DONT_USE_CELLS="$(DONT_USE)" $(2)
 
 # Session of the router on a saved step: $(call flow_session,LEVEL,SCRIPT,DB)
 flow_session = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DB=$(3) WORK=$(WORK_$(1)) FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) \
-	SLICE_VIEWS=$(FLOW_WORK)/tbu_slice/abstract \
-	$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(2)
+	SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(2)
+
+# Stages
+# Each stage is redone when the hash of what it reads changes: its settings,
+# the project files they name, its own files and the stage before. Dates play
+# no part, so a fresh checkout of unchanged sources rebuilds nothing that is
+# already built. A redone stage removes its own results and every later one.
+LAYOUT_STAGES := floorplan place cts grt route final
+before_place := floorplan
+before_cts := place
+before_grt := cts
+before_route := grt
+before_final := route
+later_floorplan := floorplan place cts grt route final
+later_place := place cts grt route final
+later_cts := cts grt route final
+later_grt := grt route final
+later_route := route final
+later_final := final
+
+STEPS_floorplan := do-1_synth do-floorplan
+STEPS_place := do-place
+STEPS_cts := do-cts
+STEPS_grt := do-5_1_grt
+STEPS_route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+STEPS_final := do-finish do-gds
+
+RESULTS_OF_floorplan := 1_* 2_*
+RESULTS_OF_place := 3_*
+RESULTS_OF_cts := 4_*
+RESULTS_OF_grt := 5_1_* route.guide
+RESULTS_OF_route := 5_2_* 5_3_* 5_route.*
+RESULTS_OF_final := 6_*
+
+THREADS_floorplan := $(FLOW_THREADS)
+THREADS_place := $(FLOW_THREADS)
+THREADS_cts := $(LAYOUT_THREADS)
+THREADS_grt := $(LAYOUT_THREADS)
+THREADS_route := $(LAYOUT_THREADS)
+THREADS_final := $(LAYOUT_THREADS)
+
+# Files a stage reads that no setting names
+STAGE_FILES_floorplan = $(NETLIST_$(1)) /opt/signoff/sdc.tcl
+STAGE_FILES_place = flow/scripts/flow_checks.tcl
+STAGE_FILES_cts =
+STAGE_FILES_grt =
+STAGE_FILES_route =
+STAGE_FILES_final =
+
+# Everything handed on from a level, removed whenever one of its stages is redone
+HANDOFF_tbu_slice := $(WORK_tbu_slice)/final.def $(WORK_tbu_slice)/final.gds $(SLICE_VIEW_FILES) \
+	$(WORK_tbu_slice)/views.done $(WORK_tbu_slice)/run_summary.txt $(WORK_tbu_slice)/tbu_slice_routed.png
+HANDOFF_colfax_tbu := $(WORK_colfax_tbu)/final.def $(WORK_colfax_tbu)/final.gds \
+	$(WORK_colfax_tbu)/run_summary.txt $(WORK_colfax_tbu)/colfax_tbu_routed.png
+
+FORCE:
+
+# Hash stamp of some files' content, rewritten only when it changes:
+# $(call content_stamp,FILES)
+content_stamp = @mkdir -p $(@D); sha256sum $(1) | sed 's| .*||' | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings as the stock flow sees them, printed one a line
+SETTING_NAMES_EXTRA := FLOW_SDC SDC_FILE SCAN_EXCLUDE SCAN_CHAINS SRAM_FAST_LIBS SLICE_VIEWS DONT_USE_CELLS \
+	FLOORPLAN_DIR
+setting_names = FLOW_HOME=$(FLOW_HOME) python3 flow/stage_hash.py --names --config flow/$(1)/config.mk \
+	--extra $(SETTING_NAMES_EXTRA)
+
+$(WORK_tbu_slice)/settings.txt: $(WORK_tbu_slice)/floorplan/floorplan.json FORCE
+$(WORK_colfax_tbu)/settings.txt: $(WORK_colfax_tbu)/floorplan/floorplan.json $(SLICE_VIEWS)/views.done \
+		$(WORK_tbu_slice)/final.gds FORCE
+$(FLOW_WORK)/%/settings.txt: $(SRAM_FAST_LIBS)
+	@names=$$($(call setting_names,$*)) || exit 1; \
+	$(call stock_flow,$*,$$(printf 'print-%s ' $$names),1) > $@.new 2> $(@D)/settings.log \
+	  || { tail -20 $(@D)/settings.log; exit 1; }
+	@mv $@.new $@
+
+.PRECIOUS: $(FLOW_WORK)/%/settings.txt
+
+define layout_stage
+$(WORK_$(1))/stamps/$(2).sha256: $(WORK_$(1))/settings.txt $(if $(before_$(2)),$(WORK_$(1))/stamps/$(before_$(2)).sha256) FORCE
+	@mkdir -p $$(@D)
+	@FLOW_HOME=$(FLOW_HOME) python3 flow/stage_hash.py --stage $(2) --settings $(WORK_$(1))/settings.txt \
+	  --config flow/$(1)/config.mk --extra $(SETTING_NAMES_EXTRA) \
+	  $(if $(before_$(2)),--previous $(WORK_$(1))/stamps/$(before_$(2)).sha256) \
+	  --files $(call STAGE_FILES_$(2),$(1)) --words "$$$$($(OPENROAD_EXE) -version)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs of $(2) changed"; fi
+
+$(WORK_$(1))/stamps/$(2).done: $(WORK_$(1))/stamps/$(2).sha256 $(if $(before_$(2)),$(WORK_$(1))/stamps/$(before_$(2)).done)
+	@echo "$(1): removing the results of $(later_$(2)) and the hand-off files"
+	@rm -f $(foreach stage,$(later_$(2)),$(addprefix $(RESULTS_$(1))/,$(RESULTS_OF_$(stage))) $(WORK_$(1))/stamps/$(stage).done) \
+	  $(HANDOFF_$(1))
+	@mkdir -p $(RESULTS_$(1))
+	$(if $(filter floorplan,$(2)),cp $(NETLIST_$(1)) $(RESULTS_$(1))/1_2_yosys.v)
+	$(if $(filter floorplan,$(2)),cp $(FLOW_SDC_$(1)) $(RESULTS_$(1))/1_2_yosys.sdc)
+	@echo "$(1): $(2) with $(THREADS_$(2)) threads, log in $(WORK_$(1))/stage_$(2).log"
+	@start=$$$$(date +%s); \
+	$(call stock_flow,$(1),$(STEPS_$(2)),$(THREADS_$(2))) > $(WORK_$(1))/stage_$(2).log 2>&1 \
+	  || { tail -30 $(WORK_$(1))/stage_$(2).log; echo "$(1): $(2) failed"; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(WORK_$(1))/stamps/$(2).seconds
+	touch $$@
+
+.PRECIOUS: $(WORK_$(1))/stamps/$(2).sha256
+endef
+
+$(foreach level,tbu_slice colfax_tbu,$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
 place: place-slice place-top
 
@@ -69,48 +184,52 @@ $(WORK_tbu_slice)/floorplan/scan_exclude.txt: $(RTL_tbu_slice) flow/scan_exclude
 	YOSYS_EXE=$(YOSYS_EXE) python3 flow/scan_exclude.py --top tbu_slice $(addprefix --lib ,$(CELL_LIBS)) \
 	  --out $@ $(RTL_tbu_slice)
 
-# The stock flow is run from a clean folder whenever an input changes, because
-# it is told not to look at its netlist's date.
-$(WORK_tbu_slice)/placed.stamp: $(NETLIST_tbu_slice) $(FLOW_SDC_tbu_slice) $(FLOW_SCRIPTS) $(SRAM_FAST_LIBS) \
-		$(WORK_tbu_slice)/floorplan/floorplan.json $(WORK_tbu_slice)/floorplan/scan_exclude.txt
-	rm -rf $(WORK_tbu_slice)/results $(WORK_tbu_slice)/logs $(WORK_tbu_slice)/reports $(WORK_tbu_slice)/objects
-	mkdir -p $(RESULTS_tbu_slice)
-	cp $(NETLIST_tbu_slice) $(RESULTS_tbu_slice)/1_2_yosys.v
-	cp $(FLOW_SDC_tbu_slice) $(RESULTS_tbu_slice)/1_2_yosys.sdc
-	/usr/bin/time -f "%e s" -o $(WORK_tbu_slice)/place.time $(call stock_flow,tbu_slice,place)
+$(WORK_tbu_slice)/settings.txt: $(WORK_tbu_slice)/floorplan/scan_exclude.txt
+
+# Placed DEF and netlist of a level, for the floorplan check, the early
+# sign-off run and the equivalence check
+$(FLOW_WORK)/%/stamps/placed.sha256: $(FLOW_WORK)/%/stamps/place.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/write_def.tcl)
+
+$(FLOW_WORK)/%/placed.done: $(FLOW_WORK)/%/stamps/place.done $(FLOW_WORK)/%/stamps/placed.sha256
+	OUT=$(@D)/$*_placed $(call flow_session,$*,flow/scripts/write_def.tcl,$(RESULTS_$*)/3_place.odb) \
+	  > $(@D)/write_def.log 2>&1 || { tail -20 $(@D)/write_def.log; exit 1; }
 	touch $@
 
-$(WORK_tbu_slice)/tbu_slice_placed.def: $(WORK_tbu_slice)/placed.stamp flow/scripts/write_def.tcl
-	$(call flow_session,tbu_slice,flow/scripts/write_def.tcl,$(RESULTS_tbu_slice)/3_place.odb) > $(WORK_tbu_slice)/write_def.log
-	mv $(RESULTS_tbu_slice)/3_place.def $@
-
-place-slice: $(WORK_tbu_slice)/tbu_slice_placed.def
+place-slice: $(WORK_tbu_slice)/placed.done
 	$(call flow_session,tbu_slice,flow/scripts/report_place.tcl,$(RESULTS_tbu_slice)/3_place.odb) \
 	  > $(WORK_tbu_slice)/place_timing.txt
 	@tail -8 $(WORK_tbu_slice)/place_timing.txt
-	LEVEL=tbu_slice DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(WORK_tbu_slice)/tbu_slice_placed.png \
-	  QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/scripts/image.tcl > $(WORK_tbu_slice)/image.log 2>&1 \
+	LEVEL=tbu_slice DEF=$(WORK_tbu_slice)/tbu_slice_placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE=$(WORK_tbu_slice)/tbu_slice_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_EXE) -exit flow/scripts/image.tcl > $(WORK_tbu_slice)/image.log 2>&1 \
 	  || { tail -20 $(WORK_tbu_slice)/image.log; exit 1; }
-	@echo "place-slice: $$(cat $(WORK_tbu_slice)/place.time) in the stock flow"
+	@echo "place-slice: floorplan and placement took $$(cat $(WORK_tbu_slice)/stamps/floorplan.seconds) and $$(cat $(WORK_tbu_slice)/stamps/place.seconds) s when last run"
 
-cts-slice-trial: $(WORK_tbu_slice)/placed.stamp
-	/usr/bin/time -f "%e s" -o $(WORK_tbu_slice)/cts.time $(call stock_flow,tbu_slice,cts)
-	$(call flow_session,tbu_slice,flow/scripts/report_clock.tcl,$(RESULTS_tbu_slice)/4_cts.odb) \
-	  > $(WORK_tbu_slice)/cts_trial.txt
-	@cat $(WORK_tbu_slice)/cts_trial.txt
+# Routed slice, GDS and the views for the top
+layout-slice: $(WORK_tbu_slice)/run_summary.txt
+	@cat $<
 
-# Views of the placed slice for the top. Each corner is written in a session
-# of its own, from constraints without set_driving_cell.
-slice-abstract: $(FLOW_WORK)/tbu_slice/abstract/tbu_slice.lef
+slice-views: $(SLICE_VIEWS)/views.done
 
-$(FLOW_WORK)/tbu_slice/abstract/tbu_slice.lef: $(WORK_tbu_slice)/placed.stamp flow/scripts/abstract.tcl
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(RESULTS_tbu_slice)/3_place.sdc > $(@D)/tbu_slice_views.sdc
-	for corner in slow fast; do \
-	  CORNER_NAME=$$corner VIEW_SDC=$(@D)/tbu_slice_views.sdc OUT=$(@D) \
-	  $(call flow_session,tbu_slice,flow/scripts/abstract.tcl,$(RESULTS_tbu_slice)/3_place.odb) \
-	    > $(@D)/abstract_$$corner.log 2>&1 || { tail -20 $(@D)/abstract_$$corner.log; exit 1; }; \
+# Each corner is written in a session of its own, because with several loaded
+# every view gets the slow clock-to-output. The constraints lose their
+# set_driving_cell lines, which would count the clock port's driver into every
+# arc.
+$(WORK_tbu_slice)/stamps/views.sha256: $(WORK_tbu_slice)/stamps/final.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/abstract.tcl flow/scripts/corner_libs.tcl flow/scripts/parasitics.tcl \
+	  flow/clip_lef_obs.py)
+
+$(SLICE_VIEWS)/views.done: $(WORK_tbu_slice)/stamps/final.done $(WORK_tbu_slice)/stamps/views.sha256
+	grep -v '^set_driving_cell' $(RESULTS_tbu_slice)/6_final.sdc > $(WORK_tbu_slice)/tbu_slice_views.sdc
+	for corner in slow typical fast; do \
+	  CORNER_NAME=$$corner VIEW_SDC=$(WORK_tbu_slice)/tbu_slice_views.sdc OUT=$(SLICE_VIEWS) \
+	  SPEF=$(RESULTS_tbu_slice)/6_final.spef \
+	  $(call flow_session,tbu_slice,flow/scripts/abstract.tcl,$(RESULTS_tbu_slice)/6_final.odb) \
+	    > $(WORK_tbu_slice)/views_$$corner.log 2>&1 || { tail -20 $(WORK_tbu_slice)/views_$$corner.log; exit 1; }; \
 	done
+	python3 flow/clip_lef_obs.py $(SLICE_VIEWS)/tbu_slice.lef
+	touch $@
 
 # Top
 
@@ -123,40 +242,64 @@ $(WORK_colfax_tbu)/floorplan/scan_exclude.txt: $(RTL_colfax_tbu) flow/scan_exclu
 	YOSYS_EXE=$(YOSYS_EXE) python3 flow/scan_exclude.py --top colfax_tbu --blackbox tbu_slice \
 	  $(addprefix --lib ,$(CELL_LIBS)) --out $@ $(RTL_colfax_tbu)
 
-$(WORK_colfax_tbu)/placed.stamp: $(NETLIST_colfax_tbu) $(FLOW_SDC_colfax_tbu) $(FLOW_SCRIPTS) $(SRAM_FAST_LIBS) \
-		$(WORK_colfax_tbu)/floorplan/floorplan.json $(WORK_colfax_tbu)/floorplan/scan_exclude.txt \
-		$(FLOW_WORK)/tbu_slice/abstract/tbu_slice.lef
-	rm -rf $(WORK_colfax_tbu)/results $(WORK_colfax_tbu)/logs $(WORK_colfax_tbu)/reports $(WORK_colfax_tbu)/objects
-	mkdir -p $(RESULTS_colfax_tbu)
-	cp $(NETLIST_colfax_tbu) $(RESULTS_colfax_tbu)/1_2_yosys.v
-	cp $(FLOW_SDC_colfax_tbu) $(RESULTS_colfax_tbu)/1_2_yosys.sdc
-	/usr/bin/time -f "%e s" -o $(WORK_colfax_tbu)/place.time $(call stock_flow,colfax_tbu,place)
-	touch $@
+$(WORK_colfax_tbu)/settings.txt: $(WORK_colfax_tbu)/floorplan/scan_exclude.txt
 
-$(WORK_colfax_tbu)/colfax_tbu_placed.def: $(WORK_colfax_tbu)/placed.stamp flow/scripts/write_def.tcl
-	$(call flow_session,colfax_tbu,flow/scripts/write_def.tcl,$(RESULTS_colfax_tbu)/3_place.odb) > $(WORK_colfax_tbu)/write_def.log
-	mv $(RESULTS_colfax_tbu)/3_place.def $@
-
-place-top: $(WORK_colfax_tbu)/colfax_tbu_placed.def
+place-top: $(WORK_colfax_tbu)/placed.done
 	$(call flow_session,colfax_tbu,flow/scripts/report_place.tcl,$(RESULTS_colfax_tbu)/3_place.odb) \
 	  > $(WORK_colfax_tbu)/place_timing.txt
 	@tail -8 $(WORK_colfax_tbu)/place_timing.txt
-	LEVEL=colfax_tbu DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(WORK_colfax_tbu)/colfax_tbu_placed.png \
-	  SLICE_VIEWS=$(FLOW_WORK)/tbu_slice/abstract QT_QPA_PLATFORM=offscreen \
+	LEVEL=colfax_tbu DEF=$(WORK_colfax_tbu)/colfax_tbu_placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IMAGE=$(WORK_colfax_tbu)/colfax_tbu_placed.png SLICE_VIEWS=$(SLICE_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $(IMAGE_EXE) -exit flow/scripts/image.tcl > $(WORK_colfax_tbu)/image.log 2>&1 \
 	  || { tail -20 $(WORK_colfax_tbu)/image.log; exit 1; }
-	@echo "place-top: $$(cat $(WORK_colfax_tbu)/place.time) in the stock flow"
 	$(MAKE) --no-print-directory check-floorplan-top
+
+layout-top: $(WORK_colfax_tbu)/run_summary.txt
+	@cat $<
+
+# The top's summary adds the slice's own insertion delay to its clock pins
+$(WORK_colfax_tbu)/run_summary.txt: $(WORK_tbu_slice)/run_summary.txt
+
+layout: layout-slice layout-top
+
+# Hand-off and summary of a routed level
+# The top's GDS holds the slices, merged in by the final stage.
+$(FLOW_WORK)/%/final.def: $(FLOW_WORK)/%/stamps/final.done
+	cp $(RESULTS_$*)/6_final.def $@
+
+$(FLOW_WORK)/%/final.gds: $(FLOW_WORK)/%/stamps/final.done
+	cp $(RESULTS_$*)/6_final.gds $@
+
+.PRECIOUS: $(foreach level,tbu_slice colfax_tbu,$(addprefix $(WORK_$(level))/,final.def final.gds placed.done \
+	stamps/placed.sha256 stamps/views.sha256 stamps/summary.sha256))
+
+$(FLOW_WORK)/%/stamps/summary.sha256: $(FLOW_WORK)/%/stamps/final.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/report_final.tcl flow/scripts/corner_libs.tcl flow/scripts/image.tcl \
+	  flow/summary.py constraints/$*_func.sdc)
+
+$(FLOW_WORK)/%/run_summary.txt: $(FLOW_WORK)/%/final.def $(FLOW_WORK)/%/final.gds $(FLOW_WORK)/%/stamps/summary.sha256
+	LEVEL=$* DEF=$(@D)/final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(@D)/$*_routed.png \
+	  SLICE_VIEWS=$(SLICE_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_EXE) -exit flow/scripts/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+	for corner in slow fast; do \
+	  CORNER_NAME=$$corner SPEF=$(RESULTS_$*)/6_final.spef SDC=constraints/$*_func.sdc \
+	  $(call flow_session,$*,flow/scripts/report_final.tcl,$(RESULTS_$*)/6_final.odb) \
+	    > $(@D)/final_$$corner.txt 2>&1 || { tail -20 $(@D)/final_$$corner.txt; exit 1; }; \
+	done
+	python3 flow/summary.py --level $* --slow $(@D)/final_slow.txt --fast $(@D)/final_fast.txt \
+	  --logs $(LOGS_$*) --reports $(REPORTS_$*) --stamps $(@D)/stamps \
+	  $(if $(filter colfax_tbu,$*),--block-summary $(WORK_tbu_slice)/run_summary.txt) > $@.new
+	mv $@.new $@
 
 # Floorplan and scan targets
 
 check_floorplan = python3 flow/check_floorplan.py --def $(1) --plan $(2) --config $(3) --lef $(FLOW_LEFS) $(4)
 
-check-floorplan: $(WORK_tbu_slice)/tbu_slice_placed.def
+check-floorplan: $(WORK_tbu_slice)/placed.done
 	$(call check_floorplan,$(WORK_tbu_slice)/tbu_slice_placed.def,$(WORK_tbu_slice)/floorplan/floorplan.json,flow/tbu_slice/config.mk)
 
-check-floorplan-top: $(WORK_colfax_tbu)/colfax_tbu_placed.def
-	$(call check_floorplan,$(WORK_colfax_tbu)/colfax_tbu_placed.def,$(WORK_colfax_tbu)/floorplan/floorplan.json,flow/colfax_tbu/config.mk,--lef $(FLOW_WORK)/tbu_slice/abstract/tbu_slice.lef)
+check-floorplan-top: $(WORK_colfax_tbu)/placed.done
+	$(call check_floorplan,$(WORK_colfax_tbu)/colfax_tbu_placed.def,$(WORK_colfax_tbu)/floorplan/floorplan.json,flow/colfax_tbu/config.mk,--lef $(SLICE_VIEWS)/tbu_slice.lef)
 
 check-floorplan-bad:
 	@mkdir -p $(FLOW_WORK)
@@ -169,7 +312,7 @@ check-floorplan-bad:
 
 # The hook's checks on a damaged copy of the placed slice must stop the run
 # and name all four kinds of fault.
-check-flow-bad: $(WORK_tbu_slice)/placed.stamp
+check-flow-bad: $(WORK_tbu_slice)/stamps/place.done
 	@mkdir -p $(FLOW_WORK)
 	@if FLOW_DIR=$(abspath flow) $(call flow_session,tbu_slice,tests/cases/flow_checks_bad/run.tcl,$(RESULTS_tbu_slice)/3_place.odb) \
 	    > $(FLOW_WORK)/check_flow_bad.log 2>&1; then \

@@ -41,8 +41,32 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 # and repair buffers the long wires.
 export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/port_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_detail_place.tcl
+
+# Clock tree
+# The tree is built of large SLVT buffers and balanced with the latency that
+# the slice views give at their clock pins, so the top's own registers are
+# clocked with the slices' registers.
+export CTS_ARGS = -max_skew 20 -root_buf BUFx24_ASAP7_75t_SL \
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/colfax_tbu/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export FASTROUTE_TCL = $(FLOW_DIR)/colfax_tbu/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/colfax_tbu/grt_post.tcl
+
+# Finish
+# The slices' GDS is merged into the top's; the SRAM views have none.
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,6 +1,6 @@
-# Views of the placed slice for the top
+# Views of the routed slice for the top
 
-# One corner a session: with both loaded, the fast view would take the slow
+# One corner a session: with several loaded, every view would take the slow
 # clock-to-output.
 
 source [file dirname [info script]]/corner_libs.tcl
@@ -9,9 +9,11 @@ read_corner_libs $corner
 read_db $::env(DB)
 read_sdc $::env(VIEW_SDC)
 source [file dirname [info script]]/parasitics.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
 
+# The top supplies the source latency, so the model holds the slice's own
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tbu_slice_${corner} -cell_name tbu_slice $::env(OUT)/tbu_slice_${corner}.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/tbu_slice.lef

@@ -2,7 +2,7 @@
 
 proc read_corner_libs {corner} {
   set dir $::env(PLATFORM_DIR)/lib/NLDM
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
     read_liberty $dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
     read_liberty $dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz

@@ -55,5 +55,19 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 # again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Timing repair
+# Hold is repaired at the fast corner and setup at the slow one. Flat timing
+# reads hold inside the slice a few picoseconds worse than the slice alone,
+# so it is repaired with a margin. A larger one buys little, because the
+# hold-critical paths start at inputs from the top, whose 353 ps inside the
+# slice leave no room for delay (18 ps gave 2 ps more hold for 13 ps less
+# setup slack).
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Finish
+# The SRAM views have no GDS, so their cells stay empty in the merge.
+export GDS_ALLOW_EMPTY = fakeram.*
+
 # Reports
 export SKIP_REPORT_METRICS = 1
