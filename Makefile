@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include formal/model.mk
 -include flow/flow.mk
+-include scripts/signoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -32,3 +33,16 @@ early-top: synth-top
 # The placed slice, scan flops and chains included, against the RTL
 equiv-slice-placed: place-slice
 	$(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/flow/tbu_slice/tbu_slice_placed.v
+
+# Every level from the committed files to GDS, then the sign-off command on
+# each level, slice first, and the project's own checks
+.PHONY: signoff signoff-slice signoff-top
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-slice: layout
+	signoff run signoff/tbu_slice.toml
+
+signoff-top: signoff-slice
+	signoff run signoff/colfax_tbu.toml
