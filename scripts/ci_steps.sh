@@ -1,43 +1,58 @@
 #!/usr/bin/env bash
 # Steps of the continuous-integration run, each logged under build/ci/.
-# Every step runs even when an earlier one failed, and the last line counts them.
+# The function checks and the layout steps run side by side, and every step
+# runs even when an earlier one failed. The last line counts them.
 set -u
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_steps=()
+rm -f "$log_dir"/*.result
 
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" > "$log_dir/$name.result"
     else
-        failed=$((failed + 1))
-        failed_steps+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+        echo "FAIL $name ($((SECONDS - start)) s)" > "$log_dir/$name.result"
     fi
+    cat "$log_dir/$name.result"
 }
 
-# Function: lock, design and bench of both levels, mutants at the top
-step bench_top signoff run signoff/colfax_tbu.toml --only lock,design,bench,mutants
-step bench_slice signoff run signoff/tbu_slice.toml --only lock,design,bench
+# Function: lock, design, bench and mutants of both levels
+function_lane() {
+    step bench_top signoff run signoff/colfax_tbu.toml --only lock,design,bench,mutants
+    step bench_slice signoff run signoff/tbu_slice.toml --only lock,design,bench,mutants
+}
 
-# Synthesis and the slice's layout through global placement
-step synth_slice make synth-slice
-step synth_top make synth-top
-step place_slice make place-slice
-step check_floorplan make check-floorplan
-step equiv_slice make equiv-slice-placed
+# Synthesis, the slice's layout through placement, and the constraints of
+# every level before routing
+layout_lane() {
+    step synth_slice make synth-slice
+    step synth_top make synth-top
+    step place_slice make place-slice
+    step check_floorplan make check-floorplan check-floorplan-bad
+    step equiv_slice make equiv-slice-placed
+    step early_slice make early-slice
+    step early_top make early-top
+}
 
-# Constraints of every level before routing
-step early_slice make early-slice
-step early_top make early-top
+function_lane &
+function_pid=$!
+layout_lane
+wait "$function_pid"
 
-echo "ci: ${failed_steps[*]:-no step} failed"
+passed=0
+failed=0
+for result in "$log_dir"/*.result; do
+    if grep -q '^PASS' "$result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        name=$(basename "$result" .result)
+        echo "--- $name"
+        tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
