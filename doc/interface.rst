@@ -258,7 +258,8 @@ Address                           Name    Access  Clock  Reset
 0x400 + 0x200 s + 0x11C           CPFU    RO      tbu    0; prefetched entries later hit by a demand
 ================================  ======  ======  =====  ====================================
 
-Unused bits read as zero and ignore writes. Word 0x1C of each range entry is
+Unused bits read as zero and ignore writes. Every entry that CPFU counts was
+filled by a prefetch lookup that CPFI counted, so CPFU never exceeds CPFI. Word 0x1C of each range entry is
 reserved and reads as zero. Counters wrap at 2\ :sup:`32`. All other addresses
 are outside the map.
 

@@ -221,8 +221,13 @@ those of the interface's table of where requests meet.
        page of 4 KB memory on every request, so that their walk slots stay
        full of demand walks, while port 0 requests three consecutive pages
        back to back and then, 0 to 20 cycles later, the fourth, which its
-       tracker is prefetching
-     - Each miss answered within 400 cycles; page invalidations complete
+       tracker is prefetching. Then, with prefetch off, port 0 cycles through
+       16 pages of bank 1 at 60% ``valid`` while it misses on 12 pages of
+       bank 0 in different sets, which port 1 has walked before, so that the
+       walk cache answers each of them while the bank 1 lookups go on
+     - The 12 bank 0 pages each hit in exactly 6 cycles afterwards, since
+       their fills must have been written. Each miss answered within 400
+       cycles; page invalidations complete
        within 200 cycles (four reads a bank, each waiting at most 16 cycles
        for its bubble and 4 more for the bubble to reach the bank, then 16
        responses owed), "all" within 800, context within 8,000; the demand that joins
@@ -245,8 +250,13 @@ those of the interface's table of where requests meet.
        request with a hit behind it, by page and by context. 256 consecutive
        4 KB pages, one for each walk-cache slot, translated, remapped under a
        context invalidation and translated again, then one page of each
-       16-page block remapped under a page invalidation
-     - Exactly 16 requests taken with ``rsp_ready`` low; the invalidation is
+       16-page block remapped under a page invalidation. Runs of 2, 4 and 8
+       pages (``RUN`` = 1 to 3), eight of each: every page of the run
+       translated, the run given new frames under a page invalidation of one
+       of its pages, at an offset that changes from run to run, and every
+       page translated again
+     - Every page of a short run shows its new frames after the
+       invalidation. Exactly 16 requests taken with ``rsp_ready`` low; the invalidation is
        still open after 400 cycles with its 16 responses waiting; every
        invalidation completes within its bound
      - Rows 3, 9, 14, 15 and 17; waiting response, outstanding walk and
@@ -319,7 +329,9 @@ those of the interface's table of where requests meet.
      - Reset values; ERROR with no effect; CXLAT equal to the responses
        transferred; CWALK rises by exactly 10 for each ten misses and CPFI not
        at all with ``PREFETCH_EN`` clear; each held page walked once and then
-       hit in 6 cycles; CPFI and CPFU of every slice rise on its stream
+       hit in 6 cycles; CPFI and CPFU of every slice rise on its stream, and
+       CPFU never exceeds CPFI, because every entry that CPFU counts came from
+       a prefetch lookup that CPFI counted
      - Register map, ERROR cases
    * - ``crossing``
      - Register traffic (ID, STATUS, SCTRL, range words, unmapped words,
@@ -423,7 +435,26 @@ Miss slot never written to its bank                ``workload``    set-line page
 Request VPN bit stuck in a response-buffer slot    ``workload``    wrong frame
 Walk slot covered by any page of its context       ``registers``   CWALK rose by 11 for 10 misses
 Prefetch-tracker record lost, or tag bit stuck     ``registers``   CPFU of slice 3 did not rise
+Run of 4 pages not covered through its run         ``invalidate``  old frame after a page invalidation
+Fill lost to a lookup of another bank              ``bank``        bank 0 page answered after 19 cycles
+CPFI counting stalled prefetches                   ``registers``   CPFU of 22 against a CPFI of 2
 =================================================  ==============  ============================================
+
+Three mutants of the slice survive every run, because they change only how
+far and how early the stream trackers prefetch, and the interface gives no
+figure for either. Every response stays correct and the throughput stays
+above 0.9.
+
+* Reset value of the trackers' replacement pointer with bit 3 set. Until
+  the pointer wraps, the first eight replacements after a reset pick no
+  tracker, so a new stream starts to be prefetched up to eight requests
+  later.
+* A new tracker clearing the lookahead count of every other tracker instead
+  of its own. The other streams then prefetch a few pages beyond their
+  lookahead, and the new stream starts with the old stream's count.
+* Starting score of a stream of 3 instead of 2 in the prefetch tracker. Both
+  give a lookahead of one page, and the stream reaches two pages after one
+  prefetch used instead of two.
 
 Limits of the bench
 -------------------

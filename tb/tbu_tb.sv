@@ -1532,6 +1532,42 @@ module tbu_tb;
         rsp_ready_percent[p] = 100;
     endtask
 
+    // Walk fills into bank 0 while the demands of the same port read bank 1 in
+    // nearly every cycle. Port 1 walks the pages first, so the walk cache
+    // answers port 0 while its hammer goes on behind the miss. Each fill must
+    // be written, and prefetch is off and the pages take different sets, so
+    // every page hits afterwards.
+    task automatic fills_beside_demand();
+        logic [15:0] ctx;
+        logic [35:0] pages [$];
+        int          latency;
+        int          ticket;
+        ctx = 16'h0350;
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'h35);
+        set_prefetch(1'b0);
+        for (int i = 0; i < 12; i++) begin
+            pages.push_back(page_in_set(ctx, 2'd0, 8'(21 * i + 7)));
+        end
+        foreach (pages[i]) begin
+            translate(1, ctx, pages[i], latency);
+        end
+        hammer_port(0, ctx, 36'h0_0007_0001, 16, 4 * 4096);
+        valid_percent[0] = 60;
+        wait_tbu(100);
+        foreach (pages[i]) begin
+            ticket = request(0, ctx, {pages[i], 12'h0});
+            wait_ticket(0, ticket, 400, latency);
+            wait_tbu(rng.range(20, 40));
+        end
+        wait_tbu(100);
+        quiesce();
+        foreach (pages[i]) begin
+            expect_hit(0, ctx, pages[i], "page filled beside a demand");
+            wait_tbu(rng.range(1, 5));
+        end
+        set_prefetch(1'b1);
+    endtask
+
     // One-bank hammer on every port: pages 4k apart share a bank. Port 0 plays
     // 16 of them and moves on to the next bank every 64 requests, as its
     // offset creeps up. The other ports stay on 256 pages of bank 0, one in
@@ -1650,6 +1686,7 @@ module tbu_tb;
         end
         note($sformatf("demand joining a prefetch walk: at most %0d cycles", worst));
         quiesce();
+        fills_beside_demand();
     endtask
 
     task automatic sweep_pages(int p, logic [15:0] ctx, logic [35:0] first, int count);
@@ -1691,6 +1728,33 @@ module tbu_tb;
                     raise_invalidation(id, INV_PAGE, ctx, page);
                     wait_invalidation(id, 1500);
                 end
+            end
+        end
+    endtask
+
+    // Runs of 2, 4 and 8 pages. Every page of a run is translated, then the
+    // run gets new frames under a page invalidation of one of its pages, which
+    // covers every page of the run. The offset of that page moves from trial to
+    // trial, so an entry is often covered through its run and not its page.
+    task automatic short_runs_phase();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] page;
+        logic [63:0] noise;
+        int          id;
+        ctx = 16'h04C0;
+        for (int run = 1; run <= 3; run++) begin
+            first = 36'h0_00C0_0000 + (36'(run) << 12);
+            reference.tables.add_region(ctx, first, first + 36'hFFF, 1'b1, 1'b0, run, 8'(8'h4C + run));
+            for (int trial = 0; trial < 8; trial++) begin
+                page = first + (36'(trial) << 5);
+                sweep_pages(0, ctx, page, 1 << run);
+                id = begin_invalidation();
+                noise = rng.next();
+                reference.tables.remap_run(ctx, page, run, fresh_frames(), noise[7:0], id);
+                raise_invalidation(id, INV_PAGE, ctx, page + 36'(trial % (1 << run)));
+                wait_invalidation(id, 1500);
+                sweep_pages(0, ctx, page, 1 << run);
             end
         end
     endtask
@@ -1909,6 +1973,7 @@ module tbu_tb;
         end
         quiesce();
         walk_cache_sweep();
+        short_runs_phase();
     endtask
 
     // Micro-TLB entries of one context against lookups of the same pages in the
@@ -2606,14 +2671,24 @@ module tbu_tb;
         end
         wait_tbu(600);
         quiesce();
+
+        // Every entry that CPFU counts was brought in by a prefetch lookup
+        // that CPFI counted, and both start at the reset. CPFU is read first,
+        // because both only rise.
         for (int s = 0; s < 4; s++) begin
+            logic [31:0] used;
+            ahb_read(slice_register(s, OFFSET_CPFU), used);
+            if (used == used_before[s]) begin
+                fail($sformatf("CPFU of slice %0d did not rise on a stride stream", s));
+            end
             ahb_read(slice_register(s, OFFSET_CPFI), value);
             if (value == prefetches_before[s]) begin
                 fail($sformatf("CPFI of slice %0d did not rise on a stride stream", s));
             end
-            ahb_read(slice_register(s, OFFSET_CPFU), value);
-            if (value == used_before[s]) begin
-                fail($sformatf("CPFU of slice %0d did not rise on a stride stream", s));
+            note($sformatf("slice %0d: CPFI %0d, CPFU %0d", s, value, used));
+            if (used > value) begin
+                fail($sformatf("CPFU of slice %0d reads %0d, more than the %0d prefetch lookups in CPFI",
+                               s, used, value));
             end
         end
     endtask
