@@ -1,8 +1,9 @@
-// Bank arbiter. Each bank takes one access per cycle, in the order demand
-// lookup, walk fill, invalidation read, prefetch lookup or run fill. Writes
-// share one data register, so at most one is granted per cycle. A fill,
-// scan or prefetch that has waited 16 cycles asks the request port for a
-// one-cycle bubble, which leaves its bank free of demand when it reaches E2.
+// Bank arbiter. Each bank takes one access per cycle: demand lookup first,
+// then any fill, scan or prefetch that has waited 16 cycles (fill, scan,
+// prefetch among those), then walk fill, invalidation read, and prefetch
+// lookup or run fill. Writes share one data register, so at most one is
+// granted per cycle. An aged access asks the request port for a one-cycle
+// bubble, which leaves every bank free of demand when it reaches E2.
 
 module slice_arb (
     input  logic             clk,
@@ -57,57 +58,104 @@ module slice_arb (
     localparam logic [1:0] KIND_INV      = 2'd2;
     localparam logic [1:0] KIND_WRITE    = 2'd3;
 
+    // Waiting time of every access that can lose to demand. A counter stops
+    // at 16, so its top bit alone says that the access has aged.
+    logic [4:0]       fill_age;
+    logic [4:0]       prefetch_age;
+    logic [3:0][4:0]  scan_age;
+    logic             fill_aged;
+    logic             prefetch_aged;
+    logic [3:0]       scan_aged;
+
+    assign fill_aged = fill_age[4];
+    assign prefetch_aged = prefetch_age[4];
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            scan_aged[b] = scan_age[b][4];
+        end
+    end
+
     // Requests per bank
     logic [3:0] demand_want;
     logic [3:0] fill_want;
-    logic [3:0] prefetch_want;
-    logic       prefetch_blocked;
+    logic [3:0] aged_scan_want;
 
     // The start cycle of an invalidation grants no write, because the clear
     // it applies at the end of that cycle must not be followed by an old fill
-    assign fill_grant = fill_valid & ~inv_start & ~(demand_valid & (demand_bank == fill_bank));
-    assign prefetch_blocked = prefetch_write & (fill_grant | inv_start);
-
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             demand_want[b] = demand_valid & (demand_bank == 2'(b));
             fill_want[b] = fill_valid & ~inv_start & (fill_bank == 2'(b));
-            prefetch_want[b] = prefetch_valid & ~prefetch_blocked & (prefetch_bank == 2'(b));
+            aged_scan_want[b] = scan_request[b] & scan_aged[b];
         end
     end
 
-    // Grants
+    // Choice below demand. An aged access owns the bubble that it asked for,
+    // so a fill or scan that has not aged must leave it alone, and a fill
+    // that has not aged also leaves the write register to an aged run fill.
+    // The choice is made from registers alone and demand masks it last,
+    // because demand is known late in the cycle. A run fill therefore waits
+    // for a fill that is held off by demand in another bank.
+    logic prefetch_claim;
+    logic fill_yields;
+    logic fill_first;
+    logic prefetch_clear;
+    logic prefetch_first;
+
+    assign prefetch_claim = prefetch_aged & prefetch_valid & ~(prefetch_write & inv_start) & ~aged_scan_want[prefetch_bank];
+    assign fill_yields = aged_scan_want[fill_bank] | (prefetch_claim & (prefetch_write | (prefetch_bank == fill_bank)));
+    assign fill_first = fill_valid & ~inv_start & (fill_aged | ~fill_yields);
+
     always_comb begin
-        prefetch_grant = 1'b0;
+        if (prefetch_aged) begin
+            prefetch_clear = ~(fill_want[prefetch_bank] & fill_aged) & ~aged_scan_want[prefetch_bank];
+        end else begin
+            prefetch_clear = ~fill_want[prefetch_bank] & ~scan_request[prefetch_bank];
+        end
+    end
+
+    assign prefetch_first = prefetch_valid & prefetch_clear & ~(prefetch_write & (inv_start | fill_first));
+
+    // Grants
+    logic [3:0] fill_pick;
+    logic [3:0] prefetch_pick;
+
+    assign fill_grant = fill_first & ~demand_want[fill_bank];
+    assign prefetch_grant = prefetch_first & ~demand_want[prefetch_bank];
+
+    always_comb begin
         for (int b = 0; b < 4; b++) begin
-            scan_grant[b] = scan_request[b] & ~demand_want[b] & ~fill_want[b];
-            access_valid[b] = demand_want[b] | fill_want[b] | scan_request[b] | prefetch_want[b];
+            fill_pick[b] = fill_first & (fill_bank == 2'(b));
+            prefetch_pick[b] = prefetch_first & (prefetch_bank == 2'(b));
+            scan_grant[b] = scan_request[b] & ~demand_want[b] & ~fill_pick[b] & ~prefetch_pick[b];
+            access_valid[b] = demand_want[b] | fill_pick[b] | prefetch_pick[b] | scan_request[b];
             if (demand_want[b]) begin
                 access_kind[b] = KIND_DEMAND;
                 access_set[b] = demand_set;
-            end else if (fill_want[b]) begin
+            end else if (fill_pick[b]) begin
                 access_kind[b] = KIND_WRITE;
                 access_set[b] = fill_set;
-            end else if (scan_request[b]) begin
-                access_kind[b] = KIND_INV;
-                access_set[b] = scan_set[b];
-            end else begin
+            end else if (prefetch_pick[b]) begin
                 access_kind[b] = prefetch_write ? KIND_WRITE : KIND_PREFETCH;
                 access_set[b] = prefetch_set;
-                prefetch_grant = prefetch_grant | prefetch_want[b];
+            end else begin
+                access_kind[b] = KIND_INV;
+                access_set[b] = scan_set[b];
             end
         end
     end
 
-    // Shared write data, registered at E2
+    // Shared write data, registered at E2. It is loaded for a fill that
+    // demand holds off too, which is harmless because no write follows it.
     always_ff @(posedge clk) begin
-        if (fill_grant) begin
+        if (fill_first) begin
             write_tag <= fill_tag;
             write_ctx <= fill_ctx;
             write_run <= fill_run;
             write_pfn <= fill_pfn;
             write_attr <= fill_attr;
-        end else if (prefetch_grant & prefetch_write) begin
+        end else if (prefetch_first & prefetch_write) begin
             write_tag <= prefetch_tag;
             write_ctx <= prefetch_ctx;
             write_run <= prefetch_run;
@@ -116,12 +164,9 @@ module slice_arb (
         end
     end
 
-    // Waiting time of every access that can lose to demand
-    logic [4:0]       fill_age;
-    logic [4:0]       prefetch_age;
-    logic [3:0][4:0]  scan_age;
-    logic             aged;
-    logic [2:0]       bubble_hold;
+    // Age counters
+    logic aged;
+    logic [2:0] bubble_hold;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -149,12 +194,7 @@ module slice_arb (
         end
     end
 
-    always_comb begin
-        aged = (fill_age == 5'd16) | (prefetch_age == 5'd16);
-        for (int b = 0; b < 4; b++) begin
-            aged = aged | (scan_age[b] == 5'd16);
-        end
-    end
+    assign aged = (fill_valid & fill_aged) | (prefetch_valid & prefetch_aged) | |(scan_request & scan_aged);
 
     // One bubble at a time: it takes four cycles from the request to E2
     assign bubble_request = aged & (bubble_hold == 3'd0);
