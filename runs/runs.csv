@@ -3,3 +3,5 @@ r01,tbu_slice,synthesis at 4 8 and 12 trackers,-62 (estimate),n/a,n/a,n/a,n/a,42
 r02,tbu_slice,synthesis with clock gates,-59 (estimate),n/a,n/a,n/a,n/a,34839,n/a,r02_clock_gates.rst
 r03,tbu_slice,global and detailed placement,+25,0,not run,not run,not run,34839,23393,r03_first_placement.rst
 r03,colfax_tbu,global and detailed placement,-192,-14503,not run,not run,not run,9895,127690,r03_first_placement.rst
+r04,tbu_slice,GDS and whole sign-off run,+33 (sign-off),0,+6 (sign-off),0,0,41540,23393,r04_slice_to_gds.rst
+r05,colfax_tbu,GDS and whole sign-off run,+63 (sign-off),0,+2.5 (sign-off),2 (cleared),0,15456,125983,r05_top_to_gds.rst
