@@ -208,7 +208,9 @@ invalidation access, prefetch. With this order the model passes.
 The directed test hammers one bank with misses whose walks return quickly
 while a page invalidation of that bank is open, and checks that
 ``inv_req_ready`` comes within the aging limit plus the pipeline depth of the
-invalidation's scan access being queued.
+invalidation's scan access being queued. The ``bank`` run covers it with a
+one-bank hammer on port 0 whose every fourth request misses, and page
+invalidations that must complete within 200 cycles.
 
 Counterexamples of the broken rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +233,8 @@ Counterexamples of the broken rules
        high, as the interface requires.
      - Miss at the head with a hit behind it, "all" raised before the walk is
        answered, TCU model answering during the invalidation. Completion must
-       come and the miss must return the new translation.
+       come and the miss must return the new translation. Run
+       ``invalidate``.
    * - Messages 2, page match by page only
      - Pages 0 and 1 miss. The walk for page 1 writes the walk cache with the
        run of 2. Page 1 is invalidated while the walk for page 0 is still in
@@ -244,6 +247,7 @@ Counterexamples of the broken rules
      - Map P and P+1 as a run of 2, warm the walk cache with P+1, invalidate
        P+1 while a demand for P is queued, and remap. After completion, P and
        P+1 must return the new frames, and a prefetch of P+1 must walk.
+       Run ``invalidate``, which checks the frames only.
    * - Messages 3, lookups hit while open
      - Page 0's walk writes the run entry. Page 1 is invalidated. The walk
        cache clears page 1's slot first. The slice applies the invalidation
@@ -255,7 +259,7 @@ Counterexamples of the broken rules
      - Page invalidation of P+1 in a run, with a demand miss on P+1 issued in
        the cycle after ``inv_req_valid`` rises, so that its walk-queue lookup
        falls inside the walk cache scan. The response after completion must
-       be the new frame.
+       be the new frame. Run ``invalidate``.
    * - Messages 4, fill queues never dropped
      - A walk result waits in the arbiter queue when "all" is applied. The
        valid flops clear and the invalidation completes, and the queued fill
@@ -264,7 +268,8 @@ Counterexamples of the broken rules
        queue is never written, and a demand waiting on it walks again.
      - A fill waiting on a busy bank during "all", and a fill in the top's fill
        register in the cycle ``inv_req_valid`` rises. Neither page may hit
-       afterwards without a new walk.
+       afterwards without a new walk. Run ``bank``, which checks the
+       frames only.
    * - Messages 5, no aging
      - Slice 0's prefetch walk for page 1 waits in the walk queue while
        slice 1 sends demand walks for page 0, each served from the walk cache.
@@ -272,7 +277,8 @@ Counterexamples of the broken rules
      - A prefetch walk that has waited 32 cycles is served as demand.
      - One port streams demand misses while another has a prefetch walk
        queued. The prefetch's walk request must be sent within 32 cycles plus
-       one turn of the other slices.
+       one turn of the other slices. Run ``bank``, with a bound that allows
+       for the walks of the slice queued ahead of it.
    * - Pipeline 1, valid flop set at the grant
      - Page 0 misses and the walk returns. The fill is granted at E2 and sets
        the valid flop while the macro still holds the unwritten contents, and
@@ -283,7 +289,7 @@ Counterexamples of the broken rules
        before the fill.
      - A demand to P timed so that its E3 falls in the cycle of the fill's
        grant for P. It must miss and be completed by a walk, never hit on the
-       old contents.
+       old contents. Run ``bank``.
    * - Pipeline 2, in-flight requests not waited for
      - Page 0 is valid. A lookup reads it at E3 and "all" clears the valid
        flops at the next edge, while the lookup is in E4. Only the response
@@ -293,14 +299,15 @@ Counterexamples of the broken rules
        the clear, and ``inv_done`` waits until it has left the port.
      - Requests in each of E1 to E4 at the clear, with ``rsp_ready`` held low
        for a few cycles. No hit after ``inv_req_ready`` may carry the old
-       frame.
+       frame. Run ``invalidate``.
    * - Pipeline 3, micro-TLB refilled from a pre-clear read
      - As in variant 2, a bank hit is in E4 at the clear of "all". At E5 it
        refills the micro-TLB, which had just been cleared, and the old entry
        is still there after completion.
      - A bank result read before the clear never refills the micro-TLB.
      - The stimulus of variant 2, then a request to the same page after
-       completion. It must walk (``CWALK`` counts it).
+       completion. It must walk (``CWALK`` counts it). Run ``invalidate``,
+       which checks the frame instead.
    * - Pipeline 4, no bubble
      - A page invalidation's scan access waits while the master requests
        page 0 whenever ``ready`` is high and its misses keep fills coming.
@@ -310,6 +317,7 @@ Counterexamples of the broken rules
        the bubble reaches E2.
      - One bank hammered by hits with a pending fill and a page invalidation,
        each completing within the aging limit plus the pipeline depth.
+       Run ``bank``.
    * - Pipeline 5, aged access takes the bank at once
      - A page invalidation's scan access ages while demands for the bank stand
        in E1. Taking the bank at once would drop the demand at E2, and the
@@ -318,7 +326,7 @@ Counterexamples of the broken rules
        waits for its bubble.
      - Hit latency measured during the test of variant 4. Every hit that
        finds the buffer empty and ``rsp_ready`` high must return in exactly
-       6 cycles.
+       6 cycles. Run ``bank``.
 
 Decisions
 ---------

@@ -224,17 +224,27 @@ those of the interface's table of where requests meet.
        tracker is prefetching. Then, with prefetch off, port 0 cycles through
        16 pages of bank 1 at 60% ``valid`` while it misses on 12 pages of
        bank 0 in different sets, which port 1 has walked before, so that the
-       walk cache answers each of them while the bank 1 lookups go on
+       walk cache answers each of them while the bank 1 lookups go on.
+       While ports 1 to 3 still jump, port 0 six times requests three
+       consecutive 4 KB pages, with the TCU answering in 2 to 6 cycles, and
+       its tracker prefetches the fourth. With prefetch off, port 0 then reads
+       64 cached pages of bank 0 in every cycle for 1,200 requests while three
+       page invalidations of an unused context are applied, first with hits
+       only and then with a miss on a new bank 0 page in every fourth request,
+       walked in 2 to 6 cycles. Last, eight pages are invalidated with new
+       frames and then requested 160 times back to back while their new walk
+       returns
      - The 12 bank 0 pages each hit in exactly 6 cycles afterwards, since
        their fills must have been written. Each miss answered within 400
-       cycles; page invalidations complete
-       within 200 cycles (four reads a bank, each waiting at most 16 cycles
-       for its bubble and 4 more for the bubble to reach the bank, then 16
-       responses owed), "all" within 800, context within 8,000; the demand that joins
-       a prefetch walk is answered within 2,000 cycles. Reported:
-       ``translations_per_cycle_bank_hammer``
+       cycles; page invalidations complete within 200 cycles (derived below),
+       "all" within 800, context within 8,000; the demand that joins a
+       prefetch walk is answered within 2,000 cycles. The prefetch walk
+       reaches the TCU within 336 cycles of the third request being taken
+       (derived below). Every response of the hits-only hammer takes exactly
+       6 cycles, and each of the 160 pages missed under the hammer hits in 6
+       cycles afterwards. Reported: ``translations_per_cycle_bank_hammer``
      - Rows 2, 5 and 16; fill against a lookup on one slot; fill not yet
-       written; demand and prefetch on one page
+       written; demand and prefetch on one page; model counterexamples
    * - ``invalidate``
      - 16 hits to one page wait with ``rsp_ready`` low, two more requests
        behind them, then the page gets new frames and is invalidated; ``rsp_ready``
@@ -247,20 +257,30 @@ those of the interface's table of where requests meet.
        requesting one page through six invalidations. A context invalidation
        raised 20 or 10 cycles before, or 0 to 4 cycles after, the walk answer of
        a new demand. An invalidation covering the held walk of the head
-       request with a hit behind it, by page and by context. 256 consecutive
+       request with a hit behind it, by page, by context and "all". 256 consecutive
        4 KB pages, one for each walk-cache slot, translated, remapped under a
        context invalidation and translated again, then one page of each
        16-page block remapped under a page invalidation. Runs of 2, 4 and 8
        pages (``RUN`` = 1 to 3), eight of each: every page of the run
        translated, the run given new frames under a page invalidation of one
        of its pages, at an offset that changes from run to run, and every
-       page translated again
+       page translated again. Port 2 reads twelve pages of a run in every
+       cycle while the run is remapped under "all" or a page invalidation,
+       with ``rsp_ready`` low for 3 to 6 cycles around the clear, eight
+       times. Runs of 2 pages: port 1 walks P+1, port 0 asks for P, and the
+       run is remapped under a page invalidation of P+1 0 to 5 cycles later,
+       every other time with the TCU refusing walks behind another miss,
+       twelve times. P walked on port 1, then P+1 remapped with its run of 2
+       or 16 and invalidated, and port 0 missing on P+1 0 to 5 cycles after
+       ``inv_req_valid`` rises, twelve times
      - Every page of a short run shows its new frames after the
        invalidation. Exactly 16 requests taken with ``rsp_ready`` low; the invalidation is
        still open after 400 cycles with its 16 responses waiting; every
-       invalidation completes within its bound
+       invalidation completes within its bound; the miss whose walk was
+       held across a page, context or "all" invalidation returns the current
+       translation
      - Rows 3, 9, 14, 15 and 17; waiting response, outstanding walk and
-       covered lookups against an invalidation
+       covered lookups against an invalidation; model counterexamples
    * - ``cases``
      - A demand for page 0x100 of a fresh run, then for 0x107. The same page
        requested on all four ports in one cycle, eight times, over 16-page runs
@@ -354,6 +374,72 @@ those of the interface's table of where requests meet.
      - The unknown-value check, which only a four-state simulator can fail
      - Row 10
 
+Model counterexamples
+---------------------
+
+Each counterexample of the protocol models (*Invalidation and fill protocol
+model check*, Counterexamples and tests) has a directed check in one of the
+runs above. Where a check of every run decides the outcome, the directed part
+is the stimulus.
+
+=================================  ==============  ==================================================
+Counterexample                     Run             Check
+=================================  ==============  ==================================================
+Aged invalidation access starved   ``bank``        The page invalidations under the hammer with
+by fills                                           fills complete within 200 cycles, and every page
+                                                   missed under it hits afterwards
+Messages 1, TCU holds walks        ``invalidate``  The invalidation covering the held head walk
+                                                   completes within 2,000 cycles, for page, context
+                                                   and "all", and the miss returns the current
+                                                   translation
+Messages 2, page match by page     ``invalidate``  After the completion P and P+1 carry the new
+only                                               frames on both ports (response check)
+Messages 3, lookups hit while      ``invalidate``  After the completion P+1 carries the new frame
+open                                               on both ports (response check)
+Messages 4, fill queues never      ``bank``        The existing phase of 18 misses whose walk answer
+dropped                                            is followed 0 to 5 cycles later by new frames and
+                                                   "all", a page or a context invalidation, while
+                                                   port 0 keeps bank 0 busy; the page carries the new
+                                                   frame after the completion (response check)
+Messages 5, no aging               ``bank``        The prefetch walk reaches the TCU within 336
+                                                   cycles
+Pipeline 1, valid flop set at the  ``bank``        No response after the completion carries the old
+grant                                              frame while the page is requested in every cycle
+                                                   around its fill (response check)
+Pipeline 2, in-flight requests     ``invalidate``  No response after the completion carries an old
+not waited for                                     frame, with ``rsp_ready`` low around the clear
+                                                   (response check)
+Pipeline 3, micro-TLB refilled     ``invalidate``  As Pipeline 2: an old entry left in the
+from a pre-clear read                              micro-TLB shows as an old frame on the next
+                                                   request, which the twelve translations after the
+                                                   completion make
+Pipeline 4, no bubble              ``bank``        The page invalidations under both hammers complete
+                                                   within 200 cycles
+Pipeline 5, aged access takes the  ``bank``        Every response of the hits-only hammer takes
+bank at once                                       exactly 6 cycles
+=================================  ==============  ==================================================
+
+The 200-cycle bound of a page invalidation under a one-bank hammer comes from
+the 16-cycle aging of the plan (Bank arbiter). A page invalidation reads four
+sets in each bank. Each read waits at most 16 cycles to age, and at most 4 more
+for its bubble to reach the bank. An aged fill may take one bubble first, at
+most another 4 cycles, so the scan of a bank ends within 4 x (16 + 4 + 4) =
+96 cycles. The 16 responses owed and the misses among them, walked in at most
+6 cycles here, add less than 60, and the top's broadcast and completion a few
+more.
+
+The 336-cycle bound of the prefetch walk comes from the 32-cycle rule of the
+interface (Where requests meet). The walk queue holds one walk of each slice
+at a time, so up to seven walks of slice 0 can go ahead of the prefetch of the
+fourth page: the three demand walks and up to four prefetch walks. Each waits
+at most 32 cycles to count as demand and then one turn of the four slices,
+taken as 16 cycles. The longest seen on the RTL is 125 cycles.
+
+The checks in the ``bank`` run were seen to fail on the RTL with one fault put
+in. Without the 32-cycle promotion in the walk queue, the first prefetch walk
+is not sent within 600 cycles. With an aged scan taking its bank in the cycle
+it ages, ahead of demand, hits of the hammer take 18 and 19 cycles.
+
 Figures
 -------
 
@@ -429,6 +515,8 @@ Learned run given a context one bit away           ``cases``       frame of the 
 Micro-TLB context compare, one bit inverted        ``cases``       frame of the other context
 Range entry attributes wrong after a write         ``range``       wrong attributes after ``RCTRL.valid`` set
 Bubble never requested                             ``bank``        page invalidation not complete in 200
+Prefetch walk never promoted in the walk queue     ``bank``        prefetch walk not sent within 600 cycles
+Aged scan taking the bank ahead of demand          ``bank``        hits of the hammer after 18 and 19 cycles
 Bubble held for two cycles                         ``bank``        ready low for two cycles
 Set address bit stuck in one bank macro            ``workload``    set-line page answered after 102 cycles
 Miss slot never written to its bank                ``workload``    set-line page answered after 9 cycles
@@ -488,5 +576,18 @@ These are not checked, or only loosely:
   data it read before its tables changed is not modelled.
 * The order in which two slices' walks for one page are sent is not checked,
   since it is free.
+* The bank run does not starve the invalidation scan on the arbiter of the
+  first slice RTL, in which a fill that had not aged took the bubble of an
+  aged scan. It ran with a miss in every second to tenth request and walks of
+  1 to 40 cycles, and the page invalidations took at most 84 cycles. Every
+  demand miss holds up the responses behind it for its walk, about 19 cycles
+  even from the walk cache, so the 16-slot response buffer fills, ``ready``
+  falls and the bank gets free cycles that serve the fill and the scan alike.
+  The model's counterexample needs a fill waiting at every free cycle, which
+  its shorter buffer and immediate walks allow. The 200-cycle bound is
+  therefore checked but was not seen to fail on that fault.
+* Which walks the walk cache answers and whether a prefetch walks are not
+  visible at the ports, so the counterexamples on those paths are checked
+  through the frames after the completion.
 * Whether ``m<i>_req_ready`` rises on the first edge after a reset ends is not
   required; the request waiting there must be taken within the progress bound.

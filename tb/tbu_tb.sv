@@ -179,6 +179,8 @@ module tbu_tb;
     int            next_ticket [4];
     bit            ticket_done [int];
     int            ticket_latency [int];
+    longint        ticket_accept [int];
+    translation_t  ticket_response [int];
     tbu_stream_set streams [4];
     bit            stream_on [4];
     int            valid_percent [4];
@@ -229,6 +231,7 @@ module tbu_tb;
     bit            tcu_hold [page_key_t];
     int            walks_seen [page_key_t];
     int            walks_answered [page_key_t];
+    longint        walk_sent_cycle [page_key_t];
     longint        walk_requests;
     bit            walk_waiting;
     logic [55:0]   walk_waiting_fields;
@@ -282,8 +285,9 @@ module tbu_tb;
     bit              ahb_error_first;
     int              ahb_transfers;
 
-    localparam int WALK_LATENCY_LOW = 20;
-    localparam int WALK_LATENCY_HIGH = 80;
+    // TCU answer time in cycles, shortened by the tests that need quick walks
+    int            walk_latency_low;
+    int            walk_latency_high;
 
     localparam int AHB_OKAY = 0;
     localparam int AHB_ERROR = 1;
@@ -493,6 +497,9 @@ module tbu_tb;
         if (m_req_valid[p] && m_req_ready[p]) begin
             presented[p].accept_cycle = cycle;
             presented[p].accept_time = $realtime;
+            if (presented[p].ticket >= 0) begin
+                ticket_accept[ticket_key(p, presented[p].ticket)] = cycle;
+            end
             pending[p].push_back(presented[p]);
             presenting[p] = 1'b0;
         end
@@ -528,6 +535,8 @@ module tbu_tb;
             key = ticket_key(p, head.ticket);
             ticket_done[key] = 1'b1;
             ticket_latency[key] = latency;
+            ticket_response[key] = '{fault: m_rsp_fault[p], attr: m_rsp_attr[p],
+                                     pfn: m_rsp_pa[p][39:12]};
         end
         transfers[p]++;
         if (window_open) begin
@@ -664,11 +673,12 @@ module tbu_tb;
             walk.id = walk_req_id;
             walk.ctx = walk_req_ctx;
             walk.vpn = walk_req_vpn;
-            walk.due = cycle + rng.range(WALK_LATENCY_LOW, WALK_LATENCY_HIGH);
+            walk.due = cycle + rng.range(walk_latency_low, walk_latency_high);
             walk.descriptor = 64'h0;
             walks.push_back(walk);
             walk_requests++;
             walks_seen[key] = walks_seen.exists(key) ? walks_seen[key] + 1 : 1;
+            walk_sent_cycle[key] = cycle;
         end
 
         // Response to the top
@@ -1568,6 +1578,205 @@ module tbu_tb;
         set_prefetch(1'b1);
     endtask
 
+    // Quiet translations of a list of pages, issued together
+    task automatic translate_all(int p, logic [15:0] ctx, logic [35:0] pages [$]);
+        int tickets [$];
+        int latency;
+        foreach (pages[i]) begin
+            tickets.push_back(request(p, ctx, {pages[i], 12'(i * 4)}));
+        end
+        foreach (tickets[i]) begin
+            wait_ticket(p, tickets[i], 3000, latency);
+        end
+    endtask
+
+    // Page invalidations of an unused context, one after another, while port 0
+    // keeps its hammer going. Each must complete within 200 cycles.
+    task automatic scans_under_hammer(string what, int count, output int worst);
+        int     id;
+        longint start;
+        worst = 0;
+        for (int i = 0; i < count; i++) begin
+            logic [63:0] noise;
+            noise = rng.next();
+            id = invalidate(INV_PAGE, 16'h0FFD, noise[35:0]);
+            start = cycle;
+            wait_invalidation(id, 200);
+            if (int'(cycle - start) > worst) begin
+                worst = int'(cycle - start);
+            end
+            if (port_idle(0)) begin
+                fail($sformatf("%s: the hammer ended before invalidation %0d completed", what, i));
+            end
+            wait_tbu(rng.range(10, 40));
+        end
+        note($sformatf("%s: page invalidations took at most %0d cycles", what, worst));
+    endtask
+
+    // Port 0 reads bank 0 in every cycle from 64 cached pages in sets 0 to 63,
+    // first alone and then with a miss in every fourth request, whose quick
+    // walks keep fills for bank 0 coming. The invalidation scan of bank 0 must
+    // still get the bank. In the hits-only hammer every response takes exactly
+    // 6 cycles, bubble or not, and afterwards every missed page must hit,
+    // because its fill was written.
+    task automatic aged_access_hammer();
+        logic [15:0] ctx;
+        logic [35:0] hot [$];
+        logic [35:0] cold [$];
+        int          tickets [$];
+        int          latency;
+        int          worst;
+        int          next_cold;
+        ctx = 16'h0360;
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'h36);
+        set_prefetch(1'b0);
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int i = 0; i < 64; i++) begin
+            hot.push_back(page_in_set(ctx, 2'd0, 8'(i)));
+        end
+        for (int i = 0; i < 160; i++) begin
+            cold.push_back(page_in_set(ctx, 2'd0, 8'(64 + i)));
+        end
+        translate_all(0, ctx, hot);
+        wait_tbu(20);
+
+        // Hits only
+        for (int k = 0; k < 1200; k++) begin
+            tickets.push_back(request(0, ctx, {hot[k % 64], 12'(k * 4)}));
+        end
+        wait_tbu(100);
+        scans_under_hammer("hit hammer", 3, worst);
+        foreach (tickets[i]) begin
+            wait_ticket(0, tickets[i], 3000, latency);
+            if (latency != 6) begin
+                fail($sformatf("m0 hit %0d of the hammer answered after %0d cycles, a hit takes 6",
+                               i, latency));
+            end
+        end
+        wait_tbu(20);
+
+        // Hits with quick misses
+        tickets.delete();
+        next_cold = 0;
+        for (int k = 0; k < 1200; k++) begin
+            if (k % 4 == 3 && next_cold < 160) begin
+                tickets.push_back(request(0, ctx, {cold[next_cold], 12'h0}));
+                next_cold++;
+            end else begin
+                tickets.push_back(request(0, ctx, {hot[k % 64], 12'(k * 4)}));
+            end
+        end
+        wait_tbu(100);
+        scans_under_hammer("hammer with fills", 3, worst);
+        foreach (tickets[i]) begin
+            wait_ticket(0, tickets[i], 3000, latency);
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+        quiesce();
+        foreach (cold[i]) begin
+            expect_hit(0, ctx, cold[i], "page filled under the hammer");
+            wait_tbu(rng.range(1, 3));
+        end
+        set_prefetch(1'b1);
+    endtask
+
+    // A page whose old entry stays in its bank's macros after an invalidation
+    // cleared its valid bit is requested in every cycle while its new walk
+    // comes back, so a lookup reads the slot in the cycle its fill is granted.
+    // Every response after the completion must carry the new frame.
+    task automatic fill_beside_lookup();
+        logic [15:0] ctx;
+        logic [35:0] page;
+        int          tickets [$];
+        int          latency;
+        int          id;
+        ctx = 16'h0370;
+        set_prefetch(1'b0);
+        for (int i = 0; i < 8; i++) begin
+            page = 36'h0_0007_8000 + 36'(16 * i) + 36'(i % 4);
+            translate(0, ctx, page, latency);
+            translate(0, ctx, page, latency);
+            id = begin_invalidation();
+            remap_page(id, ctx, page, fresh_page_descriptor());
+            raise_invalidation(id, INV_PAGE, ctx, page);
+            wait_invalidation(id, 1500);
+            if (i >= 4) begin
+                walk_latency_low = 2;
+                walk_latency_high = 6;
+            end
+            tickets.delete();
+            for (int k = 0; k < 160; k++) begin
+                tickets.push_back(request(0, ctx, {page, 12'(k * 8)}));
+            end
+            foreach (tickets[k]) begin
+                wait_ticket(0, tickets[k], 3000, latency);
+            end
+            walk_latency_low = 20;
+            walk_latency_high = 80;
+            translate(0, ctx, page, latency);
+        end
+        set_prefetch(1'b1);
+    endtask
+
+    // Ports 1 to 3 keep the walk queue full of demand walks, answered quickly.
+    // Port 0 requests three consecutive 4 KB pages, so its tracker prefetches
+    // the fourth. That prefetch walk must reach the TCU within 336 cycles of the
+    // third request being taken: up to seven walks of slice 0 go first (three
+    // demands and up to four prefetches), each waiting at most 32 cycles to age
+    // and then 16 for a turn of the four slices.
+    task automatic prefetch_walk_aging();
+        logic [35:0] page;
+        page_key_t   key;
+        int          tickets [$];
+        int          latency;
+        int          worst;
+        longint      taken;
+        longint      start;
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        wait_tbu(100);
+        worst = 0;
+        for (int i = 0; i < 6; i++) begin
+            page = 36'h0_0006_0000 + 36'(256 * i);
+            key = page_key(16'h0320, page + 36'd3);
+            tickets.delete();
+            for (int k = 0; k < 3; k++) begin
+                tickets.push_back(request(0, 16'h0320, {page + 36'(k), 12'h0}));
+            end
+            start = cycle;
+            while (!ticket_accept.exists(ticket_key(0, tickets[2])) && cycle - start < 400) begin
+                @(negedge clk_tbu);
+            end
+            taken = ticket_accept.exists(ticket_key(0, tickets[2]))
+                    ? ticket_accept[ticket_key(0, tickets[2])] : cycle;
+            while (!(walk_sent_cycle.exists(key) && walk_sent_cycle[key] >= taken)
+                   && cycle - taken < 600) begin
+                @(negedge clk_tbu);
+            end
+            if (!(walk_sent_cycle.exists(key) && walk_sent_cycle[key] >= taken)) begin
+                fail($sformatf("prefetch walk for vpn %09h not sent within 600 cycles", page + 36'd3));
+            end else begin
+                latency = int'(walk_sent_cycle[key] - taken);
+                if (latency > worst) begin
+                    worst = latency;
+                end
+                if (latency > 336) begin
+                    fail($sformatf("prefetch walk for vpn %09h sent %0d cycles after the request before it, beyond 336",
+                                   page + 36'd3, latency));
+                end
+            end
+            foreach (tickets[k]) begin
+                wait_ticket(0, tickets[k], 2000, latency);
+            end
+            wait_tbu(50);
+        end
+        note($sformatf("prefetch walk beside demand walks of three slices: at most %0d cycles", worst));
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+    endtask
+
     // One-bank hammer on every port: pages 4k apart share a bank. Port 0 plays
     // 16 of them and moves on to the next bank every 64 requests, as its
     // offset creeps up. The other ports stay on 256 pages of bank 0, one in
@@ -1585,7 +1794,7 @@ module tbu_tb;
         int          worst;
         real         lowest;
         real         rates [4];
-        watchdog_limit = 40000.0 * tbu_period;
+        watchdog_limit = 60000.0 * tbu_period;
         ctx = 16'h0310;
         base = 36'h0_0001_0000;
         fork
@@ -1685,8 +1894,11 @@ module tbu_tb;
             end
         end
         note($sformatf("demand joining a prefetch walk: at most %0d cycles", worst));
+        prefetch_walk_aging();
         quiesce();
         fills_beside_demand();
+        aged_access_hammer();
+        fill_beside_lookup();
     endtask
 
     task automatic sweep_pages(int p, logic [15:0] ctx, logic [35:0] first, int count);
@@ -1759,6 +1971,156 @@ module tbu_tb;
         end
     endtask
 
+    // The response of a finished request against the current page tables
+    function automatic void expect_current(int p, int ticket, logic [15:0] ctx, logic [35:0] vpn,
+                                           string what);
+        translation_t expected;
+        int           key;
+        key = ticket_key(p, ticket);
+        expected = reference.tables.translation(ctx, vpn);
+        if (!ticket_response.exists(key)) begin
+            fail($sformatf("m%0d %s: no response recorded", p, what));
+        end else if (ticket_response[key] != expected) begin
+            fail($sformatf("m%0d %s: vpn %09h got %s, the current translation is %s", p, what, vpn,
+                           translation_text(ticket_response[key]), translation_text(expected)));
+        end
+    endfunction
+
+    task automatic wait_raised(int id);
+        while (!(inv_open && inv_current.id == id) && !invalidation_done(id)) begin
+            @(negedge clk_tbu);
+        end
+    endtask
+
+    // Port 2 reads twelve pages of one run in every cycle, more than the
+    // micro-TLB holds, so that bank hits stand in E1 to E4 when the run is
+    // remapped and cleared. rsp_ready is dropped for a few cycles around the
+    // clear, so those responses are still waiting when the block could
+    // complete. Nothing after the completion may carry an old frame.
+    task automatic clear_beside_held_responses();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        int          tickets [$];
+        int          latency;
+        int          id;
+        ctx = 16'h04E0;
+        for (int op = 0; op < 3; op += 2) begin
+            for (int offset = 0; offset < 4; offset++) begin
+                first = 36'h0_000E_0100 + 36'(32 * (op * 4 + offset));
+                for (int k = 0; k < 12; k++) begin
+                    translate(2, ctx, first + 36'(k), latency);
+                end
+                tickets.delete();
+                for (int k = 0; k < 240; k++) begin
+                    tickets.push_back(request(2, ctx, {first + 36'(k % 12), 12'(k * 4)}));
+                end
+                wait_tbu(60);
+                id = begin_invalidation();
+                remap_run(id, ctx, first);
+                raise_invalidation(id, op, ctx, first + 36'(offset));
+                wait_raised(id);
+                wait_tbu(offset);
+                rsp_hold[2] = 1'b1;
+                wait_tbu(3 + offset);
+                rsp_hold[2] = 1'b0;
+                wait_invalidation(id, 1500);
+                foreach (tickets[k]) begin
+                    wait_ticket(2, tickets[k], 3000, latency);
+                end
+                for (int k = 0; k < 12; k++) begin
+                    translate(2, ctx, first + 36'(k), latency);
+                end
+            end
+        end
+    endtask
+
+    // Runs of two pages. Port 1 walks P+1, which leaves the run in the walk
+    // cache, then port 0 asks for P and the run is remapped under a page
+    // invalidation of P+1 while that walk is on its way, sometimes with the
+    // TCU refusing walks so that it waits in the walk queue. Afterwards both
+    // pages show the new frames on both ports.
+    task automatic run_pair_behind_queue();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] page;
+        logic [63:0] noise;
+        int          ticket;
+        int          blocker;
+        int          latency;
+        int          id;
+        ctx = 16'h04F0;
+        first = 36'h0_00F0_0000;
+        reference.tables.add_region(ctx, first, first + 36'hFFF, 1'b1, 1'b0, 1, 8'h4F);
+        for (int trial = 0; trial < 12; trial++) begin
+            page = first + 36'(64 * trial);
+            translate(1, ctx, page + 36'd1, latency);
+            blocker = -1;
+            if (trial % 2 == 1) begin
+                walk_ready_percent = 0;
+                blocker = request(3, 16'h04F1, {first + 36'(64 * trial + 8), 12'h0});
+                wait_tbu(8);
+            end
+            ticket = request(0, ctx, {page, 12'h0});
+            while (!ticket_accept.exists(ticket_key(0, ticket))) begin
+                @(negedge clk_tbu);
+            end
+            wait_tbu(trial % 6);
+            id = begin_invalidation();
+            noise = rng.next();
+            reference.tables.remap_run(ctx, page, 1, fresh_frames(), noise[7:0], id);
+            raise_invalidation(id, INV_PAGE, ctx, page + 36'd1);
+            if (trial % 2 == 1) begin
+                wait_tbu(12);
+                walk_ready_percent = 100;
+            end
+            wait_invalidation(id, 1500);
+            wait_ticket(0, ticket, 2000, latency);
+            if (blocker >= 0) begin
+                wait_ticket(3, blocker, 2000, latency);
+            end
+            for (int p = 0; p < 2; p++) begin
+                translate(p, ctx, page, latency);
+                translate(p, ctx, page + 36'd1, latency);
+            end
+        end
+    endtask
+
+    // P is walked on port 1, so the walk cache holds its run. P+1 is remapped
+    // with the run under a page invalidation, and port 0, which never held the
+    // run, misses on P+1 a few cycles after inv_req_valid rises, so that its
+    // walk-cache lookup meets the scan. After the completion P+1 must show the
+    // new frame.
+    task automatic walk_beside_scan();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] page;
+        logic [63:0] noise;
+        int          ticket;
+        int          latency;
+        int          id;
+        ctx = 16'h04B0;
+        first = 36'h0_00B8_0000;
+        reference.tables.add_region(ctx, first, first + 36'hFFF, 1'b1, 1'b0, 1, 8'h4B);
+        for (int trial = 0; trial < 12; trial++) begin
+            int run;
+            run = (trial < 6) ? 1 : 4;
+            page = first + 36'(64 * trial);
+            translate(1, ctx, page, latency);
+            id = begin_invalidation();
+            noise = rng.next();
+            reference.tables.remap_run(ctx, page, run, fresh_frames(), noise[7:0], id);
+            raise_invalidation(id, INV_PAGE, ctx, page + 36'd1);
+            wait_raised(id);
+            wait_tbu(trial % 6);
+            ticket = request(0, ctx, {page + 36'd1, 12'h0});
+            wait_invalidation(id, 1500);
+            wait_ticket(0, ticket, 2000, latency);
+            translate(0, ctx, page + 36'd1, latency);
+            translate(0, ctx, page, latency);
+            translate(1, ctx, page + 36'd1, latency);
+        end
+    endtask
+
     // Invalidation ordering against waiting responses and walks
     task automatic test_invalidate();
         logic [15:0] ctx;
@@ -1770,7 +2132,7 @@ module tbu_tb;
         int          id;
         page_key_t   key;
 
-        watchdog_limit = 40000.0 * tbu_period;
+        watchdog_limit = 50000.0 * tbu_period;
 
         // 16 hits wait with rsp_ready low across a page invalidation
         ctx = 16'h0410;
@@ -1946,8 +2308,9 @@ module tbu_tb;
             translate(1, ctx, page + 36'd1, latency);
         end
 
-        // Invalidation covering the walk of the head request, with a hit behind it
-        for (int variant = 0; variant < 2; variant++) begin
+        // Invalidation covering the walk of the head request, with a hit behind
+        // it, by page, by context and "all"
+        for (int variant = 0; variant < 3; variant++) begin
             ctx = 16'h0460 + 16'(variant);
             other = 36'h0_0007_0003;
             page = 36'h0_0007_0040;
@@ -1962,18 +2325,23 @@ module tbu_tb;
             end
             id = begin_invalidation();
             remap_run(id, ctx, page);
-            raise_invalidation(id, (variant == 0) ? INV_PAGE : INV_CONTEXT, ctx, page);
+            raise_invalidation(id, (variant == 0) ? INV_PAGE : ((variant == 1) ? INV_CONTEXT : INV_ALL),
+                               ctx, page);
             wait_tbu(30);
             tcu_hold.delete(key);
             wait_invalidation(id, 2000);
             foreach (tickets[i]) begin
                 wait_ticket(2, tickets[i], 2000, latency);
             end
+            expect_current(2, tickets[0], ctx, page, "miss whose walk was held across the invalidation");
             translate(2, ctx, page, latency);
         end
         quiesce();
         walk_cache_sweep();
         short_runs_phase();
+        clear_beside_held_responses();
+        run_pair_behind_queue();
+        walk_beside_scan();
     endtask
 
     // Micro-TLB entries of one context against lookups of the same pages in the
@@ -2862,6 +3230,8 @@ module tbu_tb;
         stall_limit = 3000;
         inv_limit = 4000;
         walk_ready_percent = 100;
+        walk_latency_low = 20;
+        walk_latency_high = 80;
         latency_max = 0;
         latency_min = 1000;
         latency_count = 0;
