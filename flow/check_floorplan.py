@@ -87,10 +87,13 @@ def read_def(path):
             "y": int(place.group(2)) / units if place else None,
             "use": use.group(1) if use else "SIGNAL"})
 
+    # A routed net lists its wires after the first '+', and their points look
+    # like connections, so only the part before it is read.
     nets = {}
     for item in statements(text, "NETS"):
         name = unescape(item.split()[1])
-        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", item)]
+        connections = re.split(r"\s\+\s", item, maxsplit=1)[0]
+        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
 
     special_layers = set(re.findall(r"\+ (?:ROUTED|FIXED|SHIELD)?\s*(M\d)\b", "\n".join(statements(text, "SPECIALNETS"))))
     special_layers |= set(re.findall(r"NEW (M\d)\b", "\n".join(statements(text, "SPECIALNETS"))))
@@ -333,7 +336,11 @@ def check_scan(design, plan, masters, report, excluded):
                      f"scan_en drives {len(design['nets'][net]) - 1} pins without a buffer tree")
         reached = {load[0] for load in loads_through_buffers(net, design, masters, {net}) if load[1] == "SE"}
         report.check(scan_flops <= reached, f"{len(scan_flops - reached)} scan flops have SE off the scan_en tree")
-        report.note(f"scan_en reaches {len(reached)} SE pins, {len(design['nets'][net]) - 1} loads at the port")
+        gates = {name for name, component in components.items() if component["master"].startswith("ICG")}
+        report.check(gates <= reached, f"{len(gates - reached)} clock gates have SE off the scan_en tree, "
+                     f"such as {sorted(gates - reached)[:5]}")
+        report.note(f"scan_en reaches {len(reached)} SE pins ({len(gates)} clock gates), "
+                    f"{len(design['nets'][net]) - 1} loads at the port")
 
 
 def main():

@@ -30,6 +30,9 @@ MACRO_HALO = 1.08
 SLICE_GAP = 10.0
 TOP_MARGIN = 1.08
 STRIP_BAND = 3.0
+# Four rows under the slices hold the master ports' buffers, and four more
+# are the slices' keep-out above them.
+PORT_BAND = 2.16
 WCACHE_CHANNEL = 20.0
 PIN_EDGE_CLEARANCE = 0.5
 PIN_LENGTH = 0.24
@@ -222,12 +225,13 @@ def slice_floorplan(args, sizes):
         sys.exit("floorplan: the slice must hold eight fakeram_256x64 and one fakeram7_128x64")
 
     # Four slices, their gaps and the top's margins must make a 2.5:1 die with
-    # the strip on top: 2m + 4W + 3g = 2.5 (2m + H + S), and W H is the core
-    # area. Taps depend on the size, so the size is found twice.
+    # the strip on top and the port band below: 2m + 4W + 3g = 2.5 (2m + B + H + S),
+    # and W H is the core area. Taps depend on the size, so the size is found twice.
     placed = (standard + scan_growth) * (1 + PLACEMENT_GROWTH)
     strip = bank_height + 2 * STRIP_BAND
     slope = TOP_ASPECT / SLICE_COUNT
-    intercept = (TOP_ASPECT * (2 * TOP_MARGIN + strip) - 2 * TOP_MARGIN - (SLICE_COUNT - 1) * SLICE_GAP) / SLICE_COUNT
+    intercept = (TOP_ASPECT * (2 * TOP_MARGIN + PORT_BAND + strip) - 2 * TOP_MARGIN
+                 - (SLICE_COUNT - 1) * SLICE_GAP) / SLICE_COUNT
     width_guess, height_guess = 119.0, 152.0
     for _ in range(2):
         taps = tap_area(width_guess, height_guess, sizes)
@@ -289,6 +293,7 @@ def slice_floorplan(args, sizes):
         f"macros (8 x 256x64, 1 x 128x64)    {macros:9.1f} um2",
         f"core area at {UTILIZATION:.0%}                  {core_area:9.1f} um2",
         f"top strip S = {bank_height} + 2 x {STRIP_BAND}          {strip:9.2f} um",
+        f"top port band B                    {PORT_BAND:9.2f} um",
         f"height from the 2.5:1 top          {height_exact:9.2f} um, on the 2.16 um grid {height:.2f} um",
         f"width = area / height              {width:9.3f} um",
         f"bank channels (W - 4 x {bank_width}) / 2 {channel:9.3f} um",
@@ -331,11 +336,11 @@ def top_floorplan(args, sizes):
     pitch = snap_up(slice_width + SLICE_GAP, M5_PITCH)
     gap = pitch - slice_width
     x0 = snap_up(TOP_MARGIN, M5_PITCH)
-    y0 = TOP_MARGIN
+    y0 = TOP_MARGIN + PORT_BAND
     strip = cache_height + 2 * STRIP_BAND
     row_width = 2 * x0 + (SLICE_COUNT - 1) * pitch + slice_width
     die_width = 2 * TOP_MARGIN + snap_up(row_width - 2 * TOP_MARGIN, SITE_WIDTH)
-    die_height = 2 * TOP_MARGIN + snap_up(slice_height + strip, ROW_HEIGHT)
+    die_height = 2 * TOP_MARGIN + snap_up(PORT_BAND + slice_height + strip, ROW_HEIGHT)
     strip_bottom = y0 + slice_height
     strip_top = die_height - TOP_MARGIN
 
@@ -391,6 +396,7 @@ def top_floorplan(args, sizes):
     derivation = [
         f"slice die                          {slice_width:.3f} x {slice_height:.3f} um",
         f"slice pitch on the M5 grid         {pitch:9.3f} um, gap {gap:.3f} um",
+        f"port band below the slices         {PORT_BAND:9.2f} um, slices at y {y0:.3f}",
         f"strip = {cache_height} + 2 x {STRIP_BAND}              {strip:9.2f} um",
         f"die                                {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.3f}",
         f"walk cache channel                 {WCACHE_CHANNEL:9.2f} um, macros at y {cache_y:.3f}",

@@ -45,7 +45,7 @@ $(FLOW_WORK)/libs/%_fast.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # Hand-off views of the routed slice, which the top is built from
 SLICE_VIEWS := $(FLOW_WORK)/tbu_slice
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/tbu_slice.lef $(SLICE_VIEWS)/tbu_slice_slow.lib \
-	$(SLICE_VIEWS)/tbu_slice_typical.lib $(SLICE_VIEWS)/tbu_slice_fast.lib
+	$(SLICE_VIEWS)/tbu_slice_typical.lib $(SLICE_VIEWS)/tbu_slice_fast.lib $(SLICE_VIEWS)/tbu_slice_clock.txt
 
 # Stock flow call for one level: $(call stock_flow,LEVEL,TARGETS,THREADS)
 WORK_tbu_slice := $(FLOW_WORK)/tbu_slice
@@ -106,11 +106,12 @@ THREADS_grt := $(LAYOUT_THREADS)
 THREADS_route := $(LAYOUT_THREADS)
 THREADS_final := $(LAYOUT_THREADS)
 
-# Files a stage reads that no setting names
+# Files a stage reads that no setting names, hooks sourced by hooks among them
 STAGE_FILES_floorplan = $(NETLIST_$(1)) /opt/signoff/sdc.tcl
-STAGE_FILES_place = flow/scripts/flow_checks.tcl
-STAGE_FILES_cts =
-STAGE_FILES_grt =
+STAGE_FILES_place = flow/scripts/flow_checks.tcl flow/scripts/checks_global_place.tcl flow/scripts/port_nets.tcl
+STAGE_FILES_cts = flow/scripts/cts_post.tcl flow/scripts/clock_trunk.tcl flow/scripts/balance_slice_clocks.tcl \
+	$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_clock.txt)
+STAGE_FILES_grt = flow/scripts/balance_slice_clocks.tcl
 STAGE_FILES_route =
 STAGE_FILES_final =
 

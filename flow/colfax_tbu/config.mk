@@ -37,26 +37,29 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Placement
-# Ports get no buffer of their own, because the slices register every port
-# and repair buffers the long wires.
+# Every port gets a buffer of its own at its pin, as in the slice. The master
+# ports' buffers stand in the band of rows under the slices, below the slice
+# pins that they feed.
 export PLACE_DENSITY = 0.50
-export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/port_nets.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_global_place.tcl
+export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/colfax_tbu/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_detail_place.tcl
 
 # Clock tree
-# The tree is built of large SLVT buffers and balanced with the latency that
-# the slice views give at their clock pins, so the top's own registers are
-# clocked with the slices' registers.
-export CTS_ARGS = -max_skew 20 -root_buf BUFx24_ASAP7_75t_SL \
+# The tree is built of large SLVT buffers. The post-tree hook then moves the
+# slice clock pins so that the slices' registers arrive, on average, with the
+# top's own. Leaves are held to the kit's clock slew limit as in the slice.
+export CTS_ARGS = -max_skew 20 -max_sink_slew 75 -root_buf BUFx24_ASAP7_75t_SL \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/colfax_tbu/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 5
+# Flat timing counts the port budgets from a mean arrival that the slices'
+# registers dominate, and it reads hold a few picoseconds worse than the top
+# alone, so hold is repaired with a margin of 12 ps.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # Global route

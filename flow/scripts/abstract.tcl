@@ -17,4 +17,21 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tbu_slice_${corner} -cell_name tbu_slice $::env(OUT)/tbu_slice_${corner}.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/tbu_slice.lef
+
+  # Mean latency of the registers from the clock pin, which the top balances
+  # its own registers to
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_tbu -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 995 "The slice has no register on clk_tbu."
+  }
+  set handle [open $::env(OUT)/tbu_slice_clock.txt w]
+  puts $handle [format "register_latency_mean_ps %.1f" [expr {$total / $count}]]
+  close $handle
 }

@@ -1,6 +1,7 @@
 # SRAM clock pins onto the register tree
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -25,9 +26,12 @@ proc buffered_from {net root} {
   return 1
 }
 
-# Each SRAM joins the leaf net of the nearest register that is clocked
-# through buffers alone from the SRAM's own clock, so that no SRAM ends up
-# behind a register clock gate.
+# Each SRAM is clocked at the level of the nearest register leaf that is
+# reached through buffers alone from the SRAM's own clock, so that no SRAM
+# ends up behind a register clock gate. It gets a copy of that leaf's buffer
+# of its own, beside its clock pin, because the macro's pin and wire on the
+# leaf net slowed the edge at every register there past the typical slew
+# limit.
 foreach entry $::sram_clock_pins {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -59,8 +63,14 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 963 "No register clock net behind buffers from $root for SRAM $name."
   }
-  $iterm connect $best
-  utl::info FLW 964 "SRAM $name clocked from [$best getName], [expr {$best_distance / 1000.0}] um away."
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $parent
+  set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $name/clk] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name clkbuf_sram -net_name clknet_sram]
+  set_dont_touch $buffer
+  utl::info FLW 964 "SRAM $name clocked beside [$leaf_buffer getName] from [$parent getName],\
+    [expr {double($best_distance) / $units}] um from its leaf."
 }
 
 # Port budgets count from the registers' mean clock arrival, which the

@@ -100,6 +100,50 @@ if {[llength $left] > 0} {
 }
 utl::info FLW 936 "Swapped $swapped flops to scan flops, kept $held synchronizer flops out."
 
+# Clock gates open in shift
+# Synthesis ties the test enable of the gates that it infers low, so in
+# shift their flops would clock only while the functional enable happened to
+# be high. Every gate's SE goes to scan_en, and ties left without a load go.
+set gate_insts {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_insts $inst
+  }
+}
+set gates 0
+foreach inst $gate_insts {
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL"} {
+    utl::error FLW 937 "Clock gate [$inst getName] has no SE pin."
+  }
+  set old [$enable getNet]
+  if {$old ne "NULL" && [$old getName] eq [$scan_en_net getName]} {
+    incr gates
+    continue
+  }
+  if {$old ne "NULL"} {
+    $enable disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $enable connect $scan_en_net
+  incr gates
+}
+utl::info FLW 938 "Clock gates with SE on scan_en: $gates."
+
 # Exceptions that named the old flops went with them, so the flow
 # constraints are read again and the stage writes them out whole.
 read_sdc $::env(FLOW_SDC)

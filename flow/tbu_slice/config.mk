@@ -37,17 +37,20 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Placement
-# Ports get no buffer of their own, because the slices register every port
-# and repair buffers the long wires.
+# Every port gets a buffer of its own at its pin, so that its load and edge
+# do not depend on the wiring behind it. Sign-off asks for one at every port
+# that switches.
 export PLACE_DENSITY = 0.50
-export DONT_BUFFER_PORTS = 1
+export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_detail_place.tcl
 
 # Clock tree
 # The slice's 280 ps share of the insertion delay needs large SLVT buffers:
-# the LVT tree of the first trial came to 320 ps.
-export CTS_ARGS = -repair_clock_nets -max_skew 40 \
+# the LVT tree of the first trial came to 320 ps. The kit limits clock pins
+# to 60 ps of slew at the typical corner, about 75 ps at the slow one where
+# the tree is built, so the leaves are held to that.
+export CTS_ARGS = -repair_clock_nets -max_skew 40 -max_sink_slew 75 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
@@ -56,13 +59,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
-# Hold is repaired at the fast corner and setup at the slow one. Flat timing
-# reads hold inside the slice a few picoseconds worse than the slice alone,
-# so it is repaired with a margin. A larger one buys little, because the
-# hold-critical paths start at inputs from the top, whose 353 ps inside the
-# slice leave no room for delay (18 ps gave 2 ps more hold for 13 ps less
-# setup slack).
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at the fast corner and setup at the slow one. Routing
+# takes about 8 ps from the hold slack that repair leaves after the clock
+# tree, and flat timing of the whole block reads hold inside the slice 4 to
+# 6 ps worse than the slice alone, so the margin is 16 ps.
+export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 0
 
 # Finish
