@@ -19,10 +19,10 @@ step() {
     cat "$log_dir/$name.result"
 }
 
-# Function: lock, design, bench and mutants of both levels
+# Function: lock, design, bench, coverage and mutants of both levels
 function_lane() {
-    step bench_top signoff run signoff/colfax_tbu.toml --only lock,design,bench,mutants
-    step bench_slice signoff run signoff/tbu_slice.toml --only lock,design,bench,mutants
+    step bench_top signoff run signoff/colfax_tbu.toml --only lock,design,bench,coverage,mutants
+    step bench_slice signoff run signoff/tbu_slice.toml --only lock,design,bench,coverage,mutants
 }
 
 # Synthesis, the slice's layout through placement, and the constraints of
