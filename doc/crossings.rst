@@ -140,9 +140,11 @@ and it fails on an entry whose names match nothing, so a row that no longer
 exists can't stay. A change to a crossing changes this table and the entry in
 the same commit.
 
-At the first placement the top's sign-off configuration does not hold these
-entries yet, so the crossing check has not been run against this inventory.
-The rows above were compared with the register block's RTL signal by signal.
+The crossing check of r05 ran before the top's sign-off configuration held
+these entries, and failed on all 125 crossings for want of an entry. The
+entries were then written from this table, and a run of the crossing and
+structure checks on the same layout found every one of the 125 crossings
+under a listed entry. A whole sign-off run with the entries is still to come.
 
 The check does not judge pulse width, data stability or reconvergence. These
 are covered in the testbench (*Colfax-TBU verification plan*) by the bench runs

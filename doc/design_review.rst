@@ -7,9 +7,10 @@ is a case that broke the plan as it then stood, with the decision taken and
 the test or run that covers it. Rows 1 to 13 are from the first plan. Rows 14
 to 19 were found against the revised plan, after the rebank and the changes to
 runs and invalidation. Rows 20 to 22 were found at the first synthesis and
-placement. Bench runs are named by their ``+test=NAME`` in *Colfax-TBU
-verification plan*, and the message model is described in *Colfax-TBU model
-check*. The decisions are written into *Colfax-TBU plan* and
+placement. Row 23 came from the bank-pipeline model, and rows 24 and 25
+from the first full pass to GDS. Bench runs are named by their ``+test=NAME``
+in *Colfax-TBU verification plan*, and both models are described in
+*Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
 
 .. list-table::
@@ -127,7 +128,8 @@ check*. The decisions are written into *Colfax-TBU plan* and
        Budget 25 + 190 + 280 = 495 ps, 520 ps with the derate. A trial clock
        tree of the slice follows the first synthesis.
      - Trial clock tree of the slice (``make cts-slice-trial``), see row 21,
-       and the flat insertion-delay script at the first full pass
+       and the flat insertion delay of the routed block: 519.7 ps in r05 and
+       558.6 ps in the run after r05, against 595 ps
    * - 12
      - Two bank column pairs take 106.9 um of a 112 um slice, which leaves
        5.1 um for four 2 um halos and the core margin.
@@ -229,8 +231,10 @@ check*. The decisions are written into *Colfax-TBU plan* and
      - No change yet. The 75 ps margin above the top's 190 ps share covers the
        overrun. The split is revised with the top's trial tree before the
        floorplan is frozen.
-     - Trial clock trees of the slice and the top, and the flat
-       insertion-delay script at the first full pass
+     - Routed trees: 179 to 271 ps inside the slice against 294 ps, slice
+       clock pins at 196 to 230 ps in r05 and then moved to 247 to 287 ps to
+       meet the top's registers, flat maximum 558.6 ps (*Colfax-TBU plan*,
+       Clock trees as built)
    * - 22
      - At 588 ps outside, the top's ``scan_out`` ports miss by up to 112 ps at
        the top's first placement, because the chains of slices 2 and 3 end
@@ -239,3 +243,39 @@ check*. The decisions are written into *Colfax-TBU plan* and
      - The scan ports get 150 ps outside in functional mode. The chain ends
        are ordinary flops whose values nobody reads while ``scan_en`` is low.
      - Port budget check of the top's sign-off configuration
+   * - 23
+     - An aged invalidation scan read drops ``m<i>_req_ready``, but when the
+       bubble reaches E2 a fill that has not aged takes the bank, because
+       fills rank above invalidation reads. While misses keep fills coming
+       this repeats, and the scan's wait has no bound (54 to 61 cycles on a
+       slice testbench run with fills and page invalidations on one hammered
+       bank).
+     - serious
+     - An aged access ranks above every access that has not aged. The order
+       is demand, aged access (fill, then invalidation read, then prefetch),
+       fill, invalidation read, prefetch. The scan's worst wait on the same
+       test fell to 19 cycles, and a page invalidation under a one-bank
+       hammer is bounded by 200 cycles.
+     - Bank-pipeline model, and ``+test=bank`` (page invalidations under the
+       hammer with fills complete within 200 cycles). The bench check was not
+       seen to fail on the old order, for the reason given in the
+       verification plan
+   * - 24
+     - With the walk cache at the centre of the north strip, about 820 nets
+       between the slices, the walk queue and the north pins must cross the
+       macros, where only M6 and the strip's two 3 um bands are free. The
+       global route of r05 overflowed by 14,599.
+     - serious
+     - The walk-cache pair stands at the strip's east end against the north
+       edge, with the walk and invalidation pins beside it. The overflow fell
+       to 2, which detailed routing cleared.
+     - Global route of the top (r05), and the floorplan check of the top
+       (macro sites and pin sides)
+   * - 25
+     - The clock trunk was planned on M7, but M7 is a vertical layer in this
+       kit, so a trunk running east from the west edge can't stay on it.
+     - minor
+     - The double-width, double-spacing rule applies to M6 and M7. In r05
+       70% of the trunk was on M6 and 19% on M7, and the insertion cap still
+       holds.
+     - Flat insertion delay of the routed block (row 11)

@@ -78,16 +78,16 @@ make taking a response depend on an invalidation completing.
 Floorplan and pins
 ------------------
 
-The block is a 2.5:1 rectangle of 567.054 x 225.180 um at the first placement
-(*Colfax-TBU plan*, Floorplan). The outline follows the cell count and may
-still change before the floorplan is frozen. The exact outline and pin shapes
+The block is a 2.5:1 rectangle of 567.054 x 227.340 um at the first full pass
+to GDS (*Colfax-TBU plan*, Floorplan). This outline is proposed for the limits
+but not yet locked, and it follows the cell count until it is. The exact outline and pin shapes
 are in the LEF.
 
 ======  ===========================================================================
 Edge    Pins
 ======  ===========================================================================
 South   Master ports 0 to 3 in slice order, from west to east, each under its slice, on M5
-North   Walk interface (``walk_*``) and invalidation interface (``inv_*``), near the centre, on M5
+North   Walk interface (``walk_*``) and invalidation interface (``inv_*``), toward the east end, on M5
 West    AHB-Lite (``ahb_*``), clocks, resets and scan, beside the north strip, on M4
 ======  ===========================================================================
 
@@ -98,10 +98,10 @@ Power
 -----
 
 The block has one supply and one ground. Its grid is a mesh on M8 and M9, and
-the chip connects its bumps to the M9 straps. Inside, the slices have their
-supply pins on M6, and the top's grid reaches them from M8. The block's
-static IR drop is at most 2.0% in the top and 1.0% in a slice, 3% in all, when
-fed at the M9 straps.
+the chip's grid connects to the 26 M9 shapes of each supply pin. Inside, the
+slices have their supply pins on M6, and the top's grid reaches them from M8.
+The block's static IR drop is at most 2.0% in the top and 1.0% in a slice, 3%
+in all, when fed at those M9 shapes.
 
 Scan
 ----

@@ -203,7 +203,11 @@ We decided that an aged access ranks above every access that has not aged,
 so the bubble it asked for is its own, and that ``ready`` drops again while
 aged accesses outnumber the free bank cycles already in E0 and E1. The
 arbiter order is therefore demand, aged access (fill first), fill,
-invalidation access, prefetch. With this order the model passes.
+invalidation access, prefetch. With this order the model passes. The RTL
+takes the order but not the second rule: it asks for one bubble at a time,
+and the next no earlier than five cycles after the last, so ``ready`` never
+drops in two cycles in a row and a second aged access on the same bank waits
+about five cycles more than the model's.
 
 The directed test hammers one bank with misses whose walks return quickly
 while a page invalidation of that bank is open, and checks that
@@ -335,8 +339,9 @@ Writing the models forced these decisions. They belong in the plan and the
 interface.
 
 #. Arbiter order is demand, aged access, fill, invalidation access, prefetch.
-   The bubble an aged access asked for is its own, and ``ready`` drops again
-   while aged accesses outnumber the free bank cycles already in E0 and E1.
+   The bubble an aged access asked for is its own. The model also drops
+   ``ready`` again while aged accesses outnumber the free bank cycles already
+   in E0 and E1; the RTL instead spaces its bubbles five cycles apart.
 #. The valid flop is set at the edge of the macro write and is compared with
    the data read at E3. A lookup that misses on a slot being filled waits for
    a new walk, which costs a walk but returns the right translation.

@@ -139,23 +139,45 @@ without a TCU walk, but the response then takes longer than 6 cycles.
 Bank arbiter
 ~~~~~~~~~~~~
 
-Each bank grants one access per cycle, in this order:
+Each bank grants one access per cycle. Demand always comes first. Below it,
+an access that has waited 16 cycles (an aged access) ranks above every access
+that has not aged, and the rest follow in their usual order:
 
 1. demand lookup,
-2. walk fill,
-3. invalidation read,
-4. prefetch lookup, or the write of a page filled from a tracker's run.
+2. aged access, a fill before an invalidation read before a prefetch,
+3. walk fill,
+4. invalidation read,
+5. prefetch lookup, or the write of a page filled from a tracker's run.
 
 The writes share one data register, so at most one write is granted per cycle
 in the whole slice. Only one demand lookup arrives per cycle, so demand is
 never delayed by a bank conflict.
 
 A stream that hits one bank in every cycle would starve the other accesses,
-and the fixed 6-cycle path has no stall. An access that has waited 16 cycles
-therefore drops ``m_req_ready`` for one cycle. The empty slot reaches E2 two
-cycles later, and the waiting access takes its bank in that cycle. The bubble
-counts as contention, so the hit latency of 6 still holds for every accepted
-request.
+and the fixed 6-cycle path has no stall. An aged access therefore drops
+``m_req_ready`` for one cycle, and takes its bank when that empty slot reaches
+E2. The bubble counts as contention, so the hit latency of 6 still holds for
+every accepted request. Ready drops for one cycle at a time, and the next
+bubble can be asked for 5 cycles after the last.
+
+The aged level was added after the bank-pipeline model (*Colfax-TBU model
+check*, Aged invalidation access starved by fills) showed a fill that had not
+aged taking the bubble of an aged scan read, again and again. On a slice
+testbench run that was not kept, with fills and page invalidations on one
+hammered bank, the scan's worst wait was 54 to 61 cycles with the old order
+and 19 cycles with the new one (16 cycles to age and 3 for the bubble to reach
+E2).
+
+The order bounds the wait of a fill and of an invalidation read. The first
+aged access on a bank takes it at most 19 cycles after it was first refused. A
+second aged access on the same bank (an aged fill ahead of an aged scan read,
+for example) waits for the next bubble, about 5 cycles more, so an
+invalidation read waits at most about 24 cycles. A page invalidation reads 4
+sets in each bank, so its scan of a hammered bank ends within 4 x 24 = 96
+cycles. The responses that it must wait for add less than 60 cycles, and the
+broadcast and completion a few more, which gives the bound of 200 cycles for a
+page invalidation under a one-bank hammer that the ``bank`` run checks
+(*Colfax-TBU verification plan*, Model counterexamples).
 
 Miss path
 ~~~~~~~~~
@@ -442,8 +464,8 @@ again after it.
 A reset of ``clk_fab`` alone resets the AHB slave and nothing else. The
 ``clk_fab`` half of the handshake is reset only while both domains are in
 reset, not by ``rst_fab_n`` alone, so a transfer under way always completes
-whole, and a write cut by the reset may still land. The AHB slave holds its first access after the reset until the
-handshake is idle.
+whole, and a write cut by the reset may still land. The AHB slave holds its
+first access after the reset until the handshake is idle.
 
 No port accepts a transfer while the logic behind it is in reset, counted from
 the first edge at which the port's synchronized reset is asserted. In a slice
@@ -465,6 +487,15 @@ No chain ends on the first stage of a synchronizer. The four flops of the two
 reset synchronizers are left off the chains, because their asynchronous reset
 has no scan flop in the kit.
 
+Every clock gate takes its scan enable from ``scan_en``. Synthesis infers most
+of the gates from load enables and ties their scan enable low (400 gates in
+the slice and 89 in the top), so in shift their flops clocked only when the
+functional enable happened to be set, and every chain of r05 came out
+scrambled. The scan-swap step after the floorplan now connects every gate to
+``scan_en``, and the floorplan check fails on a gate whose enable is off the
+``scan_en`` tree. In the run after r05 the scan shift simulation passed on all
+19 chains (38,111 flops).
+
 Clock insertion delay
 ---------------------
 
@@ -484,15 +515,17 @@ With the 5% derate                            520 ps
 Margin to 595 ps                              75 ps
 ============================================  =========
 
-The top's trunk runs along the north strip on M7 with a double-width,
-double-spacing rule and x16 buffers, balanced to the four slice clock pins.
-With the kit's default clock-wire estimate, the 440 um from the west edge to
-slice 3's clock pin in the first cut would take about 350 ps. In the
-generator's floorplan that pin is at x = 432.24 + 68.32 = 500.56 um on the
-strip's lower edge, and the ``clk_tbu`` port is 16.5 um above that edge, so the
-trunk to slice 3 is about 517 um long. The top's own registers are balanced to
-the slices' registers, because fills, walk requests and the configuration bus
-run register to register across the slice boundary.
+The top's trunk runs along the north strip under a double-width,
+double-spacing rule on M6 and M7, with SLVT x12 to x24 buffers, balanced to
+the four slice clock pins. With the kit's default clock-wire estimate, the 440
+um from the west edge to slice 3's clock pin in the first cut would take about
+350 ps. In the generator's floorplan that pin is at x = 432.24 + 68.32 =
+500.56 um on the strip's lower edge (y = 178.20 um), and the ``clk_tbu`` port
+is 16.5 um above that edge, so the trunk to slice 3 is about 517 um long. M7
+is a vertical layer in this kit, so the trunk can't run east on M7 alone. In
+r05, 70% of its length was on M6 and 19% on M7. The top's own registers are
+balanced to the slices' registers, because fills, walk requests and the
+configuration bus run register to register across the slice boundary.
 
 Trial clock tree of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,13 +554,47 @@ The SRAM figures are estimates, because the macros have a typical-only timing
 view. The spread is larger than the skew of the tree because the clock gates
 are reached about 147 ps before their registers and because of the derate.
 
-The 280 ps share is 294 ps with the derate, so the latest pin has 12 ps in
-hand before routing, and the tree builder expects routing to add up to 21 ps.
-The slice's share therefore has no margin yet. The top's share of 190 ps has
-the 75 ps margin of the budget above it, which can take the slice's overrun,
-but the trunk to slice 3 has also grown from 440 to about 517 um. A trial tree
-of the top follows its first placement, and the split between 190 and 280 ps
-is revised before the floorplan is frozen.
+The 280 ps share is 294 ps with the derate, so the latest pin had 12 ps in
+hand before routing, and the tree builder expected routing to add up to 21 ps.
+The top's share of 190 ps had the 75 ps margin of the budget above it to take
+the slice's overrun.
+
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+The routed trees of both levels are built the same way as the trial, with
+SLVT buffers and the leaves held to 75 ps of slew at the slow corner. Each
+SRAM clock pin is joined to the register tree beside the nearest register
+leaf, through a copy of that leaf's buffer of its own. When the SRAMs hung on
+the register leaves directly, their pin and wire slowed the edge at every
+register of the leaf past the 60 ps clock slew limit at the typical corner
+(78.9 ps in r04 and 64.0 ps in r05).
+
+After the tree is built, each slice clock pin is stepped with the buffers that
+drive it alone, until it reaches the mean arrival at the top's registers less
+the slice's own mean register latency. The slices' registers then arrive near
+the mean of the top's registers. In r05 the pins were only balanced to each
+other, and the top's registers arrived on average about 45 ps after the
+slices', which failed flat hold on the top's north-edge inputs. Figures are at
+the slow corner with the 5% derate, and those at SRAM clock pins are
+estimates.
+
+=============================================  ==============  ===============  ==========
+Figure                                         r04 and r05     Run after r05    Budget
+=============================================  ==============  ===============  ==========
+Slice registers and SRAMs, from the slice pin  179 to 259 ps   187 to 271 ps    294 ps
+``clk_tbu`` port to the slice clock pins       196 to 230 ps   247 to 287 ps    226 ps
+Top registers and walk-cache SRAMs             402 to 520 ps   432 to 519 ps
+Latest pin, flat                               519.7 ps        558.6 ps         595 ps
+=============================================  ==============  ===============  ==========
+
+The flat figure is the later of the top's latest register and the latest slice
+pin plus the slice's latest register, so it is an upper bound. In the run
+after r05 the split lands near 25 + 260 + 270 ps rather than 25 + 190 + 280
+ps. The top's share is over its budget because its own registers, spread over
+the 567 um die, are reached at 402 to 520 ps, and the slice pins are now
+aligned with them on purpose. The slice stays inside its share. The cap of 595
+ps still holds, with 36 ps to spare in the run after r05.
 
 Slice port budgets
 ------------------
@@ -633,6 +700,36 @@ low, so the scan ports get a short budget outside in functional mode and the
 chains may run across the die to the west edge. ``scan_out`` is not held low in
 functional mode. It follows the last flop of its chain.
 
+Port buffers and hold margins
+-----------------------------
+
+Every port of both levels has a buffer of its own at its pin, so that its load
+and edge don't depend on the wiring behind it. The electrical check of
+sign-off asks for one at every port that switches, and r04 and r05 failed it
+with the ports left unbuffered. The top's master-port buffers stand in a band
+of rows under the slices, straight below the slice pin that each one feeds
+(`Top floorplan`_).
+
+Hold is repaired at the fast corner with a margin above zero at each level,
+for two reasons. Routing takes about 8 ps from the hold slack left after the
+clock tree, and flat timing of the whole block reads hold inside a slice 4 to
+6 ps worse than the slice alone. Flat timing also counts the top's port
+budgets from a mean clock arrival that the slices' registers dominate, so the
+top's registers near its ports look earlier than they do to the top alone.
+
+=========  ===========  ========================================
+Level      Hold margin  Routed hold slack at FF, run after r05
+=========  ===========  ========================================
+Slice      16 ps        +6.1 ps
+Top        12 ps        +1.6 ps
+=========  ===========  ========================================
+
+Flat timing of the run after r05 meets setup by 80.3 ps at the slow corner, but
+misses hold at the fast corner by 24.5 ps in the functional mode and 24.0 ps in
+shift, on the top's north-edge inputs, whose registers sit later than the
+flat mean clock arrival. Those inputs are being given more hold margin. Flat
+hold stays an open item until the next full run.
+
 Power grid and IR drop
 ----------------------
 
@@ -642,10 +739,14 @@ as active, at 1.5 mW for each 256x64 and 1.0 mW for each 128x64. That is
 13 mW of macro power per slice, 3 mW in the top and 55 mW in all.
 
 The slice routes signals on M1 to M6 and has its supply pins on M6, with
-straps on M5 and M6 over the macros. For the slice alone the supply is fed at
-these M6 pins. The top's grid is a mesh on M8 and M9, fed from the bumps on the
-M9 straps, and reaches down to the slices' M6 pins through M7 straps. The top
-routes its signals on M1 to M7.
+straps on M5 and M6 over the macros. The top's grid is a mesh on M8 and M9,
+and reaches down to the slices' M6 pins through M7 straps. The top routes its
+signals on M1 to M7.
+
+The static drop of each level is judged with the supply fed where the next
+level up connects to it. The top is fed at the 26 M9 shapes of each supply pin,
+where the SoC grid connects, and a slice is fed at its M6 pins. Both levels
+passed the IR check of sign-off in r04 and r05.
 
 Size
 ----
@@ -676,6 +777,12 @@ and 9,895 with the clock gates (2,957 flops), about a quarter under its
 estimate. The block holds about 149,000 cells before placement
 (4 x 34,839 + 9,895), against the 117,000 of the requirements.
 
+Layout adds the scan flops' larger cells, the clock trees, the hold buffers
+and a buffer at every port. After routing the slice had 41,540 cells in r04
+and 42,213 to 43,464 in the runs after r05, which added the port buffers and a
+clock buffer for each SRAM. The top had 15,456 cells in r05 and 15,223 in the
+latest run. The routed block therefore holds about 182,000 to 189,000 cells.
+
 Floorplan
 ---------
 
@@ -686,7 +793,7 @@ positions from the synthesized netlists and the LEF sizes, so every figure
 below follows the cell count and changes with it. It writes its derivation
 beside the floorplan (``floorplan.txt`` in each level's floorplan folder). The
 figures here are those of the first synthesis with ``STREAM_TRACKERS`` = 4 and
-of its placement.
+of the first full pass of both levels to GDS (r04, r05 and the run after r05).
 
 Walk-cache macros
 ~~~~~~~~~~~~~~~~~
@@ -708,45 +815,46 @@ over the core, without fill or decap.
 =====================================================  ====================
 Part                                                   Area (um\ :sup:`2`)
 =====================================================  ====================
-Standard cells of the netlist, at their LEF sizes      5,347.9
+Standard cells of the netlist, at their LEF sizes      5,348.3
 Scan flops in place of plain flops                     640.9
-Placement growth, 4% (buffers, ``scan_en`` tree)       239.5
-Well taps and end caps (estimate)                      189.4
+Placement growth, 4% (buffers, ``scan_en`` tree)       239.6
+Well taps and end caps (estimate)                      188.4
 Macros (8 x 16.72 x 42.0 + 16.72 x 21.6)               5,979.1
-Sum                                                    12,396.8
-Core at 53% (12,396.8 / 0.53)                          23,390.1
+Sum                                                    12,396.3
+Core at 53% (12,396.3 / 0.53)                          23,389
 =====================================================  ====================
 
 The shape comes from the top. With slices W wide and H tall, gaps g = 10 um
-between them, a core margin m = 1.08 um and a strip S = 48 um, a 2.5:1 top
-needs
+between them, a core margin m = 1.08 um, a band B = 2.16 um of rows under the
+slices for the master-port buffers and a strip S = 48 um, a 2.5:1 top needs
 
 ::
 
-   2 m + 4 W + 3 g = 2.5 (2 m + H + S)
-   W H = 23,390.1
+   2 m + 4 W + 3 g = 2.5 (2 m + B + H + S)
+   W H = 23,389
 
-which gives 2.5 H\ :sup:`2` + 93.24 H - 93,560 = 0 and H = 175.70 um. The
-height is rounded to 174.96 um, a multiple of 2.16 um, where the 0.27 um rows
-and the macros' 0.048 um track grid meet, so both bank rows stay on the grid
-with the upper one on the north edge. The width is then
-23,390.1 / 174.96 = 133.69 um, rounded to the 0.054 um site, 133.704 um. The
-slice is 133.704 x 174.960 um, and its core fills the outline. The placement
-of the first synthesis, ``STREAM_TRACKERS`` = 4, came to 52.8% utilization after
-detailed placement.
+which gives 2.5 H\ :sup:`2` + 98.64 H - 93,556 = 0 and H = 174.72 um. The
+height is rounded up to 174.96 um, a multiple of 2.16 um, where the 0.27 um
+rows and the macros' 0.048 um track grid meet, so both bank rows stay on the
+grid with the upper one on the north edge. The width is then
+23,389 / 174.96 = 133.68 um, rounded to the 0.054 um site, 133.704 um. The
+slice is 133.704 x 174.960 um, and its core fills the outline. After routing
+the slice's utilization was 54.3% in r04 and 54.5 to 55.0% in the runs after
+r05, against the 53% planned. The growth is the clock tree, the hold buffers
+and the port buffers, which the 4% allowance only partly covers.
 
 The bank channels take what the four macro columns leave,
-(133.704 - 4 x 16.72) / 2 = 33.41 um each. The two bank rows take
-2 x 42.0 = 84 um of the height, and the south part keeps the remaining
-90.96 um.
+(133.704 - 4 x 16.72) / 2 = 33.41 um each. The two bank rows and the 2.16 um
+between them take 2 x 42.0 + 2.16 = 86.16 um of the height, and the south
+part keeps the remaining 88.80 um.
 
 ===========================  ==========================  ==========================
-Figure                       First cut (estimate)        Generator, first synthesis
+Figure                       First cut (estimate)        Generator, as built
 ===========================  ==========================  ==========================
 Standard cells of the slice  3,400 um\ :sup:`2`          5,348 um\ :sup:`2`
 Slice                        119 x 152 um                133.704 x 174.960 um
 Bank channels                26 um                       33.41 um
-Top                          510 x 204 um                567.054 x 225.180 um
+Top                          510 x 204 um                567.054 x 227.340 um
 ===========================  ==========================  ==========================
 
 Slice floorplan
@@ -755,16 +863,19 @@ Slice floorplan
 Each bank is a column pair: the high half mirrored (MY, pins east) and the low
 half upright (R0, pins west), facing a 33.41 um channel that holds the bank's
 address register, compare and PA formation. The pinless backs of neighbouring
-pairs abut, and the outer backs sit on the core edge. The four banks form a
-2 x 2 array in the north part, next to the fill and walk pins, with banks 0
-and 1 in the northern row at y = 132.96 um and banks 2 and 3 at y = 90.96 um.
-The pairs stand at x = 0 (MY), 50.13 (R0), 66.85 (MY) and 116.98 um (R0). The
-demand pipeline, micro-TLB, range table, trackers, miss slots and response
-buffer fill the south part next to the master pins. The 128x64 stands at the
-south-west corner, at (0, 0), mirrored (MY, pins east). Every macro has a
-keep-out of 1.08 um (four rows), which keeps cells off its M4 pins. The outer
-macro backs lie on the slice's west and east edges, which carry no pins. The
-placed macro origins are given in *Colfax-TBU rebank record*.
+pairs abut, and the outer backs sit on the core edge. The four banks form a 2
+x 2 array in the north part, next to the fill and walk pins, with banks 0 and
+1 in the northern row at y = 132.96 um and banks 2 and 3 at y = 88.80 um. The
+pairs stand at x = 0 (MY), 50.13 (R0), 66.85 (MY) and 116.98 um (R0). The rows
+are 2.16 um apart. When they abutted, the upper macro's lowest read pin sat 48
+nm from the lower macro's obstruction, and the first routing of r04 left four
+M4 spacing violations there. The demand pipeline, micro-TLB, range table,
+trackers, miss slots and response buffer fill the south part next to the
+master pins. The 128x64 stands at the south-west corner, at (0, 0), mirrored
+(MY, pins east). Every macro has a keep-out of 1.08 um (four rows), which
+keeps cells off its M4 pins. The outer macro backs lie on the slice's west and
+east edges, which carry no pins. The placed macro origins are given in
+*Colfax-TBU rebank record*.
 
 Every pin is on M5. The north pins run from the west edge in the order
 configuration, walk, ``scan_in``, ``slice_id``, clock, reset, ``scan_en``,
@@ -783,29 +894,53 @@ Top floorplan
 
 The slices stand on the M5 track grid, so that the top's master pins line up
 with the slices' own. Their pitch is 133.704 + 10 um rounded up to 0.048 um,
-143.712 um, which leaves gaps of 10.008 um. The slices stand at x = 1.104,
-144.816, 288.528 and 432.240 um and y = 1.080 um, all R0. The die is
+143.712 um, which leaves gaps of 10.008 um. Under the slices lies a band of
+2.16 um of rows for the master-port buffers, four rows of buffers and four
+rows of the slices' keep-out. The slices stand at x = 1.104, 144.816, 288.528
+and 432.240 um and y = 3.240 um, all R0. The die is
 
 ::
 
    W = 2 x 1.104 + 3 x 143.712 + 133.704 = 567.048 um, to the site grid 567.054 um
-   H = 2 x 1.08 + (174.96 + 48), to the row grid 2.16 + 223.02 = 225.180 um
+   H = 2 x 1.08 + (2.16 + 174.96 + 48), to the row grid 2.16 + 225.18 = 227.340 um
 
-and W / H = 2.52. The core is 1.08 um inside the die.
+and W / H = 2.49. The core is 1.08 um inside the die.
 
-The north strip runs from y = 176.04 to 224.10 um. The walk-cache pair stands
-at its centre (x = 283.53 um) as one column pair with a 20 um channel, at
-y = 179.04 um. The strip also holds the walk queue, the fill register and the
-invalidation unit. Its west end holds the register block, the crossings, the
-reset synchronizers and the clock entry.
+The north strip runs from y = 178.20 to 226.26 um. The walk-cache pair stands
+at the strip's east end against its north edge, as one column pair with a
+20 um channel, at x = 512.514 um (MY) and 549.234 um (R0) and y = 184.224 um.
+The walk and invalidation pins are on the north edge just west of it. The
+strip also holds the walk queue, the fill register and the invalidation unit.
+Its west end holds the register block, the crossings, the reset synchronizers
+and the clock entry.
+
+The walk cache was first placed at the strip's centre. In r05 that gave a
+global-route overflow of 14,599, because about 820 nets between the slices,
+the walk queue and the north pins had to cross the macros, where only M6 and
+the two 3 um bands of the strip were free. At the east end the overflow was 2,
+and detailed routing cleared it.
 
 =========================================  =====  ======  =====  ============================
 Pins                                       Edge   Count   Layer  Placement
 =========================================  =====  ======  =====  ============================
 Master ports 0 to 3, in slice order        south  468     M5     under the slice pin each feeds
-Walk and invalidation interface            north  184     M5     0.384 um, x = 248.4 to 318.7
-AHB-Lite, clocks, resets, scan             west   129     M4     0.336 um, y = 179.1 to 222.1
+Walk and invalidation interface            north  184     M5     0.816 um, x = 361.8 to 511.1
+AHB-Lite, clocks, resets, scan             west   129     M4     0.336 um, y = 181.3 to 224.3
 =========================================  =====  ======  =====  ============================
+
+Outline for the limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+We propose these outlines for the sign-off limits. They follow from 53%
+utilization of the synthesized cells plus the growth that the generator
+allows, and they are proposed, not locked.
+
+=========  ===========================  =================================================
+Level      Outline                      Notes
+=========  ===========================  =================================================
+Slice      133.704 x 174.960 um         Core and die alike
+Top        567.054 x 227.340 um         Aspect 2.49, slices 10.008 um apart
+=========  ===========================  =================================================
 
 The rebank gives 9 macros per slice, 36 in the slices and 2 in the top, 38 in
 all. None is a 256x128.

@@ -38,16 +38,18 @@ bank's address register, compare and PA formation. The pinless backs of
 neighbouring pairs abut, and the outer backs sit on the core edge. Every macro
 has a keep-out of 1.08 um.
 
-The positions below are read back from the placed DEF of both levels, from the
-placement of the first synthesis, ``STREAM_TRACKERS`` = 4. The floorplan
-generator sets them and the macro placement script fixes them, and the
-floorplan check compares the placed DEF with the generator's sites. Origins
-are the lower-left corners of the placed macros in um. The DEF names the
+The positions below are read back from the routed DEF of both levels at the
+first full pass to GDS (the run after r05, ``STREAM_TRACKERS`` = 4). The
+floorplan generator sets them and the macro placement script fixes them, and
+the floorplan check compares the placed DEF with the generator's sites.
+Origins are the lower-left corners of the macros in um. The DEF names the
 orientations N and FN, which are R0 and MY.
 
 In the slice, origins are from the lower left of the core, which fills the
 133.704 x 174.960 um outline. The channels between the two halves of a bank
-are 33.412 um wide.
+are 33.412 um wide. The lower bank row stands 2.16 um below the upper one,
+because an abutting row put the upper macro's lowest read pin 48 nm from the
+lower macro's obstruction (r04).
 
 =================  ===================================  ======  =====  ========  ========
 Macro              Instance                             Orient  Pins   Origin x  Origin y
@@ -56,27 +58,31 @@ Bank 0, high half  ``g_bank[0].u_bank.u_high.u_macro``  MY      east   0.000    
 Bank 0, low half   ``g_bank[0].u_bank.u_low.u_macro``   R0      west   50.132    132.960
 Bank 1, high half  ``g_bank[1].u_bank.u_high.u_macro``  MY      east   66.852    132.960
 Bank 1, low half   ``g_bank[1].u_bank.u_low.u_macro``   R0      west   116.984   132.960
-Bank 2, high half  ``g_bank[2].u_bank.u_high.u_macro``  MY      east   0.000     90.960
-Bank 2, low half   ``g_bank[2].u_bank.u_low.u_macro``   R0      west   50.132    90.960
-Bank 3, high half  ``g_bank[3].u_bank.u_high.u_macro``  MY      east   66.852    90.960
-Bank 3, low half   ``g_bank[3].u_bank.u_low.u_macro``   R0      west   116.984   90.960
+Bank 2, high half  ``g_bank[2].u_bank.u_high.u_macro``  MY      east   0.000     88.800
+Bank 2, low half   ``g_bank[2].u_bank.u_low.u_macro``   R0      west   50.132    88.800
+Bank 3, high half  ``g_bank[3].u_bank.u_high.u_macro``  MY      east   66.852    88.800
+Bank 3, low half   ``g_bank[3].u_bank.u_low.u_macro``   R0      west   116.984   88.800
 Prefetch tracker   ``u_pftrack.u_tags.u_macro``         MY      east   0.000     0.000
 =================  ===================================  ======  =====  ========  ========
 
-In the top, origins are from the lower left of the die (567.054 x 225.180 um).
-The four slices are placed as blocks, all R0, and their macros keep the
-positions above inside each slice. The low half of bank 3 in slice 3, for
-example, is at (432.240 + 116.984, 1.080 + 90.960) = (549.224, 92.040) um.
+In the top, origins are from the lower left of the die (567.054 x 227.340 um).
+The four slices are placed as blocks, all R0, above a 2.16 um band of rows
+for the master-port buffers, and their macros keep the positions above inside
+each slice. The low half of bank 3 in slice 3, for example, is at
+(432.240 + 116.984, 3.240 + 88.800) = (549.224, 92.040) um. The walk cache
+stands at the east end of the north strip against the north edge, with its
+east back on the core edge. At the strip's centre it gave a global-route
+overflow of 14,599 in r05.
 
 =======================  ===============================  ======  =====  ========  ========
 Block or macro           Instance                         Orient  Pins   Origin x  Origin y
 =======================  ===============================  ======  =====  ========  ========
-Slice 0                  ``u_slice0``                     R0             1.104     1.080
-Slice 1                  ``u_slice1``                     R0             144.816   1.080
-Slice 2                  ``u_slice2``                     R0             288.528   1.080
-Slice 3                  ``u_slice3``                     R0             432.240   1.080
-Walk cache, high half    ``u_wcache.u_sram_hi.u_macro``   MY      east   256.807   179.040
-Walk cache, low half     ``u_wcache.u_sram_lo.u_macro``   R0      west   293.527   179.040
+Slice 0                  ``u_slice0``                     R0             1.104     3.240
+Slice 1                  ``u_slice1``                     R0             144.816   3.240
+Slice 2                  ``u_slice2``                     R0             288.528   3.240
+Slice 3                  ``u_slice3``                     R0             432.240   3.240
+Walk cache, high half    ``u_wcache.u_sram_hi.u_macro``   MY      east   512.514   184.224
+Walk cache, low half     ``u_wcache.u_sram_lo.u_macro``   R0      west   549.234   184.224
 =======================  ===============================  ======  =====  ========  ========
 
 Cost
@@ -87,7 +93,9 @@ and their read data is valid about 240 ps later (estimate, from the macros'
 typical-only timing view with 10% added). The two halves meet in the 33.4 um
 channel between them, and the tag and context compare and the PA multiplexer
 must finish before E4. This leaves about 870 ps (estimate) at the slow corner,
-and the hit latency of 6 cycles does not change. The bench run
+and the hit latency of 6 cycles does not change. The routed slice of r04 met
+setup at the slow corner by 33 ps in sign-off (estimate, since the paths
+through the macros rest on their typical-only view). The bench run
 ``+test=workload`` on the RTL measured a hit latency of 6 cycles and 0.986
 translations per cycle on the lowest port, so the rebank changed neither.
 
@@ -97,10 +105,13 @@ that register drives only the bank's two macros. The long wire from the
 arbiter to the four channels is in the E1 to E2 path, which holds no macro.
 
 A slice has twice as many macro clock pins to balance within the 280 ps
-allowed inside the slice. The trial clock tree on the same placement reached
+allowed inside the slice. The trial clock tree on the first placement reached
 them at 211 to 282 ps (estimate, from the macros' typical-only view) with the
-derate, against 193 to 282 ps at all clock pins. Each bank lookup clocks two
-macros, and the IR plan counts every macro as active at 1.5 mW. The eight
-macros take the same area as four 256x128 would have. They stand as four
+derate, against 193 to 282 ps at all clock pins. In the routed slice every
+SRAM clock pin has a leaf buffer of its own, and the tree reaches all clock
+pins, the SRAMs' included, at 179 to 271 ps (estimate) over r04 and the runs
+after r05. Each bank lookup clocks two macros, and the IR plan counts every
+macro as active at 1.5 mW. The eight macros take the same area as four
+256x128 would have. They stand as four
 columns of 16.72 um, and the width that the slice's area gives leaves two
 channels of 33.4 um between their pin edges.
