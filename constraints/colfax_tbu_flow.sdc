@@ -40,6 +40,17 @@ set_input_delay {*}$outside_tbu -min 0 $tcu_inputs
 set_output_delay {*}$outside_tbu -max 640 $tcu_outputs
 set_output_delay {*}$outside_tbu -min 0 $tcu_outputs
 
+# Flat, these budgets count from the mean arrival of every register, most of
+# them in the slices, which at the fast corner can be clocked up to 30 ps ahead
+# of the north strip's registers. The inputs into u_inv and u_walkq then
+# missed flat hold by 24 ps while the top alone passed, so the layout flow
+# takes them 40 ps early and hold repair delays them. Sign-off and flat timing
+# keep the budget's 0, while the layout's own reports, which set FLOW_SDC,
+# count the margin too.
+if {[info exists ::env(FLOW_SDC)]} {
+  set_input_delay {*}$outside_tbu -min -40 $tcu_inputs
+}
+
 # AHB-Lite register port
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]

@@ -58,7 +58,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Timing repair
 # Flat timing counts the port budgets from a mean arrival that the slices'
 # registers dominate, and it reads hold a few picoseconds worse than the top
-# alone, so hold is repaired with a margin of 12 ps.
+# alone, so hold is repaired with a margin of 12 ps. The walk and invalidation
+# inputs lose about 30 ps there and get a further 40 ps in the flow's
+# constraints.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
