@@ -944,3 +944,12 @@ Top        567.054 x 227.340 um         Aspect 2.49, slices 10.008 um apart
 
 The rebank gives 9 macros per slice, 36 in the slices and 2 in the top, 38 in
 all. None is a 256x128.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 66624cb, the arbiter fix that the bank-pipeline
+model called for. Every later change to rtl/ needs a reason from a sign-off
+report, a review or a failing test, and its commit message names it. The
+review case of a run entry that translates only its own page stays open
+(see *Colfax-TBU design review*), and taking it would be such a change.

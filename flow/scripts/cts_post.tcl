@@ -32,11 +32,19 @@ proc buffered_from {net root} {
 # of its own, beside its clock pin, because the macro's pin and wire on the
 # leaf net slowed the edge at every register there past the typical slew
 # limit.
+#
+# The buffer is kept four rows inside the core edge, where the rails are
+# fed on both sides. The top VDD rail gets a via on every other M5 strap
+# only, between the north pins, and a buffer on it at the far end of a bank
+# channel once dropped 19 mV when no via reached it at all.
+set core [$block getCoreArea]
+set edge_margin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach entry $::sram_clock_pins {
   lassign $entry name root
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
   lassign [pin_centre $iterm] x y
+  set y [expr {max([$core yMin] + $edge_margin, min($y, [$core yMax] - $edge_margin))}]
 
   set best ""
   set best_distance 1e18
