@@ -1,0 +1,23 @@
+name,figure,value
+tbu_slice,bench_cycles,22885
+tbu_slice,bench_hit_latency_max_cycles,6
+tbu_slice,bench_run_jump_latency_cycles,19
+tbu_slice,bench_translations_per_cycle_bank_hammer,0.969
+tbu_slice,bench_translations_per_cycle_fragmented,0.362
+tbu_slice,bench_translations_per_cycle_inv_burst,0.646
+tbu_slice,bench_translations_per_cycle_min,0.992
+tbu_slice,bench_window_end_ns,17697.6
+tbu_slice,bench_window_start_ns,3585.6
+tbu_slice,cell_area_um2,6741.69
+tbu_slice,core_area_um2,23392.9
+tbu_slice,die_area_um2,23392.9
+tbu_slice,excepted_endpoints,8
+tbu_slice,exceptions,6
+tbu_slice,hold_slack_ns,0.010675
+tbu_slice,max_delays_ns,1.176
+tbu_slice,period_ns,1.176
+tbu_slice,power_mw,44.2828
+tbu_slice,setup_slack_ns,0.044719
+tbu_slice,synth_cells,35038
+tbu_slice,timed_endpoints,37252
+tbu_slice,wire_length_um,342962
