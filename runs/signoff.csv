@@ -1,4 +1,26 @@
 name,figure,value
+colfax_tbu,bench_cycles,22885
+colfax_tbu,bench_hit_latency_max_cycles,6
+colfax_tbu,bench_run_jump_latency_cycles,19
+colfax_tbu,bench_translations_per_cycle_bank_hammer,0.969
+colfax_tbu,bench_translations_per_cycle_fragmented,0.362
+colfax_tbu,bench_translations_per_cycle_inv_burst,0.646
+colfax_tbu,bench_translations_per_cycle_min,0.992
+colfax_tbu,bench_window_end_ns,17697.6
+colfax_tbu,bench_window_start_ns,3585.6
+colfax_tbu,cell_area_um2,2408.91
+colfax_tbu,core_area_um2,127203
+colfax_tbu,die_area_um2,128914
+colfax_tbu,excepted_endpoints,356
+colfax_tbu,exceptions,14
+colfax_tbu,hold_slack_ns,0.010185
+colfax_tbu,max_delays_ns,1.176
+colfax_tbu,period_ns,1.176
+colfax_tbu,power_mw,187.354
+colfax_tbu,setup_slack_ns,0.049423
+colfax_tbu,synth_cells,9911
+colfax_tbu,timed_endpoints,14516
+colfax_tbu,wire_length_um,272529
 tbu_slice,bench_cycles,22885
 tbu_slice,bench_hit_latency_max_cycles,6
 tbu_slice,bench_run_jump_latency_cycles,19

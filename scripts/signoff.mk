@@ -97,7 +97,7 @@ own-slvt_share:
 # The flow's resolved settings list the LEFs that it really read
 own-no_256x128:
 	python3 $(OWN_SCRIPTS)/no_256x128.py --netlist $(OWN_NETLISTS) \
-	  --config $(OWN_SETTINGS) $(BUILD)/flow/tbu_slice/settings.sh $(BUILD)/flow/colfax_tbu/settings.sh
+	  --config $(OWN_SETTINGS) $(BUILD)/flow/tbu_slice/settings.txt $(BUILD)/flow/colfax_tbu/settings.txt
 
 own-crossing_inventory:
 	python3 $(OWN_SCRIPTS)/crossing_inventory.py --inventory doc/crossings.rst --found $(OWN_CROSSINGS)
