@@ -324,3 +324,20 @@ check-flow-bad: $(WORK_tbu_slice)/stamps/place.done
 	  grep -q "$$fault" $(FLOW_WORK)/check_flow_bad.log || { echo "check-flow-bad: no fault '$$fault'"; exit 1; }; \
 	done
 	@echo "check-flow-bad: the damaged slice failed on all four kinds of fault, as it must"
+
+# Views of the routed top, written like the slice's
+TOP_VIEWS := $(WORK_colfax_tbu)/views
+
+top-views: $(TOP_VIEWS)/views.done
+
+$(TOP_VIEWS)/views.done: $(WORK_colfax_tbu)/stamps/final.done flow/scripts/top_views.tcl flow/scripts/corner_libs.tcl
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' $(RESULTS_colfax_tbu)/6_final.sdc > $(TOP_VIEWS)/colfax_tbu_views.sdc
+	for corner in slow typical fast; do \
+	  CORNER_NAME=$$corner VIEW_SDC=$(TOP_VIEWS)/colfax_tbu_views.sdc OUT=$(TOP_VIEWS) \
+	  SPEF=$(RESULTS_colfax_tbu)/6_final.spef \
+	  $(call flow_session,colfax_tbu,flow/scripts/top_views.tcl,$(RESULTS_colfax_tbu)/6_final.odb) \
+	    > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	python3 flow/clip_lef_obs.py $(TOP_VIEWS)/colfax_tbu.lef
+	touch $@
