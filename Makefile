@@ -46,3 +46,23 @@ signoff-slice: layout
 
 signoff-top: signoff-slice
 	signoff run signoff/colfax_tbu.toml
+
+# Hand-off views of both levels for chip integration, collected in one folder
+.PHONY: handoff
+HANDOFF := $(BUILD)/handoff
+FLOW_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+
+handoff: layout slice-views top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	for level in tbu_slice colfax_tbu; do \
+	  cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $(BUILD)/flow/$$level/results/asap7/$$level/base/6_final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp $(BUILD)/flow/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/spef/$$level.spef; \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/sdc/; done; \
+	done
+	cp constraints/tbu_slice_flow.sdc constraints/colfax_tbu_flow.sdc $(HANDOFF)/sdc/
+	cp $(BUILD)/flow/tbu_slice/tbu_slice.lef $(BUILD)/flow/colfax_tbu/views/colfax_tbu.lef $(HANDOFF)/lef/
+	cp $(BUILD)/flow/tbu_slice/tbu_slice_*.lib $(BUILD)/flow/colfax_tbu/views/colfax_tbu_*.lib $(HANDOFF)/lib/
+	cp doc/crossings.rst $(HANDOFF)/
+	ls -R $(HANDOFF)
