@@ -138,6 +138,13 @@ SDC                            One file for each mode, ``func`` and ``shift``
 Crossing inventory             *Colfax-TBU crossing inventory*
 =============================  ==========================================================
 
-The same views are built for ``tbu_slice``. The Makefile builds them from the
-routed databases. Timing through the SRAM macros rests on their typical-only
-views, so those arcs in every corner's Liberty are estimates.
+The same views are built for ``tbu_slice``. ``make handoff`` builds them from
+the routed databases and collects them in one folder. Each Liberty view is
+written in a session with one corner loaded, from constraints without the
+driving cell of the clock port, and the clock's source latency is left to the
+chip. Timing through the SRAM macros rests on their typical-only views, so
+those arcs in every corner's Liberty are estimates. The SDC files count port
+budgets from the mean clock arrival at the registers, with the helper of the
+sign-off installation (``/opt/signoff/sdc.tcl``), which the integrator's
+timing session must also be able to source. The SPEF is the layout flow's own
+extraction; the sign-off command extracts its own for every check.
