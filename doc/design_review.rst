@@ -129,7 +129,7 @@ in *Colfax-TBU verification plan*, and both models are described in
        tree of the slice follows the first synthesis.
      - Trial clock tree of the slice (``make cts-slice-trial``), see row 21,
        and the flat insertion delay of the routed block: 519.7 ps in r05 and
-       558.6 ps in the run after r05, against 595 ps
+       558.6 ps in r06, against 595 ps
    * - 12
      - Two bank column pairs take 106.9 um of a 112 um slice, which leaves
        5.1 um for four 2 um halos and the core margin.

@@ -493,8 +493,8 @@ the slice and 89 in the top), so in shift their flops clocked only when the
 functional enable happened to be set, and every chain of r05 came out
 scrambled. The scan-swap step after the floorplan now connects every gate to
 ``scan_en``, and the floorplan check fails on a gate whose enable is off the
-``scan_en`` tree. In the run after r05 the scan shift simulation passed on all
-19 chains (38,111 flops).
+``scan_en`` tree. In r07 the scan shift simulation passed on all four chains
+of the slice (8,791 flops) and all 19 chains of the top (38,111 flops).
 
 Clock insertion delay
 ---------------------
@@ -580,7 +580,7 @@ the slow corner with the 5% derate, and those at SRAM clock pins are
 estimates.
 
 =============================================  ==============  ===============  ==========
-Figure                                         r04 and r05     Run after r05    Budget
+Figure                                         r04 and r05     r06              Budget
 =============================================  ==============  ===============  ==========
 Slice registers and SRAMs, from the slice pin  179 to 259 ps   187 to 271 ps    294 ps
 ``clk_tbu`` port to the slice clock pins       196 to 230 ps   247 to 287 ps    226 ps
@@ -589,12 +589,13 @@ Latest pin, flat                               519.7 ps        558.6 ps         
 =============================================  ==============  ===============  ==========
 
 The flat figure is the later of the top's latest register and the latest slice
-pin plus the slice's latest register, so it is an upper bound. In the run
-after r05 the split lands near 25 + 260 + 270 ps rather than 25 + 190 + 280
+pin plus the slice's latest register, so it is an upper bound. In r06 the
+split lands near 25 + 260 + 270 ps rather than 25 + 190 + 280
 ps. The top's share is over its budget because its own registers, spread over
 the 567 um die, are reached at 402 to 520 ps, and the slice pins are now
 aligned with them on purpose. The slice stays inside its share. The cap of 595
-ps still holds, with 36 ps to spare in the run after r05.
+ps still holds, with 36 ps to spare in r06. In r07 the project's flat
+insertion check reads 553.6 ps at the latest pin.
 
 Slice port budgets
 ------------------
@@ -717,18 +718,27 @@ clock tree, and flat timing of the whole block reads hold inside a slice 4 to
 budgets from a mean clock arrival that the slices' registers dominate, so the
 top's registers near its ports look earlier than they do to the top alone.
 
-=========  ===========  ========================================
-Level      Hold margin  Routed hold slack at FF, run after r05
-=========  ===========  ========================================
-Slice      16 ps        +6.1 ps
-Top        12 ps        +1.6 ps
-=========  ===========  ========================================
+=========  ===========  ======================================
+Level      Hold margin  Hold slack at FF, sign-off run r07
+=========  ===========  ======================================
+Slice      16 ps        +10.7 ps
+Top        12 ps        +10.2 ps
+=========  ===========  ======================================
 
-Flat timing of the run after r05 meets setup by 80.3 ps at the slow corner, but
-misses hold at the fast corner by 24.5 ps in the functional mode and 24.0 ps in
-shift, on the top's north-edge inputs, whose registers sit later than the
-flat mean clock arrival. Those inputs are being given more hold margin. Flat
-hold stays an open item until the next full run.
+In r06, flat timing missed hold at the fast corner by 24.5 ps in the
+functional mode and 24.0 ps in shift, on the top's north-edge inputs, whose
+registers sit later than the flat mean clock arrival. The layout flow now
+gives the walk and invalidation inputs a minimum input delay of -40 ps, which
+only the flow reads, so that hold repair delays them. Flat timing of r07:
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ps)   Hold (ps)
+======  ======  ===========  ==========
+func    SS      +54.9        +29.5
+func    FF      +283.6       +10.2
+shift   SS      +629.1       +39.9
+shift   FF      +913.3       +10.4
+======  ======  ===========  ==========
 
 Power grid and IR drop
 ----------------------
@@ -779,7 +789,7 @@ estimate. The block holds about 149,000 cells before placement
 
 Layout adds the scan flops' larger cells, the clock trees, the hold buffers
 and a buffer at every port. After routing the slice had 41,540 cells in r04
-and 42,213 to 43,464 in the runs after r05, which added the port buffers and a
+and 42,213 to 43,464 in r06 and r07, which added the port buffers and a
 clock buffer for each SRAM. The top had 15,456 cells in r05 and 15,223 in the
 latest run. The routed block therefore holds about 182,000 to 189,000 cells.
 
@@ -793,7 +803,7 @@ positions from the synthesized netlists and the LEF sizes, so every figure
 below follows the cell count and changes with it. It writes its derivation
 beside the floorplan (``floorplan.txt`` in each level's floorplan folder). The
 figures here are those of the first synthesis with ``STREAM_TRACKERS`` = 4 and
-of the first full pass of both levels to GDS (r04, r05 and the run after r05).
+of the first full pass of both levels to GDS (r04 to r07).
 
 Walk-cache macros
 ~~~~~~~~~~~~~~~~~

@@ -39,7 +39,7 @@ neighbouring pairs abut, and the outer backs sit on the core edge. Every macro
 has a keep-out of 1.08 um.
 
 The positions below are read back from the routed DEF of both levels at the
-first full pass to GDS (the run after r05, ``STREAM_TRACKERS`` = 4). The
+first full pass to GDS (r06, ``STREAM_TRACKERS`` = 4). The
 floorplan generator sets them and the macro placement script fixes them, and
 the floorplan check compares the placed DEF with the generator's sites.
 Origins are the lower-left corners of the macros in um. The DEF names the
@@ -109,8 +109,7 @@ allowed inside the slice. The trial clock tree on the first placement reached
 them at 211 to 282 ps (estimate, from the macros' typical-only view) with the
 derate, against 193 to 282 ps at all clock pins. In the routed slice every
 SRAM clock pin has a leaf buffer of its own, and the tree reaches all clock
-pins, the SRAMs' included, at 179 to 271 ps (estimate) over r04 and the runs
-after r05. Each bank lookup clocks two macros, and the IR plan counts every
+pins, the SRAMs' included, at 179 to 271 ps (estimate) over r04 to r06. Each bank lookup clocks two macros, and the IR plan counts every
 macro as active at 1.5 mW. The eight macros take the same area as four
 256x128 would have. They stand as four
 columns of 16.72 um, and the width that the slice's area gives leaves two
