@@ -69,3 +69,9 @@ min = 0.9
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 6
+
+# Top outline at RTL freeze: four partition outlines in a row with their
+# channels and the north strip, 2.5:1, 567.054 x 227.340 um
+[[goal]]
+figure = "die_area_um2"
+max = 129000

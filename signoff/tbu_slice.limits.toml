@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Partition outline at RTL freeze, from 53% utilization of the synthesized
+# cells and macros: 133.704 x 174.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 23400
