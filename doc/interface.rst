@@ -98,8 +98,17 @@ A translation may come from a copy cached in the slice or the walk cache. The
 rules of `Invalidation`_ say which copies can still be returned. A walk result
 that no invalidation covers is cached in the slice, and the demands waiting on
 it are answered from it without a second walk. A page whose entry is in the
-slice's main TLB hits with the latency above as long as no other page has
-taken its slot and no invalidation has covered it since.
+slice's main TLB hits with the latency above as long as no other entry has
+been written to its slot and no invalidation has covered it since.
+
+A walk result whose descriptor states a run is also cached as that run. A
+demand to any page of the run then hits with the latency above, whether the
+page was walked or not, as long as no other entry has been written to the
+run's slot and no invalidation has covered it since. The main TLB holds one
+run per 64 KB region, the last one cached. The slots of a page and of a run
+are given in *Colfax-TBU plan* (Main TLB, Runs). A run's slot is also a page
+slot of pages in other regions, so a run can displace such a page and the
+reverse.
 
 Walk interface
 --------------
@@ -328,8 +337,11 @@ Invalidation against a prefetch lookup     A covered prefetch is dropped; its wa
                                            sent, is treated as outstanding
 Invalidation against a fill not yet        The fill is dropped
 written
-Demand lookup while an invalidation is     Covered lookups miss at every level and walk
-open                                       again; others are served as usual
+Demand lookup while an invalidation is     Lookups it could cover miss at every level and
+open                                       walk again (every lookup for "all", every
+                                           lookup of the context for "context", every
+                                           lookup in the 64 KB region and context for
+                                           "page"); others are served as usual
 Two slices miss on one page                Each may walk; both get the same translation, in
                                            a free order
 Demand and prefetch on one page in a       They share one walk, which then has demand
@@ -341,6 +353,15 @@ while ``clk_tbu`` is in reset
 ``rst_fab_n`` during a register write      The write lands whole or not at all; read back
                                            shows old or new value, never a mix
 Walk response with an ID not outstanding   Transferred and dropped
+A cached page entry and a cached run that  The page entry's translation is returned. The
+both cover one address                     two can differ only if the tables changed
+                                           without an invalidation
+Two runs of one 64 KB region               The run cached last replaces the other; the
+                                           walked page of the older run stays cached as
+                                           a page
+Page invalidation inside a cached run      The whole run is no longer returned, for every
+                                           page of it; pages of the region outside the
+                                           run stay cached
 =========================================  ================================================
 
 Walk requests from the four slices are served demand first, and among demand

@@ -58,9 +58,10 @@ Edge  Register stage
 E0    Request accepted into the input register, response-buffer slot taken
 E1    Micro-TLB and range-table compare, bank and set computed, stream
       trackers updated
-E2    Arbiter grant, set address registered in the bank's channel
-E3    Both macros of the bank sample the address
-E4    Both halves gathered, tag and context compared, PA formed and
+E2    Arbiter grant of the page slot and the run slot, each set address
+      registered in its bank's channel
+E3    The macros of both banks sample their addresses
+E4    Both halves gathered in each bank, tag and context compared, result
       registered in the bank's channel
 E5    Micro-TLB, range and bank results merged into the response buffer and
       its output register
@@ -107,34 +108,88 @@ Tag                 high    34     VPN[35:2], so that a scan reads an entry's
                                    page without undoing the hash
 Context             high    16     Context ID
 Run                 high    3      RUN of the descriptor, 0 to 4
-PFN                 low     28     Frame of the entry's own page
+Run slot            high    1      Set in the copy of a run at its run slot
+Page low bits       high    4      VPN[3:0] of the walked page
+PFN                 low     28     Frame of the walked page
 Attributes          low     8      ATTR of the descriptor
 ==================  ======  =====  =============================================
 
-The other bits of both halves are written as zero. Tag, context and run are in
-the high half, so an invalidation scan reads only the high macro. The valid
-bits live in 256 flops beside each bank. Reset and "invalidate all" clear them
-in one cycle, and a lookup hits only when its valid flop is set.
+The other bits of both halves are written as zero. Tag, context, run and the
+page's low bits are in the high half, so an invalidation scan reads only the
+high macro. The valid bits live in 256 flops beside each bank. Reset and
+"invalidate all" clear them in one cycle, and a lookup hits only when its
+valid flop is set.
 
 Runs
 ~~~~
 
 A descriptor can state that its page lies in an aligned run of 2, 4, 8 or 16
-contiguous pages (*Colfax-TBU interface*, Descriptor). The slice writes such an
-entry at the slot of its own page, with its run, and a demand lookup hits only
-on the entry of its own page.
+contiguous pages (*Colfax-TBU interface*, Descriptor). Such a run always lies
+inside one aligned 64 KB region (equal ``VPN[35:4]``). The slice writes the
+entry at the slot of its own page, as for any page, and also writes a copy of
+it at the run slot of its region. A demand lookup reads the page slot and the
+run slot in the same cycle, so a demand to any page of a run that the main
+TLB holds is a hit in 6 cycles.
 
-Each stream tracker keeps the run, frame and attributes of the entry that its
-stream last hit. When a prefetch lookup for a later page misses and the page
-lies in that run, the slice writes the page's own entry with
-``PFN = {PFN[27:RUN], vpn[RUN-1:0]}`` as a fill, without a walk. A stream over
-a 16-page run therefore walks once, and the following 15 pages are filled
-inside the slice ahead of the demand.
+The run slot of a region lies at one set in two banks::
 
-A demand miss on another page of a run that no tracker holds (a jump to page
-0x107 after page 0x100 filled a 16-page run, for example) sends a walk request
-to the top. The walk cache holds the run at its region slot and fills the page
-without a TCU walk, but the response then takes longer than 6 cycles.
+   base     = set of the region's first page, {VPN[35:4], 4'b0}
+   run_set  = base ^ 8'h80
+   pair     = VPN[4]
+   banks    = {pair, 0} and {pair, 1}
+
+The 16 page slots of a region use the sets ``base ^ 0`` to ``base ^ 3``, so
+the run slot never displaces a page of its own region. A run is written into
+both banks of its pair, and a demand to a page in bank ``b`` reads the copy in
+bank ``{pair, b[0] ^ (b[1] == pair)}``. That bank always differs from ``b``,
+so both reads of one demand never want the same bank. For example, a run of
+16 pages at VPN 0x100 in context 0x0003 has ``base = 0x40 ^ 0x03 = 0x43``,
+``run_set = 0xc3`` and ``pair = 0``. A demand to VPN 0x107 reads its page slot
+in bank 3, set 0x42, and the run slot in bank 1, set 0xc3.
+
+A lookup in the page slot hits on an entry without the run-slot flag whose
+tag, context and bank match the page. A lookup in the run slot hits on an
+entry with the flag whose context and ``VPN[35:4]`` match, and whose page low
+bits match the page's ``VPN[3:RUN]``. The run slot's frame is that of the
+walked page, and the page's own frame ``{PFN[27:RUN], vpn[RUN-1:0]}`` is formed
+at E5. When both slots hit, the page slot wins. Both compares sit side by side
+in each bank, and the one-hot flops of the access kind choose between them,
+so the E3 to E4 path only gains one AND-OR level. The selection between the
+two banks and the frame splice are done in the E4 to E5 merge, which had slack
+to spare.
+
+The pair is taken from ``VPN[4]`` and not from the set, so every set holds a
+run slot in both pairs of banks. There are 512 run slots of two entries each,
+so runs alone can reach 32 MB. Each run also keeps its walked page in a page
+slot, so a slice full of 16-page runs holds about 340 of them (21 MB), against
+4 MB for 1,024 single pages.
+
+A region holds one run per context hash, the one filled last. Two runs in one
+region (a run of 2 pages at 0x100 and one of 4 at 0x104, for example) take
+turns in the run slot, and the page of the older run that was walked keeps
+its page slot. A page entry and a run that disagree can only come from tables
+changed without an invalidation, which the TCU must not do (*Colfax-TBU
+interface*, Invalidation). Run values 5 to 7 are taken as 0 and write no run
+slot.
+
+A run fill takes three writes, one after another through the shared write
+register: the page slot, then the run slot in bank ``{pair, 0}``, then in bank
+``{pair, 1}``. The miss slot holds the descriptor until the last write is
+granted, and the next fill is loaded only then, so the writes of two fills
+never interleave and both banks of a run slot hold the same run. An
+invalidation start drops the write in progress, and a slot that it does not
+cover starts its writes again from the page slot. A tracker's run fill writes
+a page slot only.
+
+Each stream tracker also keeps the run, frame and attributes of the entry that
+its stream last hit. When a prefetch lookup (which reads only the page slot)
+for a later page misses and the page lies in that run, the slice writes the
+page's own entry with ``PFN = {PFN[27:RUN], vpn[RUN-1:0]}`` as a fill, without
+a walk. These entries keep the run's pages cached after a second run of the
+region has taken the run slot.
+
+Before the run slot, a demand to another page of a run took 19 cycles through
+the walk cache (run r07). The figures before and after are in runs/ (run r08).
 
 Bank arbiter
 ~~~~~~~~~~~~
@@ -150,8 +205,12 @@ that has not aged, and the rest follow in their usual order:
 5. prefetch lookup, or the write of a page filled from a tracker's run.
 
 The writes share one data register, so at most one write is granted per cycle
-in the whole slice. Only one demand lookup arrives per cycle, so demand is
-never delayed by a bank conflict.
+in the whole slice. Only one demand lookup arrives per cycle, and its two
+reads are always in different banks, so demand is never delayed by a bank
+conflict. A demand that the micro-TLB or the range table answers reads no
+bank. Otherwise it takes two of the four banks in its cycle, where it took one
+before the run slot, so the classes below demand get about half of the bank
+cycles under a full demand stream instead of three quarters.
 
 A stream that hits one bank in every cycle would starve the other accesses,
 and the fixed 6-cycle path has no stall. An aged access therefore drops
@@ -173,11 +232,15 @@ aged access on a bank takes it at most 19 cycles after it was first refused. A
 second aged access on the same bank (an aged fill ahead of an aged scan read,
 for example) waits for the next bubble, about 5 cycles more, so an
 invalidation read waits at most about 24 cycles. A page invalidation reads 4
-sets in each bank, so its scan of a hammered bank ends within 4 x 24 = 96
-cycles. The responses that it must wait for add less than 60 cycles, and the
+sets in each bank and the run slot in the two banks of its pair, so its scan
+of a hammered bank ends within 5 x 24 = 120 cycles. The responses that it must wait for add less than 60 cycles, and the
 broadcast and completion a few more, which gives the bound of 200 cycles for a
 page invalidation under a one-bank hammer that the ``bank`` run checks
-(*Colfax-TBU verification plan*, Model counterexamples).
+(*Colfax-TBU verification plan*, Model counterexamples). The bound holds for
+responses that hit or whose walks are not covered. A demand whose walk is
+outstanding and covered walks again after the stale fill, and the
+invalidation then also waits for that second walk, which the TCU's latency
+bounds and this figure does not.
 
 Miss path
 ~~~~~~~~~
@@ -394,10 +457,11 @@ An invalidation is applied by these rules.
   "Invalidate all" clears the valid flops in one cycle. A context invalidation
   scans every set of each bank, reading only the high macro.
 * An address invalidation reads the slots of all 16 pages of its 64 KB region
-  and clears every entry of that context whose page or run covers the address.
-  A run never leaves its aligned 64 KB region, so a neighbour's run entry
-  can't recreate the page afterwards. The 16 pages are 4 per bank, so the
-  scan takes at least 4 reads in each bank. The walk cache reads the same 16
+  and the region's run slot, and clears every entry of that context whose page
+  or run covers the address. A run never leaves its aligned 64 KB region, so a
+  neighbour's run entry can't recreate the page afterwards. The 16 pages are 4
+  per bank and the run slot adds one read in each bank of the pair, so the
+  scan takes 4 reads in two banks and 5 in the other two. The walk cache reads the same 16
   page slots and the region slot, because a run is also kept at the slot of
   the page that was walked.
 * While an invalidation is open, every lookup that it could cover misses at
@@ -410,7 +474,13 @@ An invalidation is applied by these rules.
   Invalidation) and may be cached.
 * A slice is done when its scan is finished and every response that was
   looked up before the invalidation was applied has left its master port. A
-  bank result read before the clear never refills the micro-TLB.
+  bank result read before the clear never refills the micro-TLB and never
+  teaches a stream tracker its run, and the start drops a tracker's run fill
+  that is not yet granted. The micro-TLB clears every entry of the region of
+  a page invalidation, so an entry filled from a run is covered too.
+* A demand lookup that the open invalidation could cover (every lookup of
+  its context, for a page invalidation every lookup in its 64 KB region) reads
+  no bank, so the scan gets those bank cycles.
 
 Only one invalidation is open at a time.
 

@@ -1,4 +1,5 @@
-// Bank arbiter. Each bank takes one access per cycle: demand lookup first,
+// Bank arbiter. Each bank takes one access per cycle: demand lookup first
+// (its page slot and its run slot, always in two different banks),
 // then any fill, scan or prefetch that has waited 16 cycles (fill, scan,
 // prefetch among those), then walk fill, invalidation read, and prefetch
 // lookup or run fill. Writes share one data register, so at most one is
@@ -12,11 +13,15 @@ module slice_arb (
     input  logic             demand_valid,
     input  logic [1:0]       demand_bank,
     input  logic [7:0]       demand_set,
+    input  logic [1:0]       demand_run_bank,
+    input  logic [7:0]       demand_run_set,
 
     input  logic             fill_valid,
     input  logic [1:0]       fill_bank,
     input  logic [7:0]       fill_set,
     input  logic [33:0]      fill_tag,
+    input  logic [1:0]       fill_low,
+    input  logic             fill_copy,
     input  logic [15:0]      fill_ctx,
     input  logic [2:0]       fill_run,
     input  logic [27:0]      fill_pfn,
@@ -32,6 +37,7 @@ module slice_arb (
     input  logic [1:0]       prefetch_bank,
     input  logic [7:0]       prefetch_set,
     input  logic [33:0]      prefetch_tag,
+    input  logic [1:0]       prefetch_low,
     input  logic [15:0]      prefetch_ctx,
     input  logic [2:0]       prefetch_run,
     input  logic [27:0]      prefetch_pfn,
@@ -42,9 +48,12 @@ module slice_arb (
 
     output logic [3:0]       access_valid,
     output logic [3:0][1:0]  access_kind,
+    output logic [3:0]       access_run,
     output logic [3:0][7:0]  access_set,
 
     output logic [33:0]      write_tag,
+    output logic [1:0]       write_low,
+    output logic             write_copy,
     output logic [15:0]      write_ctx,
     output logic [2:0]       write_run,
     output logic [27:0]      write_pfn,
@@ -85,7 +94,7 @@ module slice_arb (
     // it applies at the end of that cycle must not be followed by an old fill
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            demand_want[b] = demand_valid & (demand_bank == 2'(b));
+            demand_want[b] = demand_valid & ((demand_bank == 2'(b)) | (demand_run_bank == 2'(b)));
             fill_want[b] = fill_valid & ~inv_start & (fill_bank == 2'(b));
             aged_scan_want[b] = scan_request[b] & scan_aged[b];
         end
@@ -130,9 +139,10 @@ module slice_arb (
             prefetch_pick[b] = prefetch_first & (prefetch_bank == 2'(b));
             scan_grant[b] = scan_request[b] & ~demand_want[b] & ~fill_pick[b] & ~prefetch_pick[b];
             access_valid[b] = demand_want[b] | fill_pick[b] | prefetch_pick[b] | scan_request[b];
+            access_run[b] = demand_run_bank == 2'(b);
             if (demand_want[b]) begin
                 access_kind[b] = KIND_DEMAND;
-                access_set[b] = demand_set;
+                access_set[b] = (demand_run_bank == 2'(b)) ? demand_run_set : demand_set;
             end else if (fill_pick[b]) begin
                 access_kind[b] = KIND_WRITE;
                 access_set[b] = fill_set;
@@ -151,12 +161,16 @@ module slice_arb (
     always_ff @(posedge clk) begin
         if (fill_first) begin
             write_tag <= fill_tag;
+            write_low <= fill_low;
+            write_copy <= fill_copy;
             write_ctx <= fill_ctx;
             write_run <= fill_run;
             write_pfn <= fill_pfn;
             write_attr <= fill_attr;
         end else if (prefetch_first & prefetch_write) begin
             write_tag <= prefetch_tag;
+            write_low <= prefetch_low;
+            write_copy <= 1'b0;
             write_ctx <= prefetch_ctx;
             write_run <= prefetch_run;
             write_pfn <= prefetch_pfn;

@@ -1,21 +1,24 @@
 // One main-TLB bank. Every 128-bit entry is split over two 256x64 macros:
-// the high one holds the tag, context and run, the low one the frame and
-// attributes, so invalidation scans read only the high macro. The valid bits
+// the high one holds the tag, context, run and the page's low bits, the low
+// one the frame and attributes, so invalidation scans read only the high
+// macro. A slot holds a page entry or the copy of a run at its region's run
+// slot, and a lookup compares for the kind of slot it reads. The valid bits
 // are flops, which reset and "invalidate all" clear in one cycle. The access
 // is registered at E2, the macros sample it at E3 and the compare result is
 // registered at E4.
 
-module slice_bank #(
-    parameter logic [1:0] BANK = 2'd0
-) (
+module slice_bank (
     input  logic        clk,
     input  logic        rst_n,
 
     input  logic        access_valid,
     input  logic [1:0]  access_kind,
+    input  logic        access_run,
     input  logic [7:0]  access_set,
 
     input  logic [33:0] write_tag,
+    input  logic [1:0]  write_low,
+    input  logic        write_copy,
     input  logic [15:0] write_ctx,
     input  logic [2:0]  write_run,
     input  logic [27:0] write_pfn,
@@ -47,16 +50,19 @@ module slice_bank #(
     // E2 address register
     logic       stage2_valid;
     logic [1:0] stage2_kind;
+    logic       stage2_run;
     logic [7:0] stage2_set;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
             stage2_kind <= KIND_DEMAND;
+            stage2_run <= 1'b0;
             stage2_set <= 8'd0;
         end else begin
             stage2_valid <= access_valid;
             stage2_kind <= access_kind;
+            stage2_run <= access_run;
             stage2_set <= access_set;
         end
     end
@@ -73,7 +79,7 @@ module slice_bank #(
     logic [63:0] high_rdata;
     logic [63:0] low_rdata;
 
-    assign high_wdata = {11'd0, write_run, write_ctx, write_tag};
+    assign high_wdata = {6'd0, write_tag[1:0], write_low, write_copy, write_run, write_ctx, write_tag};
     assign low_wdata = {28'd0, write_attr, write_pfn};
 
     tbu_sram_256x64 u_high (
@@ -124,6 +130,8 @@ module slice_bank #(
     logic stage3_use_demand;
     logic stage3_use_prefetch;
     logic stage3_use_inv;
+    logic stage3_use_page;
+    logic stage3_use_run;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -134,6 +142,8 @@ module slice_bank #(
             stage3_use_demand <= 1'b0;
             stage3_use_prefetch <= 1'b0;
             stage3_use_inv <= 1'b0;
+            stage3_use_page <= 1'b0;
+            stage3_use_run <= 1'b0;
         end else begin
             stage3_valid <= stage2_valid & ~stage2_write;
             stage3_kind <= stage2_kind;
@@ -142,6 +152,8 @@ module slice_bank #(
             stage3_use_demand <= (stage2_kind == KIND_DEMAND) | (stage2_kind == KIND_WRITE);
             stage3_use_prefetch <= stage2_kind == KIND_PREFETCH;
             stage3_use_inv <= stage2_kind == KIND_INV;
+            stage3_use_page <= (stage2_kind == KIND_PREFETCH) | ((stage2_kind == KIND_DEMAND) & ~stage2_run);
+            stage3_use_run <= (stage2_kind == KIND_DEMAND) & stage2_run;
         end
     end
 
@@ -149,6 +161,7 @@ module slice_bank #(
     logic [33:0] entry_tag;
     logic [15:0] entry_ctx;
     logic [2:0]  entry_run;
+    logic        entry_copy;
     logic [35:0] key_vpn;
     logic [15:0] key_ctx;
     logic [3:0]  run_mask;
@@ -157,11 +170,14 @@ module slice_bank #(
     logic        tag_equal;
     logic        page_covered;
     logic        lookup_hit;
+    logic        run_hit;
     logic        scan_covered;
 
     assign entry_tag = high_rdata[33:0];
     assign entry_ctx = high_rdata[49:34];
     assign entry_run = high_rdata[52:50];
+    assign entry_copy = high_rdata[53];
+    assign entry_vpn_low = high_rdata[57:54];
 
     assign key_vpn = ({36{stage3_use_demand}} & demand_vpn) | ({36{stage3_use_prefetch}} & prefetch_vpn) | ({36{stage3_use_inv}} & inv_vpn);
     assign key_ctx = ({16{stage3_use_demand}} & demand_ctx) | ({16{stage3_use_prefetch}} & prefetch_ctx) | ({16{stage3_use_inv}} & inv_ctx);
@@ -176,14 +192,15 @@ module slice_bank #(
         endcase
     end
 
-    assign entry_vpn_low = {entry_tag[1:0], BANK};
     assign ctx_equal = entry_ctx == key_ctx;
     assign tag_equal = entry_tag == key_vpn[35:2];
 
     // A page invalidation covers an entry whose page or run holds inv_vpn
     assign page_covered = (entry_tag[33:2] == key_vpn[35:4]) & (((entry_vpn_low ^ key_vpn[3:0]) & ~run_mask) == 4'd0);
 
-    assign lookup_hit = stage3_entry_valid & ctx_equal & tag_equal;
+    // A page slot matches its own page only, a run slot any page of its run
+    assign lookup_hit = stage3_entry_valid & ctx_equal & tag_equal & ~entry_copy;
+    assign run_hit = stage3_entry_valid & ctx_equal & entry_copy & page_covered;
     assign scan_covered = stage3_entry_valid & ctx_equal & ((inv_op == 2'd1) | page_covered);
 
     // E4 result and scan clear
@@ -197,7 +214,7 @@ module slice_bank #(
         end else begin
             result_valid <= stage3_valid & ~stage3_use_inv;
             result_kind <= stage3_kind;
-            result_hit <= lookup_hit & ~stage3_use_inv;
+            result_hit <= (stage3_use_page & lookup_hit) | (stage3_use_run & run_hit);
             clear_pending <= stage3_valid & stage3_use_inv & scan_covered;
             clear_set <= stage3_set;
         end
@@ -211,6 +228,6 @@ module slice_bank #(
 
     logic unused_rdata;
 
-    assign unused_rdata = ^{high_rdata[63:53], low_rdata[63:36]};
+    assign unused_rdata = ^{high_rdata[63:58], low_rdata[63:36]};
 
 endmodule

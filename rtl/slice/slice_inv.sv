@@ -56,23 +56,37 @@ module slice_inv (
     logic [1:0]      scan_drain;
     logic [3:0]      scan_last;
 
+    logic [7:0]      run_set;
+    logic            pair;
+
     slice_set_hash u_region_hash (
         .vpn ({vpn[35:4], 2'd0}),
         .ctx (ctx),
         .set (region_set)
     );
 
+    slice_run_slot u_run_slot (
+        .base       (region_set),
+        .region_low (vpn[4]),
+        .run_set    (run_set),
+        .pair       (pair)
+    );
+
     // A page invalidation reads the four sets of its 64 KB region in every
-    // bank, which differ only in the two low bits of the hash
+    // bank, which differ only in the two low bits of the hash, and then the
+    // run slot in the two banks of the region's pair
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             scan_request[b] = active & scan_busy[b];
             if (op == 2'd1) begin
                 scan_set[b] = scan_index[b];
                 scan_last[b] = scan_index[b] == 8'd255;
+            end else if (scan_index[b][2]) begin
+                scan_set[b] = run_set;
+                scan_last[b] = 1'b1;
             end else begin
                 scan_set[b] = region_set ^ {6'd0, scan_index[b][1:0]};
-                scan_last[b] = scan_index[b][1:0] == 2'd3;
+                scan_last[b] = (scan_index[b][1:0] == 2'd3) & ((b >= 2) != pair);
             end
         end
     end

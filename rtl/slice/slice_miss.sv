@@ -3,7 +3,8 @@
 // one only while three are left; both can be served in one cycle. A slot is
 // offered to the walk queue once, and a new offer can follow every accepted
 // one. Its fill completes every waiting response at once and is then held
-// until the arbiter writes it into its bank. Written slots keep their
+// until the arbiter writes it into its bank, and a run also into both banks
+// of its region's run slot. Written slots keep their
 // translation for later joins until they are reused. A stale fill, or a walk
 // that an invalidation covered, is never written, and is sent again if a
 // demand waits.
@@ -52,6 +53,7 @@ module slice_miss (
     output logic        write_valid,
     output logic [1:0]  write_bank,
     output logic [7:0]  write_set,
+    output logic        write_copy,
     output logic [35:0] write_vpn,
     output logic [15:0] write_ctx,
     output logic [2:0]  write_run,
@@ -309,12 +311,20 @@ module slice_miss (
         end
     end
 
-    // Bank write request for a held fill
+    // Bank write request for a held fill. A run is written three times: its
+    // page slot, then the run slot in bank {pair, 0} and in bank {pair, 1}.
     logic [7:0] holding;
     logic       write_load;
+    logic       write_more;
+    logic       write_done;
+    logic [1:0] write_phase;
     logic [2:0] write_select;
     logic [2:0] write_slot;
     logic [7:0] select_set;
+    logic [7:0] select_run_set;
+    logic       select_pair;
+    logic [7:0] write_run_set;
+    logic       write_pair;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -322,8 +332,11 @@ module slice_miss (
         end
     end
 
-    assign write_load = (~write_valid | write_grant) & ~inv_start & (|holding);
+    assign write_more = (write_run != 3'd0) & (write_phase != 2'd2);
+    assign write_done = write_grant & ~write_more;
+    assign write_load = (~write_valid | write_done) & ~inv_start & (|holding);
     assign write_select = lowest_index(holding);
+    assign write_copy = write_phase != 2'd0;
 
     slice_set_hash u_hash (
         .vpn (vpn[write_select][35:2]),
@@ -331,19 +344,36 @@ module slice_miss (
         .set (select_set)
     );
 
+    slice_run_slot u_run_slot (
+        .base       (select_set ^ {6'd0, vpn[write_select][3:2]}),
+        .region_low (vpn[write_select][4]),
+        .run_set    (select_run_set),
+        .pair       (select_pair)
+    );
+
+    // An invalidation start drops the write in progress, and the slot, if
+    // not covered, starts again from its page slot
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
             write_slot <= 3'd0;
             write_set <= 8'd0;
+            write_phase <= 2'd0;
         end else if (inv_start) begin
             write_valid <= 1'b0;
+            write_phase <= 2'd0;
         end else if (write_load) begin
             write_valid <= 1'b1;
             write_slot <= write_select;
             write_set <= select_set;
+            write_phase <= 2'd0;
         end else if (write_grant) begin
-            write_valid <= 1'b0;
+            if (write_more) begin
+                write_set <= write_run_set;
+                write_phase <= write_phase + 2'd1;
+            end else begin
+                write_valid <= 1'b0;
+            end
         end
     end
 
@@ -355,11 +385,16 @@ module slice_miss (
             write_run <= held_run[write_select];
             write_pfn <= held_pfn[write_select];
             write_attr <= held_attr[write_select];
+            write_run_set <= select_run_set;
+            write_pair <= select_pair;
+        end else if (write_grant && write_more) begin
+            write_bank <= {write_pair, write_phase[0]};
         end
     end
 
-    assign learn_valid = write_grant & (write_run != 3'd0) & ~inv_open;
-    assign record_valid = write_grant & ~demand[write_slot];
+    // Runs are learned and prefetches recorded once, at the page write
+    assign learn_valid = write_grant & (write_phase == 2'd0) & (write_run != 3'd0) & ~inv_open;
+    assign record_valid = write_grant & (write_phase == 2'd0) & ~demand[write_slot];
     assign record_tracker = tracker[write_slot];
 
     // Invalidation cover per slot, from a copy of the invalidation register
@@ -415,7 +450,7 @@ module slice_miss (
                         state[i] <= WALK_HOLD;
                     end
                 end
-                if (write_grant && write_slot == 3'(i)) begin
+                if (write_done && write_slot == 3'(i)) begin
                     state[i] <= WALK_DONE;
                 end
                 if (inv_start && covered[i]) begin

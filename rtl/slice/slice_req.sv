@@ -1,8 +1,10 @@
 // Demand pipeline from the request port to the response buffer. A request is
 // registered at E0, looked up in the micro-TLB and range table at E1, reads
-// its bank from E2 to E4 unless one of those hit, and its result is merged at
-// E5. Every request takes exactly these stages, so responses stay in order.
-// Lookups that the open invalidation could cover are forced to miss.
+// its page slot and its region's run slot from E2 to E4 unless one of those
+// hit, and its result is merged at E5, where a run slot's frame is turned
+// into the page's own. Every request takes exactly these stages, so responses
+// stay in order. Lookups that the open invalidation could cover are forced
+// to miss.
 
 module slice_req (
     input  logic            clk,
@@ -32,6 +34,8 @@ module slice_req (
     output logic            demand_valid,
     output logic [1:0]      demand_bank,
     output logic [7:0]      demand_set,
+    output logic [1:0]      demand_run_bank,
+    output logic [7:0]      demand_run_set,
 
     output logic            train_valid,
     output logic [35:0]     train_vpn,
@@ -94,6 +98,8 @@ module slice_req (
     logic [15:0] d1_ctx;
     logic [3:0]  d1_slot;
     logic [7:0]  d1_set;
+    logic [7:0]  d1_run_set;
+    logic [1:0]  d1_run_bank;
     logic [35:0] d1_vpn_next;
     logic [35:0] d1_vpn_prev;
     logic        d1_block;
@@ -114,17 +120,33 @@ module slice_req (
         .set (e0_set)
     );
 
+    // Run slot: the copy in the pair's bank that is not the page's own
+    logic [7:0] e0_run_set;
+    logic       e0_pair;
+    logic [1:0] e0_run_bank;
+
+    slice_run_slot u_run_slot (
+        .base       (e0_set ^ {6'd0, e0_vpn[3:2]}),
+        .region_low (e0_vpn[4]),
+        .run_set    (e0_run_set),
+        .pair       (e0_pair)
+    );
+
+    assign e0_run_bank = {e0_pair, e0_vpn[0] ^ (e0_vpn[1] == e0_pair)};
+
     // The set reaches a macro address, so it is loaded only with a request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             d1_valid <= 1'b0;
             d1_set <= 8'd0;
+            d1_run_set <= 8'd0;
             d1_block <= 1'b0;
         end else begin
             d1_valid <= e0_valid;
             d1_block <= e0_covered;
             if (e0_valid) begin
                 d1_set <= e0_set;
+                d1_run_set <= e0_run_set;
             end
         end
     end
@@ -133,16 +155,21 @@ module slice_req (
         d1_vpn <= e0_vpn;
         d1_ctx <= e0_ctx;
         d1_slot <= e0_slot;
+        d1_run_bank <= e0_run_bank;
         d1_vpn_next <= e0_vpn + 36'd1;
         d1_vpn_prev <= e0_vpn - 36'd1;
     end
 
     logic d1_utlb_hit;
 
+    // A lookup that the open invalidation could cover misses anyway, so it
+    // reads no bank and leaves the cycle to the scan
     assign d1_utlb_hit = utlb_hit & ~d1_block;
-    assign demand_valid = d1_valid & ~d1_utlb_hit & ~range_hit_e1;
+    assign demand_valid = d1_valid & ~d1_utlb_hit & ~range_hit_e1 & ~d1_block;
     assign demand_bank = d1_vpn[1:0];
     assign demand_set = d1_set;
+    assign demand_run_bank = d1_run_bank;
+    assign demand_run_set = d1_run_set;
 
     assign train_valid = d1_valid & ~range_hit_e1;
     assign train_vpn = d1_vpn;
@@ -155,6 +182,7 @@ module slice_req (
     logic [35:0] d2_vpn;
     logic [15:0] d2_ctx;
     logic [3:0]  d2_slot;
+    logic [1:0]  d2_run_bank;
     logic        d2_bank_used;
     logic        d2_block;
     logic        d2_utlb_hit;
@@ -162,6 +190,7 @@ module slice_req (
     logic [7:0]  d2_utlb_attr;
     logic        d3_valid;
     logic [3:0]  d3_slot;
+    logic [1:0]  d3_run_bank;
     logic        d3_bank_used;
     logic        d3_block;
     logic        d3_utlb_hit;
@@ -194,11 +223,13 @@ module slice_req (
         d2_vpn <= d1_vpn;
         d2_ctx <= d1_ctx;
         d2_slot <= d1_slot;
+        d2_run_bank <= d1_run_bank;
         d2_utlb_pfn <= utlb_pfn;
         d2_utlb_attr <= utlb_attr;
         e3_vpn <= d2_vpn;
         e3_ctx <= d2_ctx;
         d3_slot <= d2_slot;
+        d3_run_bank <= d2_run_bank;
         d3_utlb_pfn <= d2_utlb_pfn;
         d3_utlb_attr <= d2_utlb_attr;
     end
@@ -210,6 +241,7 @@ module slice_req (
     logic [35:0] d4_vpn;
     logic [15:0] d4_ctx;
     logic [3:0]  d4_slot;
+    logic [1:0]  d4_run_bank;
     logic        d4_bank_used;
     logic        d4_block;
     logic        d4_early_hit;
@@ -234,31 +266,55 @@ module slice_req (
         d4_vpn <= e3_vpn;
         d4_ctx <= e3_ctx;
         d4_slot <= d3_slot;
+        d4_run_bank <= d3_run_bank;
         d4_early_pfn <= range_hit_e3 ? range_pfn_e3 : d3_utlb_pfn;
         d4_early_attr <= range_hit_e3 ? range_attr_e3 : d3_utlb_attr;
     end
 
-    // Merge, registered at E5 by the response buffer
-    logic [1:0] d4_bank;
-    logic       bank_selected_hit;
+    // Merge, registered at E5 by the response buffer. The page slot wins over
+    // the run slot.
+    logic [1:0]  d4_bank;
+    logic        page_hit;
+    logic        run_hit;
+    logic        bank_selected_hit;
+    logic [27:0] run_pfn;
+    logic [2:0]  run_value;
+    logic [3:0]  run_mask;
 
     assign d4_bank = d4_vpn[1:0];
-    assign bank_selected_hit = bank_hit[d4_bank] & d4_bank_used & ~d4_block;
+    assign page_hit = bank_hit[d4_bank];
+    assign run_hit = bank_hit[d4_run_bank];
+    assign bank_selected_hit = (page_hit | run_hit) & d4_bank_used & ~d4_block;
+
+    assign run_value = bank_run[d4_run_bank];
+
+    always_comb begin
+        case (run_value)
+            3'd1:    run_mask = 4'b0001;
+            3'd2:    run_mask = 4'b0011;
+            3'd3:    run_mask = 4'b0111;
+            3'd4:    run_mask = 4'b1111;
+            default: run_mask = 4'b0000;
+        endcase
+    end
+
+    assign run_pfn = {bank_pfn[d4_run_bank][27:4], (bank_pfn[d4_run_bank][3:0] & ~run_mask) | (d4_vpn[3:0] & run_mask)};
+
+    assign hit_pfn = page_hit ? bank_pfn[d4_bank] : run_pfn;
+    assign hit_attr = page_hit ? bank_attr[d4_bank] : bank_attr[d4_run_bank];
+    assign hit_run = page_hit ? bank_run[d4_bank] : run_value;
 
     assign result_valid = d4_valid;
     assign result_slot = d4_slot;
     assign result_hit = d4_early_hit | bank_selected_hit;
-    assign result_pfn = d4_early_hit ? d4_early_pfn : bank_pfn[d4_bank];
-    assign result_attr = d4_early_hit ? d4_early_attr : bank_attr[d4_bank];
+    assign result_pfn = d4_early_hit ? d4_early_pfn : hit_pfn;
+    assign result_attr = d4_early_hit ? d4_early_attr : hit_attr;
 
     // Bank hits read before an invalidation must not refill anything
     assign check_valid = d4_valid & bank_selected_hit;
     assign refill_valid = check_valid & ~inv_open;
-    assign learn_valid = refill_valid & (bank_run[d4_bank] != 3'd0);
+    assign learn_valid = refill_valid & (hit_run != 3'd0);
     assign hit_vpn = d4_vpn;
     assign hit_ctx = d4_ctx;
-    assign hit_pfn = bank_pfn[d4_bank];
-    assign hit_attr = bank_attr[d4_bank];
-    assign hit_run = bank_run[d4_bank];
 
 endmodule

@@ -152,6 +152,8 @@ module tbu_slice #(
     logic             demand_valid;
     logic [1:0]       demand_bank;
     logic [7:0]       demand_set;
+    logic [1:0]       demand_run_bank;
+    logic [7:0]       demand_run_set;
     logic             train_valid;
     logic [35:0]      train_vpn;
     logic [35:0]      train_vpn_next;
@@ -184,56 +186,58 @@ module tbu_slice #(
     logic [2:0]       hit_run;
 
     slice_req u_req (
-        .clk            (clk_tbu),
-        .rst_n          (rst_n),
-        .accept         (accept),
-        .request_va     (m_req_va),
-        .request_ctx    (m_req_ctx),
-        .request_slot   (tail),
-        .inv_open       (inv_open),
-        .inv_op         (inv_open_op),
-        .inv_ctx        (inv_open_ctx),
-        .inv_region     (inv_open_vpn[35:4]),
-        .e0_valid       (e0_valid),
-        .e0_vpn         (e0_vpn),
-        .e0_ctx         (e0_ctx),
-        .e0_offset      (e0_offset),
-        .e0_slot        (e0_slot),
-        .utlb_hit       (utlb_hit),
-        .utlb_pfn       (utlb_pfn),
-        .utlb_attr      (utlb_attr),
-        .range_hit_e1   (range_hit_e1),
-        .demand_valid   (demand_valid),
-        .demand_bank    (demand_bank),
-        .demand_set     (demand_set),
-        .train_valid    (train_valid),
-        .train_vpn      (train_vpn),
-        .train_vpn_next (train_vpn_next),
-        .train_vpn_prev (train_vpn_prev),
-        .train_ctx      (train_ctx),
-        .e2_vpn_low     (e2_vpn_low),
-        .e3_vpn         (e3_vpn),
-        .e3_ctx         (e3_ctx),
-        .range_hit_e3   (range_hit_e3),
-        .range_pfn_e3   (range_pfn_e3),
-        .range_attr_e3  (range_attr_e3),
-        .bank_hit       (bank_hit),
-        .bank_pfn       (bank_pfn),
-        .bank_attr      (bank_attr),
-        .bank_run       (bank_run),
-        .result_valid   (result_valid),
-        .result_slot    (result_slot),
-        .result_hit     (result_hit),
-        .result_pfn     (result_pfn),
-        .result_attr    (result_attr),
-        .refill_valid   (refill_valid),
-        .check_valid    (check_valid),
-        .learn_valid    (demand_learn),
-        .hit_vpn        (hit_vpn),
-        .hit_ctx        (hit_ctx),
-        .hit_pfn        (hit_pfn),
-        .hit_attr       (hit_attr),
-        .hit_run        (hit_run)
+        .clk             (clk_tbu),
+        .rst_n           (rst_n),
+        .accept          (accept),
+        .request_va      (m_req_va),
+        .request_ctx     (m_req_ctx),
+        .request_slot    (tail),
+        .inv_open        (inv_open),
+        .inv_op          (inv_open_op),
+        .inv_ctx         (inv_open_ctx),
+        .inv_region      (inv_open_vpn[35:4]),
+        .e0_valid        (e0_valid),
+        .e0_vpn          (e0_vpn),
+        .e0_ctx          (e0_ctx),
+        .e0_offset       (e0_offset),
+        .e0_slot         (e0_slot),
+        .utlb_hit        (utlb_hit),
+        .utlb_pfn        (utlb_pfn),
+        .utlb_attr       (utlb_attr),
+        .range_hit_e1    (range_hit_e1),
+        .demand_valid    (demand_valid),
+        .demand_bank     (demand_bank),
+        .demand_set      (demand_set),
+        .demand_run_bank (demand_run_bank),
+        .demand_run_set  (demand_run_set),
+        .train_valid     (train_valid),
+        .train_vpn       (train_vpn),
+        .train_vpn_next  (train_vpn_next),
+        .train_vpn_prev  (train_vpn_prev),
+        .train_ctx       (train_ctx),
+        .e2_vpn_low      (e2_vpn_low),
+        .e3_vpn          (e3_vpn),
+        .e3_ctx          (e3_ctx),
+        .range_hit_e3    (range_hit_e3),
+        .range_pfn_e3    (range_pfn_e3),
+        .range_attr_e3   (range_attr_e3),
+        .bank_hit        (bank_hit),
+        .bank_pfn        (bank_pfn),
+        .bank_attr       (bank_attr),
+        .bank_run        (bank_run),
+        .result_valid    (result_valid),
+        .result_slot     (result_slot),
+        .result_hit      (result_hit),
+        .result_pfn      (result_pfn),
+        .result_attr     (result_attr),
+        .refill_valid    (refill_valid),
+        .check_valid     (check_valid),
+        .learn_valid     (demand_learn),
+        .hit_vpn         (hit_vpn),
+        .hit_ctx         (hit_ctx),
+        .hit_pfn         (hit_pfn),
+        .hit_attr        (hit_attr),
+        .hit_run         (hit_run)
     );
 
     slice_utlb u_utlb (
@@ -414,6 +418,7 @@ module tbu_slice #(
     logic        fill_write_valid;
     logic [1:0]  fill_write_bank;
     logic [7:0]  fill_write_set;
+    logic        fill_write_copy;
     logic [35:0] fill_write_vpn;
     logic [15:0] fill_write_ctx;
     logic [2:0]  fill_write_run;
@@ -463,6 +468,7 @@ module tbu_slice #(
         .write_valid      (fill_write_valid),
         .write_bank       (fill_write_bank),
         .write_set        (fill_write_set),
+        .write_copy       (fill_write_copy),
         .write_vpn        (fill_write_vpn),
         .write_ctx        (fill_write_ctx),
         .write_run        (fill_write_run),
@@ -522,63 +528,75 @@ module tbu_slice #(
     // Bank arbiter and banks
     logic [3:0]       access_valid;
     logic [3:0][1:0]  access_kind;
+    logic [3:0]       access_run;
     logic [3:0][7:0]  access_set;
     logic [33:0]      write_tag;
+    logic [1:0]       write_low;
+    logic             write_copy;
     logic [15:0]      write_ctx;
     logic [2:0]       write_run;
     logic [27:0]      write_pfn;
     logic [7:0]       write_attr;
 
     slice_arb u_arb (
-        .clk            (clk_tbu),
-        .rst_n          (rst_n),
-        .demand_valid   (demand_valid),
-        .demand_bank    (demand_bank),
-        .demand_set     (demand_set),
-        .fill_valid     (fill_write_valid),
-        .fill_bank      (fill_write_bank),
-        .fill_set       (fill_write_set),
-        .fill_tag       (fill_write_vpn[35:2]),
-        .fill_ctx       (fill_write_ctx),
-        .fill_run       (fill_write_run),
-        .fill_pfn       (fill_write_pfn),
-        .fill_attr      (fill_write_attr),
-        .fill_grant     (fill_write_grant),
-        .scan_request   (scan_request),
-        .scan_set       (scan_set),
-        .scan_grant     (scan_grant),
-        .prefetch_valid (prefetch_valid),
-        .prefetch_write (prefetch_write),
-        .prefetch_bank  (prefetch_bank),
-        .prefetch_set   (prefetch_set),
-        .prefetch_tag   (prefetch_vpn[35:2]),
-        .prefetch_ctx   (prefetch_ctx),
-        .prefetch_run   (prefetch_run),
-        .prefetch_pfn   (prefetch_pfn),
-        .prefetch_attr  (prefetch_attr),
-        .prefetch_grant (prefetch_grant),
-        .inv_start      (inv_start),
-        .access_valid   (access_valid),
-        .access_kind    (access_kind),
-        .access_set     (access_set),
-        .write_tag      (write_tag),
-        .write_ctx      (write_ctx),
-        .write_run      (write_run),
-        .write_pfn      (write_pfn),
-        .write_attr     (write_attr),
-        .bubble_request (bubble_request)
+        .clk             (clk_tbu),
+        .rst_n           (rst_n),
+        .demand_valid    (demand_valid),
+        .demand_bank     (demand_bank),
+        .demand_set      (demand_set),
+        .demand_run_bank (demand_run_bank),
+        .demand_run_set  (demand_run_set),
+        .fill_valid      (fill_write_valid),
+        .fill_bank       (fill_write_bank),
+        .fill_set        (fill_write_set),
+        .fill_tag        (fill_write_vpn[35:2]),
+        .fill_low        (fill_write_vpn[1:0]),
+        .fill_copy       (fill_write_copy),
+        .fill_ctx        (fill_write_ctx),
+        .fill_run        (fill_write_run),
+        .fill_pfn        (fill_write_pfn),
+        .fill_attr       (fill_write_attr),
+        .fill_grant      (fill_write_grant),
+        .scan_request    (scan_request),
+        .scan_set        (scan_set),
+        .scan_grant      (scan_grant),
+        .prefetch_valid  (prefetch_valid),
+        .prefetch_write  (prefetch_write),
+        .prefetch_bank   (prefetch_bank),
+        .prefetch_set    (prefetch_set),
+        .prefetch_tag    (prefetch_vpn[35:2]),
+        .prefetch_low    (prefetch_vpn[1:0]),
+        .prefetch_ctx    (prefetch_ctx),
+        .prefetch_run    (prefetch_run),
+        .prefetch_pfn    (prefetch_pfn),
+        .prefetch_attr   (prefetch_attr),
+        .prefetch_grant  (prefetch_grant),
+        .inv_start       (inv_start),
+        .access_valid    (access_valid),
+        .access_kind     (access_kind),
+        .access_run      (access_run),
+        .access_set      (access_set),
+        .write_tag       (write_tag),
+        .write_low       (write_low),
+        .write_copy      (write_copy),
+        .write_ctx       (write_ctx),
+        .write_run       (write_run),
+        .write_pfn       (write_pfn),
+        .write_attr      (write_attr),
+        .bubble_request  (bubble_request)
     );
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
-        slice_bank #(
-            .BANK (2'(b))
-        ) u_bank (
+        slice_bank u_bank (
             .clk          (clk_tbu),
             .rst_n        (rst_n),
             .access_valid (access_valid[b]),
             .access_kind  (access_kind[b]),
+            .access_run   (access_run[b]),
             .access_set   (access_set[b]),
             .write_tag    (write_tag),
+            .write_low    (write_low),
+            .write_copy   (write_copy),
             .write_ctx    (write_ctx),
             .write_run    (write_run),
             .write_pfn    (write_pfn),
