@@ -41,11 +41,15 @@ equiv-slice-placed: place-slice
 signoff: signoff-top
 	$(MAKE) --no-print-directory signoff-own
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
+
 signoff-slice: layout
-	signoff run signoff/tbu_slice.toml
+	signoff run signoff/tbu_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice
-	signoff run signoff/colfax_tbu.toml
+	signoff run signoff/colfax_tbu.toml $(SIGNOFF_FLAGS)
 
 # Hand-off views of both levels for chip integration, collected in one folder
 .PHONY: handoff

@@ -10,6 +10,10 @@ import sys
 
 # Design targets
 UTILIZATION = 0.53
+
+# Slice outline, frozen for chip integration at RTL freeze (um). The size
+# derived from the netlist is still printed beside it.
+SLICE_OUTLINE = (133.704, 174.960)
 TOP_ASPECT = 2.5
 SLICE_COUNT = 4
 
@@ -242,8 +246,9 @@ def slice_floorplan(args, sizes):
     # Rows (0.27 um) and the macros' track grid (0.048 um) meet every 2.16 um,
     # so both bank rows stay on the grid with the upper one on the north edge.
     height_grid = 2.16
-    height = snap_near(height_exact, height_grid)
-    width = snap_near(core_area / height, SITE_WIDTH)
+    derived_height = snap_near(height_exact, height_grid)
+    derived_width = snap_near(core_area / derived_height, SITE_WIDTH)
+    width, height = SLICE_OUTLINE
     channel = (width - 4 * bank_width) / 2
     if channel < 12.0:
         sys.exit(f"floorplan: bank channel of {channel:.2f} um is too narrow")
@@ -294,8 +299,9 @@ def slice_floorplan(args, sizes):
         f"core area at {UTILIZATION:.0%}                  {core_area:9.1f} um2",
         f"top strip S = {bank_height} + 2 x {STRIP_BAND}          {strip:9.2f} um",
         f"top port band B                    {PORT_BAND:9.2f} um",
-        f"height from the 2.5:1 top          {height_exact:9.2f} um, on the 2.16 um grid {height:.2f} um",
-        f"width = area / height              {width:9.3f} um",
+        f"height from the 2.5:1 top          {height_exact:9.2f} um, on the 2.16 um grid {derived_height:.2f} um",
+        f"width = area / height              {derived_width:9.3f} um",
+        f"frozen outline                     {width:.3f} x {height:.3f} um",
         f"bank channels (W - 4 x {bank_width}) / 2 {channel:9.3f} um",
         f"expected utilization               {utilization:9.3f}",
         f"north pins {len(north_names)} at {north_pitch:.3f} um, south pins {len(south_x)} at {south_pitch:.3f} um",
