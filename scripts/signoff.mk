@@ -94,8 +94,9 @@ own-floorplan_top:
 own-slvt_share:
 	python3 $(OWN_SCRIPTS)/slvt_share.py tbu_slice=$(OWN_FINAL_tbu_slice) colfax_tbu=$(OWN_FINAL_colfax_tbu)
 
-# The flow's resolved settings list the LEFs that it really read
-own-no_256x128:
+# The flow's resolved settings list the LEFs that it really read. The placed
+# netlists are written only on demand, so a clean build asks for them here.
+own-no_256x128: $(WORK_tbu_slice)/placed.done $(WORK_colfax_tbu)/placed.done
 	python3 $(OWN_SCRIPTS)/no_256x128.py --netlist $(OWN_NETLISTS) \
 	  --config $(OWN_SETTINGS) $(BUILD)/flow/tbu_slice/settings.txt $(BUILD)/flow/colfax_tbu/settings.txt
 
