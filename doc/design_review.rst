@@ -8,7 +8,9 @@ the test or run that covers it. Rows 1 to 13 are from the first plan. Rows 14
 to 19 were found against the revised plan, after the rebank and the changes to
 runs and invalidation. Rows 20 to 22 were found at the first synthesis and
 placement. Row 23 came from the bank-pipeline model, and rows 24 and 25
-from the first full pass to GDS. Bench runs are named by their ``+test=NAME``
+from the first full pass to GDS. Rows 26 to 33 were found against the plan of
+the run slot, which caches each run at its region's run slot so that every
+page of it hits in 6 cycles, and row 34 by the bench on its first RTL. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -195,13 +197,17 @@ in *Colfax-TBU verification plan*, and both models are described in
    * - 18
      - A run entry translates only its own page. After page 0x100 filled a
        16-page run, a jump to 0x107 misses in the slice.
-     - minor
-     - Open. The slice resolves the page from the walk cache without a TCU
-       walk, but not in 6 cycles. A second copy of each run at its region's
-       set, read in the same cycle in another bank, would fix it, but it
-       doubles the demand traffic in the banks and is not taken now.
-     - ``+test=cases`` reports the latency of this case
-       (``run_jump_latency_cycles``, 19 cycles on the RTL)
+     - serious
+     - Left open at first, because a second read per demand doubles the
+       demand traffic in the banks (19 cycles through the walk cache in run
+       r07). It missed the requirement that an entry maps a run, so the run
+       slot was added: a copy of each run at its region's run slot in two
+       banks, read beside the page slot in the same cycle (rows 26 to 34).
+       The second read did not lower the throughput of the workload, the
+       bank hammer or the invalidation burst (run r08 gives the figures
+       before and after).
+     - ``+test=cases`` requires 6 cycles for every page of runs of 2, 4, 8
+       and 16 pages (``run_jump_latency_cycles``, 19 before, 6 in run r08)
    * - 19
      - The walk-cache SRAMs are turned by 90 degrees to fit the 32 um north
        strip. On a FinFET process their gates would then run across every
@@ -279,3 +285,92 @@ in *Colfax-TBU verification plan*, and both models are described in
        70% of the trunk was on M6 and 19% on M7, and the insertion cap still
        holds.
      - Flat insertion delay of the routed block (row 11)
+   * - 26
+     - A demand to page 0x10A of a 16-page run reads the run slot four
+       cycles before a page invalidation of 0x105 starts. Its result reaches
+       E5 after the start and teaches a stream tracker the old run, and a
+       later prefetch of 0x10B writes the old frame back after the
+       completion. A tracker's run fill queued before the start could land
+       after the scan in the same way.
+     - serious
+     - Already so in the RTL, now stated in the plan: no bank result read
+       while the invalidation is open teaches a tracker, the start clears
+       the trackers' runs of its context, and it drops a run fill that is not
+       yet granted.
+     - ``+test=invalidate`` (a page inside a 16-page run invalidated while a
+       stream prefetches through the run towards it, new frames required
+       after the completion)
+   * - 27
+     - The plan did not say whether a micro-TLB entry filled from a run hit,
+       or a page entry written from a tracker's run, is covered by a page
+       invalidation of another page of the run.
+     - moderate
+     - The micro-TLB clears every entry in the region and context of a page
+       invalidation, and an entry written from a tracker's run keeps RUN, so
+       the scan covers it through the run. Both stated in the plan.
+     - ``+test=cases`` (runs of 2, 4 and 8 pages given new frames under a
+       page invalidation of one page, at a moving offset)
+   * - 28
+     - Two fills of one region could interleave their three writes, leaving
+       run A in one bank of the run slot and run B in the other, so that
+       some pages of the run filled last miss.
+     - minor
+     - Already so in the RTL, now stated in the plan: the next fill is loaded
+       only after the last write of the one before, and a tracker's run fill
+       writes a page slot only.
+     - Bank-pipeline model (two fills of one region), ``+test=cases`` (two
+       runs in one region)
+   * - 29
+     - The interface promised a hit until "another page" took an entry's
+       slot. A run slot is also a page slot of pages in other regions, so a
+       correct miss after a run displaced a page looked like a fault to a
+       verifier reading the interface.
+     - moderate
+     - The interface promises a hit until another entry is written to a slot
+       that the page or run uses, and refers to the plan for the slots.
+     - ``+test=cases`` (the reference model places page and run slots as the
+       plan does)
+   * - 30
+     - With the pair of banks taken from bit 2 of the set, each set held a
+       run slot in one pair only, so runs could reach 16 MB and not the
+       64 MB that the plan claimed.
+     - minor
+     - The pair is taken from ``VPN[4]``, which gives 512 run slots (32 MB
+       of runs). The plan gives the reach with the page slot that each run
+       also keeps (about 340 runs of 16 pages, 21 MB).
+     - Plan (Runs)
+   * - 31
+     - A demand walk that is outstanding and covered by a page invalidation
+       walks again after its stale fill, and the invalidation must wait for
+       that response too, which the 200-cycle bound did not count.
+     - moderate
+     - The bound is stated for responses that hit or whose walks are not
+       covered, and the plan says that a covered walk adds the TCU's
+       latency.
+     - ``+test=bank`` (the bound under the hammer, hits only)
+   * - 32
+     - The interface said that lookups other than the covered ones are
+       served as usual while an invalidation is open, but the slice forces
+       every lookup of the invalidation's 64 KB region and context to miss.
+     - minor
+     - The interface lists which lookups miss for each operation.
+     - ``+test=invalidate``
+   * - 33
+     - Two reads of one demand in the same bank, and the aged-access bubble
+       when one demand reads two banks, were worked through and hold: the
+       run read goes to ``{pair, b[0] ^ (b[1] == pair)}``, which always
+       differs from the page's bank ``b``, and a bubble frees every bank.
+     - none
+     - No change.
+     - Bank-pipeline model, ``+test=bank``
+   * - 34
+     - With the demand reading two banks, a context invalidation's scan of a
+       hammered bank advanced only at the aged bubbles, about one set every
+       18 cycles, and had not finished its 256 sets after 2,000 cycles. The
+       demands that it blocked still read the banks although they were
+       forced to miss.
+     - serious
+     - A demand lookup that the open invalidation could cover reads no bank,
+       so the scan takes those cycles.
+     - ``+test=invalidate`` (failed on the first RTL of the run slot,
+       passes since)

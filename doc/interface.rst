@@ -160,6 +160,108 @@ undefined translations for the pages of its run, but never a hang.
 
 Faults are never cached: every request to an unmapped page walks.
 
+Prefetch
+--------
+
+A slice looks for streams in the demand requests of its port and translates
+the pages ahead of each stream before the master asks for them. This is on
+while ``SCTRL.PREFETCH_EN`` is set. A prefetch never changes a response. At the
+ports it shows only as walk requests for pages that the master has not asked
+for yet, as hits when the master then asks for them, and in CPFI and CPFU.
+
+A stream is a sequence of demand pages in one context, each one page above the
+page before it, or each one page below. Requests to the same page in between
+do not break it, and requests that the range table answers take no part in
+it. A slice follows up to four streams (``STREAM_TRACKERS``), each in a stream
+tracker.
+
+* A demand page that is neither the last page of a tracker in its context nor
+  one page away from it starts a new stream.
+* The next page of the stream, one page above or below the first, confirms it
+  and sets its direction. Prefetching starts with this request.
+* After each demand page of a confirmed stream, the slice prefetches the next
+  L pages beyond it in the stream's direction, nearest first, leaving out
+  those that it has already prefetched for the stream. L is the stream's
+  lookahead of 1 to 4 pages.
+* A demand one page against the direction turns the stream, which then
+  prefetches from that page in the new direction.
+* While ``PREFETCH_EN`` is clear, the trackers still follow streams but make
+  no prefetch.
+
+A prefetched page that lies in the run last learned by its tracker is written
+from that run, with no walk. A tracker learns the run of an entry that a fill
+writes or a demand hits in the main TLB when the run holds the tracker's last
+page. It forgets the run when it takes a new stream, and when an invalidation
+of its context, or "invalidate all", starts. Any other prefetched page is
+looked up in the main TLB, and ends there when the TLB holds the page's own
+entry. Otherwise it takes one of the slice's eight walk slots if at least three
+are free, and is dropped if not. The walk joins an outstanding walk of the
+slice for the same page, or goes to the top, where the walk cache may answer
+it. A prefetch walk that reaches the walk interface looks like a demand walk.
+
+The trackers are numbered 0 to 3. A new stream takes the lowest-numbered free
+tracker, else the lowest-numbered tracker whose stream is not confirmed yet,
+else the tracker that a replacement pointer names. The pointer starts at
+tracker 0 after a reset of ``clk_tbu``, and each time it is used it moves on to
+the next tracker, from 3 back to 0. After a reset, streams therefore take
+trackers 0 to 3 in the order in which they start. Once all four are confirmed,
+each further stream replaces them in that order, the fifth the first, the sixth
+the second and so on, as long as each is confirmed before the next one starts.
+A stream that has lost its tracker starts again as a new stream at its next
+page. "Invalidate all" frees every tracker and leaves the pointer where it is.
+
+Each tracker has a score of 0 to 7, which sets its lookahead. The score is 2
+when a tracker takes a new stream.
+
+=======  =========
+Score    Lookahead
+=======  =========
+0 or 1   1 page
+2 or 3   2 pages
+4 or 5   3 pages
+6 or 7   4 pages
+=======  =========
+
+The slice records every page that it writes for a prefetch, with the tracker
+that asked for it, in the prefetch tracker, except a page whose walk a demand
+has joined. A demand that hits a recorded page
+in the main TLB counts in CPFU and raises that tracker's score by one, up to 7.
+The prefetch tracker has 128 entries, and page ``vpn`` of context ``ctx`` is
+recorded in entry ``vpn[6:0] ^ vpn[13:7] ^ ctx[6:0]``. A record is lost when a
+later prefetch write needs its entry, and a lost record that no demand had hit
+lowers the score of its tracker by two, down to 0. A reset and "invalidate
+all" clear the records. Records belong to trackers, so a
+record left by a stream that has lost its tracker credits or debits the
+stream that took it. CPFI counts every prefetched page, whether it ends in the
+main TLB, is written from a run or is walked.
+
+For example, take a stream going up from page A over 4 KB pages that no cache
+holds, each page asked for once after the walks before it have been answered.
+Each demand from A+2 on hits a recorded page, so the score in the table is
+the one after that hit.
+
+===========  ============================  =====  =========
+Demand page  Pages walked                  Score  Lookahead
+===========  ============================  =====  =========
+A            A (demand)                    2
+A+1          A+1 (demand), A+2, A+3        2      2
+A+2          A+4                           3      2
+A+3          A+5, A+6                      4      3
+A+4          A+7                           5      3
+A+5          A+8, A+9                      6      4
+A+6          A+10                          7      4
+===========  ============================  =====  =========
+
+Prefetch walks wait behind demand walks in the walk queue (see `Where requests
+meet`_), so they can reach the walk interface after later demand walks, and in
+any order among themselves. A verifier compares the pages walked once the walk
+interface has been quiet for a while, with no walk outstanding. When an
+invalidation starts, the prefetches that a slice has chosen but not yet looked
+up, at most two, are dropped and not made again. A record can also be skipped
+when prefetch writes in consecutive cycles meet a demand hit, so the scores
+follow the rules above exactly only when prefetches and demand hits do not meet
+like this, as in the example.
+
 Invalidation
 ------------
 

@@ -38,7 +38,10 @@ AHB-Lite master        On ``clk_fab``. Single or back-to-back transfers (NONSEQ,
                        the slave's ``ahb_hreadyout``, as on a bus with one slave.
 Reference model        ``model/tbu_ref_pkg.sv``. Page tables per context, range tables and SCTRL
                        of every slice, the register map and the rule below for which
-                       translations a response may carry.
+                       translations a response may carry. For quiet phases it also follows each
+                       slice's main TLB, with the page and run slots of the plan, and its
+                       stream trackers and prefetch tracker (*Colfax-TBU interface*,
+                       Prefetch).
 =====================  =========================================================================
 
 The masters and the TCU belong to the ``clk_tbu`` reset domain, as the
@@ -140,8 +143,9 @@ Sustained workload
 ------------------
 
 The workload run measures the throughput that the specification requires and
-gives the activity for power. Each port plays 8 streams in two contexts. A
-stream walks up through contiguous memory mapped in 16-page runs, with 16
+gives the activity for power. Each port plays 4 streams, one per stream
+tracker, in two contexts. A stream walks up through contiguous memory mapped
+in 16-page runs, with 16
 requests per 4 KB page (one every 256 bytes), and the port picks one of its
 streams at random in every cycle. ``valid`` and ``rsp_ready`` are held high.
 Prefetch is on, as at reset. Every 1,000 to 2,000 cycles the TCU raises an
@@ -231,9 +235,14 @@ those of the interface's table of where requests meet.
        64 cached pages of bank 0 in every cycle for 1,200 requests while three
        page invalidations of an unused context are applied, first with hits
        only and then with a miss on a new bank 0 page in every fourth request,
-       walked in 2 to 6 cycles. Last, eight pages are invalidated with new
-       frames and then requested 160 times back to back while their new walk
-       returns
+       walked in 2 to 6 cycles. Then eight pages are invalidated with new
+       frames and requested 160 times back to back while their new walk
+       returns. Then each port cycles through four pages that its micro-TLB
+       holds while three page invalidations and a context invalidation of
+       other contexts are applied. Last, for each bank, each port hammers it
+       with hits on 64 pages in turn whose run slots lie in one more bank, and
+       a stream of 4 KB pages beside the hammer asks for a prefetch, and its
+       fill, in a third bank
      - The 12 bank 0 pages each hit in exactly 6 cycles afterwards, since
        their fills must have been written. Each miss answered within 400
        cycles; page invalidations complete within 200 cycles (derived below),
@@ -242,7 +251,10 @@ those of the interface's table of where requests meet.
        reaches the TCU within 336 cycles of the third request being taken
        (derived below). Every response of the hits-only hammer takes exactly
        6 cycles, and each of the 160 pages missed under the hammer hits in 6
-       cycles afterwards. Reported: ``translations_per_cycle_bank_hammer``
+       cycles afterwards. ``m<i>_req_ready`` never drops beside the micro-TLB
+       hits, nor beside the hammer while the prefetch for the third bank is
+       served, and that prefetch is walked. Reported:
+       ``translations_per_cycle_bank_hammer``
      - Rows 2, 5 and 16; fill against a lookup on one slot; fill not yet
        written; demand and prefetch on one page; model counterexamples
    * - ``invalidate``
@@ -260,9 +272,11 @@ those of the interface's table of where requests meet.
        request with a hit behind it, by page, by context and "all". 256 consecutive
        4 KB pages, one for each walk-cache slot, translated, remapped under a
        context invalidation and translated again, then one page of each
-       16-page block remapped under a page invalidation. Runs of 2, 4 and 8
-       pages (``RUN`` = 1 to 3), eight of each: every page of the run
-       translated, the run given new frames under a page invalidation of one
+       16-page block remapped under a page invalidation. 256 more such pages
+       walked on port 1, four page invalidations of their context in other
+       regions and two of another context, then all 256 translated on port 0.
+       Runs of 2, 4 and 8 pages (``RUN`` = 1 to 3), eight of each: every page
+       of the run translated, the run given new frames under a page invalidation of one
        of its pages, at an offset that changes from run to run, and every
        page translated again. Port 2 reads twelve pages of a run in every
        cycle while the run is remapped under "all" or a page invalidation,
@@ -278,13 +292,27 @@ those of the interface's table of where requests meet.
        still open after 400 cycles with its 16 responses waiting; every
        invalidation completes within its bound; the miss whose walk was
        held across a page, context or "all" invalidation returns the current
-       translation
+       translation; each of the 256 pages that port 0 translates is walked
+       only once, because the walk cache holds it and nothing covered it
      - Rows 3, 9, 14, 15 and 17; waiting response, outstanding walk and
        covered lookups against an invalidation; model counterexamples
    * - ``cases``
-     - A demand for page 0x100 of a fresh run, then for 0x107. The same page
-       requested on all four ports in one cycle, eight times, over 16-page runs
-       and 4 KB pages. Unmapped pages (beyond the mapped range, and a hole in
+     - Prefetch first, while the slices are fresh from the run's reset, on
+       every port in a context of its own over 4 KB pages: six streams of two
+       pages, of which the last two replace the first two, then one more page
+       of each; after "invalidate all", a stream up ten pages, one down eight
+       pages, one that turns after four pages, and two streams over the same
+       pages in contexts that share the prefetch tracker's entries; after
+       "invalidate all" again, four times per port, a stream over a run of 8
+       pages, whose run slot a demand to the next run of the region then
+       takes. Then, with prefetch off, runs of 2, 4, 8 and 16 pages, four of
+       each per port, with one page walked and every other page requested
+       once. Then on every port: a page entry under a run that the tables gave
+       the page without an invalidation; two runs of 4 pages in one region; a
+       page invalidation inside a cached 16-page run with new frames; and one
+       inside a run of 4 pages among 4 KB pages. The same page requested on
+       all four ports in one cycle, eight times, over 16-page runs and 4 KB
+       pages. Unmapped pages (beyond the mapped range, and a hole in
        a run) requested twice each. Pages with ``RUN`` = 5, 6 and 7 and with
        reserved bits set. Forty walk responses under IDs of walks answered
        shortly before, each followed by requests for that walk's page. After
@@ -292,10 +320,21 @@ those of the interface's table of where requests meet.
        context and requests the same pages in the 16 contexts one bit away.
        Then, for each context bit, two streams over the same pages in the two
        contexts that differ in it
-     - Every fault request is walked again. Reported:
-       ``run_jump_latency_cycles``
-     - Row 18; two slices miss on one page; walk response with an ID not
-       outstanding
+     - After each demand of the prefetch part, the pages walked in its
+       context are exactly those that the prefetch model expects, each once,
+       every page that the model holds hits in exactly 6 cycles, and at the
+       end CPFI and CPFU of every slice equal the model's counts. The pages of
+       the run of 8 after the run slot was taken hit in exactly 6 cycles,
+       through the entries that the prefetches wrote from the run. Every page
+       of a run other than the walked one hits in exactly 6 cycles
+       (``run_jump_latency_cycles``). The page entry, not the run, answers for
+       its page. The walked page of a replaced run and the pages of the run
+       that replaced it hit. After each invalidation every page of the run
+       shows its new frame, and the walked pages of the next region and the
+       pages beside the run of 4 still hit. Every fault request is walked
+       again
+     - Prefetch; row 18 and the three rows of runs; two slices miss on one
+       page; walk response with an ID not outstanding
    * - ``range``
      - Range entries of slice 2: two overlapping entries, one in another
        context, one above 2\ :sup:`32` pages whose frame sum wraps over 28
@@ -451,7 +490,7 @@ Figure                                      Run                        Limit
 ``translations_per_cycle_fragmented``       ``fragmented``             reported
 ``translations_per_cycle_inv_burst``        ``fragmented``             reported
 ``translations_per_cycle_bank_hammer``      ``bank``                   reported
-``run_jump_latency_cycles``                 ``cases``                  reported
+``run_jump_latency_cycles``                 ``cases``                  exactly 6
 ``window_start_ns``, ``window_end_ns``      ``workload``               the measured window
 ``cycles``                                  every run                  length of the run
 ==========================================  =========================  ==============================
@@ -526,23 +565,44 @@ Prefetch-tracker record lost, or tag bit stuck     ``registers``   CPFU of slice
 Run of 4 pages not covered through its run         ``invalidate``  old frame after a page invalidation
 Fill lost to a lookup of another bank              ``bank``        bank 0 page answered after 19 cycles
 CPFI counting stalled prefetches                   ``registers``   CPFU of 22 against a CPFI of 2
+No run slot (the RTL before it)                    ``cases``       page of a cached run after 19 cycles
+Tracker replacement pointer reset to 8             ``cases``       fifth stream's prefetches not walked
+Replacement pointer moving on free trackers        ``cases``       next prefetch of a followed stream not
+                                                                   walked
+Starting score 3 instead of 2                      ``cases``       page beyond the lookahead walked
+Direction kept when a stream turns                 ``cases``       prefetch walks above a stream that turned
+                                                                   down
+Walk-cache page scan matching the context alone    ``invalidate``  uncovered page walked twice
+Scan age counting with no scan waiting             ``bank``        ready dropped beside micro-TLB hits
+Demand in bank 1 also holding bank 0               ``bank``        ready dropped while a prefetch for bank 0
+                                                                   waited
+Run fill written with the run-slot flag            ``cases``       page prefetched from its run answered
+                                                                   after 27 cycles
+Range attribute bit flipping on every entry clock  ``range``       wrong attributes while the entry was
+                                                                   rewritten with its own values
 =================================================  ==============  ============================================
 
-Three mutants of the slice survive every run, because they change only how
-far and how early the stream trackers prefetch, and the interface gives no
-figure for either. Every response stays correct and the throughput stays
-above 0.9.
+A few mutants survive every run. Each changes nothing that a verifier can
+see at the ports, or only something for which the interface gives no figure:
 
-* Reset value of the trackers' replacement pointer with bit 3 set. Until
-  the pointer wraps, the first eight replacements after a reset pick no
-  tracker, so a new stream starts to be prefetched up to eight requests
-  later.
-* A new tracker clearing the lookahead count of every other tracker instead
-  of its own. The other streams then prefetch a few pages beyond their
-  lookahead, and the new stream starts with the old stream's count.
-* Starting score of a stream of 3 instead of 2 in the prefetch tracker. Both
-  give a lookahead of one page, and the stream reaches two pages after one
-  prefetch used instead of two.
+* Bit 31 of CPFI stuck at 0. No run is long enough to count 2\ :sup:`31`
+  prefetches, and the counter can't be written, so the bit can't be told
+  apart from the design.
+* No reset of the entry number of the prefetch tracker's held record. The
+  number is loaded with every record before it is used, so no output can
+  differ after any reset. The mutant is equivalent.
+* An aged prefetch no longer claims its bubble ahead of a fill that has not
+  aged. An aged run fill then takes a later bubble, and an aged prefetch
+  lookup that meets a fill in its bank can be taken as a miss and walked,
+  which the walk cache answers. Responses, walks at the TCU and counters stay
+  the same, and only the number and time of bubbles under a hammer change.
+* A tracker learning a run at the run-slot writes of a fill instead of its
+  page write, one or two cycles later. A prefetch chosen in between is walked
+  instead of written from the run, and the walk cache answers it.
+* The way number that a micro-TLB hit passes to the pseudo-LRU, with one bit
+  inverted. The replacement order changes, but a micro-TLB hit and a bank hit
+  give the same response after the same 6 cycles, so only the cycles in which
+  a bank is free for lower classes change.
 
 Limits of the bench
 -------------------
@@ -555,20 +615,35 @@ These are not checked, or only loosely:
   as cached, and requires a hit in exactly 6 cycles, only in quiet phases
   where nothing since its translation can have displaced it: fewer pages than
   the sets they use, prefetch off where prefetches could write those sets,
-  and no invalidation that covers it. It also takes a walk that no
-  invalidation can cover (another context, or a page outside the 16-page
-  block of a page invalidation) as one that is used, not repeated. The
-  interface does not state either rule.
+  and no invalidation that covers it. A page of a run counts as cached once
+  another page of the run has been walked, when the main-TLB model, which
+  places page and run slots as the plan does, holds no later entry in either
+  slot. A page of a run that a later run of its region replaced is not
+  required to miss, and its latency is only printed. The bench also takes a
+  walk that no invalidation can cover (another context, or a page outside the
+  16-page block of a page invalidation) as one that is used, not repeated,
+  and a page that the walk cache holds and no invalidation covered as one
+  that the walk cache answers. For the latter it takes 256 consecutive pages
+  to fill every walk-cache slot, from the plan's slot hash. The interface
+  does not state these rules.
+* ``m<i>_req_ready`` must stay high only where no bank access can wait:
+  beside micro-TLB hits, and beside a prefetch into a bank that demand does
+  not read, with the banks of a demand taken from the plan's page and run
+  slots. Elsewhere the bench checks only that a bubble lasts one cycle.
 * After the first edge of a ``clk_tbu`` reset the bench requires
   ``m<i>_rsp_valid`` and ``walk_req_valid`` low only from the second edge,
   because a registered valid can only fall at the first one. The readies must
   be low from the first edge.
-* CWALK is checked exactly only with prefetch off, and CPFI and CPFU only for
+* CWALK is checked exactly only with prefetch off, and CPFI and CPFU exactly
+  only in the prefetch part of the ``cases`` run, and elsewhere only for
   rising. No run is long enough for a counter to reach 2\ :sup:`31`, so the
   upper counter bits and the wrap at 2\ :sup:`32` are not checked. The walk
-  cache, the micro-TLB and the prefetch tracker are seen only through
-  responses, latencies and throughput, so their replacement order, and the
-  direction and reach of the stream trackers, are not checked.
+  cache and the micro-TLB are seen only through responses, latencies, walks
+  and throughput, so their replacement order is not checked.
+* Prefetch is checked against the model only in quiet phases, where each
+  demand waits until the walks before it have been answered, so prefetch
+  writes never meet a demand hit and no record is skipped. Under traffic the
+  bench checks only the responses, the throughput and the counters' rise.
 * The TCU model answers every walk from the tables as they are when it drives
   the answer, as the interface requires. Old data therefore reaches the block
   only in answers driven before the tables changed, and the runs place the

@@ -58,6 +58,26 @@ package tbu_ref_pkg;
             ^ ctx[7:0] ^ ctx[15:8];
     endfunction
 
+    // The run slot of a 64 KB region lies at one set in the two banks of its
+    // pair, and a demand reads the copy in the bank that its page slot does not
+    // use. The pair is bit 2 of the region's first set, so it is also bit 2 of
+    // the set of every page of the region.
+    function automatic logic [7:0] region_set(vpn_t vpn, ctx_t ctx);
+        return tlb_set({vpn[35:4], 4'h0}, ctx);
+    endfunction
+
+    function automatic logic [7:0] run_slot_set(vpn_t vpn, ctx_t ctx);
+        return region_set(vpn, ctx) ^ 8'h80;
+    endfunction
+
+    function automatic logic [1:0] run_slot_bank(vpn_t vpn, ctx_t ctx);
+        logic [7:0] base;
+        logic [1:0] bank;
+        base = region_set(vpn, ctx);
+        bank = tlb_bank(vpn);
+        return {base[2], bank[0] ^ (bank[1] == base[2])};
+    endfunction
+
     function automatic page_key_t page_key(ctx_t ctx, vpn_t vpn);
         return {ctx, vpn};
     endfunction
@@ -253,6 +273,294 @@ package tbu_ref_pkg;
                     result.push_back(replaced[i].translation);
                 end
             end
+        endfunction
+    endclass
+
+    // Main TLB of one slice, as far as quiet phases can know it: every demand
+    // that misses fills its page slot, and a descriptor with a run also fills
+    // the run slot of its region. Page slots and run copies share the entries
+    // of the four banks, so either can displace the other.
+    typedef struct {
+        bit   valid;
+        bit   run_copy;
+        ctx_t ctx;
+        vpn_t vpn;
+        int   run;
+    } tlb_entry_t;
+
+    class tbu_main_tlb;
+        tlb_entry_t entry [1024];
+
+        function new();
+            clear();
+        endfunction
+
+        function void clear();
+            foreach (entry[i]) begin
+                entry[i].valid = 1'b0;
+            end
+        endfunction
+
+        function int page_index(ctx_t ctx, vpn_t vpn);
+            return int'(tlb_bank(vpn)) * 256 + int'(tlb_set(vpn, ctx));
+        endfunction
+
+        function bit covers(tlb_entry_t e, ctx_t ctx, vpn_t vpn);
+            return e.valid && e.ctx == ctx && (e.vpn >> e.run) == (vpn >> e.run);
+        endfunction
+
+        function bit page_held(ctx_t ctx, vpn_t vpn);
+            tlb_entry_t e;
+            e = entry[page_index(ctx, vpn)];
+            return e.valid && !e.run_copy && e.ctx == ctx && e.vpn == vpn;
+        endfunction
+
+        function bit run_held(ctx_t ctx, vpn_t vpn);
+            tlb_entry_t e;
+            e = entry[int'(run_slot_bank(vpn, ctx)) * 256 + int'(run_slot_set(vpn, ctx))];
+            return e.run_copy && e.run > 0 && covers(e, ctx, vpn);
+        endfunction
+
+        function bit cached(ctx_t ctx, vpn_t vpn);
+            return page_held(ctx, vpn) || run_held(ctx, vpn);
+        endfunction
+
+        function void fill(ctx_t ctx, vpn_t vpn, logic [63:0] descriptor);
+            tlb_entry_t e;
+            logic [7:0] base;
+            if (!descriptor[0]) begin
+                return;
+            end
+            e.valid = 1'b1;
+            e.run_copy = 1'b0;
+            e.ctx = ctx;
+            e.vpn = vpn;
+            e.run = effective_run(descriptor);
+            entry[page_index(ctx, vpn)] = e;
+            if (e.run > 0) begin
+                e.run_copy = 1'b1;
+                base = region_set(vpn, ctx);
+                entry[(2 * int'(base[2])) * 256 + int'(run_slot_set(vpn, ctx))] = e;
+                entry[(2 * int'(base[2]) + 1) * 256 + int'(run_slot_set(vpn, ctx))] = e;
+            end
+        endfunction
+
+        // A demand in a quiet phase: a miss is walked and filled
+        function void demand(ctx_t ctx, vpn_t vpn, logic [63:0] descriptor);
+            if (!cached(ctx, vpn)) begin
+                fill(ctx, vpn, descriptor);
+            end
+        endfunction
+
+        function void invalidate(int op, ctx_t ctx, vpn_t vpn);
+            foreach (entry[i]) begin
+                if (op == INV_CONTEXT) begin
+                    if (entry[i].ctx == ctx) begin
+                        entry[i].valid = 1'b0;
+                    end
+                end else if (op == INV_PAGE) begin
+                    if (covers(entry[i], ctx, vpn)) begin
+                        entry[i].valid = 1'b0;
+                    end
+                end else begin
+                    entry[i].valid = 1'b0;
+                end
+            end
+        endfunction
+    endclass
+
+    // Stream trackers and prefetch tracker of one slice. Pages that the main
+    // TLB holds are kept as a set, which is right in quiet phases whose pages
+    // share no slot. The model lists the pages that it expects at the walk
+    // port and counts the prefetch lookups and used prefetches that CPFI and
+    // CPFU count.
+    localparam int STREAM_TRACKERS = 4;
+
+    class tbu_prefetch_model;
+        bit          valid [STREAM_TRACKERS];
+        bit          confirmed [STREAM_TRACKERS];
+        int          direction [STREAM_TRACKERS];
+        ctx_t        ctx [STREAM_TRACKERS];
+        vpn_t        last [STREAM_TRACKERS];
+        vpn_t        front [STREAM_TRACKERS];
+        int          score [STREAM_TRACKERS];
+        int          pointer;
+        bit          enabled;
+        bit          held [page_key_t];
+        bit          record_valid [128];
+        page_key_t   record_key [128];
+        int          record_tracker [128];
+        page_key_t   walks [$];
+        int          lookups;
+        int          used;
+
+        function new();
+            reset();
+        endfunction
+
+        function void reset();
+            for (int t = 0; t < STREAM_TRACKERS; t++) begin
+                valid[t] = 1'b0;
+                confirmed[t] = 1'b0;
+                score[t] = 2;
+            end
+            pointer = 0;
+            enabled = 1'b1;
+            forget();
+        endfunction
+
+        // "Invalidate all" ends every stream and empties both trackers
+        function void invalidate_all();
+            for (int t = 0; t < STREAM_TRACKERS; t++) begin
+                valid[t] = 1'b0;
+            end
+            forget();
+        endfunction
+
+        function void forget();
+            held.delete();
+            for (int i = 0; i < 128; i++) begin
+                record_valid[i] = 1'b0;
+            end
+        endfunction
+
+        function int record_index(ctx_t request_ctx, vpn_t vpn);
+            logic [6:0] index;
+            index = vpn[6:0] ^ vpn[13:7] ^ request_ctx[6:0];
+            return int'(index);
+        endfunction
+
+        function int lookahead(int t);
+            return 1 + score[t] / 2;
+        endfunction
+
+        // A prefetch that misses is recorded when its walk fills the page, so
+        // every prefetch of one demand is sent before any of them is recorded
+        page_key_t filled_key [$];
+        int        filled_tracker [$];
+
+        function void prefetch(int t, vpn_t vpn);
+            page_key_t key;
+            key = page_key(ctx[t], vpn);
+            lookups++;
+            if (held.exists(key)) begin
+                return;
+            end
+            held[key] = 1'b1;
+            walks.push_back(key);
+            filled_key.push_back(key);
+            filled_tracker.push_back(t);
+        endfunction
+
+        function void record(page_key_t key, int t);
+            int index;
+            index = record_index(key[51:36], key[35:0]);
+            if (record_valid[index] && record_key[index] != key) begin
+                score[record_tracker[index]] = (score[record_tracker[index]] < 2)
+                                               ? 0 : score[record_tracker[index]] - 2;
+            end
+            record_valid[index] = 1'b1;
+            record_key[index] = key;
+            record_tracker[index] = t;
+        endfunction
+
+        function void demand(ctx_t request_ctx, vpn_t vpn);
+            page_key_t key;
+            int        found;
+            int        index;
+            int        step;
+            key = page_key(request_ctx, vpn);
+
+            // Training picks the lowest tracker that holds the page or a neighbour
+            found = -1;
+            for (int t = STREAM_TRACKERS - 1; t >= 0; t--) begin
+                if (valid[t] && ctx[t] == request_ctx
+                    && (last[t] == vpn || last[t] == vpn + 36'd1 || last[t] + 36'd1 == vpn)) begin
+                    found = t;
+                end
+            end
+            if (found >= 0 && last[found] != vpn) begin
+                step = (last[found] + 36'd1 == vpn) ? 1 : -1;
+                if (confirmed[found] && direction[found] == step) begin
+                    if (ahead(found, vpn) < 0) begin
+                        front[found] = vpn;
+                    end
+                end else begin
+                    confirmed[found] = 1'b1;
+                    direction[found] = step;
+                    front[found] = vpn;
+                end
+                last[found] = vpn;
+            end else if (found < 0) begin
+                allocate(request_ctx, vpn);
+            end
+
+            // A demand that finds a prefetched entry credits the stream that recorded it
+            index = record_index(request_ctx, vpn);
+            if (held.exists(key)) begin
+                if (record_valid[index] && record_key[index] == key) begin
+                    used++;
+                    if (score[record_tracker[index]] < 7) begin
+                        score[record_tracker[index]]++;
+                    end
+                    record_valid[index] = 1'b0;
+                end
+            end else begin
+                held[key] = 1'b1;
+                walks.push_back(key);
+            end
+
+            if (!enabled) begin
+                return;
+            end
+            for (int t = 0; t < STREAM_TRACKERS; t++) begin
+                if (valid[t] && confirmed[t]) begin
+                    while (ahead(t, last[t]) < lookahead(t)) begin
+                        front[t] = front[t] + vpn_t'(direction[t]);
+                        prefetch(t, front[t]);
+                    end
+                end
+            end
+            foreach (filled_key[i]) begin
+                record(filled_key[i], filled_tracker[i]);
+            end
+            filled_key.delete();
+            filled_tracker.delete();
+        endfunction
+
+        // Pages prefetched beyond vpn in the stream's direction
+        function int ahead(int t, vpn_t vpn);
+            longint distance;
+            distance = longint'(front[t]) - longint'(vpn);
+            return int'(distance) * direction[t];
+        endfunction
+
+        function void allocate(ctx_t request_ctx, vpn_t vpn);
+            int victim;
+            victim = -1;
+            for (int t = STREAM_TRACKERS - 1; t >= 0; t--) begin
+                if (!valid[t]) begin
+                    victim = t;
+                end
+            end
+            if (victim < 0) begin
+                for (int t = STREAM_TRACKERS - 1; t >= 0; t--) begin
+                    if (!confirmed[t]) begin
+                        victim = t;
+                    end
+                end
+            end
+            if (victim < 0) begin
+                victim = pointer;
+                pointer = (pointer + 1) % STREAM_TRACKERS;
+            end
+            valid[victim] = 1'b1;
+            confirmed[victim] = 1'b0;
+            direction[victim] = 1;
+            ctx[victim] = request_ctx;
+            last[victim] = vpn;
+            front[victim] = vpn;
+            score[victim] = 2;
         endfunction
     endclass
 

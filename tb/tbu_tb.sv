@@ -160,6 +160,8 @@ module tbu_tb;
     int           workload_streams;
     logic [15:0]  range_sweep_ctx [4][8];
     logic [7:0]   range_sweep_attr [4][8];
+    tbu_main_tlb  tlb_model [4];
+    tbu_prefetch_model prefetch_model [4];
 
     // Master model
     typedef struct {
@@ -200,6 +202,7 @@ module tbu_tb;
     int            latency_min;
     int            latency_count;
     bit            bubble_before [4];
+    int            bubbles [4];
     int            occupancy_before [4];
     longint        tbu_ready_cycle;
 
@@ -232,6 +235,7 @@ module tbu_tb;
     int            walks_seen [page_key_t];
     int            walks_answered [page_key_t];
     longint        walk_sent_cycle [page_key_t];
+    longint        ctx_walk_cycle [logic [15:0]];
     longint        walk_requests;
     bit            walk_waiting;
     logic [55:0]   walk_waiting_fields;
@@ -479,6 +483,9 @@ module tbu_tb;
         end
         bubble_now = m_req_ready[p] === 1'b0 && occupancy_before[p] < 15 && occupancy < 15
                      && cycle - tbu_ready_cycle > 8;
+        if (bubble_now) begin
+            bubbles[p]++;
+        end
         if (bubble_now && bubble_before[p]) begin
             fail($sformatf("m%0d_req_ready low for two cycles with %0d responses outstanding", p,
                            occupancy));
@@ -679,6 +686,7 @@ module tbu_tb;
             walk_requests++;
             walks_seen[key] = walks_seen.exists(key) ? walks_seen[key] + 1 : 1;
             walk_sent_cycle[key] = cycle;
+            ctx_walk_cycle[walk_req_ctx] = cycle;
         end
 
         // Response to the top
@@ -1777,6 +1785,142 @@ module tbu_tb;
         walk_latency_high = 80;
     endtask
 
+    // Requests that the micro-TLB answers read no bank, so invalidation scans
+    // beside them never wait, and no bubble is needed. Each port cycles
+    // through four pages of its own that it has hit before, while page and
+    // context invalidations of other contexts are applied.
+    task automatic scans_beside_micro_hits();
+        int earlier [4];
+        int id;
+        int latency;
+        set_prefetch(1'b0);
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < 4; k++) begin
+                translate(p, 16'h0390 + 16'(p), 36'h0_0003_9000 + 36'(7 * k), latency);
+                translate(p, 16'h0390 + 16'(p), 36'h0_0003_9000 + 36'(7 * k), latency);
+            end
+        end
+        for (int p = 0; p < 4; p++) begin
+            streams[p].clear();
+            streams[p].add_cycle(16'h0390 + 16'(p), 36'h0_0003_9000, 7 * 4096 + 64, 28);
+            stream_on[p] = 1'b1;
+            valid_percent[p] = 100;
+            rsp_ready_percent[p] = 100;
+        end
+        wait_tbu(50);
+        for (int p = 0; p < 4; p++) begin
+            earlier[p] = bubbles[p];
+        end
+        for (int i = 0; i < 6; i++) begin
+            logic [63:0] noise;
+            noise = rng.next();
+            if (i == 3) begin
+                id = invalidate(INV_CONTEXT, 16'h0FFC, 36'h0);
+            end else begin
+                id = invalidate(INV_PAGE, (i % 2 == 0) ? 16'h0FFD : 16'h0390 + 16'(i), noise[35:0]);
+            end
+            wait_invalidation(id, (i == 3) ? 8000 : 1500);
+            wait_tbu(rng.range(5, 30));
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (bubbles[p] != earlier[p]) begin
+                fail($sformatf("m%0d_req_ready dropped %0d times beside micro-TLB hits, with no bank access waiting",
+                               p, bubbles[p] - earlier[p]));
+            end
+            stream_on[p] = 1'b0;
+        end
+        quiesce();
+        set_prefetch(1'b1);
+    endtask
+
+    // A prefetch into a bank that demand does not read is served at once. Each
+    // port hammers one bank h with demand hits on 64 pages in turn, more than
+    // the micro-TLB holds, whose run slots lie in one more bank, so that demand
+    // reads those two banks in every cycle. A stream of 4 KB pages then asks
+    // for a prefetch, and its fill, in a third bank, and no bubble may follow.
+    task automatic prefetch_beside_hammer_port(int p, int h);
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] hot [$];
+        logic [7:0]  used_sets [$];
+        logic [7:0]  set;
+        logic [1:0]  run_bank;
+        logic [1:0]  bank;
+        logic [1:0]  target;
+        bit          pair;
+        int          earlier;
+        int          latency;
+        int          tickets [$];
+        ctx = 16'h03A0 + 16'(4 * p + h);
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'h3A);
+        target = 2'(h + 3);
+        bank = 2'(h);
+        pair = 1'b0;
+        run_bank = {pair, bank[0] ^ (bank[1] == pair)};
+        if (run_bank == target) begin
+            pair = 1'b1;
+        end
+        first = 36'h0_003A_0000 + (36'(p) << 10) + 36'(target);
+        for (int k = 0; k < 8; k++) begin
+            if (tlb_bank(first + 36'(k)) == 2'(h)) begin
+                used_sets.push_back(tlb_set(first + 36'(k), ctx));
+            end
+        end
+        set = 8'h00;
+        while (hot.size() < 64) begin
+            set[2] = pair;
+            if (!(set inside {used_sets})) begin
+                hot.push_back(page_in_set(ctx, 2'(h), set));
+            end
+            set = set + 8'h08;
+            if (set[7:3] == 5'd0) begin
+                set = set + 8'h01;
+            end
+        end
+        ahb_write(slice_register(p, OFFSET_SCTRL), 32'h2);
+        translate_all(p, ctx, hot);
+        ahb_write(slice_register(p, OFFSET_SCTRL), 32'h3);
+        translate(p, ctx, first, latency);
+        translate(p, ctx, first + 36'd1, latency);
+        settle_walks(ctx);
+        earlier = bubbles[p];
+        for (int k = 0; k < 200; k++) begin
+            tickets.push_back(request(p, ctx, {hot[k % 64], 12'(k * 4)}));
+            if (k == 40) begin
+                tickets.push_back(request(p, ctx, {first + 36'd2, 12'h0}));
+            end
+        end
+        foreach (tickets[i]) begin
+            wait_ticket(p, tickets[i], 3000, latency);
+        end
+        if (bubbles[p] != earlier) begin
+            fail($sformatf("m%0d_req_ready dropped %0d times while a prefetch for bank %0d waited beside demand in bank %0d",
+                           p, bubbles[p] - earlier, target, h));
+        end
+        if (!walks_seen.exists(page_key(ctx, first + 36'd4))) begin
+            fail($sformatf("m%0d: the prefetch of vpn %09h was not walked", p, first + 36'd4));
+        end
+    endtask
+
+    task automatic prefetch_beside_hammer();
+        int id;
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int h = 0; h < 4; h++) begin
+            id = invalidate(INV_ALL, 16'h0, 36'h0);
+            wait_invalidation(id, 800);
+            fork
+                prefetch_beside_hammer_port(0, h);
+                prefetch_beside_hammer_port(1, h);
+                prefetch_beside_hammer_port(2, h);
+                prefetch_beside_hammer_port(3, h);
+            join
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+        quiesce();
+    endtask
+
     // One-bank hammer on every port: pages 4k apart share a bank. Port 0 plays
     // 16 of them and moves on to the next bank every 64 requests, as its
     // offset creeps up. The other ports stay on 256 pages of bank 0, one in
@@ -1899,6 +2043,8 @@ module tbu_tb;
         fills_beside_demand();
         aged_access_hammer();
         fill_beside_lookup();
+        scans_beside_micro_hits();
+        prefetch_beside_hammer();
     endtask
 
     task automatic sweep_pages(int p, logic [15:0] ctx, logic [35:0] first, int count);
@@ -1942,6 +2088,41 @@ module tbu_tb;
                 end
             end
         end
+    endtask
+
+    // 256 consecutive 4 KB pages fill the walk cache, one in each slot. Page
+    // invalidations of their context in other regions, and invalidations of
+    // other contexts, cover none of them, so port 0, which never held them,
+    // must get every one from the walk cache without a walk.
+    task automatic walk_cache_keeps_uncovered();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [63:0] noise;
+        page_key_t   key;
+        int          id;
+        ctx = 16'h04A8;
+        first = 36'h0_00B4_0000;
+        reference.tables.add_region(ctx, first, first + 36'hFF, 1'b1, 1'b1, 0, 8'h4A);
+        set_prefetch(1'b0);
+        sweep_pages(1, ctx, first, 256);
+        for (int i = 0; i < 4; i++) begin
+            noise = rng.next();
+            id = invalidate(INV_PAGE, ctx, first + 36'h1000 + 36'(noise[11:0]));
+            wait_invalidation(id, 1500);
+        end
+        id = invalidate(INV_PAGE, 16'h04A9, first + 36'h21);
+        wait_invalidation(id, 1500);
+        id = invalidate(INV_CONTEXT, 16'h04A9, 36'h0);
+        wait_invalidation(id, 8000);
+        sweep_pages(0, ctx, first, 256);
+        for (int k = 0; k < 256; k++) begin
+            key = page_key(ctx, first + 36'(k));
+            if (walks_seen[key] != 1) begin
+                fail($sformatf("vpn %09h walked %0d times, the walk cache held it and no invalidation covered it",
+                               first + 36'(k), walks_seen[key]));
+            end
+        end
+        set_prefetch(1'b1);
     endtask
 
     // Runs of 2, 4 and 8 pages. Every page of a run is translated, then the
@@ -2338,6 +2519,7 @@ module tbu_tb;
         end
         quiesce();
         walk_cache_sweep();
+        walk_cache_keeps_uncovered();
         short_runs_phase();
         clear_beside_held_responses();
         run_pair_behind_queue();
@@ -2396,7 +2578,404 @@ module tbu_tb;
         quiesce();
     endtask
 
-    // Run jump, shared misses, faults, odd descriptors and unknown IDs
+    // Quiet demands that the main-TLB model of the port follows
+    task automatic model_translate(int p, logic [15:0] ctx, logic [35:0] vpn, output int latency);
+        translate(p, ctx, vpn, latency);
+        tlb_model[p].demand(ctx, vpn, reference.tables.descriptor(ctx, vpn));
+    endtask
+
+    task automatic expect_cached(int p, logic [15:0] ctx, logic [35:0] vpn, string what,
+                                 output int latency);
+        if (!tlb_model[p].cached(ctx, vpn)) begin
+            fail($sformatf("m%0d %s: ctx %04h vpn %09h is not held by the main-TLB model", p, what,
+                           ctx, vpn));
+        end
+        translate(p, ctx, vpn, latency, 400);
+        if (latency != 6) begin
+            fail($sformatf("m%0d %s: ctx %04h vpn %09h answered after %0d cycles, a hit takes 6",
+                           p, what, ctx, vpn, latency));
+        end
+    endtask
+
+    // Runs of 2, 4, 8 and 16 pages, four of each, in 64 KB regions of their
+    // own. One page of the run is walked, and every other page of the run must
+    // then hit, although it was never walked.
+    task automatic run_jump_port(int p, output int worst);
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] walked;
+        logic [35:0] page;
+        int          latency;
+        ctx = 16'h0512 + 16'(p);
+        worst = 0;
+        for (int run = 1; run <= 4; run++) begin
+            for (int trial = 0; trial < 4; trial++) begin
+                first = 36'h0_0051_0000 + (36'(p) << 12) + 36'((run * 4 + trial) * 16);
+                reference.tables.add_region(ctx, first, first + 36'hF, 1'b1, 1'b0, run,
+                                            8'(8'h60 + run));
+                walked = first + 36'((trial * 5 + run) % 16);
+                model_translate(p, ctx, walked, latency);
+                wait_tbu(20);
+                for (int k = 0; k < (1 << run); k++) begin
+                    page = ((walked >> run) << run) + 36'(k);
+                    if (page != walked) begin
+                        expect_cached(p, ctx, page, "page of a cached run", latency);
+                        if (latency > worst) begin
+                            worst = latency;
+                        end
+                        wait_tbu(rng.range(8, 14));
+                    end
+                end
+            end
+        end
+    endtask
+
+    task automatic run_jump_phase();
+        int worst [4];
+        int highest;
+        set_prefetch(1'b0);
+        fork
+            run_jump_port(0, worst[0]);
+            run_jump_port(1, worst[1]);
+            run_jump_port(2, worst[2]);
+            run_jump_port(3, worst[3]);
+        join
+        highest = 0;
+        for (int p = 0; p < 4; p++) begin
+            if (worst[p] > highest) begin
+                highest = worst[p];
+            end
+        end
+        $display("FIGURE run_jump_latency_cycles %0d", highest);
+        set_prefetch(1'b1);
+    endtask
+
+    // A run against a page entry, another run of its region and a page
+    // invalidation, on every port. A page entry and a run that disagree need a
+    // table change without an invalidation, which the TCU model makes here on
+    // purpose and covers with an invalidation afterwards.
+    task automatic run_cases_port(int p);
+        logic [15:0]  ctx;
+        logic [35:0]  region;
+        logic [35:0]  page;
+        logic [63:0]  noise;
+        translation_t kept;
+        int           latency;
+        int           ticket;
+        int           id;
+        ctx = 16'h0580 + 16'(p);
+        region = 36'h0_0058_0000 + (36'(p) << 12);
+        reference.tables.add_region(ctx, region, region + 36'hFFF, 1'b1, 1'b1, 0, 8'h58);
+
+        // Page entry and run over one address: the page entry wins
+        model_translate(p, ctx, region + 36'd3, latency);
+        kept = reference.tables.translation(ctx, region + 36'd3);
+        id = begin_invalidation();
+        noise = rng.next();
+        reference.tables.remap_run(ctx, region, 4, fresh_frames(), noise[7:0], id);
+        model_translate(p, ctx, region + 36'd9, latency);
+        if (!tlb_model[p].page_held(ctx, region + 36'd3) || !tlb_model[p].run_held(ctx, region + 36'd3)) begin
+            fail($sformatf("m%0d: the main-TLB model does not hold page and run of vpn %09h", p,
+                           region + 36'd3));
+        end
+        ticket = request(p, ctx, {region + 36'd3, 12'h0});
+        wait_ticket(p, ticket, 400, latency);
+        if (ticket_response[ticket_key(p, ticket)] != kept || latency != 6) begin
+            fail($sformatf("m%0d page entry under a run: vpn %09h got %s after %0d cycles, its page entry holds %s",
+                           p, region + 36'd3, translation_text(ticket_response[ticket_key(p, ticket)]),
+                           latency, translation_text(kept)));
+        end
+        ticket = request(p, ctx, {region + 36'd12, 12'h0});
+        wait_ticket(p, ticket, 400, latency);
+        expect_current(p, ticket, ctx, region + 36'd12, "page of the run over a page entry");
+        if (latency != 6) begin
+            fail($sformatf("m%0d page of the run over a page entry answered after %0d cycles", p,
+                           latency));
+        end
+        tlb_model[p].demand(ctx, region + 36'd12, reference.tables.descriptor(ctx, region + 36'd12));
+        raise_invalidation(id, INV_PAGE, ctx, region + 36'd3);
+        wait_invalidation(id, 1500);
+        tlb_model[p].invalidate(INV_PAGE, ctx, region + 36'd3);
+        for (int k = 0; k < 16; k++) begin
+            model_translate(p, ctx, region + 36'(k), latency);
+        end
+
+        // Two runs of 4 pages in one region: the later replaces the earlier,
+        // and the walked page of the earlier stays
+        page = region + 36'h20;
+        reference.tables.add_region(ctx, page, page + 36'd3, 1'b1, 1'b0, 2, 8'h59);
+        reference.tables.add_region(ctx, page + 36'd4, page + 36'd7, 1'b1, 1'b0, 2, 8'h5A);
+        model_translate(p, ctx, page + 36'd1, latency);
+        expect_cached(p, ctx, page + 36'd2, "page of the first run", latency);
+        model_translate(p, ctx, page + 36'd6, latency);
+        expect_cached(p, ctx, page + 36'd1, "walked page of a replaced run", latency);
+        for (int k = 4; k < 8; k++) begin
+            if (k != 6) begin
+                expect_cached(p, ctx, page + 36'(k), "page of the second run", latency);
+            end
+        end
+        if (tlb_model[p].cached(ctx, page + 36'd3)) begin
+            fail($sformatf("m%0d: the main-TLB model keeps both runs of one region", p));
+        end
+        translate(p, ctx, page + 36'd3, latency);
+        note($sformatf("m%0d: page of a replaced run answered after %0d cycles", p, latency));
+        tlb_model[p].demand(ctx, page + 36'd3, reference.tables.descriptor(ctx, page + 36'd3));
+
+        // Page invalidation inside a cached 16-page run with new frames, beside
+        // a run of the next region that stays
+        page = region + 36'h40;
+        reference.tables.add_region(ctx, page, page + 36'h1F, 1'b1, 1'b0, 4, 8'h5B);
+        model_translate(p, ctx, page + 36'd2, latency);
+        expect_cached(p, ctx, page + 36'd9, "page of a 16-page run", latency);
+        model_translate(p, ctx, page + 36'h15, latency);
+        expect_cached(p, ctx, page + 36'h1B, "page of the next run", latency);
+        id = begin_invalidation();
+        noise = rng.next();
+        reference.tables.remap_run(ctx, page, 4, fresh_frames(), noise[7:0], id);
+        raise_invalidation(id, INV_PAGE, ctx, page + 36'd13);
+        wait_invalidation(id, 1500);
+        tlb_model[p].invalidate(INV_PAGE, ctx, page + 36'd13);
+        for (int k = 0; k < 16; k++) begin
+            model_translate(p, ctx, page + 36'(k), latency);
+        end
+        expect_cached(p, ctx, page + 36'h15, "walked page of the next run", latency);
+        expect_cached(p, ctx, page + 36'h1E, "page of the next run", latency);
+
+        // Page invalidation inside a run of 4 pages among 4 KB pages: the
+        // pages of the region outside the run stay cached
+        page = region + 36'h60;
+        reference.tables.add_region(ctx, page + 36'd4, page + 36'd7, 1'b1, 1'b0, 2, 8'h5C);
+        model_translate(p, ctx, page + 36'd1, latency);
+        model_translate(p, ctx, page + 36'd9, latency);
+        model_translate(p, ctx, page + 36'd5, latency);
+        expect_cached(p, ctx, page + 36'd6, "page of a run of 4", latency);
+        id = begin_invalidation();
+        noise = rng.next();
+        reference.tables.remap_run(ctx, page + 36'd4, 2, fresh_frames(), noise[7:0], id);
+        raise_invalidation(id, INV_PAGE, ctx, page + 36'd7);
+        wait_invalidation(id, 1500);
+        tlb_model[p].invalidate(INV_PAGE, ctx, page + 36'd7);
+        for (int k = 4; k < 8; k++) begin
+            model_translate(p, ctx, page + 36'(k), latency);
+        end
+        expect_cached(p, ctx, page + 36'd1, "page beside an invalidated run", latency);
+        expect_cached(p, ctx, page + 36'd9, "page beside an invalidated run", latency);
+    endtask
+
+    task automatic run_cases_phase();
+        set_prefetch(1'b0);
+        fork
+            run_cases_port(0);
+            run_cases_port(1);
+            run_cases_port(2);
+            run_cases_port(3);
+        join
+        set_prefetch(1'b1);
+    endtask
+
+    // Prefetch
+
+    // Quiet walk port: no walk of the context outstanding, and none sent for
+    // 40 cycles
+    task automatic settle_walks(logic [15:0] ctx);
+        longint start;
+        bit     busy;
+        start = cycle;
+        forever begin
+            busy = answering && !answer_bogus && answer.ctx == ctx;
+            foreach (walks[i]) begin
+                busy = busy || walks[i].ctx == ctx;
+            end
+            if (!busy && cycle - start > 40
+                && (!ctx_walk_cycle.exists(ctx) || cycle - ctx_walk_cycle[ctx] > 40)) begin
+                break;
+            end
+            if (cycle - start > 1000) begin
+                fail($sformatf("walks of ctx %04h still coming after 1000 cycles", ctx));
+                break;
+            end
+            @(negedge clk_tbu);
+        end
+        wait_tbu(20);
+    endtask
+
+    function automatic void check_walks(int p, logic [15:0] ctx, string what);
+        int        expected [page_key_t];
+        page_key_t key;
+        int        misses;
+        foreach (prefetch_model[p].walks[i]) begin
+            key = prefetch_model[p].walks[i];
+            expected[key] = expected.exists(key) ? expected[key] + 1 : 1;
+        end
+        misses = 0;
+        foreach (walks_seen[k]) begin
+            if (k[51:36] == ctx && (!expected.exists(k) || expected[k] != walks_seen[k])) begin
+                if (misses < 4) begin
+                    fail($sformatf("m%0d %s: vpn %09h walked %0d times, the prefetch model expects %0d",
+                                   p, what, k[35:0], walks_seen[k],
+                                   expected.exists(k) ? expected[k] : 0));
+                end
+                misses++;
+            end
+        end
+        foreach (expected[k]) begin
+            if (!walks_seen.exists(k)) begin
+                if (misses < 4) begin
+                    fail($sformatf("m%0d %s: vpn %09h not walked, the prefetch model expects %0d",
+                                   p, what, k[35:0], expected[k]));
+                end
+                misses++;
+            end
+        end
+    endfunction
+
+    // One demand of a stream, then the walk port against the prefetch model.
+    // Every stream runs in a context of its own port, which nothing else walks.
+    task automatic stream_step(int p, logic [15:0] ctx, logic [35:0] vpn, string what);
+        int latency;
+        bit held;
+        held = prefetch_model[p].held.exists(page_key(ctx, vpn));
+        translate(p, ctx, vpn, latency);
+        if (held && latency != 6) begin
+            fail($sformatf("m%0d %s: vpn %09h, which the slice holds, answered after %0d cycles", p,
+                           what, vpn, latency));
+        end
+        prefetch_model[p].demand(ctx, vpn);
+        settle_walks(ctx);
+        check_walks(p, ctx, $sformatf("%s, after vpn %09h", what, vpn));
+    endtask
+
+    // Six streams of two pages on a fresh slice, of which the last two replace
+    // the first two, and then one more page of each
+    task automatic tracker_turns_port(int p, logic [15:0] ctx, logic [35:0] first);
+        int order [6];
+        for (int s = 0; s < 6; s++) begin
+            stream_step(p, ctx, first + 36'(16 * s + 4), "tracker turns");
+            stream_step(p, ctx, first + 36'(16 * s + 5), "tracker turns");
+        end
+        order = '{4, 5, 2, 3, 0, 1};
+        foreach (order[i]) begin
+            stream_step(p, ctx, first + 36'(16 * order[i] + 6), "tracker turns");
+        end
+    endtask
+
+    // Lookahead growth up and down, and a stream that turns
+    task automatic lookahead_port(int p, logic [15:0] ctx, logic [35:0] first);
+        for (int k = 0; k < 10; k++) begin
+            stream_step(p, ctx, first + 36'(2 + k), "stream up");
+        end
+        for (int k = 0; k < 8; k++) begin
+            stream_step(p, ctx, first + 36'(60 - k), "stream down");
+        end
+        for (int k = 0; k < 4; k++) begin
+            stream_step(p, ctx, first + 36'(90 + k), "stream that turns");
+        end
+        for (int k = 0; k < 6; k++) begin
+            stream_step(p, ctx, first + 36'(92 - k), "stream that turns");
+        end
+
+        // A second stream over the same pages, in a context that shares the
+        // prefetch tracker's entries, takes the records of the first, whose
+        // lookahead falls to one page
+        for (int k = 0; k < 6; k++) begin
+            stream_step(p, ctx, first + 36'(272 + k), "stream losing its records");
+        end
+        for (int k = 4; k < 9; k++) begin
+            stream_step(p, ctx ^ 16'h0080, first + 36'(272 + k), "stream taking records");
+        end
+        for (int k = 6; k < 12; k++) begin
+            stream_step(p, ctx, first + 36'(272 + k), "stream losing its records");
+        end
+    endtask
+
+    // A stream through a run of 8 pages that its tracker has learned gets its
+    // pages written from the run. A demand to the next run of the region then
+    // takes the run slot, so the later pages of the first run hit only
+    // through the entries that the prefetches wrote.
+    task automatic prefetch_from_run_port(int p);
+        logic [15:0] ctx;
+        logic [35:0] first;
+        int          latency;
+        ctx = 16'h0E10 + 16'(p);
+        first = 36'h0_0022_0000 + (36'(p) << 12);
+        reference.tables.add_region(ctx, first, first + 36'hFF, 1'b1, 1'b0, 3, 8'hE2);
+        for (int trial = 0; trial < 4; trial++) begin
+            translate(p, ctx, first, latency);
+            translate(p, ctx, first + 36'd1, latency);
+            settle_walks(ctx);
+            translate(p, ctx, first + 36'd12, latency);
+            settle_walks(ctx);
+            for (int k = 2; k < 8; k++) begin
+                translate(p, ctx, first + 36'(k), latency);
+                if (latency != 6) begin
+                    fail($sformatf("m%0d: vpn %09h, prefetched from its run, answered after %0d cycles",
+                                   p, first + 36'(k), latency));
+                end
+                settle_walks(ctx);
+            end
+            first = first + 36'h40;
+        end
+    endtask
+
+    task automatic prefetch_phase();
+        logic [15:0] ctx [4];
+        logic [35:0] first [4];
+        logic [31:0] value;
+        int          id;
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int p = 0; p < 4; p++) begin
+            ctx[p] = 16'h0E00 + 16'(p);
+            first[p] = 36'h0_0020_0000 + (36'(p) << 12);
+            reference.tables.add_region(ctx[p], first[p], first[p] + 36'hFFF, 1'b1, 1'b1, 0, 8'hE0);
+            reference.tables.add_region(ctx[p] ^ 16'h0080, first[p], first[p] + 36'hFFF, 1'b1, 1'b1, 0,
+                                        8'hE1);
+            prefetch_model[p].reset();
+        end
+        fork
+            tracker_turns_port(0, ctx[0], first[0]);
+            tracker_turns_port(1, ctx[1], first[1]);
+            tracker_turns_port(2, ctx[2], first[2]);
+            tracker_turns_port(3, ctx[3], first[3]);
+        join
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        for (int p = 0; p < 4; p++) begin
+            prefetch_model[p].invalidate_all();
+        end
+        fork
+            lookahead_port(0, ctx[0], first[0] + 36'h80);
+            lookahead_port(1, ctx[1], first[1] + 36'h80);
+            lookahead_port(2, ctx[2], first[2] + 36'h80);
+            lookahead_port(3, ctx[3], first[3] + 36'h80);
+        join
+        for (int p = 0; p < 4; p++) begin
+            ahb_read(slice_register(p, OFFSET_CPFI), value);
+            if (value != 32'(prefetch_model[p].lookups)) begin
+                fail($sformatf("CPFI of slice %0d reads %0d, the prefetch model counts %0d lookups", p,
+                               value, prefetch_model[p].lookups));
+            end
+            ahb_read(slice_register(p, OFFSET_CPFU), value);
+            if (value != 32'(prefetch_model[p].used)) begin
+                fail($sformatf("CPFU of slice %0d reads %0d, the prefetch model counts %0d used", p,
+                               value, prefetch_model[p].used));
+            end
+        end
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        fork
+            prefetch_from_run_port(0);
+            prefetch_from_run_port(1);
+            prefetch_from_run_port(2);
+            prefetch_from_run_port(3);
+        join
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+    endtask
+
+    // Prefetch, runs, shared misses, faults, odd descriptors and unknown IDs
     task automatic test_cases();
         logic [15:0] ctx;
         logic [35:0] page;
@@ -2406,12 +2985,11 @@ module tbu_tb;
         page_key_t   key;
         watchdog_limit = 60000.0 * tbu_period;
 
-        // A run filled by a demand for 0x100, then a jump to 0x107
-        ctx = 16'h0510;
-        translate(0, ctx, 36'h100, latency);
-        wait_tbu(30);
-        translate(0, ctx, 36'h107, latency, 3000, 1'b0);
-        $display("FIGURE run_jump_latency_cycles %0d", latency);
+        // Prefetch of a fresh slice first, while the trackers still take their
+        // turns from the reset
+        prefetch_phase();
+        run_jump_phase();
+        run_cases_phase();
 
         // Four slices miss on one page in the same cycle
         reference.tables.add_region(16'h0521, 36'h0, DEFAULT_LAST, 1'b1, 1'b1, 0, 8'h52);
@@ -2537,6 +3115,28 @@ module tbu_tb;
                 for (int s = 0; s < 4; s++) begin
                     ahb_write(entry_register(s, e, OFFSET_RCTRL), 32'h0);
                     ahb_write(entry_register(s, e, OFFSET_RCTRL), 32'h1);
+                end
+            end
+            for (int p = 0; p < 4; p++) begin
+                stream_on[p] = 1'b0;
+            end
+        end
+        quiesce();
+
+        // Each entry rewritten field by field with the values it holds, while
+        // its port hits it in every cycle, so every response must carry the
+        // entry's own translation
+        for (int e = 0; e < 8; e++) begin
+            for (int p = 0; p < 4; p++) begin
+                streams[p].clear();
+                streams[p].add_scatter(range_sweep_ctx[p][e], range_sweep_base(p, e, 1), 32);
+                stream_on[p] = 1'b1;
+            end
+            wait_tbu(20);
+            for (int s = 0; s < 4; s++) begin
+                for (int offset = 0; offset <= OFFSET_RCTRL; offset += 4) begin
+                    ahb_write(entry_register(s, e, offset),
+                              reference.registers.current[s].read(e * ENTRY_STRIDE + offset));
                 end
             end
             for (int p = 0; p < 4; p++) begin
@@ -3261,7 +3861,10 @@ module tbu_tb;
             rsp_waiting[p] = 1'b0;
             rsp_waiting_fields[p] = '0;
             bubble_before[p] = 1'b0;
+            bubbles[p] = 0;
             occupancy_before[p] = 0;
+            tlb_model[p] = new();
+            prefetch_model[p] = new();
             m_req_valid[p] = 1'b0;
             m_req_va[p] = '0;
             m_req_ctx[p] = '0;
