@@ -7,3 +7,4 @@ r04,tbu_slice,GDS and whole sign-off run,+33 (sign-off),0,+6 (sign-off),0,0,4154
 r05,colfax_tbu,GDS and whole sign-off run,+63 (sign-off),0,+2.5 (sign-off),2 (cleared),0,15456,125983,r05_top_to_gds.rst
 r06,both,whole slice run and fixes by --only runs,+44.7 (slice),0,+10.7 (slice),n/a,0,n/a,n/a,r06_signoff_fixes.rst
 r07,both,whole sign-off runs: SIGNOFF PASS at both levels,+44.7 slice / +49.4 top,0,+10.7 slice / +10.2 top,4 and 44 (cleared),0,42922 / 16004,23393 / 127203,r07_final_signoff.rst
+r08,both,GDS and whole sign-off runs: slice FAIL on mutants only; top FAIL on levels only,+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,9 and 43 (cleared),0,43170 / 15339,23393 / 127203,r08_run_slot.rst
