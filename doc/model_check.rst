@@ -13,7 +13,9 @@ models at the smallest size at which requests collide:
   the walk cache, the fill queues, the response buffer and the TCU. A message
   that arrives in a state that does not expect it is an error.
 * ``formal/bank_pipeline.m`` is one slice's bank pipeline, E0 to E5, cycle by
-  cycle, with its tables.
+  cycle, with its tables and the run slot. It is checked in two parts, the
+  pipeline with its tables (``PART = 1``) and the bank arbiter with its ages
+  (``PART = 2``).
 
 The rules checked are those of *Colfax-TBU interface*, section Invalidation,
 and the slice contract of *Colfax-TBU plan*, section Slice boundary.
@@ -24,24 +26,33 @@ Running the models
 ``make model`` installs the ``rumur`` package if it is missing, translates
 each model to C, compiles it with ``-O2 -mcx16`` and runs it on four threads
 under a five-minute limit. Results land in ``build/model``. The target fails
-if either model finds an error, runs past the limit, or does not build.
+if a model finds an error, runs past the limit, or does not build. The bank
+pipeline model is run once for each part, and ``check_model.sh`` sets the
+``PART`` constant in its copy of the model.
 
-Each model also has five variants, selected by its ``VARIANT`` constant, and
-each variant breaks exactly one of the rules below. The target runs every
-variant and passes only if each one fails with the error that its rule
-prevents, so every check is seen to fail at least once. The target runs
-outside CI and takes about seven minutes.
+The message model has five variants and the bank pipeline model ten,
+selected by the ``VARIANT`` constant. Each variant breaks exactly one of the
+rules below. The target runs every variant and passes only if each one fails
+with the error that its rule prevents, so every check is seen to fail at
+least once. The target runs outside CI.
 
-=========================  =============  ======  =====================================
-Run                        States         Time    Result
-=========================  =============  ======  =====================================
-Message model              6,460,779      166 s   no error, drained state always reachable
-Bank pipeline model        15,993,701     163 s   no error
-Ten broken variants        (stop early)   0-12 s  each fails with its expected error
-=========================  =============  ======  =====================================
+================================  ==========  ========  =====================================
+Run                               States      Time      Result
+================================  ==========  ========  =====================================
+Message model                     6,460,779   201 s     no error, drained state always reachable
+Bank pipeline, part 1 (tables)    2,682,647   66 s      no error
+Bank pipeline, part 2 (arbiter)   9,779,064   96 s      no error
+Message variants 1 to 5           (stop)      0-8 s     each fails with its expected error
+Pipeline variants 1 to 3, 6 to 9  (stop)      0-9 s     each fails with its expected error
+Pipeline variants 4, 5 and 10     (stop)      27-140 s  each fails with its expected error
+================================  ==========  ========  =====================================
 
-The times are for four threads on the development machine and vary by
-about 10% between runs, well inside the five-minute limit.
+The figures are from one ``make model`` run on four threads of the
+development machine, with the run-slot version of the bank pipeline model,
+while other jobs shared the machine. The whole target took 13 minutes. Times
+vary with the load, and the message model is the closest to the limit.
+Variant 4 fails only after its scan read has been refused 23 times, deep in
+the search, and takes longest of the variants.
 
 Message model
 -------------
@@ -123,6 +134,15 @@ the run passed 25 million states in five minutes without finishing.
 * ``clk_tbu`` reset, walk responses with an ID that is not outstanding, the
   range table and the register port.
 
+The message model was not brought up to the run slot, and it differs from the
+RTL in three ways that are listed here as open. A demand to the other page of
+the cached run reads only its own page slot and walks, where the RTL hits the
+run slot. Only responses that are already done count as owed to an
+invalidation, where the RTL waits for every response in the buffer, waiting
+misses included. A response completes at the bank write, where the RTL
+completes it when the fill arrives. The bank pipeline model has the RTL's
+behaviour in all three.
+
 Bank pipeline model
 -------------------
 
@@ -130,21 +150,50 @@ Contents
 ~~~~~~~~
 
 One rule firing is one ``clk_tbu`` edge, with the inputs of that edge chosen
-freely: a request for one of two pages, the master's ``rsp_ready``, a walk
-result, and an invalidation ("all" or page 0). The model has the E0 to E4
-registers, the response buffer (6 slots, reserved at acceptance, ``ready``
-registered from the next count), one bank of 2 sets with its valid flops and
-both macro halves, a 1-entry micro-TLB, one outstanding-walk slot, and the
-arbiter. Page ``p`` maps to set ``p``.
+freely. Part 1 has the pipeline and its tables, and part 2 the arbiter alone.
 
-The arbiter gives the bank at E2 to the demand in E1 if it needs the bank,
-and otherwise, in this order, to an aged access, to a fill, and to the
-invalidation access. An access that has waited ``AGE_LIMIT`` = 2 cycles
-drops ``ready`` for one cycle and takes the bank when that bubble reaches E2.
-A fill writes both halves and sets the valid flop at its E3 edge. An
-invalidation access reads the set at E3 and clears the valid flop at E4.
-"Invalidate all" clears the valid flops at the clear edge. There are no
-other stalls or bypasses.
+Part 1 has the E0 to E4 registers, the response buffer (5 slots, reserved at
+acceptance, ``ready`` registered from the next count), a 1-entry micro-TLB,
+one miss slot and two banks. Each bank has both macro halves and the valid
+flops of two sets, a page slot and the run slot. Pages 0 and 1 form an
+aligned run of 2 whose pair is 0, so page ``p`` has its page slot in bank
+``p`` and reads the copy of the run in bank ``1 - p``, as the plan's
+``{pair, b[0] ^ (b[1] == pair)}`` gives. The inputs of an edge are a request
+for either page, the master's ``rsp_ready``, a walk result, an invalidation
+start ("all", page 1, or a page of a context that the model never caches),
+and, when a fill and a scan read want the same free bank, which of them goes
+first.
+
+A request is compared with the micro-TLB while it is in E1. If that misses,
+it takes both banks at E2 and reads its page slot and the run slot at E3. At
+E4 a hit in the page slot wins over a hit in the run slot. Every walk returns
+the run. Its fill completes the responses that wait for it when it arrives,
+and a miss on the page of a fill that is still held completes from the miss
+slot. The fill then makes three writes through the shared write register:
+its page slot, the run slot in bank 0, and the run slot in bank 1. Each write
+is granted in a cycle that demand leaves free and lands at E3, where it sets
+the valid flop. The miss slot is held until the last write is granted. A bank
+hit refills the micro-TLB only while no invalidation is open.
+
+The start of a covering invalidation clears the micro-TLB, and "all" also
+clears the valid flops at that edge. The start grants no write. A held fill that it
+covers is dropped, and any other starts again from its page slot. A page
+invalidation reads the page slot and then the run slot in each bank, at E3,
+and clears a covered entry at E4. In the RTL the run slot is the fifth read
+in each bank of the pair. A lookup that enters E1 while a covering invalidation is open reads no bank
+and misses (*Colfax-TBU design review*, row 34). Every response owed at the
+start, E1 to E4 and the whole response buffer, is waited for before the
+slice is done.
+
+Part 1 counts no ages. A bank that demand leaves free goes to the fill or to
+the scan read in either order, which covers every state of the ages. Part 2
+keeps the ages and drops the data. It has two banks, the banks that each
+accepted request will take (none, either or both), one fill register with a
+run of three writes or a single page, and a scan of 5 reads in each bank. An
+access that has been refused 16 times is aged. It ranks above every access
+that has not aged, a fill before a scan read, and asks for a bubble, at most
+once every 5 cycles. A new fill arrives only when the register is empty and
+an invalidation starts only when the last scan is done.
 
 Checks
 ~~~~~~
@@ -152,33 +201,54 @@ Checks
 =======================  ==========================================================
 Check                    Form in the model
 =======================  ==========================================================
-Hit latency              A demand that needs the bank at E2 always gets it. The
-                         pipeline has no stall, so a hit reaches the buffer at E5
-                         and is sampled at E6 when nothing waits ahead of it.
+Hit latency              A demand that needs a bank at E2 always gets it (part 2).
+                         The pipeline has no stall, so a hit reaches the buffer at
+                         E5 and is sampled at E6 when nothing waits ahead of it.
 Fill and lookup, same    Both halves agree on every read. A valid flop is never
 cycle, same slot         set over contents that were not written, so a lookup
                          sees the slot as before the fill.
 No stale translation     No old or unwritten translation reaches E5 as a hit
 after completion         after completion, and a lookup after the clear that is
-                         not in flight returns no old translation.
+                         not owed returns no old translation.
 Micro-TLB refill         The micro-TLB never holds a translation that an
                          invalidation which has completed covered.
-Access wait              A fill or invalidation access waits at most
-                         ``AGE_LIMIT`` + ``DEPTH`` = 7 cycles.
-No loss or duplicate     Every waiting response has a walk or a fill on its way,
-                         and a fill completes only responses that are waiting.
+Lookup of a held page    A lookup that is not blocked hits at E4 if, at its E3
+                         read, its page slot or the last run-slot write of a fill
+                         had landed from a result that came with no covering
+                         invalidation open, and none has started since.
+Access wait              A fill write or scan read is refused at most 23 cycles,
+                         which is the plan's bound of 24 cycles counted from the
+                         first refusal (part 2).
+No loss                  Every waiting response has a walk or a held fill. A
+                         miss that completes from a held fill gets a translation
+                         that no invalidation has covered.
 =======================  ==========================================================
 
 Left out
 ~~~~~~~~
 
-* Prefetch lookups. They rank last and never age, so they can't delay the
-  other three classes.
-* Runs, the range table, stride trackers and the second context. The page
-  invalidation needs one access because each page has its own set.
-* Liveness. The liveness pass did not finish in five minutes. Loss is covered
-  by the walk invariant and the access-wait bound.
-* The top's one-cycle delay between the slice's ``inv_done`` and the fall of
+These cuts keep each part under five minutes.
+
+* Prefetch lookups and the trackers' run fills. They rank last, and their
+  ages, which also ask for bubbles in the RTL, are not in part 2.
+* A second run in the region, single pages in part 1, set conflicts and
+  evictions. The four page sets that a page invalidation reads in each bank
+  are one slot here, and banks 2 and 3, which hold none of the run, are not
+  modelled.
+* The scan of an invalidation that covers nothing in the model. It reads
+  sets that hold none of the model's entries.
+* The page's own frame formed from the run at E5. The page entry and the run
+  always carry the same translation unless the tables change without an
+  invalidation, so the precedence of the page slot is modelled but no check
+  can see it.
+* A written miss slot. The RTL keeps the translation of a written slot for
+  later misses on its page until the slot is reused, and frees it at a
+  covering start. The model frees the slot at its last write.
+* The cycle that the RTL takes to load the write register after a fill. The
+  model asks for the bank in the next cycle.
+* Liveness. Loss is covered by the walk invariant and the access-wait bound.
+* The range table, stride trackers, the second context, and the top's
+  one-cycle delay between the slice's ``inv_done`` and the fall of
   ``inv_valid``.
 
 Counterexamples and tests
@@ -191,8 +261,8 @@ the directed test in the last column.
 Aged invalidation access starved by fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first run of the bank pipeline model, with the priority demand, fill,
-invalidation access, failed the access-wait bound. A page invalidation was
+The first run of the bank pipeline model, one bank with ages of 2 cycles and
+the priority demand, fill, invalidation access, failed the access-wait bound. A page invalidation was
 raised with its scan access pending. The master kept requesting page 0,
 which missed, and each walk came back within a few cycles. The scan access
 aged and dropped ``ready``, but when the bubble reached E2 a fill that had not
@@ -203,11 +273,12 @@ We decided that an aged access ranks above every access that has not aged,
 so the bubble it asked for is its own, and that ``ready`` drops again while
 aged accesses outnumber the free bank cycles already in E0 and E1. The
 arbiter order is therefore demand, aged access (fill first), fill,
-invalidation access, prefetch. With this order the model passes. The RTL
-takes the order but not the second rule: it asks for one bubble at a time,
+invalidation access, prefetch. With this order the model passed. The RTL
+takes the order but not the second rule. It asks for one bubble at a time,
 and the next no earlier than five cycles after the last, so ``ready`` never
 drops in two cycles in a row and a second aged access on the same bank waits
-about five cycles more than the model's.
+about five cycles more. Part 2 of the present model has the RTL's rule and
+its ages of 16 cycles, and passes with the plan's bound of 24 cycles.
 
 The directed test hammers one bank with misses whose walks return quickly
 while a page invalidation of that bank is open, and checks that
@@ -304,33 +375,85 @@ Counterexamples of the broken rules
      - Requests in each of E1 to E4 at the clear, with ``rsp_ready`` held low
        for a few cycles. No hit after ``inv_req_ready`` may carry the old
        frame. Run ``invalidate``.
-   * - Pipeline 3, micro-TLB refilled from a pre-clear read
-     - As in variant 2, a bank hit is in E4 at the clear of "all". At E5 it
-       refills the micro-TLB, which had just been cleared, and the old entry
+   * - Pipeline 3, micro-TLB refilled while open
+     - Page 0 is valid and a lookup of it is in E3 when "all" starts. Its
+       hit, read before the clear, reaches E5 while the invalidation is open
+       and refills the micro-TLB, which had just been cleared. The old entry
        is still there after completion.
-     - A bank result read before the clear never refills the micro-TLB.
+     - A bank hit refills the micro-TLB only while no invalidation is open,
+       so a result read before the clear never refills it.
      - The stimulus of variant 2, then a request to the same page after
        completion. It must walk (``CWALK`` counts it). Run ``invalidate``,
        which checks the frame instead.
-   * - Pipeline 4, no bubble
-     - A page invalidation's scan access waits while the master requests
-       page 0 whenever ``ready`` is high and its misses keep fills coming.
-       Demands and fills take every bank cycle, and the scan access passes
-       the bound.
+   * - Pipeline 4, no bubble (part 2)
+     - A page invalidation starts, and the request of every cycle takes
+       bank 0. The scan read of bank 0 ages, but no bubble is asked for, so
+       demand takes the bank in every cycle and the read passes the bound.
      - An aged access drops ``ready`` for one cycle and takes the bank when
        the bubble reaches E2.
      - One bank hammered by hits with a pending fill and a page invalidation,
        each completing within the aging limit plus the pipeline depth.
        Run ``bank``.
-   * - Pipeline 5, aged access takes the bank at once
-     - A page invalidation's scan access ages while demands for the bank stand
-       in E1. Taking the bank at once would drop the demand at E2, and the
-       pipeline has no stall.
+   * - Pipeline 5, aged access takes the bank at once (part 2)
+     - An access ages while a demand that takes its bank stands in E1. Taking
+       the bank at once would drop the demand at E2, and the pipeline has no
+       stall.
      - Demand is never displaced, so the hit latency stays 6. The aged access
        waits for its bubble.
      - Hit latency measured during the test of variant 4. Every hit that
        finds the buffer empty and ``rsp_ready`` high must return in exactly
        6 cycles. Run ``bank``.
+   * - Pipeline 6, run copied into one bank
+     - Page 1 misses and its walk returns the run. The fill writes page 1's
+       page slot and the run slot in bank 0, and stops. A demand to page 0
+       reads its empty page slot and the run slot in bank 1, which was never
+       written, and misses.
+     - A run is written into both banks of its pair, because the two pages
+       of a pair of banks read different copies.
+     - A run walked by one page and every other page of it requested once,
+       in both banks of the pair. Each must hit in exactly 6 cycles. Run
+       ``cases`` has this stimulus.
+   * - Pipeline 7, run slot not scanned
+     - Page 0's run is written into both banks. A page invalidation of page 1
+       reads the page slots only. The copies in the run slot stay valid, and
+       after completion they hold the old run.
+     - A page invalidation reads the run slot of its region in both banks of
+       the pair, so these banks take 5 reads.
+     - A run given new frames under a page invalidation of one of its pages,
+       then every page of the run translated again. Run ``invalidate``.
+   * - Pipeline 8, dropped write skipped
+     - Page 0's walk returns the run and the page slot is written. An
+       invalidation of another context starts in the cycle where the run slot
+       write into bank 0 is granted, so that write is dropped. The fill goes
+       on with bank 1. Page 1 then reads its empty page slot and the empty run
+       slot in bank 0, and misses.
+     - The start drops the write in progress, and a fill that it does not
+       cover starts its writes again from the page slot.
+     - A run fill whose run-slot writes meet the start of an invalidation of
+       another region, 0 to 3 cycles after the fill arrives, then every page
+       of the run requested. Each must hit in exactly 6 cycles. No run has
+       this stimulus yet.
+   * - Pipeline 9, blocked lookup reads the run slot
+     - Page 0's run is written into both banks. A page invalidation starts,
+       and a request for page 1 enters E1 while it is open. Blocked at the
+       page slot only, the lookup still reads the run slot in bank 0 before
+       the scan has cleared it, and returns the old run although it is not
+       owed.
+     - A lookup that the open invalidation could cover reads no bank at all
+       and misses, at the page slot and at the run slot.
+     - A port reading pages of a run in every cycle while the run is
+       remapped under a page invalidation. No response after the start that
+       is not owed may carry the old frame. Run ``invalidate``.
+   * - Pipeline 10, fill age kept across writes (part 2)
+     - A run fill's page slot and its first run slot write are both in
+       bank 0, which demand takes in every cycle. The page slot write ages
+       and takes a bubble. The run slot write keeps that age, is aged at
+       once, and must wait for the next bubble 5 cycles later, which passes
+       the bound.
+     - Each write of a fill counts its own age from its first refusal.
+     - A run fill with its page slot and a run slot in one hammered bank.
+       Each write must be granted within 24 cycles of its first refusal. No
+       run has this stimulus yet.
 
 Decisions
 ---------
@@ -339,17 +462,23 @@ Writing the models forced these decisions. They belong in the plan and the
 interface.
 
 #. Arbiter order is demand, aged access, fill, invalidation access, prefetch.
-   The bubble an aged access asked for is its own. The model also drops
-   ``ready`` again while aged accesses outnumber the free bank cycles already
-   in E0 and E1; the RTL instead spaces its bubbles five cycles apart.
+   The bubble an aged access asked for is its own. Bubbles are spaced five
+   cycles apart, as in the RTL, which part 2 of the bank pipeline model
+   checks against the bound of 24 cycles.
 #. The valid flop is set at the edge of the macro write and is compared with
    the data read at E3. A lookup that misses on a slot being filled waits for
    a new walk, which costs a walk but returns the right translation.
 #. Requests in E1 to E4 at the clear edge, and every response already in the
-   buffer, are waited for before ``inv_done``. A request in E0 at the clear
-   does its compares afterwards and is forced to miss if it could be covered.
+   buffer, waiting misses included, are waited for before ``inv_done``. A
+   request in E0 at the clear does its compares afterwards and is forced to
+   miss if it could be covered.
 #. While an invalidation is open in a slice, a covered lookup misses at E1
-   and at E4 even if the scan has not reached its set yet.
+   and at E4 even if the scan has not reached its set yet. It reads no bank,
+   neither its page slot nor the run slot, so the scan takes those cycles.
+#. A run is written into both banks of its pair, one write at a time through
+   the write register. An invalidation start drops the write in progress,
+   and a fill that it does not cover starts again from its page slot. Each
+   write counts its own age.
 #. A page invalidation matches walks and lookups by context and 64 KB region,
    because their run is not known yet, and matches cached entries by page or
    run. Walks to other regions or contexts are not marked.

@@ -1,15 +1,21 @@
 #!/usr/bin/env bash
-# Build and run one Murphi model. Usage: check_model.sh MODEL VARIANT EXPECT OUTDIR
+# Build and run one Murphi model. Usage: check_model.sh MODEL VARIANT EXPECT OUTDIR [NAME=VALUE...]
 # EXPECT is "pass", or a pattern that the report of the expected error must match.
+# Each NAME=VALUE sets one more constant of the model, such as PART=2.
 set -u
 
 model=$1
 variant=$2
 expect=$3
 out=$4
+shift 4
 limit=300
 
-name=$(basename "$model" .m)-v$variant
+name=$(basename "$model" .m)
+for setting in "$@"; do
+    name=$name-$(echo "${setting%%=*}${setting#*=}" | tr 'A-Z' 'a-z')
+done
+name=$name-v$variant
 mkdir -p "$out"
 
 sed "s/^  VARIANT: 0;/  VARIANT: $variant;/" "$model" > "$out/$name.m"
@@ -17,6 +23,17 @@ if ! grep -q "^  VARIANT: $variant;" "$out/$name.m"; then
     echo "FAIL $name: no VARIANT constant in $model"
     exit 1
 fi
+
+# constants
+for setting in "$@"; do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" "$out/$name.m"
+    if ! grep -q "^  $constant: $value;" "$out/$name.m"; then
+        echo "FAIL $name: no $constant constant in $model"
+        exit 1
+    fi
+done
 
 if ! rumur --threads 4 --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1; then
     echo "FAIL $name: translation failed, see $out/$name.rumur.log"

@@ -10,12 +10,18 @@ MESSAGES_VARIANTS := \
 	'4:invalidated translation' \
 	'5:walk starved in the walk queue'
 
+# part:variant:pattern for the bank pipeline, whose part 2 is the arbiter
 PIPELINE_VARIANTS := \
-	'1:valid entries hold no stale translation|stale or garbage translation reaches the port' \
-	'2:lookup after the clear returns the old translation|stale or garbage translation reaches the port' \
-	'3:valid entries hold no stale translation' \
-	'4:bank access waited too long' \
-	'5:demand lost its bank slot'
+	'1:1:valid entries hold no stale translation|stale or garbage translation reaches the port' \
+	'1:2:lookup after the clear returns the old translation|stale or garbage translation reaches the port' \
+	'1:3:valid entries hold no stale translation' \
+	'2:4:bank access waited too long' \
+	'2:5:demand lost its bank slot' \
+	'1:6:lookup misses a page that the main TLB holds' \
+	'1:7:valid entries hold no stale translation' \
+	'1:8:lookup misses a page that the main TLB holds' \
+	'1:9:lookup after the clear returns the old translation' \
+	'2:10:bank access waited too long'
 
 .PHONY: model model-tool
 
@@ -26,11 +32,13 @@ model-tool:
 model: model-tool
 	@failed=0; \
 	formal/check_model.sh formal/messages.m 0 pass $(MODEL_DIR) || failed=1; \
-	formal/check_model.sh formal/bank_pipeline.m 0 pass $(MODEL_DIR) || failed=1; \
+	formal/check_model.sh formal/bank_pipeline.m 0 pass $(MODEL_DIR) PART=1 || failed=1; \
+	formal/check_model.sh formal/bank_pipeline.m 0 pass $(MODEL_DIR) PART=2 || failed=1; \
 	for item in $(MESSAGES_VARIANTS); do \
 		formal/check_model.sh formal/messages.m "$${item%%:*}" "$${item#*:}" $(MODEL_DIR) || failed=1; \
 	done; \
 	for item in $(PIPELINE_VARIANTS); do \
-		formal/check_model.sh formal/bank_pipeline.m "$${item%%:*}" "$${item#*:}" $(MODEL_DIR) || failed=1; \
+		part=$${item%%:*}; rest=$${item#*:}; \
+		formal/check_model.sh formal/bank_pipeline.m "$${rest%%:*}" "$${rest#*:}" $(MODEL_DIR) PART=$$part || failed=1; \
 	done; \
 	exit $$failed
