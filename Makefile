@@ -205,14 +205,32 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	$(eval $(call handoff_readback,$(level),$(corner),$(mode))))))
 
+# Crossings of the top as the sign-off command's crossing check finds them on
+# this layout, each with its row of the inventory
+HANDOFF_CROSSINGS_RUN := $(HANDOFF_LOGS)/crossings_run
+
+$(HANDOFF_LOGS)/crossings.sha256: $(HANDOFF_LOGS)/colfax_tbu/collect.sha256 $(HANDOFF_LOGS)/tbu_slice/collect.sha256 FORCE
+	$(call content_stamp,$(filter %.sha256,$^) doc/crossings.rst scripts/signoff/crossing_inventory.py \
+	  signoff/colfax_tbu.toml signoff/colfax_tbu.limits.toml)
+
+$(HANDOFF_LOGS)/crossings.done: $(HANDOFF_LOGS)/crossings.sha256 $(HANDOFF_LOGS)/colfax_tbu/collect.done
+	rm -f $(HANDOFF)/crossings_found.tsv
+	signoff run signoff/colfax_tbu.toml --only crossings --out $(HANDOFF_CROSSINGS_RUN) > $(HANDOFF_LOGS)/crossings_run.log 2>&1; \
+	grep -q '^PASS  crossings' $(HANDOFF_LOGS)/crossings_run.log \
+	  || { tail -20 $(HANDOFF_LOGS)/crossings_run.log; echo "handoff: the crossing check of colfax_tbu did not pass"; exit 1; }
+	python3 scripts/signoff/crossing_inventory.py --inventory doc/crossings.rst \
+	  --found $(HANDOFF_CROSSINGS_RUN)/crossings/crossings.tsv --table $(HANDOFF)/crossings_found.tsv \
+	  > $(HANDOFF_LOGS)/crossings.txt || { cat $(HANDOFF_LOGS)/crossings.txt; exit 1; }
+	touch $@
+
 .PRECIOUS: $(HANDOFF_LOGS)/%.sha256
 
-HANDOFF_DONE := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/$(level)/collect.done $(HANDOFF_LOGS)/$(level)/lef.done \
+HANDOFF_DONE := $(HANDOFF_LOGS)/crossings.done $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/$(level)/collect.done $(HANDOFF_LOGS)/$(level)/lef.done \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/$(level)/sdc_$(mode)_$(corner).done \
 	  $(HANDOFF_LOGS)/$(level)/readback_$(corner)_$(mode).done)))
 
 # Files of an earlier layout of the folder are removed.
-HANDOFF_FILES := crossings.rst $(foreach level,$(HANDOFF_LEVELS),gds/$(level).gds lef/$(level).lef netlist/$(level).v \
+HANDOFF_FILES := crossings.rst crossings_found.tsv $(foreach level,$(HANDOFF_LEVELS),gds/$(level).gds lef/$(level).lef netlist/$(level).v \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef \
 	  $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode)_$(corner).sdc)))
 

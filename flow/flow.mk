@@ -330,7 +330,11 @@ TOP_VIEWS := $(WORK_colfax_tbu)/views
 
 top-views: $(TOP_VIEWS)/views.done
 
-$(TOP_VIEWS)/views.done: $(WORK_colfax_tbu)/stamps/final.done flow/scripts/top_views.tcl flow/scripts/corner_libs.tcl
+$(WORK_colfax_tbu)/stamps/views.sha256: $(WORK_colfax_tbu)/stamps/final.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/top_views.tcl flow/scripts/corner_libs.tcl flow/scripts/parasitics.tcl \
+	  flow/clip_lef_obs.py)
+
+$(TOP_VIEWS)/views.done: $(WORK_colfax_tbu)/stamps/final.done $(WORK_colfax_tbu)/stamps/views.sha256
 	mkdir -p $(TOP_VIEWS)
 	grep -v '^set_driving_cell' $(RESULTS_colfax_tbu)/6_final.sdc > $(TOP_VIEWS)/colfax_tbu_views.sdc
 	for corner in slow typical fast; do \

@@ -57,6 +57,7 @@ def main():
             for corner in args.corners:
                 rows.append(["SDC", f"sdc/{level}_{mode}_{corner}.sdc", f"{mode}, {corner}", "yes"])
     rows.append(["Crossings", "crossings.rst", "", "no"])
+    rows.append(["Crossings found", "crossings_found.tsv", "", "no"])
     for row in rows:
         path = need(args.handoff / row[1])
         row.insert(2, size(path) if path.exists() else "missing")
@@ -90,6 +91,14 @@ def main():
                 ports = re.search(r"^ports: (.*)$", text, re.M)
                 readback_rows.append([level, corner, mode, passed, ports.group(1) if ports else ""])
 
+    # Crossings
+    crossing_log = need(args.logs / "crossings.txt")
+    crossing_text = crossing_log.read_text() if crossing_log.exists() else ""
+    crossing_match = re.search(r"crossing_inventory: PASS, (\d+) crossings found", crossing_text)
+    if not crossing_match:
+        missing.append("the verdict of the crossing table")
+    crossing_summary = f"{crossing_match.group(1)} crossings" if crossing_match else ""
+
     if missing:
         for item in missing:
             print(f"handoff_manifest: missing {item}", file=sys.stderr)
@@ -102,7 +111,10 @@ def main():
         "Views of the routed levels " + " and ".join(sources) + ",",
         "collected by make handoff. The top contains four copies of tbu_slice, and",
         "its GDS holds them merged in. The crossing inventory lists every crossing",
-        "between clk_fab and clk_tbu with the instance that implements it.",
+        "between clk_fab and clk_tbu with the instance that implements it, and",
+        "crossings_found.tsv lists each crossing, register by register, as the",
+        "sign-off command's crossing check found it on this layout, with its row",
+        "of the inventory (" + crossing_summary + ").",
         "",
         "The SPEF of every corner is the one extraction of the layout flow, because",
         "the kit's extraction rules have a single process corner. Each SDC is",
