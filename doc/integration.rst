@@ -1,61 +1,159 @@
 Colfax-TBU integration notes
 ============================
 
-Colfax-TBU is delivered as one hard macro, ``colfax_tbu``, which contains four
-copies of the hardened slice ``tbu_slice``. The SoC places three of them, two on
-the GPU's memory ports and one on display and camera. This page lists what the
-chip must provide around the block. The ports themselves are specified in
-*Colfax-TBU interface*.
+Colfax-TBU is delivered as one hard macro, ``colfax_tbu``, of 567.054 x
+227.340 um. It holds four copies of the hardened slice ``tbu_slice``, one for
+each streaming master, and a top that walks the page tables through the
+translation control unit (TCU) and holds the AHB-Lite register port. This page
+says what the chip must provide around each instance. The ports and registers
+are specified in *Colfax-TBU interface*, and the crossings in *Colfax-TBU
+crossing inventory*.
 
-Clocks
-------
+Figures are from run r09, the clean-checkout build of release 1.0, in which
+both levels passed sign-off.
+The SRAM macros have typical-only timing views and a stated power, so every
+figure that rests on them is marked as an estimate.
 
-=============  ==========  =============================================================
-Clock          Frequency   Source
-=============  ==========  =============================================================
-``clk_tbu``    850 MHz     The clock of the four masters, from the same source and with
-                           their clock trees balanced to the block's insertion delay
-``clk_fab``    500 MHz     The fabric clock of the AHB-Lite bus, asynchronous to
-                           ``clk_tbu``
-both           100 MHz     The tester's shift clock, in mode ``shift``
-=============  ==========  =============================================================
+Instances on the SoC
+--------------------
 
-The master ports run register to register. Their budgets (470 ps in, 530 ps
-out) hold only when the masters' clock trees reach their registers with the
-same insertion delay as the block. The block's insertion delay is at most
-595 ps at the slow corner, and its measured value is in the Liberty views.
-The walk and invalidation interface has 640 ps each way and the AHB-Lite
-port 1000 ps each way. In functional mode the scan ports have 150 ps outside
-the block, because nobody reads the chain ends while ``scan_en`` is low.
-The budgets are listed in *Colfax-TBU plan*, Top port budgets.
+The SoC places three instances. Two sit on the GPU's memory ports and one on
+display and camera. All three are the same macro with the same views, built
+from one netlist with ``STREAM_TRACKERS`` = 4. Nothing is configured per
+instance in hardware and no port is strapped. The ID register reads
+0x5442_0100 in each, so software tells the instances apart by the address of
+their 4 KB register window.
+
+Each instance has its own clocks, resets, walk and invalidation interface and
+register port. Only the source of ``clk_tbu`` differs. The two GPU instances
+take the clock of the GPU masters that they serve, and the display instance
+takes the display and camera clock. In every case ``clk_tbu`` runs at 850 MHz
+and reaches the instance as described in the next section. ``clk_fab`` is the
+500 MHz clock of the AHB-Lite bus, asynchronous to ``clk_tbu``, and both
+clocks run at 100 MHz in scan shift.
+
+A master port that an instance doesn't use is tied off with ``m<i>_req_valid``
+low and ``m<i>_rsp_ready`` high, and its outputs are left open.
+
+Clock insertion delay
+---------------------
+
+The master ports run register to register, from the master's registers to
+registers inside the slices, with nothing to retime them. The GPU and display
+clock trees must therefore reach their port registers at the same delay as the
+block's own tree reaches its registers. The block's port budgets count from
+the mean clock arrival at its registers, and the slices' registers are
+balanced to the mean of the top's, so that mean is the figure to balance to.
+
+The cap is 595 ps at the slow corner (SS, 0.63 V, 100 C). It is counted flat,
+from the instance's ``clk_tbu`` pin to every register and SRAM clock pin, with
+a ``BUFx4_ASAP7_75t_R`` driving the pin and the 5% late derate. The chip may
+plan its trees on the cap, and every later run must stay under it.
+
+=====================================================  ======================
+Figure, run r09                                        Value
+=====================================================  ======================
+Latest ``clk_tbu`` pin, flat, SS, late                 502.6 ps, at a range
+                                                       table register
+SRAM clock pins, flat, SS, late                        466.1 to 499.0 ps
+                                                       (estimate)
+Earliest ``clk_tbu`` pin, flat, SS, late               453.9 ps
+Mean arrival at the top's port registers, SS           452.3 ps
+Mean arrival at the top's port registers, TT and FF    366.2 ps and 320.8 ps
+Farthest port register from its mean, SS               6.7 ps in the top,
+                                                       17.8 ps in a slice
+Mean ``clk_fab`` arrival at its port registers, SS     101.4 ps
+=====================================================  ======================
+
+The flat figures come from the project's own insertion check, and the mean
+arrivals from the sign-off of each level. The Liberty views also carry the
+clock tree path of both clock pins at each corner, so the chip's timing sees
+the block's insertion delay without further input. They are written with a
+source latency of zero, which leaves the tree outside the block to the chip.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. An input budget of 470 ps, for example,
+lets the data reach the pin up to 470 ps after the clock edge as the block's
+registers see it on average. Every input is taken as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF.
+
+=====================================================  ===========  ============  ============
+Ports                                                  Clock        Outside, max  Outside, min
+=====================================================  ===========  ============  ============
+Master inputs (``m<i>_req_*``, ``m<i>_rsp_ready``)     ``clk_tbu``  470 ps        0 ps
+Master outputs (``m<i>_rsp_*``, ``m<i>_req_ready``)    ``clk_tbu``  530 ps        0 ps
+Walk and invalidation interface, each way              ``clk_tbu``  640 ps        0 ps
+AHB-Lite, each way                                     ``clk_fab``  1000 ps       0 ps
+``scan_in``, ``scan_out`` in functional mode           the chain's  150 ps        0 ps
+``rst_tbu_n``, ``rst_fab_n``, to the synchronizers     none         1176 ps       no check
+Every port in scan shift                               10 ns        3 ns          0 ps
+=====================================================  ===========  ============  ============
+
+``scan_en`` is held low in functional mode and high in shift, and changes
+only between shift cycles. The reset inputs may be asserted asynchronously,
+because they reach only the reset synchronizers. In r09 the sign-off of both
+levels met every budget in both modes at the slow, typical and fast corners,
+and flat timing of the whole block passed with +73.0 ps of setup and +8.6 ps
+of hold slack. Paths through the SRAMs in these figures are estimates.
 
 Resets
 ------
 
-Both resets are active low and are asserted asynchronously. Each is
-synchronized inside the block. Hold each reset for at least 16 cycles of the
-slower of the two clocks (32 ns with ``clk_fab`` at 2 ns), with both clocks
-running, so that every synchronous reset in the domain acts and the other
-domain's synchronizer sees it. At power-up assert both together.
+Both resets are active low, asserted asynchronously and synchronized inside
+the block. Hold each one for at least 16 cycles of the slower clock (32 ns
+with ``clk_fab`` at 2 ns), with both clocks running. At power-up assert both
+together, so that the register crossing is reset too. Either may then be
+released first. Until ``STATUS.TBU_RUN`` reads 1, accesses to ``clk_tbu``
+registers get an ERROR response, so software waits for it before it writes
+the configuration. When each port leaves reset is given in *Colfax-TBU
+interface*, Clocks and resets.
 
-The TCU's side of the walk and invalidation interfaces and all four master
-ports belong to the ``clk_tbu`` reset domain and must be reset with
-``rst_tbu_n``. A master that keeps requests outstanding across the reset waits
-for responses that are lost. A TCU that is not reset may answer a walk after
-the reset under an ID that the block has reused. The block drops a response
-whose ID is not outstanding, but it can't tell an old response from a new one
-under a reused ID. An invalidation cut by the reset stays held by the TCU and
-is applied again after it.
+Each domain may also be reset alone.
 
-``rst_fab_n`` alone resets only the AHB-Lite slave. A register write that was
-already crossing to ``clk_tbu`` may still land, the ``clk_tbu`` configuration
-is kept, and the first access after the reset waits until the crossing is
-idle. The AHB-Lite master may therefore be reset with ``rst_fab_n`` alone.
+=============  =======================================  ====================================
+Reset alone    Emptied or back to its reset value       Kept
+=============  =======================================  ====================================
+``rst_tbu_n``  Every TLB, the walk cache, the trackers  ``ID`` and ``STATUS``. The register
+               and queues, ``SCTRL``, the range table   port keeps answering, with ERROR for
+               and the counters. Requests, responses    ``clk_tbu`` registers
+               and walks in flight are lost
+``rst_fab_n``  The AHB-Lite slave                       Everything on ``clk_tbu``, so
+                                                        translation goes on. A write already
+                                                        crossing lands whole
+=============  =======================================  ====================================
+
+After a reset of ``clk_tbu`` software must write the range table and ``SCTRL``
+again. The registers come out of reset as below, and every field is described
+in *Colfax-TBU interface*, Register map.
+
+===================================  ======  ==============================================
+Registers                            Clock   Value after reset
+===================================  ======  ==============================================
+``ID``                               fab     0x5442_0100, a constant
+``STATUS``                           fab     0, with ``TBU_RUN`` set once ``clk_tbu`` is
+                                             out of reset
+Range table, every entry and slice   tbu     0, so every range entry is invalid
+(``RBASE`` to ``RCTRL``)
+``SCTRL`` of each slice              tbu     0x3, prefetch and the range table enabled
+``CXLAT``, ``CWALK``, ``CPFI``,      tbu     0
+``CPFU`` of each slice
+===================================  ======  ==============================================
+
+The four masters and the TCU's side of the walk and invalidation interfaces
+belong to the ``clk_tbu`` reset domain and must be reset with the instance's
+``rst_tbu_n``. A master that kept requests outstanding across the reset would
+wait for responses that are lost. A TCU that is not reset may answer an old
+walk under an ID that the block has reused, and the block can't tell it from
+the new one. The AHB-Lite master may be reset with ``rst_fab_n`` alone.
 
 Translation control unit
 ------------------------
 
-The TCU must follow these rules. The block can't check them.
+The block can't check these rules, so the TCU must keep them for each
+instance.
 
 * Update the page tables before raising ``inv_req_valid``.
 * Answer walks from the updated tables while ``inv_req_valid`` is held, and
@@ -66,85 +164,128 @@ The TCU must follow these rules. The block can't check them.
 * Keep only one invalidation open at a time. The next one may be raised in the
   cycle after ``inv_req_ready``.
 * Describe every page of a run with the same run.
+* Send each invalidation to every instance that may hold the translations it
+  covers, because each instance caches on its own.
+* Hold an invalidation that a reset of ``clk_tbu`` cut, and raise it again
+  after the reset.
 
 Masters
 -------
 
-Responses on each master port are in request order. A master that holds
-``m<i>_rsp_ready`` low delays the completion of every invalidation, for all
-four ports, until its waiting responses have been taken. A master must not
-make taking a response depend on an invalidation completing.
+Responses on each master port come back in request order. A master that holds
+``m<i>_rsp_ready`` low delays the completion of every invalidation, on all four
+ports, until its waiting responses have been taken. A master must therefore
+not make taking a response depend on an invalidation completing.
 
-Floorplan and pins
-------------------
+Outline and pins
+----------------
 
-The block is a 2.5:1 rectangle of 567.054 x 227.340 um at the first full pass
-to GDS (*Colfax-TBU plan*, Floorplan). This outline is proposed for the limits
-but not yet locked, and it follows the cell count until it is. The exact outline and pin shapes
-are in the LEF.
+=====  =====  ==========================================================
+Edge   Layer  Pins
+=====  =====  ==========================================================
+South  M5     Master ports 0 to 3 in slice order from west to east, each
+              under its slice
+North  M5     Walk and invalidation interface, toward the east end
+West   M4     AHB-Lite, clocks, resets and scan
+=====  =====  ==========================================================
 
-======  ===========================================================================
-Edge    Pins
-======  ===========================================================================
-South   Master ports 0 to 3 in slice order, from west to east, each under its slice, on M5
-North   Walk interface (``walk_*``) and invalidation interface (``inv_*``), toward the east end, on M5
-West    AHB-Lite (``ahb_*``), clocks, resets and scan, beside the north strip, on M4
-======  ===========================================================================
-
-The block routes its signals on M1 to M7, and M8 and M9 over it hold its power
-mesh, so chip signals are not routed over the block.
+The block routes signals on M1 to M7, and its power mesh takes M8 and M9. The
+LEF obstructs every layer over the whole die, so no chip signal crosses the
+block.
 
 Power
 -----
 
-The block has one supply and one ground. Its grid is a mesh on M8 and M9, and
-the chip's grid connects to the 26 M9 shapes of each supply pin. Inside, the
-slices have their supply pins on M6, and the top's grid reaches them from M8.
-The block's static IR drop is at most 2.0% in the top and 1.0% in a slice, 3%
-in all, when fed at those M9 shapes.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Each is a pin of 26
+vertical M9 stripes, 1.6 um wide on a 21.6 um pitch, running nearly the full
+height of the die. The chip's grid connects to those stripes, and the IR
+figures below are taken with the supply fed there.
+
+The 3% static IR limit per rail is split between the levels because their
+drops add. By budget the slice takes 1.0% and the top 2.0%, which leaves
+nothing to the chip, but the drops measured in r09 leave it nearly 2%.
+
+=================================================  ===========  ===========  =======
+Figure, run r09                                    ``VDD``      ``VSS``      Budget
+=================================================  ===========  ===========  =======
+Static IR drop inside a slice                      0.17%        0.18%        1.0%
+Static IR drop in the top, to the slices' pins     0.85%        0.85%        2.0%
+Sum, an upper bound                                1.02%        1.03%        3%
+Left to the chip's grid within 3%                  1.98%        1.97%
+=================================================  ===========  ===========  =======
+
+The sums are taken before rounding, and they are upper bounds because the
+worst points of the two levels lie in different places. The percentages are of
+the 0.7 V supply (0.85% is 5.9 mV). Power on the testbench's streaming
+workload at the typical corner is 188.1 mW for one instance, 44.4 mW of it in
+each slice. The drops and the power take every SRAM as active at its stated
+power (1.5 mW for each 256x64 and 1.0 mW for each 128x64) and rest on the
+SRAMs' typical-only views, so all of them are estimates.
 
 Scan
 ----
 
-The block has 19 scan chains, which shift at 100 MHz while ``scan_en`` is high.
-``scan_en`` also opens every clock gate. In functional mode ``scan_en`` must be
-low. ``scan_out`` then follows the last flop of each chain and is not held low,
-so the chip must ignore it.
-
-=========  ============  =========================================
-Chains     Clock         Registers
-=========  ============  =========================================
-0 to 15    ``clk_tbu``   Slice s holds chains 4s to 4s+3
-16, 17     ``clk_tbu``   The top's ``clk_tbu`` registers
-18         ``clk_fab``   The top's ``clk_fab`` registers
-=========  ============  =========================================
-
-Every scan flop inverts the data that passes it. The order and polarity of
-each chain are in the hand-off netlist. The four flops of the two reset
-synchronizers are not on a chain.
+Each instance has 19 chains, which shift at 100 MHz while ``scan_en`` is high.
+Slice ``s`` holds chains 4s to 4s+3 on ``clk_tbu``, chains 16 and 17 run
+through the top's ``clk_tbu`` registers and chain 18 through its ``clk_fab``
+registers. ``scan_en`` also opens every clock gate, so it must be low in
+functional mode. ``scan_out`` then follows the last flop of its chain and is
+not held low, so the chip ignores it. Every scan flop inverts the data that
+passes it, and the order and polarity of each chain are in the hand-off
+netlist.
 
 Hand-off views
 --------------
 
-=============================  ==========================================================
-View                           Contents
-=============================  ==========================================================
-GDS                            Layout of ``colfax_tbu`` with the four slices merged in
-LEF                            Outline, pins and obstructions of ``colfax_tbu``
-Liberty                        Timing views at the slow, typical and fast corners
-Netlist                        Verilog after layout, with scan chains
-SPEF                           Extracted parasitics at each corner
-SDC                            One file for each mode, ``func`` and ``shift``
-Crossing inventory             *Colfax-TBU crossing inventory*
-=============================  ==========================================================
+Three make targets rebuild the views from a clean checkout with the installed
+tools. ``make layout`` takes both levels to GDS and writes their LEF and
+Liberty views. ``make handoff`` builds on it and collects the views of both
+levels, ``tbu_slice`` and ``colfax_tbu``, in ``build/handoff``.
+``make signoff`` rebuilds every level, runs the project's sign-off on the
+slice and then the top, and runs the project's own checks (flat timing,
+insertion delay, scan shift and the floorplan targets among them).
 
-The same views are built for ``tbu_slice``. ``make handoff`` builds them from
-the routed databases and collects them in one folder. Each Liberty view is
-written in a session with one corner loaded, from constraints without the
-driving cell of the clock port, and the clock's source latency is left to the
-chip. Timing through the SRAM macros rests on their typical-only views, so
-those arcs in every corner's Liberty are estimates. The SDC files count port
-budgets from the mean clock arrival at the registers, with the helper of the
-sign-off installation (``/opt/signoff/sdc.tcl``), which the integrator's
-timing session must also be able to source. The SPEF is the layout flow's own
-extraction; the sign-off command extracts its own for every check.
+=====================  ==============================================================
+View                   Contents
+=====================  ==============================================================
+GDS                    Layout of each level, with the slices merged into the top
+LEF                    Outline, pins and obstructions
+Liberty                Timing models at the slow, typical and fast corners, each
+                       written in a session with only its corner loaded
+Netlist                Verilog after layout, with the scan chains
+SPEF                   Parasitics under the name of each corner. The kit's extraction
+                       rules hold one process corner, so all three are the layout
+                       flow's one extraction
+SDC                    One stand-alone file per level, mode (``func``, ``shift``) and
+                       corner (``slow``, ``typical``, ``fast``)
+Crossing inventory     *Colfax-TBU crossing inventory*, and every crossing of the top that
+                       the sign-off command's crossing check finds on the layout, register
+                       by register, with its row of the inventory
+=====================  ==============================================================
+
+``make handoff`` writes each SDC from the committed constraints in a session
+of its own corner on the routed netlist and parasitics. The committed
+constraints count every port budget from the mean clock arrival at the
+registers, which the sign-off installation's helper finds. The hand-off SDC
+writes each port delay against the clock pin of the register nearest that
+mean instead, so it needs no helper. That register differs between corners,
+which is why there is one file per corner. Each file is timed again in its
+session, and its worst setup and hold must equal the committed constraints'
+within 1 ps. ``make handoff`` then reads every view back without the sign-off
+installation on the path: the LEF in the open layout tool, and the Liberty,
+netlist, SPEF and SDC of each corner and mode in the open timing tool. It
+fails if a view does not load, a port is missing from one of the netlist, LEF
+and Liberty, or a clock is missing. This reads the views back and is not a
+timing check. The SRAM arcs in every Liberty corner rest on the typical-only
+views, so they are estimates.
+
+The folder holds, for ``<level>`` each of ``tbu_slice`` and ``colfax_tbu``:
+
+* ``gds/<level>.gds``, ``lef/<level>.lef`` and ``netlist/<level>.v``,
+* ``lib/<level>_<corner>.lib`` and ``spef/<level>_<corner>.spef``,
+* ``sdc/<level>_<mode>_<corner>.sdc``,
+* ``crossings.rst`` and ``crossings_found.tsv``, and a ``README`` that lists
+  the views and the slack comparison of each SDC.
+
+In r09 the crossing check found 125 crossings in the top, every one of them in
+a row of the inventory.
