@@ -75,6 +75,9 @@ foreach line [split $annotation "\n"] {
     set pin [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "NULL"} {
+    set net ""
+  }
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     lappend failures "$name drives a net without parasitics"
   } else {
