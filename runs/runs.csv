@@ -9,3 +9,4 @@ r06,both,whole slice run and fixes by --only runs,+44.7 (slice),0,+10.7 (slice),
 r07,both,whole sign-off runs: SIGNOFF PASS at both levels,+44.7 slice / +49.4 top,0,+10.7 slice / +10.2 top,4 and 44 (cleared),0,42922 / 16004,23393 / 127203,r07_final_signoff.rst
 r08,both,GDS and whole sign-off runs: slice FAIL on mutants only; top FAIL on levels only,+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,9 and 43 (cleared),0,43170 / 15339,23393 / 127203,r08_run_slot.rst
 r09,both,make signoff from a clean checkout: SIGNOFF PASS at both levels and 10 own checks,+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,9 and 43 (cleared),0,43170 / 15339,23393 / 127203,r09_clean_signoff.rst
+r10,both,release bars (signoff run --release) on the r09 build: SIGNOFF PASS at both levels; make handoff,+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,n/a,0,43170 / 15339,23393 / 127203,r10_release.rst
