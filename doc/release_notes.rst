@@ -73,8 +73,8 @@ Not checked
   each way at every corner, and power and IR drop on their stated power. These
   figures are estimates.
 * The hand-off SPEF is the layout flow's extraction. Its cut resistances
-  differ from the sign-off command's, and its wire capacitance is about 14%
-  higher. The GDS is copied from the flow and is not read back by
+  differ from the sign-off command's, and its net capacitance is 9% higher
+  (58.6 pF against 53.9 pF summed over the slice's nets in r09). The GDS is copied from the flow and is not read back by
   ``make handoff``, though the sign-off command's DRC and LVS checks read it.
 * The timing models leave out the ``-through`` and ``-to`` exceptions of the
   constraints, and are written from the layout flow's SDC, which leaves
