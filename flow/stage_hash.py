@@ -52,6 +52,13 @@ def read_settings(path, names):
     return settings
 
 
+# Paths inside the checkout are hashed relative to it, so that a checkout
+# elsewhere with the same content gives the same hash.
+def portable(text):
+    root = os.getcwd().rstrip(os.sep) + os.sep
+    return text.replace(root, "")
+
+
 def file_digest(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -96,15 +103,15 @@ def main():
         if owner_of(name, table) != arguments.stage:
             continue
         value = settings[name]
-        items.append((name, value))
+        items.append((name, portable(value)))
         for word in value.split():
             if os.path.isfile(word) and not os.path.realpath(word).startswith(flow_home + os.sep):
-                items.append((word, file_digest(word)))
+                items.append((portable(word), file_digest(word)))
 
     for path in arguments.files:
         if not os.path.isfile(path):
             sys.exit(f"stage_hash: input {path} of stage {arguments.stage} is missing")
-        items.append((path, file_digest(path)))
+        items.append((portable(path), file_digest(path)))
     for word in arguments.words:
         items.append(("word", word))
 
