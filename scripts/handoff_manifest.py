@@ -40,7 +40,13 @@ def main():
     sources = []
     for level in args.levels:
         inputs = need(args.logs / level / "layout_inputs.txt")
-        sources.append(f"{level} (layout inputs {inputs.read_text().strip() if inputs.exists() else 'unknown'})")
+        layout = need(args.logs / level / "layout_def.txt")
+        sources.append(f"{level} (layout inputs {inputs.read_text().strip() if inputs.exists() else 'unknown'}, "
+                       f"DEF {layout.read_text().strip() if layout.exists() else 'unknown'})")
+    parasitics = []
+    for level in args.levels:
+        text = need(args.logs / level / "parasitics.txt")
+        parasitics += text.read_text().splitlines() if text.exists() else []
 
     # Views
     # Liberty and SDC figures through an SRAM rest on its typical-only view.
@@ -48,8 +54,9 @@ def main():
     for level in args.levels:
         rows.append(["GDS", f"gds/{level}.gds", "", "no"])
         rows.append(["LEF", f"lef/{level}.lef", "", "no"])
-        for corner in args.corners:
-            rows.append(["Liberty", f"lib/{level}_{corner}.lib", corner, "yes"])
+        for mode in args.modes:
+            for corner in args.corners:
+                rows.append(["Liberty", f"lib/{level}_{mode}_{corner}.lib", f"{mode}, {corner}", "yes"])
         rows.append(["Netlist", f"netlist/{level}.v", "", "no"])
         for corner in args.corners:
             rows.append(["SPEF", f"spef/{level}_{corner}.spef", corner, "no"])
@@ -74,9 +81,37 @@ def main():
                     continue
                 sdc_rows.append([level, mode, corner, *numbers])
 
+    # Models against their netlists
+    boundary_rows = []
+    unjudged = []
+    for level in args.levels:
+        for mode in args.modes:
+            for corner in args.corners:
+                text = need(args.logs / level / f"boundary_{mode}_{corner}.txt")
+                content = text.read_text() if text.exists() else ""
+                match = re.search(r": (\d+) ports, (\d+) slacks compared, largest gap ([\d.]+) ps "
+                                  r"\(limit 5\) outside (\d+) listed misses", content)
+                if not match or not re.search(r"^BOUNDARY PASS", content, re.M):
+                    missing.append(f"a passing boundary comparison of {level} {mode} at {corner}")
+                    continue
+                skipped = re.findall(r"^not compared: (\S+)", content, re.M)
+                boundary_rows.append([level, mode, corner, match.group(1), match.group(2), match.group(3),
+                                      match.group(4), " ".join(skipped) or "none"])
+                unjudged += [f"{level} {mode} {corner}: {line}" for line in
+                             re.findall(r"^not compared: (.*)$", content, re.M)]
+                unjudged += [f"{level} {mode} {corner}: {line}" for line in
+                             re.findall(r"^listed miss: (.*)$", content, re.M)]
+
     # Read-back
     readback_rows = []
     for level in args.levels:
+        gds = need(args.logs / level / "gds.log")
+        gds_text = gds.read_text() if gds.exists() else ""
+        passed = "PASS" if re.search(r"^READBACK PASS", gds_text, re.M) else "FAIL"
+        pins = re.search(r"^ok +pins: (\d+ pins, \d+ rectangles)", gds_text, re.M)
+        macros = re.search(r"^ok +macros: (\d+) placed in all", gds_text, re.M)
+        readback_rows.append([level, "GDS", "", passed, (f"{pins.group(1)}, " if pins else "")
+                              + (f"{macros.group(1)} SRAMs" if macros else "")])
         lef = need(args.logs / level / "lef.log")
         lef_text = lef.read_text() if lef.exists() else ""
         supply = ", ".join(f"{name} {shapes}" for name, shapes in
@@ -116,13 +151,24 @@ def main():
         "sign-off command's crossing check found it on this layout, with its row",
         "of the inventory (" + crossing_summary + ").",
         "",
-        "The SPEF of every corner is the one extraction of the layout flow, because",
-        "the kit's extraction rules have a single process corner. Each SDC is",
+        "The SPEF of each corner is the sign-off command's own extraction of the",
+        "layout, written by a run of its parasitics check alone. The kit's",
+        "extraction rules have a single process corner, so the three files hold",
+        "the same parasitics. The Liberty models are written from that",
+        "extraction, one mode and corner a session, from the hand-off SDC of the",
+        "same mode and corner without the clock ports' driving cells. Each SDC is",
         "written from the committed constraints and reads no other file. Its port",
         "delays count from the clock arrival at one named register clock pin of",
         "the level, the one nearest the mean arrival at the SDC's own corner.",
         "Another corner can pick another register, so every level, mode and",
         "corner has its own SDC, and its first line names the corner.",
+        "",
+        "Parasitics",
+        "----------",
+        "",
+    ]
+    lines += [f"* {line}" for line in parasitics]
+    lines += [
         "",
         "Views",
         "-----",
@@ -149,15 +195,35 @@ def main():
                     "Hold, hand-off"], sdc_rows)
     lines += [
         "",
+        "Models against their netlists",
+        "-----------------------------",
+        "",
+        "Worst setup and hold slack at every port, timed once on the routed",
+        "netlist with the SPEF above and once on the model in a wrapper, with the",
+        "same constraints, a 40 ps edge at every data input and the SDC's load.",
+        "Port delays count from the clock port here, so the slacks are not",
+        "sign-off figures. The top's netlist links the slice's model of the same",
+        "mode and corner. Every compared slack must agree within 5 ps, except",
+        "where signoff/pending lists the port as a miss.",
+        "",
+    ]
+    lines += table(["Level", "Mode", "Corner", "Ports", "Slacks compared", "Largest gap (ps)", "Listed misses",
+                    "Not compared"], boundary_rows)
+    if unjudged:
+        lines += ["", "Ports that the comparison leaves out, with the reason, and the misses that the",
+                  "pending list holds:", ""]
+        lines += [f"* {line}" for line in unjudged]
+    lines += [
+        "",
         "Read-back",
         "---------",
         "",
-        "Every view but the GDS was read in a bare session of the open tools,",
-        "with only the kit's cell libraries besides. The LEF was read in",
-        "openroad, and the Liberty, netlist, SPEF and SDC in sta, one corner and",
-        "mode a session, with the SDC written for that corner. The top's netlist",
-        "was linked to the slice's Liberty of the same corner. The GDS was not",
-        "read back.",
+        "Every view was read in a bare session of the open tools, with only the",
+        "kit's cell libraries besides. The LEF was read in openroad, the GDS with",
+        "the layout viewer's Python module against the LEF, and the Liberty,",
+        "netlist, SPEF and SDC in sta, one corner and mode a session, with the",
+        "SDC written for that corner. The top's netlist was linked to the slice's",
+        "model of the same mode and corner.",
         "",
     ]
     lines += table(["Level", "Corner or view", "Mode", "Result", "Ports or supply pins"], readback_rows)

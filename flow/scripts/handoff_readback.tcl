@@ -5,6 +5,7 @@ suppress_msg 1212
 
 set level $::env(LEVEL)
 set corner $::env(CORNER_NAME)
+set mode $::env(MODE)
 set failures {}
 
 # Liberty
@@ -14,9 +15,9 @@ foreach file $::env(CELL_LIBS) {
 foreach file $::env(VIEW_LIBS) {
   read_liberty $file
 }
-set model [get_lib_cells -quiet ${level}_${corner}/$level]
+set model [get_lib_cells -quiet ${level}_${mode}_${corner}/$level]
 if {$model eq ""} {
-  puts "READBACK FAIL: no cell $level in library ${level}_${corner}"
+  puts "READBACK FAIL: no cell $level in library ${level}_${mode}_${corner}"
   exit 1
 }
 set liberty_pins {}
@@ -60,8 +61,9 @@ foreach {view pins} [list Liberty $liberty_pins LEF $lef_pins] {
 puts "ports: netlist [dict size $netlist_ports], Liberty [dict size $liberty_pins], LEF [dict size $lef_pins]"
 
 # SPEF
-# Outputs that drive nothing, such as unused SRAM read bits, have no net in the
-# extraction. Any other driver without parasitics is a fault.
+# Drivers that reach nothing, such as unused SRAM read bits and unused input
+# bits, have no net in the extraction. Any other driver without parasitics is
+# a fault.
 read_spef $::env(SPEF)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unconnected 0
@@ -71,10 +73,11 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net eq "NULL"} {
     set net ""
   }
@@ -123,4 +126,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "READBACK PASS $level $corner $::env(MODE)"
+puts "READBACK PASS $level $corner $mode"
