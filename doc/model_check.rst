@@ -30,7 +30,7 @@ if a model finds an error, runs past the limit, or does not build. The bank
 pipeline model is run once for each part, and ``check_model.sh`` sets the
 ``PART`` constant in its copy of the model.
 
-The message model has five variants and the bank pipeline model ten,
+The message model has eight variants and the bank pipeline model ten,
 selected by the ``VARIANT`` constant. Each variant breaks exactly one of the
 rules below. The target runs every variant and passes only if each one fails
 with the error that its rule prevents, so every check is seen to fail at
@@ -39,20 +39,22 @@ least once. The target runs outside CI.
 ================================  ==========  ========  =====================================
 Run                               States      Time      Result
 ================================  ==========  ========  =====================================
-Message model                     6,460,779   201 s     no error, drained state always reachable
+Message model                     6,645,256   130 s     no error, drained state always reachable
 Bank pipeline, part 1 (tables)    2,682,647   66 s      no error
 Bank pipeline, part 2 (arbiter)   9,779,064   96 s      no error
-Message variants 1 to 5           (stop)      0-8 s     each fails with its expected error
+Message variants 1 to 8           (stop)      0-2 s     each fails with its expected error
 Pipeline variants 1 to 3, 6 to 9  (stop)      0-9 s     each fails with its expected error
 Pipeline variants 4, 5 and 10     (stop)      27-140 s  each fails with its expected error
 ================================  ==========  ========  =====================================
 
-The figures are from one ``make model`` run on four threads of the
-development machine, with the run-slot version of the bank pipeline model,
-while other jobs shared the machine. The whole target took 13 minutes. Times
-vary with the load, and the message model is the closest to the limit.
-Variant 4 fails only after its scan read has been refused 23 times, deep in
-the search, and takes longest of the variants.
+The message rows are from one run of the message model and its eight
+variants with ``check_model.sh`` on four threads, after the model was brought
+up to the run slot, while other jobs shared the machine. Of the 130 s, 45 s
+were the search and the rest the deadlock check. The bank pipeline rows are
+from the last whole ``make model`` run, which took 13 minutes, and were not
+run again. Times vary with the load. Pipeline variant 4 fails only after its
+scan read has been refused 23 times, deep in the search, and takes longest of
+the variants.
 
 Message model
 -------------
@@ -60,22 +62,39 @@ Message model
 Contents
 ~~~~~~~~
 
-Slice 0 is modelled whole: a main TLB with one slot per page, a response
-buffer of 2 slots, one outstanding-walk slot per page, the fill input
-register, and the invalidation steps (micro-TLB, walks and fills first, then
-one bank slot per step). Demand requests go to either page. A prefetch
-lookup of page 1 is filled inside the slice from the run entry of page 0
-through the arbiter queue, or else walks. Slice 1 keeps only its walk
+Slice 0 is modelled whole. Its main TLB has a page slot for each page and
+the run slot of their region, a response buffer of 2 slots, one walk slot
+per page, the fill input register, the stream tracker's run fill and the
+invalidation steps. Demand requests go to either page. A lookup reads the
+page slot and then the run slot, and a miss in both is answered by the walk
+slot of its page if that holds a descriptor, joins its walk, or takes it.
+
+A walk slot is pending, sent, held (its fill has come) or written. The fill
+completes every response that waits on the slot when it arrives. The
+arbiter then writes the page slot and the run slot, as one step, and the
+slot stays written, answering later misses, until it is taken for another
+walk, which the model allows at any time. A prefetch of page 1 is written
+from the run that the tracker knows (page 0's entry or the run slot) through
+the run fill, or else reads the page slot only and walks on a miss, also
+while an open invalidation forces it to miss. Slice 1 keeps only its walk
 traffic. It sends demand misses for page 0, one at a time, and applies an
 invalidation in one step.
 
-The top holds one walk-queue entry per slice, 2 walk IDs, the walk cache,
+The start of an invalidation in slice 0 marks covered sent slots stale,
+frees covered held and written slots, drops the run fill, and counts every
+response in the buffer as owed, waiting misses included. "All" clears the
+page slots and the run slot at once. A page invalidation clears them in one
+later step, which stands for the scan. The slice is done when that step has
+been taken and every owed response has left.
+
+The top holds one walk-queue entry per slice, 1 walk ID, the walk cache,
 the fill register (depth 1) and the invalidation state. Both pages lie in
 one 64 KB region of one context and are mapped as a run of 2, so a walk
 cache lookup for one page hits on the other page's run entry. The TCU
-answers walks in any order. When it raises an invalidation it has already
+answers its walk at any time. When it raises an invalidation it has already
 remapped the pages, so every walk that was in flight at that moment is taken
-to return the old translation.
+to return the old translation. A walk-cache hit can still overtake a walk at
+the TCU, so fills do not come back in the order of the walks.
 
 The checked data is a ghost on every copy of a translation. A copy is
 *doomed* when an invalidation that covers it is raised. The invalidation
@@ -88,15 +107,17 @@ Checks
 =================  ==============================================================
 Check              Form in the model
 =================  ==============================================================
-Data               At completion no doomed copy is left in the walk cache, the
-                   bank, the response buffer, the arbiter queue, a walk that will
-                   be written, or a fill not marked stale. Nothing becomes doomed
-                   later, so no covered translation from before the invalidation
-                   is cached or transferred after it.
+Data               At completion no doomed copy is left in the walk cache, a
+                   page slot, the run slot, the run fill, the response buffer,
+                   a held or written walk slot, a walk that will be written,
+                   or a fill not marked stale. Nothing becomes doomed later, so
+                   no covered translation from before the invalidation is
+                   cached or transferred after it.
 Ownership          Each walk that a slot has sent has exactly one holder (walk
                    queue, walk ID, fill register or fill input). A fill for a
                    slot that is not waiting for one is an error. Every waiting
-                   response has a walk.
+                   response has a walk slot that is pending or sent, because
+                   the fill completes its responses when it arrives.
 Deadlock           From every reachable state a state with no request in any
                    response buffer, no miss in slice 1 and no open invalidation
                    can be reached, the masters taking responses on the way
@@ -119,13 +140,28 @@ Left out
 These cuts keep the model under five minutes. With slice 1 modelled whole,
 the run passed 25 million states in five minutes without finishing.
 
+* The top has one walk ID, so the TCU holds one walk at a time. With two,
+  the search of the run-slot model alone took 118 s for 12.4 million states
+  and the whole run would pass the limit. Slice 1 is the largest factor:
+  without its misses the search has 0.66 million states.
+* The scan of a page invalidation is one step. While it runs no lookup reads
+  a covered slot, and a fill that lands meanwhile comes from a walk sent
+  after the arrival, so the order of its reads changes nothing that the model
+  checks. The bank pipeline model has the reads one by one.
+* The three writes of a fill are one step. Their order against lookups and
+  the start of an invalidation is in the bank pipeline model.
+* A done response keeps no page. Every covering invalidation covers both
+  pages here, through the run.
 * Slice 1 has no tables, response buffer or prefetch. What is checked on
   slice 0's tables holds for slice 1 by symmetry.
 * The micro-TLB is not in this model. It is in the bank pipeline model. A
   level refilled behind the scan is shown here with the walk cache and the
   bank.
-* The bank has one slot per page, so there are no set conflicts and no
-  evictions.
+* The bank has one slot per page and one run slot, so there are no set
+  conflicts and no evictions. A written walk slot therefore answers a miss
+  here only when an open invalidation forces the lookup to miss, or when its
+  scan cleared the banks after the slot was written. A page slot taken by
+  another entry is left to the ``cases`` run.
 * The page invalidation is always of page 1. A context invalidation of the
   mapped context covers exactly the same two pages here, so it is not a
   separate case. The unrelated context's invalidation is applied in one step.
@@ -134,14 +170,16 @@ the run passed 25 million states in five minutes without finishing.
 * ``clk_tbu`` reset, walk responses with an ID that is not outstanding, the
   range table and the register port.
 
-The message model was not brought up to the run slot, and it differs from the
-RTL in three ways that are listed here as open. A demand to the other page of
-the cached run reads only its own page slot and walks, where the RTL hits the
-run slot. Only responses that are already done count as owed to an
-invalidation, where the RTL waits for every response in the buffer, waiting
-misses included. A response completes at the bank write, where the RTL
-completes it when the fill arrives. The bank pipeline model has the RTL's
-behaviour in all three.
+The message model follows the RTL of the run slot. A demand to the other
+page of a cached run hits the run slot, every response in the buffer at the
+start is owed, waiting misses included, a response completes when its fill
+arrives, and a written walk slot answers later misses until it is taken
+again or a covering start frees it. The rule that every response is owed cannot
+be broken into a failing variant here: a waiting miss completes with the
+result of a walk that the invalidation has already made stale or that was
+sent after it, so releasing it early leaves nothing doomed. The rule matters
+in the bank pipeline model, where lookups in E1 to E4 are still reading, and
+here it shows in the deadlock trace of variant 1.
 
 Bank pipeline model
 -------------------
@@ -243,7 +281,8 @@ These cuts keep each part under five minutes.
   can see it.
 * A written miss slot. The RTL keeps the translation of a written slot for
   later misses on its page until the slot is reused, and frees it at a
-  covering start. The model frees the slot at its last write.
+  covering start. The model frees the slot at its last write. The message
+  model has the written slot.
 * The cycle that the RTL takes to load the write register after a fill. The
   model asks for the bank in the next cycle.
 * Liveness. Loss is covered by the walk invariant and the access-wait bound.
@@ -256,7 +295,9 @@ Counterexamples and tests
 
 One counterexample came from the model of the intended rules. The others
 come from the variants and show why each rule is needed. Each should become
-the directed test in the last column.
+the directed test in the last column. The message model of the run slot
+passed on its first run, so its new traces all come from variants. The
+traces of message variants 1, 2 and 6 to 8 are those of that model.
 
 Aged invalidation access starved by fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,30 +340,40 @@ Counterexamples of the broken rules
      - Rule it shows
      - Directed test
    * - Messages 1, TCU holds walks
-     - Slice 0 has a miss on page 0 at the head of its response buffer and a
-       hit on page 1 behind it. "All" is raised, the walk for page 0 reaches
-       the TCU, and the slice marks the hit as looked up before. The TCU holds
-       the walk, so the head never completes, the hit never leaves and the
-       slice is never done. No rule is enabled.
+     - Slice 1 sends a walk for page 0. Slice 0 misses on page 1 and then on
+       page 0. "All" is raised, slice 1's walk reaches the TCU and slice 0's
+       walk for page 0 waits in the walk queue. The slice counts both waiting
+       misses as owed. The TCU holds its walk, so no walk comes back, the
+       misses never complete and the slice is never done. No rule is enabled.
+       (The model before the run slot needed a hit behind a miss, because
+       only done responses were owed.)
      - The TCU answers walks from its new tables while ``inv_req_valid`` is
        high, as the interface requires.
      - Miss at the head with a hit behind it, "all" raised before the walk is
        answered, TCU model answering during the invalidation. Completion must
        come and the miss must return the new translation. Run
-       ``invalidate``.
+       ``invalidate``. Two misses whose walks the TCU holds when "all", a
+       context or a page invalidation is raised: the completion must come
+       only after both responses have left, each with the new translation.
+       Run ``cases``.
    * - Messages 2, page match by page only
-     - Pages 0 and 1 miss. The walk for page 1 writes the walk cache with the
-       run of 2. Page 1 is invalidated while the walk for page 0 is still in
-       the walk queue. Matched by page alone, the lookup for page 0 is not
-       covered and hits page 1's run entry, so the old run goes to the fill
-       register and outlives the completion.
+     - Page 1 is walked by a prefetch and written to its page slot and the run
+       slot. Page 1 is invalidated. Matched by page alone, a demand for page 0
+       during the scan is not blocked and hits the old run in the run slot,
+       and its response is still in the buffer at the completion. (Before the
+       run slot the trace went through the walk cache: page 0's walk hit page
+       1's run entry there.)
      - A page invalidation clears every entry of the context whose page or run
        covers the address, reading all slots of the region, and lookups and
        walks are matched by context and region.
      - Map P and P+1 as a run of 2, warm the walk cache with P+1, invalidate
        P+1 while a demand for P is queued, and remap. After completion, P and
        P+1 must return the new frames, and a prefetch of P+1 must walk.
-       Run ``invalidate``, which checks the frames only.
+       Run ``invalidate``, which checks the frames only. For the run slot:
+       P+1 of a run of 2 walked, the run remapped under a page invalidation
+       of P+1, and P requested 4 to 9 cycles after ``inv_req_valid`` rises
+       with ``rsp_ready`` held low until the completion. Its response must
+       carry the new frame. Run ``cases``.
    * - Messages 3, lookups hit while open
      - Page 0's walk writes the run entry. Page 1 is invalidated. The walk
        cache clears page 1's slot first. The slice applies the invalidation
@@ -354,6 +405,37 @@ Counterexamples of the broken rules
        queued. The prefetch's walk request must be sent within 32 cycles plus
        one turn of the other slices. Run ``bank``, with a bound that allows
        for the walks of the slice queued ahead of it.
+   * - Messages 6, run slot not cleared
+     - Page 1 is walked and written to its page slot and the run slot. "All"
+       is raised and clears the page slots, but the run slot stays valid, and
+       the invalidation completes with the old run in it, where page 0 would
+       hit.
+     - "All" clears the run slot with every other valid flop, and a page
+       invalidation reads and clears the run slot of its region.
+     - Runs of 2 pages: P+1 walked, P hitting in 6 cycles through the run
+       slot, the run remapped under "all", a context or a page invalidation
+       of P+1, then P and P+1 requested. P must carry the new frame. Run
+       ``cases``.
+   * - Messages 7, written slot kept
+     - Page 1 is walked, and its walk slot stays written with the
+       translation after the bank writes. "All" is raised and clears the
+       banks, but the written slot is kept, and the invalidation completes
+       with the old translation in it, which the next miss on page 1 takes.
+     - A covering start frees every held and written walk slot.
+     - P walked, then Q in P's bank and set walked, so that P's page slot is
+       gone and its written walk slot answers the next request for P without
+       a walk (CWALK does not rise). P is then remapped under "all", a
+       context or a page invalidation, and the next request for P must walk
+       and carry the new frame. Run ``cases``.
+   * - Messages 8, blocked lookup reads the run slot
+     - The trace of variant 2 with the match by region kept: page 1 is
+       walked and written, page 1 is invalidated, and a demand for page 0
+       that the open invalidation blocks at the page slot still hits the old
+       run in the run slot before the scan clears it. Its response is in the
+       buffer at the completion.
+     - A lookup that the open invalidation could cover reads neither the page
+       slot nor the run slot.
+     - The test of variant 2 at the run slot. Run ``cases``.
    * - Pipeline 1, valid flop set at the grant
      - Page 0 misses and the walk returns. The fill is granted at E2 and sets
        the valid flop while the macro still holds the unwritten contents, and
@@ -497,3 +579,9 @@ interface.
    raise it to demand, because the slice boundary has no such message. It
    waits until the walk ages (32 cycles). A slot not yet sent is sent as
    demand.
+#. A fill completes the responses that wait on its slot when it arrives, and
+   the slot stays written after its bank writes, answering later misses on
+   its page until it is taken for another walk. The start of an
+   invalidation frees every held or written slot that it could cover, which
+   is the only thing that keeps such a slot from answering with a covered
+   translation once the banks have been cleared (message variant 7).

@@ -253,14 +253,50 @@ demand waits on it.
 
 A demand that joins a prefetch slot promotes it. If the slot has not been sent
 yet, it is sent as demand. If it was already sent as prefetch, the walk queue's
-32-cycle rule bounds its wait. When all 8 slots are taken, a demand miss waits
-for a slot at the head of the miss path, and a prefetch miss is dropped.
+32-cycle rule bounds its wait. When every slot is pending, sent or held, a
+demand miss waits for a slot at the head of the miss path, and a prefetch miss
+is dropped.
 
-The fill for a slot arrives on the fill bus with its ``fill_tag``. The slot
-holds the descriptor until the arbiter writes it, and every demand that waits
-on the slot takes its translation from it. A descriptor with ``VALID`` clear is
-never written, and the waiting demands get a fault. A fill with ``fill_stale``
-set is never written, and the slot sends its walk again.
+The fill for a slot arrives on the fill bus with its ``fill_tag``, and every
+response that waits on the slot is completed from it in that cycle, before
+anything is written. The slot then holds the descriptor until the arbiter has
+granted its last bank write (the page slot, and for a run both copies in the
+run slot). A descriptor with ``VALID`` clear is never written, the waiting
+demands get a fault, and the slot is freed at once. A fill with
+``fill_stale`` set is never written, and the slot sends its walk again if a
+demand waits on it, or is freed if not.
+
+Written slots
+~~~~~~~~~~~~~
+
+A slot whose writes are done is not freed. It keeps its page, context and
+descriptor, and answers every later demand miss on the same page and context
+from them, with no walk, until the slot is taken for another walk. Such a miss
+is one that found neither the page slot nor the run slot in the banks, because
+another entry has since been written there or because an open invalidation
+forced the lookup to miss. It is answered about 9 cycles after acceptance
+when nothing waits ahead of it. A held slot, whose writes are not done yet,
+answers such a miss in the same way.
+
+A demand miss takes the lowest free slot, and a written slot only when no slot
+is free, so a written slot lasts until 8 walks are outstanding or waiting for
+their writes. A prefetch miss takes the highest free or written slot, and only
+while at least three are free or written. A prefetch lookup that finds a slot
+of its page, written or not, takes no slot and sends no walk.
+
+An invalidation frees every held or written slot that it could cover, in its
+start cycle (the first cycle in which the slice sees ``inv_valid``). Slots are
+matched as lookups are: every slot for "all", the slots of the context for
+"context", and for "page" the slots of the context whose page lies in the 64
+KB region of ``inv_vpn``. A freed held slot is never written, and a freed slot
+answers no later miss. In the same cycle a covered slot whose walk is out is
+marked stale, and a fill that arrives then for a covered slot is taken as
+stale. After the start, a held or written slot that the invalidation covers
+can therefore only hold the result of a walk that the top sent to the TCU
+after it had the invalidation, which the TCU answers from its new tables. A
+miss that is answered from a covered slot in the start cycle itself takes the
+old descriptor, but it was accepted before the start, so its response is owed
+to the invalidation and leaves the port before the completion.
 
 Prefetch path
 ~~~~~~~~~~~~~

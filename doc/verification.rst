@@ -319,7 +319,18 @@ those of the interface's table of where requests meet.
        "invalidate all", each port fills its micro-TLB with eight pages of one
        context and requests the same pages in the 16 contexts one bit away.
        Then, for each context bit, two streams over the same pages in the two
-       contexts that differ in it
+       contexts that differ in it. Last, with prefetch off, four phases from
+       the message model. On each port, three times: "all", P walked, then Q
+       in P's bank and set, then P again, then P remapped under "all", a
+       context or a page invalidation and requested. Runs of 2 pages, twelve
+       times: P+1 walked, P requested, the run remapped under "all", a
+       context or a page invalidation of P+1, then both pages. Runs of 2
+       pages on port 1, twelve times: P+1 walked, the run remapped under a
+       page invalidation of P+1, and P requested 4 to 9 cycles after
+       ``inv_req_valid`` rises with ``rsp_ready`` held low until the
+       completion (or 300 cycles). Two misses on port 2 whose walks the TCU
+       holds until 30 cycles after an invalidation covering them is raised,
+       for "all", context and page
      - After each demand of the prefetch part, the pages walked in its
        context are exactly those that the prefetch model expects, each once,
        every page that the model holds hits in exactly 6 cycles, and at the
@@ -332,7 +343,12 @@ those of the interface's table of where requests meet.
        that replaced it hit. After each invalidation every page of the run
        shows its new frame, and the walked pages of the next region and the
        pages beside the run of 4 still hit. Every fault request is walked
-       again
+       again. The third request for P is answered without a walk (CWALK
+       does not rise), and the request after the invalidation is walked and
+       carries the new frame. P of the run of 2 hits in exactly 6 cycles
+       before the invalidation. At least one held lookup is still waiting at
+       its completion. The invalidation over the two held misses completes
+       only after both responses have left, each with the new translation
      - Prefetch; row 18 and the three rows of runs; two slices miss on one
        page; walk response with an ID not outstanding
    * - ``range``
@@ -431,8 +447,13 @@ Messages 1, TCU holds walks        ``invalidate``  The invalidation covering the
                                                    completes within 2,000 cycles, for page, context
                                                    and "all", and the miss returns the current
                                                    translation
+Messages 1, two misses owed        ``cases``       The invalidation completes only after both
+                                                   held misses have left, and both carry the
+                                                   current translation
 Messages 2, page match by page     ``invalidate``  After the completion P and P+1 carry the new
 only                                               frames on both ports (response check)
+Messages 2 and 8, run slot read    ``cases``       The lookup of P held past the completion carries
+while a page invalidation is open                  the new frame (response check)
 Messages 3, lookups hit while      ``invalidate``  After the completion P+1 carries the new frame
 open                                               on both ports (response check)
 Messages 4, fill queues never      ``bank``        The existing phase of 18 misses whose walk answer
@@ -442,6 +463,10 @@ dropped                                            is followed 0 to 5 cycles lat
                                                    frame after the completion (response check)
 Messages 5, no aging               ``bank``        The prefetch walk reaches the TCU within 336
                                                    cycles
+Messages 6, run slot not cleared   ``cases``       After the completion P, never walked, carries
+                                                   the new frame of its run of 2 (response check)
+Messages 7, written slot kept      ``cases``       The request for P after the completion is walked
+                                                   (CWALK rises by 1) and carries the new frame
 Pipeline 1, valid flop set at the  ``bank``        No response after the completion carries the old
 grant                                              frame while the page is requested in every cycle
                                                    around its fill (response check)
@@ -580,6 +605,14 @@ Run fill written with the run-slot flag            ``cases``       page prefetch
                                                                    after 27 cycles
 Range attribute bit flipping on every entry clock  ``range``       wrong attributes while the entry was
                                                                    rewritten with its own values
+Written walk slot kept at a covering start         ``cases``       old frame after "all", context and page
+                                                                   invalidations, not walked again
+Page scan not reading the run slot                 ``cases``       old frame of a run of 2 after a page
+                                                                   invalidation
+Blocked lookup still reading the run slot          ``cases``       old frame in 6 of 12 lookups held past
+                                                                   the completion
+No response owed at the start                      ``cases``       "all" and page invalidations completed
+                                                                   before the two held misses had left
 =================================================  ==============  ============================================
 
 A few mutants survive every run. Each changes nothing that a verifier can

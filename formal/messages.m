@@ -4,14 +4,19 @@
 --   1 the TCU holds back walks while an invalidation is open
 --   2 a page invalidation clears its own page only, not entries whose run covers it
 --   3 lookups hit as usual while an invalidation is open
---   4 fill register, fill input and arbiter queue are never dropped
+--   4 fill register, fill input, held fills and run fills are never dropped
 --   5 a waiting prefetch walk is never promoted to demand
+--   6 the scan and "all" leave the run slot valid
+--   7 a covering start leaves written miss slots answering
+--   8 a lookup that the open invalidation blocks still reads the run slot
 const
   VARIANT: 0;
   AGE_LIMIT: 2;
+  -- one walk at the TCU at a time, which keeps the run under five minutes
+  WALK_IDS: 1;
 
 type
-  walk_id_t: scalarset(2);
+  walk_id_t: scalarset(WALK_IDS);
 
   -- Slice 0 is modelled whole. Slice 1 keeps only its walk traffic.
   slice_t: 0..1;
@@ -23,19 +28,21 @@ type
 
   -- A translation is DOOMED once an invalidation covering it is raised.
   data_t: enum { NONE, FRESH, DOOMED };
-  cache_t: array [page_t] of data_t;
 
   -- page: page 1 of the mapped context, other: a context never cached
   op_t: enum { OP_NONE, OP_ALL, OP_PAGE, OP_OTHER };
 
+  -- A done response keeps no page. Every covering invalidation covers page 1,
+  -- the page of the page invalidation, and through the run both pages.
   rsp_t: record
     page: page_t;
     done: boolean;
     data: data_t;
-    before: boolean;
   end;
 
-  miss_state_t: enum { M_IDLE, M_PENDING, M_SENT, M_FILLED };
+  -- HELD: filled, waiting for its bank writes. WRITTEN: written, and still
+  -- answering later misses on its page until the slot is taken again.
+  miss_state_t: enum { M_IDLE, M_PENDING, M_SENT, M_HELD, M_WRITTEN };
   miss_t: record
     state: miss_state_t;
     stale: boolean;
@@ -50,11 +57,14 @@ type
     stale: boolean;
   end;
 
-  slice_inv_t: enum { S_IDLE, S_START, S_SCAN_PAGE, S_SCAN_REGION, S_DRAIN };
+  slice_inv_t: enum { S_IDLE, S_START, S_SCAN, S_DRAIN };
   slice_state_t: record
-    mtlb: cache_t;
+    bank: array [page_t] of data_t;
+    run: data_t;
+    run_fill: data_t;
     rsp: array [slot_t] of rsp_t;
     count: count_t;
+    owed: count_t;
     miss: array [page_t] of miss_t;
     fill_in: fill_t;
     inv: slice_inv_t;
@@ -85,7 +95,7 @@ type
 
 var
   inv: op_t;
-  wcache: cache_t;
+  wcache: array [page_t] of data_t;
   wc_inv: wc_inv_t;
   walkq: array [slice_t] of walkq_t;
   turn: slice_t;
@@ -108,6 +118,12 @@ begin
   end;
 end;
 
+-- the run slot holds the run of both pages
+function covers_run(): boolean;
+begin
+  return covers(0) | covers(1);
+end;
+
 function other(p: page_t): page_t;
 begin
   return 1 - p;
@@ -120,6 +136,11 @@ begin
   if d = FRESH & covers(p) then d := DOOMED; end;
 end;
 
+function holds_data(m: miss_t): boolean;
+begin
+  return m.state = M_HELD | m.state = M_WRITTEN;
+end;
+
 procedure doom_all();
 begin
   for p: page_t do doom(wcache[p], p); end;
@@ -129,11 +150,13 @@ begin
   if fill_reg.valid & !fill_reg.stale then doom(fill_reg.data, fill_reg.page); end;
 
   for p: page_t do
-    doom(slice.mtlb[p], p);
-    if slice.miss[p].state = M_FILLED then doom(slice.miss[p].data, p); end;
+    doom(slice.bank[p], p);
+    if holds_data(slice.miss[p]) then doom(slice.miss[p].data, p); end;
   end;
+  doom(slice.run, 1);
+  doom(slice.run_fill, 1);
   for i: slot_t do
-    if i < slice.count & slice.rsp[i].done then doom(slice.rsp[i].data, slice.rsp[i].page); end;
+    if i < slice.count & slice.rsp[i].done then doom(slice.rsp[i].data, 1); end;
   end;
   if slice.fill_in.valid & !slice.fill_in.stale then doom(slice.fill_in.data, slice.fill_in.page); end;
 end;
@@ -145,10 +168,14 @@ procedure check_clean();
 begin
   for p: page_t do
     assert wcache[p] != DOOMED "walk cache holds an invalidated translation";
-    assert slice.mtlb[p] != DOOMED "bank holds an invalidated translation";
-    assert slice.miss[p].state != M_FILLED | slice.miss[p].data != DOOMED
+    assert slice.bank[p] != DOOMED "bank holds an invalidated translation";
+    assert !(slice.miss[p].state = M_HELD & slice.miss[p].data = DOOMED)
       "arbiter queue holds an invalidated translation";
+    assert !(slice.miss[p].state = M_WRITTEN & slice.miss[p].data = DOOMED)
+      "written miss slot holds an invalidated translation";
   end;
+  assert slice.run != DOOMED "run slot holds an invalidated translation";
+  assert slice.run_fill != DOOMED "run fill holds an invalidated translation";
   for i: slot_t do
     assert !(i < slice.count & slice.rsp[i].done & slice.rsp[i].data = DOOMED)
       "response buffer holds an invalidated translation";
@@ -174,6 +201,12 @@ begin
   return slice.inv != S_IDLE & slice.inv != S_START & covers(p);
 end;
 
+function run_blocked(p: page_t): boolean;
+begin
+  if VARIANT = 8 then return false; end;
+  return blocked(p);
+end;
+
 function demand_waits(p: page_t): boolean;
 begin
   return exists i: slot_t do
@@ -181,25 +214,16 @@ begin
   end;
 end;
 
-procedure drop_walk(p: page_t);
+procedure free_slot(p: page_t);
 begin
   undefine slice.miss[p];
-  if demand_waits(p) then
-    slice.miss[p].state := M_PENDING;
-  else
-    slice.miss[p].state := M_IDLE;
-  end;
+  slice.miss[p].state := M_IDLE;
 end;
 
-procedure clear_bank(p: page_t);
+procedure drop_walk(p: page_t);
 begin
-  if covers(p) then slice.mtlb[p] := NONE; end;
-end;
-
-function slice_done(): boolean;
-begin
-  return slice.inv = S_DRAIN
-    & !exists i: slot_t do i < slice.count & slice.rsp[i].before end;
+  free_slot(p);
+  if demand_waits(p) then slice.miss[p].state := M_PENDING; end;
 end;
 
 -- the page's own slot first, then the run entry in its region
@@ -274,10 +298,13 @@ begin
 
   undefine slice;
   for p: page_t do
-    slice.mtlb[p] := NONE;
+    slice.bank[p] := NONE;
     slice.miss[p].state := M_IDLE;
   end;
+  slice.run := NONE;
+  slice.run_fill := NONE;
   slice.count := 0;
+  slice.owed := 0;
   slice.fill_in.valid := false;
   slice.inv := S_IDLE;
 
@@ -288,6 +315,8 @@ end;
 
 -- Master port of slice 0
 
+-- The page slot wins over the run slot. A lookup that misses both is
+-- answered by a miss slot that holds its page, joins its walk, or takes it.
 ruleset p: page_t do
   rule "accept and look up"
     slice.count < 2
@@ -295,17 +324,21 @@ ruleset p: page_t do
   var entry: rsp_t;
   begin
     entry.page := p;
-    entry.before := false;
+    entry.done := true;
 
-    if !blocked(p) & slice.mtlb[p] != NONE then
-      entry.done := true;
-      entry.data := slice.mtlb[p];
+    if !blocked(p) & slice.bank[p] != NONE then
+      entry.data := slice.bank[p];
+    elsif !run_blocked(p) & slice.run != NONE then
+      entry.data := slice.run;
+    elsif holds_data(slice.miss[p]) then
+      entry.data := slice.miss[p].data;
     else
       entry.done := false;
       undefine entry.data;
       if slice.miss[p].state = M_IDLE then slice.miss[p].state := M_PENDING; end;
     end;
 
+    if entry.done then undefine entry.page; end;
     slice.rsp[slice.count] := entry;
     slice.count := slice.count + 1;
   end;
@@ -318,21 +351,36 @@ begin
   if slice.count = 2 then slice.rsp[0] := slice.rsp[1]; end;
   undefine slice.rsp[slice.count - 1];
   slice.count := slice.count - 1;
+  if slice.owed > 0 then slice.owed := slice.owed - 1; end;
 end;
 
--- A prefetch lookup reads the bank only. Page 1 is filled from the run
--- entry of page 0 through the arbiter queue, without a walk.
+-- Prefetch of page 1. A tracker that knows the run, from page 0's entry or
+-- from the run slot, writes page 1's slot from it without a lookup. Else
+-- the lookup reads the page slot only and takes a walk slot on a miss.
 
-rule "prefetch lookup"
-  !blocked(1) & slice.mtlb[1] = NONE & slice.miss[1].state = M_IDLE
+ruleset source: page_t do
+  rule "prefetch from the run"
+    !blocked(1) & slice.bank[1] = NONE & slice.run_fill = NONE
+    & (source = 0 ? slice.bank[0] : slice.run) != NONE
+  ==>
+  begin
+    slice.run_fill := (source = 0) ? slice.bank[0] : slice.run;
+  end;
+endruleset;
+
+rule "run fill written"
+  slice.run_fill != NONE
 ==>
 begin
-  if slice.mtlb[0] != NONE then
-    slice.miss[1].state := M_FILLED;
-    slice.miss[1].data := slice.mtlb[0];
-  else
-    slice.miss[1].state := M_PENDING;
-  end;
+  slice.bank[1] := slice.run_fill;
+  slice.run_fill := NONE;
+end;
+
+rule "prefetch lookup misses"
+  (blocked(1) | slice.bank[1] = NONE) & slice.miss[1].state = M_IDLE
+==>
+begin
+  slice.miss[1].state := M_PENDING;
 end;
 
 -- Miss unit of slice 0
@@ -350,23 +398,26 @@ ruleset p: page_t do
     slice.miss[p].stale := false;
   end;
 
-  -- The waiting responses merge with the fill at E5.
+  -- page slot, then the run slot in both banks of the pair
   rule "arbiter writes fill"
-    slice.miss[p].state = M_FILLED
+    slice.miss[p].state = M_HELD
   ==>
   begin
-    slice.mtlb[p] := slice.miss[p].data;
-    for i: slot_t do
-      if i < slice.count & !slice.rsp[i].done & slice.rsp[i].page = p then
-        slice.rsp[i].done := true;
-        slice.rsp[i].data := slice.miss[p].data;
-      end;
-    end;
-    undefine slice.miss[p];
-    slice.miss[p].state := M_IDLE;
+    slice.bank[p] := slice.miss[p].data;
+    slice.run := slice.miss[p].data;
+    slice.miss[p].state := M_WRITTEN;
+  end;
+
+  -- a later walk of another page takes the slot
+  rule "written slot taken"
+    slice.miss[p].state = M_WRITTEN
+  ==>
+  begin
+    free_slot(p);
   end;
 endruleset;
 
+-- The fill completes every response that waits on its slot.
 rule "slice takes fill"
   slice.fill_in.valid
 ==>
@@ -379,9 +430,16 @@ begin
   if slice.fill_in.stale | slice.miss[p].stale then
     drop_walk(p);
   else
-    slice.miss[p].state := M_FILLED;
+    slice.miss[p].state := M_HELD;
     slice.miss[p].data := slice.fill_in.data;
     undefine slice.miss[p].stale;
+    for i: slot_t do
+      if i < slice.count & !slice.rsp[i].done & slice.rsp[i].page = p then
+        slice.rsp[i].done := true;
+        slice.rsp[i].data := slice.fill_in.data;
+        undefine slice.rsp[i].page;
+      end;
+    end;
   end;
   undefine slice.fill_in;
   slice.fill_in.valid := false;
@@ -554,6 +612,9 @@ begin
   wc_inv := WC_DONE;
 end;
 
+-- Every response in the buffer is owed, waiting misses included. A covered
+-- written or held slot is freed, so its fill is never written and it
+-- answers no later miss.
 rule "slice applies invalidation"
   slice.inv = S_START
 ==>
@@ -562,8 +623,10 @@ begin
     if covers(p) then
       if slice.miss[p].state = M_SENT then
         slice.miss[p].stale := true;
-      elsif VARIANT != 4 & slice.miss[p].state = M_FILLED then
-        drop_walk(p);
+      elsif VARIANT != 4 & slice.miss[p].state = M_HELD then
+        free_slot(p);
+      elsif VARIANT != 7 & slice.miss[p].state = M_WRITTEN then
+        free_slot(p);
       end;
     end;
   end;
@@ -573,35 +636,37 @@ begin
     undefine slice.fill_in.data;
   end;
 
-  for i: slot_t do
-    if i < slice.count & slice.rsp[i].done then slice.rsp[i].before := true; end;
-  end;
+  -- every start drops a run fill that is not yet written
+  if VARIANT != 4 then slice.run_fill := NONE; end;
+
+  slice.owed := slice.count;
 
   -- valid flops clear every slot at once
   if inv = OP_ALL then
-    for p: page_t do slice.mtlb[p] := NONE; end;
+    for p: page_t do slice.bank[p] := NONE; end;
+    if VARIANT != 6 then slice.run := NONE; end;
   end;
-  slice.inv := (inv = OP_PAGE) ? S_SCAN_PAGE : S_DRAIN;
+  slice.inv := (inv = OP_PAGE) ? S_SCAN : S_DRAIN;
 end;
 
-rule "slice clears page slot"
-  slice.inv = S_SCAN_PAGE
+-- The page slots of the region and the run slot are cleared in one step.
+-- No lookup reads a covered slot while the scan runs, and a fill that
+-- lands meanwhile comes from a walk sent after the arrival, so the order
+-- of the reads changes nothing here.
+rule "slice scans the region"
+  slice.inv = S_SCAN
 ==>
 begin
-  clear_bank(1);
-  slice.inv := S_SCAN_REGION;
-end;
-
-rule "slice clears region slot"
-  slice.inv = S_SCAN_REGION
-==>
-begin
-  clear_bank(0);
+  for p: page_t do
+    if covers(p) then slice.bank[p] := NONE; end;
+  end;
+  if VARIANT != 6 & covers_run() then slice.run := NONE; end;
   slice.inv := S_DRAIN;
 end;
 
 rule "invalidation completes"
-  inv != OP_NONE & wc_inv = WC_DONE & slice_done() & neighbour.inv = N_DONE
+  inv != OP_NONE & wc_inv = WC_DONE & slice.inv = S_DRAIN & slice.owed = 0
+  & neighbour.inv = N_DONE
 ==>
 begin
   check_clean();
@@ -620,9 +685,13 @@ invariant "each sent walk has exactly one holder"
   & holders(1, 0) = ((neighbour.miss.state = M_SENT) ? 1 : 0)
   & holders(1, 1) = 0;
 
+-- A fill completes its responses on arrival, so a waiting response always
+-- has a walk that has not come back yet.
 invariant "every waiting response has its walk"
   forall i: slot_t do
-    (i < slice.count & !slice.rsp[i].done) -> slice.miss[slice.rsp[i].page].state != M_IDLE
+    (i < slice.count & !slice.rsp[i].done)
+      -> (slice.miss[slice.rsp[i].page].state = M_PENDING
+          | slice.miss[slice.rsp[i].page].state = M_SENT)
   end;
 
 -- Deadlock

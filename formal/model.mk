@@ -8,7 +8,10 @@ MESSAGES_VARIANTS := \
 	'2:invalidated translation' \
 	'3:invalidated translation' \
 	'4:invalidated translation' \
-	'5:walk starved in the walk queue'
+	'5:walk starved in the walk queue' \
+	'6:run slot holds an invalidated translation' \
+	'7:written miss slot holds an invalidated translation|response buffer holds an invalidated translation' \
+	'8:response buffer holds an invalidated translation'
 
 # part:variant:pattern for the bank pipeline, whose part 2 is the arbiter
 PIPELINE_VARIANTS := \

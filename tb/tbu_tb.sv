@@ -2975,6 +2975,209 @@ module tbu_tb;
         wait_invalidation(id, 800);
     endtask
 
+    // Message model counterexamples at the run slot
+
+    // A walk slot whose result has been written answers later misses on its
+    // page until the slot is taken for another walk. P is walked, then Q, in
+    // P's bank and set, takes P's page slot, so the next request for P misses
+    // in the bank and is answered from P's walk slot, and CWALK does not rise.
+    // P is then remapped under "all", a context or a page invalidation, and
+    // the next request for P must walk and carry the new frame.
+    task automatic written_slot_phase();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] page;
+        logic [35:0] rival;
+        logic [31:0] before_walks;
+        logic [31:0] value;
+        int          latency;
+        int          id;
+        set_prefetch(1'b0);
+        for (int p = 0; p < 4; p++) begin
+            ctx = 16'h05D0 + 16'(p);
+            first = 36'h0_05D0_0000 + (36'(p) << 16);
+            reference.tables.add_region(ctx, first, first + 36'hFFFF, 1'b1, 1'b1, 0, 8'h5D);
+            for (int op = 0; op < 3; op++) begin
+                page = first + 36'(op * 16 + p + 1);
+                rival = page ^ 36'h404;
+                if (tlb_bank(rival) != tlb_bank(page) || tlb_set(rival, ctx) != tlb_set(page, ctx)) begin
+                    fail($sformatf("vpn %09h and %09h do not share a main-TLB slot", page, rival));
+                end
+
+                // "all" first, so that both walks take free slots
+                id = invalidate(INV_ALL, 16'h0, 36'h0);
+                wait_invalidation(id, 800);
+                translate(p, ctx, page, latency);
+                translate(p, ctx, rival, latency);
+                wait_tbu(20);
+                ahb_read(slice_register(p, OFFSET_CWALK), before_walks);
+                translate(p, ctx, page, latency);
+                ahb_read(slice_register(p, OFFSET_CWALK), value);
+                if (value != before_walks) begin
+                    fail($sformatf("m%0d: vpn %09h walked again while its written walk slot holds it",
+                                   p, page));
+                end
+                note($sformatf("m%0d: vpn %09h answered from its walk slot after %0d cycles", p, page,
+                               latency));
+
+                id = begin_invalidation();
+                remap_page(id, ctx, page, fresh_page_descriptor());
+                raise_invalidation(id, op, ctx, page);
+                wait_invalidation(id, 1500);
+                translate(p, ctx, page, latency);
+                ahb_read(slice_register(p, OFFSET_CWALK), value);
+                if (value != before_walks + 32'd1) begin
+                    fail($sformatf("m%0d: vpn %09h not walked after invalidation op %0d (CWALK rose by %0d)",
+                                   p, page, op, value - before_walks));
+                end
+            end
+        end
+        set_prefetch(1'b1);
+    endtask
+
+    // Runs of two pages. P+1 is walked, which writes the run slot, and P hits
+    // there. The run is remapped under "all", a context or a page
+    // invalidation of P+1, and P, which was never walked, must carry the new
+    // frame afterwards.
+    task automatic run_slot_cleared_phase();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] page;
+        logic [63:0] noise;
+        int          latency;
+        int          id;
+        set_prefetch(1'b0);
+        ctx = 16'h05E0;
+        first = 36'h0_005E_0000;
+        reference.tables.add_region(ctx, first, first + 36'hFFF, 1'b1, 1'b0, 1, 8'h5E);
+        for (int trial = 0; trial < 12; trial++) begin
+            int p;
+            int op;
+            p = trial % 4;
+            op = trial % 3;
+            page = first + 36'(32 * trial);
+            translate(p, ctx, page + 36'd1, latency);
+            wait_tbu(20);
+            expect_hit(p, ctx, page, "page of a run of 2 in the run slot");
+            id = begin_invalidation();
+            noise = rng.next();
+            reference.tables.remap_run(ctx, page, 1, fresh_frames(), noise[7:0], id);
+            raise_invalidation(id, op, ctx, page + 36'd1);
+            wait_invalidation(id, 1500);
+            translate(p, ctx, page, latency);
+            translate(p, ctx, page + 36'd1, latency);
+        end
+        set_prefetch(1'b1);
+    endtask
+
+    // Runs of two pages. P+1 is walked, and the run is remapped under a page
+    // invalidation of P+1. P is requested 4 to 9 cycles after inv_req_valid
+    // rises, while the scan runs, with rsp_ready held low until the
+    // completion, so that its response is still in the buffer then. A
+    // response that leaves after the completion must carry the new frame. If
+    // the completion waits for P, rsp_ready is raised after 300 cycles.
+    task automatic held_run_lookup_phase();
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] page;
+        logic [63:0] noise;
+        longint      start;
+        int          ticket;
+        int          latency;
+        int          held;
+        int          id;
+        set_prefetch(1'b0);
+        ctx = 16'h05F0;
+        first = 36'h0_005F_0000;
+        reference.tables.add_region(ctx, first, first + 36'hFFF, 1'b1, 1'b0, 1, 8'h5F);
+        held = 0;
+        for (int trial = 0; trial < 12; trial++) begin
+            page = first + 36'(32 * trial);
+            translate(1, ctx, page + 36'd1, latency);
+            wait_tbu(20);
+            rsp_hold[1] = 1'b1;
+            id = begin_invalidation();
+            noise = rng.next();
+            reference.tables.remap_run(ctx, page, 1, fresh_frames(), noise[7:0], id);
+            raise_invalidation(id, INV_PAGE, ctx, page + 36'd1);
+            wait_raised(id);
+            wait_tbu(4 + trial % 6);
+            ticket = request(1, ctx, {page, 12'h0});
+            start = cycle;
+            while (!invalidation_done(id) && cycle - start < 300) begin
+                @(negedge clk_tbu);
+            end
+            if (invalidation_done(id)) begin
+                held++;
+            end
+            rsp_hold[1] = 1'b0;
+            wait_invalidation(id, 1500);
+            wait_ticket(1, ticket, 2000, latency);
+            translate(1, ctx, page, latency);
+        end
+        if (held == 0) begin
+            fail("no response of the held run lookups was still waiting at its completion");
+        end
+        note($sformatf("m1: %0d of 12 run lookups held past the completion", held));
+        set_prefetch(1'b1);
+    endtask
+
+    // Two misses wait for walks that the TCU holds when an invalidation that
+    // covers them is raised. Both were looked up before it, so the completion
+    // must wait until both responses have left the port, and both must carry
+    // the current translation. The TCU answers them while the invalidation is
+    // open.
+    task automatic owed_misses_phase();
+        logic [15:0] ctx;
+        logic [35:0] page;
+        page_key_t   keys [2];
+        longint      start;
+        bit          released;
+        int          tickets [2];
+        int          latency;
+        int          id;
+        for (int op = 0; op < 3; op++) begin
+            ctx = 16'h05C0 + 16'(op);
+            page = 36'h0_005C_0040 + 36'(op * 64);
+            for (int k = 0; k < 2; k++) begin
+                keys[k] = page_key(ctx, page + 36'(k));
+                tcu_hold[keys[k]] = 1'b1;
+                tickets[k] = request(2, ctx, {page + 36'(k), 12'h0});
+            end
+            while (!walks_seen.exists(keys[0]) || !walks_seen.exists(keys[1])) begin
+                @(negedge clk_tbu);
+            end
+            wait_tbu(10);
+            id = begin_invalidation();
+            remap_run(id, ctx, page);
+            raise_invalidation(id, op, ctx, page + 36'd1);
+            start = cycle;
+            released = 1'b0;
+            while (!invalidation_done(id)) begin
+                @(negedge clk_tbu);
+                if (!released && inv_open && inv_current.id == id && cycle - inv_raise_cycle >= 30) begin
+                    tcu_hold.delete(keys[0]);
+                    tcu_hold.delete(keys[1]);
+                    released = 1'b1;
+                end
+                if (cycle - start > 2000) begin
+                    fail($sformatf("invalidation op %0d not complete within 2000 cycles", op));
+                    break;
+                end
+            end
+            if (!(ticket_finished(2, tickets[0]) && ticket_finished(2, tickets[1]))) begin
+                fail($sformatf("invalidation op %0d completed before the misses looked up ahead of it had left m2",
+                               op));
+            end
+            tcu_hold.delete(keys[0]);
+            tcu_hold.delete(keys[1]);
+            for (int k = 0; k < 2; k++) begin
+                wait_ticket(2, tickets[k], 2000, latency);
+                expect_current(2, tickets[k], ctx, page + 36'(k), "miss owed to an invalidation");
+            end
+        end
+    endtask
+
     // Prefetch, runs, shared misses, faults, odd descriptors and unknown IDs
     task automatic test_cases();
         logic [15:0] ctx;
@@ -3057,6 +3260,10 @@ module tbu_tb;
         wait_tbu(500);
         quiesce();
         context_phase();
+        written_slot_phase();
+        run_slot_cleared_phase();
+        held_run_lookup_phase();
+        owed_misses_phase();
     endtask
 
     // Every entry of every slice, each with its own context and attributes. The
