@@ -62,9 +62,29 @@ def portable(text):
 def file_digest(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
+        if path.endswith(".gds"):
+            digest.update(gds_without_dates(handle.read()))
+        else:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
     return digest.hexdigest()
+
+
+# A GDS stream carries the time it was written in its library and structure
+# headers (BGNLIB, BGNSTR), so those are blanked before hashing.
+def gds_without_dates(data):
+    data = bytearray(data)
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            sys.exit("stage_hash: unreadable GDS record")
+        if data[position + 2] in (0x01, 0x05) and data[position + 3] == 0x02:
+            data[position + 4:position + length] = bytes(length - 4)
+        if data[position + 2] == 0x04:
+            break
+        position += length
+    return bytes(data)
 
 
 def main():
