@@ -18,5 +18,6 @@ Document                                    Contents
 *Colfax-TBU integration notes*              What the chip must provide around the block
 *Colfax-TBU verification plan*              The testbench and its runs
 *Colfax-TBU model check*                    The protocol models and what they found
-*Colfax-TBU release 1.0*                    The release, its exit criteria and what went unchecked
+*Colfax-TBU release notes*                  Releases 1.0 and 1.0.1, their commits, exit
+                                            criteria and what went unchecked
 ==========================================  =====================================================

@@ -10,7 +10,8 @@ are specified in *Colfax-TBU interface*, and the crossings in *Colfax-TBU
 crossing inventory*.
 
 Figures are from run r09, the clean-checkout build of release 1.0, in which
-both levels passed sign-off.
+both levels passed sign-off. Run r12, the clean-checkout build of release
+1.0.1, gave the same layout and the same figures.
 The SRAM macros have typical-only timing views and a stated power, so every
 figure that rests on them is marked as an estimate.
 
@@ -237,55 +238,163 @@ netlist.
 Hand-off views
 --------------
 
-Three make targets rebuild the views from a clean checkout with the installed
-tools. ``make layout`` takes both levels to GDS and writes their LEF and
-Liberty views. ``make handoff`` builds on it and collects the views of both
-levels, ``tbu_slice`` and ``colfax_tbu``, in ``build/handoff``.
-``make signoff`` rebuilds every level, runs the project's sign-off on the
-slice and then the top, and runs the project's own checks (flat timing,
-insertion delay, scan shift and the floorplan targets among them).
+``make handoff`` collects the views of both levels, ``tbu_slice`` and
+``colfax_tbu``, in ``build/handoff`` and reads each one back. It builds the
+layout first if needed (``make layout``). ``make signoff`` rebuilds every
+level, runs the project's sign-off on the slice and then the top, and runs the
+project's own checks. The views of release 1.0.1 were built by run r12 from a
+clean checkout (*Colfax-TBU release notes*, Release 1.0.1).
 
 =====================  ==============================================================
 View                   Contents
 =====================  ==============================================================
 GDS                    Layout of each level, with the slices merged into the top
-LEF                    Outline, pins and obstructions
-Liberty                Timing models at the slow, typical and fast corners, each
-                       written in a session with only its corner loaded
+LEF                    Outline, pins, obstructions and supply pins
+Liberty                One model per mode (``func``, ``shift``) and corner (``slow``,
+                       ``typical``, ``fast``), from the sign-off command's extraction
 Netlist                Verilog after layout, with the scan chains
-SPEF                   Parasitics under the name of each corner. The kit's extraction
-                       rules hold one process corner, so all three are the layout
-                       flow's one extraction
-SDC                    One stand-alone file per level, mode (``func``, ``shift``) and
-                       corner (``slow``, ``typical``, ``fast``)
+SPEF                   The sign-off command's extraction of the layout, under the name
+                       of each corner. The kit's extraction rules hold one process
+                       corner, so the three files hold the same parasitics
+SDC                    One stand-alone file per level, mode and corner
 Crossing inventory     *Colfax-TBU crossing inventory*, and every crossing of the top that
                        the sign-off command's crossing check finds on the layout, register
                        by register, with its row of the inventory
 =====================  ==============================================================
 
-``make handoff`` writes each SDC from the committed constraints in a session
-of its own corner on the routed netlist and parasitics. The committed
+The SPEF, the models and the stand-alone SDC all rest on the layout and the
+parasitics that sign-off timed. ``make handoff`` runs the sign-off command's
+parasitics check alone on each level and takes its extraction. Where a whole
+sign-off run of the same layout is in the build folder, the two extractions
+must be equal. In r12 they were, at both levels.
+
+Each SDC is written from the committed constraints of its mode in a session
+of its own corner on the routed netlist and that extraction. The committed
 constraints count every port budget from the mean clock arrival at the
 registers, which the sign-off installation's helper finds. The hand-off SDC
 writes each port delay against the clock pin of the register nearest that
-mean instead, so it needs no helper. That register differs between corners,
+mean instead, so it needs no helper. That register can differ between corners,
 which is why there is one file per corner. Each file is timed again in its
 session, and its worst setup and hold must equal the committed constraints'
-within 1 ps. ``make handoff`` then reads every view back without the sign-off
-installation on the path: the LEF in the open layout tool, and the Liberty,
-netlist, SPEF and SDC of each corner and mode in the open timing tool. It
-fails if a view does not load, a port is missing from one of the netlist, LEF
-and Liberty, or a clock is missing. This reads the views back and is not a
-timing check. The SRAM arcs in every Liberty corner rest on the typical-only
+within 1 ps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session with only its corner loaded, from the
+hand-off SDC of its mode and corner without the clock ports' driving cells,
+which the model would otherwise count into every arc. The clocks have a source
+latency of zero, so the model carries the block's own tree from each clock pin
+and leaves the tree outside the block to the chip. The top's model is written
+with the slice's model of the same mode and corner in each slice's place.
+
+The model's clock-to-output arcs carry no on-chip-variation derate, while its
+setup and hold arcs come from the derated session. Use the models with the
+chip's usual derate of 5% each way on cell delays, as the comparison below
+does. Without it the outputs came out about 20 ps optimistic.
+
+``make handoff`` compares each model with the netlist that it came from. The
+worst setup and hold slack at every port is timed once on the routed netlist
+with the SPEF, and once on the model in a wrapper, with the same constraints,
+a 40 ps edge at every data input (a step of the models' tables) and 10 fF on
+every output. Every slack must agree within 5 ps. A Liberty pin holds only a
+capacitance, so a driving cell sees the wire's resistance on the netlist side
+only, and the comparison gives the data inputs an ideal edge for that reason.
+With the mode SDC's ``BUFx4_ASAP7_75t_R`` instead, ports with long input wires
+(``inv_ctx``, ``m_req_ctx``) were up to 7 ps apart in a development session.
+
+===========  =====  =================  ==============  =============================
+Level        Ports  Slacks compared,   Largest gap,    Left out
+                    each mode and      run r12
+                    corner
+===========  =====  =================  ==============  =============================
+tbu_slice    389    724                3.8 ps          ``slice_id``, and
+                                                       ``m_req_valid`` setup (listed)
+colfax_tbu   779    1,502              3.4 ps          ``rst_tbu_n``, ``rst_fab_n``
+===========  =====  =================  ==============  =============================
+
+The slice's model is 5.6 to 6.7 ps optimistic on the setup of ``m_req_valid``
+in both modes at every corner. The model writer leaves out that port's worst
+path, which runs through the sum output of a full adder into the response
+counter. The miss stands in ``signoff/pending``, and it stays inside the slice:
+the top's netlist and model both see the slice through its model, so the top's
+comparison can't show it. The chip should take 7 ps off the setup slack of
+``m<i>_req_valid`` at the top, where each master's valid pin goes straight to
+a slice.
+
+The two modes give nearly the same models: the slice's differ by under 1 ps
+in five or six table entries at each corner, and the top's by up to 4.9 ps.
+``scan_en`` is a constant in both modes, and the scan flops' arcs do not depend
+on it, so a model written from the other mode passes the comparison. On the
+same layout in a development build, the shift model against the functional
+netlist agreed within 3.8 ps at the slice and 3.4 ps at the top.
+``make handoff-check-bad`` shows the comparison failing on the slice view
+that the top's own layout reads instead (by up to 11.7 ps), along with a
+Liberty view without one pin, an SDC without its reference pins and a slice
+GDS without one of its SRAMs.
+
+Exceptions at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===========================  ==================================================
+Port                   Constraint                   How the views carry it
+=====================  ===========================  ==================================================
+``rst_tbu_n``,         1176 ps from the pin,        The models give each reset a setup and hold arc
+``rst_fab_n`` (top)    counted without clock        that counts the block's clock latency, so they
+                       latency, and no hold check   allow 58 to 407 ps more than the bound. The
+                                                    chip's constraints must carry the bound itself.
+                                                    Inside the block the pins leave 853.7 ps
+                                                    (``rst_tbu_n``) and 1163.4 ps (``rst_fab_n``) of
+                                                    it at the slow corner (r12), and their arcs can be
+                                                    disabled. The stand-alone SDC holds the exception
+``slice_id`` (slice)   The same, 1176 ps without    As for the resets. The top ties ``slice_id`` of
+                       latency and no hold check    each copy to a constant, so the top's timing does
+                                                    not use these arcs
+``scan_en``            Held at 0 in ``func`` and    Neither model has an arc on ``scan_en``. The chip
+                       at 1 in ``shift`` by case    holds it by case analysis in each mode, as the
+                       analysis                     stand-alone SDC does, and changes it only between
+                                                    shift cycles
+``scan_in``,           Port budgets of 150 ps       Ordinary arcs in both modes, because the scan
+``scan_out``           against the chain's clock    flops' arcs do not depend on ``scan_en``
+Register crossings     1176 ps without latency and  Inside the top only, between its own registers, so
+(top)                  no hold check, between       they reach no port and no model arc. Sign-off and
+                       ``clk_fab`` and ``clk_tbu``  the crossing table cover them
+=====================  ===========================  ==================================================
+
+The layout flow's own relaxations (four periods on ``scan_en`` and a
+``-40 ps`` hold budget on the walk inputs) are read only by the layout flow.
+No hand-off view carries them.
+
+The slice views that the top's own layout and sign-off read are not in the
+hand-off: ``build/flow/tbu_slice/tbu_slice.lef`` and the slice's Liberty at
+each corner beside it, written from the layout flow's constraints (with
+``scan_en`` free) and the layout flow's extraction. They stay as they were in
+release 1.0, because rewriting them would move the top's layout.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` reads every view back without the sign-off installation on
+the path. The LEF is read in the open layout tool, the GDS with the layout
+viewer's Python module against the LEF, and the Liberty, netlist, SPEF and SDC
+of each corner and mode in the open timing tool. The GDS must hold one top cell
+named as the level, an outline equal to the LEF's size, the SRAM cells by
+name and count (8 of 256x64 and 1 of 128x64 in the slice, 2 of 256x64 of its
+own and 38 in all in the top), no 256x128 cell, and a pin shape on the pin's
+layer under every LEF pin rectangle. The read-back fails if a view does not
+load, a port is missing from one of the netlist, LEF and Liberty, or a clock
+is missing. The SRAM arcs in every Liberty corner rest on the typical-only
 views, so they are estimates.
 
 The folder holds, for ``<level>`` each of ``tbu_slice`` and ``colfax_tbu``:
 
 * ``gds/<level>.gds``, ``lef/<level>.lef`` and ``netlist/<level>.v``,
-* ``lib/<level>_<corner>.lib`` and ``spef/<level>_<corner>.spef``,
+* ``lib/<level>_<mode>_<corner>.lib`` and ``spef/<level>_<corner>.spef``,
 * ``sdc/<level>_<mode>_<corner>.sdc``,
 * ``crossings.rst`` and ``crossings_found.tsv``, and a ``README`` that lists
-  the views and the slack comparison of each SDC.
+  the views, the extraction they rest on, the slack comparison of each SDC,
+  the boundary comparison of each model and the read-back results.
 
-In r09 the crossing check found 125 crossings in the top, every one of them in
-a row of the inventory.
+In r09 and r12 the crossing check found 125 crossings in the top, every one of
+them in a row of the inventory. The GDS does not contain the SRAMs' own
+layout, which is empty in the kit, so only their placement is read back.

@@ -1,5 +1,5 @@
-Colfax-TBU release 1.0
-======================
+Colfax-TBU release notes
+========================
 
 Colfax-TBU is a translation buffer unit for a GPU and display SoC. It
 translates the 48-bit virtual addresses of four streaming masters into 40-bit
@@ -9,17 +9,99 @@ and holds the AHB-Lite register port. It is built on ASAP7 for 850 MHz, as one
 hard macro of 567.054 x 227.340 um that holds four copies of the 133.704 x
 174.960 um slice.
 
-Release 1.0 is the commit that carries the tag ``v1.0``. Its layout and
-sign-off were built by one ``make signoff`` from a fresh clone of commit
-96eb31f with an empty build folder (run r09), and the release bars by
-``signoff run --release`` at both levels on that build (run r10). The commits
-between 96eb31f and the tag change only documents, run records, the
-protocol models, the hand-off rules and scripts (among them the rule that
-rewrites the top's views, and a table that the own crossing check can now
-write), and nothing that the layout or the sign-off reads.
+Each release is named by its commit on the main branch, and by the commit
+and run that built its layout and views.
+
+==========  ================================  =============================  ===================================
+Release     Commit                            Layout and sign-off built      Views built
+                                              from
+==========  ================================  =============================  ===================================
+1.0.1       the commit that adds the          419bcc4 (run r12), the same    run r12, ``make handoff`` and
+            Release 1.0.1 section below       layout as r09                  ``make handoff-check-bad``
+1.0         d2ef6cf                           96eb31f (run r09); release     run r09's build, ``make handoff``
+                                              bars on that build (run r10)   at 7baff83
+==========  ================================  =============================  ===================================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 keeps the design and layout of 1.0 and changes its hand-off
+views. Run r12 built it from a fresh clone of commit 419bcc4 with an
+empty build folder: ``make signoff`` gave SIGNOFF PASS at both levels and 10
+of 10 own checks, with every sign-off figure equal to r09's, and ``make
+handoff`` and ``make handoff-check-bad`` passed on that build. The routed DEF
+of each level is equal byte for byte to r09's (slice 0770915e51cd, top
+373e109f890a). The layout-input hashes no longer depend on where the checkout
+lies, so they differ from r09's, which held the checkout's path. Commit
+0426734, after r12, also blanks the write dates of a GDS before it is hashed,
+which the top's stages read from the slice. It changes no layout, and r12's
+slice and top give 890707b2d0bc and f4414aa9d199 with it.
+
+=======================  ==========================================  ==========================================
+View                     Release 1.0                                 Release 1.0.1
+=======================  ==========================================  ==========================================
+SPEF                     The layout flow's extraction                The sign-off command's extraction, from a
+                                                                     run of its parasitics check alone, equal
+                                                                     to the whole sign-off run's
+Liberty                  One model per corner, from the layout       One model per mode and corner, from the
+                         flow's SDC (``scan_en`` free) and           hand-off SDC of the mode and the sign-off
+                         extraction                                  extraction, compared with the netlist
+                                                                     port by port
+SDC                      From the committed constraints on the       The same, on the sign-off extraction, so
+                         layout flow's extraction                    its slack equals sign-off's
+GDS                      Not read back                               Read back against the LEF: top cell,
+                                                                     outline, SRAM cells, every pin shape
+=======================  ==========================================  ==========================================
+
+The models' comparison with their netlists, the exceptions that reach the
+ports and how the models carry them are in *Colfax-TBU integration notes*,
+Timing models and Exceptions at the ports. The message model of the protocol
+check now has the run slot (*Colfax-TBU model check*), and its four new
+counterexamples are phases of the bench's ``cases`` run, which sign-off runs.
+No fault of the RTL was found, so no ECO was needed.
+
+Not checked in 1.0.1
+~~~~~~~~~~~~~~~~~~~~
+
+* The slice's model is 5.6 to 6.7 ps optimistic on the setup of
+  ``m_req_valid`` in both modes at every corner, over the comparison's 5 ps.
+  The item stands in ``signoff/pending``. Every other compared slack agrees
+  within 3.8 ps at the slice and 3.4 ps at the top.
+* The reset ports of the top and ``slice_id`` of the slice are bounded
+  without clock latency, which no Liberty arc can carry, so the comparison
+  leaves them out and the chip's constraints must carry the bound.
+* The two modes' models are nearly equal, so a model written from the other
+  mode passes the comparison. ``make handoff-check-bad`` shows the comparison
+  failing on the layout flow's slice model instead.
+* The comparison gives the data inputs an ideal 40 ps edge. With a driving
+  cell, ports with long input wires differ by up to 7 ps, because a Liberty
+  pin holds no wire resistance.
+* The slice views that the top's own layout and sign-off read are still the
+  layout flow's, as in 1.0, so that the top's layout does not move.
+* The SRAM cells of the GDS are empty in the kit, so the read-back checks
+  their count and placement only.
+* The message model runs with one walk ID, so two walks that the TCU answers
+  out of order are left to the bench. The bank pipeline model was not run
+  again, since nothing it models changed.
+* Timing through the SRAMs rests on their typical-only Liberty, and power
+  and IR drop on their stated power. These figures are estimates.
+* The release bars (``signoff run --release``) were not run again for 1.0.1.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d2ef6cf. Its layout and sign-off were built by one
+``make signoff`` from a fresh clone of commit 96eb31f with an empty build
+folder (run r09), and the release bars by ``signoff run --release`` at both
+levels on that build (run r10). The commits between 96eb31f and d2ef6cf
+change only documents, run records, the protocol models, the hand-off rules
+and scripts (among them the rule that rewrites the top's views, and a table
+that the own crossing check can now write), and nothing that the layout or
+the sign-off reads. The sections below describe release 1.0.
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 ================================  ===============================  ==========================================  =====
 Criterion                         Bar                              Evidence                                    Run
@@ -40,7 +122,7 @@ nine macro origins and orientations of the rebank record were compared with
 the slice's routed DEF of r09 and are equal.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds both levels if needed and collects their views in
 ``build/handoff``, with a manifest in ``build/handoff/README``. Every view is
@@ -67,7 +149,7 @@ Crossings              *Colfax-TBU crossing inventory*, and every crossing that 
 instance and how to rebuild every view.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * Timing through the SRAMs rests on their typical-only Liberty, derated 10%
   each way at every corner, and power and IR drop on their stated power. These
