@@ -16,8 +16,8 @@ and run that built its layout and views.
 Release     Commit                            Layout and sign-off built      Views built
                                               from
 ==========  ================================  =============================  ===================================
-1.0.1       the commit that adds the          419bcc4 (run r12), the same    run r12, ``make handoff`` and
-            Release 1.0.1 section below       layout as r09                  ``make handoff-check-bad``
+1.0.1       b65ad1c                           419bcc4 (run r12), the same    run r12, ``make handoff`` and
+                                              layout as r09                  ``make handoff-check-bad``
 1.0         d2ef6cf                           96eb31f (run r09); release     run r09's build, ``make handoff``
                                               bars on that build (run r10)   at 7baff83
 ==========  ================================  =============================  ===================================
