@@ -334,19 +334,20 @@ the TCU raises an invalidation every 1,000 to 2,000 cycles.
 With four streams taking turns, each stream reaches its next page about every
 64 cycles, so a lookahead of one page already hides a walk of 20 to 80 cycles,
 and a 16-page run needs one walk for its 16 pages. The bench run
-``+test=workload`` on the RTL measured these figures.
+``+test=workload`` on the RTL measured these figures in the sign-off of run
+r12.
 
 ====================================  ========  ============
 Figure                                Measured  Required
 ====================================  ========  ============
-Translations per cycle, lowest port   0.986     at least 0.9
+Translations per cycle, lowest port   0.996     at least 0.9
 Hit latency                           6 cycles  at most 6
 ====================================  ========  ============
 
 More streams per port than trackers are outside the requirement. The run
-``+test=fragmented`` reports how far the rate falls then: 0.362 with 12 streams
-per port over 4 KB pages, and 0.646 with 8 streams under a page invalidation to
-an unrelated context every 20 cycles.
+``+test=fragmented`` reports how far the rate falls then: 0.375 with 12 streams
+per port over 4 KB pages, and 0.899 with 8 streams under a page invalidation to
+an unrelated context every 20 cycles (run r12).
 
 Slice boundary
 --------------
