@@ -10,6 +10,7 @@
 module slice_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        access_valid,
     input  logic [1:0]  access_kind,
@@ -83,21 +84,23 @@ module slice_bank (
     assign low_wdata = {28'd0, write_attr, write_pfn};
 
     tbu_sram_256x64 u_high (
-        .clk   (clk),
-        .ce    (stage2_valid),
-        .we    (stage2_write),
-        .addr  (stage2_set),
-        .wdata (high_wdata),
-        .rdata (high_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (stage2_valid),
+        .we      (stage2_write),
+        .addr    (stage2_set),
+        .wdata   (high_wdata),
+        .rdata   (high_rdata)
     );
 
     tbu_sram_256x64 u_low (
-        .clk   (clk),
-        .ce    (low_enable),
-        .we    (stage2_write),
-        .addr  (stage2_set),
-        .wdata (low_wdata),
-        .rdata (low_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (low_enable),
+        .we      (stage2_write),
+        .addr    (stage2_set),
+        .wdata   (low_wdata),
+        .rdata   (low_rdata)
     );
 
     // Valid flops

@@ -11,6 +11,7 @@ module slice_pftrack #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    input  logic                      scan_en,
 
     input  logic                      check_valid,
     input  logic [35:0]               check_vpn,
@@ -92,12 +93,13 @@ module slice_pftrack #(
     logic [63:0] read_data;
 
     tbu_sram_128x64 u_tags (
-        .clk   (clk),
-        .ce    (check_pending | hold_valid),
-        .we    (hold_write),
-        .addr  (check_pending ? check_index : hold_index),
-        .wdata ({12'd0, hold_tag}),
-        .rdata (read_data)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (check_pending | hold_valid),
+        .we      (hold_write),
+        .addr    (check_pending ? check_index : hold_index),
+        .wdata   ({12'd0, hold_tag}),
+        .rdata   (read_data)
     );
 
     // Compare stage

@@ -511,6 +511,7 @@ module tbu_slice #(
     ) u_pftrack (
         .clk            (clk_tbu),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .check_valid    (check_valid),
         .check_vpn      (hit_vpn),
         .check_ctx      (hit_ctx),
@@ -590,6 +591,7 @@ module tbu_slice #(
         slice_bank u_bank (
             .clk          (clk_tbu),
             .rst_n        (rst_n),
+            .scan_en      (scan_en),
             .access_valid (access_valid[b]),
             .access_kind  (access_kind[b]),
             .access_run   (access_run[b]),

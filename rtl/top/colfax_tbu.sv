@@ -366,6 +366,7 @@ module colfax_tbu (
     top_wcache u_wcache (
         .clk           (clk_tbu),
         .rst_n         (rst_tbu_sync_n),
+        .scan_en       (scan_en),
         .access_valid  (access_valid),
         .access_write  (access_write),
         .access_scan   (access_scan),

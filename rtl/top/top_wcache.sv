@@ -7,6 +7,7 @@
 module top_wcache (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        access_valid,
     input  logic        access_write,
@@ -49,21 +50,23 @@ module top_wcache (
     assign write_lo = {28'b0, access_attr, access_pfn};
 
     tbu_sram_256x64 u_sram_hi (
-        .clk   (clk),
-        .ce    (access_valid),
-        .we    (access_write),
-        .addr  (access_index),
-        .wdata (write_hi),
-        .rdata (read_hi)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (access_valid),
+        .we      (access_write),
+        .addr    (access_index),
+        .wdata   (write_hi),
+        .rdata   (read_hi)
     );
 
     tbu_sram_256x64 u_sram_lo (
-        .clk   (clk),
-        .ce    (access_valid & ~access_scan),
-        .we    (access_write),
-        .addr  (access_index),
-        .wdata (write_lo),
-        .rdata (read_lo)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (access_valid & ~access_scan),
+        .we      (access_write),
+        .addr    (access_index),
+        .wdata   (write_lo),
+        .rdata   (read_lo)
     );
 
     // Read stage
