@@ -57,15 +57,17 @@ module slice_bank (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
-            stage2_kind <= KIND_DEMAND;
-            stage2_run <= 1'b0;
-            stage2_set <= 8'd0;
         end else begin
             stage2_valid <= access_valid;
-            stage2_kind <= access_kind;
-            stage2_run <= access_run;
-            stage2_set <= access_set;
         end
+    end
+
+    // The access fields are used only under the valid bits of their stage, so
+    // they need no reset
+    always_ff @(posedge clk) begin
+        stage2_kind <= access_kind;
+        stage2_run <= access_run;
+        stage2_set <= access_set;
     end
 
     logic stage2_write;
@@ -137,10 +139,13 @@ module slice_bank (
     logic stage3_use_run;
 
     always_ff @(posedge clk) begin
+        stage3_kind <= stage2_kind;
+        stage3_set <= stage2_set;
+    end
+
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage3_valid <= 1'b0;
-            stage3_kind <= KIND_DEMAND;
-            stage3_set <= 8'd0;
             stage3_entry_valid <= 1'b0;
             stage3_use_demand <= 1'b0;
             stage3_use_prefetch <= 1'b0;
@@ -149,8 +154,6 @@ module slice_bank (
             stage3_use_run <= 1'b0;
         end else begin
             stage3_valid <= stage2_valid & ~stage2_write;
-            stage3_kind <= stage2_kind;
-            stage3_set <= stage2_set;
             stage3_entry_valid <= entry_valid[stage2_set] & ~(clear_pending & (clear_set == stage2_set));
             stage3_use_demand <= (stage2_kind == KIND_DEMAND) | (stage2_kind == KIND_WRITE);
             stage3_use_prefetch <= stage2_kind == KIND_PREFETCH;
@@ -213,17 +216,16 @@ module slice_bank (
             result_kind <= KIND_DEMAND;
             result_hit <= 1'b0;
             clear_pending <= 1'b0;
-            clear_set <= 8'd0;
         end else begin
             result_valid <= stage3_valid & ~stage3_use_inv;
             result_kind <= stage3_kind;
             result_hit <= (stage3_use_page & lookup_hit) | (stage3_use_run & run_hit);
             clear_pending <= stage3_valid & stage3_use_inv & scan_covered;
-            clear_set <= stage3_set;
         end
     end
 
     always_ff @(posedge clk) begin
+        clear_set <= stage3_set;
         result_pfn <= low_rdata[27:0];
         result_attr <= low_rdata[35:28];
         result_run <= entry_run;

@@ -9,66 +9,68 @@
 // that an invalidation covered, is never written, and is sent again if a
 // demand waits.
 
-module slice_miss (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        port_rst_n,
-    input  logic        scan_en,
-    input  logic [1:0]  slice_id,
+module slice_miss #(
+    parameter int TRACKERS = 8
+) (
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic                        port_rst_n,
+    input  logic                        scan_en,
+    input  logic [1:0]                  slice_id,
 
-    input  logic        demand_valid,
-    input  logic [35:0] demand_vpn,
-    input  logic [15:0] demand_ctx,
-    output logic        outcome_wait,
-    output logic        outcome_done,
-    output logic [2:0]  outcome_tag,
-    output logic        outcome_fault,
-    output logic [27:0] outcome_pfn,
-    output logic [7:0]  outcome_attr,
+    input  logic                        demand_valid,
+    input  logic [35:0]                 demand_vpn,
+    input  logic [15:0]                 demand_ctx,
+    output logic                        outcome_wait,
+    output logic                        outcome_done,
+    output logic [2:0]                  outcome_tag,
+    output logic                        outcome_fault,
+    output logic [27:0]                 outcome_pfn,
+    output logic [7:0]                  outcome_attr,
 
-    input  logic        prefetch_valid,
-    input  logic [35:0] prefetch_vpn,
-    input  logic [15:0] prefetch_ctx,
-    input  logic [3:0]  prefetch_tracker,
+    input  logic                        prefetch_valid,
+    input  logic [35:0]                 prefetch_vpn,
+    input  logic [15:0]                 prefetch_ctx,
+    input  logic [$clog2(TRACKERS)-1:0] prefetch_tracker,
 
-    input  logic        fill_valid,
-    input  logic [1:0]  fill_slice,
-    input  logic [2:0]  fill_tag,
-    input  logic [39:0] fill_desc,
-    input  logic        fill_stale,
-    output logic        complete_valid,
-    output logic [2:0]  complete_tag,
-    output logic        complete_fault,
-    output logic [27:0] complete_pfn,
-    output logic [7:0]  complete_attr,
+    input  logic                        fill_valid,
+    input  logic [1:0]                  fill_slice,
+    input  logic [2:0]                  fill_tag,
+    input  logic [39:0]                 fill_desc,
+    input  logic                        fill_stale,
+    output logic                        complete_valid,
+    output logic [2:0]                  complete_tag,
+    output logic                        complete_fault,
+    output logic [27:0]                 complete_pfn,
+    output logic [7:0]                  complete_attr,
 
-    output logic        walk_valid,
-    input  logic        walk_ready,
-    output logic [35:0] walk_vpn,
-    output logic [15:0] walk_ctx,
-    output logic        walk_demand,
-    output logic [2:0]  walk_tag,
-    output logic        walk_demand_sent,
+    output logic                        walk_valid,
+    input  logic                        walk_ready,
+    output logic [35:0]                 walk_vpn,
+    output logic [15:0]                 walk_ctx,
+    output logic                        walk_demand,
+    output logic [2:0]                  walk_tag,
+    output logic                        walk_demand_sent,
 
-    output logic        write_valid,
-    output logic [1:0]  write_bank,
-    output logic [7:0]  write_set,
-    output logic        write_copy,
-    output logic [35:0] write_vpn,
-    output logic [15:0] write_ctx,
-    output logic [2:0]  write_run,
-    output logic [27:0] write_pfn,
-    output logic [7:0]  write_attr,
-    input  logic        write_grant,
-    output logic        learn_valid,
-    output logic        record_valid,
-    output logic [3:0]  record_tracker,
+    output logic                        write_valid,
+    output logic [1:0]                  write_bank,
+    output logic [7:0]                  write_set,
+    output logic                        write_copy,
+    output logic [35:0]                 write_vpn,
+    output logic [15:0]                 write_ctx,
+    output logic [2:0]                  write_run,
+    output logic [27:0]                 write_pfn,
+    output logic [7:0]                  write_attr,
+    input  logic                        write_grant,
+    output logic                        learn_valid,
+    output logic                        record_valid,
+    output logic [$clog2(TRACKERS)-1:0] record_tracker,
 
-    input  logic [1:0]  inv_op_in,
-    input  logic [15:0] inv_ctx_in,
-    input  logic [35:4] inv_vpn_in,
-    input  logic        inv_start,
-    input  logic        inv_open
+    input  logic [1:0]                  inv_op,
+    input  logic [15:0]                 inv_ctx,
+    input  logic [35:4]                 inv_region,
+    input  logic                        inv_start,
+    input  logic                        inv_open
 );
 
     localparam logic [2:0] WALK_FREE = 3'd0;
@@ -77,16 +79,18 @@ module slice_miss (
     localparam logic [2:0] WALK_HOLD = 3'd3;
     localparam logic [2:0] WALK_DONE = 3'd4;
 
-    logic [7:0][2:0]  state;
-    logic [7:0]       demand;
-    logic [7:0]       stale;
-    logic [7:0]       offered;
-    logic [7:0][35:0] vpn;
-    logic [7:0][15:0] ctx;
-    logic [7:0][3:0]  tracker;
-    logic [7:0][27:0] held_pfn;
-    logic [7:0][7:0]  held_attr;
-    logic [7:0][2:0]  held_run;
+    localparam int INDEX_BITS = $clog2(TRACKERS);
+
+    logic [7:0][2:0]            state;
+    logic [7:0]                 demand;
+    logic [7:0]                 stale;
+    logic [7:0]                 offered;
+    logic [7:0][35:0]           vpn;
+    logic [7:0][15:0]           ctx;
+    logic [7:0][INDEX_BITS-1:0] tracker;
+    logic [7:0][27:0]           held_pfn;
+    logic [7:0][7:0]            held_attr;
+    logic [7:0][2:0]            held_run;
 
     function automatic logic [2:0] lowest_index(input logic [7:0] bits);
         lowest_index = 3'd0;
@@ -304,11 +308,13 @@ module slice_miss (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             accepted <= 1'b0;
-            accepted_slot <= 3'd0;
         end else begin
             accepted <= walk_accept;
-            accepted_slot <= walk_slot;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        accepted_slot <= walk_slot;
     end
 
     // Bank write request for a held fill. A run is written three times: its
@@ -356,24 +362,31 @@ module slice_miss (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
-            write_slot <= 3'd0;
-            write_set <= 8'd0;
             write_phase <= 2'd0;
         end else if (inv_start) begin
             write_valid <= 1'b0;
             write_phase <= 2'd0;
         end else if (write_load) begin
             write_valid <= 1'b1;
-            write_slot <= write_select;
-            write_set <= select_set;
             write_phase <= 2'd0;
         end else if (write_grant) begin
             if (write_more) begin
-                write_set <= write_run_set;
                 write_phase <= write_phase + 2'd1;
             end else begin
                 write_valid <= 1'b0;
             end
+        end
+    end
+
+    // The slot and set are read only under write_valid, so they need no
+    // reset. The arbiter grants no write in the start cycle of an
+    // invalidation, so write_load and write_grant exclude it.
+    always_ff @(posedge clk) begin
+        if (write_load) begin
+            write_slot <= write_select;
+            write_set <= select_set;
+        end else if (write_grant && write_more) begin
+            write_set <= write_run_set;
         end
     end
 
@@ -397,24 +410,13 @@ module slice_miss (
     assign record_valid = write_grant & (write_phase == 2'd0) & ~demand[write_slot];
     assign record_tracker = tracker[write_slot];
 
-    // Invalidation cover per slot, from a copy of the invalidation register
-    // that only this unit loads, to keep its fan-out off the cover path
-    logic [1:0]  cover_op;
-    logic [15:0] cover_ctx;
-    logic [35:4] cover_region;
-
-    always_ff @(posedge clk) begin
-        cover_op <= (inv_op_in == 2'd3) ? 2'd0 : inv_op_in;
-        cover_ctx <= inv_ctx_in;
-        cover_region <= inv_vpn_in;
-    end
-
+    // Invalidation cover per slot, from the invalidation register
     for (genvar i = 0; i < 8; i++) begin : g_cover
         slice_inv_match u_match (
             .open    (1'b1),
-            .op      (cover_op),
-            .inv_ctx (cover_ctx),
-            .inv_vpn (cover_region),
+            .op      (inv_op),
+            .inv_ctx (inv_ctx),
+            .inv_vpn (inv_region),
             .vpn     (vpn[i][35:4]),
             .ctx     (ctx[i]),
             .covered (covered[i])

@@ -9,60 +9,68 @@
 module slice_pftrack #(
     parameter int TRACKERS = 8
 ) (
-    input  logic                      clk,
-    input  logic                      rst_n,
-    input  logic                      scan_en,
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic                        scan_en,
 
-    input  logic                      check_valid,
-    input  logic [35:0]               check_vpn,
-    input  logic [15:0]               check_ctx,
+    input  logic                        check_valid,
+    input  logic [35:0]                 check_vpn,
+    input  logic [15:0]                 check_ctx,
 
-    input  logic                      record_valid,
-    input  logic [35:0]               record_vpn,
-    input  logic [15:0]               record_ctx,
-    input  logic [3:0]                record_tracker,
+    input  logic                        record_valid,
+    input  logic [35:0]                 record_vpn,
+    input  logic [15:0]                 record_ctx,
+    input  logic [$clog2(TRACKERS)-1:0] record_tracker,
 
-    input  logic                      alloc_valid,
-    input  logic [3:0]                alloc_tracker,
+    input  logic                        alloc_valid,
+    input  logic [$clog2(TRACKERS)-1:0] alloc_tracker,
 
-    input  logic                      clear_all,
+    input  logic                        clear_all,
 
-    output logic [TRACKERS-1:0][1:0]  distance,
-    output logic                      used
+    output logic [TRACKERS-1:0][1:0]    distance,
+    output logic                        used
 );
+
+    localparam int INDEX_BITS = $clog2(TRACKERS);
 
     function automatic logic [6:0] entry_index(input logic [13:0] vpn, input logic [6:0] ctx);
         entry_index = vpn[6:0] ^ vpn[13:7] ^ ctx;
     endfunction
 
-    logic [127:0]      entry_valid;
-    logic [127:0][3:0] entry_tracker;
+    logic [127:0]                 entry_valid;
+    logic [127:0][INDEX_BITS-1:0] entry_tracker;
 
-    // Check request register
+    // Check request register. The tag leaves out VPN[6:0], which the entry
+    // index and the rest of the tag already fix.
     logic        check_pending;
     logic [6:0]  check_index;
-    logic [51:0] check_tag;
+    logic [44:0] check_tag;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             check_pending <= 1'b0;
-            check_index <= 7'd0;
         end else begin
             check_pending <= check_valid;
-            check_index <= check_valid ? entry_index(check_vpn[13:0], check_ctx[6:0]) : check_index;
+        end
+    end
+
+    // Indexes are read only under their valid bits, so they need no reset
+    always_ff @(posedge clk) begin
+        if (check_valid) begin
+            check_index <= entry_index(check_vpn[13:0], check_ctx[6:0]);
         end
     end
 
     always_ff @(posedge clk) begin
-        check_tag <= {check_ctx, check_vpn};
+        check_tag <= {check_ctx, check_vpn[35:7]};
     end
 
     // Held record; a new record while one waits is dropped
-    logic        hold_valid;
-    logic [6:0]  hold_index;
-    logic [51:0] hold_tag;
-    logic [3:0]  hold_tracker;
-    logic        hold_write;
+    logic                  hold_valid;
+    logic [6:0]            hold_index;
+    logic [44:0]           hold_tag;
+    logic [INDEX_BITS-1:0] hold_tracker;
+    logic                  hold_write;
 
     assign hold_write = hold_valid & ~check_pending;
 
@@ -73,10 +81,8 @@ module slice_pftrack #(
     always_ff @(posedge clk) begin
         if (!rst_n || clear_all) begin
             hold_valid <= 1'b0;
-            hold_index <= 7'd0;
         end else if (hold_load) begin
             hold_valid <= 1'b1;
-            hold_index <= entry_index(record_vpn[13:0], record_ctx[6:0]);
         end else if (hold_write) begin
             hold_valid <= 1'b0;
         end
@@ -84,7 +90,8 @@ module slice_pftrack #(
 
     always_ff @(posedge clk) begin
         if (hold_load) begin
-            hold_tag <= {record_ctx, record_vpn};
+            hold_index <= entry_index(record_vpn[13:0], record_ctx[6:0]);
+            hold_tag <= {record_ctx, record_vpn[35:7]};
             hold_tracker <= record_tracker;
         end
     end
@@ -98,42 +105,41 @@ module slice_pftrack #(
         .ce      (check_pending | hold_valid),
         .we      (hold_write),
         .addr    (check_pending ? check_index : hold_index),
-        .wdata   ({12'd0, hold_tag}),
+        .wdata   ({19'd0, hold_tag}),
         .rdata   (read_data)
     );
 
     // Compare stage
-    logic        compare_valid;
-    logic [6:0]  compare_index;
-    logic [51:0] compare_tag;
-    logic        compare_entry_valid;
-    logic [3:0]  compare_tracker;
-    logic        used_now;
+    logic                  compare_valid;
+    logic [6:0]            compare_index;
+    logic [44:0]           compare_tag;
+    logic                  compare_entry_valid;
+    logic [INDEX_BITS-1:0] compare_tracker;
+    logic                  used_now;
 
-    assign used_now = compare_valid & compare_entry_valid & (read_data[51:0] == compare_tag);
+    assign used_now = compare_valid & compare_entry_valid & (read_data[44:0] == compare_tag);
 
     // The entry read here may be cleared by the check ahead of it at the
     // same edge, so that clear is forwarded
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             compare_valid <= 1'b0;
-            compare_index <= 7'd0;
             compare_entry_valid <= 1'b0;
         end else begin
             compare_valid <= check_pending;
-            compare_index <= check_index;
             compare_entry_valid <= entry_valid[check_index] & ~(used_now & (compare_index == check_index));
         end
     end
 
     always_ff @(posedge clk) begin
+        compare_index <= check_index;
         compare_tag <= check_tag;
         compare_tracker <= entry_tracker[check_index];
     end
 
     // A write is newer than a clear of the same entry at the same edge
-    logic       evicted;
-    logic [3:0] evicted_tracker;
+    logic                  evicted;
+    logic [INDEX_BITS-1:0] evicted_tracker;
 
     assign evicted = hold_write & entry_valid[hold_index] & ~(used_now & (compare_index == hold_index));
     assign used = used_now;
@@ -181,11 +187,11 @@ module slice_pftrack #(
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
             raised[t] = {1'b0, score[t]};
-            if (used_now && compare_tracker == 4'(t) && score[t] != 3'd7) begin
+            if (used_now && compare_tracker == INDEX_BITS'(t) && score[t] != 3'd7) begin
                 raised[t] = raised[t] + 4'd1;
             end
             lowered[t] = raised[t];
-            if (evicted_late && evicted_tracker == 4'(t)) begin
+            if (evicted_late && evicted_tracker == INDEX_BITS'(t)) begin
                 lowered[t] = (raised[t] < 4'd2) ? 4'd0 : raised[t] - 4'd2;
             end
         end
@@ -193,7 +199,7 @@ module slice_pftrack #(
 
     always_ff @(posedge clk) begin
         for (int t = 0; t < TRACKERS; t++) begin
-            if (!rst_n || (alloc_valid && alloc_tracker == 4'(t))) begin
+            if (!rst_n || (alloc_valid && alloc_tracker == INDEX_BITS'(t))) begin
                 score[t] <= 3'd2;
             end else begin
                 score[t] <= lowered[t][2:0];
@@ -209,6 +215,6 @@ module slice_pftrack #(
 
     logic unused_read;
 
-    assign unused_read = ^read_data[63:52];
+    assign unused_read = ^read_data[63:45];
 
 endmodule

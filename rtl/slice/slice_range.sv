@@ -9,8 +9,8 @@ module slice_range (
     input  logic        scan_en,
     input  logic        range_enable,
 
-    input  logic [47:12] request_va,
-    input  logic [15:0] request_ctx,
+    input  logic [35:0] lookup_vpn,
+    input  logic [15:0] lookup_ctx,
     output logic        hit_e1,
 
     input  logic [27:0] vpn_e2,
@@ -35,16 +35,6 @@ module slice_range (
     logic [7:0][7:0]   entry_used_attr;
     logic [7:0]        recompute;
     logic [7:0]        recompute_high;
-
-    // The table keeps its own copy of the E0 request, which takes the wide
-    // fan-out of the compare off the demand pipeline's register
-    logic [35:0] lookup_vpn;
-    logic [15:0] lookup_ctx;
-
-    always_ff @(posedge clk) begin
-        lookup_vpn <= request_va;
-        lookup_ctx <= request_ctx;
-    end
 
     // Compare at E1
     logic [7:0] entry_hit;

@@ -134,20 +134,21 @@ module slice_req (
 
     assign e0_run_bank = {e0_pair, e0_vpn[0] ^ (e0_vpn[1] == e0_pair)};
 
-    // The set reaches a macro address, so it is loaded only with a request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             d1_valid <= 1'b0;
-            d1_set <= 8'd0;
-            d1_run_set <= 8'd0;
             d1_block <= 1'b0;
         end else begin
             d1_valid <= e0_valid;
             d1_block <= e0_covered;
-            if (e0_valid) begin
-                d1_set <= e0_set;
-                d1_run_set <= e0_run_set;
-            end
+        end
+    end
+
+    // The set reaches a macro address, so it is loaded only with a request
+    always_ff @(posedge clk) begin
+        if (e0_valid) begin
+            d1_set <= e0_set;
+            d1_run_set <= e0_run_set;
         end
     end
 

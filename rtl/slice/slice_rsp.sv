@@ -195,14 +195,13 @@ module slice_rsp (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pick_valid <= 1'b0;
-            pick_slot <= 4'd0;
         end else begin
             pick_valid <= pick_found;
-            pick_slot <= pick_next;
         end
     end
 
     always_ff @(posedge clk) begin
+        pick_slot <= pick_next;
         pick_vpn <= slot_word[pick_next];
         pick_ctx <= slot_ctx[pick_next];
     end

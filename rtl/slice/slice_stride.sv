@@ -8,54 +8,54 @@
 module slice_stride #(
     parameter int TRACKERS = 8
 ) (
-    input  logic                      clk,
-    input  logic                      rst_n,
-    input  logic                      scan_en,
-    input  logic                      prefetch_enable,
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic                        scan_en,
+    input  logic                        prefetch_enable,
 
-    input  logic                      train_valid,
-    input  logic [35:0]               train_vpn,
-    input  logic [35:0]               train_vpn_next,
-    input  logic [35:0]               train_vpn_prev,
-    input  logic [15:0]               train_ctx,
+    input  logic                        train_valid,
+    input  logic [35:0]                 train_vpn,
+    input  logic [35:0]                 train_vpn_next,
+    input  logic [35:0]                 train_vpn_prev,
+    input  logic [15:0]                 train_ctx,
 
-    input  logic [TRACKERS-1:0][1:0]  distance,
-    output logic                      alloc_valid,
-    output logic [3:0]                alloc_tracker,
+    input  logic [TRACKERS-1:0][1:0]    distance,
+    output logic                        alloc_valid,
+    output logic [$clog2(TRACKERS)-1:0] alloc_tracker,
 
-    input  logic                      learn_valid,
-    input  logic [35:0]               learn_vpn,
-    input  logic [15:0]               learn_ctx,
-    input  logic [2:0]                learn_run,
-    input  logic [27:0]               learn_pfn,
-    input  logic [7:0]                learn_attr,
+    input  logic                        learn_valid,
+    input  logic [35:0]                 learn_vpn,
+    input  logic [15:0]                 learn_ctx,
+    input  logic [2:0]                  learn_run,
+    input  logic [27:0]                 learn_pfn,
+    input  logic [7:0]                  learn_attr,
 
-    output logic                      request_valid,
-    output logic                      request_write,
-    output logic [1:0]                request_bank,
-    output logic [7:0]                request_set,
-    output logic [35:0]               request_vpn,
-    output logic [15:0]               request_ctx,
-    output logic [2:0]                request_run,
-    output logic [27:0]               request_pfn,
-    output logic [7:0]                request_attr,
-    output logic [3:0]                request_tracker,
-    input  logic                      request_grant,
-    output logic                      issued,
+    output logic                        request_valid,
+    output logic                        request_write,
+    output logic [1:0]                  request_bank,
+    output logic [7:0]                  request_set,
+    output logic [35:0]                 request_vpn,
+    output logic [15:0]                 request_ctx,
+    output logic [2:0]                  request_run,
+    output logic [27:0]                 request_pfn,
+    output logic [7:0]                  request_attr,
+    output logic [$clog2(TRACKERS)-1:0] request_tracker,
+    input  logic                        request_grant,
+    output logic                        issued,
 
-    output logic [35:0]               lookup_vpn_e3,
-    output logic [15:0]               lookup_ctx_e3,
-    input  logic [3:0]                bank_hit,
-    output logic                      miss_valid,
-    output logic [35:0]               miss_vpn,
-    output logic [15:0]               miss_ctx,
-    output logic [3:0]                miss_tracker,
+    output logic [35:0]                 lookup_vpn_e3,
+    output logic [15:0]                 lookup_ctx_e3,
+    input  logic [3:0]                  bank_hit,
+    output logic                        miss_valid,
+    output logic [35:0]                 miss_vpn,
+    output logic [15:0]                 miss_ctx,
+    output logic [$clog2(TRACKERS)-1:0] miss_tracker,
 
-    input  logic                      inv_start,
-    input  logic                      inv_open,
-    input  logic [1:0]                inv_op,
-    input  logic [15:0]               inv_ctx,
-    input  logic [35:4]               inv_region
+    input  logic                        inv_start,
+    input  logic                        inv_open,
+    input  logic [1:0]                  inv_op,
+    input  logic [15:0]                 inv_ctx,
+    input  logic [35:4]                 inv_region
 );
 
     localparam int INDEX_BITS = $clog2(TRACKERS);
@@ -73,7 +73,7 @@ module slice_stride #(
     logic [TRACKERS-1:0][2:0]   run_size;
     logic [TRACKERS-1:0][27:0]  run_pfn;
     logic [TRACKERS-1:0][7:0]   run_attr;
-    logic [3:0]                 replace_pointer;
+    logic [INDEX_BITS-1:0]      replace_pointer;
     logic [3:0]                 issue_pointer;
 
     function automatic logic [3:0] lowest_index(input logic [TRACKERS-1:0] bits);
@@ -127,12 +127,12 @@ module slice_stride #(
         end else if (|unconfirmed_trackers) begin
             victim = lowest_index(unconfirmed_trackers);
         end else begin
-            victim = replace_pointer;
+            victim = 4'(replace_pointer);
         end
     end
 
     assign alloc_valid = train_valid & ~train_found & ~inv_start;
-    assign alloc_tracker = victim;
+    assign alloc_tracker = victim[INDEX_BITS-1:0];
 
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
@@ -144,7 +144,7 @@ module slice_stride #(
     logic [TRACKERS-1:0] wanting;
     logic [TRACKERS-1:0] wanting_after;
     logic                pick_valid;
-    logic [3:0]          pick_tracker;
+    logic [INDEX_BITS-1:0] pick_tracker;
     logic                page_valid;
     logic                request_ready;
     logic                page_ready;
@@ -153,7 +153,7 @@ module slice_stride #(
 
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
-            wanting[t] = prefetch_enable & valid[t] & confirmed[t] & (ahead[t] <= {1'b0, distance[t]}) & ~(pick_valid & (pick_tracker == 4'(t)));
+            wanting[t] = prefetch_enable & valid[t] & confirmed[t] & (ahead[t] <= {1'b0, distance[t]}) & ~(pick_valid & (pick_tracker == INDEX_BITS'(t)));
             wanting_after[t] = wanting[t] & (4'(t) >= issue_pointer);
         end
     end
@@ -164,7 +164,7 @@ module slice_stride #(
 
     logic [INDEX_BITS-1:0] pick_index;
 
-    assign pick_index = pick_tracker[INDEX_BITS-1:0];
+    assign pick_index = pick_tracker;
 
     // The pick ignores training in its own cycle to keep the tracker compare
     // off the pick path. A tracker that training touches when its page is
@@ -174,16 +174,25 @@ module slice_stride #(
     always_ff @(posedge clk) begin
         if (!rst_n || inv_start) begin
             pick_valid <= 1'b0;
-            pick_tracker <= 4'd0;
             issue_pointer <= 4'd0;
         end else if (pick_ready) begin
             pick_valid <= |wanting;
             if (|wanting_after) begin
-                pick_tracker <= lowest_index(wanting_after);
                 issue_pointer <= lowest_index(wanting_after) + 4'd1;
             end else begin
-                pick_tracker <= lowest_index(wanting);
                 issue_pointer <= lowest_index(wanting) + 4'd1;
+            end
+        end
+    end
+
+    // Tracker numbers are read only under their valid bits, so they need no
+    // reset
+    always_ff @(posedge clk) begin
+        if (pick_ready) begin
+            if (|wanting_after) begin
+                pick_tracker <= INDEX_BITS'(lowest_index(wanting_after));
+            end else begin
+                pick_tracker <= INDEX_BITS'(lowest_index(wanting));
             end
         end
     end
@@ -191,20 +200,19 @@ module slice_stride #(
     // Page register
     logic [35:0] page_vpn;
     logic [15:0] page_ctx;
-    logic [3:0]  page_tracker;
+    logic [INDEX_BITS-1:0] page_tracker;
 
     always_ff @(posedge clk) begin
         if (!rst_n || inv_start) begin
             page_valid <= 1'b0;
-            page_tracker <= 4'd0;
         end else if (page_ready) begin
             page_valid <= page_load;
-            page_tracker <= pick_tracker;
         end
     end
 
     always_ff @(posedge clk) begin
         if (page_ready) begin
+            page_tracker <= pick_tracker;
             page_vpn <= next[pick_index];
             page_ctx <= ctx[pick_index];
         end
@@ -218,7 +226,7 @@ module slice_stride #(
     logic [7:0]  page_set;
     logic [27:0] page_pfn;
 
-    assign page_index = page_tracker[INDEX_BITS-1:0];
+    assign page_index = page_tracker;
     assign page_run = run_size[page_index];
     assign page_mask = run_mask(page_run);
     assign page_in_run = run_valid[page_index] & (run_vpn[page_index][35:4] == page_vpn[35:4]) & (((run_vpn[page_index][3:0] ^ page_vpn[3:0]) & ~page_mask) == 4'd0);
@@ -234,19 +242,21 @@ module slice_stride #(
         if (!rst_n || inv_start) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
-            request_set <= 8'd0;
         end else if (request_ready) begin
             request_valid <= page_valid;
             request_write <= page_in_run;
-            if (page_valid) begin
-                request_set <= page_set;
-            end
+        end
+    end
+
+    // The set reaches a macro address, so it is loaded only with a page
+    always_ff @(posedge clk) begin
+        if (request_ready && page_valid) begin
+            request_set <= page_set;
         end
     end
 
     always_ff @(posedge clk) begin
         if (request_ready) begin
-            request_bank <= page_vpn[1:0];
             request_vpn <= page_vpn;
             request_ctx <= page_ctx;
             request_run <= page_run;
@@ -256,6 +266,7 @@ module slice_stride #(
         end
     end
 
+    assign request_bank = request_vpn[1:0];
     assign issued = request_ready & page_valid & ~inv_start;
 
     // Tracker update
@@ -279,7 +290,7 @@ module slice_stride #(
             confirmed <= '0;
             backward <= '0;
             ahead <= '0;
-            replace_pointer <= 4'd0;
+            replace_pointer <= '0;
         end else begin
             for (int t = 0; t < TRACKERS; t++) begin
                 if (train_update[t]) begin
@@ -295,7 +306,7 @@ module slice_stride #(
                     confirmed[t] <= 1'b0;
                     backward[t] <= 1'b0;
                     ahead[t] <= 3'd0;
-                end else if (page_load && pick_tracker == 4'(t)) begin
+                end else if (page_load && pick_tracker == INDEX_BITS'(t)) begin
                     ahead[t] <= ahead[t] + 3'd1;
                 end
                 if (inv_start && inv_op == 2'd0) begin
@@ -303,7 +314,7 @@ module slice_stride #(
                 end
             end
             if (alloc_valid && !(|unused_trackers) && !(|unconfirmed_trackers)) begin
-                replace_pointer <= (replace_pointer == 4'(TRACKERS - 1)) ? 4'd0 : replace_pointer + 4'd1;
+                replace_pointer <= (replace_pointer == INDEX_BITS'(TRACKERS - 1)) ? '0 : replace_pointer + 1'b1;
             end
         end
     end
@@ -320,7 +331,7 @@ module slice_stride #(
                 ctx[t] <= train_ctx;
                 last[t] <= train_vpn;
                 next[t] <= train_vpn;
-            end else if (page_load && pick_tracker == 4'(t)) begin
+            end else if (page_load && pick_tracker == INDEX_BITS'(t)) begin
                 next[t] <= page_step;
             end
         end
@@ -410,13 +421,13 @@ module slice_stride #(
     logic        lookup_valid_e2;
     logic [35:0] lookup_vpn_e2;
     logic [15:0] lookup_ctx_e2;
-    logic [3:0]  lookup_tracker_e2;
+    logic [INDEX_BITS-1:0] lookup_tracker_e2;
     logic        lookup_valid_e3;
-    logic [3:0]  lookup_tracker_e3;
+    logic [INDEX_BITS-1:0] lookup_tracker_e3;
     logic        lookup_valid_e4;
     logic [35:0] lookup_vpn_e4;
     logic [15:0] lookup_ctx_e4;
-    logic [3:0]  lookup_tracker_e4;
+    logic [INDEX_BITS-1:0] lookup_tracker_e4;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

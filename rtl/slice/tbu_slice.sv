@@ -266,8 +266,8 @@ module tbu_slice #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .range_enable (range_enable),
-        .request_va   (m_req_va[47:12]),
-        .request_ctx  (m_req_ctx),
+        .lookup_vpn   (e0_vpn),
+        .lookup_ctx   (e0_ctx),
         .hit_e1       (range_hit_e1),
         .vpn_e2       (e2_vpn_low),
         .hit_e3       (range_hit_e3),
@@ -340,9 +340,11 @@ module tbu_slice #(
     );
 
     // Prefetch
+    localparam int TRACKER_BITS = $clog2(STREAM_TRACKERS);
+
     logic [STREAM_TRACKERS-1:0][1:0] distance;
     logic                            alloc_valid;
-    logic [3:0]                      alloc_tracker;
+    logic [TRACKER_BITS-1:0]         alloc_tracker;
     logic                            learn_valid;
     logic [35:0]                     learn_vpn;
     logic [15:0]                     learn_ctx;
@@ -358,14 +360,14 @@ module tbu_slice #(
     logic [2:0]                      prefetch_run;
     logic [27:0]                     prefetch_pfn;
     logic [7:0]                      prefetch_attr;
-    logic [3:0]                      prefetch_tracker;
+    logic [TRACKER_BITS-1:0]         prefetch_tracker;
     logic                            prefetch_grant;
     logic [35:0]                     prefetch_vpn_e3;
     logic [15:0]                     prefetch_ctx_e3;
     logic                            prefetch_miss;
     logic [35:0]                     miss_vpn;
     logic [15:0]                     miss_ctx;
-    logic [3:0]                      miss_tracker;
+    logic [TRACKER_BITS-1:0]         miss_tracker;
 
     slice_stride #(
         .TRACKERS (STREAM_TRACKERS)
@@ -415,21 +417,23 @@ module tbu_slice #(
     );
 
     // Walks and fills
-    logic        fill_write_valid;
-    logic [1:0]  fill_write_bank;
-    logic [7:0]  fill_write_set;
-    logic        fill_write_copy;
-    logic [35:0] fill_write_vpn;
-    logic [15:0] fill_write_ctx;
-    logic [2:0]  fill_write_run;
-    logic [27:0] fill_write_pfn;
-    logic [7:0]  fill_write_attr;
-    logic        fill_write_grant;
-    logic        fill_learn;
-    logic        fill_record;
-    logic [3:0]  fill_record_tracker;
+    logic                    fill_write_valid;
+    logic [1:0]              fill_write_bank;
+    logic [7:0]              fill_write_set;
+    logic                    fill_write_copy;
+    logic [35:0]             fill_write_vpn;
+    logic [15:0]             fill_write_ctx;
+    logic [2:0]              fill_write_run;
+    logic [27:0]             fill_write_pfn;
+    logic [7:0]              fill_write_attr;
+    logic                    fill_write_grant;
+    logic                    fill_learn;
+    logic                    fill_record;
+    logic [TRACKER_BITS-1:0] fill_record_tracker;
 
-    slice_miss u_miss (
+    slice_miss #(
+        .TRACKERS (STREAM_TRACKERS)
+    ) u_miss (
         .clk              (clk_tbu),
         .rst_n            (rst_n),
         .port_rst_n       (rst_tbu_n),
@@ -478,9 +482,9 @@ module tbu_slice #(
         .learn_valid      (fill_learn),
         .record_valid     (fill_record),
         .record_tracker   (fill_record_tracker),
-        .inv_op_in        (inv_op),
-        .inv_ctx_in       (inv_ctx),
-        .inv_vpn_in       (inv_vpn[35:4]),
+        .inv_op           (inv_open_op),
+        .inv_ctx          (inv_open_ctx),
+        .inv_region       (inv_open_vpn[35:4]),
         .inv_start        (inv_start),
         .inv_open         (inv_open)
     );
@@ -494,11 +498,11 @@ module tbu_slice #(
     assign learn_attr = fill_learn ? fill_write_attr : hit_attr;
 
     // Prefetch tracker; only one write, so one record, per cycle
-    logic        record_valid;
-    logic [35:0] record_vpn;
-    logic [15:0] record_ctx;
-    logic [3:0]  record_tracker;
-    logic        run_fill_granted;
+    logic                    record_valid;
+    logic [35:0]             record_vpn;
+    logic [15:0]             record_ctx;
+    logic [TRACKER_BITS-1:0] record_tracker;
+    logic                    run_fill_granted;
 
     assign run_fill_granted = prefetch_grant & prefetch_write;
     assign record_valid = fill_record | run_fill_granted;

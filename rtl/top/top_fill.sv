@@ -25,19 +25,20 @@ module top_fill (
     end
 
     // The fields are taken for every lookup result, hit or not, so that the
-    // late hit decision drives the valid bit alone
+    // late hit decision drives the valid bit alone. They are read only under
+    // fill_valid, so they need no reset.
+    logic [39:0] desc;
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            fill_slice <= '0;
-            fill_tag   <= '0;
-            fill_desc  <= '0;
-            fill_stale <= 1'b0;
-        end else if (capture) begin
+        if (capture) begin
             fill_slice <= load_slice;
             fill_tag   <= load_tag;
-            fill_desc  <= load_desc;
+            desc       <= load_desc[39:0];
             fill_stale <= load_stale;
         end
     end
+
+    // Descriptor bits 63:40 are reserved
+    assign fill_desc = {24'd0, desc};
 
 endmodule
