@@ -28,19 +28,29 @@ proc buffered_from {net root} {
 
 # Each SRAM is clocked at the level of the nearest register leaf that is
 # reached through buffers alone from the SRAM's own clock, so that no SRAM
-# ends up behind a register clock gate. It gets a copy of that leaf's buffer
-# of its own, beside its clock pin, because the macro's pin and wire on the
-# leaf net slowed the edge at every register there past the typical slew
-# limit.
+# ends up behind a register clock gate. An SRAM with a clock gate of its own
+# gets that gate there, moved beside its clock pin, and any other SRAM a copy
+# of the leaf's buffer, because the macro's pin and wire on the leaf net
+# slowed the edge at every register there past the typical slew limit.
 #
 # The buffer is kept four rows inside the core edge, where the rails are
 # fed on both sides. The top VDD rail gets a via on every other M5 strap
 # only, between the north pins, and a buffer on it at the far end of a bank
 # channel once dropped 19 mV when no via reached it at all.
+#
+# The RTL's gate cell takes 125 ps at the slow corner to drive a macro's
+# clock pin, which put the SRAMs 70 to 100 ps behind their registers and
+# tripled the hold buffers on their inputs. The largest SLVT gate takes 35,
+# about as long as a leaf buffer.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+if {$sram_gate_master eq "NULL"} {
+  utl::error FLW 968 "No cell ICGx8DC_ASAP7_75t_SL for the SRAM clock gates."
+}
+
 set core [$block getCoreArea]
 set edge_margin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach entry $::sram_clock_pins {
-  lassign $entry name root
+  lassign $entry name root gate_name
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
   lassign [pin_centre $iterm] x y
@@ -73,13 +83,24 @@ foreach entry $::sram_clock_pins {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  $iterm connect $parent
-  set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $name/clk] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name clkbuf_sram -net_name clknet_sram]
-  set_dont_touch $buffer
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect $parent
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  } else {
+    $iterm connect $parent
+    set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $name/clk] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name clkbuf_sram \
+      -net_name clknet_sram]
+    set_dont_touch $buffer
+  }
   utl::info FLW 964 "SRAM $name clocked beside [$leaf_buffer getName] from [$parent getName],\
     [expr {double($best_distance) / $units}] um from its leaf."
 }
+
+source [file dirname [info script]]/scan_order.tcl
 
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints find only once the tree is built, so they are read again.
