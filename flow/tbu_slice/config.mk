@@ -49,9 +49,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_detail_place.tcl
 # The slice's 280 ps share of the insertion delay needs large SLVT buffers:
 # the LVT tree of the first trial came to 320 ps. The kit limits clock pins
 # to 60 ps of slew at the typical corner, about 75 ps at the slow one where
-# the tree is built, so the leaves are held to that.
+# the tree is built, so the leaves are held to that. With x6 and x8 buffers
+# allowed for the small leaves, the tree took 48 um2 less (130 against 178)
+# and 8 ps more mean latency at the slow corner, with less spread.
 export CTS_ARGS = -repair_clock_nets -max_skew 40 -max_sink_slew 75 \
-	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+	-buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 # Timing is repaired after the post-tree hook has read the port budgets
