@@ -140,10 +140,10 @@ def check_die_and_area(design, plan, masters, report):
         used += master["size"][0] * master["size"][1]
     utilization = used / core_area
     report.note(f"utilization {utilization:.3f} (cells, taps and macros {used:.1f} um2, core {core_area:.1f} um2)")
-    if "utilization" in plan:
-        target, tolerance = plan["utilization"], plan["utilization_tolerance"]
-        report.check(abs(utilization - target) <= tolerance,
-                     f"utilization {utilization:.3f} is outside {target} +/- {tolerance}")
+    if "utilization_max" in plan:
+        low, high = plan["utilization_min"], plan["utilization_max"]
+        report.check(low <= utilization <= high,
+                     f"utilization {utilization:.4f} is outside {low} to {high}")
 
 
 def check_macros(design, plan, masters, report):

@@ -10,6 +10,7 @@ import sys
 
 # Design targets
 UTILIZATION = 0.53
+UTILIZATION_MIN = 0.51
 
 # Slice outline, frozen for chip integration at RTL freeze (um). The size
 # derived from the netlist is still printed beside it.
@@ -310,7 +311,7 @@ def slice_floorplan(args, sizes):
         "level": "tbu_slice", "die": [0.0, 0.0, round(width, 4), round(height, 4)],
         "core": [0.0, 0.0, round(width, 4), round(height, 4)],
         "macros": sites, "halo": MACRO_HALO, "pins": pins, "max_layer": "M6", "supply_layer": "M6",
-        "supply_pins": True, "chain_ids": [0, 1, 2, 3], "utilization": UTILIZATION, "utilization_tolerance": 0.02,
+        "supply_pins": True, "chain_ids": [0, 1, 2, 3], "utilization_min": UTILIZATION_MIN, "utilization_max": UTILIZATION,
         "bank_channel": round(channel, 4), "pin_pitch": {"N": north_pitch, "S": south_pitch},
         "derivation": derivation,
     }

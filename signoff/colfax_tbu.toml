@@ -6,6 +6,12 @@ synth = "build/synth/colfax_tbu/synth.v"
 def = "build/flow/colfax_tbu/final.def"
 gds = "build/flow/colfax_tbu/final.gds"
 
+# Release 1.1 goal of the project: a tenth off release 1.0.1's power on the
+# streaming workload
+[[goal]]
+figure = "power_mw"
+max = 169.3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/colfax_tbu_func.sdc"]

@@ -6,6 +6,16 @@ synth = "build/synth/tbu_slice/synth.v"
 def = "build/flow/tbu_slice/final.def"
 gds = "build/flow/tbu_slice/final.gds"
 
+# Release 1.1 goals of the project: the planned utilization inside the frozen
+# outline, and a tenth off release 1.0.1's power on the streaming workload
+[[goal]]
+figure = "utilisation_pct"
+max = 53.0
+
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tbu_slice_func.sdc"]
