@@ -11,3 +11,4 @@ r08,both,GDS and whole sign-off runs: slice FAIL on mutants only; top FAIL on le
 r09,both,make signoff from a clean checkout: SIGNOFF PASS at both levels and 10 own checks,+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,9 and 43 (cleared),0,43170 / 15339,23393 / 127203,r09_clean_signoff.rst
 r10,both,release bars (signoff run --release) on the r09 build: SIGNOFF PASS at both levels; make handoff,+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,n/a,0,43170 / 15339,23393 / 127203,r10_release.rst
 r12,both,"make signoff, make handoff and make handoff-check-bad from a clean checkout of 419bcc4: SIGNOFF PASS at both levels, 10 own checks, same DEF as r09",+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,n/a,0,43170 / 15339,23393 / 127203,r12_release_101.rst
+r13,both,"read-back of r12: cell area by class and unit, power check run again (equal to r12), clock gating and hold buffer ends",+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,n/a,0,43170 / 15339,23393 / 127203,r13_area_power_analysis.rst
