@@ -111,7 +111,7 @@ STAGE_FILES_floorplan = $(NETLIST_$(1)) /opt/signoff/sdc.tcl
 STAGE_FILES_place = flow/scripts/flow_checks.tcl flow/scripts/checks_global_place.tcl flow/scripts/port_nets.tcl
 STAGE_FILES_cts = flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl flow/scripts/clock_trunk.tcl flow/scripts/balance_slice_clocks.tcl \
 	$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_clock.txt)
-STAGE_FILES_grt = flow/scripts/balance_slice_clocks.tcl
+STAGE_FILES_grt = flow/scripts/balance_slice_clocks.tcl flow/scripts/grt_design_repair.tcl
 STAGE_FILES_route =
 STAGE_FILES_final =
 

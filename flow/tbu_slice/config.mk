@@ -68,6 +68,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 0
 
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_design_repair.tcl
+
 # Finish
 # The SRAM views have no GDS, so their cells stay empty in the merge.
 export GDS_ALLOW_EMPTY = fakeram.*
