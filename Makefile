@@ -51,3 +51,17 @@ signoff-slice: layout
 
 signoff-top: signoff-slice
 	signoff run signoff/colfax_tbu.toml $(SIGNOFF_FLAGS)
+
+# Reports of a built level, and the slice's LEF against an earlier release's
+.PHONY: cell-reports lef-compare
+
+cell-reports:
+	@mkdir -p $(BUILD)/reports
+	for level in tbu_slice colfax_tbu; do \
+	  python3 scripts/cell_report.py $$level --build $(BUILD) --out $(BUILD)/reports/$$level > $(BUILD)/reports/cells_$$level.txt || exit 1; \
+	  python3 scripts/power_report.py $$level --build $(BUILD) --out $(BUILD)/reports/$$level > $(BUILD)/reports/power_$$level.txt || exit 1; \
+	done
+
+lef-compare:
+	@test -n "$(REFERENCE)" || { echo "lef-compare: give REFERENCE=<the earlier release's tbu_slice.lef>"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(REFERENCE) $(BUILD)/flow/tbu_slice/tbu_slice.lef --macro tbu_slice
