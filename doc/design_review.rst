@@ -10,7 +10,9 @@ runs and invalidation. Rows 20 to 22 were found at the first synthesis and
 placement. Row 23 came from the bank-pipeline model, and rows 24 and 25
 from the first full pass to GDS. Rows 26 to 33 were found against the plan of
 the run slot, which caches each run at its region's run slot so that every
-page of it hits in 6 cycles, and row 34 by the bench on its first RTL. Bench runs are named by their ``+test=NAME``
+page of it hits in 6 cycles, and row 34 by the bench on its first RTL. Row 35
+was found against the SRAM clock gates of release 1.1, and row 36 against its
+removal of registers that hold nothing of their own. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -374,3 +376,32 @@ in *Colfax-TBU verification plan*, and both models are described in
        so the scan takes those cycles.
      - ``+test=invalidate`` (failed on the first RTL of the run slot,
        passes since)
+   * - 35
+     - Each SRAM is clocked through a clock gate enabled by the macro's own
+       enable. Worked through: read data used one or more cycles after its
+       read, back-to-back reads and writes, the prefetch tracker's held
+       write after a check, the walk cache's read of the high macro alone
+       in a scan, a glitch on a combinational enable, scan shift and
+       capture, the first access after reset, and the enable's setup at a
+       gate hung one leaf buffer ahead of the macro's pin. All hold: a macro
+       still samples exactly where its enable was high, no data is read
+       after a cycle whose enable was low, and the tightest enable (walk
+       cache) has 530 ps of slack at synthesis.
+     - none
+     - No change.
+     - Every bench run and ``make xcheck``; the gates' enables in sign-off
+       timing at both levels
+   * - 36
+     - Registers removed or left without reset: every reader of an unreset
+       field is gated by its stage's valid bit, the range table's and miss
+       table's copies equal the E0 request and the invalidation register in
+       every cycle (the miss table's differ only in the cycle after a reset
+       edge, where nothing reads them), and the prefetch tracker's index and
+       shortened tag still fix the page and context for every
+       ``STREAM_TRACKERS`` from 4 to 12.
+     - none
+     - No change. A two-state comparison of the RTL before and after, from
+       random register contents, run once for this review and not kept in
+       the project, differed at no output in the bench's runs at 4, 5 and 12
+       trackers.
+     - Every bench run and ``make xcheck``

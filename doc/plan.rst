@@ -544,9 +544,12 @@ The slices are entirely on ``clk_tbu``. Every crossing is in the top's west
 end and is listed in *Colfax-TBU crossing inventory*.
 
 Each reset input is asserted asynchronously and is synchronized in ``top_rst``
-(``u_rst.u_tbu_rst_sync`` and ``u_rst.u_fab_rst_sync``). Every functional
-register has a synchronous reset from its domain's synchronizer, because ASAP7
-has no scan flop with an asynchronous reset. What a reset of one domain alone
+(``u_rst.u_tbu_rst_sync`` and ``u_rst.u_fab_rst_sync``). Every register
+that holds state has a synchronous reset from its domain's synchronizer,
+because ASAP7 has no scan flop with an asynchronous reset. Registers whose
+content is read only under a valid bit with its own reset (pipeline sets and
+kinds, held slot numbers, the fill bus's fields) have none, since a reset
+costs a gate in front of each flop. What a reset of one domain alone
 does at the ports is specified in *Colfax-TBU interface*, Resets of one domain.
 Inside the block it works as follows.
 
@@ -589,6 +592,13 @@ passes to its ports as chains 4s to 4s+3. The top adds chains 16 and 17
 through its own ``clk_tbu`` registers and chain 18 through its ``clk_fab``
 registers, so no chain crosses a clock domain. Both clocks run at 10 ns in
 shift.
+
+The chains are stitched by location after the first global placement, each
+clock's flops in vertical strips. Once the clock tree is built, each chain is
+ordered again by clock leaf: it keeps its flops and its last flop, and takes
+the flops of one leaf after another. Neighbours on different leaves see the
+skew between the leaves, and in release 1.0.1 such shift paths took 2,476 of
+the slice's 3,727 hold buffers (r13).
 
 No chain ends on the first stage of a synchronizer. The four flops of the two
 reset synchronizers are left off the chains, because their asynchronous reset
@@ -670,12 +680,18 @@ Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The routed trees of both levels are built the same way as the trial, with
-SLVT buffers and the leaves held to 75 ps of slew at the slow corner. Each
-SRAM clock pin is joined to the register tree beside the nearest register
-leaf, through a copy of that leaf's buffer of its own. When the SRAMs hung on
-the register leaves directly, their pin and wire slowed the edge at every
-register of the leaf past the 60 ps clock slew limit at the typical corner
-(78.9 ps in r04 and 64.0 ps in r05).
+SLVT buffers and the leaves held to 75 ps of slew at the slow corner. The
+slice's small leaves may use x6 and x8 buffers. Each SRAM is clocked through
+a clock gate of its own, enabled with the macro's enable, because the macro's
+clock pin takes 1.345 pJ on every edge whether it is enabled or not (r13).
+The gate is taken off the clock net before the tree is built and is joined to
+the register tree afterwards, at the parent of the nearest register leaf,
+beside the SRAM's clock pin. There it is sized up to the kit's largest SLVT
+gate (``ICGx8DC``), which drives the macro's pin in 35 ps at the slow corner
+where the RTL's ``ICGx2`` took 125 ps and put the macros 70 to 100 ps behind
+their registers. When the SRAMs hung on the register leaves directly, their
+pin and wire slowed the edge at every register of the leaf past the 60 ps
+clock slew limit at the typical corner (78.9 ps in r04 and 64.0 ps in r05).
 
 After the tree is built, each slice clock pin is stepped with the buffers that
 drive it alone, until it reaches the mean arrival at the top's registers less

@@ -621,9 +621,6 @@ see at the ports, or only something for which the interface gives no figure:
 * Bit 31 of CPFI stuck at 0. No run is long enough to count 2\ :sup:`31`
   prefetches, and the counter can't be written, so the bit can't be told
   apart from the design.
-* No reset of the entry number of the prefetch tracker's held record. The
-  number is loaded with every record before it is used, so no output can
-  differ after any reset. The mutant is equivalent.
 * An aged prefetch no longer claims its bubble ahead of a fill that has not
   aged. An aged run fill then takes a later bubble, and an aged prefetch
   lookup that meets a fill in its bank can be taken as a miss and walked,
@@ -699,3 +696,14 @@ These are not checked, or only loosely:
   through the frames after the completion.
 * Whether ``m<i>_req_ready`` rises on the first edge after a reset ends is not
   required; the request waiting there must be taken within the progress bound.
+* The bench's prefetch model knows four stream trackers, numbered 0 to 3, so
+  with ``STREAM_TRACKERS`` set away from its default of 4 the ``cases`` run
+  fails (seen at 8 and 12, with the RTL of release 1.0.1 and of 1.1). The
+  tracker-number widths of release 1.1 were checked at 5 to 12 trackers only
+  by lint and by a two-state comparison with the older RTL made for its
+  review.
+* Since release 1.1 the prefetch tracker's check index has no reset, so in
+  the four-state simulation ``u_pftrack.compare_entry_valid`` is unknown after
+  a reset until the slice's first demand hit in a bank. It is read only under
+  ``compare_valid``, so no port or decision sees it, and ``make xcheck``
+  looks at the outputs only.
