@@ -139,7 +139,7 @@ def check_die_and_area(design, plan, masters, report):
             continue
         used += master["size"][0] * master["size"][1]
     utilization = used / core_area
-    report.note(f"utilization {utilization:.3f} (cells, taps and macros {used:.1f} um2, core {core_area:.1f} um2)")
+    report.note(f"utilization {utilization:.4f} (cells, taps and macros {used:.1f} um2, core {core_area:.1f} um2)")
     if "utilization_max" in plan:
         low, high = plan["utilization_min"], plan["utilization_max"]
         report.check(low <= utilization <= high,

@@ -20,7 +20,7 @@ def read_liberty(paths, wanted):
             if match:
                 cell = match.group(1) if match.group(1) in wanted else None
                 if cell:
-                    cells[cell] = {"pins": {}, "ff": None, "latch": False}
+                    cells[cell] = {"pins": {}, "ff": None, "latch": False, "gate": None, "roles": {}}
                 pin = group = None
                 continue
             if cell is None:
@@ -38,6 +38,14 @@ def read_liberty(paths, wanted):
                 continue
             if re.match(r"\s*(latch|statetable)\s*\(", line):
                 cells[cell]["latch"] = True
+                continue
+            match = re.match(r"\s*clock_gating_integrated_cell\s*:\s*\"?(\w+)\"?\s*;", line)
+            if match:
+                cells[cell]["gate"] = match.group(1)
+                continue
+            match = re.match(r"\s*clock_gate_(clock|enable|test|out)_pin\s*:\s*true\s*;", line)
+            if match and pin:
+                cells[cell]["roles"][match.group(1)] = pin
                 continue
             match = re.match(r"\s*(direction|function|clocked_on|next_state|clear|preset)\s*:\s*\"?([^\";]*)\"?\s*;", line)
             if not match:
@@ -66,7 +74,28 @@ def expression(text):
     return " ".join(out)
 
 
+def gate_module(name, cell):
+    """Integrated clock gate: a latch open while the clock is low, then an AND."""
+    roles = cell["roles"]
+    if cell["gate"] != "latch_posedge_precontrol" or set(roles) != {"clock", "enable", "test", "out"}:
+        raise ValueError(f"{name} is a clock gate of kind {cell['gate']} with pins {roles}, which has no model here")
+    ports = [roles["out"], roles["clock"], roles["enable"], roles["test"]]
+    return "\n".join([
+        f"module {name} ({', '.join(ports)});",
+        f"  output {roles['out']};",
+        f"  input {roles['clock']};",
+        f"  input {roles['enable']};",
+        f"  input {roles['test']};",
+        "  reg enable_latched;",
+        f"  always @(*) if (!{roles['clock']}) enable_latched = {roles['enable']} | {roles['test']};",
+        f"  assign {roles['out']} = {roles['clock']} & enable_latched;",
+        "endmodule",
+    ]) + "\n"
+
+
 def module(name, cell):
+    if cell["gate"]:
+        return gate_module(name, cell)
     if cell["latch"]:
         raise ValueError(f"{name} is a latch or a state table, which has no model here")
     pins = cell["pins"]

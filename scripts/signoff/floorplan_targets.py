@@ -12,12 +12,11 @@ FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flo
 sys.path.insert(0, FLOW)
 import check_floorplan  # noqa: E402
 
-# Utilization is held to two points either side of 53%. The core is sized
-# once from the synthesized netlist with a 4% growth estimate, and the clock
-# tree and timing repair after that add cells it can't foresee. Two points
-# are about 470 um2, close to a tenth of the slice's standard-cell area.
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.02
+# Utilization is held to 51 to 53% routed, inside the outline frozen at
+# release 1.0. The upper bound is the plan's 53%, and the lower one keeps
+# the outline from being let go empty.
+UTILIZATION_MIN = 0.51
+UTILIZATION_MAX = 0.53
 CHANNEL_MAX_UM = 12.0
 # The outline is 2.5:1 to within 2.5%, because the slice height is rounded to
 # the 2.16 um row and track grid, and one step of it moves the ratio by about 2%.
@@ -122,11 +121,11 @@ def main():
             misses.append("the floorplan check printed no utilization")
         else:
             utilization = float(match.group(1))
-            figures.append(f"utilization {100 * utilization:.1f}% (target {100 * UTILIZATION:.0f} "
-                           f"+/- {100 * UTILIZATION_TOLERANCE:.0f})")
-            if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE + 1e-9:
-                misses.append(f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION:.0f} "
-                              f"+/- {100 * UTILIZATION_TOLERANCE:.0f}%")
+            figures.append(f"utilization {100 * utilization:.2f}% (target {100 * UTILIZATION_MIN:.1f} "
+                           f"to {100 * UTILIZATION_MAX:.1f})")
+            if not UTILIZATION_MIN <= utilization <= UTILIZATION_MAX:
+                misses.append(f"utilization {100 * utilization:.2f}% is outside {100 * UTILIZATION_MIN:.1f} "
+                              f"to {100 * UTILIZATION_MAX:.1f}%")
     else:
         # Aspect ratio of the outline
         width, height = die[2] - die[0], die[3] - die[1]

@@ -205,9 +205,13 @@ def main():
         sys.exit(1)
 
     # Simulation
-    with open(os.path.join(args.out, "cells.v"), "w") as handle:
-        for name in sorted(cells):
-            handle.write(cell_models.module(name, cells[name]))
+    try:
+        with open(os.path.join(args.out, "cells.v"), "w") as handle:
+            for name in sorted(cells):
+                handle.write(cell_models.module(name, cells[name]))
+    except ValueError as error:
+        print(f"scan_shift: FAIL {args.level}, no cell model: {error}")
+        sys.exit(1)
     with open(os.path.join(args.out, "scan_tb.sv"), "w") as handle:
         handle.write(testbench(args.level, modules[args.level], chains, 10.0))
     if shutil.which(args.verilator) is None:
