@@ -219,7 +219,7 @@ $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).done: $(HANDOFF_LOGS)/$(1)/boundary_$(2)
 	python3 scripts/handoff_boundary.py compare --label "$(1) $(2) $(3)" \
 	  --netlist-log $(HANDOFF_LOGS)/$(1)/boundary/netlist_$(2)_$(3).log --model-log $(HANDOFF_LOGS)/$(1)/boundary/model_$(2)_$(3).log \
 	  --exceptions $(HANDOFF_LOGS)/$(1)/boundary/exceptions_$(2)_$(3).txt --table $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).tsv \
-	  --pending signoff/pending --level $(1) \
+	  --pending signoff/pending --level $(1) --mode $(2) --corner $(3) \
 	  > $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).txt || { cat $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).txt; exit 1; }
 	@cat $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).txt
 	touch $$@
@@ -313,7 +313,7 @@ handoff-check-bad: $(HANDOFF_LOGS)/tbu_slice/lef.done $(HANDOFF_LOGS)/tbu_slice/
 	@if python3 scripts/handoff_boundary.py compare --label "tbu_slice func slow, model of the layout flow's constraints and extraction" \
 	    --netlist-log $(HANDOFF_LOGS)/tbu_slice/boundary/netlist_func_slow.log --model-log $(HANDOFF_BAD)/boundary_model.log \
 	    --exceptions $(HANDOFF_LOGS)/tbu_slice/boundary/exceptions_func_slow.txt --table $(HANDOFF_BAD)/boundary.tsv \
-	    --pending signoff/pending --level tbu_slice > $(HANDOFF_BAD)/boundary.txt; then \
+	    --pending signoff/pending --level tbu_slice --mode func --corner slow > $(HANDOFF_BAD)/boundary.txt; then \
 	  cat $(HANDOFF_BAD)/boundary.txt; echo "handoff-check-bad: the layout flow's model passed the comparison"; exit 1; \
 	fi
 	@grep -m 4 'BOUNDARY FAIL' $(HANDOFF_BAD)/boundary.txt

@@ -9,17 +9,18 @@ TOLERANCE_PS = 5.0
 PENDING_KEY = "handoff-boundary"
 
 
-def listed_misses(path, level):
-    # Rows of the pending list keyed handoff-boundary/LEVEL/PORT/CHECK
+def listed_misses(path, level, mode, corner):
+    # Rows of the pending list keyed handoff-boundary/LEVEL/PORT/CHECK/MODE/CORNER,
+    # where MODE and CORNER may be *
     misses = {}
     for line in open(path):
         fields = line.split(None, 1)
         if not fields or fields[0].startswith("#") or not fields[0].startswith(PENDING_KEY + "/"):
             continue
         parts = fields[0].split("/")
-        if len(parts) != 4 or parts[3] not in ("setup", "hold") or len(fields) < 2:
+        if len(parts) != 6 or parts[3] not in ("setup", "hold") or len(fields) < 2:
             sys.exit(f"handoff_boundary: unparsed pending row: {line.strip()}")
-        if parts[1] == level:
+        if parts[1] == level and parts[4] in ("*", mode) and parts[5] in ("*", corner):
             misses[(parts[2], parts[3])] = fields[1].strip()
     return misses
 
@@ -103,7 +104,7 @@ def compare(arguments):
     netlist = read_ports(arguments.netlist_log)
     model = read_ports(arguments.model_log)
     exceptions = dict(line.rstrip("\n").split("\t", 1) for line in open(arguments.exceptions) if line.strip())
-    misses = listed_misses(arguments.pending, arguments.level)
+    misses = listed_misses(arguments.pending, arguments.level, arguments.mode, arguments.corner)
     failures = []
     unjudged = []
     listed = []
@@ -182,6 +183,8 @@ def main():
     table.add_argument("--pending", required=True, help="the pending list, whose handoff-boundary rows are listed misses")
     table.add_argument("--level", required=True)
     table.add_argument("--label", required=True)
+    table.add_argument("--mode", required=True, help="mode of the session, for the pending rows")
+    table.add_argument("--corner", required=True, help="corner of the session, for the pending rows")
     arguments = parser.parse_args()
     {"sdc": write_sdc, "wrapper": write_wrapper, "compare": compare}[arguments.command](arguments)
 
