@@ -9,9 +9,10 @@ says what the chip must provide around each instance. The ports and registers
 are specified in *Colfax-TBU interface*, and the crossings in *Colfax-TBU
 crossing inventory*.
 
-Figures are from run r09, the clean-checkout build of release 1.0, in which
-both levels passed sign-off. Run r12, the clean-checkout build of release
-1.0.1, gave the same layout and the same figures.
+Figures are from run r15, the clean-checkout build of release 1.1, in which
+both levels passed sign-off with the release bars. Release 1.1 keeps the
+outline, pins, clocks and port budgets of releases 1.0 and 1.0.1, and its
+own power and timing figures are given here.
 The SRAM macros have typical-only timing views and a stated power, so every
 figure that rests on them is marked as an estimate.
 
@@ -204,22 +205,23 @@ figures below are taken with the supply fed there.
 
 The 3% static IR limit per rail is split between the levels because their
 drops add. By budget the slice takes 1.0% and the top 2.0%, which leaves
-nothing to the chip, but the drops measured in r09 leave it nearly 2%.
+nothing to the chip, but the drops measured in r15 leave it over 2.3%.
 
 =================================================  ===========  ===========  =======
-Figure, run r09                                    ``VDD``      ``VSS``      Budget
+Figure, run r15                                    ``VDD``      ``VSS``      Budget
 =================================================  ===========  ===========  =======
-Static IR drop inside a slice                      0.17%        0.18%        1.0%
-Static IR drop in the top, to the slices' pins     0.85%        0.85%        2.0%
-Sum, an upper bound                                1.02%        1.03%        3%
-Left to the chip's grid within 3%                  1.98%        1.97%
+Static IR drop inside a slice                      0.15%        0.10%        1.0%
+Static IR drop in the top, to the slices' pins     0.46%        0.46%        2.0%
+Sum, an upper bound                                0.61%        0.57%        3%
+Left to the chip's grid within 3%                  2.39%        2.43%
 =================================================  ===========  ===========  =======
 
 The sums are taken before rounding, and they are upper bounds because the
 worst points of the two levels lie in different places. The percentages are of
-the 0.7 V supply (0.85% is 5.9 mV). Power on the testbench's streaming
-workload at the typical corner is 188.1 mW for one instance, 44.4 mW of it in
-each slice. The drops and the power take every SRAM as active at its stated
+the 0.7 V supply (0.46% is 3.2 mV). Power on the testbench's streaming
+workload at the typical corner is 103.2 mW for one instance, 24.2 mW of it in
+each slice (188.1 and 44.4 mW in release 1.0.1, before the SRAM clocks were
+gated). The drops and the power take every SRAM as active at its stated
 power (1.5 mW for each 256x64 and 1.0 mW for each 128x64) and rest on the
 SRAMs' typical-only views, so all of them are estimates.
 
@@ -242,8 +244,8 @@ Hand-off views
 ``colfax_tbu``, in ``build/handoff`` and reads each one back. It builds the
 layout first if needed (``make layout``). ``make signoff`` rebuilds every
 level, runs the project's sign-off on the slice and then the top, and runs the
-project's own checks. The views of release 1.0.1 were built by run r12 from a
-clean checkout (*Colfax-TBU release notes*, Release 1.0.1).
+project's own checks. The views of release 1.1 were built by run r15 from a
+clean checkout (*Colfax-TBU release notes*, Release 1.1).
 
 =====================  ==============================================================
 View                   Contents
@@ -305,29 +307,44 @@ With the mode SDC's ``BUFx4_ASAP7_75t_R`` instead, ports with long input wires
 
 ===========  =====  =================  ==============  =============================
 Level        Ports  Slacks compared,   Largest gap,    Left out
-                    each mode and      run r12
+                    each mode and      run r15
                     corner
 ===========  =====  =================  ==============  =============================
-tbu_slice    389    724                3.8 ps          ``slice_id``, and
-                                                       ``m_req_valid`` setup (listed)
-colfax_tbu   779    1,502              3.4 ps          ``rst_tbu_n``, ``rst_fab_n``
+tbu_slice    389    724                3.6 ps          ``slice_id``, and the listed
+                                                       shift misses below
+colfax_tbu   779    1,502              4.0 ps          ``rst_tbu_n``, ``rst_fab_n``,
+                                                       and the listed shift misses
 ===========  =====  =================  ==============  =============================
 
-The slice's model is 5.6 to 6.7 ps optimistic on the setup of ``m_req_valid``
-in both modes at every corner. The model writer leaves out that port's worst
-path, which runs through the sum output of a full adder into the response
-counter. The miss stands in ``signoff/pending``, and it stays inside the slice:
-the top's netlist and model both see the slice through its model, so the top's
-comparison can't show it. The chip should take 7 ps off the setup slack of
-``m<i>_req_valid`` at the top, where each master's valid pin goes straight to
-a slice.
+The shift models are pessimistic at a few ports, and each of these stands in
+``signoff/pending`` by its mode and corner. The comparison fails if a row
+goes or its miss disappears.
+
+=============================  ==========  ==========  ===============================
+Port and check                 Mode        Corner      Model against netlist
+=============================  ==========  ==========  ===============================
+``m_rsp_ready`` hold (slice)   shift       every       17 to 32 ps pessimistic
+``m_rsp_ready`` setup (slice)  shift       slow        5.7 ps pessimistic
+``m_req_valid`` setup (slice)  shift       slow        5.6 ps pessimistic
+``ahb_haddr[2]`` setup         shift       slow        5.9 ps pessimistic
+``ahb_haddr[10]`` setup        shift       slow        5.2 ps pessimistic
+=============================  ==========  ==========  ===============================
+
+The slice's paths from ``m_rsp_ready`` and ``m_req_valid`` run through the
+sum output of a full adder (a non-unate arc) into the response counter, and
+the model writer merges those arcs. In release 1.0.1 the functional model was
+5.6 to 6.7 ps optimistic on ``m_req_valid`` there. With release 1.1's layout
+the functional models agree within 0.2 ps and the shift models err on the
+safe side. The cause of the top's two AHB address bits was not found. Every
+miss is pessimistic, so a chip that times with the models pads more than it
+needs, only in shift.
 
 The two modes give nearly the same models: the slice's differ by under 1 ps
 in five or six table entries at each corner, and the top's by up to 4.9 ps.
 ``scan_en`` is a constant in both modes, and the scan flops' arcs do not depend
-on it, so a model written from the other mode passes the comparison. On the
-same layout in a development build, the shift model against the functional
-netlist agreed within 3.8 ps at the slice and 3.4 ps at the top.
+on it, so a model written from the other mode passes the comparison. On release
+1.0.1's layout in a development build, the shift model against the
+functional netlist agreed within 3.8 ps at the slice and 3.4 ps at the top.
 ``make handoff-check-bad`` shows the comparison failing on the slice view
 that the top's own layout reads instead (by up to 11.7 ps), along with a
 Liberty view without one pin, an SDC without its reference pins and a slice
@@ -341,11 +358,11 @@ Port                   Constraint                   How the views carry it
 =====================  ===========================  ==================================================
 ``rst_tbu_n``,         1176 ps from the pin,        The models give each reset a setup and hold arc
 ``rst_fab_n`` (top)    counted without clock        that counts the block's clock latency, so they
-                       latency, and no hold check   allow 58 to 407 ps more than the bound. The
+                       latency, and no hold check   allow 59 to 387 ps more than the bound. The
                                                     chip's constraints must carry the bound itself.
-                                                    Inside the block the pins leave 853.7 ps
-                                                    (``rst_tbu_n``) and 1163.4 ps (``rst_fab_n``) of
-                                                    it at the slow corner (r12), and their arcs can be
+                                                    Inside the block the pins leave 757.9 ps
+                                                    (``rst_tbu_n``) and 1160.6 ps (``rst_fab_n``) of
+                                                    it at the slow corner (r15), and their arcs can be
                                                     disabled. The stand-alone SDC holds the exception
 ``slice_id`` (slice)   The same, 1176 ps without    As for the resets. The top ties ``slice_id`` of
                        latency and no hold check    each copy to a constant, so the top's timing does
@@ -368,8 +385,8 @@ No hand-off view carries them.
 The slice views that the top's own layout and sign-off read are not in the
 hand-off: ``build/flow/tbu_slice/tbu_slice.lef`` and the slice's Liberty at
 each corner beside it, written from the layout flow's constraints (with
-``scan_en`` free) and the layout flow's extraction. They stay as they were in
-release 1.0, because rewriting them would move the top's layout.
+``scan_en`` free) and the layout flow's extraction, one corner a session,
+as in release 1.0.
 
 Read-back
 ~~~~~~~~~

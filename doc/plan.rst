@@ -974,7 +974,11 @@ grid with the upper one on the north edge. The width is then
 slice is 133.704 x 174.960 um, and its core fills the outline. After routing
 the slice's utilization was 54.3% in r04 and 54.5 to 55.0% in the runs after
 r05, against the 53% planned. The growth is the clock tree, the hold buffers
-and the port buffers, which the 4% allowance only partly covers.
+and the port buffers, which the 4% allowance only partly covers. Release 1.1
+keeps the outline and brings the slice to 52.86% (r15): the SRAM clock gates
+move no area, the scan order by clock leaf removes most hold buffers,
+smaller leaf buffers shrink the tree, and 417 registers without content of
+their own are gone (r13 and r14).
 
 The bank channels take what the four macro columns leave,
 (133.704 - 4 x 16.72) / 2 = 33.41 um each. The two bank rows and the 2.16 um

@@ -16,11 +16,80 @@ and run that built its layout and views.
 Release     Commit                            Layout and sign-off built      Views built
                                               from
 ==========  ================================  =============================  ===================================
+1.1         RELEASE_COMMIT                    74ca4a7 (run r15), release     run r15, ``make handoff`` and
+                                              bars in the same run           ``make handoff-check-bad``
 1.0.1       b65ad1c                           419bcc4 (run r12), the same    run r12, ``make handoff`` and
                                               layout as r09                  ``make handoff-check-bad``
 1.0         d2ef6cf                           96eb31f (run r09); release     run r09's build, ``make handoff``
                                               bars on that build (run r10)   at 7baff83
 ==========  ================================  =============================  ===================================
+
+Release 1.1
+-----------
+
+Release 1.1 gives back power and area inside the outlines frozen at release
+1.0. The ports, pins, macros and their shapes, clocks, port budgets and
+function are those of 1.0.1, and the slice's LEF is equal to 1.0.1's in its
+size and in every pin's direction, layer and shape (``make lef-compare``).
+The testbench and the reference model are locked and unchanged. Run r15
+built the release from a fresh clone of commit 74ca4a7 with an empty build
+folder, by ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and
+``make handoff-check-bad``.
+
+Run r13 read back where release 1.0.1's area and power went, and run r14
+judged each change at global route. Three changes make up the release.
+
+* Each SRAM is clocked through its own clock gate, enabled with the macro's
+  enable. The macro's clock pin takes 1.345 pJ on every edge whether it is
+  enabled or not, which was 20.6 of the slice's 31.4 mW of computed power,
+  and the bank macros are enabled in about 7% of the workload's cycles. The
+  layout sizes each of these gates up to the kit's largest SLVT gate and puts
+  it beside the macro's clock pin, at the level of the nearest register leaf.
+* Once the clock tree is built, each scan chain takes its flops leaf by
+  leaf. Neighbours on different leaves had needed 2,476 of the slice's 3,727
+  hold buffers. The slice's small clock leaves may also use x6 and x8
+  buffers, which took the tree from 178 to 119 um2.
+* Registers that held nothing of their own are gone: tracker numbers sized
+  for the trackers there are, copies of the E0 request and of the
+  invalidation register, tag bits that the prefetch tracker's index already
+  fixes, reserved fill bits, and resets on registers that are read only
+  under a valid bit with its own reset. The slice has 8,416 registers
+  instead of 8,833.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.0.1 (r12)  Release 1.1 (r15)
+=====================================  ===================  ===================
+Slice utilization, routed              54.92%               52.86%
+Slice standard-cell area               6,779.7 um2          6,296.6 um2
+Slice cells, synthesis / placed        35,134 / 43,170      34,012 / 39,309
+Slice hold buffers                     3,727                1,343
+Slice power, streaming workload        44.44 mW             24.22 mW
+Block power, streaming workload        188.10 mW            103.21 mW
+Slice setup / hold                     +21.4 / +13.2 ps     +53.1 / +12.3 ps
+Top setup / hold                       +70.4 / +8.6 ps      +46.6 / +8.6 ps
+Flat insertion delay                   502.6 ps             476.7 ps
+Static IR drop, slice / top            0.18% / 0.85%        0.15% / 0.46%
+=====================================  ===================  ===================
+
+The run record r15 has the whole before-and-after table, by cell class and
+power group.
+
+Not checked in 1.1
+~~~~~~~~~~~~~~~~~~
+
+* The valid bits of the banks and the prefetch tracker, and the tracker's
+  stream numbers, still run on the free clock (about 1.6 mW a slice in
+  release 1.0.1), because their enables are merged into their logic.
+* The bench is locked, and its prefetch model knows four trackers only, so
+  the new tracker-number widths were simulated at the default of four.
+* The functional models now agree with their netlists within 3.6 ps at the
+  slice and 4.0 ps at the top at every port that is compared. The shift
+  models are pessimistic at five ports (up to 32 ps on the hold of the
+  slice's ``m_rsp_ready``), and each stands in ``signoff/pending``
+  (*Colfax-TBU integration notes*, Timing models). The other limits of the
+  views listed for 1.0.1 still hold.
+* Timing through the SRAMs rests on their typical-only Liberty, and power
+  and IR drop on their stated power. These figures are estimates.
 
 Release 1.0.1
 -------------

@@ -13,3 +13,4 @@ r10,both,release bars (signoff run --release) on the r09 build: SIGNOFF PASS at 
 r12,both,"make signoff, make handoff and make handoff-check-bad from a clean checkout of 419bcc4: SIGNOFF PASS at both levels, 10 own checks, same DEF as r09",+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,n/a,0,43170 / 15339,23393 / 127203,r12_release_101.rst
 r13,both,"read-back of r12: cell area by class and unit, power check run again (equal to r12), clock gating and hold buffer ends",+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,n/a,0,43170 / 15339,23393 / 127203,r13_area_power_analysis.rst
 r14,tbu_slice,"trials judged at global route: SRAM clock gates, scan order by clock leaf, leaf buffers, register removal; hold margin and power recovery tried and dropped",+29.6 (global route),0,n/a,n/a,n/a,39301 (T2),23393,r14_recovery_trials.rst
+r15,both,"make signoff with the release bars, make handoff and make handoff-check-bad from a clean checkout of 74ca4a7: SIGNOFF PASS with --release at both levels, 10 own checks; slice 52.86%, 24.22 mW; block 103.21 mW",+53.1 slice / +46.6 top,0,+12.3 slice / +8.6 top,n/a,0,39309 / 14757,23393 / 127203,r15_release_11.rst
