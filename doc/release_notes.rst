@@ -16,7 +16,7 @@ and run that built its layout and views.
 Release     Commit                            Layout and sign-off built      Views built
                                               from
 ==========  ================================  =============================  ===================================
-1.1         RELEASE_COMMIT                    74ca4a7 (run r15), release     run r15, ``make handoff`` and
+1.1         b83d50f                           74ca4a7 (run r15), release     run r15, ``make handoff`` and
                                               bars in the same run           ``make handoff-check-bad``
 1.0.1       b65ad1c                           419bcc4 (run r12), the same    run r12, ``make handoff`` and
                                               layout as r09                  ``make handoff-check-bad``
