@@ -33,8 +33,9 @@ function are those of 1.0.1, and the slice's LEF is equal to 1.0.1's in its
 size and in every pin's direction, layer and shape (``make lef-compare``).
 The testbench and the reference model are locked and unchanged. Run r15
 built the release from a fresh clone of commit 74ca4a7 with an empty build
-folder, by ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and
-``make handoff-check-bad``.
+folder, by ``make signoff SIGNOFF_FLAGS=--release``, and then ran ``make
+handoff`` and ``make handoff-check-bad`` on that build with the clone moved on
+to commit bc9e8c7, which changes nothing that the layout or sign-off reads.
 
 Run r13 read back where release 1.0.1's area and power went, and run r14
 judged each change at global route. Three changes make up the release.
