@@ -4,6 +4,23 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
+# Speed grade: 850 (clk_tbu at 1.176 ns, release 1.1's) or 1000 (1.0 ns),
+# from the same RTL in the same outlines. A grade's settings are read from
+# flow/grade_GRADE.mk, and its results land under GRADE_BUILD. Without
+# GRADE on the command line, signoff and handoff run for every grade, and
+# every other target for the 850 MHz grade.
+GRADES := 850 1000
+GRADE_GIVEN := $(filter command line environment,$(origin GRADE))
+GRADE ?= 850
+ifeq ($(filter $(GRADES),$(GRADE)),)
+$(error GRADE is one of $(GRADES), not '$(GRADE)')
+endif
+include flow/grade_$(GRADE).mk
+GRADE_BUILD := $(BUILD)$(if $(GRADE_DIR),/$(GRADE_DIR))
+export GRADE
+CONFIG_tbu_slice := tbu_slice$(GRADE_SUFFIX)
+CONFIG_colfax_tbu := colfax_tbu$(GRADE_SUFFIX)
+
 .PHONY: all lint bench model synth place signoff ci clean
 
 all: place
@@ -26,42 +43,52 @@ ci:
 
 # Constraints and taps of each level before routing
 early-slice: place-slice
-	signoff run signoff/tbu_slice.toml --early $(BUILD)/flow/tbu_slice/tbu_slice_placed.def
+	signoff run signoff/$(CONFIG_tbu_slice).toml --early $(FLOW_WORK)/tbu_slice/tbu_slice_placed.def
 
 early-top: synth-top
-	signoff run signoff/colfax_tbu.toml --early $(BUILD)/synth/colfax_tbu/synth.v
+	signoff run signoff/$(CONFIG_colfax_tbu).toml --early $(GRADE_BUILD)/synth/colfax_tbu/synth.v
 
 # The placed slice, scan flops and chains included, against the RTL
 equiv-slice-placed: place-slice
 	$(MAKE) --no-print-directory equiv-slice NETLIST=$(BUILD)/flow/tbu_slice/tbu_slice_placed.v
 
 # Every level from the committed files to GDS, then the sign-off command on
-# each level, slice first, and the project's own checks
+# each level, slice first, and the project's own checks. Without GRADE, both
+# grades are laid out and then signed off, one after the other.
 .PHONY: signoff signoff-slice signoff-top
 
+ifeq ($(GRADE_GIVEN),)
+signoff:
+	for grade in $(GRADES); do $(MAKE) --no-print-directory layout GRADE=$$grade || exit 1; done
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff GRADE=$$grade || exit 1; done
+else
 signoff: signoff-top
 	$(MAKE) --no-print-directory signoff-own
+endif
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures
 SIGNOFF_FLAGS ?=
 
 signoff-slice: layout
-	signoff run signoff/tbu_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CONFIG_tbu_slice).toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice
-	signoff run signoff/colfax_tbu.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CONFIG_colfax_tbu).toml $(SIGNOFF_FLAGS)
 
 # Reports of a built level, and the slice's LEF against an earlier release's
 .PHONY: cell-reports lef-compare
 
 cell-reports:
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(GRADE_BUILD)/reports
 	for level in tbu_slice colfax_tbu; do \
-	  python3 scripts/cell_report.py $$level --build $(BUILD) --out $(BUILD)/reports/$$level > $(BUILD)/reports/cells_$$level.txt || exit 1; \
-	  python3 scripts/power_report.py $$level --build $(BUILD) --out $(BUILD)/reports/$$level > $(BUILD)/reports/power_$$level.txt || exit 1; \
+	  python3 scripts/cell_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$$level$(GRADE_SUFFIX) \
+	    --out $(GRADE_BUILD)/reports/$$level > $(GRADE_BUILD)/reports/cells_$$level.txt || exit 1; \
+	  python3 scripts/power_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$$level$(GRADE_SUFFIX) \
+	    $$([ $$level = colfax_tbu ] && echo --block tbu_slice=$(BUILD)/signoff/$(CONFIG_tbu_slice)/report.json) \
+	    --out $(GRADE_BUILD)/reports/$$level > $(GRADE_BUILD)/reports/power_$$level.txt || exit 1; \
 	done
 
 lef-compare:
 	@test -n "$(REFERENCE)" || { echo "lef-compare: give REFERENCE=<the earlier release's tbu_slice.lef>"; exit 1; }
-	python3 scripts/compare_lef_pins.py $(REFERENCE) $(BUILD)/flow/tbu_slice/tbu_slice.lef --macro tbu_slice
+	python3 scripts/compare_lef_pins.py $(REFERENCE) $(FLOW_WORK)/tbu_slice/tbu_slice.lef --macro tbu_slice

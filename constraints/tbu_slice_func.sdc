@@ -1,4 +1,4 @@
-# Slice, functional mode
+# Slice, 850 MHz grade, functional mode
 
 # Scan shift is off in functional mode, which holds scan_en at 0
 set_case_analysis 0 [get_ports scan_en]

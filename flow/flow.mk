@@ -4,11 +4,12 @@
 	check-floorplan check-floorplan-top check-floorplan-bad check-flow-bad
 
 # Threads
-# Floorplan and placement run in CI beside other jobs; the later stages get more.
+# Floorplan and placement run in CI beside other jobs; the later stages get
+# more. Results repeat at a fixed count, so the counts stay pinned.
 FLOW_THREADS ?= 4
 LAYOUT_THREADS ?= 8
 
-FLOW_WORK := $(abspath $(BUILD))/flow
+FLOW_WORK := $(abspath $(GRADE_BUILD))/flow
 OPENROAD_EXE ?= $(shell command -v openroad)
 IMAGE_EXE ?= openroad
 YOSYS_EXE ?= yosys
@@ -18,10 +19,13 @@ FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)
 	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 # Inputs of each level
-NETLIST_tbu_slice ?= $(BUILD)/synth/tbu_slice/synth.v
-NETLIST_colfax_tbu ?= $(BUILD)/synth/colfax_tbu/synth.v
-FLOW_SDC_tbu_slice ?= constraints/tbu_slice_flow.sdc
-FLOW_SDC_colfax_tbu ?= constraints/colfax_tbu_flow.sdc
+NETLIST_tbu_slice ?= $(GRADE_BUILD)/synth/tbu_slice/synth.v
+NETLIST_colfax_tbu ?= $(GRADE_BUILD)/synth/colfax_tbu/synth.v
+FLOW_SDC_tbu_slice ?= constraints/$(CONFIG_tbu_slice)_flow.sdc
+FLOW_SDC_colfax_tbu ?= constraints/$(CONFIG_colfax_tbu)_flow.sdc
+# Files that a level's constraints source, for the stage hashes
+SDC_FILES_tbu_slice := constraints/grade_$(GRADE).sdc constraints/tbu_slice_body.sdc constraints/$(CONFIG_tbu_slice)_func.sdc
+SDC_FILES_colfax_tbu := constraints/grade_$(GRADE).sdc constraints/colfax_tbu_body.sdc constraints/$(CONFIG_colfax_tbu)_func.sdc
 RTL_tbu_slice ?= $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 RTL_colfax_tbu ?= $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
 SCAN_CHAINS_tbu_slice := 0:clk_tbu 1:clk_tbu 2:clk_tbu 3:clk_tbu
@@ -61,7 +65,7 @@ stock_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
 	FLOORPLAN_DIR=$(WORK_$(1))/floorplan FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) \
 	SDC_FILE=$(abspath $(FLOW_SDC_$(1))) SCAN_EXCLUDE=$(WORK_$(1))/floorplan/scan_exclude.txt \
 	SCAN_CHAINS="$(SCAN_CHAINS_$(1))" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SLICE_VIEWS=$(SLICE_VIEWS) \
-	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(3) DONT_USE_CELLS="$(DONT_USE)" $(2)
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(3) DONT_USE_CELLS="$(DONT_USE)" GRADE=$(GRADE) $(2)
 
 # Session of the router on a saved step: $(call flow_session,LEVEL,SCRIPT,DB)
 flow_session = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DB=$(3) WORK=$(WORK_$(1)) FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) \
@@ -107,7 +111,7 @@ THREADS_route := $(LAYOUT_THREADS)
 THREADS_final := $(LAYOUT_THREADS)
 
 # Files a stage reads that no setting names, hooks sourced by hooks among them
-STAGE_FILES_floorplan = $(NETLIST_$(1)) /opt/signoff/sdc.tcl
+STAGE_FILES_floorplan = $(NETLIST_$(1)) /opt/signoff/sdc.tcl $(SDC_FILES_$(1)) flow/grade_$(GRADE).mk
 STAGE_FILES_place = flow/scripts/flow_checks.tcl flow/scripts/checks_global_place.tcl flow/scripts/port_nets.tcl
 STAGE_FILES_cts = flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl flow/scripts/clock_trunk.tcl flow/scripts/balance_slice_clocks.tcl \
 	$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_clock.txt)
@@ -131,7 +135,7 @@ content_stamp = @mkdir -p $(@D); sha256sum $(1) | sed 's| .*||' | sha256sum > $@
 # Settings as the stock flow sees them, printed one a line
 SETTING_NAMES_EXTRA := FLOW_SDC SDC_FILE SCAN_EXCLUDE SCAN_CHAINS SRAM_FAST_LIBS SLICE_VIEWS DONT_USE_CELLS \
 	FLOORPLAN_DIR
-setting_names = FLOW_HOME=$(FLOW_HOME) python3 flow/stage_hash.py --names --config flow/$(1)/config.mk \
+setting_names = FLOW_HOME=$(FLOW_HOME) python3 flow/stage_hash.py --names --config flow/$(1)/config.mk flow/grade_$(GRADE).mk \
 	--extra $(SETTING_NAMES_EXTRA)
 
 $(WORK_tbu_slice)/settings.txt: $(WORK_tbu_slice)/floorplan/floorplan.json FORCE
@@ -149,7 +153,7 @@ define layout_stage
 $(WORK_$(1))/stamps/$(2).sha256: $(WORK_$(1))/settings.txt $(if $(before_$(2)),$(WORK_$(1))/stamps/$(before_$(2)).sha256) FORCE
 	@mkdir -p $$(@D)
 	@FLOW_HOME=$(FLOW_HOME) python3 flow/stage_hash.py --stage $(2) --settings $(WORK_$(1))/settings.txt \
-	  --config flow/$(1)/config.mk --extra $(SETTING_NAMES_EXTRA) \
+	  --config flow/$(1)/config.mk flow/grade_$(GRADE).mk --extra $(SETTING_NAMES_EXTRA) \
 	  $(if $(before_$(2)),--previous $(WORK_$(1))/stamps/$(before_$(2)).sha256) \
 	  --files $(call STAGE_FILES_$(2),$(1)) --words "$$$$($(OPENROAD_EXE) -version)" > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs of $(2) changed"; fi
@@ -276,14 +280,14 @@ $(FLOW_WORK)/%/final.gds: $(FLOW_WORK)/%/stamps/final.done
 
 $(FLOW_WORK)/%/stamps/summary.sha256: $(FLOW_WORK)/%/stamps/final.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/report_final.tcl flow/scripts/corner_libs.tcl flow/scripts/image.tcl \
-	  flow/summary.py constraints/$*_func.sdc)
+	  flow/summary.py $(SDC_FILES_$*))
 
 $(FLOW_WORK)/%/run_summary.txt: $(FLOW_WORK)/%/final.def $(FLOW_WORK)/%/final.gds $(FLOW_WORK)/%/stamps/summary.sha256
 	LEVEL=$* DEF=$(@D)/final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(@D)/$*_routed.png \
 	  SLICE_VIEWS=$(SLICE_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $(IMAGE_EXE) -exit flow/scripts/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 	for corner in slow fast; do \
-	  CORNER_NAME=$$corner SPEF=$(RESULTS_$*)/6_final.spef SDC=constraints/$*_func.sdc \
+	  CORNER_NAME=$$corner SPEF=$(RESULTS_$*)/6_final.spef SDC=constraints/$(CONFIG_$*)_func.sdc \
 	  $(call flow_session,$*,flow/scripts/report_final.tcl,$(RESULTS_$*)/6_final.odb) \
 	    > $(@D)/final_$$corner.txt 2>&1 || { tail -20 $(@D)/final_$$corner.txt; exit 1; }; \
 	done

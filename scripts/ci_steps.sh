@@ -37,10 +37,21 @@ layout_lane() {
     step early_top make early-top
 }
 
+# The 1000 MHz grade: the locked bench at its period on both levels, and the
+# slice's constraints and taps before routing
+grade_lane() {
+    step bench_top_1000 signoff run signoff/colfax_tbu_1000.toml --only lock,design,bench --out build/ci/signoff_top_1000
+    step bench_slice_1000 signoff run signoff/tbu_slice_1000.toml --only lock,design,bench --out build/ci/signoff_slice_1000
+    step synth_slice_1000 make synth-slice GRADE=1000
+    step early_slice_1000 make early-slice GRADE=1000
+}
+
 function_lane &
 function_pid=$!
+grade_lane &
+grade_pid=$!
 layout_lane
-wait "$function_pid"
+wait "$function_pid" "$grade_pid"
 
 passed=0
 failed=0

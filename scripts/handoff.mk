@@ -3,10 +3,15 @@
 # collection then only reads them.
 .PHONY: handoff handoff-views handoff-check-bad
 
+# Without GRADE on the command line, every grade in turn
+ifeq ($(GRADE_GIVEN),)
+handoff handoff-check-bad:
+	for grade in $(GRADES); do $(MAKE) --no-print-directory $@ GRADE=$$grade || exit 1; done
+else
 handoff: layout slice-views top-views
 	$(MAKE) --no-print-directory -j4 handoff-views
 
-HANDOFF_DIR ?= $(BUILD)
+HANDOFF_DIR ?= $(GRADE_BUILD)
 HANDOFF := $(HANDOFF_DIR)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/handoff_logs
 HANDOFF_LEVELS := tbu_slice colfax_tbu
@@ -26,9 +31,9 @@ handoff_sources = $(HANDOFF_GDS_$(1)) $(HANDOFF_LEF_$(1)) $(RESULTS_$(1))/6_fina
 # on, each mode's clocks with their periods in ps, and the macros in the GDS
 HANDOFF_SUPPLY_LAYER_tbu_slice := M6
 HANDOFF_SUPPLY_LAYER_colfax_tbu := M9
-HANDOFF_CLOCKS_tbu_slice_func := clk_tbu 1176
+HANDOFF_CLOCKS_tbu_slice_func := clk_tbu $(GRADE_PERIOD_PS)
 HANDOFF_CLOCKS_tbu_slice_shift := clk_tbu 10000
-HANDOFF_CLOCKS_colfax_tbu_func := clk_tbu 1176 clk_fab 2000
+HANDOFF_CLOCKS_colfax_tbu_func := clk_tbu $(GRADE_PERIOD_PS) clk_fab 2000
 HANDOFF_CLOCKS_colfax_tbu_shift := clk_tbu 10000 clk_fab 10000
 HANDOFF_GDS_CELLS_tbu_slice := --sram fakeram_256x64=8 --sram fakeram7_128x64=1 --direct fakeram_256x64=8 \
 	--direct fakeram7_128x64=1 --macros-total 9
@@ -128,16 +133,16 @@ $(HANDOFF_LOGS)/$(1)/gds.done: $(HANDOFF_LOGS)/$(1)/gds.sha256 $(HANDOFF_LOGS)/$
 # by a run of its parasitics check alone. Where a whole sign-off run of the
 # same layout is in the build folder, its extraction must be the same.
 $(HANDOFF_LOGS)/$(1)/parasitics.sha256: $(HANDOFF_LOGS)/$(1)/collect.sha256 FORCE
-	$$(call content_stamp,$$< signoff/$(1).toml signoff/$(1).limits.toml scripts/handoff_parasitics.py)
+	$$(call content_stamp,$$< signoff/$(CONFIG_$(1)).toml signoff/$(CONFIG_$(1)).limits.toml scripts/handoff_parasitics.py)
 
 $(HANDOFF_LOGS)/$(1)/parasitics.done: $(HANDOFF_LOGS)/$(1)/parasitics.sha256 $(HANDOFF_LOGS)/$(1)/collect.done
 	rm -f $(HANDOFF)/spef/$(1)_*
-	signoff run signoff/$(1).toml --only parasitics --out $(HANDOFF_LOGS)/$(1)/signoff_parasitics \
+	signoff run signoff/$(CONFIG_$(1)).toml --only parasitics --out $(HANDOFF_LOGS)/$(1)/signoff_parasitics \
 	  > $(HANDOFF_LOGS)/$(1)/signoff_parasitics.log 2>&1; \
 	grep -q '^PASS  parasitics' $(HANDOFF_LOGS)/$(1)/signoff_parasitics.log \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)/signoff_parasitics.log; echo "handoff: the parasitics check of $(1) did not pass"; exit 1; }
 	python3 scripts/handoff_parasitics.py --level $(1) --def $(WORK_$(1))/final.def \
-	  --run $(HANDOFF_LOGS)/$(1)/signoff_parasitics --whole-run $(BUILD)/signoff/$(1) --out $(HANDOFF)/spef \
+	  --run $(HANDOFF_LOGS)/$(1)/signoff_parasitics --whole-run $(BUILD)/signoff/$(CONFIG_$(1)) --out $(HANDOFF)/spef \
 	  > $(HANDOFF_LOGS)/$(1)/parasitics.txt || { cat $(HANDOFF_LOGS)/$(1)/parasitics.txt; exit 1; }
 	cat $(HANDOFF_LOGS)/$(1)/parasitics.txt
 	touch $$@
@@ -150,15 +155,16 @@ endef
 define handoff_sdc
 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3).sha256: $(HANDOFF_LOGS)/$(1)/parasitics.sha256 \
 		$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/views.done) FORCE
-	$$(call content_stamp,$$(filter %.sha256,$$^) constraints/$(1)_$(2).sdc constraints/$(1)_flow.sdc /opt/signoff/sdc.tcl \
+	$$(call content_stamp,$$(filter %.sha256,$$^) constraints/$(CONFIG_$(1))_$(2).sdc constraints/$(CONFIG_$(1))_flow.sdc \
+	  constraints/grade_$(GRADE).sdc constraints/$(1)_body.sdc constraints/$(1)_shift_body.sdc /opt/signoff/sdc.tcl \
 	  flow/scripts/handoff_sdc.tcl flow/scripts/corner_libs.tcl \
 	  $(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_$(3).lib))
 
 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3).done: $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3).sha256 $(HANDOFF_LOGS)/$(1)/parasitics.done
 	rm -f $(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc
-	$$(call sdc_session,$(1),$(3),constraints/$(1)_$(2).sdc,$(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_committed.log, \
+	$$(call sdc_session,$(1),$(3),constraints/$(CONFIG_$(1))_$(2).sdc,$(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_committed.log, \
 	  OUT=$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc \
-	  SDC_FROM="constraints/$(1)_$(2).sdc on the routed netlist of layout $$$$(cat $(HANDOFF_LOGS)/$(1)/layout_def.txt) and its sign-off extraction") \
+	  SDC_FROM="constraints/$(CONFIG_$(1))_$(2).sdc on the routed netlist of layout $$$$(cat $(HANDOFF_LOGS)/$(1)/layout_def.txt) and its sign-off extraction") \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_committed.log; exit 1; }
 	$$(call sdc_session,$(1),$(3),$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc,$(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_handoff.log) \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_handoff.log; exit 1; }
@@ -219,7 +225,7 @@ $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).done: $(HANDOFF_LOGS)/$(1)/boundary_$(2)
 	python3 scripts/handoff_boundary.py compare --label "$(1) $(2) $(3)" \
 	  --netlist-log $(HANDOFF_LOGS)/$(1)/boundary/netlist_$(2)_$(3).log --model-log $(HANDOFF_LOGS)/$(1)/boundary/model_$(2)_$(3).log \
 	  --exceptions $(HANDOFF_LOGS)/$(1)/boundary/exceptions_$(2)_$(3).txt --table $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).tsv \
-	  --pending signoff/pending --level $(1) --mode $(2) --corner $(3) \
+	  --pending signoff/pending --level $(CONFIG_$(1)) --mode $(2) --corner $(3) \
 	  > $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).txt || { cat $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).txt; exit 1; }
 	@cat $(HANDOFF_LOGS)/$(1)/boundary_$(2)_$(3).txt
 	touch $$@
@@ -252,11 +258,11 @@ HANDOFF_CROSSINGS_RUN := $(HANDOFF_LOGS)/crossings_run
 
 $(HANDOFF_LOGS)/crossings.sha256: $(HANDOFF_LOGS)/colfax_tbu/collect.sha256 $(HANDOFF_LOGS)/tbu_slice/collect.sha256 FORCE
 	$(call content_stamp,$(filter %.sha256,$^) doc/crossings.rst scripts/signoff/crossing_inventory.py \
-	  signoff/colfax_tbu.toml signoff/colfax_tbu.limits.toml)
+	  signoff/$(CONFIG_colfax_tbu).toml signoff/$(CONFIG_colfax_tbu).limits.toml)
 
 $(HANDOFF_LOGS)/crossings.done: $(HANDOFF_LOGS)/crossings.sha256 $(HANDOFF_LOGS)/colfax_tbu/collect.done
 	rm -f $(HANDOFF)/crossings_found.tsv
-	signoff run signoff/colfax_tbu.toml --only crossings --out $(HANDOFF_CROSSINGS_RUN) > $(HANDOFF_LOGS)/crossings_run.log 2>&1; \
+	signoff run signoff/$(CONFIG_colfax_tbu).toml --only crossings --out $(HANDOFF_CROSSINGS_RUN) > $(HANDOFF_LOGS)/crossings_run.log 2>&1; \
 	grep -q '^PASS  crossings' $(HANDOFF_LOGS)/crossings_run.log \
 	  || { tail -20 $(HANDOFF_LOGS)/crossings_run.log; echo "handoff: the crossing check of colfax_tbu did not pass"; exit 1; }
 	python3 scripts/signoff/crossing_inventory.py --inventory doc/crossings.rst \
@@ -313,7 +319,7 @@ handoff-check-bad: $(HANDOFF_LOGS)/tbu_slice/lef.done $(HANDOFF_LOGS)/tbu_slice/
 	@if python3 scripts/handoff_boundary.py compare --label "tbu_slice func slow, model of the layout flow's constraints and extraction" \
 	    --netlist-log $(HANDOFF_LOGS)/tbu_slice/boundary/netlist_func_slow.log --model-log $(HANDOFF_BAD)/boundary_model.log \
 	    --exceptions $(HANDOFF_LOGS)/tbu_slice/boundary/exceptions_func_slow.txt --table $(HANDOFF_BAD)/boundary.tsv \
-	    --pending signoff/pending --level tbu_slice --mode func --corner slow > $(HANDOFF_BAD)/boundary.txt; then \
+	    --pending signoff/pending --level $(CONFIG_tbu_slice) --mode func --corner slow > $(HANDOFF_BAD)/boundary.txt; then \
 	  cat $(HANDOFF_BAD)/boundary.txt; echo "handoff-check-bad: the layout flow's model passed the comparison"; exit 1; \
 	fi
 	@grep -m 4 'BOUNDARY FAIL' $(HANDOFF_BAD)/boundary.txt
@@ -324,3 +330,4 @@ handoff-check-bad: $(HANDOFF_LOGS)/tbu_slice/lef.done $(HANDOFF_LOGS)/tbu_slice/
 	fi
 	@grep 'FAIL' $(HANDOFF_BAD)/gds.log
 	@echo "handoff-check-bad: all four damaged views failed, as they must"
+endif

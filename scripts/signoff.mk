@@ -1,7 +1,7 @@
 # The project's own sign-off scripts, for the targets that the sign-off command does not judge
 
 BUILD ?= build
-OWN_DIR ?= $(BUILD)/signoff_own
+OWN_DIR ?= $(GRADE_BUILD)/signoff_own
 OWN_SCRIPTS := scripts/signoff
 OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 OWN_STA ?= sta
@@ -13,18 +13,18 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Inputs
 # Every input can be pointed elsewhere, for example at placed netlists while
 # no routed level exists yet.
-OWN_FINAL_tbu_slice ?= $(BUILD)/signoff/tbu_slice/layout/final.v
-OWN_FINAL_colfax_tbu ?= $(BUILD)/signoff/colfax_tbu/layout/final.v
-OWN_SPEF_tbu_slice_slow ?= $(BUILD)/signoff/tbu_slice/parasitics/SS.spef
-OWN_SPEF_tbu_slice_fast ?= $(BUILD)/signoff/tbu_slice/parasitics/FF.spef
-OWN_SPEF_colfax_tbu_slow ?= $(BUILD)/signoff/colfax_tbu/parasitics/SS.spef
-OWN_SPEF_colfax_tbu_fast ?= $(BUILD)/signoff/colfax_tbu/parasitics/FF.spef
-OWN_DEF_tbu_slice ?= $(BUILD)/flow/tbu_slice/final.def
-OWN_DEF_colfax_tbu ?= $(BUILD)/flow/colfax_tbu/final.def
-OWN_PLAN_tbu_slice ?= $(BUILD)/flow/tbu_slice/floorplan/floorplan.json
-OWN_PLAN_colfax_tbu ?= $(BUILD)/flow/colfax_tbu/floorplan/floorplan.json
-OWN_SLICE_LEF ?= $(BUILD)/flow/tbu_slice/tbu_slice.lef
-OWN_CROSSINGS ?= $(BUILD)/signoff/colfax_tbu/crossings/crossings.tsv
+OWN_FINAL_tbu_slice ?= $(BUILD)/signoff/$(CONFIG_tbu_slice)/layout/final.v
+OWN_FINAL_colfax_tbu ?= $(BUILD)/signoff/$(CONFIG_colfax_tbu)/layout/final.v
+OWN_SPEF_tbu_slice_slow ?= $(BUILD)/signoff/$(CONFIG_tbu_slice)/parasitics/SS.spef
+OWN_SPEF_tbu_slice_fast ?= $(BUILD)/signoff/$(CONFIG_tbu_slice)/parasitics/FF.spef
+OWN_SPEF_colfax_tbu_slow ?= $(BUILD)/signoff/$(CONFIG_colfax_tbu)/parasitics/SS.spef
+OWN_SPEF_colfax_tbu_fast ?= $(BUILD)/signoff/$(CONFIG_colfax_tbu)/parasitics/FF.spef
+OWN_DEF_tbu_slice ?= $(GRADE_BUILD)/flow/tbu_slice/final.def
+OWN_DEF_colfax_tbu ?= $(GRADE_BUILD)/flow/colfax_tbu/final.def
+OWN_PLAN_tbu_slice ?= $(GRADE_BUILD)/flow/tbu_slice/floorplan/floorplan.json
+OWN_PLAN_colfax_tbu ?= $(GRADE_BUILD)/flow/colfax_tbu/floorplan/floorplan.json
+OWN_SLICE_LEF ?= $(GRADE_BUILD)/flow/tbu_slice/tbu_slice.lef
+OWN_CROSSINGS ?= $(BUILD)/signoff/$(CONFIG_colfax_tbu)/crossings/crossings.tsv
 
 OWN_CELL_LEFS := $(OWN_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(OWN_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(OWN_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(OWN_PLATFORM)/lef/fakeram_256x64.lef \
@@ -33,10 +33,11 @@ OWN_MODEL_LIBS = $(wildcard $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2
 	$(wildcard $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
 	$(wildcard $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
 OWN_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
-OWN_SETTINGS = flow/flow.mk flow/tbu_slice/config.mk flow/colfax_tbu/config.mk signoff/tbu_slice.toml \
-	signoff/colfax_tbu.toml designs/tbu_slice.json designs/colfax_tbu.json
-OWN_NETLISTS = $(BUILD)/synth/tbu_slice/synth.v $(BUILD)/synth/colfax_tbu/synth.v \
-	$(BUILD)/flow/tbu_slice/tbu_slice_placed.v $(BUILD)/flow/colfax_tbu/colfax_tbu_placed.v \
+OWN_SETTINGS = flow/flow.mk flow/grade_$(GRADE).mk flow/tbu_slice/config.mk flow/colfax_tbu/config.mk \
+	signoff/$(CONFIG_tbu_slice).toml signoff/$(CONFIG_colfax_tbu).toml designs/$(CONFIG_tbu_slice).json \
+	designs/$(CONFIG_colfax_tbu).json
+OWN_NETLISTS = $(GRADE_BUILD)/synth/tbu_slice/synth.v $(GRADE_BUILD)/synth/colfax_tbu/synth.v \
+	$(GRADE_BUILD)/flow/tbu_slice/tbu_slice_placed.v $(GRADE_BUILD)/flow/colfax_tbu/colfax_tbu_placed.v \
 	$(OWN_FINAL_tbu_slice) $(OWN_FINAL_colfax_tbu)
 
 # 38 SRAMs: nine in each slice and two in the top
@@ -67,7 +68,7 @@ own-flat_timing:
 	  --instances u_slice0 u_slice1 u_slice2 u_slice3 \
 	  --spef top_slow=$(OWN_SPEF_colfax_tbu_slow) top_fast=$(OWN_SPEF_colfax_tbu_fast) \
 	    block_slow=$(OWN_SPEF_tbu_slice_slow) block_fast=$(OWN_SPEF_tbu_slice_fast) \
-	  --mode func=constraints/colfax_tbu_func.sdc shift=constraints/colfax_tbu_shift.sdc \
+	  --mode func=constraints/$(CONFIG_colfax_tbu)_func.sdc shift=constraints/$(CONFIG_colfax_tbu)_shift.sdc \
 	  --out $(OWN_DIR)/flat
 
 # Read from the slow-corner session of the flat timing run
@@ -98,7 +99,7 @@ own-slvt_share:
 # netlists are written only on demand, so a clean build asks for them here.
 own-no_256x128: $(WORK_tbu_slice)/placed.done $(WORK_colfax_tbu)/placed.done
 	python3 $(OWN_SCRIPTS)/no_256x128.py --netlist $(OWN_NETLISTS) \
-	  --config $(OWN_SETTINGS) $(BUILD)/flow/tbu_slice/settings.txt $(BUILD)/flow/colfax_tbu/settings.txt
+	  --config $(OWN_SETTINGS) $(GRADE_BUILD)/flow/tbu_slice/settings.txt $(GRADE_BUILD)/flow/colfax_tbu/settings.txt
 
 own-crossing_inventory:
 	python3 $(OWN_SCRIPTS)/crossing_inventory.py --inventory doc/crossings.rst --found $(OWN_CROSSINGS)

@@ -1,0 +1,11 @@
+# Settings of the 1000 MHz grade (clk_tbu at 1.0 ns), read by the project's
+# make files and by both levels' layout settings. The other grade's file holds
+# the same names.
+
+# Names: the sign-off configurations and constraints end in _1000
+GRADE_SUFFIX := _1000
+# Results in a folder of their own under the build folder
+GRADE_DIR := grade_1000
+# Bench runs of the own checks, in ns
+GRADE_PERIOD_NS := 1.0
+GRADE_PERIOD_PS := 1000

@@ -1,0 +1,11 @@
+# Settings of the 850 MHz grade (clk_tbu at 1.176 ns), read by the project's
+# make files and by both levels' layout settings. The other grade's file holds
+# the same names.
+
+# Names: the sign-off configurations and constraints carry no suffix
+GRADE_SUFFIX :=
+# Results stay where release 1.1 put them
+GRADE_DIR :=
+# Bench runs of the own checks, in ns
+GRADE_PERIOD_NS := 1.176
+GRADE_PERIOD_PS := 1176
