@@ -2,7 +2,7 @@
 
 .PHONY: synth synth-slice synth-top equiv-slice FORCE
 
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(GRADE_BUILD)/synth
 LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Parameters of tbu_slice, as NAME=VALUE words, for trial counts only:
@@ -11,8 +11,11 @@ SLICE_PARAMETERS ?=
 
 SYNTH_SOURCES_tbu_slice := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SYNTH_SOURCES_colfax_tbu := $(SYNTH_SOURCES_tbu_slice) $(sort $(wildcard rtl/top/*.sv))
-SYNTH_INPUTS_tbu_slice := $(SYNTH_SOURCES_tbu_slice) constraints/tbu_slice_func.sdc constraints/tbu_slice_flow.sdc
-SYNTH_INPUTS_colfax_tbu := $(SYNTH_SOURCES_colfax_tbu) constraints/colfax_tbu_func.sdc constraints/colfax_tbu_flow.sdc
+# The grade's functional constraints and every file that they source
+synth_sdc = constraints/grade_$(GRADE).sdc constraints/$(1)_body.sdc constraints/$(CONFIG_$(1))_func.sdc \
+	constraints/$(CONFIG_$(1))_flow.sdc
+SYNTH_INPUTS_tbu_slice := $(SYNTH_SOURCES_tbu_slice) $(call synth_sdc,tbu_slice)
+SYNTH_INPUTS_colfax_tbu := $(SYNTH_SOURCES_colfax_tbu) $(call synth_sdc,colfax_tbu)
 SYNTH_WORDS_tbu_slice := $(SLICE_PARAMETERS)
 SYNTH_WORDS_colfax_tbu :=
 
@@ -26,14 +29,14 @@ synth-top: $(SYNTH_DIR)/colfax_tbu/synth.v
 $(SYNTH_DIR)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS_$*) tools/synth.tcl tools/synth.mk /opt/signoff/sdc.tcl; \
-	   echo "$* $(SYNTH_WORDS_$*) $(FLOW_HOME)"; gatesyn --version; } | sha256sum > $@.new
+	   echo "$* $(SYNTH_WORDS_$*) $(FLOW_HOME) grade $(GRADE)"; gatesyn --version; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PRECIOUS: $(SYNTH_DIR)/%/inputs.sha256
 
 $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
 	rm -rf $(@D)/stages $@
-	gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(SYNTH_WORDS_$*) > $(@D)/synth.log 2>&1 \
+	SYNTH_SDC=constraints/$(CONFIG_$*)_func.sdc gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(SYNTH_WORDS_$*) > $(@D)/synth.log 2>&1 \
 	  || { tail -40 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|FLOW-046" $(@D)/synth.log
 	@grep -h "^cells\|^registers\|^worst slack" $(@D)/results.txt
@@ -46,7 +49,7 @@ FORCE:
 # off the reference and off a copy of the netlist. The checker refuses paths
 # through links and inputs in its own folder, so it runs in the real folder
 # with its inputs in in/.
-EQUIV_DIR := $(BUILD)/equiv/tbu_slice
+EQUIV_DIR := $(GRADE_BUILD)/equiv/tbu_slice
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(LIB_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \

@@ -1,4 +1,4 @@
-# Synthesis of one level with gatesyn: gatesyn tools/synth.tcl LEVEL OUT_DIR [NAME=VALUE ..]
+# Synthesis of one level with gatesyn: SYNTH_SDC=FILE gatesyn tools/synth.tcl LEVEL OUT_DIR [NAME=VALUE ..]
 # Run from the project root. The words after OUT_DIR are parameters of the level's top module.
 
 lassign $argv level out
@@ -55,8 +55,11 @@ if {$level eq "colfax_tbu"} {
 set_reset_inputs $resets
 read_rtl {*}$options {*}$sources
 
-# Functional constraints
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# Functional constraints of the grade, named by the caller
+if {![info exists ::env(SYNTH_SDC)]} {
+    error "SYNTH_SDC names no functional constraints"
+}
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Clock gates in place of load-enable multiplexers
 # Registers that load together from one enable of eight bits or more share a
