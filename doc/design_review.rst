@@ -12,7 +12,9 @@ from the first full pass to GDS. Rows 26 to 33 were found against the plan of
 the run slot, which caches each run at its region's run slot so that every
 page of it hits in 6 cycles, and row 34 by the bench on its first RTL. Row 35
 was found against the SRAM clock gates of release 1.1, and row 36 against its
-removal of registers that hold nothing of their own. Bench runs are named by their ``+test=NAME``
+removal of registers that hold nothing of their own. Rows 37 and 38 were
+found against the plan of the 1000 MHz grade, and row 39 against the reset
+stages that row 37 brought. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -405,3 +407,56 @@ in *Colfax-TBU verification plan*, and both models are described in
        the project, differed at no output in the bench's runs at 4, 5 and 12
        trackers.
      - Every bench run and ``make xcheck``
+   * - 37
+     - At 1000 MHz the synchronized reset gates ``m<i>_req_ready`` without a
+       register, and the top has 1000 - 35 - 451 = 514 ps from the
+       synchronizer's clock to ``m3_req_ready``. The estimate was about 230 ps
+       across the top, 250 ps in the slice and 60 ps at the port, 70 ps
+       short. At global route on release 1.1's slice (r16) the path met by
+       50 ps, since that slice takes 159 ps, but the reset reached slice 3's
+       pin 299 ps after the mean clock edge, against the grade's slice budget
+       of 200 ps.
+     - serious
+     - The reset reaches each slice through a register stage of its own,
+       placed north of the slice's pin, cleared by the synchronized reset and
+       released on the next edge, in both grades. The grade's slice budgets
+       are derived in the plan (460 ps in, 511 ps out, 200 ps for the reset).
+     - ``+test=tbu_reset`` at both periods; the reset paths in the top's
+       layout timing at 1.0 ns (r17)
+   * - 38
+     - The top's worst path of release 1.1, from ``inv_req_valid`` through
+       four hold buffers to a clock gate's enable, takes 454 ps inside the
+       top, where the TCU inputs leave 420 ps at 1000 MHz. The hold padding
+       comes from the layout flow's 40 ps early minimum delay on those
+       inputs, which does not shrink with the period.
+     - minor
+     - Judged at placement and global route at 1.0 ns (r16): with the flow's
+       repair at the grade's period, the worst TCU input path met with
+       2.7 ps (``walk_req_ready`` into the walk queue) and ``inv_req_valid``
+       with 37 ps, so no change was made.
+     - The TCU input paths in the top's layout timing at 1.0 ns (r16, r17)
+       and in sign-off
+   * - 39
+     - The first structure for row 37, a copy of the synchronizer's second
+       stage beside each slice fed from its first stage, kept every reset
+       edge but let the first stage feed five flops, which the crossing
+       check of sign-off fails, and which would also let a metastable first
+       stage release the slices on different edges. With stages fed from the
+       synchronized reset, a slice's registers leave reset two cycles after
+       the top's own, and the master ports can take their first transfer at
+       the sixth edge after the release instead of the fifth. A configuration
+       access could then reach a slice still in reset: after a reset shorter
+       than the interface's 16-cycle minimum, a request raised in the reset's
+       first nanoseconds started at the top's first working edge, the slice
+       lost its one-cycle ``cfg_valid``, and the bus waited for ever (up to
+       24% of resets of 3 ns in a simulation of the top run for this review,
+       none at 6 ns or more).
+     - serious
+     - Stages fed from the synchronized reset. The register block starts an
+       access only once its ``TBU_RUN`` register is set, a cycle after its
+       own reset, so ``cfg_valid`` reaches a slice no earlier than its first
+       working edge. Fills answer the slice's own walks, and an invalidation
+       is held until every slice has answered. The interface states the
+       master ports' extra edge.
+     - Sign-off crossings at both grades; ``+test=tbu_reset``,
+       ``+test=registers`` and ``+test=invalidate`` at both periods

@@ -18,7 +18,8 @@ Clocks and resets
 =============  ====  ==================================================================
 Port           Dir   Description
 =============  ====  ==================================================================
-``clk_tbu``    in    Translation clock, 850 MHz (1176 ps)
+``clk_tbu``    in    Translation clock, 850 MHz (1176 ps) or, in the 1000 MHz grade,
+                     1000 MHz (1000 ps)
 ``clk_fab``    in    Register clock, 500 MHz, asynchronous to ``clk_tbu``
 ``rst_tbu_n``  in    Reset of the ``clk_tbu`` domain, active low, asserted
                      asynchronously, released synchronously inside the block
@@ -31,7 +32,8 @@ the two clocks (32 ns with ``clk_fab`` at 2 ns). Each reset is synchronized insi
 synchronizer. A port is
 in reset from the first rising edge of its clock at which its synchronized reset
 is asserted, until two rising edges of that clock after the reset input has
-been released. While a port is in reset it accepts no transfer: every ``ready``
+been released. The master ports stay in reset for one more edge, three after
+the release. While a port is in reset it accepts no transfer: every ``ready``
 and ``hreadyout`` that belongs to the domain behaves as described in
 `Resets of one domain`_.
 
@@ -58,7 +60,9 @@ Port                   Dir   Width  Description
 Every accepted request gets exactly one response, and responses return in
 request order. ``m<i>_req_ready`` is low in three cases:
 
-* while the port is in reset,
+* while the port is in reset, and at the two edges after it, while the
+  slice's registers leave reset (the first transfer can take place at the
+  sixth rising edge after ``rst_tbu_n`` is released),
 * when all 16 slots of the slice's response buffer are taken (a slot is taken at
   acceptance and given back when its response is transferred; ``ready`` is
   registered, so it follows the count of the previous cycle), and

@@ -430,7 +430,8 @@ Unit             Contents
 ``top_inv``      Invalidation unit
 ``top_regs``     AHB-Lite slave on ``clk_fab``, the crossing to ``clk_tbu`` and
                  the configuration bus to the slices
-``top_rst``      One reset synchronizer per clock domain
+``top_rst``      One reset synchronizer per clock domain, and a register stage
+                 of the ``clk_tbu`` reset beside each slice
 ===============  ==============================================================
 
 Walk queue
@@ -534,7 +535,7 @@ Clocks and resets
 Clock          Period      Drives
 =============  ==========  ========================================================
 ``clk_tbu``    1176 ps     The slices and the top, apart from the register block's
-                           ``clk_fab`` half
+               (1000 ps)   ``clk_fab`` half (the 1000 MHz grade in parentheses)
 ``clk_fab``    2000 ps     AHB-Lite slave and the ``clk_fab`` half of the crossing,
                            asynchronous to ``clk_tbu``
 both           10 ns       Scan shift (mode ``shift``)
@@ -544,7 +545,18 @@ The slices are entirely on ``clk_tbu``. Every crossing is in the top's west
 end and is listed in *Colfax-TBU crossing inventory*.
 
 Each reset input is asserted asynchronously and is synchronized in ``top_rst``
-(``u_rst.u_tbu_rst_sync`` and ``u_rst.u_fab_rst_sync``). Every register
+(``u_rst.u_tbu_rst_sync`` and ``u_rst.u_fab_rst_sync``). The synchronized
+``clk_tbu`` reset reaches each slice through a register stage of its own
+(``u_rst.u_slice<i>_rst``), which the layout places just north of the slice's
+``rst_tbu_n`` pin. A stage is cleared by the synchronizer's output without a
+clock, so it asserts with it, and it releases on the next edge. A slice's
+reset input therefore rises one cycle after the top's own registers leave
+reset, and the slice's registers follow a cycle later. The register block
+starts no access until its ``TBU_RUN`` register is set, one cycle after its
+own reset, so a configuration access reaches a slice no earlier than the
+slice's first working edge, even after a reset shorter than the interface's
+minimum. A fill answers a walk that the slice asked for, and an invalidation
+is held until every slice has answered it. Every register
 that holds state has a synchronous reset from its domain's synchronizer,
 because ASAP7 has no scan flop with an asynchronous reset. Registers whose
 content is read only under a valid bit with its own reset (pipeline sets and
@@ -580,7 +592,7 @@ first access after the reset until the handshake is idle.
 No port accepts a transfer while the logic behind it is in reset, counted from
 the first edge at which the port's synchronized reset is asserted. In a slice
 this is the combinational gating of ``m_req_ready`` described in `Slice
-boundary`_.
+boundary`_, with the slice's reset stage as the port's synchronized reset.
 
 Scan
 ----
@@ -601,8 +613,8 @@ skew between the leaves, and in release 1.0.1 such shift paths took 2,476 of
 the slice's 3,727 hold buffers (r13).
 
 No chain ends on the first stage of a synchronizer. The four flops of the two
-reset synchronizers are left off the chains, because their asynchronous reset
-has no scan flop in the kit.
+reset synchronizers and the four slices' reset stages are left off the chains,
+because their asynchronous reset has no scan flop in the kit.
 
 Every clock gate takes its scan enable from ``scan_en``. Synthesis infers most
 of the gates from load enables and ties their scan enable low (400 gates in
@@ -729,49 +741,65 @@ at the slice's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Slice ports
-     - Outside slice
-     - Inside slice
+     - Outside, 850 MHz
+     - Inside, 850 MHz
+     - Outside, 1000 MHz
    * - Inputs from the top's logic
      - 823 ps (70%)
      - 353 ps
+     - 700 ps (70%)
    * - Outputs to the top's logic
      - 823 ps (70%)
      - 353 ps
+     - 700 ps (70%)
    * - Master inputs (``m_req_*``, ``m_rsp_ready``)
      - 530 ps
      - 646 ps
+     - 460 ps
    * - Master outputs (``m_rsp_*``, ``m_req_ready``)
      - 590 ps
      - 586 ps
+     - 511 ps
    * - ``rst_tbu_n``
      - 300 ps
      - 876 ps
+     - 200 ps
    * - ``scan_in``, ``scan_out``
      - 150 ps
      - 1026 ps
+     - 150 ps
    * - ``scan_en``
      - 0 ps
      - 1176 ps
+     - 0 ps
    * - ``slice_id``
      - tied
      - at most 1176 ps from the port, no hold check
+     - tied, at most 1000 ps
 
-The master ports take the top's budget of 470 ps in and 530 ps out, plus 60 ps
-for the top's buffer and wire between its port and the slice pin.
+Inside the slice is the period less the outside, 35 ps less at the master
+ports and the reset for the clock uncertainty. The master ports take the top's
+budget, 470 ps in and 530 ps out at 850 MHz and 400 and 451 ps at 1000 MHz,
+plus 60 ps for the top's buffer and wire between its port and the slice pin.
+At the earliest, the master inputs may arrive 40 ps before the mean clock
+edge and the top's own signals at the edge. In the 1000 MHz grade the top's
+own signals arrive no earlier than 20 ps after it, so that their hold
+padding stands on the top's shared nets rather than in each slice (run r17).
 
-``rst_tbu_n`` is the top's synchronized reset. It gates ``m_req_ready`` without
-a register, so that no request is accepted at the first edge of a reset, and it
-is the synchronous reset of the ``m_rsp_valid`` and ``walk_req_valid``
-registers, so that both are low after that edge. The rest of the slice is
-reset from a register one cycle later. The budget is what the ready path
-leaves: 1176 ps less 35 ps of uncertainty, 590 ps for the master output and
-about 250 ps in the slice (input buffer, gate, output buffer) is about 300 ps.
-The top must therefore deliver the synchronized reset to all four slices
-within 300 ps of the clock at its registers. Its synchronizer is at the west
-end, and slice 3's reset pin is at x = 501 um.
+``rst_tbu_n`` comes from the slice's reset stage in the top. It gates
+``m_req_ready`` without a register, so that no request is accepted at the first
+edge of a reset, and it is the synchronous reset of the ``m_rsp_valid`` and
+``walk_req_valid`` registers, so that both are low after that edge. The rest of
+the slice is reset from a register one cycle later. The budget is what the
+ready path leaves: the period less 35 ps of uncertainty, the master output's
+budget and about 250 ps in the slice (input buffer, gate, output buffer),
+rounded down to 10 ps. That is 300 ps at 850 MHz and 200 ps at 1000 MHz.
+Slice 3's reset pin is at x = 501 um, and through the top's reset buffer
+tree from the synchronizer the reset reached it 299 ps after the mean clock
+edge (run r16), so the stage beside each slice is needed at 1000 MHz.
 
 ``scan_en`` switches only between shift cycles, which are 10 ns apart. In
 functional mode sign-off holds it at 0 by case analysis, and its buffer tree is
@@ -785,38 +813,48 @@ Top port budgets
 ----------------
 
 The top's ports take the specification's budgets, counted from the mean clock
-arrival at the top's registers.
+arrival at the top's registers. In the 1000 MHz grade the ``clk_tbu`` budgets
+keep their share of the period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 36 14 25 25
 
    * - Ports
      - Clock
-     - Outside the block
+     - Outside, 850 MHz
+     - Outside, 1000 MHz
    * - Master requests (``m<i>_req_*``, ``m<i>_rsp_ready``)
      - ``clk_tbu``
      - 470 ps
+     - 400 ps (40.0%)
    * - Master responses (``m<i>_rsp_*``, ``m<i>_req_ready``)
      - ``clk_tbu``
      - 530 ps
+     - 451 ps (45.1%)
    * - Walk and invalidation interface
      - ``clk_tbu``
      - 640 ps each way
+     - 545 ps (54.5%) each way
    * - AHB-Lite
      - ``clk_fab``
+     - 1000 ps each way
      - 1000 ps each way
    * - ``scan_in``, ``scan_out`` in functional mode
      - chain's own
      - 150 ps each way
+     - 150 ps each way
    * - ``scan_en`` in functional mode
      - both
+     - 0 ps
      - 0 ps
    * - ``rst_tbu_n``, ``rst_fab_n``
      - none
      - at most 1176 ps to the reset synchronizers, no hold or removal check
+     - at most 1000 ps
    * - Every port in scan shift
      - 10 ns clocks
+     - 3 ns each way
      - 3 ns each way
 
 The chain ends are ordinary flops whose values nobody reads while ``scan_en`` is

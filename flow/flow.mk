@@ -111,8 +111,9 @@ THREADS_route := $(LAYOUT_THREADS)
 THREADS_final := $(LAYOUT_THREADS)
 
 # Files a stage reads that no setting names, hooks sourced by hooks among them
-STAGE_FILES_floorplan = $(NETLIST_$(1)) /opt/signoff/sdc.tcl $(SDC_FILES_$(1)) flow/grade_$(GRADE).mk
-STAGE_FILES_place = flow/scripts/flow_checks.tcl flow/scripts/checks_global_place.tcl flow/scripts/port_nets.tcl
+STAGE_FILES_floorplan = $(NETLIST_$(1)) /opt/signoff/sdc.tcl $(SDC_FILES_$(1))
+STAGE_FILES_place = flow/scripts/flow_checks.tcl flow/scripts/checks_global_place.tcl flow/scripts/port_nets.tcl \
+	flow/scripts/place_reset_stages.tcl
 STAGE_FILES_cts = flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl flow/scripts/clock_trunk.tcl flow/scripts/balance_slice_clocks.tcl \
 	$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_clock.txt)
 STAGE_FILES_grt = flow/scripts/balance_slice_clocks.tcl flow/scripts/grt_design_repair.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lists the synchronizer instances of a level, which stay out of the scan chains."""
+"""Lists the synchronizer and reset-stage instances of a level, which stay out of the scan chains."""
 
 import argparse
 import json
@@ -8,7 +8,8 @@ import subprocess
 import sys
 import tempfile
 
-SYNCHRONIZERS = ("tbu_sync2", "tbu_rst_sync")
+# The slices' reset stages clear asynchronously, which no scan flop can
+SYNCHRONIZERS = ("tbu_sync2", "tbu_rst_sync", "tbu_rst_stage")
 
 
 def main():

@@ -37,8 +37,8 @@ name = ["m_rsp_valid", "m_rsp_pa", "m_rsp_attr", "m_rsp_fault", "m_req_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.590]
 
-# The synchronized reset also gates m_req_ready at the port, so it gets what
-# that path leaves after the master output's budget
+# The reset from the top's stage beside the slice also gates m_req_ready at
+# the port, so it gets what that path leaves after the master output's budget
 [[timing.port]]
 name = ["rst_tbu_n"]
 modes = ["func"]

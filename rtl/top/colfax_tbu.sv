@@ -76,8 +76,9 @@ module colfax_tbu (
     output logic [18:0] scan_out
 );
 
-    logic rst_tbu_sync_n;
-    logic rst_fab_sync_n;
+    logic       rst_tbu_sync_n;
+    logic       rst_fab_sync_n;
+    logic [3:0] rst_slice_n;
 
     top_rst u_rst (
         .clk_tbu        (clk_tbu),
@@ -85,7 +86,8 @@ module colfax_tbu (
         .rst_tbu_n      (rst_tbu_n),
         .rst_fab_n      (rst_fab_n),
         .rst_tbu_sync_n (rst_tbu_sync_n),
-        .rst_fab_sync_n (rst_fab_sync_n)
+        .rst_fab_sync_n (rst_fab_sync_n),
+        .rst_slice_n    (rst_slice_n)
     );
 
     // Slice side of the shared units
@@ -120,7 +122,7 @@ module colfax_tbu (
 
     tbu_slice u_slice0 (
         .clk_tbu         (clk_tbu),
-        .rst_tbu_n       (rst_tbu_sync_n),
+        .rst_tbu_n       (rst_slice_n[0]),
         .slice_id        (2'd0),
         .scan_en         (scan_en),
         .scan_in         (scan_in[3:0]),
@@ -161,7 +163,7 @@ module colfax_tbu (
 
     tbu_slice u_slice1 (
         .clk_tbu         (clk_tbu),
-        .rst_tbu_n       (rst_tbu_sync_n),
+        .rst_tbu_n       (rst_slice_n[1]),
         .slice_id        (2'd1),
         .scan_en         (scan_en),
         .scan_in         (scan_in[7:4]),
@@ -202,7 +204,7 @@ module colfax_tbu (
 
     tbu_slice u_slice2 (
         .clk_tbu         (clk_tbu),
-        .rst_tbu_n       (rst_tbu_sync_n),
+        .rst_tbu_n       (rst_slice_n[2]),
         .slice_id        (2'd2),
         .scan_en         (scan_en),
         .scan_in         (scan_in[11:8]),
@@ -243,7 +245,7 @@ module colfax_tbu (
 
     tbu_slice u_slice3 (
         .clk_tbu         (clk_tbu),
-        .rst_tbu_n       (rst_tbu_sync_n),
+        .rst_tbu_n       (rst_slice_n[3]),
         .slice_id        (2'd3),
         .scan_en         (scan_en),
         .scan_in         (scan_in[15:12]),

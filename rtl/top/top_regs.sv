@@ -260,7 +260,10 @@ module top_regs (
         end
     end
 
-    assign tbu_start = tbu_request & ~tbu_ack & ~tbu_busy & rst_tbu_n;
+    // The slices leave reset a cycle after these registers, so no access
+    // starts before tbu_run is set, or a reset shorter than the interface's
+    // minimum could lose a slice's cfg_valid and hold the bus
+    assign tbu_start = tbu_request & ~tbu_ack & ~tbu_busy & rst_tbu_n & tbu_run;
     assign slice_ack = cfg_ack[tbu_slice];
     assign answer_reset = ~rst_tbu_n & tbu_request & ~tbu_ack;
     assign answer_slice = rst_tbu_n & tbu_busy & slice_ack;
