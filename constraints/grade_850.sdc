@@ -5,3 +5,6 @@ set tbu_period 1176
 set master_input_budget 470
 set master_output_budget 530
 set tcu_budget 640
+
+# Earliest arrival of the top's own signals at a slice, after the mean clock
+set top_input_min_budget 0

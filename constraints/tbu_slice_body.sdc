@@ -43,13 +43,13 @@ set top_budget [expr {int(floor(0.7 * $tbu_period))}]
 set top_inputs [get_ports {walk_req_ready fill_* inv_valid inv_op inv_ctx inv_vpn cfg_valid cfg_write cfg_addr cfg_wdata}]
 set top_outputs [get_ports {walk_req_valid walk_req_vpn walk_req_ctx walk_req_demand walk_req_tag inv_done cfg_ack cfg_rdata cfg_error}]
 set_input_delay {*}$outside -max $top_budget $top_inputs
-set_input_delay {*}$outside -min 0 $top_inputs
+set_input_delay {*}$outside -min $top_input_min_budget $top_inputs
 set_output_delay {*}$outside -max $top_budget $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
 # Reset from the top's register stage beside the slice
-# rst_tbu_n also gates m_req_ready and m_rsp_valid without a register, so its
-# budget is what those paths leave: the period less 35 ps of uncertainty, the
+# rst_tbu_n gates m_req_ready without a register, so its budget is what that
+# path leaves: the period less 35 ps of uncertainty, the
 # master output's budget and 250 ps inside the slice (input buffer, gate,
 # output buffer), rounded down to 10 ps: 300 ps at 850 MHz, 200 at 1000.
 set reset_budget [expr {int(floor(($tbu_period - 35 - $slice_master_output - 250) / 10.0)) * 10}]

@@ -9,3 +9,7 @@ GRADE_DIR := grade_1000
 # Bench runs of the own checks, in ns
 GRADE_PERIOD_NS := 1.0
 GRADE_PERIOD_PS := 1000
+
+# Setup margin of the top's repair, in ps: without one, routing took the
+# walk queue's TCU inputs from met to -5.9 ps (run r17)
+GRADE_TOP_SETUP_MARGIN := 10

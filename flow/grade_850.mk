@@ -9,3 +9,7 @@ GRADE_DIR :=
 # Bench runs of the own checks, in ns
 GRADE_PERIOD_NS := 1.176
 GRADE_PERIOD_PS := 1176
+
+# Setup margin of the top's repair, in ps: routing left release 1.1's top
+# with slack to spare
+GRADE_TOP_SETUP_MARGIN := 0

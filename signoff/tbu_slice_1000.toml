@@ -49,6 +49,13 @@ name = ["rst_tbu_n"]
 modes = ["func"]
 input_ns = [0.0, 0.200]
 
+# The top's own signals arrive no earlier than 20 ps after the mean clock
+# edge, so that their hold padding stands on the top's shared nets
+[[timing.port]]
+name = ["walk_req_ready", "fill_*", "inv_valid", "inv_op", "inv_ctx", "inv_vpn", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
+modes = ["func"]
+input_ns = [0.020, 0.700]
+
 # Scan ports in the functional mode: nobody reads the chain ends while
 # scan_en is low, so the top's wire to the west edge gets the period
 [[timing.port]]

@@ -62,7 +62,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # inputs lose about 30 ps there and get a further 40 ps in the flow's
 # constraints.
 export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 0
+# The grade's file sets the setup margin that repair keeps for routing
+GRADE ?= 850
+include $(FLOW_DIR)/grade_$(GRADE).mk
+export SETUP_SLACK_MARGIN = $(GRADE_TOP_SETUP_MARGIN)
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_DIR)/colfax_tbu/fastroute.tcl

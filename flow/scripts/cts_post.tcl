@@ -109,6 +109,28 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock gates with a late enable
+# Timing repair may not size clock gates, and a gate's clock pin stands ahead
+# of its registers' leaves, so its enable has less time than their data. A
+# gate whose enable misses setup once the tree is built takes the SLVT cell
+# of the same drive, which wants about 40 ps of setup where the RVT one wants
+# 70. Swapping every gate within 20 ps of a miss as well cost the slice 6 um2
+# more in repair at 1000 MHz (run r17).
+set gate_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> drive]} {
+    continue
+  }
+  set paths [find_timing_paths -to [get_pins [$inst getName]/ENA] -path_delay max]
+  if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= 0} {
+    continue
+  }
+  replace_cell [$inst getName] ${drive}_ASAP7_75t_SL
+  incr gate_swaps
+}
+utl::info FLW 966 "$gate_swaps clock gates took the SLVT cell for a late enable."
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
