@@ -28,6 +28,11 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# The top's own signals take the same wires in shift, so they keep the
+# grade's earliest arrival
+set top_inputs [get_ports {walk_req_ready fill_* inv_valid inv_op inv_ctx inv_vpn cfg_valid cfg_write cfg_addr cfg_wdata}]
+set_input_delay {*}$outside -min $top_input_min_budget $top_inputs
+
 # Position of the copy
 # slice_id is tied by the top and never switches, so it is bounded by one
 # functional period from the port and has no hold check, as in functional mode.

@@ -65,9 +65,20 @@ Sign-off
 
 The 850 MHz slice, which the grade work leaves as it was (its routed DEF
 equals release 1.1's, d12f3d364f9a), gave SIGNOFF PASS with 29 checks in a
-whole run of ``signoff run signoff/tbu_slice.toml``. The 1000 MHz slice of T3
-was signed off in a whole run of its own (see the excerpt
-``excerpts/r17_tbu_slice_1000_signoff.txt``).
+whole run of ``signoff run signoff/tbu_slice.toml``
+(``excerpts/r17_tbu_slice_signoff.txt``).
+
+A whole run on the T3 slice of the 1000 MHz grade gave SIGNOFF FAIL with 27
+checks passed (``excerpts/r17_tbu_slice_1000_signoff.txt``). Hold missed in
+scan shift by 8.4 ps at the fast corner, at 56 endpoints behind the top's
+own signals (``inv_vpn`` first): the shift constraints still let those
+inputs arrive at the clock edge, while the layout and the functional
+constraints take them 20 ps later. These are the same wires in both modes,
+so the shift constraints now take the grade's earliest arrival too. The
+layout does not read them and is unchanged. A run of the slack check alone on
+the same layout then passed, 36 of 36. The record check failed because
+``runs/signoff.csv`` has no figures for the level yet. They are to be
+recorded by the release run.
 
 Not checked
 -----------

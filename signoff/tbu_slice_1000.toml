@@ -71,6 +71,11 @@ input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
+name = ["walk_req_ready", "fill_*", "inv_valid", "inv_op", "inv_ctx", "inv_vpn", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
+modes = ["shift"]
+input_ns = [0.020, 3.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
