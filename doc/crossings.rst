@@ -1,14 +1,15 @@
 Colfax-TBU crossing inventory
 =============================
 
-Colfax-TBU has two clocks, ``clk_tbu`` (1176 ps) and ``clk_fab`` (2000 ps),
-which are asynchronous to each other. The slices are entirely on ``clk_tbu``,
-and every crossing between the two clocks is in the top's west end, in the
-register block ``u_regs`` and the reset block ``u_rst``. The register block
-reaches the ``clk_tbu`` registers through a four-phase handshake (*Colfax-TBU
-plan*, Clocks and resets). The request and acknowledge cross as levels through
-two-flop synchronizers, and the address and data cross as held registers that
-are read only after the synchronized level says they are stable.
+Colfax-TBU has two clocks, ``clk_tbu`` (1176 ps, or 1000 ps in the 1000 MHz
+grade) and ``clk_fab`` (2000 ps), which are asynchronous to each other. The
+slices are entirely on ``clk_tbu``, and every crossing between the two clocks
+is in the top's west end, in the register block ``u_regs`` and the reset block
+``u_rst``. The register block reaches the ``clk_tbu`` registers through a
+four-phase handshake (*Colfax-TBU plan*, Clocks and resets). The request and
+acknowledge cross as levels through two-flop synchronizers, and the address
+and data cross as held registers that are read only after the synchronized
+level says they are stable.
 
 Inventory
 ---------
@@ -111,9 +112,9 @@ Constraints
 -----------
 
 Every row is constrained in the functional mode by a ``set_max_delay`` of at
-most one ``clk_tbu`` period (1.176 ns) with ``-ignore_clock_latency``, from the
-launching register (or the reset port) to the first register that receives
-it, and by a ``set_false_path -hold`` on the same paths. The clocks are not put
+most one ``clk_tbu`` period (1.176 ns, or 1.0 ns in the 1000 MHz grade) with
+``-ignore_clock_latency``, from the launching register (or the reset port) to
+the first register that receives it, and by a ``set_false_path -hold`` on the same paths. The clocks are not put
 in asynchronous clock groups, because groups would override the maximum
 delays.
 

@@ -13,3 +13,8 @@ GRADE_PERIOD_PS := 1000
 # Setup margin of the top's repair, in ps: without one, routing took the
 # walk queue's TCU inputs from met to -5.9 ps (run r17)
 GRADE_TOP_SETUP_MARGIN := 10
+
+# Clock gates whose enable misses setup once the tree is built take the SLVT
+# cell of their drive (1): 30 of the slice's gates, and the walk request's
+# gate missed by 9 ps without it (run r17)
+GRADE_LATE_GATE_SWAP := 1

@@ -13,3 +13,8 @@ GRADE_PERIOD_PS := 1176
 # Setup margin of the top's repair, in ps: routing left release 1.1's top
 # with slack to spare
 GRADE_TOP_SETUP_MARGIN := 0
+
+# Clock gates whose enable misses setup once the tree is built keep their
+# cell (0), since repair meets every such enable at this period on its own
+# (release 1.1, run r15), and the grade keeps release 1.1's slice layout
+GRADE_LATE_GATE_SWAP := 0

@@ -66,6 +66,7 @@ export HOLD_SLACK_MARGIN = 12
 GRADE ?= 850
 include $(FLOW_DIR)/grade_$(GRADE).mk
 export SETUP_SLACK_MARGIN = $(GRADE_TOP_SETUP_MARGIN)
+export LATE_GATE_SWAP = $(GRADE_LATE_GATE_SWAP)
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_DIR)/colfax_tbu/fastroute.tcl

@@ -115,9 +115,13 @@ estimate_parasitics -placement
 # gate whose enable misses setup once the tree is built takes the SLVT cell
 # of the same drive, which wants about 40 ps of setup where the RVT one wants
 # 70. Swapping every gate within 20 ps of a miss as well cost the slice 6 um2
-# more in repair at 1000 MHz (run r17).
+# more in repair at 1000 MHz (run r17). The grade's file says whether the
+# rule applies (LATE_GATE_SWAP).
+if {![info exists ::env(LATE_GATE_SWAP)] || $::env(LATE_GATE_SWAP) ni {0 1}} {
+  utl::error FLW 967 "LATE_GATE_SWAP must be 0 or 1."
+}
 set gate_swaps 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [expr {$::env(LATE_GATE_SWAP) ? [[ord::get_db_block] getInsts] : {}}] {
   if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> drive]} {
     continue
   }

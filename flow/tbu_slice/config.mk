@@ -59,6 +59,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 # Timing is repaired after the post-tree hook has read the port budgets
 # again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The grade's file says whether a clock gate with a late enable takes the
+# SLVT cell after the tree
+GRADE ?= 850
+include $(FLOW_DIR)/grade_$(GRADE).mk
+export LATE_GATE_SWAP = $(GRADE_LATE_GATE_SWAP)
 
 # Timing repair
 # Hold is repaired at the fast corner and setup at the slow one. Routing
