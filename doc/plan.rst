@@ -556,14 +556,18 @@ starts no access until its ``TBU_RUN`` register is set, one cycle after its
 own reset, so a configuration access reaches a slice no earlier than the
 slice's first working edge, even after a reset shorter than the interface's
 minimum. A fill answers a walk that the slice asked for, and an invalidation
-is held until every slice has answered it. Every register
-that holds state has a synchronous reset from its domain's synchronizer,
-because ASAP7 has no scan flop with an asynchronous reset. Registers whose
-content is read only under a valid bit with its own reset (pipeline sets and
-kinds, held slot numbers, the fill bus's fields) have none, since a reset
-costs a gate in front of each flop. What a reset of one domain alone
-does at the ports is specified in *Colfax-TBU interface*, Resets of one domain.
-Inside the block it works as follows.
+is held until every slice has answered it. Every register that holds state has
+a synchronous reset from its domain's synchronizer, because ASAP7 has no scan
+flop with an asynchronous reset. The ``clk_tbu`` synchronizer's output is thus
+a synchronous reset for the top's registers and the asynchronous clear of the
+four reset stages, which Verilator's lint with every warning on reports as
+SYNCASYNCNET on ``stage2``. That is intended. The project runs no lint step of
+its own, so no waiver is written for it. Registers whose content is read only
+under a valid bit with its own reset (pipeline sets and kinds, held slot
+numbers, the fill bus's fields) have none, since a reset costs a gate in front
+of each flop. What a reset of one domain alone does at the ports is specified
+in *Colfax-TBU interface*, Resets of one domain. Inside the block it works as
+follows.
 
 Register accesses to ``clk_tbu`` registers cross in a four-phase handshake.
 The ``clk_fab`` half raises the request with the address, write data and write

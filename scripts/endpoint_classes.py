@@ -102,15 +102,18 @@ def main():
                 name = top_class(row["start"], row["end"], row["crossed"])
             classes[name].append(row)
         check = rows[0]["check"] if rows else "?"
-        print(f"{path}: {len(rows)} failing endpoints")
+        failing = [row for row in rows if row["slack"] < 0]
+        print(f"{path}: {len(failing)} failing endpoints, {len(rows) - len(failing)} more listed")
         if not rows:
             continue
+        # count and TNS are of the failing endpoints; worst is of every listed one
         width = max(len(name) for name in classes)
         print(f"  {'class':{width}} {'count':>5} {'worst':>8} {'TNS':>9}")
         for name, members in sorted(classes.items(), key=lambda item: min(r["slack"] for r in item[1])):
             worst = min(r["slack"] for r in members)
-            total = sum(r["slack"] for r in members)
-            print(f"  {name:{width}} {len(members):5d} {worst:8.1f} {total:9.1f}")
+            misses = [r for r in members if r["slack"] < 0]
+            total = sum(r["slack"] for r in misses)
+            print(f"  {name:{width}} {len(misses):5d} {worst:8.1f} {total:9.1f}")
         for name, members in sorted(classes.items(), key=lambda item: min(r["slack"] for r in item[1])):
             print(f"  {name}, worst {check} paths:")
             for row in sorted(members, key=lambda r: r["slack"])[:arguments.worst]:

@@ -1,4 +1,4 @@
-# Failing endpoints of a saved stage, one line each, for scripts/endpoint_classes.py
+# Failing endpoints of a saved stage (and, with SLACK_MAX, the nearly failing), one line each, for scripts/endpoint_classes.py
 #
 # DB is a database at or after global route, SDC a level's functional
 # constraints as sign-off reads them, CORNER_NAME slow (setup) or fast (hold).
@@ -29,6 +29,9 @@ set_propagated_clock [all_clocks]
 
 set check [expr {$corner eq "fast" ? "min" : "max"}]
 set limit [expr {[info exists ::env(PATH_LIMIT)] ? $::env(PATH_LIMIT) : 20000}]
+# SLACK_MAX (ps) lists passing endpoints up to that slack too, so that a
+# class without failures still shows its worst path
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 
 # The timer answers in the SDC's units, ps
 proc ps {value} {
@@ -36,8 +39,8 @@ proc ps {value} {
 }
 
 set paths [find_timing_paths -path_delay $check -group_path_count $limit -endpoint_path_count 1 \
-  -slack_max 0 -sort_by_slack]
-puts "ENDPOINTS $check [llength $paths] failing, limit $limit"
+  -slack_max $slack_max -sort_by_slack]
+puts "ENDPOINTS $check [llength $paths] with slack up to $slack_max, limit $limit"
 foreach path $paths {
   set points [get_property $path points]
   set cells 0.0
