@@ -21,6 +21,28 @@ colfax_tbu,setup_slack_ns,0.04662
 colfax_tbu,synth_cells,9898
 colfax_tbu,timed_endpoints,14468
 colfax_tbu,wire_length_um,263379
+colfax_tbu_1000,bench_cycles,22668
+colfax_tbu_1000,bench_hit_latency_max_cycles,6
+colfax_tbu_1000,bench_run_jump_latency_cycles,6
+colfax_tbu_1000,bench_translations_per_cycle_bank_hammer,1
+colfax_tbu_1000,bench_translations_per_cycle_fragmented,0.374
+colfax_tbu_1000,bench_translations_per_cycle_inv_burst,0.89
+colfax_tbu_1000,bench_translations_per_cycle_min,0.989
+colfax_tbu_1000,bench_window_end_ns,15058
+colfax_tbu_1000,bench_window_start_ns,3058
+colfax_tbu_1000,cell_area_um2,2353.98
+colfax_tbu_1000,core_area_um2,127203
+colfax_tbu_1000,die_area_um2,128914
+colfax_tbu_1000,excepted_endpoints,356
+colfax_tbu_1000,exceptions,14
+colfax_tbu_1000,hold_slack_ns,0.009498
+colfax_tbu_1000,max_delays_ns,1
+colfax_tbu_1000,period_ns,1
+colfax_tbu_1000,power_mw,125.035
+colfax_tbu_1000,setup_slack_ns,0.02809
+colfax_tbu_1000,synth_cells,9843
+colfax_tbu_1000,timed_endpoints,14476
+colfax_tbu_1000,wire_length_um,267663
 tbu_slice,bench_cycles,22895
 tbu_slice,bench_hit_latency_max_cycles,6
 tbu_slice,bench_run_jump_latency_cycles,6
@@ -43,3 +65,25 @@ tbu_slice,setup_slack_ns,0.053146
 tbu_slice,synth_cells,34012
 tbu_slice,timed_endpoints,35798
 tbu_slice,wire_length_um,360032
+tbu_slice_1000,bench_cycles,22668
+tbu_slice_1000,bench_hit_latency_max_cycles,6
+tbu_slice_1000,bench_run_jump_latency_cycles,6
+tbu_slice_1000,bench_translations_per_cycle_bank_hammer,1
+tbu_slice_1000,bench_translations_per_cycle_fragmented,0.374
+tbu_slice_1000,bench_translations_per_cycle_inv_burst,0.89
+tbu_slice_1000,bench_translations_per_cycle_min,0.989
+tbu_slice_1000,bench_window_end_ns,15058
+tbu_slice_1000,bench_window_start_ns,3058
+tbu_slice_1000,cell_area_um2,6324.88
+tbu_slice_1000,core_area_um2,23392.9
+tbu_slice_1000,die_area_um2,23392.9
+tbu_slice_1000,excepted_endpoints,8
+tbu_slice_1000,exceptions,6
+tbu_slice_1000,hold_slack_ns,0.010616
+tbu_slice_1000,max_delays_ns,1
+tbu_slice_1000,period_ns,1
+tbu_slice_1000,power_mw,29.3949
+tbu_slice_1000,setup_slack_ns,0.016873
+tbu_slice_1000,synth_cells,34090
+tbu_slice_1000,timed_endpoints,35798
+tbu_slice_1000,wire_length_um,366159

@@ -284,7 +284,7 @@ HANDOFF_FILES := crossings.rst crossings_found.tsv $(foreach level,$(HANDOFF_LEV
 $(HANDOFF)/README: $(HANDOFF_DONE) scripts/handoff_manifest.py
 	@find $(HANDOFF) -type f $(foreach file,README $(HANDOFF_FILES),! -path $(HANDOFF)/$(file)) -print -delete
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS) --levels $(HANDOFF_LEVELS) \
-	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) > $@.new
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --period-ps $(GRADE_PERIOD_PS) > $@.new
 	mv $@.new $@
 
 handoff-views: $(HANDOFF)/README

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--period-ps", type=int, required=True, help="the grade's clk_tbu period")
     args = parser.parse_args()
 
     missing = []
@@ -144,7 +145,9 @@ def main():
         "=========================",
         "",
         "Views of the routed levels " + " and ".join(sources) + ",",
-        "collected by make handoff. The top contains four copies of tbu_slice, and",
+        "collected by make handoff. Speed grade: " + f"clk_tbu at {args.period_ps} ps "
+        + f"({1e6 / args.period_ps:.0f} MHz). Every view of this folder belongs to this grade, and",
+        "views of the two grades are not to be mixed. The top contains four copies of tbu_slice, and",
         "its GDS holds them merged in. The crossing inventory lists every crossing",
         "between clk_fab and clk_tbu with the instance that implements it, and",
         "crossings_found.tsv lists each crossing, register by register, as the",
