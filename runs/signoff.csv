@@ -8,19 +8,19 @@ colfax_tbu,bench_translations_per_cycle_inv_burst,0.899
 colfax_tbu,bench_translations_per_cycle_min,0.996
 colfax_tbu,bench_window_end_ns,17697.6
 colfax_tbu,bench_window_start_ns,3585.6
-colfax_tbu,cell_area_um2,2299.79
+colfax_tbu,cell_area_um2,2473.47
 colfax_tbu,core_area_um2,127203
 colfax_tbu,die_area_um2,128914
 colfax_tbu,excepted_endpoints,356
 colfax_tbu,exceptions,14
-colfax_tbu,hold_slack_ns,0.008572
+colfax_tbu,hold_slack_ns,0.00935
 colfax_tbu,max_delays_ns,1.176
 colfax_tbu,period_ns,1.176
 colfax_tbu,power_mw,103.207
-colfax_tbu,setup_slack_ns,0.04662
-colfax_tbu,synth_cells,9898
-colfax_tbu,timed_endpoints,14468
-colfax_tbu,wire_length_um,263379
+colfax_tbu,setup_slack_ns,0.068955
+colfax_tbu,synth_cells,10008
+colfax_tbu,timed_endpoints,14476
+colfax_tbu,wire_length_um,265663
 colfax_tbu_1000,bench_cycles,22668
 colfax_tbu_1000,bench_hit_latency_max_cycles,6
 colfax_tbu_1000,bench_run_jump_latency_cycles,6
