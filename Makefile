@@ -82,10 +82,10 @@ signoff-top: signoff-slice
 cell-reports:
 	@mkdir -p $(GRADE_BUILD)/reports
 	for level in tbu_slice colfax_tbu; do \
-	  python3 scripts/cell_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$$level$(GRADE_SUFFIX) \
+	  python3 scripts/cell_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$${level}$(GRADE_SUFFIX) \
 	    --out $(GRADE_BUILD)/reports/$$level > $(GRADE_BUILD)/reports/cells_$$level.txt || exit 1; \
-	  python3 scripts/power_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$$level$(GRADE_SUFFIX) \
-	    $$([ $$level = colfax_tbu ] && echo --block tbu_slice=$(BUILD)/signoff/$(CONFIG_tbu_slice)/report.json) \
+	  python3 scripts/power_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$${level}$(GRADE_SUFFIX) \
+	    --config $${level}$(GRADE_SUFFIX) $$([ $$level = colfax_tbu ] && echo --block tbu_slice=$(BUILD)/signoff/$(CONFIG_tbu_slice)/report.json) \
 	    --out $(GRADE_BUILD)/reports/$$level > $(GRADE_BUILD)/reports/power_$$level.txt || exit 1; \
 	done
 

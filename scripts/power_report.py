@@ -80,8 +80,8 @@ def read_clock_energy(path):
     return energy
 
 
-def stated_power(level, block_reports):
-    limits = Path("signoff") / f"{level.level}.limits.toml"
+def stated_power(level, block_reports, config):
+    limits = Path("signoff") / f"{config}.limits.toml"
     if not limits.is_file():
         raise ReportError(f"missing {limits}")
     settings = tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw", {})
@@ -98,7 +98,7 @@ def stated_power(level, block_reports):
     return stated
 
 
-def report_power(level, signoff, block_reports, out):
+def report_power(level, signoff, block_reports, config, out):
     report = json.loads((signoff / "report.json").read_text())
     figures = report["figures"]
     keys = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
@@ -115,7 +115,7 @@ def report_power(level, signoff, block_reports, out):
     if set(power) != names:
         raise ReportError(f"instances.tsv and the DEF differ in {len(set(power) ^ names)} instances")
     sums = [sum(values[index] for _, values in power.values()) for index in range(4)]
-    stated = stated_power(level, block_reports)
+    stated = stated_power(level, block_reports, config)
     added = sum(stated.values())
     rows = [["internal", f"{sums[0]:.4f}", f"{figures['internal_power_mw']:.4f}"],
             ["switching", f"{sums[1]:.4f}", f"{figures['switching_power_mw']:.4f}"],
@@ -273,6 +273,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="CELL=REPORT",
                         help="report.json whose power_mw a hard block counts with (default: the slice's)")
     parser.add_argument("--lef", action="append", default=[], help="more macro LEFs")
+    parser.add_argument("--config", help="sign-off configuration whose locked limits state the macros' power, "
+                        "which scales with the grade's clock (default: the level)")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     signoff = Path(arguments.signoff or build / "signoff" / arguments.level)
@@ -289,7 +291,7 @@ def main():
             block_reports[cell] = float(json.loads(Path(path).read_text())["figures"]["power_mw"])
         level = cell_report.Level(arguments.level, build, Path(arguments.out) / arguments.level / "stages", lefs)
         activity = read_activity(signoff / "activity" / "activity.tcl")
-        power, stated = report_power(level, signoff, block_reports, sys.stdout)
+        power, stated = report_power(level, signoff, block_reports, arguments.config or arguments.level, sys.stdout)
         report_classes(level, power, stated, sys.stdout)
         report_units(level, power, stated, sys.stdout)
         report_macros(level, signoff, power, stated, activity, sys.stdout)
