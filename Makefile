@@ -31,9 +31,17 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/signoff.mk
 -include scripts/handoff.mk
+include tests/units/units.mk
+include tests/units/learn_ctx.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Unit benches of the survivors of the sign-off's mutant draws, each also
+# shown failing on its mutant
+.PHONY: units
+units:
+	$(MAKE) --no-print-directory unit-tests unit-tests-bad unit-learn unit-learn-bad
 
 # Continuous integration: the README's test command
 .PHONY: ci early-slice early-top equiv-slice-placed

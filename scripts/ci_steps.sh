@@ -23,6 +23,7 @@ step() {
 function_lane() {
     step bench_top signoff run signoff/colfax_tbu.toml --only lock,design,bench,coverage,mutants
     step bench_slice signoff run signoff/tbu_slice.toml --only lock,design,bench,coverage,mutants
+    step units make units
 }
 
 # Synthesis, the slice's layout through placement, and the constraints of
