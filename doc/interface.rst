@@ -193,9 +193,9 @@ tracker.
   no prefetch.
 
 A prefetched page that lies in the run last learned by its tracker is written
-from that run, with no walk. A tracker learns the run of an entry that a fill
-writes or a demand hits in the main TLB when the run holds the tracker's last
-page. It forgets the run when it takes a new stream, and when an invalidation
+from that run, with no walk. A tracker learns the run of an entry of its own
+context that a fill writes or a demand hits in the main TLB when the run holds
+the tracker's last page. It forgets the run when it takes a new stream, and when an invalidation
 of its context, or "invalidate all", starts. Any other prefetched page is
 looked up in the main TLB, and ends there when the TLB holds the page's own
 entry. Otherwise it takes one of the slice's eight walk slots if at least three

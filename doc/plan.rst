@@ -181,8 +181,9 @@ invalidation start drops the write in progress, and a slot that it does not
 cover starts its writes again from the page slot. A tracker's run fill writes
 a page slot only.
 
-Each stream tracker also keeps the run, frame and attributes of the entry that
-its stream last hit. When a prefetch lookup (which reads only the page slot)
+Each stream tracker also keeps the run, frame and attributes of the last entry
+of its own context, written by a fill or hit by a demand in the main TLB, whose
+run holds the tracker's last page (*Colfax-TBU interface*, Prefetch). When a prefetch lookup (which reads only the page slot)
 for a later page misses and the page lies in that run, the slice writes the
 page's own entry with ``PFN = {PFN[27:RUN], vpn[RUN-1:0]}`` as a fill, without
 a walk. These entries keep the run's pages cached after a second run of the
@@ -302,7 +303,9 @@ Prefetch path
 ~~~~~~~~~~~~~
 
 The stream trackers watch the pages of the demand requests at E1. A page that
-matches no tracker takes the least recently used one. When a tracker has seen
+matches no tracker starts a new stream in a tracker chosen as *Colfax-TBU
+interface*, Prefetch, gives: the lowest-numbered free one, else the
+lowest-numbered unconfirmed one, else the one a replacement pointer names. When a tracker has seen
 the same page step twice, it sends prefetch lookups for the next pages along
 that step, up to its lookahead of 1 to 4 pages. A prefetch lookup has the
 lowest bank priority. When it misses, it either fills the page from the
