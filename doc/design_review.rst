@@ -422,7 +422,10 @@ in *Colfax-TBU verification plan*, and both models are described in
        released on the next edge, in both grades. The grade's slice budgets
        are derived in the plan (460 ps in, 511 ps out, 200 ps for the reset).
      - ``+test=tbu_reset`` at both periods; the reset paths in the top's
-       layout timing at 1.0 ns (r17)
+       layout timing at 1.0 ns (r17); the release run r18: at global route
+       of the grade's final top, slice 3's stage reaches ``m3_req_ready``
+       with +107.6 ps (r16: +50.3 ps), and the tops of both grades give
+       SIGNOFF PASS with the release bars
    * - 38
      - The top's worst path of release 1.1, from ``inv_req_valid`` through
        four hold buffers to a clock gate's enable, takes 454 ps inside the
@@ -434,8 +437,10 @@ in *Colfax-TBU verification plan*, and both models are described in
        repair at the grade's period, the worst TCU input path met with
        2.7 ps (``walk_req_ready`` into the walk queue) and ``inv_req_valid``
        with 37 ps, so no change was made.
-     - The TCU input paths in the top's layout timing at 1.0 ns (r16, r17)
-       and in sign-off
+     - The TCU input paths in the top's layout timing at 1.0 ns (r16, r17);
+       the release run r18: +27.5 ps at global route of the grade's final
+       top (``walk_req_ready`` into the walk queue), and the top of the
+       grade gives SIGNOFF PASS with the release bars
    * - 39
      - The first structure for row 37, a copy of the synchronizer's second
        stage beside each slice fed from its first stage, kept every reset

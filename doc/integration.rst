@@ -9,10 +9,11 @@ says what the chip must provide around each instance. The ports and registers
 are specified in *Colfax-TBU interface*, and the crossings in *Colfax-TBU
 crossing inventory*.
 
-Figures are from run r15, the clean-checkout build of release 1.1, in which
-both levels passed sign-off with the release bars. Release 1.1 keeps the
-outline, pins, clocks and port budgets of releases 1.0 and 1.0.1, and its
-own power and timing figures are given here.
+Figures are from run r18, the clean-checkout build of release 1.2, in which
+all four levels, the slice and the top at each of the two speed grades,
+passed sign-off with the release bars. Release 1.2 keeps the outline, pins,
+clocks and the 850 MHz port budgets of releases 1.0 to 1.1, adds the 1000 MHz
+grade, and gives the figures of each grade here.
 The SRAM macros have typical-only timing views and a stated power, so every
 figure that rests on them is marked as an estimate.
 
@@ -29,13 +30,65 @@ their 4 KB register window.
 Each instance has its own clocks, resets, walk and invalidation interface and
 register port. Only the source of ``clk_tbu`` differs. The two GPU instances
 take the clock of the GPU masters that they serve, and the display instance
-takes the display and camera clock. In every case ``clk_tbu`` runs at 850 MHz
-and reaches the instance as described in the next section. ``clk_fab`` is the
+takes the display and camera clock. In every case ``clk_tbu`` runs at the
+frequency of the instance's speed grade, 850 or 1000 MHz (Speed grades,
+below), and reaches the instance as described in the section after that. ``clk_fab`` is the
 500 MHz clock of the AHB-Lite bus, asynchronous to ``clk_tbu``, and both
 clocks run at 100 MHz in scan shift.
 
 A master port that an instance doesn't use is tied off with ``m<i>_req_valid``
 low and ``m<i>_rsp_ready`` high, and its outputs are left open.
+
+Speed grades
+------------
+
+``colfax_tbu`` comes in two speed grades of ``clk_tbu``: 850 MHz (1.176 ns,
+the grade of releases 1.0 to 1.1) and 1000 MHz (1.000 ns, from release 1.2).
+Both are built from the same RTL in the same outline. The macro's size, every
+pin's name, layer and shape, the SRAMs and their places, the clock names,
+``clk_fab`` at 500 MHz, scan shift at 100 MHz, the insertion-delay cap of
+595 ps and every cycle figure of *Colfax-TBU interface* are the same, and the
+slice's LEF of the 1000 MHz grade is equal to release 1.1's in size and in
+every pin (r18). A chip picks one grade for each instance, runs the
+instance's masters and TCU port at that grade's clock, and takes all of the
+instance's views from that grade's folder:
+
+==========  ==============================  ===============================  =========================
+Grade       ``make`` option                 Hand-off folder                  Sign-off configurations
+==========  ==============================  ===============================  =========================
+850 MHz     ``GRADE=850`` (the default)     ``build/handoff``                ``tbu_slice``,
+                                                                             ``colfax_tbu``
+1000 MHz    ``GRADE=1000``                  ``build/grade_1000/handoff``     ``tbu_slice_1000``,
+                                                                             ``colfax_tbu_1000``
+==========  ==============================  ===============================  =========================
+
+``make handoff`` without ``GRADE`` writes both folders, and each folder's
+``README`` names its grade and period. The grades are laid out separately, so
+their netlists, Liberty, SPEF and SDC differ, and the views of two grades must
+not be mixed: a Liberty view of one grade with the netlist or SPEF of the
+other describes no layout. The port budgets of each grade are in the table
+under Port budgets below. The figures that differ between the grades, all
+from run r18:
+
+=================================================  ==================  ==================
+Figure, run r18                                    850 MHz             1000 MHz
+=================================================  ==================  ==================
+Latest ``clk_tbu`` pin, flat, SS, late             477.5 ps            483.3 ps
+Worst setup / hold, flat timing of the block       +74.4 / +2.8 ps     +32.9 / +9.5 ps
+Worst setup / hold, sign-off of the slice          +53.1 / +12.3 ps    +16.9 / +10.6 ps
+Worst setup / hold, sign-off of the top            +69.0 / +9.4 ps     +28.1 / +9.5 ps
+Power of one instance, streaming workload          103.2 mW            125.0 mW
+Power of one slice, streaming workload             24.2 mW             29.4 mW
+Static IR drop, slice / top, worse rail            0.15% / 0.46%       0.16% / 0.56%
+Models against netlists, largest gap               3.6 ps slice,       4.0 ps slice,
+                                                   3.9 ps top, 3       3.9 ps top, no
+                                                   listed shift        listed miss
+                                                   misses
+=================================================  ==================  ==================
+
+The power and IR figures take each SRAM at its stated power, which scales
+with the clock (1.5 and 1.0 mW for each 256x64 and 128x64 at 850 MHz, 1.8 and
+1.2 mW at 1000 MHz), so they are estimates.
 
 Clock insertion delay
 ---------------------
@@ -52,20 +105,20 @@ from the instance's ``clk_tbu`` pin to every register and SRAM clock pin, with
 a ``BUFx4_ASAP7_75t_R`` driving the pin and the 5% late derate. The chip may
 plan its trees on the cap, and every later run must stay under it.
 
-=====================================================  ======================
-Figure, run r09                                        Value
-=====================================================  ======================
-Latest ``clk_tbu`` pin, flat, SS, late                 502.6 ps, at a range
-                                                       table register
-SRAM clock pins, flat, SS, late                        466.1 to 499.0 ps
-                                                       (estimate)
-Earliest ``clk_tbu`` pin, flat, SS, late               453.9 ps
-Mean arrival at the top's port registers, SS           452.3 ps
-Mean arrival at the top's port registers, TT and FF    366.2 ps and 320.8 ps
-Farthest port register from its mean, SS               6.7 ps in the top,
-                                                       17.8 ps in a slice
-Mean ``clk_fab`` arrival at its port registers, SS     101.4 ps
-=====================================================  ======================
+=====================================================  ======================  ======================
+Figure, run r18                                        850 MHz                 1000 MHz
+=====================================================  ======================  ======================
+Latest ``clk_tbu`` pin, flat, SS, late                 477.5 ps, at a walk     483.3 ps, at a range
+                                                       queue register          table register
+SRAM clock pins, flat, SS, late                        438.6 to 474.9 ps       446.6 to 480.8 ps
+                                                       (estimate)              (estimate)
+Earliest ``clk_tbu`` pin, flat, SS, late               428.6 ps                426.6 ps
+Mean arrival at the top's port registers, SS           423.0 ps                428.8 ps
+Mean arrival at the top's port registers, TT and FF    340.7 ps and 298.3 ps   344.6 ps and 301.0 ps
+Farthest port register from its mean, SS               18.3 ps in the top,     20.8 ps in the top,
+                                                       15.1 ps in a slice      14.9 ps in a slice
+Mean ``clk_fab`` arrival at its port registers, SS     81.9 ps                 80.0 ps
+=====================================================  ======================  ======================
 
 The flat figures come from the project's own insertion check, and the mean
 arrivals from the sign-off of each level. The Liberty views also carry the
@@ -82,24 +135,30 @@ lets the data reach the pin up to 470 ps after the clock edge as the block's
 registers see it on average. Every input is taken as driven by a
 ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF.
 
-=====================================================  ===========  ============  ============
-Ports                                                  Clock        Outside, max  Outside, min
-=====================================================  ===========  ============  ============
-Master inputs (``m<i>_req_*``, ``m<i>_rsp_ready``)     ``clk_tbu``  470 ps        0 ps
-Master outputs (``m<i>_rsp_*``, ``m<i>_req_ready``)    ``clk_tbu``  530 ps        0 ps
-Walk and invalidation interface, each way              ``clk_tbu``  640 ps        0 ps
-AHB-Lite, each way                                     ``clk_fab``  1000 ps       0 ps
-``scan_in``, ``scan_out`` in functional mode           the chain's  150 ps        0 ps
-``rst_tbu_n``, ``rst_fab_n``, to the synchronizers     none         1176 ps       no check
-Every port in scan shift                               10 ns        3 ns          0 ps
-=====================================================  ===========  ============  ============
+=====================================================  ===========  ==============  ==============  ============
+Ports                                                  Clock        Outside, max,   Outside, max,   Outside, min
+                                                                    850 MHz         1000 MHz
+=====================================================  ===========  ==============  ==============  ============
+Master inputs (``m<i>_req_*``, ``m<i>_rsp_ready``)     ``clk_tbu``  470 ps          400 ps          0 ps
+Master outputs (``m<i>_rsp_*``, ``m<i>_req_ready``)    ``clk_tbu``  530 ps          451 ps          0 ps
+Walk and invalidation interface, each way              ``clk_tbu``  640 ps          545 ps          0 ps
+AHB-Lite, each way                                     ``clk_fab``  1000 ps         1000 ps         0 ps
+``scan_in``, ``scan_out`` in functional mode           the chain's  150 ps          150 ps          0 ps
+``rst_tbu_n``, ``rst_fab_n``, to the synchronizers     none         1176 ps         1000 ps         no check
+Every port in scan shift                               10 ns        3 ns            3 ns            0 ps
+=====================================================  ===========  ==============  ==============  ============
+
+The ``clk_tbu`` budgets keep their share of the period at both grades (40.0%
+in, 45.1% out, 54.5% each way at the TCU), since the masters and the TCU move
+to the instance's grade with it.
 
 ``scan_en`` is held low in functional mode and high in shift, and changes
 only between shift cycles. The reset inputs may be asserted asynchronously,
-because they reach only the reset synchronizers. In r09 the sign-off of both
-levels met every budget in both modes at the slow, typical and fast corners,
-and flat timing of the whole block passed with +73.0 ps of setup and +8.6 ps
-of hold slack. Paths through the SRAMs in these figures are estimates.
+because they reach only the reset synchronizers. In r18 the sign-off of all
+four levels met every budget of its grade in both modes at the slow, typical
+and fast corners, and flat timing of the whole block passed with +74.4 ps of
+setup and +2.8 ps of hold slack at 850 MHz and +32.9 and +9.5 ps at 1000 MHz.
+Paths through the SRAMs in these figures are estimates.
 
 Resets
 ------
@@ -205,25 +264,28 @@ figures below are taken with the supply fed there.
 
 The 3% static IR limit per rail is split between the levels because their
 drops add. By budget the slice takes 1.0% and the top 2.0%, which leaves
-nothing to the chip, but the drops measured in r15 leave it over 2.3%.
+nothing to the chip, but the drops measured in r18 leave it over 2.2% at
+either grade.
 
-=================================================  ===========  ===========  =======
-Figure, run r15                                    ``VDD``      ``VSS``      Budget
-=================================================  ===========  ===========  =======
-Static IR drop inside a slice                      0.15%        0.10%        1.0%
-Static IR drop in the top, to the slices' pins     0.46%        0.46%        2.0%
-Sum, an upper bound                                0.61%        0.57%        3%
-Left to the chip's grid within 3%                  2.39%        2.43%
-=================================================  ===========  ===========  =======
+=================================================  ===========  ===========  ===========  ===========  =======
+Figure, run r18                                    ``VDD``,     ``VSS``,     ``VDD``,     ``VSS``,     Budget
+                                                   850 MHz      850 MHz      1000 MHz     1000 MHz
+=================================================  ===========  ===========  ===========  ===========  =======
+Static IR drop inside a slice                      0.15%        0.10%        0.16%        0.16%        1.0%
+Static IR drop in the top, to the slices' pins     0.46%        0.46%        0.56%        0.56%        2.0%
+Sum, an upper bound                                0.61%        0.57%        0.72%        0.72%        3%
+Left to the chip's grid within 3%                  2.39%        2.43%        2.28%        2.28%
+=================================================  ===========  ===========  ===========  ===========  =======
 
 The sums are taken before rounding, and they are upper bounds because the
 worst points of the two levels lie in different places. The percentages are of
 the 0.7 V supply (0.46% is 3.2 mV). Power on the testbench's streaming
-workload at the typical corner is 103.2 mW for one instance, 24.2 mW of it in
-each slice (188.1 and 44.4 mW in release 1.0.1, before the SRAM clocks were
-gated). The drops and the power take every SRAM as active at its stated
-power (1.5 mW for each 256x64 and 1.0 mW for each 128x64) and rest on the
-SRAMs' typical-only views, so all of them are estimates.
+workload at the typical corner is 103.2 mW for one instance at 850 MHz, 24.2
+mW of it in each slice, and 125.0 mW at 1000 MHz, 29.4 mW in each slice.
+The drops and the power take every SRAM as active at its stated power (1.5
+mW for each 256x64 and 1.0 mW for each 128x64 at 850 MHz, 1.8 and 1.2 mW at
+1000 MHz) and rest on the SRAMs' typical-only views, so all of them are
+estimates.
 
 Scan
 ----
@@ -241,11 +303,13 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels, ``tbu_slice`` and
-``colfax_tbu``, in ``build/handoff`` and reads each one back. It builds the
-layout first if needed (``make layout``). ``make signoff`` rebuilds every
-level, runs the project's sign-off on the slice and then the top, and runs the
-project's own checks. The views of release 1.1 were built by run r15 from a
-clean checkout (*Colfax-TBU release notes*, Release 1.1).
+``colfax_tbu``, in the grade's folder (``build/handoff`` at 850 MHz,
+``build/grade_1000/handoff`` at 1000 MHz, Speed grades above) and reads each
+one back. It builds the layout first if needed (``make layout``). ``make
+signoff`` rebuilds every level, runs the project's sign-off on the slice and
+then the top, and runs the project's own checks, for each grade. The views of
+release 1.2 were built by run r18 from a clean checkout (*Colfax-TBU release
+notes*, Release 1.2).
 
 =====================  ==============================================================
 View                   Contents
@@ -305,39 +369,38 @@ only, and the comparison gives the data inputs an ideal edge for that reason.
 With the mode SDC's ``BUFx4_ASAP7_75t_R`` instead, ports with long input wires
 (``inv_ctx``, ``m_req_ctx``) were up to 7 ps apart in a development session.
 
-===========  =====  =================  ==============  =============================
-Level        Ports  Slacks compared,   Largest gap,    Left out
-                    each mode and      run r15
-                    corner
-===========  =====  =================  ==============  =============================
-tbu_slice    389    724                3.6 ps          ``slice_id``, and the listed
-                                                       shift misses below
-colfax_tbu   779    1,502              4.0 ps          ``rst_tbu_n``, ``rst_fab_n``,
-                                                       and the listed shift misses
-===========  =====  =================  ==============  =============================
+===========  =====  =================  ==============  ==============  =============================
+Level        Ports  Slacks compared,   Largest gap,    Largest gap,    Left out
+                    each mode and      850 MHz, run    1000 MHz, run
+                    corner             r18             r18
+===========  =====  =================  ==============  ==============  =============================
+tbu_slice    389    724                3.6 ps          4.0 ps          ``slice_id``, and at 850 MHz
+                                                                       the listed shift misses below
+colfax_tbu   779    1,502              3.9 ps          3.9 ps          ``rst_tbu_n``, ``rst_fab_n``
+===========  =====  =================  ==============  ==============  =============================
 
-The shift models are pessimistic at a few ports, and each of these stands in
-``signoff/pending`` by its mode and corner. The comparison fails if a row
-goes or its miss disappears.
+The 850 MHz slice's shift models are pessimistic at a few ports, and each of
+these stands in ``signoff/pending`` by its mode and corner. The comparison
+fails if a row goes or its miss disappears. The 1000 MHz models have no such
+miss, and neither has the 850 MHz top since release 1.2: its two rows for
+``ahb_haddr[2]`` and ``ahb_haddr[10]`` (5.9 and 5.2 ps in release 1.1) were
+dropped when the top's models agreed within 0.13 ps there.
 
 =============================  ==========  ==========  ===============================
-Port and check                 Mode        Corner      Model against netlist
+Port and check, 850 MHz        Mode        Corner      Model against netlist, r18
 =============================  ==========  ==========  ===============================
-``m_rsp_ready`` hold (slice)   shift       every       17 to 32 ps pessimistic
+``m_rsp_ready`` hold (slice)   shift       every       17.1 to 31.7 ps pessimistic
 ``m_rsp_ready`` setup (slice)  shift       slow        5.7 ps pessimistic
 ``m_req_valid`` setup (slice)  shift       slow        5.6 ps pessimistic
-``ahb_haddr[2]`` setup         shift       slow        5.9 ps pessimistic
-``ahb_haddr[10]`` setup        shift       slow        5.2 ps pessimistic
 =============================  ==========  ==========  ===============================
 
 The slice's paths from ``m_rsp_ready`` and ``m_req_valid`` run through the
 sum output of a full adder (a non-unate arc) into the response counter, and
 the model writer merges those arcs. In release 1.0.1 the functional model was
-5.6 to 6.7 ps optimistic on ``m_req_valid`` there. With release 1.1's layout
-the functional models agree within 0.2 ps and the shift models err on the
-safe side. The cause of the top's two AHB address bits was not found. Every
-miss is pessimistic, so a chip that times with the models pads more than it
-needs, only in shift.
+5.6 to 6.7 ps optimistic on ``m_req_valid`` there. Since release 1.1 the
+functional models agree within 0.2 ps and the shift models err on the safe
+side. Every miss is pessimistic, so a chip that times with the models pads
+more than it needs, only in shift.
 
 The two modes give nearly the same models: the slice's differ by under 1 ps
 in five or six table entries at each corner, and the top's by up to 4.9 ps.
@@ -356,26 +419,29 @@ Exceptions at the ports
 =====================  ===========================  ==================================================
 Port                   Constraint                   How the views carry it
 =====================  ===========================  ==================================================
-``rst_tbu_n``,         1176 ps from the pin,        The models give each reset a setup and hold arc
-``rst_fab_n`` (top)    counted without clock        that counts the block's clock latency, so they
-                       latency, and no hold check   allow 59 to 387 ps more than the bound. The
-                                                    chip's constraints must carry the bound itself.
-                                                    Inside the block the pins leave 757.9 ps
-                                                    (``rst_tbu_n``) and 1160.6 ps (``rst_fab_n``) of
-                                                    it at the slow corner (r15), and their arcs can be
-                                                    disabled. The stand-alone SDC holds the exception
-``slice_id`` (slice)   The same, 1176 ps without    As for the resets. The top ties ``slice_id`` of
-                       latency and no hold check    each copy to a constant, so the top's timing does
-                                                    not use these arcs
+``rst_tbu_n``,         One ``clk_tbu`` period from  The models give each reset a setup and hold arc
+``rst_fab_n`` (top)    the pin (1176 ps, or 1000    that counts the block's clock latency, so they
+                       ps at 1000 MHz), counted     allow 60 to 398 ps more than the bound (r18).
+                       without clock latency, and   The chip's constraints must carry the bound
+                       no hold check                itself. Inside the block the pins leave 723.8
+                                                    ps (``rst_tbu_n``) and 1162.3 ps
+                                                    (``rst_fab_n``) of it at 850 MHz and 654.0 and
+                                                    985.3 ps at 1000 MHz, at the slow corner (r18),
+                                                    and their arcs can be disabled. The stand-alone
+                                                    SDC holds the exception
+``slice_id`` (slice)   The same, one period         As for the resets. The top ties ``slice_id`` of
+                       without latency and no hold  each copy to a constant, so the top's timing does
+                       check                        not use these arcs
 ``scan_en``            Held at 0 in ``func`` and    Neither model has an arc on ``scan_en``. The chip
                        at 1 in ``shift`` by case    holds it by case analysis in each mode, as the
                        analysis                     stand-alone SDC does, and changes it only between
                                                     shift cycles
 ``scan_in``,           Port budgets of 150 ps       Ordinary arcs in both modes, because the scan
 ``scan_out``           against the chain's clock    flops' arcs do not depend on ``scan_en``
-Register crossings     1176 ps without latency and  Inside the top only, between its own registers, so
-(top)                  no hold check, between       they reach no port and no model arc. Sign-off and
-                       ``clk_fab`` and ``clk_tbu``  the crossing table cover them
+Register crossings     One ``clk_tbu`` period       Inside the top only, between its own registers, so
+(top)                  without latency and no hold  they reach no port and no model arc. Sign-off and
+                       check, between ``clk_fab``   the crossing table cover them
+                       and ``clk_tbu``
 =====================  ===========================  ==================================================
 
 The layout flow's own relaxations (four periods on ``scan_en`` and a
@@ -412,6 +478,6 @@ The folder holds, for ``<level>`` each of ``tbu_slice`` and ``colfax_tbu``:
   the views, the extraction they rest on, the slack comparison of each SDC,
   the boundary comparison of each model and the read-back results.
 
-In r09 and r12 the crossing check found 125 crossings in the top, every one of
-them in a row of the inventory. The GDS does not contain the SRAMs' own
+In r09, r12 and r18 (at both grades) the crossing check found 125 crossings
+in the top, every one of them in a row of the inventory. The GDS does not contain the SRAMs' own
 layout, which is empty in the kit, so only their placement is read back.

@@ -5,8 +5,8 @@ Colfax-TBU is a translation buffer unit for a GPU and display SoC. It
 translates the 48-bit virtual addresses of four streaming masters into 40-bit
 physical ones, one hardened slice ``tbu_slice`` for each master, under a top
 ``colfax_tbu`` that walks the page tables through the translation control unit
-and holds the AHB-Lite register port. It is built on ASAP7 for 850 MHz, as one
-hard macro of 567.054 x 227.340 um that holds four copies of the 133.704 x
+and holds the AHB-Lite register port. It is built on ASAP7 in two speed grades, 850 MHz and (from release 1.2)
+1000 MHz, each as one hard macro of 567.054 x 227.340 um that holds four copies of the 133.704 x
 174.960 um slice.
 
 Each release is named by its commit on the main branch, and by the commit
@@ -16,6 +16,9 @@ and run that built its layout and views.
 Release     Commit                            Layout and sign-off built      Views built
                                               from
 ==========  ================================  =============================  ===================================
+1.2         the commit that adds run r18      5351830 (run r18), release     run r18, ``make handoff`` and
+                                              bars in the same run, both     ``make handoff-check-bad`` for both
+                                              grades                         grades
 1.1         b83d50f                           74ca4a7 (run r15), release     run r15, ``make handoff`` and
                                               bars in the same run           ``make handoff-check-bad``
 1.0.1       b65ad1c                           419bcc4 (run r12), the same    run r12, ``make handoff`` and
@@ -23,6 +26,103 @@ Release     Commit                            Layout and sign-off built      Vie
 1.0         d2ef6cf                           96eb31f (run r09); release     run r09's build, ``make handoff``
                                               bars on that build (run r10)   at 7baff83
 ==========  ================================  =============================  ===================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds a second speed grade: ``clk_tbu`` at 1000 MHz (1.000 ns)
+beside the 850 MHz grade of the earlier releases, built from the same RTL in
+the same outlines, with every pin, macro, clock name, mode and cycle figure
+kept. The 1000 MHz grade is signed off as ``tbu_slice_1000`` and
+``colfax_tbu_1000``, and its results and views lie under
+``build/grade_1000``. *Colfax-TBU integration notes*, Speed grades, say how
+to pick a grade's views and which figures differ. The testbench and the
+reference model are locked and unchanged, and the grade's bench runs set the
+bench's ``period_ns`` to 1.0.
+
+Run r18 built the release from a fresh clone of commit 5351830 with an empty
+build folder, by ``make signoff SIGNOFF_FLAGS=--release``, which lays out
+both grades and signs off the slice and the top of each with the release
+bars, and runs the project's own checks at each grade. ``make handoff`` and
+``make handoff-check-bad`` then ran on that build for both grades, with the
+clone moved on to commit cb51a38, which changes neither the layout nor a
+sign-off verdict (run r18). A first
+release run, from 84a6f25, had failed the record check at the 850 MHz top on
+its cell area alone, since ``runs/signoff.csv`` still held release 1.1's;
+5351830 renews those figures and changes nothing else.
+
+The RTL changes of the release go into both grades (*Colfax-TBU design
+review*, rows 37 to 39):
+
+* The reset that gates ``m<i>_req_ready`` reaches each slice through a
+  register stage of its own, placed in the row north of the slice's pin,
+  cleared by the synchronized reset and released one edge later. At 1000 MHz
+  the synchronizer in the west end could not reach slice 3 within the
+  grade's budget. The master ports take their first transfer one edge later
+  after a reset than in 1.1 (*Colfax-TBU interface*, Clocks and resets).
+* The register block starts an access only once ``STATUS.TBU_RUN`` is set,
+  so a slice in its last reset cycle can't lose a configuration write.
+
+With the RTL changed, the 850 MHz top was laid out again. The 850 MHz slice
+routes to release 1.1's DEF byte for byte (d12f3d364f9a), since the slice's
+RTL and layout settings at that grade did not change. The settings that
+differ between the grades are read from ``flow/grade_850.mk`` and
+``flow/grade_1000.mk``, each with its reason, and from
+``constraints/grade_850.sdc`` and ``constraints/grade_1000.sdc``, which state
+the period once.
+
+What limited the 1000 MHz grade, and what each fix gave, is in runs r16 to
+r18: the walk request's clock gate in the slice (its SLVT cell where the
+enable misses), hold padding behind the slice's inputs from the top's own
+signals (now counted from 20 ps after the clock edge), the top's setup margin
+in repair, and the reset of row 14 of the plan review.
+
+=====================================  ===================  ===================  ===================
+Figure                                 Release 1.1 (r15)    1.2, 850 MHz (r18)   1.2, 1000 MHz (r18)
+=====================================  ===================  ===================  ===================
+Slice utilization, routed              52.86%               52.86%               52.98%
+Slice standard-cell area               6,296.6 um2          6,296.6 um2          6,324.9 um2
+Top standard-cell area                 2,299.8 um2          2,473.5 um2          2,354.0 um2
+Slice power, streaming workload        24.22 mW             24.22 mW             29.39 mW
+Block power, streaming workload        103.21 mW            103.22 mW            125.04 mW
+Slice setup / hold                     +53.1 / +12.3 ps     +53.1 / +12.3 ps     +16.9 / +10.6 ps
+Top setup / hold                       +46.6 / +8.6 ps      +69.0 / +9.4 ps      +28.1 / +9.5 ps
+Flat setup / hold                      +53.1 / +8.6 ps      +74.4 / +2.8 ps      +32.9 / +9.5 ps
+Flat insertion delay                   476.7 ps             477.5 ps             483.3 ps
+SLVT share, slice / top                6.2% / 7.2%          6.2% / 4.0%          7.3% / 10.7%
+Static IR drop, slice / top            0.15% / 0.46%        0.15% / 0.46%        0.16% / 0.56%
+Throughput, lowest port                0.996                0.996                0.989
+=====================================  ===================  ===================  ===================
+
+The run record r18 has the whole table, by cell class and power group, with
+the classes of failing endpoints before and after.
+
+Not checked in 1.2
+~~~~~~~~~~~~~~~~~~
+
+* Two mutants of the 1000 MHz top's draw survive the locked bench (a
+  register access repeated across the crossing, and a run learned from a
+  fill under a context with one bit inverted); the sign-off's mutant bar
+  passed with them (28 of 30, 19 of 20). Each now has a unit bench that
+  fails on it (``make units``, *Colfax-TBU verification plan*, Seeing the
+  checks fail), but the sign-off's mutant check runs only the locked bench,
+  so they still count as survivors there.
+* The 850 MHz top has 173.7 um2 more standard cells than release 1.1's,
+  nearly all of it buffers that design repair inserted for slew and load.
+  Why it adds more there than at 1000 MHz was not traced (run r18).
+* The 1000 MHz slice is at 52.98% utilization, 0.02 points under the goal.
+* At 1000 MHz the slice's paths from ``m_req_valid`` and ``m_rsp_ready``
+  through the response counter's full adder failed at global route by 10.2
+  ps (setup) and 1.0 ps (hold) and met once routed.
+* The 850 MHz slice's three shift-model misses stay listed in
+  ``signoff/pending``. The top's two rows (``ahb_haddr[2]`` and
+  ``ahb_haddr[10]``) were dropped, since on release 1.2's top its shift
+  models agree with the netlist there, and the 1000 MHz models have no miss.
+* Timing through the SRAMs rests on their typical-only Liberty, and power
+  and IR drop on their stated power, which is scaled with the clock at 1000
+  MHz. These figures are estimates.
+* Release 1.1 was rebuilt from its own commit to its layout (equal DEFs),
+  but its sign-off and views were not run again.
 
 Release 1.1
 -----------

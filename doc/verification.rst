@@ -634,6 +634,46 @@ see at the ports, or only something for which the interface gives no figure:
   give the same response after the same 6 cycles, so only the cycles in which
   a bank is free for lower classes change.
 
+The 1000 MHz top's draw (``colfax_tbu_1000``, run r18) is a different draw
+from the 850 MHz top's, and two of its mutants survive that no draw of the
+850 MHz levels holds. The bench is locked, so each has a unit bench of its own
+in ``tests/units`` (``make units``, run in CI), and each unit bench is seen to
+fail on its mutant put into a copy of the RTL. The sign-off's mutant check
+runs only the locked bench, so both still count as survivors there.
+
+* The ``clk_tbu`` side of the register crossing drops ``tbu_ack`` one cycle
+  after each answer instead of when the request falls. The synchronized
+  request is still high then, so the ``clk_tbu`` side starts the same access
+  again and answers it again. No register has a read side effect and a
+  repeated write leaves the same value, so the ports don't show it. The
+  locked bench's ``registers`` and ``crossing`` runs with this mutant also
+  passed at a ``clk_tbu`` period of 0.997 and 1.176 ns. The unit bench of the
+  register block (``make unit-tests``) drives AHB-Lite transfers at eleven
+  pairs of clock periods and phases and requires exactly one configuration
+  access for each transfer to a ``clk_tbu`` register, following the four-phase
+  handshake of *Colfax-TBU plan*, Clocks and resets. With the mutant it fails
+  on the first such transfer at every pair (``make unit-tests-bad``).
+* A tracker that learns a run from a fill takes the fill's context with bit 4
+  inverted (the mutant is in slice 1). A tracker then never learns a run from
+  a fill of its own context, and relearns it a few cycles later from the next
+  demand hit, so prefetches in between are walked, and the walk cache answers
+  them. A tracker whose context differs in bit 4 can learn the other
+  context's run. Only the ``cases`` run streams two such contexts over the
+  same pages (on port 1); the wrong run was written once, for a page that the
+  stream had already passed, and no response returned it. The same mutant in
+  slice 0 fails ``cases`` with 20 wrong frames. The unit bench of run
+  learning (``make unit-learn``) streams two contexts that differ in bit 4
+  alone on every slice, requires the prefetched pages to be walked and every
+  response to carry its own context's frame (*Colfax-TBU interface*,
+  Prefetch), and fails with the mutant in all four slices or in slice 1
+  alone (``make unit-learn-bad``).
+
+A further mutant, outside both draws, was tried on the register block's unit
+bench: without the ``TBU_RUN`` gate on the start of an access it passes the
+unit bench too, because that gate matters only after a reset shorter than the
+interface's 16-cycle minimum, which neither bench applies (*Colfax-TBU design
+review*, row 39).
+
 Limits of the bench
 -------------------
 

@@ -14,3 +14,6 @@ r12,both,"make signoff, make handoff and make handoff-check-bad from a clean che
 r13,both,"read-back of r12: cell area by class and unit, power check run again (equal to r12), clock gating and hold buffer ends",+21.4 slice / +70.4 top,0,+13.2 slice / +8.6 top,n/a,0,43170 / 15339,23393 / 127203,r13_area_power_analysis.rst
 r14,tbu_slice,"trials judged at global route: SRAM clock gates, scan order by clock leaf, leaf buffers, register removal; hold margin and power recovery tried and dropped",+29.6 (global route),0,n/a,n/a,n/a,39301 (T2),23393,r14_recovery_trials.rst
 r15,both,"make signoff with the release bars, make handoff and make handoff-check-bad from a clean checkout of 74ca4a7: SIGNOFF PASS with --release at both levels, 10 own checks; slice 52.86%, 24.22 mW; block 103.21 mW",+53.1 slice / +46.6 top,0,+12.3 slice / +8.6 top,n/a,0,39309 / 14757,23393 / 127203,r15_release_11.rst
+r16,both,"release 1.1's netlists placed and globally routed at 1.0 ns, failing endpoints by class",-38.7 slice / -27.3 top (global route),-60.9 slice / -241.8 top,n/a,0,n/a,n/a,23393 / 127203,r16_grade_1000_limits.rst
+r17,both,"1000 MHz grade fixes judged at global route and routed (layout flow's figures); 1000 MHz slice whole sign-off",+8.5 slice / +28.3 top (routed),0,+5.9 slice / +10.7 top,0,n/a,n/a,23393 / 127203,r17_grade_1000_fixes.rst
+r18,all four,"make signoff with the release bars for both grades, make handoff and make handoff-check-bad from a clean checkout of 5351830: SIGNOFF PASS with --release at all four levels, 10 own checks at each grade",+53.1 / +69.0 (850); +16.9 / +28.1 (1000),0,+12.3 / +9.4 (850); +10.6 / +9.5 (1000),n/a,0,39309 / 15554 (850); 39587 / 15388 (1000),23393 / 127203,r18_release_12.rst
