@@ -16,7 +16,7 @@ and run that built its layout and views.
 Release     Commit                            Layout and sign-off built      Views built
                                               from
 ==========  ================================  =============================  ===================================
-1.2         the commit that adds run r18      5351830 (run r18), release     run r18, ``make handoff`` and
+1.2         549c832                           5351830 (run r18), release     run r18, ``make handoff`` and
                                               bars in the same run, both     ``make handoff-check-bad`` for both
                                               grades                         grades
 1.1         b83d50f                           74ca4a7 (run r15), release     run r15, ``make handoff`` and
@@ -121,8 +121,8 @@ Not checked in 1.2
 * Timing through the SRAMs rests on their typical-only Liberty, and power
   and IR drop on their stated power, which is scaled with the clock at 1000
   MHz. These figures are estimates.
-* Release 1.1 was rebuilt from its own commit to its layout (equal DEFs),
-  but its sign-off and views were not run again.
+* Release 1.1 was rebuilt from its own commit to its layout (equal DEFs)
+  and views, but its sign-off was not run again.
 
 Release 1.1
 -----------

@@ -223,9 +223,11 @@ Release 1.1 from its own commit
 -------------------------------
 
 Commit b83d50f (release 1.1) was cloned afresh with an empty build folder on
-the same machine, and ``make layout`` ran there. The routed DEFs are equal to
-r15's byte for byte (slice d12f3d364f9a, top 8e13351c0b83), so release 1.1
-still builds from its own commit. Its sign-off was not run again.
+the same machine, and ``make layout`` and then ``make handoff`` ran there. The
+routed DEFs are equal to r15's byte for byte (slice d12f3d364f9a, top
+8e13351c0b83), and ``make handoff`` passed, so release 1.1 still builds from
+its own commit. Its hand-off LEFs are those that the LEFs of both grades of
+release 1.2 were compared with above. Its sign-off was not run again.
 
 Not checked
 -----------
@@ -249,5 +251,5 @@ Not checked
   clock at 1000 MHz) and their typical-only Liberty views, so they are
   estimates, and the sign-off's activity comes from a run without cell
   delays, which leaves out glitch power.
-* Release 1.1's sign-off, views and own checks were not run again from its
-  commit; only its layout was rebuilt.
+* Release 1.1's sign-off and own checks were not run again from its commit;
+  its layout and views were rebuilt.
