@@ -9,8 +9,19 @@ LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # the hand-off is built from the RTL's defaults
 SLICE_PARAMETERS ?=
 
+# The GPU derivative (GRADE=gpu) is synthesized inside its derived copy of
+# the sources, whose stamp stands for their content
+ifeq ($(GRADE),gpu)
+SYNTH_ROOT := $(GPU_SRC)
+SYNTH_SOURCES_tbu_slice := $(GPU_SRC)/copy.sha256
+SYNTH_SOURCES_colfax_tbu := $(GPU_SRC)/copy.sha256
+else
+SYNTH_ROOT := .
 SYNTH_SOURCES_tbu_slice := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SYNTH_SOURCES_colfax_tbu := $(SYNTH_SOURCES_tbu_slice) $(sort $(wildcard rtl/top/*.sv))
+endif
+SYNTH_MODULE_tbu_slice := $(GRADE_SLICE_MODULE)
+SYNTH_MODULE_colfax_tbu := $(GRADE_TOP_MODULE)
 # The grade's functional constraints and every file that they source
 synth_sdc = constraints/grade_$(GRADE).sdc constraints/$(1)_body.sdc constraints/$(CONFIG_$(1))_func.sdc \
 	constraints/$(CONFIG_$(1))_flow.sdc
@@ -26,7 +37,7 @@ synth-top: $(SYNTH_DIR)/colfax_tbu/synth.v
 # The stamp holds a hash of every input's content and of the settings. It is
 # rewritten only when that hash changes, so a netlist is remade when an input
 # changes and not when a file is merely touched.
-$(SYNTH_DIR)/%/inputs.sha256: FORCE
+$(SYNTH_DIR)/%/inputs.sha256: $(if $(filter gpu,$(GRADE)),$(GPU_SRC)/copy.done) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS_$*) tools/synth.tcl tools/synth.mk /opt/signoff/sdc.tcl; \
 	   echo "$* $(SYNTH_WORDS_$*) $(FLOW_HOME) grade $(GRADE)"; gatesyn --version; } | sha256sum > $@.new
@@ -36,8 +47,14 @@ $(SYNTH_DIR)/%/inputs.sha256: FORCE
 
 $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
 	rm -rf $(@D)/stages $@
+ifeq ($(GRADE),gpu)
+	cd $(SYNTH_ROOT) && SYNTH_SDC=constraints/$(CONFIG_$*)_func.sdc gatesyn --run-record $(abspath $(@D))/run.json \
+	  $(abspath tools/synth.tcl) $(SYNTH_MODULE_$*) $(abspath $(@D)) $(SYNTH_WORDS_$*) > $(abspath $(@D))/synth.log 2>&1 \
+	  || { tail -40 $(@D)/synth.log; exit 1; }
+else
 	SYNTH_SDC=constraints/$(CONFIG_$*)_func.sdc gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(SYNTH_WORDS_$*) > $(@D)/synth.log 2>&1 \
 	  || { tail -40 $(@D)/synth.log; exit 1; }
+endif
 	@grep -h "FLOW-040\|FLOW-046" $(@D)/synth.log
 	@grep -h "^cells\|^registers\|^worst slack" $(@D)/results.txt
 

@@ -46,10 +46,11 @@ foreach parameter $parameters {
     lappend options -parameter $parameter
 }
 set resets rst_tbu_n
-if {$level eq "colfax_tbu"} {
-    # The slice is a hardened block at the top
+if {[string match colfax_tbu* $level]} {
+    # The slice is a hardened block at the top: tbu_slice, or the
+    # derivative's tbu_slice_gpu under colfax_tbu_gpu
     lappend sources {*}[lsort [glob rtl/top/*.sv]]
-    lappend options -blackbox tbu_slice
+    lappend options -blackbox [string map {colfax_tbu tbu_slice} $level]
     lappend resets rst_fab_n
 }
 set_reset_inputs $resets
