@@ -9,13 +9,18 @@ export BUILD
 # flow/grade_GRADE.mk, and its results land under GRADE_BUILD. Without
 # GRADE on the command line, signoff and handoff run for every grade, and
 # every other target for the 850 MHz grade.
+# GRADE=gpu builds the GPU derivative instead: twelve stream trackers in
+# every slice, at the 850 MHz grade's clocks, as modules of its own names.
 GRADES := 850 1000
 GRADE_GIVEN := $(filter command line environment,$(origin GRADE))
 GRADE ?= 850
-ifeq ($(filter $(GRADES),$(GRADE)),)
-$(error GRADE is one of $(GRADES), not '$(GRADE)')
+ifeq ($(filter $(GRADES) gpu,$(GRADE)),)
+$(error GRADE is one of $(GRADES) gpu, not '$(GRADE)')
 endif
 include flow/grade_$(GRADE).mk
+GRADE_SLICE_MODULE ?= tbu_slice
+GRADE_TOP_MODULE ?= colfax_tbu
+GRADE_SDC ?= grade_$(GRADE)
 GRADE_BUILD := $(BUILD)$(if $(GRADE_DIR),/$(GRADE_DIR))
 export GRADE
 CONFIG_tbu_slice := tbu_slice$(GRADE_SUFFIX)
@@ -28,7 +33,7 @@ LEVELS ?= eco1
 ifeq ($(filter eco1 released,$(LEVELS)),)
 $(error LEVELS is eco1 or released, not '$(LEVELS)')
 endif
-LEVEL_SUFFIX := $(if $(filter eco1,$(LEVELS)),_eco1)
+LEVEL_SUFFIX := $(if $(and $(filter eco1,$(LEVELS)),$(filter-out gpu,$(GRADE))),_eco1)
 SIGNOFF_tbu_slice := $(CONFIG_tbu_slice)$(LEVEL_SUFFIX)
 SIGNOFF_colfax_tbu := $(CONFIG_colfax_tbu)$(LEVEL_SUFFIX)
 
@@ -37,6 +42,7 @@ SIGNOFF_colfax_tbu := $(CONFIG_colfax_tbu)$(LEVEL_SUFFIX)
 all: place
 
 include eco/eco.mk
+include gpu/gpu.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include formal/model.mk

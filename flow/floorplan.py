@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of tbu_slice and colfax_tbu, derived from their netlists."""
+"""Floorplan of the slice and the top, derived from their netlists."""
 
 import argparse
 import json
@@ -15,6 +15,15 @@ UTILIZATION_MIN = 0.51
 # Slice outline, frozen for chip integration at RTL freeze (um). The size
 # derived from the netlist is still printed beside it.
 SLICE_OUTLINE = (133.704, 174.960)
+
+# Measured outline (--outline measured), for a slice whose outline is not yet
+# frozen: release 1.3's routed slice holds 8.6% more cell area than its
+# synthesized netlist with scan flops (6,296.9 against 5,797.0 um2), and its
+# placed taps take 88.8 um2 of the 23,392.9 um2 core, about half the estimate
+# below. The core is sized so that the routed slice lands at 52.5%.
+MEASURED_GROWTH = 6296.9 / 5797.0 - 1
+MEASURED_TAP_SHARE = 88.8 / 23392.9
+MEASURED_TARGET = 0.525
 TOP_ASPECT = 2.5
 SLICE_COUNT = 4
 
@@ -222,7 +231,7 @@ HALVES = {"hi": "(hi|high)", "lo": "(lo|low)"}
 
 
 def slice_floorplan(args, sizes):
-    ports, counts = read_netlist(args.netlist, "tbu_slice")
+    ports, counts = read_netlist(args.netlist, args.module)
     bank_width, bank_height = sizes["fakeram_256x64"]
     tracker_width, tracker_height = sizes["fakeram7_128x64"]
     standard, scan_growth, macros = cell_areas(counts, sizes, {"fakeram_256x64", "fakeram7_128x64"})
@@ -249,7 +258,17 @@ def slice_floorplan(args, sizes):
     height_grid = 2.16
     derived_height = snap_near(height_exact, height_grid)
     derived_width = snap_near(core_area / derived_height, SITE_WIDTH)
-    width, height = SLICE_OUTLINE
+    if args.outline == "measured":
+        routed = (standard + scan_growth) * (1 + MEASURED_GROWTH)
+        core_area = (routed + macros) / (MEASURED_TARGET - MEASURED_TAP_SHARE)
+        height_exact = (-intercept + math.sqrt(intercept ** 2 + 4 * slope * core_area)) / (2 * slope)
+        derived_height = snap_near(height_exact, height_grid)
+        derived_width = snap_near(core_area / derived_height, SITE_WIDTH)
+        width, height = derived_width, derived_height
+        taps = MEASURED_TAP_SHARE * width * height
+        placed = routed
+    else:
+        width, height = SLICE_OUTLINE
     channel = (width - 4 * bank_width) / 2
     if channel < 12.0:
         sys.exit(f"floorplan: bank channel of {channel:.2f} um is too narrow")
@@ -291,18 +310,31 @@ def slice_floorplan(args, sizes):
         pins[name] = {"side": "S", "layer": "M5", "x": x, "y": 0.0}
 
     utilization = (placed + taps + macros) / (width * height)
+    if args.outline == "measured":
+        sizing = [
+            f"layout growth (release 1.3, {MEASURED_GROWTH:.1%})   {(standard + scan_growth) * MEASURED_GROWTH:9.1f} um2",
+            f"taps (release 1.3's share {MEASURED_TAP_SHARE:.2%})  {taps:9.1f} um2",
+            f"macros (8 x 256x64, 1 x 128x64)    {macros:9.1f} um2",
+            f"core area at {MEASURED_TARGET:.1%}                {core_area:9.1f} um2",
+        ]
+        outline_line = f"measured outline                   {width:.3f} x {height:.3f} um, {width * height:.1f} um2"
+    else:
+        sizing = [
+            f"placement growth ({PLACEMENT_GROWTH:.0%})             {(standard + scan_growth) * PLACEMENT_GROWTH:9.1f} um2",
+            f"taps (estimate)                    {taps:9.1f} um2",
+            f"macros (8 x 256x64, 1 x 128x64)    {macros:9.1f} um2",
+            f"core area at {UTILIZATION:.0%}                  {core_area:9.1f} um2",
+        ]
+        outline_line = f"frozen outline                     {width:.3f} x {height:.3f} um"
     derivation = [
         f"standard cells in the netlist     {standard:9.1f} um2",
         f"scan flops over plain flops        {scan_growth:9.1f} um2",
-        f"placement growth ({PLACEMENT_GROWTH:.0%})             {(standard + scan_growth) * PLACEMENT_GROWTH:9.1f} um2",
-        f"taps (estimate)                    {taps:9.1f} um2",
-        f"macros (8 x 256x64, 1 x 128x64)    {macros:9.1f} um2",
-        f"core area at {UTILIZATION:.0%}                  {core_area:9.1f} um2",
+        *sizing,
         f"top strip S = {bank_height} + 2 x {STRIP_BAND}          {strip:9.2f} um",
         f"top port band B                    {PORT_BAND:9.2f} um",
         f"height from the 2.5:1 top          {height_exact:9.2f} um, on the 2.16 um grid {derived_height:.2f} um",
         f"width = area / height              {derived_width:9.3f} um",
-        f"frozen outline                     {width:.3f} x {height:.3f} um",
+        outline_line,
         f"bank channels (W - 4 x {bank_width}) / 2 {channel:9.3f} um",
         f"expected utilization               {utilization:9.3f}",
         f"north pins {len(north_names)} at {north_pitch:.3f} um, south pins {len(south_x)} at {south_pitch:.3f} um",
@@ -330,12 +362,12 @@ TOP_WEST_ORDER = ["clk_fab", "rst_fab_n", "clk_tbu", "rst_tbu_n"]
 
 
 def top_floorplan(args, sizes):
-    ports, counts = read_netlist(args.netlist, "colfax_tbu")
+    ports, counts = read_netlist(args.netlist, args.module)
     slice_plan = json.load(open(args.slice_plan))
     slice_width, slice_height = slice_plan["die"][2], slice_plan["die"][3]
     cache_width, cache_height = sizes["fakeram_256x64"]
-    if counts.get("tbu_slice") != SLICE_COUNT or counts.get("fakeram_256x64") != 2:
-        sys.exit("floorplan: the top must hold four tbu_slice and two fakeram_256x64")
+    if counts.get(args.slice_module) != SLICE_COUNT or counts.get("fakeram_256x64") != 2:
+        sys.exit(f"floorplan: the top must hold four {args.slice_module} and two fakeram_256x64")
 
     # Slices
     # Each stands on the M5 track grid, so that the top's master pins line up
@@ -354,7 +386,7 @@ def top_floorplan(args, sizes):
     sites = []
     for index in range(SLICE_COUNT):
         sites.append({
-            "role": f"slice{index}", "master": "tbu_slice", "pattern": rf"u_slice{index}",
+            "role": f"slice{index}", "master": args.slice_module, "pattern": rf"u_slice{index}",
             "x": round(x0 + index * pitch, 4), "y": round(y0, 4), "orient": "R0",
             "width": slice_width, "height": slice_height})
 
@@ -452,9 +484,14 @@ def main():
     parser.add_argument("level", choices=["tbu_slice", "colfax_tbu"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--module", help="the level's module, if not named like the level")
+    parser.add_argument("--slice-module", default="tbu_slice", help="the slice's module, for the top")
+    parser.add_argument("--outline", choices=["frozen", "measured"], default="frozen",
+                        help="the slice's frozen outline, or one sized from release 1.3's layout growth")
     parser.add_argument("--slice-plan", help="floorplan.json of the slice, for the top")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    args.module = args.module or args.level
     sizes = read_lef_sizes(args.lef)
     if args.level == "tbu_slice":
         plan = slice_floorplan(args, sizes)

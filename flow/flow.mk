@@ -24,10 +24,22 @@ NETLIST_colfax_tbu ?= $(GRADE_BUILD)/synth/colfax_tbu/synth.v
 FLOW_SDC_tbu_slice ?= constraints/$(CONFIG_tbu_slice)_flow.sdc
 FLOW_SDC_colfax_tbu ?= constraints/$(CONFIG_colfax_tbu)_flow.sdc
 # Files that a level's constraints source, for the stage hashes
-SDC_FILES_tbu_slice := constraints/grade_$(GRADE).sdc constraints/tbu_slice_body.sdc constraints/$(CONFIG_tbu_slice)_func.sdc
-SDC_FILES_colfax_tbu := constraints/grade_$(GRADE).sdc constraints/colfax_tbu_body.sdc constraints/$(CONFIG_colfax_tbu)_func.sdc
+SDC_FILES_tbu_slice := constraints/$(GRADE_SDC).sdc constraints/tbu_slice_body.sdc constraints/$(CONFIG_tbu_slice)_func.sdc
+SDC_FILES_colfax_tbu := constraints/$(GRADE_SDC).sdc constraints/colfax_tbu_body.sdc constraints/$(CONFIG_colfax_tbu)_func.sdc
+# Module of each level: tbu_slice and colfax_tbu, or the derivative's own
+MODULE_tbu_slice := $(GRADE_SLICE_MODULE)
+MODULE_colfax_tbu := $(GRADE_TOP_MODULE)
+# The derivative's sources exist only once derived, so its scan list reads
+# them from the copy's stamp
+ifeq ($(GRADE),gpu)
+RTL_tbu_slice ?= $(GPU_SRC)/copy.done
+RTL_colfax_tbu ?= $(GPU_SRC)/copy.done
+rtl_files = $$(ls $(GPU_SRC)/rtl/common/*.sv $(GPU_SRC)/rtl/slice/*.sv $(if $(filter colfax_tbu,$(1)),$(GPU_SRC)/rtl/top/*.sv))
+else
 RTL_tbu_slice ?= $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 RTL_colfax_tbu ?= $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
+rtl_files = $(RTL_$(1))
+endif
 SCAN_CHAINS_tbu_slice := 0:clk_tbu 1:clk_tbu 2:clk_tbu 3:clk_tbu
 SCAN_CHAINS_colfax_tbu := 16:clk_tbu 17:clk_tbu 18:clk_fab
 CELL_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -61,14 +73,14 @@ LOGS_colfax_tbu := $(WORK_colfax_tbu)/logs/asap7/colfax_tbu/base
 REPORTS_tbu_slice := $(WORK_tbu_slice)/reports/asap7/tbu_slice/base
 REPORTS_colfax_tbu := $(WORK_colfax_tbu)/reports/asap7/colfax_tbu/base
 stock_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(WORK_$(1)) \
+	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) DESIGN_NAME=$(MODULE_$(1)) SLICE_MODULE=$(GRADE_SLICE_MODULE) WORK_HOME=$(WORK_$(1)) \
 	FLOORPLAN_DIR=$(WORK_$(1))/floorplan FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) \
 	SDC_FILE=$(abspath $(FLOW_SDC_$(1))) SCAN_EXCLUDE=$(WORK_$(1))/floorplan/scan_exclude.txt \
 	SCAN_CHAINS="$(SCAN_CHAINS_$(1))" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SLICE_VIEWS=$(SLICE_VIEWS) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(3) DONT_USE_CELLS="$(DONT_USE)" GRADE=$(GRADE) $(2)
 
 # Session of the router on a saved step: $(call flow_session,LEVEL,SCRIPT,DB)
-flow_session = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DB=$(3) WORK=$(WORK_$(1)) FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) \
+flow_session = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) SLICE_MODULE=$(GRADE_SLICE_MODULE) DB=$(3) WORK=$(WORK_$(1)) FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) \
 	SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(2)
 
 # Stages
@@ -183,12 +195,13 @@ place: place-slice place-top
 # Slice
 
 $(WORK_tbu_slice)/floorplan/floorplan.json: $(NETLIST_tbu_slice) flow/floorplan.py
-	python3 flow/floorplan.py tbu_slice --netlist $< --lef $(FLOW_LEFS) --out $(@D)
+	python3 flow/floorplan.py tbu_slice --module $(MODULE_tbu_slice) --netlist $< --lef $(FLOW_LEFS) \
+	  $(if $(filter gpu,$(GRADE)),--outline measured) --out $(@D)
 
 $(WORK_tbu_slice)/floorplan/scan_exclude.txt: $(RTL_tbu_slice) flow/scan_exclude.py
 	@mkdir -p $(@D)
-	YOSYS_EXE=$(YOSYS_EXE) python3 flow/scan_exclude.py --top tbu_slice $(addprefix --lib ,$(CELL_LIBS)) \
-	  --out $@ $(RTL_tbu_slice)
+	YOSYS_EXE=$(YOSYS_EXE) python3 flow/scan_exclude.py --top $(MODULE_tbu_slice) $(addprefix --lib ,$(CELL_LIBS)) \
+	  --out $@ $(call rtl_files,tbu_slice)
 
 $(WORK_tbu_slice)/settings.txt: $(WORK_tbu_slice)/floorplan/scan_exclude.txt
 
@@ -240,13 +253,14 @@ $(SLICE_VIEWS)/views.done: $(WORK_tbu_slice)/stamps/final.done $(WORK_tbu_slice)
 # Top
 
 $(WORK_colfax_tbu)/floorplan/floorplan.json: $(NETLIST_colfax_tbu) flow/floorplan.py $(WORK_tbu_slice)/floorplan/floorplan.json
-	python3 flow/floorplan.py colfax_tbu --netlist $< --lef $(FLOW_LEFS) \
+	python3 flow/floorplan.py colfax_tbu --module $(MODULE_colfax_tbu) --slice-module $(MODULE_tbu_slice) \
+	  --netlist $< --lef $(FLOW_LEFS) \
 	  --slice-plan $(WORK_tbu_slice)/floorplan/floorplan.json --out $(@D)
 
 $(WORK_colfax_tbu)/floorplan/scan_exclude.txt: $(RTL_colfax_tbu) flow/scan_exclude.py
 	@mkdir -p $(@D)
-	YOSYS_EXE=$(YOSYS_EXE) python3 flow/scan_exclude.py --top colfax_tbu --blackbox tbu_slice \
-	  $(addprefix --lib ,$(CELL_LIBS)) --out $@ $(RTL_colfax_tbu)
+	YOSYS_EXE=$(YOSYS_EXE) python3 flow/scan_exclude.py --top $(MODULE_colfax_tbu) --blackbox $(MODULE_tbu_slice) \
+	  $(addprefix --lib ,$(CELL_LIBS)) --out $@ $(call rtl_files,colfax_tbu)
 
 $(WORK_colfax_tbu)/settings.txt: $(WORK_colfax_tbu)/floorplan/scan_exclude.txt
 
@@ -350,3 +364,20 @@ $(TOP_VIEWS)/views.done: $(WORK_colfax_tbu)/stamps/final.done $(WORK_colfax_tbu)
 	done
 	python3 flow/clip_lef_obs.py $(TOP_VIEWS)/colfax_tbu.lef
 	touch $@
+
+# Worst paths by class of a saved stage, at the slow corner:
+#   make path-classes [PATH_LEVEL=colfax_tbu] [PATH_STAGE=5_1_grt] [GRADE=gpu]
+# A placed stage is timed with ideal clocks and placement parasitics.
+PATH_LEVEL ?= tbu_slice
+PATH_STAGE ?= 3_place
+PATH_SLACK_MAX ?= 60
+
+.PHONY: path-classes
+
+path-classes:
+	CORNER_NAME=slow SDC=constraints/$(CONFIG_$(PATH_LEVEL))_func.sdc SLACK_MAX=$(PATH_SLACK_MAX) \
+	  $(if $(filter 3_%,$(PATH_STAGE)),ESTIMATE=placement) \
+	  $(call flow_session,$(PATH_LEVEL),flow/scripts/endpoint_paths.tcl,$(RESULTS_$(PATH_LEVEL))/$(PATH_STAGE).odb) \
+	  > $(WORK_$(PATH_LEVEL))/paths_$(PATH_STAGE).txt 2>&1 || { tail -20 $(WORK_$(PATH_LEVEL))/paths_$(PATH_STAGE).txt; exit 1; }
+	python3 scripts/endpoint_classes.py --level $(PATH_LEVEL) --by-unit --worst 3 $(WORK_$(PATH_LEVEL))/paths_$(PATH_STAGE).txt \
+	  | tee $(WORK_$(PATH_LEVEL))/classes_$(PATH_STAGE).txt

@@ -18,13 +18,29 @@ def is_port(name):
     return "/" not in name and "." not in name and not name.startswith("_")
 
 
-def slice_class(start, end):
+# The stride detector's compare of the E1 page against every tracker
+E1_REGISTERS = re.compile(r"^u_req\.d1_(vpn|vpn_next|vpn_prev|ctx)\b")
+CLOCK_GATE_ENABLE = re.compile(r"/(ENA|GATE|E)$")
+
+
+def unit(name):
+    match = re.match(r"^(u_[a-z_]+)", name)
+    return match.group(1) if match else "slice top"
+
+
+def slice_class(start, end, by_unit=False):
     if start == "rst_tbu_n":
         return "reset to m_req_ready" if end == "m_req_ready" else "reset"
     if SCAN_PORTS.match(start) or SCAN_PORTS.match(end):
         return "scan"
     if is_port(start) or is_port(end):
         return "slice ports"
+    if E1_REGISTERS.match(start) and CLOCK_GATE_ENABLE.search(end):
+        return "E1 registers to clock-gate enables"
+    if E1_REGISTERS.match(start) and end.startswith("u_stride"):
+        return "E1 registers to stride detector registers"
+    if by_unit:
+        return f"{unit(start)} to {unit(end)}"
     return "slice pipeline stages"
 
 
@@ -89,6 +105,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True, choices=["tbu_slice", "colfax_tbu"])
     parser.add_argument("--worst", type=int, default=2, help="paths shown for each class")
+    parser.add_argument("--by-unit", action="store_true", help="slice paths classed by start and end unit")
     parser.add_argument("lists", nargs="+", help="outputs of endpoint_paths.tcl")
     arguments = parser.parse_args()
 
@@ -97,7 +114,7 @@ def main():
         classes = defaultdict(list)
         for row in rows:
             if arguments.level == "tbu_slice":
-                name = slice_class(row["start"], row["end"])
+                name = slice_class(row["start"], row["end"], arguments.by_unit)
             else:
                 name = top_class(row["start"], row["end"], row["crossed"])
             classes[name].append(row)

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
-define_pdn_grid -name slice -macro -cells tbu_slice -orient {R0} -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -name slice -macro -cells $::env(SLICE_MODULE) -orient {R0} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 # Walk cache

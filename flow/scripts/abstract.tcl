@@ -14,7 +14,10 @@ set_propagated_clock [all_clocks]
 
 # The top supplies the source latency, so the model holds the slice's own
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name tbu_slice_${corner} -cell_name tbu_slice $::env(OUT)/tbu_slice_${corner}.lib
+# The cell is the slice's module (the derivative's has a name of its own), and
+# the files keep the level's name
+set cell $::env(SLICE_MODULE)
+write_timing_model -library_name ${cell}_${corner} -cell_name $cell $::env(OUT)/tbu_slice_${corner}.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/tbu_slice.lef
 

@@ -14,18 +14,23 @@ source [file dirname [info script]]/corner_libs.tcl
 set corner $::env(CORNER_NAME)
 read_corner_libs $corner
 read_db $::env(DB)
-set ::clock_tree_built 1
+set placed [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "placement"}]
+
+# A placed database has no clock tree yet, so its clocks stay ideal
+if {!$placed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source [file dirname [info script]]/parasitics.tcl
-if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "placement"} {
+if {$placed} {
   estimate_parasitics -placement
 } else {
   if {![grt::have_routes]} {
     utl::error FLW 990 "$::env(DB) holds no global route; set ESTIMATE=placement for a placed database."
   }
   estimate_parasitics -global_routing
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
 
 set check [expr {$corner eq "fast" ? "min" : "max"}]
 set limit [expr {[info exists ::env(PATH_LIMIT)] ? $::env(PATH_LIMIT) : 20000}]

@@ -1,0 +1,6 @@
+# Top, GPU derivative, functional mode
+
+# Scan shift is off in functional mode, which holds scan_en at 0
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/colfax_tbu_gpu_flow.sdc

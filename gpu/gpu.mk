@@ -1,0 +1,27 @@
+# GPU derivative: twelve stream trackers in every slice, at 850 MHz
+#
+# Its sources are derived, not kept: gpu/derive.py copies the patched copy of
+# ECO 1 (released RTL with every ECO patch, bench and reference model) and
+# renames the slice and the top, with twelve trackers as their defaults. The
+# copy is remade when the content of a source, a patch or the script changes.
+# The layout, synthesis and sign-off of the derivative run as GRADE=gpu.
+
+GPU_DIR := $(BUILD)/gpu
+GPU_SRC := $(GPU_DIR)/src
+# The bench's defines for the derivative's top and tracker count
+GPU_BENCH_DEFINES := TBU_TOP=colfax_tbu_gpu TBU_STREAM_TRACKERS=12
+
+.PHONY: gpu-src
+
+gpu-src: $(GPU_SRC)/copy.done
+
+$(GPU_SRC)/copy.sha256: $(ECO_DIR)/patched/copy.done FORCE
+	@mkdir -p $(@D)
+	@{ cat $(ECO_DIR)/patched/copy.sha256; sha256sum gpu/derive.py; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(GPU_SRC)/copy.sha256
+
+$(GPU_SRC)/copy.done: $(GPU_SRC)/copy.sha256
+	python3 gpu/derive.py --from $(ECO_DIR)/patched --out $(GPU_SRC)
+	touch $@
