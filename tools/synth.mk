@@ -23,7 +23,7 @@ endif
 SYNTH_MODULE_tbu_slice := $(GRADE_SLICE_MODULE)
 SYNTH_MODULE_colfax_tbu := $(GRADE_TOP_MODULE)
 # The grade's functional constraints and every file that they source
-synth_sdc = constraints/grade_$(GRADE).sdc constraints/$(1)_body.sdc constraints/$(CONFIG_$(1))_func.sdc \
+synth_sdc = constraints/$(GRADE_SDC).sdc constraints/$(1)_body.sdc constraints/$(CONFIG_$(1))_func.sdc \
 	constraints/$(CONFIG_$(1))_flow.sdc
 SYNTH_INPUTS_tbu_slice := $(SYNTH_SOURCES_tbu_slice) $(call synth_sdc,tbu_slice)
 SYNTH_INPUTS_colfax_tbu := $(SYNTH_SOURCES_colfax_tbu) $(call synth_sdc,colfax_tbu)
