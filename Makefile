@@ -43,6 +43,7 @@ all: place
 
 include eco/eco.mk
 include gpu/gpu.mk
+include gpu/bench.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include formal/model.mk
@@ -82,13 +83,14 @@ equiv-slice-placed: place-slice
 
 # Every level from the committed files to GDS, then the sign-off command on
 # each level, slice first, and the project's own checks. Without GRADE, both
-# grades are laid out and then signed off, one after the other.
+# grades and then the GPU derivative are laid out and signed off, one after
+# the other.
 .PHONY: signoff signoff-slice signoff-top
 
 ifeq ($(GRADE_GIVEN),)
 signoff:
-	for grade in $(GRADES); do $(MAKE) --no-print-directory $(LEVEL_LAYOUT) GRADE=$$grade || exit 1; done
-	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff GRADE=$$grade || exit 1; done
+	for grade in $(GRADES) gpu; do $(MAKE) --no-print-directory layout-levels GRADE=$$grade || exit 1; done
+	for grade in $(GRADES) gpu; do $(MAKE) --no-print-directory signoff GRADE=$$grade || exit 1; done
 else
 signoff: signoff-top
 	$(MAKE) --no-print-directory signoff-own
@@ -101,6 +103,9 @@ SIGNOFF_FLAGS ?=
 # What the levels' sign-off reads: for ECO 1, the released layout, the ECO'd
 # one, the patched copy of the sources and its synthesis
 LEVEL_LAYOUT := layout $(if $(LEVEL_SUFFIX),eco-layout eco-src eco-synth)
+
+.PHONY: layout-levels
+layout-levels: $(LEVEL_LAYOUT)
 
 signoff-slice: $(LEVEL_LAYOUT)
 	signoff run signoff/$(SIGNOFF_tbu_slice).toml $(SIGNOFF_FLAGS)

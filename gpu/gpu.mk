@@ -25,3 +25,7 @@ $(GPU_SRC)/copy.sha256: $(ECO_DIR)/patched/copy.done FORCE
 $(GPU_SRC)/copy.done: $(GPU_SRC)/copy.sha256
 	python3 gpu/derive.py --from $(ECO_DIR)/patched --out $(GPU_SRC)
 	touch $@
+
+# The derivative's bench sources, in the sign-off's order, once derived
+GPU_BENCH_SOURCES = $(sort $(wildcard $(GPU_SRC)/rtl/*/*.sv)) $(sort $(wildcard $(GPU_SRC)/tb/models/*.sv)) \
+	$(sort $(wildcard $(GPU_SRC)/model/*.sv)) $(sort $(wildcard $(GPU_SRC)/tb/*.sv))

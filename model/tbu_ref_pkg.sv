@@ -1,6 +1,11 @@
 // Reference model of Colfax-TBU: page tables, range tables, registers and the
 // rules that decide which translations a response may carry.
 
+// Stream trackers per slice of the level under test
+`ifndef TBU_STREAM_TRACKERS
+`define TBU_STREAM_TRACKERS 4
+`endif
+
 package tbu_ref_pkg;
 
     timeunit 1ns;
@@ -374,7 +379,7 @@ package tbu_ref_pkg;
     // share no slot. The model lists the pages that it expects at the walk
     // port and counts the prefetch lookups and used prefetches that CPFI and
     // CPFU count.
-    localparam int STREAM_TRACKERS = 4;
+    localparam int STREAM_TRACKERS = `TBU_STREAM_TRACKERS;
 
     class tbu_prefetch_model;
         bit          valid [STREAM_TRACKERS];

@@ -165,7 +165,7 @@ define handoff_sdc
 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3).sha256: $(HANDOFF_LOGS)/$(1)/parasitics.sha256 \
 		$(if $(filter colfax_tbu,$(1)),$(HANDOFF_SLICE_VIEWS)/views.done) FORCE
 	$$(call content_stamp,$$(filter %.sha256,$$^) constraints/$(CONFIG_$(1))_$(2).sdc constraints/$(CONFIG_$(1))_flow.sdc \
-	  constraints/grade_$(GRADE).sdc constraints/$(1)_body.sdc constraints/$(1)_shift_body.sdc /opt/signoff/sdc.tcl \
+	  constraints/$(GRADE_SDC).sdc constraints/$(1)_body.sdc constraints/$(1)_shift_body.sdc /opt/signoff/sdc.tcl \
 	  flow/scripts/handoff_sdc.tcl flow/scripts/corner_libs.tcl \
 	  $(if $(filter colfax_tbu,$(1)),$(HANDOFF_SLICE_VIEWS)/tbu_slice_$(3).lib))
 

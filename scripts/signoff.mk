@@ -64,7 +64,7 @@ signoff-own:
 .PHONY: $(addprefix own-,$(OWN_CHECKS))
 
 own-flat_timing:
-	PLATFORM_DIR=$(OWN_PLATFORM) python3 $(OWN_SCRIPTS)/flat_timing.py --sta $(OWN_STA) \
+	PLATFORM_DIR=$(OWN_PLATFORM) python3 $(OWN_SCRIPTS)/flat_timing.py --sta $(OWN_STA) --top $(GRADE_TOP_MODULE) \
 	  --top-netlist $(OWN_FINAL_colfax_tbu) --block-netlist $(OWN_FINAL_tbu_slice) \
 	  --instances u_slice0 u_slice1 u_slice2 u_slice3 \
 	  --spef top_slow=$(OWN_SPEF_colfax_tbu_slow) top_fast=$(OWN_SPEF_colfax_tbu_fast) \
@@ -77,11 +77,11 @@ own-clock_insertion:
 	python3 $(OWN_SCRIPTS)/clock_insertion.py --report $(OWN_DIR)/flat/func_slow.rpt --macros $(OWN_SRAMS)
 
 own-scan_shift_slice:
-	python3 $(OWN_SCRIPTS)/scan_shift.py --level tbu_slice --netlist $(OWN_FINAL_tbu_slice) --chains 4 \
+	python3 $(OWN_SCRIPTS)/scan_shift.py --level $(GRADE_SLICE_MODULE) --netlist $(OWN_FINAL_tbu_slice) --chains 4 \
 	  --liberty $(OWN_MODEL_LIBS) --models $(OWN_MODELS) --verilator $(OWN_VERILATOR) --out $(OWN_DIR)/scan_tbu_slice
 
 own-scan_shift_top:
-	python3 $(OWN_SCRIPTS)/scan_shift.py --level colfax_tbu --netlist $(OWN_FINAL_colfax_tbu) $(OWN_FINAL_tbu_slice) \
+	python3 $(OWN_SCRIPTS)/scan_shift.py --level $(GRADE_TOP_MODULE) --netlist $(OWN_FINAL_colfax_tbu) $(OWN_FINAL_tbu_slice) \
 	  --chains 19 --liberty $(OWN_MODEL_LIBS) --models $(OWN_MODELS) --verilator $(OWN_VERILATOR) \
 	  --out $(OWN_DIR)/scan_colfax_tbu
 
@@ -94,7 +94,7 @@ own-floorplan_top:
 	  --plan $(OWN_PLAN_colfax_tbu) --config flow/colfax_tbu/config.mk --lef $(OWN_CELL_LEFS) $(OWN_SLICE_LEF)
 
 own-slvt_share:
-	python3 $(OWN_SCRIPTS)/slvt_share.py tbu_slice=$(OWN_FINAL_tbu_slice) colfax_tbu=$(OWN_FINAL_colfax_tbu)
+	python3 $(OWN_SCRIPTS)/slvt_share.py $(GRADE_SLICE_MODULE)=$(OWN_FINAL_tbu_slice) $(GRADE_TOP_MODULE)=$(OWN_FINAL_colfax_tbu)
 
 # The flow's resolved settings list the LEFs that it really read. The placed
 # netlists are written only on demand, so a clean build asks for them here.
@@ -106,8 +106,9 @@ own-crossing_inventory:
 	python3 $(OWN_SCRIPTS)/crossing_inventory.py --inventory doc/crossings.rst --found $(OWN_CROSSINGS)
 
 # Four-state run of the bench on the sources of the levels judged
-own-xcheck: $(if $(LEVEL_SUFFIX),$(ECO_DIR)/patched/copy.done)
-	$(OWN_MAKE) xcheck $(if $(LEVEL_SUFFIX),BENCH_SOURCES="$(ECO_BENCH_SOURCES)")
+own-xcheck: $(if $(LEVEL_SUFFIX),$(ECO_DIR)/patched/copy.done) $(if $(filter gpu,$(GRADE)),$(GPU_SRC)/copy.done)
+	$(OWN_MAKE) xcheck $(if $(LEVEL_SUFFIX),BENCH_SOURCES="$(ECO_BENCH_SOURCES)") \
+	  $(if $(filter gpu,$(GRADE)),BENCH_SOURCES="$(GPU_BENCH_SOURCES)" XCHECK_DEFINES="$(GPU_BENCH_DEFINES)")
 
 # Bad cases
 # Each runs a script on its input in tests/cases and passes only when the

@@ -1,5 +1,10 @@
 // Random numbers and stream generators of the Colfax-TBU testbench
 
+// Top of the level under test, instantiated by tbu_tb
+`ifndef TBU_TOP
+`define TBU_TOP colfax_tbu
+`endif
+
 package tbu_bench_pkg;
 
     timeunit 1ns;
@@ -40,6 +45,14 @@ package tbu_bench_pkg;
             return below(100) < percent;
         endfunction
     endclass
+
+    // Two-page streams of the tracker turns for a slice of N trackers: 3N-6,
+    // so six on four. With more than four trackers the replacement pointer
+    // wraps while some streams that it passed still hold their trackers, so a
+    // pointer that wraps early or late takes a tracker whose stream steps again.
+    function automatic int turn_streams(int trackers);
+        return 3 * trackers - 6;
+    endfunction
 
     // Streams of one master port. Each stream walks up through its pages with a
     // fixed number of requests per page, and the port picks a stream at random.

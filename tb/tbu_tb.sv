@@ -76,7 +76,7 @@ module tbu_tb;
     // Single slave on the bus
     assign ahb_hready = ahb_hreadyout;
 
-    colfax_tbu dut (
+    `TBU_TOP dut (
         .clk_tbu        (clk_tbu),
         .clk_fab        (clk_fab),
         .rst_tbu_n      (rst_tbu_n),
@@ -2845,17 +2845,17 @@ module tbu_tb;
         check_walks(p, ctx, $sformatf("%s, after vpn %09h", what, vpn));
     endtask
 
-    // Six streams of two pages on a fresh slice, of which the last two replace
-    // the first two, and then one more page of each
+    // Streams of two pages on a fresh slice, of which the later ones replace
+    // the earlier in the trackers, and then one more page of each
     task automatic tracker_turns_port(int p, logic [15:0] ctx, logic [35:0] first);
-        int order [6];
-        for (int s = 0; s < 6; s++) begin
+        int count = turn_streams(STREAM_TRACKERS);
+        for (int s = 0; s < count; s++) begin
             stream_step(p, ctx, first + 36'(16 * s + 4), "tracker turns");
             stream_step(p, ctx, first + 36'(16 * s + 5), "tracker turns");
         end
-        order = '{4, 5, 2, 3, 0, 1};
-        foreach (order[i]) begin
-            stream_step(p, ctx, first + 36'(16 * order[i] + 6), "tracker turns");
+        for (int s = count - 2; s >= 0; s -= 2) begin
+            stream_step(p, ctx, first + 36'(16 * s + 6), "tracker turns");
+            stream_step(p, ctx, first + 36'(16 * (s + 1) + 6), "tracker turns");
         end
     endtask
 
@@ -2907,8 +2907,8 @@ module tbu_tb;
             settle_walks(ctx);
             for (int k = 2; k < 8; k++) begin
                 translate(p, ctx, first + 36'(k), latency);
-                if (latency != 6) begin
-                    fail($sformatf("m%0d: vpn %09h, prefetched from its run, answered after %0d cycles",
+                if (latency != 6 || walks_seen.exists(page_key(ctx, first + 36'(k)))) begin
+                    fail($sformatf("m%0d: vpn %09h, prefetched from its run, answered after %0d cycles or walked",
                                    p, first + 36'(k), latency));
                 end
                 settle_walks(ctx);
@@ -2944,10 +2944,10 @@ module tbu_tb;
             prefetch_model[p].invalidate_all();
         end
         fork
-            lookahead_port(0, ctx[0], first[0] + 36'h80);
-            lookahead_port(1, ctx[1], first[1] + 36'h80);
-            lookahead_port(2, ctx[2], first[2] + 36'h80);
-            lookahead_port(3, ctx[3], first[3] + 36'h80);
+            lookahead_port(0, ctx[0], first[0] + 36'(16 * turn_streams(STREAM_TRACKERS) + 32));
+            lookahead_port(1, ctx[1], first[1] + 36'(16 * turn_streams(STREAM_TRACKERS) + 32));
+            lookahead_port(2, ctx[2], first[2] + 36'(16 * turn_streams(STREAM_TRACKERS) + 32));
+            lookahead_port(3, ctx[3], first[3] + 36'(16 * turn_streams(STREAM_TRACKERS) + 32));
         join
         for (int p = 0; p < 4; p++) begin
             ahb_read(slice_register(p, OFFSET_CPFI), value);
@@ -4167,7 +4167,7 @@ module tbu_tb;
         end
         // One stream for each stream tracker of a slice, as the plan sets them
         if (!$value$plusargs("streams=%d", workload_streams)) begin
-            workload_streams = 4;
+            workload_streams = STREAM_TRACKERS;
         end
         rng = new(seed);
         initialise();
@@ -4198,6 +4198,8 @@ module tbu_tb;
         note($sformatf("%0d cycles, %0d %0d %0d %0d responses, %0d walks, %0d invalidations, %0d AHB transfers",
                        cycle, transfers[0], transfers[1], transfers[2], transfers[3], walk_requests,
                        inv_completed.size(), ahb_transfers));
+        note($sformatf("%0d stream trackers per slice, %0d workload streams per port", STREAM_TRACKERS,
+                       workload_streams));
         $display("FIGURE cycles %0d", cycle);
         finish_run();
     end
