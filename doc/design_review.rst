@@ -16,7 +16,9 @@ removal of registers that hold nothing of their own. Rows 37 and 38 were
 found against the plan of the 1000 MHz grade, and row 39 against the reset
 stages that row 37 brought. Rows 40 to 43 are from a functional review of
 release 1.2, which read the interface and every RTL module and worked cases
-cycle by cycle; row 40 is fixed by ECO 1 on the released layouts. Bench runs are named by their ``+test=NAME``
+cycle by cycle; row 40 is fixed by ECO 1 on the released layouts. Rows 44 to
+48 were found against the plan of the GPU derivative, which sets twelve
+stream trackers in every slice. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -529,3 +531,68 @@ in *Colfax-TBU verification plan*, and both models are described in
      - ``unit-eco-stream-start`` shows the case for context and page
        invalidations (A+1 walks only A+1, three prefetch walks instead of
        five)
+   * - 44
+     - With the top's RTL unchanged, the derivative's top netlist
+       instantiates ``tbu_slice`` four times, the name of release 1.3's
+       133.704 x 174.960 um macro, so a chip holding both units would have
+       two different macros of one name. The bench instantiates
+       ``colfax_tbu`` with 4-tracker slices, so a sustained run with
+       ``+streams=12`` runs 12 streams on 4 trackers (0.375 in the
+       fragmented run).
+     - serious
+     - The derivative's sources are derived by make from ECO 1's patched
+       copy (``gpu/derive.py``): the slice and top become ``tbu_slice_gpu``
+       and ``colfax_tbu_gpu``, and the slice's ``STREAM_TRACKERS`` default
+       is 12. The bench instantiates the top named by its define
+       ``TBU_TOP`` and sizes the reference model's trackers by
+       ``TBU_STREAM_TRACKERS``. The top takes no tracker-count parameter to
+       pass down: an override in the top's RTL is an override in the slice
+       level's bench, which holds the top, and the sign-off's design check
+       refuses it (``bench/parameters``, 4 overrides, seen on the released
+       slice in a trial).
+     - Derivative's top netlist, slice LEF and GDS hold no ``tbu_slice``
+       cell or structure (record r20); ``+test=workload`` on the derivative
+       prints its tracker count
+   * - 45
+     - The floorplan generator sizes the core from the synthesized cells
+       with scan flops plus 4%, its tap estimate and the macros, at 53%. On
+       release 1.3's netlist that gives 22,980 um\ :sup:`2`, which the
+       routed 12,364 um\ :sup:`2` fills to 53.8%, because routing adds
+       8.6% over the synthesized cells with scan flops. The derivative
+       would route to about 53.9%, outside 51.0 to 53.0%, and the die-area
+       goal would then freeze that outline.
+     - serious
+     - The derivative's outline is sized from release 1.3's measured layout
+       growth (8.6%) and placed taps (0.38% of the core) for 52.5%:
+       139.428 x 185.760 um.
+     - Routed utilization of the derivative slice by the floorplan check
+       and by the sign-off (record r20); the derivation in *Colfax-TBU
+       plan*, "GPU derivative"
+   * - 46
+     - One added line near the bench's top instance shifts ECO 1's bench
+       hunk, and make refuses a patch that applies with an offset, so make
+       could no longer build the ECO levels.
+     - minor
+     - The bench's plumbing changes lines in place above the hunks, and the
+       defaults sit in the bench package and the model.
+     - ``make eco-src`` (CI's first step); the ECO levels rebuilt to r19's
+       DEFs from the derivative's commit (record r20)
+   * - 47
+     - A slice that keeps its width and grows only south needs 188.1 um of
+       height, and the top becomes 2.36:1.
+     - minor
+     - The slice grows in both directions as the generator solves for the
+       2.5:1 top (139.428 x 185.760 um), and the bank channels widen from
+       33.41 to 36.27 um.
+     - Aspect of the derivative top by the floorplan check: 2.478
+   * - 48
+     - The plan named the input register as the start of the stride
+       detector's critical path. The path starts at the E1 registers
+       (``d1_vpn``, ``d1_vpn_next``, ``d1_vpn_prev``, ``d1_ctx``) and ends
+       at a tracker's clock-gate enable, about 540 ps with the gate, and 12
+       trackers add about 50 ps.
+     - minor
+     - The E1 registers are named. A tracker timing fix is made only when
+       placed timing shows a failing path, and none did.
+     - Worst paths by class of the derivative slice after placement and
+       at global route (``make path-classes GRADE=gpu``, record r20)

@@ -81,7 +81,8 @@ later response waits for it.
 Each slice sustains one translation per cycle on a hitting stream. On the
 streaming workload defined in *Colfax-TBU verification plan* (prefetch and
 invalidations on, 16 requests per 4 KB page, and one stream per stream tracker,
-that is 4 streams per port) the specification requires at least 0.9 transfers
+that is 4 streams per port, 12 in the GPU derivative) the specification
+requires at least 0.9 transfers
 per cycle on each master port, counted over the measured window with ``valid``
 and ``rsp_ready`` held high by the master.
 
@@ -110,7 +111,11 @@ been written to its slot and no invalidation has covered it since.
 A walk result whose descriptor states a run is also cached as that run. A
 demand to any page of the run then hits with the latency above, whether the
 page was walked or not, as long as no other entry has been written to the
-run's slot and no invalidation has covered it since. The main TLB holds one
+run's slot and no invalidation has covered it since. The run's copy is
+written after the walked page's own entry, through the same write port, and
+the start of any invalidation makes the slice write both again. A demand to
+another page of the run that arrives before that is a miss and is walked
+again, with the same translation. The main TLB holds one
 run per 64 KB region, the last one cached. The slots of a page and of a run
 are given in *Colfax-TBU plan* (Main TLB, Runs). A run's slot is also a page
 slot of pages in other regions, so a run can displace such a page and the
@@ -178,8 +183,9 @@ for yet, as hits when the master then asks for them, and in CPFI and CPFU.
 A stream is a sequence of demand pages in one context, each one page above the
 page before it, or each one page below. Requests to the same page in between
 do not break it, and requests that the range table answers take no part in
-it. A slice follows up to four streams (``STREAM_TRACKERS``), each in a stream
-tracker.
+it. A slice follows up to ``STREAM_TRACKERS`` streams, each in a stream
+tracker: four in release 1.3, and twelve in the GPU derivative
+(``tbu_slice_gpu``), which behaves alike in every other respect.
 
 * A demand page that is neither the last page of a tracker in its context nor
   one page away from it starts a new stream.
@@ -205,14 +211,15 @@ are free, and is dropped if not. The walk joins an outstanding walk of the
 slice for the same page, or goes to the top, where the walk cache may answer
 it. A prefetch walk that reaches the walk interface looks like a demand walk.
 
-The trackers are numbered 0 to 3. A new stream takes the lowest-numbered free
-tracker, else the lowest-numbered tracker whose stream is not confirmed yet,
-else the tracker that a replacement pointer names. The pointer starts at
-tracker 0 after a reset of ``clk_tbu``, and each time it is used it moves on to
-the next tracker, from 3 back to 0. After a reset, streams therefore take
-trackers 0 to 3 in the order in which they start. Once all four are confirmed,
-each further stream replaces them in that order, the fifth the first, the sixth
-the second and so on, as long as each is confirmed before the next one starts.
+The trackers are numbered 0 to N-1, where N is ``STREAM_TRACKERS``. A new
+stream takes the lowest-numbered free tracker, else the lowest-numbered
+tracker whose stream is not confirmed yet, else the tracker that a replacement
+pointer names. The pointer starts at tracker 0 after a reset of ``clk_tbu``,
+and each time it is used it moves on to the next tracker, from N-1 back to 0.
+After a reset, streams therefore take trackers 0 to N-1 in the order in which
+they start. Once all N are confirmed, each further stream replaces them in
+that order, stream N+1 the first, N+2 the second and so on, as long as each is
+confirmed before the next one starts.
 A stream that has lost its tracker starts again as a new stream at its next
 page. "Invalidate all" frees every tracker and leaves the pointer where it is.
 

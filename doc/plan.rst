@@ -44,7 +44,8 @@ Unit               Contents
 stream, so the sustained throughput is specified for four streams per port. The
 parameter moves the slice size more than any other, by about 790 cells a
 tracker, and 4 is the value that brings the slice nearest the requirements'
-estimate (see `Size`_).
+estimate (see `Size`_). The GPU derivative sets it to 12 in every slice (see
+`GPU derivative`_).
 
 Demand pipeline
 ~~~~~~~~~~~~~~~
@@ -955,6 +956,24 @@ and 9,895 with the clock gates (2,957 flops), about a quarter under its
 estimate. The block holds about 149,000 cells before placement
 (4 x 34,839 + 9,895), against the 117,000 of the requirements.
 
+The GPU derivative's first synthesis, with 12 trackers and the clock gates,
+gave 40,312 cells and 10,092 flops for the slice, and 6,189.4 um\ :sup:`2` of
+standard cells at their LEF sizes. Release 1.3's slice synthesizes to 34,021
+cells, 8,416 flops and 5,183.5 um\ :sup:`2`, so the eight trackers added
+6,291 cells, 786 a tracker, as the table above led us to expect. The plan
+expected about 41,000 cells, and the derivative's limits allow 58,000. Its top
+has 10,014 cells and 2,937 flops with the slices as black boxes, the same as
+release 1.3's since its logic is unchanged, against the estimate of 13,000.
+
+==========================  ==============  ==============  =================
+Level, first synthesis      Release 1.3     GPU derivative  Estimate, limit
+==========================  ==============  ==============  =================
+Slice cells                 34,021          40,312          41,000, 58,000
+Slice flops                 8,416           10,092
+Slice cells, um\ :sup:`2`   5,183.5         6,189.4
+Top cells                   10,014          10,014          13,000
+==========================  ==============  ==============  =================
+
 Layout adds the scan flops' larger cells, the clock trees, the hold buffers
 and a buffer at every port. After routing the slice had 41,540 cells in r04
 and 42,213 to 43,464 in r06 and r07, which added the port buffers and a
@@ -1135,3 +1154,130 @@ model called for. Every later change to rtl/ needs a reason from a sign-off
 report, a review or a failing test, and its commit message names it. The
 review case of a run entry that translates only its own page stays open
 (see *Colfax-TBU design review*), and taking it would be such a change.
+
+GPU derivative
+--------------
+
+The GPU units of the SoC see many more concurrent streams per port than the
+display and camera unit, so they take a derivative with twelve stream trackers
+in every slice, the top of the range that the requirements accept. Release 1.3
+stays as it is for the display and camera unit. The derivative's function is
+release 1.3's in every other respect, ECO 1's fix included. It is a new layout
+at 850 MHz, with release 1.3's clocks, modes, ports, budgets and pin sides, and
+no 1000 MHz grade of it is built.
+
+==================================  ============================  ==================================
+Item                                Release 1.3                   GPU derivative
+==================================  ============================  ==================================
+Slice module, macro, cell, GDS      ``tbu_slice``                 ``tbu_slice_gpu``
+Top module and GDS structure        ``colfax_tbu``                ``colfax_tbu_gpu``
+Stream trackers in each slice       4                             12
+Sign-off configurations             ``signoff/tbu_slice.toml``    ``signoff/tbu_slice_gpu.toml``,
+                                    and the others                ``signoff/colfax_tbu_gpu.toml``
+Build                               ``make GRADE=850``            ``make GRADE=gpu``, results
+                                                                  under ``build/gpu``
+==================================  ============================  ==================================
+
+The slice's module also names its LEF macro, its Liberty cell and its GDS
+structure, so that a chip holding both units has no two of one name.
+
+Sources
+~~~~~~~
+
+The derivative keeps no sources of its own. make derives them
+(``make gpu-src``, ``gpu/derive.py``) from ECO 1's patched copy of the
+released RTL, bench, reference model and constraints: the slice and top
+modules are renamed, the slice's ``STREAM_TRACKERS`` default becomes 12, and
+every other file is copied unchanged. Each substitution must match as often
+as the script expects, so a change to the released sources that moves one
+stops the derivation. The top declares no tracker count. Its slices take the
+count from their module, because a parameter that the top passed down would
+be an override in the slice level's bench, which holds the top, and the
+sign-off's design check refuses one (row 44 of *Colfax-TBU design review*).
+
+The bench instantiates the top named by its define ``TBU_TOP`` (``colfax_tbu``
+unless set) and sizes the reference model's trackers by
+``TBU_STREAM_TRACKERS`` (4 unless set). The derivative's design files set
+``colfax_tbu_gpu`` and 12. The sustained run then drives one stream per tracker
+on every port, 12 per port, and prints the tracker count it ran with.
+
+Floorplan
+~~~~~~~~~
+
+The slice keeps release 1.3's arrangement: the four bank pairs as a 2 x 2
+array in the north part, the 128x64 at the south-west corner, the master pins
+on the south edge and the rest on the north edge. The generator's rule (cells
+with scan flops plus 4%, its tap estimate and the macros, at 53%) would leave
+the routed derivative near 53.9%, because release 1.3's routed slice holds
+8.6% more cell area than its synthesized netlist with scan flops (6,296.9
+against 5,797.0 um\ :sup:`2`) and its placed taps take 88.8 um\ :sup:`2`,
+0.38% of its core and about half the estimate. The derivative's outline is
+therefore sized from those two measurements for 52.5%
+(``flow/floorplan.py --outline measured``).
+
+=====================================================  ====================
+Part                                                   Area (um\ :sup:`2`)
+=====================================================  ====================
+Standard cells of the netlist, at their LEF sizes      6,189.4
+Scan flops in place of plain flops                     735.7
+Layout growth, 8.6% (release 1.3)                      597.2
+Macros (8 x 16.72 x 42.0 + 16.72 x 21.6)               5,979.1
+Sum                                                    13,501.4
+Core, taps at 0.38% of it, at 52.5%                    25,904
+(13,501.4 / (0.525 - 0.0038))
+=====================================================  ====================
+
+The shape again comes from the 2.5:1 top. With W H = 25,904 the equation of
+`Slice size`_ gives H = 184.81 um, which rounds to 185.76 um on the 2.16 um
+grid. The width is 25,904 / 185.76 = 139.45 um, on the site grid
+139.428 um. The slice is 139.428 x 185.760 um (25,900.1 um\ :sup:`2`), 5.7 um
+wider and 10.8 um taller than release 1.3's, and the bank channels widen from
+33.41 to 36.27 um. The bank rows stand at the north edge, and the south part
+is 99.60 um tall against 88.80 um.
+
+The top keeps release 1.3's rules. The slices stand 149.472 um apart on the
+M5 grid, with channels of 10.044 um, on the 2.16 um port band, and the north
+strip is as released. The die is
+
+::
+
+   W = 2 x 1.104 + 3 x 149.472 + 139.428 = 590.052 um, to the site grid 590.058 um
+   H = 2 x 1.08 + (2.16 + 185.76 + 48), to the row grid 238.140 um
+
+and W / H = 2.478. The walk-cache pair stands at the strip's east end at
+y = 195.024 um, and the pins keep their released sides.
+
+Outlines for the limits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We propose these outlines for the derivative's limits, as die-area goals.
+
+=========  ===========================  ============  ==============================
+Level      Outline                      Area          Notes
+=========  ===========================  ============  ==============================
+Slice      139.428 x 185.760 um         25,900.1      Core and die alike; 52.5% routed in r20
+Top        590.058 x 238.140 um         140,516.4     Aspect 2.478, channels 10.044 um
+=========  ===========================  ============  ==============================
+
+Timing
+~~~~~~
+
+The stride detector compares the E1 page (``d1_vpn``, ``d1_vpn_next``,
+``d1_vpn_prev``, ``d1_ctx``) against 12 trackers instead of 4 and ends at a
+tracker's clock-gate enable. After placement, at the slow corner with scan
+flops, clock gates, 5% OCV and the uncertainties, no endpoint of either level
+fails: the slice's worst path has +14.7 ps and the top's +79.7 ps (ideal
+clocks). The E1 class has +139.5 ps to the stride detector's registers and
++201.3 ps to the clock-gate enables, and +92.1 and +81.2 ps at global route
+once the tree is built, so no tracker timing fix was made. Run record r20
+gives the worst paths by class (``make path-classes GRADE=gpu``).
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit c48f9a2, which added its derivation:
+release 1.3's rtl/ with ECO 1's RTL patch, renamed and set to 12 trackers by
+``gpu/derive.py``. The derived RTL's hash is in ``build/gpu/src/derive.txt``
+(sha256 cdc14cb6bd09...). Every later change to the derivative's RTL, whether
+in rtl/, in ECO 1's patch or in the derivation, needs a reason from a
+sign-off report, a review or a failing test, and its commit message names it.
