@@ -65,8 +65,7 @@ package tbu_ref_pkg;
 
     // The run slot of a 64 KB region lies at one set in the two banks of its
     // pair, and a demand reads the copy in the bank that its page slot does not
-    // use. The pair is bit 2 of the region's first set, so it is also bit 2 of
-    // the set of every page of the region.
+    // use. The pair is VPN[4], not a bit of the set.
     function automatic logic [7:0] region_set(vpn_t vpn, ctx_t ctx);
         return tlb_set({vpn[35:4], 4'h0}, ctx);
     endfunction
@@ -76,11 +75,9 @@ package tbu_ref_pkg;
     endfunction
 
     function automatic logic [1:0] run_slot_bank(vpn_t vpn, ctx_t ctx);
-        logic [7:0] base;
         logic [1:0] bank;
-        base = region_set(vpn, ctx);
         bank = tlb_bank(vpn);
-        return {base[2], bank[0] ^ (bank[1] == base[2])};
+        return {vpn[4], bank[0] ^ (bank[1] == vpn[4])};
     endfunction
 
     function automatic page_key_t page_key(ctx_t ctx, vpn_t vpn);
@@ -332,7 +329,6 @@ package tbu_ref_pkg;
 
         function void fill(ctx_t ctx, vpn_t vpn, logic [63:0] descriptor);
             tlb_entry_t e;
-            logic [7:0] base;
             if (!descriptor[0]) begin
                 return;
             end
@@ -344,9 +340,8 @@ package tbu_ref_pkg;
             entry[page_index(ctx, vpn)] = e;
             if (e.run > 0) begin
                 e.run_copy = 1'b1;
-                base = region_set(vpn, ctx);
-                entry[(2 * int'(base[2])) * 256 + int'(run_slot_set(vpn, ctx))] = e;
-                entry[(2 * int'(base[2]) + 1) * 256 + int'(run_slot_set(vpn, ctx))] = e;
+                entry[(2 * int'(vpn[4])) * 256 + int'(run_slot_set(vpn, ctx))] = e;
+                entry[(2 * int'(vpn[4]) + 1) * 256 + int'(run_slot_set(vpn, ctx))] = e;
             end
         endfunction
 

@@ -2673,7 +2673,7 @@ module tbu_tb;
         id = begin_invalidation();
         noise = rng.next();
         reference.tables.remap_run(ctx, region, 4, fresh_frames(), noise[7:0], id);
-        model_translate(p, ctx, region + 36'd9, latency);
+        model_translate_run(p, ctx, region + 36'd9, latency);
         if (!tlb_model[p].page_held(ctx, region + 36'd3) || !tlb_model[p].run_held(ctx, region + 36'd3)) begin
             fail($sformatf("m%0d: the main-TLB model does not hold page and run of vpn %09h", p,
                            region + 36'd3));
@@ -2705,9 +2705,9 @@ module tbu_tb;
         page = region + 36'h20;
         reference.tables.add_region(ctx, page, page + 36'd3, 1'b1, 1'b0, 2, 8'h59);
         reference.tables.add_region(ctx, page + 36'd4, page + 36'd7, 1'b1, 1'b0, 2, 8'h5A);
-        model_translate(p, ctx, page + 36'd1, latency);
+        model_translate_run(p, ctx, page + 36'd1, latency);
         expect_cached(p, ctx, page + 36'd2, "page of the first run", latency);
-        model_translate(p, ctx, page + 36'd6, latency);
+        model_translate_run(p, ctx, page + 36'd6, latency);
         expect_cached(p, ctx, page + 36'd1, "walked page of a replaced run", latency);
         for (int k = 4; k < 8; k++) begin
             if (k != 6) begin
@@ -2725,9 +2725,9 @@ module tbu_tb;
         // a run of the next region that stays
         page = region + 36'h40;
         reference.tables.add_region(ctx, page, page + 36'h1F, 1'b1, 1'b0, 4, 8'h5B);
-        model_translate(p, ctx, page + 36'd2, latency);
+        model_translate_run(p, ctx, page + 36'd2, latency);
         expect_cached(p, ctx, page + 36'd9, "page of a 16-page run", latency);
-        model_translate(p, ctx, page + 36'h15, latency);
+        model_translate_run(p, ctx, page + 36'h15, latency);
         expect_cached(p, ctx, page + 36'h1B, "page of the next run", latency);
         id = begin_invalidation();
         noise = rng.next();
@@ -2747,7 +2747,7 @@ module tbu_tb;
         reference.tables.add_region(ctx, page + 36'd4, page + 36'd7, 1'b1, 1'b0, 2, 8'h5C);
         model_translate(p, ctx, page + 36'd1, latency);
         model_translate(p, ctx, page + 36'd9, latency);
-        model_translate(p, ctx, page + 36'd5, latency);
+        model_translate_run(p, ctx, page + 36'd5, latency);
         expect_cached(p, ctx, page + 36'd6, "page of a run of 4", latency);
         id = begin_invalidation();
         noise = rng.next();
@@ -3258,7 +3258,7 @@ module tbu_tb;
             end
         end
         wait_tbu(500);
-        quiesce();
+        prefetch_beside_fills_phase();
         context_phase();
         written_slot_phase();
         run_slot_cleared_phase();
@@ -4203,5 +4203,297 @@ module tbu_tb;
         $display("FIGURE cycles %0d", cycle);
         finish_run();
     end
+
+    // A page of a run, then the wait until the run is written. The run slot's
+    // two writes follow the page slot's, which answers the demand, and an
+    // invalidation start from any port drops them and starts the fill over,
+    // so another page of the run is sure to hit only once no invalidation has
+    // been open for 20 cycles.
+    task automatic model_translate_run(int p, logic [15:0] ctx, logic [35:0] vpn,
+                                       output int latency);
+        longint start;
+        int     quiet;
+        model_translate(p, ctx, vpn, latency);
+        start = cycle;
+        quiet = 0;
+        while (quiet < 20) begin
+            @(negedge clk_tbu);
+            quiet = (inv_open || inv_queue.size() > 0) ? 0 : quiet + 1;
+            if (cycle - start > 5000) begin
+                fail($sformatf("m%0d: invalidations still open 5000 cycles after the walk of vpn %09h",
+                               p, vpn));
+                return;
+            end
+        end
+        if (cycle - start > 20) begin
+            note($sformatf("m%0d: run of vpn %09h taken as written %0d cycles after its response, behind invalidations",
+                           p, vpn, cycle - start));
+        end
+    endtask
+
+    // Port p hammers bank h with demand hits while its stream over pages S to
+    // S+5 asks for S+4 in bank h, which the main TLB holds, so that the
+    // prefetch lookup ages. The TCU holds the walk of a second stream's
+    // prefetch into bank h and answers it delay cycles after the demand that
+    // asks for S+4, so its fill waits in bank h too and has not aged when the
+    // prefetch takes its bubble. The prefetch must still find its entry, so
+    // S+4 is neither walked nor written, and a later demand hit on it leaves
+    // CPFU as it was.
+    task automatic aged_prefetch_beside_fill_port(int p, int trial, int delay);
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] other;
+        logic [35:0] hot [$];
+        logic [7:0]  used_sets [$];
+        logic [7:0]  set;
+        logic [1:0]  bank;
+        logic [31:0] before_used;
+        logic [31:0] value;
+        page_key_t   key;
+        page_key_t   held;
+        int          walked;
+        int          latency;
+        int          trigger;
+        longint      start;
+        int          tickets [$];
+        int          unordered [6] = '{5, 3, 1, 4, 2, 0};
+        ctx = 16'h0F40 + 16'(4 * trial + p);
+        bank = 2'(p + trial);
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hF4);
+        first = 36'h0_00F4_0000 + (36'(p) << 12) + (36'(trial) << 10) + 36'(bank);
+        other = first + 36'h1FE;
+        key = page_key(ctx, first + 36'd4);
+        held = page_key(ctx, other + 36'd2);
+        used_sets.push_back(tlb_set(first, ctx));
+        used_sets.push_back(tlb_set(first + 36'd4, ctx));
+        used_sets.push_back(tlb_set(other + 36'd2, ctx));
+        if (tlb_set(other + 36'd2, ctx) == tlb_set(first + 36'd4, ctx)) begin
+            fail($sformatf("vpn %09h and %09h share a main-TLB slot", other + 36'd2, first + 36'd4));
+        end
+        set = 8'h00;
+        while (hot.size() < 64) begin
+            if (!(set inside {used_sets})) begin
+                hot.push_back(page_in_set(ctx, bank, set));
+            end
+            set = set + 8'h01;
+        end
+
+        // Hammer and stream pages cached with prefetch off, the stream pages
+        // out of order so that no stream is confirmed
+        ahb_write(slice_register(p, OFFSET_SCTRL), 32'h2);
+        translate_all(p, ctx, hot);
+        foreach (unordered[i]) begin
+            translate(p, ctx, first + 36'(unordered[i]), latency);
+        end
+        ahb_write(slice_register(p, OFFSET_SCTRL), 32'h3);
+        walked = walks_seen.exists(key) ? walks_seen[key] : 0;
+
+        // The second stream, whose prefetch walk the TCU holds
+        tcu_hold[held] = 1'b1;
+        translate(p, ctx, other, latency);
+        translate(p, ctx, other + 36'd1, latency);
+        start = cycle;
+        while (!walks_seen.exists(held) && cycle - start < 1000) begin
+            @(negedge clk_tbu);
+        end
+        if (!walks_seen.exists(held)) begin
+            fail($sformatf("m%0d: the prefetch of vpn %09h was not walked", p, other + 36'd2));
+        end
+        translate(p, ctx, first, latency);
+        translate(p, ctx, first + 36'd1, latency);
+        wait_tbu(40);
+
+        for (int k = 0; k < 200; k++) begin
+            tickets.push_back(request(p, ctx, {hot[k % 64], 12'(k * 4)}));
+            if (k == 40) begin
+                trigger = request(p, ctx, {first + 36'd2, 12'h0});
+                tickets.push_back(trigger);
+            end
+        end
+        fork
+            begin
+                while (!ticket_accept.exists(ticket_key(p, trigger))) begin
+                    @(negedge clk_tbu);
+                end
+                wait_tbu(delay);
+                tcu_hold.delete(held);
+            end
+            foreach (tickets[i]) begin
+                wait_ticket(p, tickets[i], 3000, latency);
+            end
+        join
+        settle_walks(ctx);
+        if ((walks_seen.exists(key) ? walks_seen[key] : 0) != walked) begin
+            fail($sformatf("m%0d: prefetch of vpn %09h, which the main TLB holds, was walked", p,
+                           first + 36'd4));
+        end
+        ahb_read(slice_register(p, OFFSET_CPFU), before_used);
+        expect_hit(p, ctx, first + 36'd4, "page whose aged prefetch met a fill");
+        ahb_read(slice_register(p, OFFSET_CPFU), value);
+        if (value != before_used) begin
+            fail($sformatf("m%0d: CPFU rose from %0d to %0d on a hit of vpn %09h, whose prefetch found its entry in the main TLB",
+                           p, before_used, value, first + 36'd4));
+        end
+    endtask
+
+    task automatic aged_prefetch_phase();
+        int id;
+        quiesce();
+        set_traffic(100, 100);
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int trial = 0; trial < 2; trial++) begin
+            id = invalidate(INV_ALL, 16'h0, 36'h0);
+            wait_invalidation(id, 800);
+            fork
+                aged_prefetch_beside_fill_port(0, trial, 2 + trial);
+                aged_prefetch_beside_fill_port(1, trial, 5 + trial);
+                aged_prefetch_beside_fill_port(2, trial, 8 + trial);
+                aged_prefetch_beside_fill_port(3, trial, 11 + trial);
+            join
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+    endtask
+
+    // A run's fill teaches its tracker the run when it writes the page, while
+    // the run slot's writes still wait for a hammered bank. The tracker of
+    // port p follows L-1 and turns at L, which the micro-TLB answers, so it
+    // knows no run and walks L+1 and L+2, and the TCU holds both walks. Port
+    // q walks the region's other runs, so the walk cache's region slot never
+    // holds L's run when a prefetch looks there. Port p hammers bank 0, where
+    // the run slot's first write goes, the TCU answers L+1, and the demand
+    // for L+1 hits its page entry offset cycles later. The prefetch of L+3
+    // that follows must come from the run, with no walk.
+    task automatic run_learned_port(int p, int q, int offset);
+        logic [15:0] ctx;
+        logic [15:0] hot_ctx;
+        logic [35:0] first;
+        logic [35:0] page;
+        logic [35:0] hot [$];
+        logic [7:0]  used_sets [$];
+        logic [7:0]  set;
+        page_key_t   held [2];
+        page_key_t   later;
+        page_key_t   key;
+        longint      start;
+        int          latency;
+        int          trigger;
+        int          ticket;
+        int          id;
+        int          tickets [$];
+        ctx = 16'h0F50 + 16'(p);
+        hot_ctx = 16'h0F58 + 16'(p);
+
+        // VPN[4] of L is clear, so the run slot lies in banks 0 and 1, and the
+        // demand for L+1 reads its copy in bank 0 and leaves the hammered
+        // bank no free cycle
+        first = 36'h0_00F5_0000 + (36'(p) << 12);
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hF5);
+        reference.tables.add_region(ctx, first, first + 36'd3, 1'b1, 1'b0, 2, 8'hF6);
+        reference.tables.add_region(ctx, first + 36'd8, first + 36'hF, 1'b1, 1'b0, 2, 8'hF7);
+        reference.tables.add_region(hot_ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hF8);
+        held[0] = page_key(ctx, first + 36'd1);
+        held[1] = page_key(ctx, first + 36'd2);
+        later = page_key(ctx, first + 36'd12);
+        key = page_key(ctx, first + 36'd3);
+
+        // Hammer pages in bank 0 with VPN[4] set, whose run slots lie in bank
+        // 2, clear of every slot of the test pages
+        used_sets.push_back(run_slot_set(first, ctx));
+        for (int k = -3; k < 16; k++) begin
+            used_sets.push_back(tlb_set(first + 36'(k), ctx));
+        end
+        set = 8'h00;
+        while (hot.size() < 64) begin
+            if (!(set inside {used_sets})) begin
+                do begin
+                    page = page_in_set(hot_ctx, 2'd0, set);
+                end while (!page[4]);
+                hot.push_back(page);
+            end
+            set = set + 8'h01;
+        end
+        translate_all(p, hot_ctx, hot);
+
+        // L is walked and read again, so the micro-TLB holds it. The run of
+        // L+8 takes the region slot in the walk cache, and a page
+        // invalidation elsewhere in the context makes the tracker forget the
+        // run of L, so that it turns at L without it.
+        translate(p, ctx, first, latency);
+        translate(p, ctx, first, latency);
+        translate(q, ctx, first + 36'd8, latency);
+        id = invalidate(INV_PAGE, ctx, first + 36'h1_0000);
+        wait_invalidation(id, 1500);
+        tcu_hold[held[0]] = 1'b1;
+        tcu_hold[held[1]] = 1'b1;
+        tcu_hold[later] = 1'b1;
+        translate(p, ctx, first - 36'd1, latency);
+        translate(p, ctx, first, latency);
+        ticket = request(q, ctx, {first + 36'd12, 12'h0});
+        start = cycle;
+        while (!(walks_seen.exists(held[0]) && walks_seen.exists(held[1]) && walks_seen.exists(later))
+               && cycle - start < 1000) begin
+            @(negedge clk_tbu);
+        end
+        if (!(walks_seen.exists(held[0]) && walks_seen.exists(held[1]) && walks_seen.exists(later))) begin
+            fail($sformatf("m%0d: vpn %09h, %09h and %09h, which the TCU holds, were not all walked", p,
+                           first + 36'd1, first + 36'd2, first + 36'd12));
+        end
+        wait_tbu(40);
+
+        for (int k = 0; k < 200; k++) begin
+            tickets.push_back(request(p, hot_ctx, {hot[k % 64], 12'(k * 4)}));
+            if (k == 40 + offset) begin
+                trigger = request(p, ctx, {first + 36'd1, 12'h0});
+                tickets.push_back(trigger);
+            end
+        end
+        fork
+            begin
+                while (!ticket_accept.exists(ticket_key(p, tickets[40]))) begin
+                    @(negedge clk_tbu);
+                end
+                tcu_hold.delete(held[0]);
+                wait_tbu(3);
+                tcu_hold.delete(later);
+            end
+            foreach (tickets[i]) begin
+                wait_ticket(p, tickets[i], 3000, latency);
+            end
+        join
+        tcu_hold.delete(held[1]);
+        wait_ticket(q, ticket, 2000, latency);
+        settle_walks(ctx);
+        if (ticket_latency[ticket_key(p, trigger)] != 6) begin
+            fail($sformatf("m%0d: vpn %09h, written by its walk, answered after %0d cycles, a hit takes 6",
+                           p, first + 36'd1, ticket_latency[ticket_key(p, trigger)]));
+        end
+        if (walks_seen.exists(key)) begin
+            fail($sformatf("m%0d: vpn %09h, prefetched after a hit on vpn %09h, whose fill wrote its run, was walked",
+                           p, first + 36'd3, first + 36'd1));
+        end
+    endtask
+
+    task automatic run_learned_phase();
+        int id;
+        quiesce();
+        set_traffic(100, 100);
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int p = 0; p < 4; p++) begin
+            run_learned_port(p, (p + 1) % 4, 10 + 3 * p);
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+    endtask
+
+    // Prefetches beside fills that wait for a hammered bank
+    task automatic prefetch_beside_fills_phase();
+        aged_prefetch_phase();
+        run_learned_phase();
+    endtask
 
 endmodule
