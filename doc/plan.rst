@@ -1266,8 +1266,9 @@ The stride detector compares the E1 page (``d1_vpn``, ``d1_vpn_next``,
 ``d1_vpn_prev``, ``d1_ctx``) against 12 trackers instead of 4 and ends at a
 tracker's clock-gate enable. After placement, at the slow corner with scan
 flops, clock gates, 5% OCV and the uncertainties, no endpoint of either level
-fails: the slice's worst path has +14.7 ps and the top's +79.7 ps (ideal
-clocks). The E1 class has +139.5 ps to the stride detector's registers and
+fails: the slice's worst path has +14.7 ps and the top's +107.2 ps, with
+ideal clocks and leaving out ``scan_en``, which the flow times only to build
+its buffer tree. The E1 class has +139.5 ps to the stride detector's registers and
 +201.3 ps to the clock-gate enables, and +92.1 and +81.2 ps at global route
 once the tree is built, so no tracker timing fix was made. Run record r20
 gives the worst paths by class (``make path-classes GRADE=gpu``).
