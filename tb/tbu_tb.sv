@@ -3186,7 +3186,7 @@ module tbu_tb;
         int          walks_before;
         int          tickets [4];
         page_key_t   key;
-        watchdog_limit = 60000.0 * tbu_period;
+        watchdog_limit = 100000.0 * tbu_period;
 
         // Prefetch of a fresh slice first, while the trackers still take their
         // turns from the reset
@@ -3258,7 +3258,7 @@ module tbu_tb;
             end
         end
         wait_tbu(500);
-        prefetch_beside_fills_phase();
+        prefetch_rules_phase();
         context_phase();
         written_slot_phase();
         run_slot_cleared_phase();
@@ -4490,10 +4490,55 @@ module tbu_tb;
         walk_latency_high = 80;
     endtask
 
-    // Prefetches beside fills that wait for a hammered bank
-    task automatic prefetch_beside_fills_phase();
+    // Lookahead growth on every tracker. After "invalidate all", single
+    // pages take trackers 0 to t-1, so that a stream of 4 KB pages takes
+    // tracker t. Its used prefetches raise that tracker's score, and its
+    // walks must match the prefetch model's.
+    task automatic tracker_scores_port(int p, int t);
+        logic [15:0] ctx;
+        logic [35:0] first;
+        int          latency;
+        ctx = 16'h0F60 + 16'(p);
+        first = 36'h0_00F6_0000 + (36'(p) << 12) + (36'(t) << 8);
+        for (int k = 0; k < t; k++) begin
+            translate(p, ctx, first + 36'(4 * k + 64), latency);
+            prefetch_model[p].demand(ctx, first + 36'(4 * k + 64));
+        end
+        for (int k = 0; k < 6; k++) begin
+            stream_step(p, ctx, first + 36'(k), $sformatf("stream on tracker %0d", t));
+        end
+    endtask
+
+    task automatic tracker_scores_phase();
+        int id;
+        quiesce();
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int p = 0; p < 4; p++) begin
+            reference.tables.add_region(16'h0F60 + 16'(p), 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hF9);
+        end
+        for (int t = 0; t < STREAM_TRACKERS; t++) begin
+            id = invalidate(INV_ALL, 16'h0, 36'h0);
+            wait_invalidation(id, 800);
+            for (int p = 0; p < 4; p++) begin
+                prefetch_model[p].invalidate_all();
+            end
+            fork
+                tracker_scores_port(0, t);
+                tracker_scores_port(1, t);
+                tracker_scores_port(2, t);
+                tracker_scores_port(3, t);
+            join
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+    endtask
+
+    // Prefetch rules that need a hammered bank or a stream on every tracker
+    task automatic prefetch_rules_phase();
         aged_prefetch_phase();
         run_learned_phase();
+        tracker_scores_phase();
     endtask
 
 endmodule
