@@ -734,6 +734,76 @@ the ``clk_tbu`` side at the top's first working edge and sends the slice its
 one-cycle ``cfg_valid`` a cycle before the slice's registers leave reset. The
 slice never answers and ``ahb_hreadyout`` stays low.
 
+GPU derivative
+--------------
+
+The GPU derivative (*Colfax-TBU plan*, GPU derivative) runs the same bench
+with twelve trackers in every slice. Its design files give the bench two
+defines: ``TBU_TOP`` names the top that the bench instantiates
+(``colfax_tbu_gpu``), and ``TBU_STREAM_TRACKERS`` sizes the reference model's
+prefetch trackers (12). Without them the bench is release 1.3's, with
+``colfax_tbu`` and 4 trackers, and gives the same pass lines and figures at
+both periods. ``make gpu-bench`` builds the derivative's bench from its
+derived sources and runs every run, ``range_live`` included.
+
+The runs follow the tracker count where it matters:
+
+* The sustained run drives one stream per tracker on every port, 12 per port,
+  in 16-page runs with prefetch on and invalidations every 1,000 to 2,000
+  cycles, and notes the count it ran with (``12 stream trackers per slice, 12
+  workload streams per port``).
+* The tracker-turn test starts 3N - 6 two-page streams (6 on 4 trackers, 30
+  on 12), so that with more than four trackers the replacement pointer wraps
+  while streams that it passed still hold their trackers, and a pointer that
+  wraps early or late takes a tracker whose stream steps again.
+* A page prefetched from its tracker's run fails if it was walked.
+
+================================================  ================  ==================
+Figure                                            Release 1.3       GPU derivative
+================================================  ================  ==================
+``translations_per_cycle_min`` (at least 0.9)     0.996             0.991
+``hit_latency_max_cycles`` (6)                    6                 6
+``translations_per_cycle_fragmented``             0.375             0.572
+``translations_per_cycle_inv_burst``              0.899             0.998
+``translations_per_cycle_bank_hammer``            0.975             1.000
+``run_jump_latency_cycles``                       6                 6
+``translations_per_cycle_range_live``             0.988             0.988
+================================================  ================  ==================
+
+The fragmented run keeps 12 streams on every port. Release 1.3 follows four of
+them, and the derivative follows all twelve.
+
+At its first full pass (run r20) the derivative's ``cases`` run failed: a
+page of a 16-page run, asked for two cycles after the response of the run's
+walked page, was answered after 22 cycles. The slice writes the run slot's
+two copies after the page slot, and another port's page invalidation started
+one cycle after the response, dropped the write and started the fill over,
+so the demand read the run slot before its copy was there and was walked
+again, with the right frame. The plan allows this (Main TLB, Runs), and the
+interface now says so. The bench had expected the hit at once. It now takes
+a run as cached once no invalidation has been open for 20 cycles after the
+walked page's response, as the run-jump test already did, and then requires
+every page of the run to hit in 6 cycles. The same traffic could have met
+this on release 1.3, whose runs passed by their timing.
+
+Two survivors of the derivative's first mutant draw changed only timing,
+walk counts and the prefetch counters, and got directed cases inside
+``cases``. A prefetch lookup that has aged in a hammered bank, beside a fill
+that waits in the same bank and has not aged, must still find its entry
+(``slice_arb``, the prefetch claim). A run that a tracker learns while the
+run slot's writes still wait must serve the tracker's next prefetch without a
+walk (``slice_miss``, the learned run). In run r20's sign-off the draw
+caught both in ``cases``, and the tracker-turn and run-prefetch tests caught
+the first draw's other two survivors (the replacement pointer's wrap and a
+learned run's size). That draw left one survivor in the slice,
+``slice_pftrack`` line 190 (``score[t] != 3'd7`` stuck at 0), which the
+first draw's bench had caught only through the false ``cases`` failure. A
+6-page stream on each tracker in turn, with its walks checked against the
+prefetch model, now catches it (seen to fail on a copy with tracker 9's score
+held). With that bench the sign-off's mutant check caught 30 of 30 in the
+slice and 29 of 30 in the top, where the survivor is CPFI bit 31, which needs
+2\ :sup:`31` prefetches.
+
 Limits of the bench
 -------------------
 
@@ -796,12 +866,10 @@ These are not checked, or only loosely:
   through the frames after the completion.
 * Whether ``m<i>_req_ready`` rises on the first edge after a reset ends is not
   required; the request waiting there must be taken within the progress bound.
-* The bench's prefetch model knows four stream trackers, numbered 0 to 3, so
-  with ``STREAM_TRACKERS`` set away from its default of 4 the ``cases`` run
-  fails (seen at 8 and 12, with the RTL of release 1.0.1 and of 1.1). The
-  tracker-number widths of release 1.1 were checked at 5 to 12 trackers only
-  by lint and by a two-state comparison with the older RTL made for its
-  review.
+* The bench's prefetch model takes its tracker count from
+  ``TBU_STREAM_TRACKERS``, and the bench has been run at 4 and 12 trackers
+  only. Counts between them were checked only by lint and by a two-state
+  comparison with the older RTL made for the review of release 1.1.
 * Since release 1.1 the prefetch tracker's check index has no reset, so in
   the four-state simulation ``u_pftrack.compare_entry_valid`` is unknown after
   a reset until the slice's first demand hit in a bank. It is read only under

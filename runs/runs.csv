@@ -18,3 +18,4 @@ r16,both,"release 1.1's netlists placed and globally routed at 1.0 ns, failing e
 r17,both,"1000 MHz grade fixes judged at global route and routed (layout flow's figures); 1000 MHz slice whole sign-off",+8.5 slice / +28.3 top (routed),0,+5.9 slice / +10.7 top,0,n/a,n/a,23393 / 127203,r17_grade_1000_fixes.rst
 r18,all four,"make signoff with the release bars for both grades, make handoff and make handoff-check-bad from a clean checkout of 5351830: SIGNOFF PASS with --release at all four levels, 10 own checks at each grade",+53.1 / +69.0 (850); +16.9 / +28.1 (1000),0,+12.3 / +9.4 (850); +10.6 / +9.5 (1000),n/a,0,39309 / 15554 (850); 39587 / 15388 (1000),23393 / 127203,r18_release_12.rst
 r19,four ECO levels,"ECO 1 on the layouts of release 1.2: make signoff with the release bars for both grades, make handoff and make handoff-check-bad from a clean checkout of 479fc51: released DEFs rebuilt byte for byte, SIGNOFF PASS with --release at all four ECO levels, 10 own checks at each grade",+52.7 / +69.0 (850); +17.0 / +28.1 (1000),0,+11.1 / +9.4 (850); +10.5 / +9.5 (1000),n/a,0,3 cells added to each slice,23393 / 127203,r19_release_13.rst
+r20,GPU derivative (tbu_slice_gpu / colfax_tbu_gpu),"first full pass of the 12-tracker derivative from clean clones: synthesis, measured outline, GDS, whole sign-off of each level (first pass failed the bench's cases run; second pass SIGNOFF PASS at both levels) and 10 own checks; released and ECO DEFs rebuilt byte for byte",+13.2 / +50.8,0,+13.5 / +10.0,1 / 35,0,46588 / 15492,25900 / 138732,r20_gpu_first_pass.rst

@@ -89,6 +89,29 @@ colfax_tbu_eco1,setup_slack_ns,0.068955
 colfax_tbu_eco1,synth_cells,10008
 colfax_tbu_eco1,timed_endpoints,14476
 colfax_tbu_eco1,wire_length_um,265663
+colfax_tbu_gpu,bench_cycles,22881
+colfax_tbu_gpu,bench_hit_latency_max_cycles,6
+colfax_tbu_gpu,bench_run_jump_latency_cycles,6
+colfax_tbu_gpu,bench_translations_per_cycle_bank_hammer,1
+colfax_tbu_gpu,bench_translations_per_cycle_fragmented,0.572
+colfax_tbu_gpu,bench_translations_per_cycle_inv_burst,0.998
+colfax_tbu_gpu,bench_translations_per_cycle_min,0.991
+colfax_tbu_gpu,bench_translations_per_cycle_range_live,0.988
+colfax_tbu_gpu,bench_window_end_ns,17697.6
+colfax_tbu_gpu,bench_window_start_ns,3585.6
+colfax_tbu_gpu,cell_area_um2,2347.96
+colfax_tbu_gpu,core_area_um2,138732
+colfax_tbu_gpu,die_area_um2,140516
+colfax_tbu_gpu,excepted_endpoints,356
+colfax_tbu_gpu,exceptions,14
+colfax_tbu_gpu,hold_slack_ns,0.010009
+colfax_tbu_gpu,max_delays_ns,1.176
+colfax_tbu_gpu,period_ns,1.176
+colfax_tbu_gpu,power_mw,119.016
+colfax_tbu_gpu,setup_slack_ns,0.050763
+colfax_tbu_gpu,synth_cells,10008
+colfax_tbu_gpu,timed_endpoints,14476
+colfax_tbu_gpu,wire_length_um,268966
 tbu_slice,bench_cycles,22895
 tbu_slice,bench_hit_latency_max_cycles,6
 tbu_slice,bench_run_jump_latency_cycles,6
@@ -179,3 +202,26 @@ tbu_slice_eco1,setup_slack_ns,0.05269
 tbu_slice_eco1,synth_cells,33930
 tbu_slice_eco1,timed_endpoints,35798
 tbu_slice_eco1,wire_length_um,360219
+tbu_slice_gpu,bench_cycles,22881
+tbu_slice_gpu,bench_hit_latency_max_cycles,6
+tbu_slice_gpu,bench_run_jump_latency_cycles,6
+tbu_slice_gpu,bench_translations_per_cycle_bank_hammer,1
+tbu_slice_gpu,bench_translations_per_cycle_fragmented,0.572
+tbu_slice_gpu,bench_translations_per_cycle_inv_burst,0.998
+tbu_slice_gpu,bench_translations_per_cycle_min,0.991
+tbu_slice_gpu,bench_translations_per_cycle_range_live,0.988
+tbu_slice_gpu,bench_window_end_ns,17697.6
+tbu_slice_gpu,bench_window_start_ns,3585.6
+tbu_slice_gpu,cell_area_um2,7513.89
+tbu_slice_gpu,core_area_um2,25900.1
+tbu_slice_gpu,die_area_um2,25900.1
+tbu_slice_gpu,excepted_endpoints,8
+tbu_slice_gpu,exceptions,6
+tbu_slice_gpu,hold_slack_ns,0.013471
+tbu_slice_gpu,max_delays_ns,1.176
+tbu_slice_gpu,period_ns,1.176
+tbu_slice_gpu,power_mw,28.1854
+tbu_slice_gpu,setup_slack_ns,0.013207
+tbu_slice_gpu,synth_cells,40303
+tbu_slice_gpu,timed_endpoints,42650
+tbu_slice_gpu,wire_length_um,425200
