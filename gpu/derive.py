@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Sources of the GPU derivative, derived from a copy of the released sources.
+"""Sources of the GPU derivative, derived from the checkout's sources.
 
-The derivative is release 1.3 with twelve stream trackers in every slice: the
-released RTL with ECO 1's patches (the copy that make builds under the build
-folder), its slice and top modules renamed tbu_slice_gpu and colfax_tbu_gpu,
-and the slice's STREAM_TRACKERS default set to 12. The top's slices take that
+The derivative is the released design with twelve stream trackers in every
+slice: the RTL with its slice and top modules renamed tbu_slice_gpu and
+colfax_tbu_gpu, and the slice's STREAM_TRACKERS default set to 12. The top's slices take that
 default, since a parameter passed down by the top would be an override in
 the slice level's bench, which holds the top. The bench, the reference model
 and the constraints are copied unchanged: the bench takes the top and the
@@ -35,13 +34,13 @@ RENAMES = [
     ]),
 ]
 TREES = ["rtl", "tb", "model", "constraints"]
-HEADER = ("// GPU derivative: written by gpu/derive.py from {source} of release 1.3 with\n"
-          "// ECO 1's patches. Do not edit; change the released source instead.\n")
+HEADER = ("// GPU derivative: written by gpu/derive.py from {source}.\n"
+          "// Do not edit; change the source instead.\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--from", dest="source", required=True, help="patched copy of the released sources")
+    parser.add_argument("--from", dest="source", required=True, help="folder holding rtl/, tb/, model/ and constraints/")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

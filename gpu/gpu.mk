@@ -1,9 +1,9 @@
 # GPU derivative: twelve stream trackers in every slice, at 850 MHz
 #
-# Its sources are derived, not kept: gpu/derive.py copies the patched copy of
-# ECO 1 (released RTL with every ECO patch, bench and reference model) and
-# renames the slice and the top, with twelve trackers as their defaults. The
-# copy is remade when the content of a source, a patch or the script changes.
+# Its sources are derived, not kept: gpu/derive.py copies the RTL, bench,
+# reference model and constraints and renames the slice and the top, with
+# twelve trackers as their defaults. The copy is remade when the content of a
+# source or of the script changes.
 # The layout, synthesis and sign-off of the derivative run as GRADE=gpu.
 
 GPU_DIR := $(BUILD)/gpu
@@ -15,15 +15,17 @@ GPU_BENCH_DEFINES := TBU_TOP=colfax_tbu_gpu TBU_STREAM_TRACKERS=12
 
 gpu-src: $(GPU_SRC)/copy.done
 
-$(GPU_SRC)/copy.sha256: $(ECO_DIR)/patched/copy.done FORCE
+GPU_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.mk tb/models/*.sv model/*.sv constraints/*.sdc))
+
+$(GPU_SRC)/copy.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(ECO_DIR)/patched/copy.sha256; sha256sum gpu/derive.py; } | sha256sum > $@.new
+	@sha256sum $(GPU_SOURCES) gpu/derive.py | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PRECIOUS: $(GPU_SRC)/copy.sha256
 
 $(GPU_SRC)/copy.done: $(GPU_SRC)/copy.sha256
-	python3 gpu/derive.py --from $(ECO_DIR)/patched --out $(GPU_SRC)
+	python3 gpu/derive.py --from . --out $(GPU_SRC)
 	touch $@
 
 # The derivative's bench sources, in the sign-off's order, once derived

@@ -63,11 +63,15 @@ module tbu_slice #(
     assign unused_scan = ^{scan_in, fill_desc[63:40]};
 
     // Ready is gated with the reset input, so that no request is accepted at
-    // the first edge of a reset
+    // the first edge of a reset. It is also low in the cycle of a range-table
+    // write: the entry's offset is recomputed in the two cycles after it, and
+    // a request accepted with the write would be compared against the new
+    // fields and read a half-written offset.
     logic ready;
     logic accept;
+    logic range_write;
 
-    assign m_req_ready = ready & rst_tbu_n;
+    assign m_req_ready = ready & rst_tbu_n & ~range_write;
     assign accept = m_req_valid & m_req_ready;
 
     // Invalidation
@@ -106,7 +110,6 @@ module tbu_slice #(
     assign clear_all = inv_start & (inv_open_op == 2'd0);
 
     // Configuration
-    logic        range_write;
     logic [5:0]  range_word;
     logic [31:0] range_wdata;
     logic [31:0] range_rdata;
