@@ -98,25 +98,3 @@ equiv-slice: $(filter $(SYNTH_DIR)/tbu_slice/synth.v,$(NETLIST))
 	tail -5 run.log; \
 	if [ $$status -ne 0 ]; then echo "equiv-slice: FAIL (eqcheck exit $$status)"; exit 1; fi; \
 	echo "equiv-slice: PASS"
-
-# Synthesis of the ECO's patched RTL, which the sign-off proves the ECO'd
-# layout against. It runs inside the patched copy, whose rtl/ and
-# constraints/ the script reads, with the released script and settings.
-ECO_SYNTH_DIR := $(GRADE_BUILD)/$(ECO_NAME)/synth
-
-.PHONY: eco-synth
-
-eco-synth: $(ECO_SYNTH_DIR)/tbu_slice/synth.v
-
-$(ECO_SYNTH_DIR)/tbu_slice/inputs.sha256: $(ECO_DIR)/patched/copy.done FORCE
-	@mkdir -p $(@D)
-	@{ cat $(ECO_DIR)/patched/copy.sha256; sha256sum tools/synth.tcl tools/synth.mk /opt/signoff/sdc.tcl; \
-	   echo "tbu_slice $(FLOW_HOME) grade $(GRADE)"; gatesyn --version; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SYNTH_DIR)/tbu_slice/synth.v: $(ECO_SYNTH_DIR)/tbu_slice/inputs.sha256
-	rm -rf $(@D)/stages $@
-	cd $(ECO_DIR)/patched && SYNTH_SDC=constraints/$(CONFIG_tbu_slice)_func.sdc \
-	  gatesyn --run-record $(abspath $(@D))/run.json $(abspath tools/synth.tcl) tbu_slice $(abspath $(@D)) \
-	  > $(abspath $(@D))/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
-	@grep -h "^cells\|^registers\|^worst slack" $(@D)/results.txt
