@@ -26,29 +26,19 @@ export GRADE
 CONFIG_tbu_slice := tbu_slice$(GRADE_SUFFIX)
 CONFIG_colfax_tbu := colfax_tbu$(GRADE_SUFFIX)
 
-# Levels that signoff and handoff judge: ECO 1's since release 1.3, or with
-# LEVELS=released the released layouts, which release 1.2 signed off. The
-# layout and its constraints keep the grade's names either way.
-LEVELS ?= eco1
-ifeq ($(filter eco1 released,$(LEVELS)),)
-$(error LEVELS is eco1 or released, not '$(LEVELS)')
-endif
-LEVEL_SUFFIX := $(if $(and $(filter eco1,$(LEVELS)),$(filter-out gpu,$(GRADE))),_eco1)
-SIGNOFF_tbu_slice := $(CONFIG_tbu_slice)$(LEVEL_SUFFIX)
-SIGNOFF_colfax_tbu := $(CONFIG_colfax_tbu)$(LEVEL_SUFFIX)
+SIGNOFF_tbu_slice := $(CONFIG_tbu_slice)
+SIGNOFF_colfax_tbu := $(CONFIG_colfax_tbu)
 
 .PHONY: all lint bench model synth place signoff ci clean
 
 all: place
 
-include eco/eco.mk
 include gpu/gpu.mk
 include gpu/bench.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include formal/model.mk
 -include flow/flow.mk
-include flow/eco.mk
 -include scripts/signoff.mk
 -include scripts/handoff.mk
 include tests/units/units.mk
@@ -100,9 +90,7 @@ endif
 # the main figures
 SIGNOFF_FLAGS ?=
 
-# What the levels' sign-off reads: for ECO 1, the released layout, the ECO'd
-# one, the patched copy of the sources and its synthesis
-LEVEL_LAYOUT := layout $(if $(LEVEL_SUFFIX),eco-layout eco-src eco-synth)
+LEVEL_LAYOUT := layout
 
 .PHONY: layout-levels
 layout-levels: $(LEVEL_LAYOUT)
@@ -119,10 +107,10 @@ signoff-top: signoff-slice
 cell-reports:
 	@mkdir -p $(GRADE_BUILD)/reports
 	for level in tbu_slice colfax_tbu; do \
-	  python3 scripts/cell_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$${level}$(GRADE_SUFFIX)$(LEVEL_SUFFIX) \
+	  python3 scripts/cell_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$${level}$(GRADE_SUFFIX) \
 	    --out $(GRADE_BUILD)/reports/$$level > $(GRADE_BUILD)/reports/cells_$$level.txt || exit 1; \
-	  python3 scripts/power_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$${level}$(GRADE_SUFFIX)$(LEVEL_SUFFIX) \
-	    --config $${level}$(GRADE_SUFFIX)$(LEVEL_SUFFIX) $$([ $$level = colfax_tbu ] && echo --block tbu_slice=$(BUILD)/signoff/$(SIGNOFF_tbu_slice)/report.json) \
+	  python3 scripts/power_report.py $$level --build $(GRADE_BUILD) --signoff $(BUILD)/signoff/$${level}$(GRADE_SUFFIX) \
+	    --config $${level}$(GRADE_SUFFIX) $$([ $$level = colfax_tbu ] && echo --block tbu_slice=$(BUILD)/signoff/$(SIGNOFF_tbu_slice)/report.json) \
 	    --out $(GRADE_BUILD)/reports/$$level > $(GRADE_BUILD)/reports/power_$$level.txt || exit 1; \
 	done
 

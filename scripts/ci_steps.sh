@@ -24,6 +24,7 @@ function_lane() {
     step bench_top signoff run signoff/colfax_tbu.toml --only lock,design,bench,coverage,mutants
     step bench_slice signoff run signoff/tbu_slice.toml --only lock,design,bench,coverage,mutants
     step units make units
+    step units_eco_rows make unit-eco-rows
 }
 
 # Synthesis, the slice's layout through placement, and the constraints of
@@ -47,20 +48,6 @@ grade_lane() {
     step early_slice_1000 make early-slice GRADE=1000
 }
 
-# ECO 1: the fault shows on the released RTL, and the ECO levels' lock,
-# design and bench pass at both periods
-eco_lane() {
-    step eco_check make eco-check
-    step eco_check_1000 make eco-check GRADE=1000
-    step bench_slice_eco1 signoff run signoff/tbu_slice_eco1.toml --only lock,design,bench --out build/ci/signoff_slice_eco1
-    step bench_slice_1000_eco1 signoff run signoff/tbu_slice_1000_eco1.toml --only lock,design,bench \
-        --out build/ci/signoff_slice_1000_eco1
-    step bench_top_eco1 signoff run signoff/colfax_tbu_eco1.toml --only lock,design,bench --out build/ci/signoff_top_eco1
-    step bench_top_1000_eco1 signoff run signoff/colfax_tbu_1000_eco1.toml --only lock,design,bench \
-        --out build/ci/signoff_top_1000_eco1
-    step units_eco_rows make unit-eco-rows
-}
-
 # GPU derivative: lock, design and bench of both levels with twelve trackers,
 # and the slice's constraints and taps before routing
 gpu_lane() {
@@ -69,21 +56,18 @@ gpu_lane() {
     step early_slice_gpu make early-slice GRADE=gpu
 }
 
-# The patched and derived copies of the sources, which later steps of several
-# lanes read, are made once before the lanes start
-step eco_patches make eco-src
+# The derived copy of the sources, which later steps of several lanes read,
+# is made once before the lanes start
 step gpu_src make gpu-src
 
 function_lane &
 function_pid=$!
 gpu_lane &
 gpu_pid=$!
-eco_lane &
-eco_pid=$!
 grade_lane &
 grade_pid=$!
 layout_lane
-wait "$function_pid" "$grade_pid" "$eco_pid" "$gpu_pid"
+wait "$function_pid" "$grade_pid" "$gpu_pid"
 
 passed=0
 failed=0

@@ -11,7 +11,7 @@ else
 handoff: $(LEVEL_LAYOUT) slice-views top-views
 	$(MAKE) --no-print-directory -j4 handoff-views
 
-HANDOFF_DIR ?= $(GRADE_BUILD)$(if $(LEVEL_SUFFIX),/$(ECO_NAME))
+HANDOFF_DIR ?= $(GRADE_BUILD)
 HANDOFF := $(HANDOFF_DIR)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/handoff_logs
 HANDOFF_LEVELS := tbu_slice colfax_tbu
@@ -19,18 +19,16 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_THREADS := 4
 
-# Sources of each level's views. For ECO 1 the slice's come from its ECO'd
-# layout, and the top's GDS has that slice merged in; the top's netlist,
-# DEF, LEF and constraints are the released ones.
-HANDOFF_WORK_tbu_slice := $(if $(LEVEL_SUFFIX),$(ECO_WORK),$(WORK_tbu_slice))
-HANDOFF_WORK_colfax_tbu := $(if $(LEVEL_SUFFIX),$(ECO_TOP_WORK),$(WORK_colfax_tbu))
-HANDOFF_RESULTS_tbu_slice := $(if $(LEVEL_SUFFIX),$(ECO_RESULTS),$(RESULTS_tbu_slice))
+# Sources of each level's views
+HANDOFF_WORK_tbu_slice := $(WORK_tbu_slice)
+HANDOFF_WORK_colfax_tbu := $(WORK_colfax_tbu)
+HANDOFF_RESULTS_tbu_slice := $(RESULTS_tbu_slice)
 HANDOFF_RESULTS_colfax_tbu := $(RESULTS_colfax_tbu)
-HANDOFF_STAMP_tbu_slice := $(if $(LEVEL_SUFFIX),$(ECO_WORK)/stamps/route.sha256,$(WORK_tbu_slice)/stamps/final.sha256)
+HANDOFF_STAMP_tbu_slice := $(WORK_tbu_slice)/stamps/final.sha256
 HANDOFF_STAMP_colfax_tbu := $(WORK_colfax_tbu)/stamps/final.sha256
-HANDOFF_SLICE_VIEWS := $(if $(LEVEL_SUFFIX),$(ECO_WORK),$(SLICE_VIEWS))
+HANDOFF_SLICE_VIEWS := $(SLICE_VIEWS)
 HANDOFF_GDS_tbu_slice := $(HANDOFF_WORK_tbu_slice)/final.gds
-HANDOFF_GDS_colfax_tbu := $(if $(LEVEL_SUFFIX),$(ECO_TOP_WORK),$(WORK_colfax_tbu))/final.gds
+HANDOFF_GDS_colfax_tbu := $(WORK_colfax_tbu)/final.gds
 HANDOFF_LEF_tbu_slice := $(HANDOFF_SLICE_VIEWS)/tbu_slice.lef
 HANDOFF_LEF_colfax_tbu := $(TOP_VIEWS)/colfax_tbu.lef
 handoff_sources = $(HANDOFF_GDS_$(1)) $(HANDOFF_LEF_$(1)) $(HANDOFF_RESULTS_$(1))/6_final.v $(HANDOFF_RESULTS_$(1))/6_final.odb \
@@ -293,8 +291,7 @@ HANDOFF_FILES := crossings.rst crossings_found.tsv $(foreach level,$(HANDOFF_LEV
 $(HANDOFF)/README: $(HANDOFF_DONE) scripts/handoff_manifest.py
 	@find $(HANDOFF) -type f $(foreach file,README $(HANDOFF_FILES),! -path $(HANDOFF)/$(file)) -print -delete
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS) --levels $(HANDOFF_LEVELS) \
-	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --period-ps $(GRADE_PERIOD_PS) \
-	  $(if $(LEVEL_SUFFIX),--eco "ECO 1") > $@.new
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --period-ps $(GRADE_PERIOD_PS) > $@.new
 	mv $@.new $@
 
 handoff-views: $(HANDOFF)/README

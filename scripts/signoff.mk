@@ -19,11 +19,11 @@ OWN_SPEF_tbu_slice_slow ?= $(BUILD)/signoff/$(SIGNOFF_tbu_slice)/parasitics/SS.s
 OWN_SPEF_tbu_slice_fast ?= $(BUILD)/signoff/$(SIGNOFF_tbu_slice)/parasitics/FF.spef
 OWN_SPEF_colfax_tbu_slow ?= $(BUILD)/signoff/$(SIGNOFF_colfax_tbu)/parasitics/SS.spef
 OWN_SPEF_colfax_tbu_fast ?= $(BUILD)/signoff/$(SIGNOFF_colfax_tbu)/parasitics/FF.spef
-OWN_DEF_tbu_slice ?= $(if $(LEVEL_SUFFIX),$(ECO_WORK),$(GRADE_BUILD)/flow/tbu_slice)/final.def
+OWN_DEF_tbu_slice ?= $(GRADE_BUILD)/flow/tbu_slice/final.def
 OWN_DEF_colfax_tbu ?= $(GRADE_BUILD)/flow/colfax_tbu/final.def
 OWN_PLAN_tbu_slice ?= $(GRADE_BUILD)/flow/tbu_slice/floorplan/floorplan.json
 OWN_PLAN_colfax_tbu ?= $(GRADE_BUILD)/flow/colfax_tbu/floorplan/floorplan.json
-OWN_SLICE_LEF ?= $(if $(LEVEL_SUFFIX),$(ECO_WORK),$(GRADE_BUILD)/flow/tbu_slice)/tbu_slice.lef
+OWN_SLICE_LEF ?= $(GRADE_BUILD)/flow/tbu_slice/tbu_slice.lef
 OWN_CROSSINGS ?= $(BUILD)/signoff/$(SIGNOFF_colfax_tbu)/crossings/crossings.tsv
 
 OWN_CELL_LEFS := $(OWN_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(OWN_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -37,7 +37,6 @@ OWN_SETTINGS = flow/flow.mk flow/grade_$(GRADE).mk flow/tbu_slice/config.mk flow
 	signoff/$(SIGNOFF_tbu_slice).toml signoff/$(SIGNOFF_colfax_tbu).toml designs/$(SIGNOFF_tbu_slice).json \
 	designs/$(SIGNOFF_colfax_tbu).json
 OWN_NETLISTS = $(GRADE_BUILD)/synth/tbu_slice/synth.v $(GRADE_BUILD)/synth/colfax_tbu/synth.v \
-	$(if $(LEVEL_SUFFIX),$(ECO_SYNTH_DIR)/tbu_slice/synth.v) \
 	$(GRADE_BUILD)/flow/tbu_slice/tbu_slice_placed.v $(GRADE_BUILD)/flow/colfax_tbu/colfax_tbu_placed.v \
 	$(OWN_FINAL_tbu_slice) $(OWN_FINAL_colfax_tbu)
 
@@ -106,8 +105,8 @@ own-crossing_inventory:
 	python3 $(OWN_SCRIPTS)/crossing_inventory.py --inventory doc/crossings.rst --found $(OWN_CROSSINGS)
 
 # Four-state run of the bench on the sources of the levels judged
-own-xcheck: $(if $(LEVEL_SUFFIX),$(ECO_DIR)/patched/copy.done) $(if $(filter gpu,$(GRADE)),$(GPU_SRC)/copy.done)
-	$(OWN_MAKE) xcheck $(if $(LEVEL_SUFFIX),BENCH_SOURCES="$(ECO_BENCH_SOURCES)") \
+own-xcheck: $(if $(filter gpu,$(GRADE)),$(GPU_SRC)/copy.done)
+	$(OWN_MAKE) xcheck \
 	  $(if $(filter gpu,$(GRADE)),BENCH_SOURCES="$(GPU_BENCH_SOURCES)" XCHECK_DEFINES="$(GPU_BENCH_DEFINES)")
 
 # Bad cases
