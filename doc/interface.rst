@@ -68,8 +68,8 @@ request order. ``m<i>_req_ready`` is low in four cases:
   registered, so it follows the count of the previous cycle), and
 * for one cycle when a bank access that has waited 16 cycles needs a bubble in
   the demand pipeline, and
-* from release 1.3, for the one cycle in which a write to a range entry of the
-  slice takes effect (see Register port).
+* for the one cycle in which a write to any word of a range entry of the
+  slice, the reserved word 0x1C included, takes effect (see Register port).
 
 A request that hits in the slice returns its response 6 cycles after it was
 accepted: if it is accepted at edge 0, the master first samples
@@ -196,9 +196,12 @@ tracker: four in release 1.3, and twelve in the GPU derivative
   those that it has already prefetched for the stream. L is the stream's
   lookahead of 1 to 4 pages.
 * A demand one page against the direction turns the stream, which then
-  prefetches from that page in the new direction.
+  prefetches from that page in the new direction. A turn starts the window
+  afresh, so pages prefetched before it may be prefetched again.
 * While ``PREFETCH_EN`` is clear, the trackers still follow streams but make
-  no prefetch.
+  no prefetch. When it is set again, each confirmed tracker prefetches at
+  once up to its lookahead.
+* Page numbers wrap at the ends of the 36-bit page space.
 
 A prefetched page that lies in the run last learned by its tracker is written
 from that run, with no walk. A tracker learns the run of an entry of its own
@@ -224,7 +227,8 @@ A stream that has lost its tracker starts again as a new stream at its next
 page. "Invalidate all" frees every tracker and leaves the pointer where it is.
 
 Each tracker has a score of 0 to 7, which sets its lookahead. The score is 2
-when a tracker takes a new stream.
+when a tracker takes a new stream. A tracker whose lookahead grows prefetches
+the added pages at once.
 
 =======  =========
 Score    Lookahead
@@ -246,7 +250,8 @@ lowers the score of its tracker by two, down to 0. A reset and "invalidate
 all" clear the records. Records belong to trackers, so a
 record left by a stream that has lost its tracker credits or debits the
 stream that took it. CPFI counts every prefetched page, whether it ends in the
-main TLB, is written from a run or is walked.
+main TLB, is written from a run, is walked or is dropped for want of walk
+slots.
 
 For example, take a stream going up from page A over 4 KB pages that no cache
 holds, each page asked for once after the walks before it have been answered.
@@ -314,7 +319,10 @@ When ``inv_req_ready`` is high, these hold:
 Responses are in order, so a master that holds ``m<i>_rsp_ready`` low delays
 the completion of every invalidation. Requests accepted while an invalidation
 is being applied may return either the old or the new translation, but only
-until completion.
+until completion. The completion waits for every request accepted before the
+first edge that samples ``inv_req_valid`` high. A request accepted five or more
+edges after that edge is looked up under the invalidation. One accepted in
+between may be either.
 
 The TCU must follow two rules, which the integration notes repeat:
 
@@ -387,9 +395,11 @@ filled by a prefetch lookup that CPFI counted, so CPFU never exceeds CPFI. Word 
 reserved and reads as zero. Counters wrap at 2\ :sup:`32`. All other addresses
 are outside the map.
 
-A write to a range entry takes effect on one field at a time, at one
-``clk_tbu`` edge of the slice, six or seven ``clk_tbu`` cycles before the
-``clk_fab`` edge that ends the AHB data phase. ``m<i>_req_ready`` is low in
+A write to any word of a range entry, the reserved word 0x1C included, takes
+effect on one field at a time, at one ``clk_tbu`` edge of the slice, six or
+seven ``clk_tbu`` cycles (six to eight in the 1000 MHz grade) before the
+``clk_fab`` edge that ends the AHB data phase. A write to word 0x1C changes no
+field. ``m<i>_req_ready`` is low in
 the cycle before that edge, so no request is accepted with the write. A request
 accepted earlier is translated through the entry as it was before the write,
 and one accepted later through the entry as written. To change an entry under
@@ -427,9 +437,9 @@ Resets of one domain
 **``clk_tbu`` alone.** Every micro-TLB, main TLB, range table, stream tracker,
 prefetch tracker, walk queue and walk-cache entry is emptied, and all
 configuration in the ``clk_tbu`` domain (SCTRL, the range table, the counters)
-returns to its reset value. Requests and responses in flight are lost. From the
-first edge of the reset ``m<i>_req_ready``, ``walk_rsp_ready`` and
-``inv_req_ready`` are low and ``m<i>_rsp_valid``, ``walk_req_valid`` are low.
+returns to its reset value. Requests and responses in flight are lost. ``m<i>_req_ready``,
+``walk_rsp_ready`` and ``inv_req_ready`` are low from the first edge of the
+reset, and ``m<i>_rsp_valid`` and ``walk_req_valid`` from the second.
 The masters' ports and the TCU's side of the walk and invalidation interfaces
 belong to this reset domain and must be reset with it (see the integration
 notes). The block still drops any walk response whose ID is not outstanding, so
