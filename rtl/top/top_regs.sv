@@ -17,6 +17,11 @@
 //  - The request and TBU_RUN synchronizers have no reset, because they must
 //    keep following their sources while their own domain is in reset. They
 //    settle two edges after their sources are reset.
+// The synchronized resets fall at any point of a cycle, so the launch and the
+// answer are decided from registers alone. Were a reset a term of them, a
+// flop that sees its fall before the edge and one that sees it after could
+// take a request with part of the held fields, or an acknowledge without its
+// error and read data.
 // The bus side is reset by rst_fab alone. While it is in reset, hreadyout is
 // high and every transfer is ignored. The first transfer after it waits with
 // hreadyout low until the crossing is idle.
@@ -96,7 +101,7 @@ module top_regs (
     logic        cross_launch;
     logic        cross_answer;
 
-    assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & (bus_state == BUS_IDLE) & rst_fab_n;
+    assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & (bus_state == BUS_IDLE);
     assign cross_idle = ~cross_request & ~fab_ack;
     assign cross_answer = cross_request & fab_ack;
 
@@ -113,14 +118,13 @@ module top_regs (
         end
     end
 
-    assign cross_launch = (bus_state == BUS_HOLD) & (held_kind == KIND_TBU) & cross_idle & fab_tbu_run & rst_fab_n;
+    assign cross_launch = (bus_state == BUS_HOLD) & (held_kind == KIND_TBU) & cross_idle & fab_tbu_run;
 
+    // No reset, since they are read only in BUS_HOLD. A reset here could clear
+    // some of them at an edge at which bus_state stays in BUS_HOLD, and the
+    // launch in the next cycle would cross the rest.
     always_ff @(posedge clk_fab) begin
-        if (!rst_fab_n) begin
-            held_kind  <= KIND_FAB;
-            held_word  <= '0;
-            held_write <= 1'b0;
-        end else if (address_phase) begin
+        if (address_phase) begin
             held_kind  <= kind;
             held_word  <= ahb_haddr[11:2];
             held_write <= ahb_hwrite;
@@ -265,8 +269,8 @@ module top_regs (
     // minimum could lose a slice's cfg_valid and hold the bus
     assign tbu_start = tbu_request & ~tbu_ack & ~tbu_busy & rst_tbu_n & tbu_run;
     assign slice_ack = cfg_ack[tbu_slice];
-    assign answer_reset = ~rst_tbu_n & tbu_request & ~tbu_ack;
-    assign answer_slice = rst_tbu_n & tbu_busy & slice_ack;
+    assign answer_reset = ~tbu_run & tbu_request & ~tbu_ack;
+    assign answer_slice = tbu_run & tbu_busy & slice_ack;
 
     // Window 2 to 5 of the 4 KB map is slice 0 to 3
     always_ff @(posedge clk_tbu) begin
@@ -307,7 +311,7 @@ module top_regs (
         end else if (answer_slice) begin
             tbu_rdata <= cfg_rdata[tbu_slice];
             tbu_error <= cfg_error[tbu_slice];
-        end else if (!rst_tbu_n && !tbu_ack) begin
+        end else if (!tbu_run && !tbu_ack) begin
             tbu_rdata <= '0;
             tbu_error <= 1'b0;
         end
