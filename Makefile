@@ -58,11 +58,12 @@ include tests/units/eco_rows.mk
 clean:
 	rm -rf $(BUILD)/*
 
-# Unit benches of the survivors of the sign-off's mutant draws, each also
-# shown failing on its mutant
+# Unit benches of the survivors of the sign-off's mutant draws and of the
+# register block under resets inside a cycle, each also shown failing on its
+# bad copy
 .PHONY: units
 units:
-	$(MAKE) --no-print-directory unit-tests unit-tests-bad unit-learn unit-learn-bad
+	$(MAKE) --no-print-directory unit-tests unit-tests-bad unit-learn unit-learn-bad unit-regs-edge unit-regs-edge-bad
 
 # Continuous integration: the README's test command
 .PHONY: ci early-slice early-top equiv-slice-placed

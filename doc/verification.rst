@@ -675,6 +675,32 @@ interface's 16-cycle minimum, which neither bench applies (*Colfax-TBU design
 review*, row 39). The unit bench ``unit-eco-regs`` now applies such resets
 (see ECO 1 below) and catches it.
 
+Every simulation here lets all flops see a reset at the same edge, so no run
+of the bench can show a register that takes an asynchronously asserted reset
+as a term of its enable or data (*Colfax-TBU crossing inventory*, Resets
+inside a cycle). The unit bench ``unit-regs-edge`` (in ``make units``) runs six
+copies of ``top_regs`` and lets the synchronized reset of one domain fall
+0.1 to 30 ns after a register write or read is driven, 279 times at each
+``clk_tbu`` period of 1.176 and 1.0 ns. Copy 0 sees the fall before the next
+edge of its clock, copy 1 after it, and the other four take each flop of that
+domain, bit by bit, from copy 0 or copy 1 just after the edge. Copies 0 and 1
+must agree on the request with its held word, write flag and data, and on
+the acknowledge with its error and read data. In every copy each
+configuration access must be one AHB transfer whole, taken at most once, and
+a transfer that ends OKAY must carry its slice's answer. A run counts the
+resets that fell at a launch edge (16 of 178 at each period) and with a
+request waiting for its slice (30 of 101 at 1.176 ns, 25 at 1.0 ns), and
+fails if either count is zero.
+
+``make unit-regs-edge-bad`` runs the bench on a copy of the register block
+that takes its launch and answer from the synchronized resets, as it did
+before, and requires it to fail for each domain. It does. With ``rst_fab_n``
+falling just before the launch edge, copy 0 holds no request and the old word
+while copy 1 launches the new one, and the mixed copies send slices writes
+that no transfer made. With ``rst_tbu_n`` falling while a read waits for its
+slice, copy 0 answers ERROR while copy 1 has not answered, and a mixed copy
+ends the read OKAY although its slice never saw it.
+
 ECO 1
 -----
 

@@ -79,3 +79,83 @@ unit-tests-bad: $(UNIT_DIR)/bad/obj/Vtop_regs_once_tb
 	    pass) echo "unit-tests-bad: FAIL, the bench passes on the mutated top_regs"; exit 1;; \
 	    *) echo "$$last"; echo "unit-tests-bad: FAIL, no verdict (exit status $$status, see $$log)"; exit 1;; \
 	esac
+
+# The register block with a reset that reaches its flops on both sides of one
+# edge, and its bad case: the block as it was while the synchronized resets
+# were terms of the launch and the answer
+EDGE_DIR := $(UNIT_DIR)/edge
+EDGE_TB := tests/units/regs_reset_edge_tb.sv
+EDGE_PATCH := tests/units/regs_reset_edge.patch
+EDGE_BAD_REGS := $(EDGE_DIR)/bad/top_regs.sv
+
+.PHONY: unit-regs-edge unit-regs-edge-bad
+
+# Build the reset-edge bench into $(1) with top_regs from $(2)
+define edge_build
+	@mkdir -p $(1)
+	@command -v $(VERILATOR) > /dev/null || { echo "unit-regs-edge: $(VERILATOR) not found"; exit 1; }
+	$(VERILATOR) $(UNIT_FLAGS) --top-module regs_reset_edge_tb -Mdir $(1)/obj -o Vregs_reset_edge_tb \
+	    rtl/common/tbu_sync2.sv $(2) $(EDGE_TB) > $(1)/build.log 2>&1 \
+	    || { tail -40 $(1)/build.log; echo "unit-regs-edge: build in $(1) failed"; exit 1; }
+	@test -x $(1)/obj/Vregs_reset_edge_tb || { echo "unit-regs-edge: no binary in $(1)/obj"; exit 1; }
+endef
+
+# Run the bench in $(1) with plusargs $(2) into log $(3). Sets status, last
+# and verdict: pass, fail (UNIT FAIL with errors), unreached (UNIT FAIL: case
+# not reached) or none. A time-out, a crash or output without a verdict line
+# gives none.
+define edge_run
+	log=$(1)/$(3).log; \
+	rm -f $$log; \
+	timeout $(UNIT_TIMEOUT) $(1)/obj/Vregs_reset_edge_tb +seed=$(UNIT_SEED) $(2) > $$log 2>&1; status=$$?; \
+	last=$$(grep -v -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+	errors=$$(grep -c -e '%Error' -e '%Fatal' -e 'Assertion failed' $$log); \
+	fails=$$(grep -c '^UNIT FAIL' $$log); \
+	if [ $$status -ne 0 ] || [ $$errors -ne 0 ]; then \
+	    verdict=none; \
+	elif [ "$$last" = "UNIT PASS" ] && [ $$fails -eq 0 ]; then \
+	    verdict=pass; \
+	elif [ $$fails -eq 1 ] && [ "$${last#UNIT FAIL: case not reached}" != "$$last" ]; then \
+	    verdict=unreached; \
+	elif [ $$fails -eq 1 ] && [ "$${last#UNIT FAIL: }" != "$$last" ] && grep -q '^ERROR ' $$log; then \
+	    verdict=fail; \
+	else \
+	    verdict=none; \
+	fi
+endef
+
+$(EDGE_DIR)/good/obj/Vregs_reset_edge_tb: rtl/common/tbu_sync2.sv $(UNIT_REGS) $(EDGE_TB)
+	$(call edge_build,$(EDGE_DIR)/good,$(UNIT_REGS))
+
+unit-regs-edge: $(EDGE_DIR)/good/obj/Vregs_reset_edge_tb
+	@$(call edge_run,$(EDGE_DIR)/good,,regs_reset_edge); \
+	grep '^clk_tbu ' $$log; \
+	echo "$$last"; \
+	if [ $$verdict != pass ]; then \
+	    echo "unit-regs-edge: FAIL ($$verdict, exit status $$status, see $$log)"; exit 1; \
+	fi; \
+	echo "unit-regs-edge: pass"
+
+# The patch must apply exactly. It writes to standard output because the
+# tool refuses an output path through the build link.
+$(EDGE_BAD_REGS): $(UNIT_REGS) $(EDGE_PATCH)
+	@mkdir -p $(dir $@)
+	@rm -f $@ $@.tmp
+	patch --fuzz=0 --quiet --no-backup-if-mismatch --reject-file=- --output=- \
+	    $(UNIT_REGS) $(EDGE_PATCH) > $@.tmp || { rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+$(EDGE_DIR)/bad/obj/Vregs_reset_edge_tb: rtl/common/tbu_sync2.sv $(EDGE_BAD_REGS) $(EDGE_TB)
+	$(call edge_build,$(EDGE_DIR)/bad,$(EDGE_BAD_REGS))
+
+# Each domain's reset alone must make the bench fail
+unit-regs-edge-bad: $(EDGE_DIR)/bad/obj/Vregs_reset_edge_tb
+	@for domain in fab tbu; do \
+	    $(call edge_run,$(EDGE_DIR)/bad,+only=$$domain +show_errors=1000,regs_reset_edge_$$domain); \
+	    case $$verdict in \
+	        fail) grep -m 1 '^ERROR .*copy 0' $$log; grep -m 1 '^ERROR .*mixed' $$log; \
+	              echo "unit-regs-edge-bad: pass for clk_$$domain, the bench fails on the patched top_regs";; \
+	        pass) echo "unit-regs-edge-bad: FAIL, the bench passes on the patched top_regs for clk_$$domain"; exit 1;; \
+	        *) echo "$$last"; echo "unit-regs-edge-bad: FAIL for clk_$$domain, no verdict ($$verdict, exit status $$status, see $$log)"; exit 1;; \
+	    esac; \
+	done
