@@ -87,7 +87,8 @@ at power-on, so that the reset of one domain never cuts a transfer.
      - None
    * - ``u_regs.tbu_rdata``, ``u_regs.tbu_error``
      - ``clk_tbu``
-     - None. Cleared while ``clk_tbu`` is in reset and the acknowledge is low
+     - None. Cleared while ``u_regs.tbu_run`` is low and the acknowledge is
+       low
    * - ``u_regs.tbu_run``
      - ``clk_tbu``
      - Low while ``clk_tbu`` is in reset
@@ -105,8 +106,91 @@ at once with ERROR and changes no configuration register, and a slice access
 that was under way when the reset came is answered with ERROR too. The two
 synchronizers without a reset must keep following their sources while their
 own domain is in reset, and they settle two edges after their sources are
-reset. The AHB slave (``u_regs.bus_*`` and ``u_regs.held_*``) is reset by
-``rst_fab_n`` alone.
+reset. The AHB slave's state (``u_regs.bus_*``) is reset by ``rst_fab_n``
+alone. The address phase that it holds (``u_regs.held_*``) has no reset,
+because it is read only in ``BUS_HOLD``, which the same edge loads.
+
+Resets inside a cycle
+---------------------
+
+The synchronized resets are asserted without a clock. The synchronizers
+``u_rst.u_tbu_rst_sync`` and ``u_rst.u_fab_rst_sync`` clear their output
+stage as soon as their input falls, and the slices' reset stages
+``u_rst.u_slice<i>_rst`` follow the ``clk_tbu`` synchronizer in the same way.
+A synchronized reset therefore falls at any point of a cycle, and at the next
+edge each flop sees it or not, by its own path. Simulation without delays
+can't show this, because there every flop sees the reset at the same edge.
+
+The rule is that no register's enable or data may depend on an asynchronously
+asserted reset unless that reset also resets the register. A register that
+the reset resets takes its reset value or its next value at that edge, and the
+reset, which lasts at least 16 cycles, clears it at the next edge. A register
+that the reset does not reset must take the same value whichever side of the
+edge the reset falls. Its launch and answer decisions are therefore taken
+from signals synchronous to its clock.
+
+* The request and its held word, write flag and data (X1, X2) are loaded
+  under ``u_regs.cross_launch``, which reads only the AHB slave's registers,
+  the synchronized acknowledge and the synchronized ``TBU_RUN``. A request
+  whose launch falls on the first edge of a ``clk_fab`` reset is launched
+  whole, and its write lands whole.
+* The acknowledge, error and read data (X3, X4) are loaded from
+  ``u_regs.tbu_run``, the registered copy of the ``clk_tbu`` reset, and from
+  the slice's answer. Until ``u_regs.tbu_run`` falls an answer comes from the
+  slice, after it an ERROR.
+* A register that such a decision reads must not be cleared in part while
+  the decision can still act on it. This is why ``u_regs.held_*`` has no
+  reset. A reset seen by some of its bits and not by ``u_regs.bus_state``,
+  which stays in ``BUS_HOLD``, would let the next cycle launch a word made of
+  both.
+
+The synchronized resets are still terms of the logic in the places below.
+None of them loads a register that outlives the reset with a value that
+depends on the side of the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Term
+     - Registers or ports it reaches
+     - Why it is sound
+   * - ``rst_fab_n`` in ``u_regs``
+     - ``u_regs.bus_*`` (reset), ``ahb_hreadyout`` and ``ahb_hresp`` (ports)
+     - Every register it reaches is reset by it. The ports are forced from
+       the first edge of the reset. ``ahb_hreadyout`` comes back as
+       ``ahb_hready``, but it is already high in ``BUS_IDLE``, the only state
+       in which ``ahb_hready`` opens an address phase.
+   * - ``rst_fab_n`` or ``TBU_RUN`` in ``u_regs`` (the reset of the
+       ``clk_fab`` half)
+     - ``u_regs.cross_*``, ``u_regs.u_ack_sync``
+     - It acts only while the synchronized ``TBU_RUN`` is low. The ``clk_tbu``
+       half then starts no access, and a request that it saw in its reset
+       holds an ERROR acknowledge until the request falls, so the held fields
+       are not read while they are cleared.
+   * - ``rst_tbu_n`` in ``u_regs.tbu_start``
+     - ``u_regs.tbu_busy``, ``u_regs.tbu_slice``, ``u_regs.cfg_*``
+     - They are reset by it. A ``cfg_valid`` loaded at the reset's first edge
+       reaches a slice whose own reset clears what the access changed one or
+       two edges later, and the transfer ends with ERROR.
+   * - ``rst_n`` in the clock-gate enables of ``u_walkq``
+     - Slot and walk-ID fields of ``u_walkq``
+     - They are reset by it, and each is read under a valid bit that it
+       resets.
+   * - ``rst_n`` in ``u_walkq`` and ``u_inv``
+     - ``walk_req_valid``, ``walk_rsp_ready``, ``inv_req_ready`` (ports)
+     - Ports only. The TCU's side is reset with the ``clk_tbu`` domain.
+   * - The slice's ``rst_tbu_n`` in ``m_req_ready``
+     - ``m<i>_req_ready`` (port), and through the accept the slice's input
+       valid bit, response-buffer count, tail and ready
+     - The slice's registered reset clears them at the next edge or the one
+       after. In between, the port reset itself clears the response and
+       walk-request valid bits, and the top takes no configuration answer,
+       because ``u_regs.tbu_run`` has fallen.
+   * - The slice's ``rst_tbu_n`` as ``port_rst_n``
+     - ``rsp_valid`` of ``slice_rsp``, ``walk_valid`` and ``walk_busy`` of
+       ``slice_miss``
+     - They are reset by it.
 
 Constraints
 -----------
@@ -151,4 +235,6 @@ The check does not judge pulse width, data stability or reconvergence. These
 are covered in the testbench (*Colfax-TBU verification plan*) by the bench runs
 ``+test=tbu_reset`` and ``+test=fab_reset``, which make register accesses
 under each reset alone, and ``+test=crossing``, which runs register traffic
-with ``clk_fab`` at 1.3, 2.0, 3.7 and 9.1 ns.
+with ``clk_fab`` at 1.3, 2.0, 3.7 and 9.1 ns. The unit bench ``make
+unit-regs-edge`` holds the register block to the rule of `Resets inside a
+cycle`_.
