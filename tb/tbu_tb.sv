@@ -1534,6 +1534,63 @@ module tbu_tb;
         $display("FIGURE translations_per_cycle_inv_burst %0.3f", burst);
     endtask
 
+    // Streams whose pages share main-TLB slots. Stream s + 2 of every four
+    // starts at stream s's region with m XORed into VPN[25:18] and VPN[33:26],
+    // where the set hash and the walk cache's slot hashes cancel it, so the
+    // two take the same bank, set, run slot and walk-cache slots page for
+    // page. The odd streams run in a second context from random regions, and
+    // the workload's invalidations run beside them.
+    task automatic test_shared_slots();
+        real         lowest;
+        real         rates [4];
+        logic [15:0] ctx;
+        logic [35:0] first [$];
+        logic [35:0] vpn;
+        logic [63:0] noise;
+        int          m;
+        int          id;
+        quiesce();
+        watchdog_limit = $realtime + 30000.0 * tbu_period;
+
+        // Free trackers, as the workload has after reset
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        for (int p = 0; p < 4; p++) begin
+            ctx = 16'h0D00 + 16'(p);
+            reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'hD1);
+            reference.tables.add_region(ctx ^ 16'h8000, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'hD2);
+            streams[p].clear();
+            first.delete();
+            for (int s = 0; s < workload_streams; s++) begin
+                if (s % 4 == 2) begin
+                    m = rng.range(1, 255);
+                    vpn = first[s - 2] ^ (36'(m) << 18) ^ (36'(m) << 26);
+                end else begin
+                    noise = rng.next();
+                    vpn = {1'b0, noise[34:4], 4'h0};
+                end
+                first.push_back(vpn);
+                streams[p].add_stream((s % 2 == 0) ? ctx : ctx ^ 16'h8000, {vpn, 12'h000},
+                                      4096 / requests_per_page, 48'h0, 1'b0);
+            end
+            stream_on[p] = 1'b1;
+        end
+        set_traffic(100, 100);
+        stop_background = 1'b0;
+        fork
+            background_invalidations(1000, 2000);
+        join_none
+        wait_tbu(2000);
+        measure_window(12000, lowest, rates);
+        stop_background = 1'b1;
+        quiesce();
+        $display("FIGURE translations_per_cycle_shared_slots %0.3f", lowest);
+        if (lowest < 0.9) begin
+            fail($sformatf("lowest port throughput %0.3f with streams on shared slots is below 0.9",
+                           lowest));
+        end
+    endtask
+
     task automatic hammer_port(int p, logic [15:0] ctx, logic [35:0] base, int pages, int step);
         int latency;
         int tickets [$];
@@ -4546,7 +4603,10 @@ module tbu_tb;
         join_none
         first_reset();
         case (test_name)
-            "workload": test_workload();
+            "workload": begin
+                test_workload();
+                test_shared_slots();
+            end
             "fragmented": test_fragmented();
             "bank": test_bank();
             "invalidate": test_invalidate();
