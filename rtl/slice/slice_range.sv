@@ -2,6 +2,9 @@
 // compared at E1, and the lowest hit selects its frame offset (frame minus
 // base) and attributes at E2. The offset is worked out after each field
 // write, so the lookup adds it to the page without a subtract of its own.
+// The E2 and E3 registers also carry the micro-TLB's frame when no entry
+// hits, and take a stream tracker's run frame at E3, so that every early
+// hit reaches E4 through them.
 
 module slice_range (
     input  logic        clk,
@@ -13,7 +16,13 @@ module slice_range (
     input  logic [15:0] lookup_ctx,
     output logic        hit_e1,
 
+    input  logic [27:0] utlb_pfn_e1,
+    input  logic [7:0]  utlb_attr_e1,
+
     input  logic [27:0] vpn_e2,
+    input  logic        run_hit_e2,
+    input  logic [27:0] run_pfn_e2,
+    input  logic [7:0]  run_attr_e2,
     output logic        hit_e3,
     output logic [27:0] pfn_e3,
     output logic [7:0]  attr_e3,
@@ -69,7 +78,8 @@ module slice_range (
 
     assign hit_e1 = |hit_vector;
 
-    // Lowest entry wins at E2
+    // Lowest entry wins at E2. Without a hit the micro-TLB's frame, zero on
+    // its miss, is taken as the offset, and the page is not added to it.
     logic [27:0] select_offset;
     logic [7:0]  select_attr;
     logic [27:0] offset_e2;
@@ -77,8 +87,8 @@ module slice_range (
     logic        hit_e2;
 
     always_comb begin
-        select_offset = 28'd0;
-        select_attr = 8'd0;
+        select_offset = utlb_pfn_e1;
+        select_attr = utlb_attr_e1;
         for (int e = 7; e >= 0; e--) begin
             if (hit_vector[e]) begin
                 select_offset = entry_offset[e];
@@ -109,17 +119,26 @@ module slice_range (
         end
     end
 
+    logic [27:0] page_e2;
     logic [14:0] low_sum;
     logic [13:0] high_sum;
     logic [13:0] high_sum_carry;
 
-    assign low_sum = {1'b0, vpn_e2[13:0]} + {1'b0, offset_e2[13:0]};
-    assign high_sum = vpn_e2[27:14] + offset_e2[27:14];
-    assign high_sum_carry = vpn_e2[27:14] + offset_e2[27:14] + 14'd1;
+    assign page_e2 = vpn_e2 & {28{hit_e2}};
+    assign low_sum = {1'b0, page_e2[13:0]} + {1'b0, offset_e2[13:0]};
+    assign high_sum = page_e2[27:14] + offset_e2[27:14];
+    assign high_sum_carry = page_e2[27:14] + offset_e2[27:14] + 14'd1;
 
+    // A run hit never meets a range hit, because a range hit trains no
+    // tracker
     always_ff @(posedge clk) begin
-        pfn_e3 <= {low_sum[14] ? high_sum_carry : high_sum, low_sum[13:0]};
-        attr_e3 <= attr_e2;
+        if (run_hit_e2) begin
+            pfn_e3 <= run_pfn_e2;
+            attr_e3 <= run_attr_e2;
+        end else begin
+            pfn_e3 <= {low_sum[14] ? high_sum_carry : high_sum, low_sum[13:0]};
+            attr_e3 <= attr_e2;
+        end
     end
 
     // Field writes

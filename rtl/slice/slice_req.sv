@@ -1,10 +1,11 @@
 // Demand pipeline from the request port to the response buffer. A request is
-// registered at E0, looked up in the micro-TLB and range table at E1, reads
-// its page slot and its region's run slot from E2 to E4 unless one of those
-// hit, and its result is merged at E5, where a run slot's frame is turned
-// into the page's own. Every request takes exactly these stages, so responses
-// stay in order. Lookups that the open invalidation could cover are forced
-// to miss.
+// registered at E0, looked up in the micro-TLB, the range table and its
+// stream tracker's run at E1, and reads its page slot and its region's run
+// slot from E2 to E4 unless the micro-TLB or the range table hit. The frames
+// of the first three reach E4 through the range table's E3 registers. The
+// result is merged at E5, where a run slot's frame is turned into the page's
+// own. Every request takes exactly these stages, so responses stay in order.
+// Lookups that the open invalidation could cover are forced to miss.
 
 module slice_req (
     input  logic            clk,
@@ -27,8 +28,6 @@ module slice_req (
     output logic [3:0]      e0_slot,
 
     input  logic            utlb_hit,
-    input  logic [27:0]     utlb_pfn,
-    input  logic [7:0]      utlb_attr,
     input  logic            range_hit_e1,
 
     output logic            demand_valid,
@@ -44,12 +43,13 @@ module slice_req (
     output logic [15:0]     train_ctx,
 
     output logic [27:0]     e2_vpn_low,
+    input  logic            run_hit_e2,
 
     output logic [35:0]     e3_vpn,
     output logic [15:0]     e3_ctx,
     input  logic            range_hit_e3,
-    input  logic [27:0]     range_pfn_e3,
-    input  logic [7:0]      range_attr_e3,
+    input  logic [27:0]     early_pfn_e3,
+    input  logic [7:0]      early_attr_e3,
 
     input  logic [3:0]      bank_hit,
     input  logic [3:0][27:0] bank_pfn,
@@ -187,16 +187,12 @@ module slice_req (
     logic        d2_bank_used;
     logic        d2_block;
     logic        d2_utlb_hit;
-    logic [27:0] d2_utlb_pfn;
-    logic [7:0]  d2_utlb_attr;
     logic        d3_valid;
     logic [3:0]  d3_slot;
     logic [1:0]  d3_run_bank;
     logic        d3_bank_used;
     logic        d3_block;
-    logic        d3_utlb_hit;
-    logic [27:0] d3_utlb_pfn;
-    logic [7:0]  d3_utlb_attr;
+    logic        d3_early_hit;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -207,7 +203,7 @@ module slice_req (
             d3_valid <= 1'b0;
             d3_bank_used <= 1'b0;
             d3_block <= 1'b0;
-            d3_utlb_hit <= 1'b0;
+            d3_early_hit <= 1'b0;
         end else begin
             d2_valid <= d1_valid;
             d2_bank_used <= demand_valid;
@@ -216,7 +212,7 @@ module slice_req (
             d3_valid <= d2_valid;
             d3_bank_used <= d2_bank_used;
             d3_block <= d2_block;
-            d3_utlb_hit <= d2_utlb_hit;
+            d3_early_hit <= d2_utlb_hit | run_hit_e2;
         end
     end
 
@@ -225,19 +221,15 @@ module slice_req (
         d2_ctx <= d1_ctx;
         d2_slot <= d1_slot;
         d2_run_bank <= d1_run_bank;
-        d2_utlb_pfn <= utlb_pfn;
-        d2_utlb_attr <= utlb_attr;
         e3_vpn <= d2_vpn;
         e3_ctx <= d2_ctx;
         d3_slot <= d2_slot;
         d3_run_bank <= d2_run_bank;
-        d3_utlb_pfn <= d2_utlb_pfn;
-        d3_utlb_attr <= d2_utlb_attr;
     end
 
     assign e2_vpn_low = d2_vpn[27:0];
 
-    // E4: the range table wins over the micro-TLB
+    // E4
     logic        d4_valid;
     logic [35:0] d4_vpn;
     logic [15:0] d4_ctx;
@@ -259,7 +251,7 @@ module slice_req (
             d4_valid <= d3_valid;
             d4_bank_used <= d3_bank_used;
             d4_block <= d3_block;
-            d4_early_hit <= range_hit_e3 | d3_utlb_hit;
+            d4_early_hit <= range_hit_e3 | d3_early_hit;
         end
     end
 
@@ -268,8 +260,8 @@ module slice_req (
         d4_ctx <= e3_ctx;
         d4_slot <= d3_slot;
         d4_run_bank <= d3_run_bank;
-        d4_early_pfn <= range_hit_e3 ? range_pfn_e3 : d3_utlb_pfn;
-        d4_early_attr <= range_hit_e3 ? range_attr_e3 : d3_utlb_attr;
+        d4_early_pfn <= early_pfn_e3;
+        d4_early_attr <= early_attr_e3;
     end
 
     // Merge, registered at E5 by the response buffer. The page slot wins over

@@ -2,8 +2,9 @@
 // it has seen a step of +1 or -1 page, issues prefetches ahead of the stream
 // up to the distance that the prefetch tracker allows. A tracker also keeps
 // the last run learned near its stream; a prefetch that falls inside that run
-// becomes a run fill written from the run's frame, with no walk. Prefetches
-// pass a pick, a page and a request register before the arbiter.
+// becomes a run fill written from the run's frame, with no walk, and a demand
+// page inside it hits at E1 like a range hit. Prefetches pass a pick, a page
+// and a request register before the arbiter.
 
 module slice_stride #(
     parameter int TRACKERS = 8
@@ -50,6 +51,11 @@ module slice_stride #(
     output logic [35:0]                 miss_vpn,
     output logic [15:0]                 miss_ctx,
     output logic [$clog2(TRACKERS)-1:0] miss_tracker,
+
+    input  logic [3:0]                  demand_vpn_e2,
+    output logic                        demand_hit_e2,
+    output logic [27:0]                 demand_pfn_e2,
+    output logic [7:0]                  demand_attr_e2,
 
     input  logic                        inv_start,
     input  logic                        inv_open,
@@ -416,6 +422,74 @@ module slice_stride #(
         assign run_pfn[t] = pfn;
         assign run_attr[t] = attr;
     end
+
+    // Whether each tracker's last page lies in its learned run, valid while
+    // the run is. A step up leaves the run when the page's bits under the
+    // run mask are all ones, a step down when they are all zeros.
+    logic [TRACKERS-1:0] last_in_run;
+    logic [TRACKERS-1:0] run_stays_up;
+    logic [TRACKERS-1:0] run_stays_down;
+    logic [TRACKERS-1:0] learn_stays_up;
+    logic [TRACKERS-1:0] learn_stays_down;
+    logic [TRACKERS-1:0] run_page_hit;
+    logic [3:0]          learn_mask;
+
+    assign learn_mask = run_mask(learn_late_run);
+
+    always_comb begin
+        for (int t = 0; t < TRACKERS; t++) begin
+            run_stays_up[t] = (last[t][3:0] & run_mask(run_size[t])) != run_mask(run_size[t]);
+            run_stays_down[t] = (last[t][3:0] & run_mask(run_size[t])) != 4'd0;
+            learn_stays_up[t] = (last[t][3:0] & learn_mask) != learn_mask;
+            learn_stays_down[t] = (last[t][3:0] & learn_mask) != 4'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < TRACKERS; t++) begin
+            if (learn_hit[t]) begin
+                if (train_update[t]) begin
+                    last_in_run[t] <= step_down[t] ? learn_stays_down[t] : learn_stays_up[t];
+                end else begin
+                    last_in_run[t] <= 1'b1;
+                end
+            end else if (train_update[t]) begin
+                last_in_run[t] <= last_in_run[t] & (step_down[t] ? run_stays_down[t] : run_stays_up[t]);
+            end
+        end
+    end
+
+    // Demand run hit at E1, from the tracker that the page trains. Its run
+    // fields are read at E2, so a tracker whose run is learned or cleared at
+    // this edge gives no hit.
+    always_comb begin
+        for (int t = 0; t < TRACKERS; t++) begin
+            run_page_hit[t] = run_valid[t] & last_in_run[t] & ~learn_hit[t] & (same_page[t] | (step_up[t] & run_stays_up[t]) | (step_down[t] & run_stays_down[t]));
+        end
+    end
+
+    logic                  demand_hit_e1;
+    logic [INDEX_BITS-1:0] demand_tracker_e2;
+    logic [3:0]            demand_mask_e2;
+
+    assign demand_hit_e1 = train_valid & ~inv_start & run_page_hit[train_tracker[INDEX_BITS-1:0]];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            demand_hit_e2 <= 1'b0;
+        end else begin
+            demand_hit_e2 <= demand_hit_e1;
+        end
+    end
+
+    // Read only under demand_hit_e2
+    always_ff @(posedge clk) begin
+        demand_tracker_e2 <= train_tracker[INDEX_BITS-1:0];
+    end
+
+    assign demand_mask_e2 = run_mask(run_size[demand_tracker_e2]);
+    assign demand_pfn_e2 = {run_pfn[demand_tracker_e2][27:4], (run_pfn[demand_tracker_e2][3:0] & ~demand_mask_e2) | (demand_vpn_e2 & demand_mask_e2)};
+    assign demand_attr_e2 = run_attr[demand_tracker_e2];
 
     // Prefetch lookup after the grant, aligned with the bank stages
     logic        lookup_valid_e2;

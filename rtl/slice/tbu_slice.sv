@@ -163,11 +163,14 @@ module tbu_slice #(
     logic [35:0]      train_vpn_prev;
     logic [15:0]      train_ctx;
     logic [27:0]      e2_vpn_low;
+    logic             run_hit_e2;
+    logic [27:0]      run_pfn_e2;
+    logic [7:0]       run_attr_e2;
     logic [35:0]      e3_vpn;
     logic [15:0]      e3_ctx;
     logic             range_hit_e3;
-    logic [27:0]      range_pfn_e3;
-    logic [7:0]       range_attr_e3;
+    logic [27:0]      early_pfn_e3;
+    logic [7:0]       early_attr_e3;
     logic [3:0]       bank_valid;
     logic [3:0][1:0]  bank_kind;
     logic [3:0]       bank_hit;
@@ -205,8 +208,6 @@ module tbu_slice #(
         .e0_offset       (e0_offset),
         .e0_slot         (e0_slot),
         .utlb_hit        (utlb_hit),
-        .utlb_pfn        (utlb_pfn),
-        .utlb_attr       (utlb_attr),
         .range_hit_e1    (range_hit_e1),
         .demand_valid    (demand_valid),
         .demand_bank     (demand_bank),
@@ -219,11 +220,12 @@ module tbu_slice #(
         .train_vpn_prev  (train_vpn_prev),
         .train_ctx       (train_ctx),
         .e2_vpn_low      (e2_vpn_low),
+        .run_hit_e2      (run_hit_e2),
         .e3_vpn          (e3_vpn),
         .e3_ctx          (e3_ctx),
         .range_hit_e3    (range_hit_e3),
-        .range_pfn_e3    (range_pfn_e3),
-        .range_attr_e3   (range_attr_e3),
+        .early_pfn_e3    (early_pfn_e3),
+        .early_attr_e3   (early_attr_e3),
         .bank_hit        (bank_hit),
         .bank_pfn        (bank_pfn),
         .bank_attr       (bank_attr),
@@ -272,10 +274,15 @@ module tbu_slice #(
         .lookup_vpn   (e0_vpn),
         .lookup_ctx   (e0_ctx),
         .hit_e1       (range_hit_e1),
+        .utlb_pfn_e1  (utlb_pfn),
+        .utlb_attr_e1 (utlb_attr),
         .vpn_e2       (e2_vpn_low),
+        .run_hit_e2   (run_hit_e2),
+        .run_pfn_e2   (run_pfn_e2),
+        .run_attr_e2  (run_attr_e2),
         .hit_e3       (range_hit_e3),
-        .pfn_e3       (range_pfn_e3),
-        .attr_e3      (range_attr_e3),
+        .pfn_e3       (early_pfn_e3),
+        .attr_e3      (early_attr_e3),
         .write_valid  (range_write),
         .write_word   (range_word),
         .write_data   (range_wdata),
@@ -412,6 +419,10 @@ module tbu_slice #(
         .miss_vpn        (miss_vpn),
         .miss_ctx        (miss_ctx),
         .miss_tracker    (miss_tracker),
+        .demand_vpn_e2   (e2_vpn_low[3:0]),
+        .demand_hit_e2   (run_hit_e2),
+        .demand_pfn_e2   (run_pfn_e2),
+        .demand_attr_e2  (run_attr_e2),
         .inv_start       (inv_start),
         .inv_open        (inv_open),
         .inv_op          (inv_open_op),
