@@ -18,7 +18,8 @@ stages that row 37 brought. Rows 40 to 43 are from a functional review of
 release 1.2, which read the interface and every RTL module and worked cases
 cycle by cycle; row 40 is fixed by ECO 1 on the released layouts. Rows 44 to
 48 were found against the plan of the GPU derivative, which sets twelve
-stream trackers in every slice. Bench runs are named by their ``+test=NAME``
+stream trackers in every slice. Row 49 was found against release 1.3 by a
+sustained run whose streams share main-TLB slots. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -596,3 +597,35 @@ in *Colfax-TBU verification plan*, and both models are described in
        placed timing shows a failing path, and none did.
      - Worst paths by class of the derivative slice after placement and
        at global route (``make path-classes GRADE=gpu``, record r20)
+   * - 49
+     - One port plays four streams over 16-page runs, 16 requests per page,
+       picking one at random in every cycle. Streams A and C are in one
+       context, and C starts at A's first page XOR ``m << 18 ^ m << 26``
+       (``m`` from 1 to 255), so ``VPN[25:18]`` and ``VPN[33:26]`` cancel in
+       the set hash and in the walk cache's page and region slots. Each
+       stream's prefetched page entries and run copies, and its tracker's run
+       fills, are overwritten by the other before its demand arrives. A
+       demand that misses in the banks walks even when its page lies in the
+       run that its tracker has learned, because that run serves prefetches
+       only. About one page in three waits for a walk, every later response
+       of the port waits behind it, and the port gives 0.57 to 0.62
+       translations per cycle (0.38 to 0.47 with twelve trackers and three
+       such pairs). Twelve random 16 MB-aligned streams per port on twelve
+       trackers met it by chance: one port fell to 0.58 in one of eight
+       seeds.
+     - serious
+     - A demand page that trains a tracker and lies in the tracker's learned
+       run hits at E1 from that run, with the fixed latency, while it still
+       reads its bank slots. Each tracker keeps one flag for its last page
+       lying in its run, set by a learn and kept by each step that stays in
+       the run. The hit and the tracker number are registered at E2, where
+       the run's frame is spliced with the page's low bits and loaded into
+       the range table's E3 registers. The micro-TLB's frame moves into the
+       range table's E2 and E3 registers too, so the slice has 65 flops fewer
+       and its synthesized area falls by 4.7 um\ :sup:`2` at 850 MHz and by
+       13.5 um\ :sup:`2` at 1000 MHz. The derivative's grows by
+       47.1 um\ :sup:`2`, for its twelve-way frame selection.
+     - ``+test=workload``, streams on shared slots
+       (``translations_per_cycle_shared_slots``, fails below 0.9): 0.572 at
+       1.176 ns, 0.590 at 1.0 ns and 0.380 with twelve trackers on release
+       1.3's RTL, 0.962, 0.940 and 0.906 with the fix

@@ -121,6 +121,13 @@ are given in *Colfax-TBU plan* (Main TLB, Runs). A run's slot is also a page
 slot of pages in other regions, so a run can displace such a page and the
 reverse.
 
+While the last page of a stream's tracker lies in the run that the tracker
+has learned (see `Prefetch`_), a demand of the stream to that page, or to the
+page next to it on either side within the run, also hits with the latency
+above, whatever has been written to the page's slot and the run's slot since.
+Such a demand can still take the main TLB's outcome when its lookup meets the
+tracker learning a run or the start of an invalidation.
+
 Walk interface
 --------------
 
@@ -201,7 +208,8 @@ tracker: four in release 1.3, and twelve in the GPU derivative
   no prefetch.
 
 A prefetched page that lies in the run last learned by its tracker is written
-from that run, with no walk. A tracker learns the run of an entry of its own
+from that run, with no walk, and a demand page in it hits from it (see
+`Translation`_). A tracker learns the run of an entry of its own
 context that a fill writes or a demand hits in the main TLB when the run holds
 the tracker's last page. It forgets the run when it takes a new stream, and when an invalidation
 of its context, or "invalidate all", starts. Any other prefetched page is
@@ -478,9 +486,9 @@ while ``clk_tbu`` is in reset
 ``rst_fab_n`` during a register write      The write lands whole or not at all; read back
                                            shows old or new value, never a mix
 Walk response with an ID not outstanding   Transferred and dropped
-A cached page entry and a cached run that  The page entry's translation is returned. The
-both cover one address                     two can differ only if the tables changed
-                                           without an invalidation
+Copies that cover one address (a           The first of them in that order is returned.
+tracker's run, the micro-TLB, a page       They can differ only if the tables changed
+entry and a run slot)                      without an invalidation
 Two runs of one 64 KB region               The run cached last replaces the other; the
                                            walked page of the older run stays cached as
                                            a page

@@ -58,10 +58,11 @@ Edge  Register stage
 ====  ========================================================================
 E0    Request accepted into the input register, response-buffer slot taken
 E1    Micro-TLB and range-table compare, bank and set computed, stream
-      trackers updated
+      trackers updated, run hit of the trained tracker decided
 E2    Arbiter grant of the page slot and the run slot, each set address
       registered in its bank's channel
-E3    The macros of both banks sample their addresses
+E3    The macros of both banks sample their addresses, and the frame of a
+      micro-TLB, range-table or run hit is registered
 E4    Both halves gathered in each bank, tag and context compared, result
       registered in the bank's channel
 E5    Micro-TLB, range and bank results merged into the response buffer and
@@ -69,11 +70,22 @@ E5    Micro-TLB, range and bank results merged into the response buffer and
 E6    Master samples ``m<i>_rsp_valid``, so the hit latency is 6
 ====  ========================================================================
 
-Every hit takes exactly this path, micro-TLB and range-table hits included.
-A micro-TLB hit is known at E1 and could answer earlier, but it would then pass
-older requests that are still reading a bank. Keeping one path keeps the
-responses in order without a reorder table. Micro-TLB and range-table hits do
-not read a bank, so their E2 slot is free for other bank accesses.
+Every hit takes exactly this path, micro-TLB, range-table and run hits
+included. A micro-TLB hit is known at E1 and could answer earlier, but it
+would then pass older requests that are still reading a bank. Keeping one path
+keeps the responses in order without a reorder table. Micro-TLB and
+range-table hits do not read a bank, so their E2 slot is free for other bank
+accesses. A run hit (see `Runs`_) still reads both slots, so that the
+prefetch tracker's use count and the learning of runs from bank hits see the
+bank as before.
+
+The three early frames share the range table's E2 and E3 registers. Without a
+range hit the micro-TLB's frame, which is zero on its miss, is loaded as the
+offset at E2 and nothing is added to it at E3. A run hit's frame is formed at
+E2 and loaded at E3 in place of the sum. A run hit never meets a range hit,
+because a page that the range table answers trains no tracker, and the run
+frame wins over the micro-TLB's, which can differ from it only if the tables
+changed without an invalidation.
 
 A miss keeps its slot in the response buffer, and the slot is completed by the
 fill of its walk. Responses behind it wait, because responses leave in request
@@ -189,6 +201,25 @@ for a later page misses and the page lies in that run, the slice writes the
 page's own entry with ``PFN = {PFN[27:RUN], vpn[RUN-1:0]}`` as a fill, without
 a walk. These entries keep the run's pages cached after a second run of the
 region has taken the run slot.
+
+A demand page in that run hits from the tracker itself, so a stream keeps
+hitting when another stream's pages take its slots. Two streams of one context
+whose VPNs differ by ``m << 18 ^ m << 26`` do so on every page, because
+``VPN[25:18]`` and ``VPN[33:26]`` enter the set hash and the walk cache's slot
+hashes alike. Each tracker keeps one flag that says whether its last page lies
+in its run. Learning a run sets it, since a run is learned only when it holds
+the last page, and a training step clears it when it leaves the run: a step up
+when the last page's bits under the run mask are all ones, a step down when
+they are all zeros. When a learn and a step of the same tracker fall in one
+cycle, the step is judged against the new run's mask. At E1 the tracker that
+the page trains (the first match) gives a run hit when its run is valid, its
+flag is set, and the page is its last page or a step that stays in the run. A
+tracker that learns a run at the coming edge gives no hit, because the run's
+fields are read at E2, and no tracker gives one in an invalidation's start
+cycle. The hit and the tracker number are registered at E2, where that
+tracker's frame becomes ``{PFN[27:RUN], vpn[RUN-1:0]}`` with its attributes. A
+run hit never refills the micro-TLB and never faults, because a run is learned
+only from a valid descriptor.
 
 Before the run slot, a demand to another page of a run took 19 cycles through
 the walk cache (run r07). The figures before and after are in runs/ (run r08).
@@ -347,6 +378,13 @@ Figure                                Measured  Required
 Translations per cycle, lowest port   0.996     at least 0.9
 Hit latency                           6 cycles  at most 6
 ====================================  ========  ============
+
+The workload run also plays, from free trackers, streams whose pages share
+every main-TLB and walk-cache slot in pairs (*Colfax-TBU verification plan*,
+Sustained workload). Their pages hit from their trackers' runs, and a walk is
+left mostly where a stream enters a new run whose first page the other stream
+has displaced. The lowest port gives 0.962 at 1.176 ns, 0.940 at 1.0 ns and
+0.906 with twelve trackers.
 
 More streams per port than trackers are outside the requirement. The run
 ``+test=fragmented`` reports how far the rate falls then: 0.375 with 12 streams
@@ -523,6 +561,11 @@ An invalidation is applied by these rules.
 * A demand lookup that the open invalidation could cover (every lookup of
   its context, for a page invalidation every lookup in its 64 KB region) reads
   no bank, so the scan gets those bank cycles.
+* The start clears the run of every tracker whose context the invalidation
+  could cover, and no run is learned while it is open, so no run hit while
+  it is open returns a covered translation. A run hit decided at E1 before
+  the start was looked up before the invalidation was applied, and its
+  response is among those that the slice waits for.
 
 Only one invalidation is open at a time.
 

@@ -182,6 +182,19 @@ two of them share a bank and set, so each must hit with latency 6 when it is
 requested again. A set address line that is stuck, or a miss slot whose fill
 is never written, shows as a miss there.
 
+Last, the run plays streams whose pages share every slot in pairs. After
+"invalidate all", which frees the trackers as a reset does, each port again
+plays one stream per tracker over 16-page runs, with 16 requests per page,
+the workload's invalidations, and the even streams in context ``c`` and the
+odd ones in ``c ^ 0x8000``. Stream s + 2 of every four starts at the first
+page of stream s with ``m << 18 ^ m << 26`` XORed in, for a random ``m`` from
+1 to 255. ``VPN[25:18]`` and ``VPN[33:26]`` enter the set hash and the walk
+cache's slot hashes alike, so the two streams take the same bank, set, run
+slot and walk-cache slots page for page. The other streams start at random
+64 KB-aligned pages. After 2,000 cycles the responses on each port are
+counted over 12,000 cycles, and the run prints the lowest port as
+``translations_per_cycle_shared_slots`` and fails below 0.9.
+
 ``+per_page=N`` changes the number of requests per page of the workload and
 fragmented runs, to see how the throughput depends on it. The sign-off figure
 is taken with the default of 16.
@@ -201,9 +214,11 @@ those of the interface's table of where requests meet.
      - Checks beyond those of every run
      - Covers
    * - ``workload``
-     - The sustained workload above, then the quiet hit-latency phase
-     - Throughput at least 0.9 on every port, hit latency at most 6
-     - Throughput and latency requirements, row 17
+     - The sustained workload above, then the quiet hit-latency phase, then
+       the streams on shared slots
+     - Throughput at least 0.9 on every port in both sustained parts, hit
+       latency at most 6
+     - Throughput and latency requirements, rows 17 and 49
    * - ``fragmented``
      - 12 streams per port over 4 KB pages with scattered frames for 6,000
        cycles, with the workload's invalidations. Then 8 streams over 16-page
@@ -512,6 +527,7 @@ Figure                                      Run                        Limit
 ==========================================  =========================  ==============================
 ``translations_per_cycle_min``              ``workload``               at least 0.9
 ``hit_latency_max_cycles``                  ``workload``               at most 6
+``translations_per_cycle_shared_slots``     ``workload``               at least 0.9
 ``translations_per_cycle_fragmented``       ``fragmented``             reported
 ``translations_per_cycle_inv_burst``        ``fragmented``             reported
 ``translations_per_cycle_bank_hammer``      ``bank``                   reported
