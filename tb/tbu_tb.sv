@@ -2302,6 +2302,105 @@ module tbu_tb;
         end
     endtask
 
+    // A context invalidation's scan against a fill of another context into
+    // the set that the scan has just read. In every slice page P of context
+    // B and page Q of context A share set SCAN_FILL_SET of bank 1. P is
+    // cached, Q's walk is held at the TCU, and B is invalidated. Q's walk is
+    // answered at 48 consecutive offsets from the invalidation over the
+    // slices and rounds, which bracket the one at which Q is written in the
+    // cycle after the scan reads its set (61 edges). The invalidation does
+    // not cover Q, so once it completes Q must hit in 6 cycles without a
+    // second walk.
+    localparam logic [7:0] SCAN_FILL_SET = 8'h40;
+    localparam int SCAN_FILL_FIRST = 37;
+    localparam int SCAN_FILL_ROUNDS = 12;
+
+    function automatic int scan_fill_release(int p, int round);
+        return SCAN_FILL_FIRST + SCAN_FILL_ROUNDS * p + round;
+    endfunction
+
+    task automatic scan_fill_phase();
+        logic [15:0] cleared_ctx;
+        logic [15:0] kept_ctx;
+        logic [35:0] cleared [4];
+        logic [35:0] kept [4];
+        page_key_t   keys [4];
+        int          tickets [4];
+        int          latency;
+        int          id;
+        cleared_ctx = 16'h0D40;
+        kept_ctx = 16'h0D48;
+        quiesce();
+        set_prefetch(1'b0);
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        reference.tables.add_region(cleared_ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hD4);
+        reference.tables.add_region(kept_ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hD5);
+        for (int round = 0; round < SCAN_FILL_ROUNDS; round++) begin
+            for (int p = 0; p < 4; p++) begin
+                cleared[p] = page_in_set(cleared_ctx, 2'd1, SCAN_FILL_SET);
+                kept[p] = page_in_set(kept_ctx, 2'd1, SCAN_FILL_SET);
+                keys[p] = page_key(kept_ctx, kept[p]);
+            end
+            fork
+                translate(0, cleared_ctx, cleared[0], latency);
+                translate(1, cleared_ctx, cleared[1], latency);
+                translate(2, cleared_ctx, cleared[2], latency);
+                translate(3, cleared_ctx, cleared[3], latency);
+            join
+            for (int p = 0; p < 4; p++) begin
+                tcu_hold[keys[p]] = 1'b1;
+                tickets[p] = request(p, kept_ctx, {kept[p], 12'h0});
+            end
+            while (!(walks_seen.exists(keys[0]) && walks_seen.exists(keys[1]) && walks_seen.exists(keys[2])
+                     && walks_seen.exists(keys[3]))) begin
+                @(negedge clk_tbu);
+            end
+            wait_tbu(10);
+
+            // The invalidation is raised at the next edge, and slice p's walk
+            // is answered scan_fill_release(p, round) edges after it
+            inv_gap = 0;
+            id = invalidate(INV_CONTEXT, cleared_ctx, 36'h0);
+            fork
+                begin
+                    wait_tbu(scan_fill_release(0, round));
+                    tcu_hold.delete(keys[0]);
+                end
+                begin
+                    wait_tbu(scan_fill_release(1, round));
+                    tcu_hold.delete(keys[1]);
+                end
+                begin
+                    wait_tbu(scan_fill_release(2, round));
+                    tcu_hold.delete(keys[2]);
+                end
+                begin
+                    wait_tbu(scan_fill_release(3, round));
+                    tcu_hold.delete(keys[3]);
+                end
+            join
+            wait_invalidation(id, 3000);
+            for (int p = 0; p < 4; p++) begin
+                wait_ticket(p, tickets[p], 2000, latency);
+            end
+            wait_tbu(20);
+            for (int p = 0; p < 4; p++) begin
+                expect_hit(p, kept_ctx, kept[p],
+                           $sformatf("page filled %0d cycles into the scan of another context",
+                                     scan_fill_release(p, round)));
+                if (walks_seen[keys[p]] != 1) begin
+                    fail($sformatf("m%0d: vpn %09h of ctx %04h, filled %0d cycles into the scan of another context, walked %0d times",
+                                   p, kept[p], kept_ctx, scan_fill_release(p, round),
+                                   walks_seen[keys[p]]));
+                end
+            end
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+        set_prefetch(1'b1);
+    endtask
+
     // Invalidation ordering against waiting responses and walks
     task automatic test_invalidate();
         logic [15:0] ctx;
@@ -2524,6 +2623,7 @@ module tbu_tb;
         clear_beside_held_responses();
         run_pair_behind_queue();
         walk_beside_scan();
+        scan_fill_phase();
     endtask
 
     // Micro-TLB entries of one context against lookups of the same pages in the

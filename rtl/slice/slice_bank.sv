@@ -110,7 +110,9 @@ module slice_bank (
     logic         clear_pending;
     logic [7:0]   clear_set;
 
-    // A write is newer than a pending scan clear of the same set, so it wins
+    // A write is newer than the scan clear of its set that follows it, so it
+    // wins. In the clear's own cycle it is applied last, and one cycle
+    // earlier it cancels the clear as the scan result is registered.
     always_ff @(posedge clk) begin
         if (!rst_n || clear_all) begin
             entry_valid <= '0;
@@ -210,6 +212,10 @@ module slice_bank (
     assign scan_covered = stage3_entry_valid & ctx_equal & ((inv_op == 2'd1) | page_covered);
 
     // E4 result and scan clear
+    logic scan_set_written;
+
+    assign scan_set_written = stage2_write & (stage2_set == stage3_set);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
@@ -220,7 +226,7 @@ module slice_bank (
             result_valid <= stage3_valid & ~stage3_use_inv;
             result_kind <= stage3_kind;
             result_hit <= (stage3_use_page & lookup_hit) | (stage3_use_run & run_hit);
-            clear_pending <= stage3_valid & stage3_use_inv & scan_covered;
+            clear_pending <= stage3_valid & stage3_use_inv & scan_covered & ~scan_set_written;
         end
     end
 
