@@ -3364,6 +3364,7 @@ module tbu_tb;
         run_slot_cleared_phase();
         held_run_lookup_phase();
         owed_misses_phase();
+        stream_start_phase();
     endtask
 
     // Every entry of every slice, each with its own context and attributes. The
@@ -5010,6 +5011,109 @@ module tbu_tb;
         aged_prefetch_phase();
         run_learned_phase();
         tracker_scores_phase();
+    endtask
+
+    // A new stream whose first page A is accepted from 6 edges before to 9
+    // edges after the edge at which inv_req_valid is first sampled high, on
+    // each port at its own offset, over pages that no cache holds. A context
+    // or page invalidation of another context leaves the trackers as they
+    // are, so A+1 confirms the stream and prefetches A+2 and A+3, as in the
+    // example of the interface (Prefetch). "Invalidate all" frees the tracker
+    // that A takes up to STREAM_START_FREED edges after that edge, and A+1
+    // then starts a new stream with no prefetch.
+    localparam int STREAM_START_FREED = 1;
+
+    task automatic stream_start_phase();
+        logic [15:0] ctx [4];
+        logic [35:0] first [4];
+        int          offsets [4];
+        int          tickets [4];
+        longint      accepted;
+        longint      raised;
+        int          latency;
+        int          id;
+        quiesce();
+        set_traffic(100, 100);
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int op = 0; op < 3; op++) begin
+            for (int round = 0; round < 4; round++) begin
+                id = invalidate(INV_ALL, 16'h0, 36'h0);
+                wait_invalidation(id, 800);
+                for (int p = 0; p < 4; p++) begin
+                    ctx[p] = 16'h0D80 + 16'(16 * op + 4 * round + p);
+                    first[p] = 36'h0_00D8_0000 + (36'(ctx[p][5:0]) << 8);
+                    offsets[p] = -6 + 4 * round + p;
+                    reference.tables.add_region(ctx[p], 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b1, 0, 8'hD8);
+                end
+
+                // Requests at their offsets, and the invalidation raised at
+                // the seventh edge from now, so first sampled at the eighth
+                inv_gap = 0;
+                for (int p = 0; p < 4; p++) begin
+                    tickets[p] = request(p, ctx[p], {first[p], 12'h0}, 1'b0, offsets[p] + 6);
+                end
+                wait_tbu(6);
+                id = invalidate(op, 16'h0DFF, 36'h0_00DF_0000);
+                wait_raised(id);
+                raised = inv_raise_cycle;
+                wait_invalidation(id, 3000);
+                for (int p = 0; p < 4; p++) begin
+                    wait_ticket(p, tickets[p], 2000, latency);
+                    accepted = ticket_accept[ticket_key(p, tickets[p])];
+                    if (accepted - raised - 1 != longint'(offsets[p])) begin
+                        fail($sformatf("m%0d: vpn %09h accepted %0d edges from the invalidation's, %0d intended",
+                                       p, first[p], accepted - raised - 1, offsets[p]));
+                    end
+                end
+                fork
+                    stream_start_port(0, op, offsets[0], ctx[0], first[0]);
+                    stream_start_port(1, op, offsets[1], ctx[1], first[1]);
+                    stream_start_port(2, op, offsets[2], ctx[2], first[2]);
+                    stream_start_port(3, op, offsets[3], ctx[3], first[3]);
+                join
+            end
+        end
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        for (int p = 0; p < 4; p++) begin
+            prefetch_model[p].invalidate_all();
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+    endtask
+
+    // A+1, then every walk of the stream's context against the expected
+    // pages. The walk of A may be sent again after "invalidate all", so A is
+    // counted only for the other operations.
+    task automatic stream_start_port(int p, int op, int offset, logic [15:0] ctx, logic [35:0] first);
+        int expected [page_key_t];
+        bit kept;
+        int latency;
+        int walked;
+        kept = op != INV_ALL || offset > STREAM_START_FREED;
+        translate(p, ctx, first + 36'd1, latency);
+        settle_walks(ctx);
+        if (op != INV_ALL) begin
+            expected[page_key(ctx, first)] = 1;
+        end
+        expected[page_key(ctx, first + 36'd1)] = 1;
+        if (kept) begin
+            expected[page_key(ctx, first + 36'd2)] = 1;
+            expected[page_key(ctx, first + 36'd3)] = 1;
+        end
+        foreach (walks_seen[k]) begin
+            if (k[51:36] == ctx && !expected.exists(k) && !(op == INV_ALL && k == page_key(ctx, first))) begin
+                expected[k] = 0;
+            end
+        end
+        foreach (expected[k]) begin
+            walked = walks_seen.exists(k) ? walks_seen[k] : 0;
+            if (walked != expected[k]) begin
+                fail($sformatf("m%0d stream starting %0d edges from invalidation op %0d: vpn %09h walked %0d times, %0d expected",
+                               p, offset, op, k[35:0], walked, expected[k]));
+            end
+        end
     endtask
 
 endmodule

@@ -131,7 +131,9 @@ module slice_stride #(
         end
     end
 
-    assign alloc_valid = train_valid & ~train_found & ~inv_start;
+    // Only "invalidate all" frees the trackers, so only its start holds off a
+    // new stream, which would otherwise move the replacement pointer
+    assign alloc_valid = train_valid & ~train_found & ~(inv_start & (inv_op == 2'd0));
     assign alloc_tracker = victim[INDEX_BITS-1:0];
 
     always_comb begin
