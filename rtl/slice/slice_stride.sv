@@ -269,7 +269,9 @@ module slice_stride #(
     end
 
     assign request_bank = request_vpn[1:0];
-    assign issued = request_ready & page_valid & ~inv_start;
+    // Counted at the grant, because the start of an invalidation drops a
+    // request that has not been granted yet
+    assign issued = request_grant;
 
     // Tracker update
     logic [35:0] page_step;
