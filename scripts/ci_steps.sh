@@ -48,7 +48,8 @@ grade_lane() {
 }
 
 # ECO 1: the fault shows on the released RTL, and the ECO levels' lock,
-# design and bench pass at both periods
+# design and bench pass at both periods. The unit benches of the review's
+# other findings pass on the RTL and fail on the released RTL.
 eco_lane() {
     step eco_check make eco-check
     step eco_check_1000 make eco-check GRADE=1000

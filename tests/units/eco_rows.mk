@@ -1,5 +1,7 @@
 # Unit benches of the cases of the functional review of release 1.2, and of
-# short clk_tbu resets, run by the simulator
+# short clk_tbu resets, run by the simulator. The benches of rows 41 to 43
+# pass on the checkout's RTL and must still fail on the released RTL, which
+# is taken from the history at release 1.3's commit.
 
 BUILD ?= build
 VERILATOR ?= verilator
@@ -14,9 +16,13 @@ ECO_ROWS_TOP_RTL := $(ECO_ROWS_SLICE_RTL) $(filter-out $(ECO_ROWS_REGS),$(wildca
 ECO_ROWS_HARNESS := tests/units/slice_harness.svh
 ECO_ROWS_PATCH := tests/units/regs_run_wait.patch
 ECO_ROWS_BAD_REGS := $(ECO_ROWS_DIR)/regs_bad/top_regs.sv
+ECO_ROWS_RELEASE := 0ecb06c
+ECO_ROWS_RELEASED := $(ECO_ROWS_DIR)/released
+ECO_ROWS_RELEASED_RTL := $(ECO_ROWS_RELEASED)/rtl/common/*.sv $(ECO_ROWS_RELEASED)/rtl/slice/*.sv $(ECO_ROWS_MODELS)
 
-.PHONY: unit-eco-rows unit-eco-scan-fill unit-eco-scan-fill-bad unit-eco-prefetch-count \
-        unit-eco-prefetch-count-bad unit-eco-stream-start unit-eco-stream-start-bad unit-eco-regs \
+.PHONY: unit-eco-rows unit-eco-scan-fill unit-eco-scan-fill-released unit-eco-scan-fill-bad \
+        unit-eco-prefetch-count unit-eco-prefetch-count-released unit-eco-prefetch-count-bad \
+        unit-eco-stream-start unit-eco-stream-start-released unit-eco-stream-start-bad unit-eco-regs \
         unit-eco-regs-bad unit-eco-regs-long
 
 # Build bench $(2) into $(1) from the sources $(3)
@@ -56,19 +62,38 @@ define eco_rows_run
 	fi
 endef
 
-# A review case is shown when the bench reaches the case and finds the
-# deviation, and refuted when it reaches the case and finds none. Either is
-# a result; a bench that never reaches the case fails the target.
-define eco_rows_row
+# A fixed review case passes when the bench reaches the case and finds no
+# deviation on the checkout's RTL
+define eco_rows_fixed
 	@$(call eco_rows_run,$(1),$(2),,$(2)); \
-	if [ $$verdict = fail ] && [ $$reached -gt 0 ]; then \
-	    echo "$(3): shown ($$reached trials reached the case), $$last"; \
-	elif [ $$verdict = pass ] && [ $$reached -gt 0 ]; then \
-	    echo "$(3): refuted ($$reached trials reached the case)"; \
+	if [ $$verdict = pass ] && [ $$reached -gt 0 ]; then \
+	    echo "$(3): pass ($$reached trials reached the case)"; \
 	else \
-	    echo "$(3): FAIL, no result ($$verdict, exit status $$status, see $$log), $$last"; exit 1; \
+	    echo "$(3): FAIL ($$verdict, $$reached trials reached the case, exit status $$status, see $$log), $$last"; exit 1; \
 	fi
 endef
+
+# The same bench on the released RTL must reach the case and find the
+# deviation
+define eco_rows_released
+	@$(call eco_rows_run,$(1),$(2),,$(2)); \
+	if [ $$verdict = fail ] && [ $$reached -gt 0 ]; then \
+	    echo "$(3): pass, the bench fails on the released RTL ($$reached trials reached the case), $$last"; \
+	else \
+	    echo "$(3): FAIL, the bench did not show the case on the released RTL ($$verdict, $$reached trials reached the case, see $$log), $$last"; exit 1; \
+	fi
+endef
+
+# rtl/ as released, from the history. A checkout without that commit can't
+# run the released targets, and they fail.
+$(ECO_ROWS_RELEASED)/copy.done:
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/rtl $(@D)/rtl.tar
+	git archive --format=tar $(ECO_ROWS_RELEASE) rtl > $(@D)/rtl.tar \
+	    || { echo "unit-eco-rows: commit $(ECO_ROWS_RELEASE) of release 1.3 is not in this checkout's history"; exit 1; }
+	tar -xf $(@D)/rtl.tar -C $(@D)
+	@test -f $(@D)/rtl/slice/tbu_slice.sv || { echo "unit-eco-rows: no released RTL in $(@D)"; exit 1; }
+	touch $@
 
 # The same bench with its alignment taken away must say that it did not
 # reach the case
@@ -86,7 +111,13 @@ $(ECO_ROWS_DIR)/scan_fill/obj/Vscan_fill_tb: $(ECO_ROWS_SLICE_RTL) $(ECO_ROWS_HA
 	$(call eco_rows_build,$(ECO_ROWS_DIR)/scan_fill,scan_fill_tb,$(ECO_ROWS_SLICE_RTL))
 
 unit-eco-scan-fill: $(ECO_ROWS_DIR)/scan_fill/obj/Vscan_fill_tb
-	$(call eco_rows_row,$(ECO_ROWS_DIR)/scan_fill,scan_fill_tb,$@)
+	$(call eco_rows_fixed,$(ECO_ROWS_DIR)/scan_fill,scan_fill_tb,$@)
+
+$(ECO_ROWS_DIR)/scan_fill_released/obj/Vscan_fill_tb: $(ECO_ROWS_RELEASED)/copy.done $(ECO_ROWS_HARNESS) tests/units/scan_fill_tb.sv
+	$(call eco_rows_build,$(ECO_ROWS_DIR)/scan_fill_released,scan_fill_tb,$(ECO_ROWS_RELEASED_RTL))
+
+unit-eco-scan-fill-released: $(ECO_ROWS_DIR)/scan_fill_released/obj/Vscan_fill_tb
+	$(call eco_rows_released,$(ECO_ROWS_DIR)/scan_fill_released,scan_fill_tb,$@)
 
 # Q's fill four cycles early, so the scan reads Q's own entry
 unit-eco-scan-fill-bad: $(ECO_ROWS_DIR)/scan_fill/obj/Vscan_fill_tb
@@ -97,7 +128,14 @@ $(ECO_ROWS_DIR)/prefetch_count/obj/Vprefetch_count_tb: $(ECO_ROWS_SLICE_RTL) $(E
 	$(call eco_rows_build,$(ECO_ROWS_DIR)/prefetch_count,prefetch_count_tb,$(ECO_ROWS_SLICE_RTL))
 
 unit-eco-prefetch-count: $(ECO_ROWS_DIR)/prefetch_count/obj/Vprefetch_count_tb
-	$(call eco_rows_row,$(ECO_ROWS_DIR)/prefetch_count,prefetch_count_tb,$@)
+	$(call eco_rows_fixed,$(ECO_ROWS_DIR)/prefetch_count,prefetch_count_tb,$@)
+
+$(ECO_ROWS_DIR)/prefetch_count_released/obj/Vprefetch_count_tb: $(ECO_ROWS_RELEASED)/copy.done $(ECO_ROWS_HARNESS) \
+        tests/units/prefetch_count_tb.sv
+	$(call eco_rows_build,$(ECO_ROWS_DIR)/prefetch_count_released,prefetch_count_tb,$(ECO_ROWS_RELEASED_RTL))
+
+unit-eco-prefetch-count-released: $(ECO_ROWS_DIR)/prefetch_count_released/obj/Vprefetch_count_tb
+	$(call eco_rows_released,$(ECO_ROWS_DIR)/prefetch_count_released,prefetch_count_tb,$@)
 
 # No demand holds the prefetch's bank, so every prefetch is looked up at once
 unit-eco-prefetch-count-bad: $(ECO_ROWS_DIR)/prefetch_count/obj/Vprefetch_count_tb
@@ -108,7 +146,14 @@ $(ECO_ROWS_DIR)/stream_start/obj/Vstream_start_tb: $(ECO_ROWS_SLICE_RTL) $(ECO_R
 	$(call eco_rows_build,$(ECO_ROWS_DIR)/stream_start,stream_start_tb,$(ECO_ROWS_SLICE_RTL))
 
 unit-eco-stream-start: $(ECO_ROWS_DIR)/stream_start/obj/Vstream_start_tb
-	$(call eco_rows_row,$(ECO_ROWS_DIR)/stream_start,stream_start_tb,$@)
+	$(call eco_rows_fixed,$(ECO_ROWS_DIR)/stream_start,stream_start_tb,$@)
+
+$(ECO_ROWS_DIR)/stream_start_released/obj/Vstream_start_tb: $(ECO_ROWS_RELEASED)/copy.done $(ECO_ROWS_HARNESS) \
+        tests/units/stream_start_tb.sv
+	$(call eco_rows_build,$(ECO_ROWS_DIR)/stream_start_released,stream_start_tb,$(ECO_ROWS_RELEASED_RTL))
+
+unit-eco-stream-start-released: $(ECO_ROWS_DIR)/stream_start_released/obj/Vstream_start_tb
+	$(call eco_rows_released,$(ECO_ROWS_DIR)/stream_start_released,stream_start_tb,$@)
 
 # The stream's first page 20 cycles before the invalidation
 unit-eco-stream-start-bad: $(ECO_ROWS_DIR)/stream_start/obj/Vstream_start_tb
@@ -157,16 +202,17 @@ unit-eco-regs-bad: $(ECO_ROWS_DIR)/regs_bad/obj/Vregs_short_reset_tb
 	    *) echo "$@: FAIL, no verdict ($$verdict, exit status $$status, see $$log), $$last"; exit 1;; \
 	esac
 
-# Every bench and its bad case, one verdict line each; the target fails if
-# any of them gives no result
-ECO_ROWS_TARGETS := unit-eco-scan-fill unit-eco-scan-fill-bad unit-eco-prefetch-count unit-eco-prefetch-count-bad \
-                    unit-eco-stream-start unit-eco-stream-start-bad unit-eco-regs unit-eco-regs-long \
-                    unit-eco-regs-bad
+# Every bench, its run on the released RTL and its bad case, one verdict
+# line each; the target fails if any of them fails
+ECO_ROWS_TARGETS := unit-eco-scan-fill unit-eco-scan-fill-released unit-eco-scan-fill-bad \
+                    unit-eco-prefetch-count unit-eco-prefetch-count-released unit-eco-prefetch-count-bad \
+                    unit-eco-stream-start unit-eco-stream-start-released unit-eco-stream-start-bad \
+                    unit-eco-regs unit-eco-regs-long unit-eco-regs-bad
 
 unit-eco-rows:
 	@failed=0; \
 	for target in $(ECO_ROWS_TARGETS); do \
 	    $(MAKE) --no-print-directory -s -f $(ECO_ROWS_MAKEFILE) BUILD=$(BUILD) $$target || failed=$$((failed + 1)); \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "unit-eco-rows: FAIL, $$failed targets without a result"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "unit-eco-rows: FAIL, $$failed targets failed"; exit 1; fi; \
 	echo "unit-eco-rows: pass"
