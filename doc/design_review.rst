@@ -16,7 +16,8 @@ removal of registers that hold nothing of their own. Rows 37 and 38 were
 found against the plan of the 1000 MHz grade, and row 39 against the reset
 stages that row 37 brought. Rows 40 to 43 are from a functional review of
 release 1.2, which read the interface and every RTL module and worked cases
-cycle by cycle; row 40 is fixed by ECO 1 on the released layouts. Rows 44 to
+cycle by cycle. Row 40 is fixed by ECO 1 on the released layouts, and rows 41
+to 43 in the RTL of release 1.4. Rows 44 to
 48 were found against the plan of the GPU derivative, which sets twelve
 stream trackers in every slice. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
@@ -503,34 +504,50 @@ in *Colfax-TBU verification plan*, and both models are described in
        Q then answers in 9 cycles from its walk slot, and is walked again
        once the slot is reused. Translations stay correct.
      - minor
-     - Erratum of releases 1.0 to 1.3. The next RTL revision makes a scan's
-       clear skip a set written after its read, about 12 gates a bank (48 a
-       slice), more than an ECO on the released layouts takes.
-     - ``unit-eco-scan-fill`` shows the case (one of nine offsets); its bad
-       case with the fill four cycles early does not reach it
+     - Erratum of releases 1.0 to 1.3, fixed in the RTL of release 1.4. A
+       write granted into a set after the scan read it cancels the scan's
+       pending clear of that set, about 12 gates a bank (48 a slice), more
+       than an ECO on the released layouts takes. An entry that the scan
+       found covered is still cleared unless that newer write replaced it.
+     - ``+test=invalidate`` answers a held walk of another context at 48
+       consecutive offsets into a context scan and requires a 6-cycle hit
+       with one walk (fails at offset 61 on release 1.3's RTL).
+       ``unit-eco-scan-fill`` passes, and fails on release 1.3's RTL (one of
+       nine offsets); its bad case with the fill four cycles early does not
+       reach it
    * - 42
      - CPFI counts a prefetch when it is loaded into the request register,
        and an invalidation's start then drops it before its lookup, so CPFI
        reads more than the prefetch lookups issued.
      - minor
-     - Erratum of releases 1.0 to 1.3. The next RTL revision counts at the
-       bank grant, a rewire in the RTL. ECO 1 leaves it out: the grant's net
-       in each grade's netlist was not traced, so the change could not be
-       made and proved on the released layouts in this release.
-     - ``unit-eco-prefetch-count`` shows the case (7 of 12 offsets)
+     - Erratum of releases 1.0 to 1.3, fixed in the RTL of release 1.4. CPFI
+       counts a prefetch at its bank grant, a rewire in the RTL, so a lookup
+       that misses and finds no walk slot and a run fill still count. ECO 1
+       left it out because the grant's net in each grade's netlist was not
+       traced, so the change could not be made and proved on the released
+       layouts.
+     - ``unit-eco-prefetch-count`` passes, and fails on release 1.3's RTL (7
+       of 12 offsets)
    * - 43
      - A new stream's first page at E1 in the start cycle of a context or
        page invalidation allocates no tracker, so the stream starts one page
        late and two prefetch walks are missing.
      - minor
-     - Erratum of releases 1.0 to 1.3. The next RTL revision blocks
-       allocation only for "invalidate all", about three gates, left out of
-       ECO 1 for the reason of row 42. The interface does not say
-       whether a stream that starts in the start cycle of "invalidate all"
-       survives it; the next revision states it.
-     - ``unit-eco-stream-start`` shows the case for context and page
-       invalidations (A+1 walks only A+1, three prefetch walks instead of
-       five)
+     - Erratum of releases 1.0 to 1.3, fixed in the RTL of release 1.4. Only
+       the start of "invalidate all", which frees every tracker and leaves
+       the replacement pointer, blocks allocation, about three gates, left
+       out of ECO 1 for the reason of row 42. A tracker taken in the start
+       cycle of an invalidation of its own context forgets any run, as
+       every tracker of that context does, and learns none while the
+       invalidation is open. The interface now states which streams
+       "invalidate all" ends.
+     - ``+test=cases`` starts a stream on every port 6 edges before to 9
+       after the edge at which ``inv_req_valid`` is first sampled high, for
+       all three operations (fails at offset 1 for context and page on
+       release 1.3's RTL).
+       ``unit-eco-stream-start`` passes, and fails on release 1.3's RTL for
+       context and page invalidations (A+1 walks only A+1, three prefetch
+       walks instead of five)
    * - 44
      - With the top's RTL unchanged, the derivative's top netlist
        instantiates ``tbu_slice`` four times, the name of release 1.3's

@@ -222,6 +222,10 @@ that order, stream N+1 the first, N+2 the second and so on, as long as each is
 confirmed before the next one starts.
 A stream that has lost its tracker starts again as a new stream at its next
 page. "Invalidate all" frees every tracker and leaves the pointer where it is.
+A stream whose first page is accepted no later than one edge after the edge
+at which ``inv_req_valid`` of "invalidate all" is first sampled high has no
+tracker afterwards, and one accepted later keeps the tracker it takes.
+Context and page invalidations free no tracker.
 
 Each tracker has a score of 0 to 7, which sets its lookahead. The score is 2
 when a tracker takes a new stream.
@@ -245,8 +249,9 @@ later prefetch write needs its entry, and a lost record that no demand had hit
 lowers the score of its tracker by two, down to 0. A reset and "invalidate
 all" clear the records. Records belong to trackers, so a
 record left by a stream that has lost its tracker credits or debits the
-stream that took it. CPFI counts every prefetched page, whether it ends in the
-main TLB, is written from a run or is walked.
+stream that took it. CPFI counts every prefetched page that is looked up or
+written, whether it ends in the main TLB, is written from a run, is walked,
+or misses and is dropped for want of walk slots.
 
 For example, take a stream going up from page A over 4 KB pages that no cache
 holds, each page asked for once after the walks before it have been answered.
@@ -270,7 +275,8 @@ meet`_), so they can reach the walk interface after later demand walks, and in
 any order among themselves. A verifier compares the pages walked once the walk
 interface has been quiet for a while, with no walk outstanding. When an
 invalidation starts, the prefetches that a slice has chosen but not yet looked
-up, at most two, are dropped and not made again. A record can also be skipped
+up, at most two, are dropped and not made again, and CPFI does not count
+them. A record can also be skipped
 when prefetch writes in consecutive cycles meet a demand hit, so the scores
 follow the rules above exactly only when prefetches and demand hits do not meet
 like this, as in the example.
@@ -378,12 +384,12 @@ Address                           Name    Access  Clock  Reset
 0x400 + 0x200 s + 0x100           SCTRL   RW      tbu    0x3; bit 0 PREFETCH_EN, bit 1 RANGE_EN
 0x400 + 0x200 s + 0x110           CXLAT   RO      tbu    0; responses transferred
 0x400 + 0x200 s + 0x114           CWALK   RO      tbu    0; demand walk requests sent to the top
-0x400 + 0x200 s + 0x118           CPFI    RO      tbu    0; prefetch lookups issued
+0x400 + 0x200 s + 0x118           CPFI    RO      tbu    0; prefetches looked up or written
 0x400 + 0x200 s + 0x11C           CPFU    RO      tbu    0; prefetched entries later hit by a demand
 ================================  ======  ======  =====  ====================================
 
 Unused bits read as zero and ignore writes. Every entry that CPFU counts was
-filled by a prefetch lookup that CPFI counted, so CPFU never exceeds CPFI. Word 0x1C of each range entry is
+written by a prefetch that CPFI counted, so CPFU never exceeds CPFI. Word 0x1C of each range entry is
 reserved and reads as zero. Counters wrap at 2\ :sup:`32`. All other addresses
 are outside the map.
 
@@ -461,6 +467,8 @@ Invalidation against a prefetch lookup     A covered prefetch is dropped; its wa
                                            sent, is treated as outstanding
 Invalidation against a fill not yet        The fill is dropped
 written
+Invalidation against a fill that it does   The fill's entry stays cached, wherever its
+not cover, on one main-TLB slot            write falls in the invalidation's scan
 Demand lookup while an invalidation is     Lookups it could cover miss at every level and
 open                                       walk again (every lookup for "all", every
                                            lookup of the context for "context", every

@@ -311,7 +311,9 @@ the same page step twice, it sends prefetch lookups for the next pages along
 that step, up to its lookahead of 1 to 4 pages. A prefetch lookup has the
 lowest bank priority. When it misses, it either fills the page from the
 tracker's run or takes a miss slot and sends a prefetch walk. Prefetch is on
-while ``SCTRL.PREFETCH_EN`` is set.
+while ``SCTRL.PREFETCH_EN`` is set. The start of "invalidate all" frees every
+tracker, so a page at E1 in that cycle takes none, and the replacement
+pointer stays where it is. Other invalidations free no tracker.
 
 The prefetch tracker records each prefetched page with the stream that asked
 for it, in one ``tbu_sram_128x64`` with 128 valid flops. It counts, per stream,
@@ -497,7 +499,10 @@ An invalidation is applied by these rules.
 * Covered entries are cleared at every level: micro-TLBs, main TLBs, walk
   cache, the stream trackers' runs, and walk results not yet written.
   "Invalidate all" clears the valid flops in one cycle. A context invalidation
-  scans every set of each bank, reading only the high macro.
+  scans every set of each bank, reading only the high macro. A scan clears
+  a covered entry's valid flop three cycles after its read is granted. A
+  write granted into the same set in between is newer and cancels that
+  clear, and its entry stays.
 * An address invalidation reads the slots of all 16 pages of its 64 KB region
   and the region's run slot, and clears every entry of that context whose page
   or run covers the address. A run never leaves its aligned 64 KB region, so a

@@ -64,22 +64,26 @@ Row         Since   Fault                                                State
 40          1.0     A request accepted in the cycle of a range-table     Fixed by ECO 1 in 1.3
                     field write can take a frame that belongs to
                     neither the old nor the new entry
-41          1.0     A context invalidation's bank scan can clear a       Shown; open, fixed by the next
-                    newer fill of another context in the set it          RTL revision
+41          1.0     A context invalidation's bank scan can clear a       Open in 1.3, fixed in the RTL
+                    newer fill of another context in the set it          of release 1.4
                     scanned, which then answers in 9 cycles or is
                     walked again
-42          1.0     CPFI counts a prefetch that an invalidation's        Shown; open, fixed by the next
-                    start drops before its lookup                        RTL revision
-43          1.0     A stream whose first page meets the start of a       Shown; open, fixed by the next
-                    context or page invalidation gets no tracker and     RTL revision
+42          1.0     CPFI counts a prefetch that an invalidation's        Open in 1.3, fixed in the RTL
+                    start drops before its lookup                        of release 1.4
+43          1.0     A stream whose first page meets the start of a       Open in 1.3, fixed in the RTL
+                    context or page invalidation gets no tracker and     of release 1.4
                     starts one page late
 ==========  ======  ===================================================  ==============================
 
 Rows 41 to 43 cost performance or a counter's accuracy, never a wrong
-translation. Their unit benches (``make unit-eco-rows``) show each case on the
-RTL of release 1.2, and their fixes are in the design review. They are left
-out of ECO 1 because row 41 takes about 48 gates a slice, and rows 42 and 43
-need nets of the released netlists that were not traced in this release.
+translation. They are left out of ECO 1 because row 41 takes about 48 gates a
+slice, and rows 42 and 43 need nets of the released netlists that were not
+traced in this release. Release 1.4, the next RTL revision, fixes all three
+in the RTL, as the design review describes. Their unit benches (``make
+unit-eco-rows``) pass on its RTL and still fail on the RTL of release 1.3,
+and the bench runs ``invalidate`` (row 41) and ``cases`` (row 43) fail on
+release 1.3's RTL and pass on release 1.4's at both periods. Release 1.4 has
+not been laid out or signed off yet.
 
 Run r19 built the release from a fresh clone of commit 479fc51 with an empty
 build folder, by ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt release
@@ -112,7 +116,8 @@ unchanged (run r19).
 Not checked in 1.3
 ~~~~~~~~~~~~~~~~~~
 
-* Rows 41 to 43 of the design review are shown and not fixed (Errata above).
+* Rows 41 to 43 of the design review are shown and not fixed in 1.3
+  (Errata above).
 * The ECO top's DEF is the released database written again, and differs
   from release 1.2's only in the writer's comment line. The sign-off's frozen
   check refuses a start that is the final layout itself, so the top's frozen

@@ -286,16 +286,23 @@ those of the interface's table of where requests meet.
        every other time with the TCU refusing walks behind another miss,
        twelve times. P walked on port 1, then P+1 remapped with its run of 2
        or 16 and invalidated, and port 0 missing on P+1 0 to 5 cycles after
-       ``inv_req_valid`` rises, twelve times
+       ``inv_req_valid`` rises, twelve times. Last, twelve times, each
+       slice caches a page of one context in a set of bank 1 and misses on
+       a page of another context in the same set with its walk held, the
+       first context is invalidated, and the held walk is answered 37 to 84
+       edges after the invalidation is raised, one offset per slice and round
      - Every page of a short run shows its new frames after the
        invalidation. Exactly 16 requests taken with ``rsp_ready`` low; the invalidation is
        still open after 400 cycles with its 16 responses waiting; every
        invalidation completes within its bound; the miss whose walk was
        held across a page, context or "all" invalidation returns the current
        translation; each of the 256 pages that port 0 translates is walked
-       only once, because the walk cache holds it and nothing covered it
-     - Rows 3, 9, 14, 15 and 17; waiting response, outstanding walk and
-       covered lookups against an invalidation; model counterexamples
+       only once, because the walk cache holds it and nothing covered it.
+       The page filled during the scan hits in exactly 6 cycles afterwards
+       and was walked once
+     - Rows 3, 9, 14, 15, 17 and 41; waiting response, outstanding walk and
+       covered lookups against an invalidation; a fill that an invalidation
+       does not cover; model counterexamples
    * - ``cases``
      - Prefetch first, while the slices are fresh from the run's reset, on
        every port in a context of its own over 4 KB pages: six streams of two
@@ -330,7 +337,12 @@ those of the interface's table of where requests meet.
        ``inv_req_valid`` rises with ``rsp_ready`` held low until the
        completion (or 300 cycles). Two misses on port 2 whose walks the TCU
        holds until 30 cycles after an invalidation covering them is raised,
-       for "all", context and page
+       for "all", context and page. Last, after "invalidate all" and with
+       the TCU answering in 2 to 6 cycles, each port starts a stream over 4 KB
+       pages whose first page A is accepted 6 edges before to 9 edges after
+       the edge at which ``inv_req_valid`` is first sampled high, one offset
+       per port and round, for "all", a context and a page invalidation of
+       another context, and then asks for A+1
      - After each demand of the prefetch part, the pages walked in its
        context are exactly those that the prefetch model expects, each once,
        every page that the model holds hits in exactly 6 cycles, and at the
@@ -348,9 +360,13 @@ those of the interface's table of where requests meet.
        carries the new frame. P of the run of 2 hits in exactly 6 cycles
        before the invalidation. At least one held lookup is still waiting at
        its completion. The invalidation over the two held misses completes
-       only after both responses have left, each with the new translation
-     - Prefetch; row 18 and the three rows of runs; two slices miss on one
-       page; walk response with an ID not outstanding
+       only after both responses have left, each with the new translation.
+       After A+1 of the streams at an invalidation's start, A+1, A+2 and
+       A+3 are walked once each, as in the interface's example, and A too
+       but for "all", and no other page. For "all" with A accepted no later
+       than one edge after that edge, only A+1 is walked
+     - Prefetch; row 18, row 43 and the three rows of runs; two slices miss
+       on one page; walk response with an ID not outstanding
    * - ``range``
      - Range entries of slice 2: two overlapping entries, one in another
        context, one above 2\ :sup:`32` pages whose frame sum wraps over 28
@@ -705,24 +721,35 @@ The other findings of the same review have unit benches in ``tests/units``
 (``make unit-eco-rows``). Each tries its case at a range of cycle offsets,
 prints when the critical alignment happened, and fails as not reached where
 it never did. A bad case moves the stimulus so that the case can't happen,
-and must end as not reached.
+and must end as not reached. Rows 41 to 43 are fixed in the RTL of release
+1.4, so their benches must pass on the RTL and, as ``-released`` targets,
+still fail on the released RTL, which make takes from release 1.3's commit
+(0ecb06c) with ``git archive``. The bench runs ``invalidate`` and ``cases``
+cover the same rows at the ports (see Runs).
 
-=============================  ====  ===============================================
-Unit bench                     Row   Result on the RTL of release 1.2
-=============================  ====  ===============================================
-``unit-eco-scan-fill``         41    Shown at one of nine offsets: the page filled
-                                     into the scanned set answers in 9 cycles, not 6
-``unit-eco-prefetch-count``    42    Shown at 7 of 12 offsets: CPFI counts a
-                                     prefetch that no lookup issued
-``unit-eco-stream-start``      43    Shown for context and page invalidations:
-                                     three prefetch walks instead of five
-``unit-eco-regs``              39    Passes: of 580 resets of 1 to 8 ns, 55 writes
-                                     land and read back, 525 end with ERROR, none
-                                     hangs
-``unit-eco-regs-bad``          39    Fails, as it must, on a copy of the register
-                                     block without the ``TBU_RUN`` wait: a write
-                                     never ends
-=============================  ====  ===============================================
+=============================  ====  ======================================  ======================================
+Unit bench                     Row   On the RTL                              On release 1.3's RTL (``-released``)
+=============================  ====  ======================================  ======================================
+``unit-eco-scan-fill``         41    Passes, one of nine offsets meets       Fails at that offset: the page filled
+                                     the case                                into the scanned set answers in 9
+                                                                             cycles, not 6
+``unit-eco-prefetch-count``    42    Passes, 7 of 12 offsets meet the        Fails at those offsets: CPFI counts
+                                     case                                    a prefetch that no lookup issued
+``unit-eco-stream-start``      43    Passes, 2 of 16 trials meet the         Fails in both: three prefetch walks
+                                     case                                    instead of five
+``unit-eco-regs``              39    Passes: of 580 resets of 1 to 8 ns,     Not run
+                                     55 writes land and read back, 525
+                                     end with ERROR, none hangs
+``unit-eco-regs-bad``          39    Fails, as it must, on a copy of the     Not run
+                                     register block without the
+                                     ``TBU_RUN`` wait: a write never ends
+=============================  ====  ======================================  ======================================
+
+With the fix of row 43 a new stream can replace a tracker in the start cycle
+of a page invalidation. In the fragmented run's invalidation burst, 8 streams
+on 4 trackers, ``translations_per_cycle_inv_burst`` therefore falls from 0.899
+to 0.890 at 1.176 ns and from 0.890 to 0.872 at 1.0 ns. That run has more
+streams than trackers and no limit, and every other figure is unchanged.
 
 The interface requires every reset to last at least 16 cycles of the slower
 clock and says nothing of shorter ones. ``unit-eco-regs`` holds a shorter
