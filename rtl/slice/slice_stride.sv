@@ -137,7 +137,9 @@ module slice_stride #(
         end
     end
 
-    assign alloc_valid = train_valid & ~train_found & ~inv_start;
+    // Only "invalidate all" frees the trackers, so only its start holds off a
+    // new stream, which would otherwise move the replacement pointer
+    assign alloc_valid = train_valid & ~train_found & ~(inv_start & (inv_op == 2'd0));
     assign alloc_tracker = victim[INDEX_BITS-1:0];
 
     always_comb begin
@@ -273,7 +275,9 @@ module slice_stride #(
     end
 
     assign request_bank = request_vpn[1:0];
-    assign issued = request_ready & page_valid & ~inv_start;
+    // Counted at the grant, because the start of an invalidation drops a
+    // request that has not been granted yet
+    assign issued = request_grant;
 
     // Tracker update
     logic [35:0] page_step;
