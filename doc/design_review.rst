@@ -19,7 +19,10 @@ release 1.2, which read the interface and every RTL module and worked cases
 cycle by cycle. Row 40 is fixed by ECO 1 on the released layouts, and rows 41
 to 43 in the RTL of release 1.4. Rows 44 to
 48 were found against the plan of the GPU derivative, which sets twelve
-stream trackers in every slice. Row 49 was found against release 1.3 by a
+stream trackers in every slice. Rows 49 and 50 were found against release 1.3
+and the derivative by working cases at the ports and through the RTL, and row
+51 by a seed sweep of row 49's run. They are fixed in the RTL of release 1.4
+with rows 41 to 43. Row 49 was found against release 1.3 by a
 sustained run whose streams share main-TLB slots. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
@@ -646,3 +649,34 @@ in *Colfax-TBU verification plan*, and both models are described in
        (``translations_per_cycle_shared_slots``, fails below 0.9): 0.572 at
        1.176 ns, 0.590 at 1.0 ns and 0.380 with twelve trackers on release
        1.3's RTL, 0.962, 0.940 and 0.906 with the fix
+   * - 50
+     - The synchronized resets are cleared asynchronously and fall at any
+       point of a cycle. In the register block ``rst_fab_n`` was a term of
+       ``cross_launch``, which loads the crossing's request and its 43 held
+       bits, none of which it resets in a reset of ``clk_fab`` alone. A fall
+       a few tens of ps before the launch edge reaches those flops on
+       different sides of the edge, and the ``clk_tbu`` half starts an access
+       made of two transfers. Likewise ``rst_tbu_n`` in ``answer_reset``
+       could set ``tbu_ack`` without ``tbu_error`` and ``tbu_rdata``, and a
+       read waiting for its slice ended OKAY with the previous read's data.
+     - serious
+     - The launch and the answer are decided from registers alone:
+       ``cross_launch`` and the address phase lose the reset term, the held
+       address phase has no reset, and the answer takes ``tbu_run`` in place
+       of ``rst_tbu_n``. The crossing inventory states the rule for every
+       asynchronously asserted reset.
+     - ``make units`` (``unit-regs-edge``: six copies of the register block,
+       the reset reaching each flop before or after the edge; fails on the
+       earlier RTL with a mixed request and an OKAY without its answer)
+   * - 51
+     - Four streams per port on four trackers, two pairs sharing their slots
+       as in row 49, with a page invalidation every 1,000 to 2,000 cycles. A
+       page invalidation cleared every run of its context, so both pairs
+       lost their run hits at once and walked until a demand hit taught them
+       again. Twelve such streams on twelve trackers gave 0.891 in one of 24
+       seeds.
+     - minor
+     - A page invalidation clears only the runs that it covers, those of its
+       context in its 64 KB region.
+     - ``+test=workload`` with seeds 1 to 24 and twelve trackers: 0.918 to
+       0.960, against 0.891 to 0.932 before (record r21)

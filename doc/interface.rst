@@ -191,7 +191,7 @@ A stream is a sequence of demand pages in one context, each one page above the
 page before it, or each one page below. Requests to the same page in between
 do not break it, and requests that the range table answers take no part in
 it. A slice follows up to ``STREAM_TRACKERS`` streams, each in a stream
-tracker: four in release 1.3, and twelve in the GPU derivative
+tracker: four in the released design, and twelve in the GPU derivative
 (``tbu_slice_gpu``), which behaves alike in every other respect.
 
 * A demand page that is neither the last page of a tracker in its context nor
@@ -421,11 +421,6 @@ traffic, software clears ``RCTRL.valid``, writes the fields and sets it again;
 requests meanwhile may translate through the old fields, through the new ones,
 or through the page tables, but never through a mix of fields. A translation
 taken from the range table is never cached.
-
-Releases 1.0 to 1.2 accepted a request in the cycle of the write. That
-request was compared against the new fields while the entry's frame offset
-was still being recomputed, and could take a frame that belongs to neither
-entry (*Colfax-TBU release notes*, Release 1.3).
 
 Scan
 ----
