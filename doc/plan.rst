@@ -1204,6 +1204,10 @@ report, a review or a failing test, and its commit message names it. The
 review case of a run entry that translates only its own page stays open
 (see *Colfax-TBU design review*), and taking it would be such a change.
 
+Release 1.4 is the next RTL revision. It holds ECO 1's fix and the fixes of
+design review rows 41 to 43 and 49 to 51, and both grades and the derivative
+are laid out anew from it. Its RTL is frozen at commit 5a749d3.
+
 GPU derivative
 --------------
 
@@ -1234,8 +1238,8 @@ Sources
 ~~~~~~~
 
 The derivative keeps no sources of its own. make derives them
-(``make gpu-src``, ``gpu/derive.py``) from ECO 1's patched copy of the
-released RTL, bench, reference model and constraints: the slice and top
+(``make gpu-src``, ``gpu/derive.py``) from the checkout's RTL, bench,
+reference model and constraints: the slice and top
 modules are renamed, the slice's ``STREAM_TRACKERS`` default becomes 12, and
 every other file is copied unchanged. Each substitution must match as often
 as the script expects, so a change to the released sources that moves one
@@ -1325,9 +1329,10 @@ gives the worst paths by class (``make path-classes GRADE=gpu``).
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL is frozen at commit c48f9a2, which added its derivation:
-release 1.3's rtl/ with ECO 1's RTL patch, renamed and set to 12 trackers by
-``gpu/derive.py``. The derived RTL's hash is in ``build/gpu/src/derive.txt``
-(sha256 cdc14cb6bd09...). Every later change to the derivative's RTL, whether
-in rtl/, in ECO 1's patch or in the derivation, needs a reason from a
-sign-off report, a review or a failing test, and its commit message names it.
+The derivative's first RTL was frozen at commit c48f9a2 (release 1.3's rtl/
+with ECO 1's RTL patch, renamed and set to 12 trackers by ``gpu/derive.py``).
+It now takes release 1.4's RTL, frozen at commit 5a749d3, through the same
+derivation, and its derived RTL's hash is in ``build/gpu/src/derive.txt``.
+Every later change to the derivative's RTL, in rtl/ or in the derivation,
+needs a reason from a sign-off report, a review or a failing test, and its
+commit message names it.

@@ -736,12 +736,13 @@ ends the read OKAY although its slice never saw it.
 ECO 1
 -----
 
-ECO 1 fixes the range-table field write of *Colfax-TBU design review*, row
-40, on the released layouts. The released RTL and the locked bench stay as
-they are. Make applies the patches in ``eco/`` to copies of ``rtl/``, ``tb/``
-and ``model/`` under the build folder: ``released`` takes the bench patch
-alone, and ``patched`` every patch (``make eco-src``). The ECO levels are
-signed off on the patched copy.
+ECO 1 fixed the range-table field write of *Colfax-TBU design review*, row
+40, on release 1.2's layouts. Its RTL fix and its run ``range_live`` are now
+part of the RTL and the bench, from which release 1.4 is laid out. The
+patches in ``eco/`` and ECO 1's stages run at commit 626ddf1, where make
+applies them to copies of ``rtl/``, ``tb/`` and ``model/`` under the build
+folder (``make eco-src``) and ``make eco-check`` shows the fault on release
+1.2's RTL.
 
 The bench patch adds the run ``range_live``. Every port requests pages in and
 around entry 0 of its slice in every cycle, and each field of that valid entry
@@ -753,9 +754,9 @@ carry the entry before the write, the entry after it or the page tables'
 translation, on top of the model's own check, and the run fails if more than
 half the writes of a field met two cycles with no request around them. The
 bench has room for twelve runs, so ``+test=range`` runs ``range_live`` after
-its own checks in the patched bench, and ``+test=range_live`` runs it alone.
-``make eco-check`` requires ``range_live`` to pass on the patched copy and to
-fail on the released RTL with a wrong frame (at 1.176 ns, VPN 0x10 of context
+its own checks, and ``+test=range_live`` runs it alone. At 626ddf1 ``make
+eco-check`` required ``range_live`` to pass on the patched copy and to fail
+on release 1.2's RTL with a wrong frame (at 1.176 ns, VPN 0x10 of context
 5 answered with frame 0x10 against 0x400F or 0x4010). The slice's ready is
 low in the cycle of each range write, which the bench counts as a bubble.
 
