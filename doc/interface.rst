@@ -215,8 +215,7 @@ from that run, with no walk, and a demand page in it hits from it (see
 `Translation`_). A tracker learns the run of an entry of its own
 context that a fill writes or a demand hits in the main TLB when the run holds
 the tracker's last page. It forgets the run when it takes a new stream, and when an invalidation
-that covers the run starts (a page invalidation covers it when
-``inv_req_vpn`` lies in the run's aligned 64 KB region). Any other prefetched page is
+of its context, or "invalidate all", starts. Any other prefetched page is
 looked up in the main TLB, and ends there when the TLB holds the page's own
 entry. Otherwise it takes one of the slice's eight walk slots if at least three
 are free, and is dropped if not. The walk joins an outstanding walk of the

@@ -566,9 +566,8 @@ An invalidation is applied by these rules.
 * A demand lookup that the open invalidation could cover (every lookup of
   its context, for a page invalidation every lookup in its 64 KB region) reads
   no bank, so the scan gets those bank cycles.
-* The start clears the run of every tracker that the invalidation covers
-  (for a page invalidation, a run of its context in its 64 KB region), and
-  no run is learned while it is open, so no run hit while
+* The start clears the run of every tracker whose context the invalidation
+  could cover, and no run is learned while it is open, so no run hit while
   it is open returns a covered translation. A run hit decided at E1 before
   the start was looked up before the invalidation was applied, and its
   response is among those that the slice waits for.

@@ -374,21 +374,8 @@ module slice_stride #(
 
     // Learned runs, clock-gated per tracker. A run is learned by the tracker
     // whose last page lies in it, and forgotten when the tracker is reused or
-    // an invalidation that covers it starts.
+    // an invalidation touches its context.
     logic [TRACKERS-1:0] learn_hit;
-    logic [TRACKERS-1:0] run_covered;
-
-    for (genvar t = 0; t < TRACKERS; t++) begin : g_run_cover
-        slice_inv_match u_cover (
-            .open    (1'b1),
-            .op      (inv_op),
-            .inv_ctx (inv_ctx),
-            .inv_vpn (inv_region),
-            .vpn     (run_vpn[t][35:4]),
-            .ctx     (ctx[t]),
-            .covered (run_covered[t])
-        );
-    end
 
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
@@ -401,7 +388,7 @@ module slice_stride #(
             run_valid <= '0;
         end else begin
             for (int t = 0; t < TRACKERS; t++) begin
-                if (inv_start && run_covered[t]) begin
+                if (inv_start && (inv_op == 2'd0 || ctx[t] == inv_ctx)) begin
                     run_valid[t] <= 1'b0;
                 end else if (alloc_valid && victim == 4'(t)) begin
                     run_valid[t] <= 1'b0;
