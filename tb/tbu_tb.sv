@@ -203,6 +203,10 @@ module tbu_tb;
     int            latency_count;
     bit            bubble_before [4];
     int            bubbles [4];
+    // AHB writes to each slice's range entries in flight, and the last one
+    // that a reset of clk_fab cut, whose crossing may still land
+    int            range_writes_open [4];
+    realtime       range_write_cut [4];
     int            occupancy_before [4];
     longint        tbu_ready_cycle;
 
@@ -486,7 +490,10 @@ module tbu_tb;
         if (bubble_now) begin
             bubbles[p]++;
         end
-        if (bubble_now && bubble_before[p]) begin
+        // A range write's cycle may meet an aged access's bubble, since
+        // each is a cycle of its own
+        if (bubble_now && bubble_before[p] && range_writes_open[p] == 0
+            && $realtime - range_write_cut[p] > 40.0 * tbu_period) begin
             fail($sformatf("m%0d_req_ready low for two cycles with %0d responses outstanding", p,
                            occupancy));
         end
@@ -903,6 +910,9 @@ module tbu_tb;
                 ahb_address_phase = ahb_queue.pop_front();
                 ahb_address_phase.start = $realtime;
                 ahb_address_on = 1'b1;
+                if (is_range_write(ahb_address_phase)) begin
+                    range_writes_open[range_write_slice(ahb_address_phase)]++;
+                end
                 if (ahb_address_phase.write && ahb_address_phase.size == 3'd2) begin
                     ahb_pending_state[ahb_address_phase.id] = reference.registers.begin_write(
                         ahb_address_phase.address, ahb_address_phase.wdata, $realtime);
@@ -928,6 +938,15 @@ module tbu_tb;
     // Every OKAY or ERROR is checked against the register map. The state of the
     // clk_tbu domain is taken as known only when its reset input has been steady
     // for a while around the transfer.
+    // Writes to words 0x00 to 0x1C of a slice's eight range entries
+    function automatic bit is_range_write(ahb_command_t command);
+        return command.write && command.address >= 12'h400 && command.address[8] == 1'b0;
+    endfunction
+
+    function automatic int range_write_slice(ahb_command_t command);
+        return int'((command.address - 12'h400) >> 9);
+    endfunction
+
     task automatic finish_ahb(ahb_command_t command, int resp, logic [31:0] rdata);
         register_kind_t kind;
         bit             settled;
@@ -938,6 +957,12 @@ module tbu_tb;
         ahb_resp[command.id] = resp;
         ahb_rdata[command.id] = rdata;
         ahb_transfers++;
+        if (is_range_write(command)) begin
+            range_writes_open[range_write_slice(command)]--;
+            if (resp == AHB_ABORTED || resp == AHB_IGNORED) begin
+                range_write_cut[range_write_slice(command)] = $realtime;
+            end
+        end
         if (ahb_pending_state.exists(command.id)) begin
             reference.registers.end_write(command.address, ahb_pending_state[command.id],
                                           resp == AHB_OKAY, $realtime);
@@ -4573,6 +4598,8 @@ module tbu_tb;
         for (int p = 0; p < 4; p++) begin
             streams[p] = new(seed * 16 + p);
             stream_on[p] = 1'b0;
+            range_writes_open[p] = 0;
+            range_write_cut[p] = -1.0e9;
             valid_percent[p] = 100;
             rsp_ready_percent[p] = 100;
             rsp_hold[p] = 1'b0;
