@@ -19,11 +19,10 @@ release 1.2, which read the interface and every RTL module and worked cases
 cycle by cycle. Row 40 is fixed by ECO 1 on the released layouts, and rows 41
 to 43 in the RTL of release 1.4. Rows 44 to
 48 were found against the plan of the GPU derivative, which sets twelve
-stream trackers in every slice. Rows 49 and 50 were found against release 1.3
-and the derivative by working cases at the ports and through the RTL, and row
-51 by a seed sweep of row 49's run. They are fixed in the RTL of release 1.4
-with rows 41 to 43. Row 49 was found against release 1.3 by a
-sustained run whose streams share main-TLB slots. Bench runs are named by their ``+test=NAME``
+stream trackers in every slice. Row 49 was found against release 1.3 by a
+sustained run whose streams share main-TLB slots, and row 50 by working the
+register crossing's reset cases through the RTL. Both are fixed in the RTL of
+release 1.4. Row 51 was found by a seed sweep of row 49's run and stays open. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -669,14 +668,15 @@ in *Colfax-TBU verification plan*, and both models are described in
        the reset reaching each flop before or after the edge; fails on the
        earlier RTL with a mixed request and an OKAY without its answer)
    * - 51
-     - Four streams per port on four trackers, two pairs sharing their slots
-       as in row 49, with a page invalidation every 1,000 to 2,000 cycles. A
-       page invalidation cleared every run of its context, so both pairs
-       lost their run hits at once and walked until a demand hit taught them
-       again. Twelve such streams on twelve trackers gave 0.891 in one of 24
-       seeds.
-     - minor
-     - A page invalidation clears only the runs that it covers, those of its
-       context in its 64 KB region.
-     - ``+test=workload`` with seeds 1 to 24 and twelve trackers: 0.918 to
-       0.960, against 0.891 to 0.932 before (record r21)
+     - Row 49's run with twelve streams on twelve trackers, over seeds 1 to
+       24, gave 0.891 in seed 8 (and four streams on four trackers 0.935 at
+       the lowest). The remaining loss is the first page of each new run,
+       whose slots in the banks and the walk cache the partner stream has
+       taken, and each page invalidation, which clears every run of its
+       context.
+     - serious
+     - Open. Clearing only the runs that a page invalidation covers was tried
+       (record r21): twelve trackers gave 0.918 to 0.960, but four trackers
+       fell to 0.899 in one seed, so it was not taken.
+     - ``+test=workload`` with seeds 1 to 24 at both periods and with twelve
+       trackers (record r21)
