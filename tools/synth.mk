@@ -22,9 +22,13 @@ SYNTH_SOURCES_colfax_tbu := $(SYNTH_SOURCES_tbu_slice) $(sort $(wildcard rtl/top
 endif
 SYNTH_MODULE_tbu_slice := $(GRADE_SLICE_MODULE)
 SYNTH_MODULE_colfax_tbu := $(GRADE_TOP_MODULE)
-# The grade's functional constraints and every file that they source
-synth_sdc = constraints/$(GRADE_SDC).sdc constraints/$(1)_body.sdc constraints/$(CONFIG_$(1))_func.sdc \
-	constraints/$(CONFIG_$(1))_flow.sdc
+# The functional constraints that a level is synthesized to, the grade's
+# own unless the grade names others (GRADE_SLICE_SYNTH_CONFIG), and every
+# file that they source
+SYNTH_CONFIG_tbu_slice := $(or $(GRADE_SLICE_SYNTH_CONFIG),$(CONFIG_tbu_slice))
+SYNTH_CONFIG_colfax_tbu := $(CONFIG_colfax_tbu)
+synth_sdc = $(sort $(wildcard constraints/grade_*.sdc)) constraints/$(1)_body.sdc \
+	constraints/$(SYNTH_CONFIG_$(1))_func.sdc constraints/$(SYNTH_CONFIG_$(1))_flow.sdc
 SYNTH_INPUTS_tbu_slice := $(SYNTH_SOURCES_tbu_slice) $(call synth_sdc,tbu_slice)
 SYNTH_INPUTS_colfax_tbu := $(SYNTH_SOURCES_colfax_tbu) $(call synth_sdc,colfax_tbu)
 SYNTH_WORDS_tbu_slice := $(SLICE_PARAMETERS)
@@ -48,11 +52,11 @@ $(SYNTH_DIR)/%/inputs.sha256: $(if $(filter gpu,$(GRADE)),$(GPU_SRC)/copy.done) 
 $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
 	rm -rf $(@D)/stages $@
 ifeq ($(GRADE),gpu)
-	cd $(SYNTH_ROOT) && SYNTH_SDC=constraints/$(CONFIG_$*)_func.sdc gatesyn --run-record $(abspath $(@D))/run.json \
+	cd $(SYNTH_ROOT) && SYNTH_SDC=constraints/$(SYNTH_CONFIG_$*)_func.sdc gatesyn --run-record $(abspath $(@D))/run.json \
 	  $(abspath tools/synth.tcl) $(SYNTH_MODULE_$*) $(abspath $(@D)) $(SYNTH_WORDS_$*) > $(abspath $(@D))/synth.log 2>&1 \
 	  || { tail -40 $(@D)/synth.log; exit 1; }
 else
-	SYNTH_SDC=constraints/$(CONFIG_$*)_func.sdc gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(SYNTH_WORDS_$*) > $(@D)/synth.log 2>&1 \
+	SYNTH_SDC=constraints/$(SYNTH_CONFIG_$*)_func.sdc gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(SYNTH_WORDS_$*) > $(@D)/synth.log 2>&1 \
 	  || { tail -40 $(@D)/synth.log; exit 1; }
 endif
 	@grep -h "FLOW-040\|FLOW-046" $(@D)/synth.log
