@@ -18,3 +18,10 @@ GRADE_TOP_SETUP_MARGIN := 10
 # cell of their drive (1): 30 of the slice's gates, and the walk request's
 # gate missed by 9 ps without it (run r17)
 GRADE_LATE_GATE_SWAP := 1
+
+# The slice is synthesized to the 850 MHz grade's constraints and meets 1.0 ns
+# by the layout's repair. Synthesized to 1.0 ns, its timing-driven mapping
+# gave 48 um2 more logic, which routed to 53.13% (over the 53% ceiling) with
+# +1.8 ps of setup slack; from the 850 MHz netlist it routed to 52.86% with
+# +13.7 ps (run r21).
+GRADE_SLICE_SYNTH_CONFIG := tbu_slice
