@@ -112,28 +112,30 @@ colfax_tbu_gpu,setup_slack_ns,0.050763
 colfax_tbu_gpu,synth_cells,10008
 colfax_tbu_gpu,timed_endpoints,14476
 colfax_tbu_gpu,wire_length_um,268966
-tbu_slice,bench_cycles,22895
+tbu_slice,bench_cycles,37045
 tbu_slice,bench_hit_latency_max_cycles,6
 tbu_slice,bench_run_jump_latency_cycles,6
 tbu_slice,bench_translations_per_cycle_bank_hammer,0.975
 tbu_slice,bench_translations_per_cycle_fragmented,0.375
-tbu_slice,bench_translations_per_cycle_inv_burst,0.899
+tbu_slice,bench_translations_per_cycle_inv_burst,0.89
 tbu_slice,bench_translations_per_cycle_min,0.996
+tbu_slice,bench_translations_per_cycle_range_live,0.988
+tbu_slice,bench_translations_per_cycle_shared_slots,0.962
 tbu_slice,bench_window_end_ns,17697.6
 tbu_slice,bench_window_start_ns,3585.6
-tbu_slice,cell_area_um2,6296.56
+tbu_slice,cell_area_um2,6316.36
 tbu_slice,core_area_um2,23392.9
 tbu_slice,die_area_um2,23392.9
 tbu_slice,excepted_endpoints,8
 tbu_slice,exceptions,6
-tbu_slice,hold_slack_ns,0.012255
+tbu_slice,hold_slack_ns,0.010529
 tbu_slice,max_delays_ns,1.176
 tbu_slice,period_ns,1.176
-tbu_slice,power_mw,24.2223
-tbu_slice,setup_slack_ns,0.053146
-tbu_slice,synth_cells,34012
-tbu_slice,timed_endpoints,35798
-tbu_slice,wire_length_um,360032
+tbu_slice,power_mw,25.2214
+tbu_slice,setup_slack_ns,0.035285
+tbu_slice,synth_cells,34014
+tbu_slice,timed_endpoints,35538
+tbu_slice,wire_length_um,371774
 tbu_slice_1000,bench_cycles,22668
 tbu_slice_1000,bench_hit_latency_max_cycles,6
 tbu_slice_1000,bench_run_jump_latency_cycles,6
