@@ -105,7 +105,7 @@
         $display("ERROR cycle %0d: %s", cycle, text);
     endtask
 
-    // Page tables of the TCU, one 4 KB page per descriptor
+    // Page tables of the TCU
     function automatic logic [27:0] frame(input logic [15:0] ctx, input logic [35:0] vpn);
         return {ctx[7:0], vpn[19:0]};
     endfunction
@@ -114,8 +114,13 @@
         return ctx[7:0] ^ 8'h5A;
     endfunction
 
+    // RUN of a context's descriptors, 0 unless a bench sets it. The frames
+    // above keep the run rules for any RUN up to 4.
+    logic [2:0] run_of_context [logic [15:0]];
+
     function automatic logic [63:0] descriptor(input logic [15:0] ctx, input logic [35:0] vpn);
-        return {24'h0, frame(ctx, vpn), attributes(ctx), 3'd0, 1'b1};
+        logic [2:0] run = run_of_context.exists(ctx) ? run_of_context[ctx] : 3'd0;
+        return {24'h0, frame(ctx, vpn), attributes(ctx), run, 1'b1};
     endfunction
 
     // Main-TLB set of a page, as the plan gives it (Main TLB)
