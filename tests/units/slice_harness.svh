@@ -105,7 +105,11 @@
         $display("ERROR cycle %0d: %s", cycle, text);
     endtask
 
-    // Page tables of the TCU, one 4 KB page per descriptor
+    // Page tables of the TCU, one 4 KB page per descriptor unless
+    // context_run gives the context aligned runs. Frames keep the low VPN
+    // bits, as the descriptor rules for runs require.
+    logic [2:0] context_run [logic [15:0]];
+
     function automatic logic [27:0] frame(input logic [15:0] ctx, input logic [35:0] vpn);
         return {ctx[7:0], vpn[19:0]};
     endfunction
@@ -115,7 +119,9 @@
     endfunction
 
     function automatic logic [63:0] descriptor(input logic [15:0] ctx, input logic [35:0] vpn);
-        return {24'h0, frame(ctx, vpn), attributes(ctx), 3'd0, 1'b1};
+        logic [2:0] run;
+        run = context_run.exists(ctx) ? context_run[ctx] : 3'd0;
+        return {24'h0, frame(ctx, vpn), attributes(ctx), run, 1'b1};
     endfunction
 
     // Main-TLB set of a page, as the plan gives it (Main TLB)
