@@ -43,6 +43,7 @@ include tools/tools.mk
 -include scripts/handoff.mk
 include tests/units/units.mk
 include tests/units/learn_ctx.mk
+include tests/units/run_fill.mk
 include tests/units/eco_rows.mk
 
 clean:
@@ -53,7 +54,8 @@ clean:
 # bad copy
 .PHONY: units
 units:
-	$(MAKE) --no-print-directory unit-tests unit-tests-bad unit-learn unit-learn-bad unit-regs-edge unit-regs-edge-bad
+	$(MAKE) --no-print-directory unit-tests unit-tests-bad unit-learn unit-learn-bad unit-run-fill unit-run-fill-bad \
+	    unit-regs-edge unit-regs-edge-bad
 
 # Continuous integration: the README's test command
 .PHONY: ci early-slice early-top equiv-slice-placed
