@@ -874,6 +874,21 @@ held). With that bench the sign-off's mutant check caught 30 of 30 in the
 slice and 29 of 30 in the top, where the survivor is CPFI bit 31, which needs
 2\ :sup:`31` prefetches.
 
+A draw of the slice has also left a mutant that gives a page written from its
+tracker's run the run-slot flag (``slice_arb``, the write data of a run fill).
+The page's own slot then holds an entry that no lookup of the page matches.
+The locked bench asks for such pages one after the other along the stream,
+so the stream's tracker answers each of them, and elsewhere the run slot
+still holds the run, so no response changes. The unit bench ``unit-run-fill``
+(in ``make units``) drives a slice alone. A stream over a 16-page run learns
+the run and prefetches from it, a run of a region with the same set hash then
+takes the run slot, and a prefetched page that is next to no tracker's last
+page must hit in 6 cycles with no walk (*Colfax-TBU interface*, Translation).
+A last demand to an untouched page of the run must walk, or the bench reports
+the case as not reached. With the mutant in a copy of the RTL, the page is
+walked and answered after 25 cycles in all 8 trials (``make
+unit-run-fill-bad``).
+
 Limits of the bench
 -------------------
 
