@@ -45,7 +45,7 @@ module learn_hit_tb;
 
         reset_slice();
         trials++;
-        run_of_context[ctx] = 3'd4;
+        context_run[ctx] = 3'd4;
         edge_page = up ? region + 36'(RUN_PAGES - 1) : region;
         outside_page = step_page(edge_page, up, 1);
         start_page = up ? region + 36'd5 : region + 36'd10;
