@@ -634,7 +634,8 @@ Scan age counting with no scan waiting             ``bank``        ready dropped
 Demand in bank 1 also holding bank 0               ``bank``        ready dropped while a prefetch for bank 0
                                                                    waited
 Run fill written with the run-slot flag            ``cases``       page prefetched from its run answered
-                                                                   after 27 cycles
+                                                                   after 27 cycles (before release 1.4's run
+                                                                   hit; now ``make unit-run-fill``)
 Range attribute bit flipping on every entry clock  ``range``       wrong attributes while the entry was
                                                                    rewritten with its own values
 Written walk slot kept at a covering start         ``cases``       old frame after "all", context and page
