@@ -890,6 +890,17 @@ the case as not reached. With the mutant in a copy of the RTL, the page is
 walked and answered after 25 cycles in all 8 trials (``make
 unit-run-fill-bad``).
 
+The top's draw of release 1.4 (run r21) left a mutant that stops a tracker
+learning a run from a demand that hits the run in the main TLB
+(``slice_req``, ``learn_valid``). Trackers still learn from fills, and the
+locked bench never fills a run while no tracker's last page lies in it. The
+unit bench ``unit-learn-hit`` holds the walk of a region's edge page until
+its stream has left the region, so that the fill teaches no tracker, then
+starts a stream inside the region, whose first demand hits the run. The
+stream's prefetches inside the run must be written from it with no walk
+(*Colfax-TBU interface*, Prefetch). With the mutant in a copy of the RTL,
+two prefetched pages of each trial are walked (``make unit-learn-hit-bad``).
+
 Limits of the bench
 -------------------
 
