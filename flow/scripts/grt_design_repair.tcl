@@ -11,10 +11,10 @@ estimate_parasitics -global_routing
 
 # Input ports that drive logic
 # Timing repair may rebuild a cone of logic behind an input's port buffer and
-# join the port to a gate of it (seen on the walk response ready of the
-# derivative's slice). Such a port gets its buffer back, so that every input
-# meets a buffer first, of the cell that
-# placement gives the ports.
+# join the port to a gate of it (seen on the walk request ready of the
+# derivative's slice). Such a port gets its buffer back, of the cell that
+# placement gives the ports, so that every input meets a buffer or an
+# inverter first.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -23,7 +23,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   set gates 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
       incr gates
     }
   }
