@@ -30,6 +30,36 @@ Release     Commit                            Layout and sign-off built      Vie
                                               bars on that build (run r10)   at 7baff83
 ==========  ================================  =============================  ===================================
 
+Release 1.4 (in progress)
+-------------------------
+
+Release 1.4 is a new RTL revision, laid out anew at both speed grades and in
+the GPU derivative (run r21). Its RTL holds ECO 1's fix and mends rows 41 to
+43, 49 and 50 of the design review. It is not released yet: the release bars
+and the hand-off views have not been run on it.
+
+What changes at the ports:
+
+* A demand page that lies in the run learned by its stream's tracker hits
+  with the fixed latency, even when other streams have taken its slots in the
+  main TLB (row 49). Streams whose pages share every slot now sustain 0.94
+  to 0.96 translations per cycle at four trackers, against 0.57 to 0.62.
+* A reset of one clock domain, asserted at any point of a cycle, can no
+  longer launch a register access made of two transfers, nor end a read with
+  OKAY and stale data (row 50).
+* A fill written into a set after a context scan read it stays cached
+  (row 41), CPFI no longer counts a prefetch that an invalidation's start
+  dropped (row 42), and a stream that starts at a context or page
+  invalidation's start keeps its tracker (row 43).
+
+Every cycle figure of the interface is kept, and the outlines and pins of
+both grades are release 1.3's. The derivative's outline follows its measured
+rule on the new netlist (139.536 x 185.760 um slice, 590.490 x 238.140 um
+top).
+
+Open in 1.4: row 51, the shared-slot workload at twelve trackers, which gave
+0.891 in one of 24 seeds.
+
 Release 1.3
 -----------
 
@@ -82,8 +112,7 @@ traced in this release. Release 1.4, the next RTL revision, fixes all three
 in the RTL, as the design review describes. Their unit benches (``make
 unit-eco-rows``) pass on its RTL and still fail on the RTL of release 1.3,
 and the bench runs ``invalidate`` (row 41) and ``cases`` (row 43) fail on
-release 1.3's RTL and pass on release 1.4's at both periods. Release 1.4 has
-not been laid out or signed off yet.
+release 1.3's RTL and pass on release 1.4's at both periods.
 
 Run r19 built the release from a fresh clone of commit 479fc51 with an empty
 build folder, by ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt release

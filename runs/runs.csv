@@ -19,3 +19,4 @@ r17,both,"1000 MHz grade fixes judged at global route and routed (layout flow's 
 r18,all four,"make signoff with the release bars for both grades, make handoff and make handoff-check-bad from a clean checkout of 5351830: SIGNOFF PASS with --release at all four levels, 10 own checks at each grade",+53.1 / +69.0 (850); +16.9 / +28.1 (1000),0,+12.3 / +9.4 (850); +10.6 / +9.5 (1000),n/a,0,39309 / 15554 (850); 39587 / 15388 (1000),23393 / 127203,r18_release_12.rst
 r19,four ECO levels,"ECO 1 on the layouts of release 1.2: make signoff with the release bars for both grades, make handoff and make handoff-check-bad from a clean checkout of 479fc51: released DEFs rebuilt byte for byte, SIGNOFF PASS with --release at all four ECO levels, 10 own checks at each grade",+52.7 / +69.0 (850); +17.0 / +28.1 (1000),0,+11.1 / +9.4 (850); +10.5 / +9.5 (1000),n/a,0,3 cells added to each slice,23393 / 127203,r19_release_13.rst
 r20,GPU derivative (tbu_slice_gpu / colfax_tbu_gpu),"first full pass of the 12-tracker derivative from clean clones: synthesis, measured outline, GDS, whole sign-off of each level (first pass failed the bench's cases run; second pass SIGNOFF PASS at both levels) and 10 own checks; released and ECO DEFs rebuilt byte for byte",+13.2 / +50.8,0,+13.5 / +10.0,1 / 35,0,46588 / 15492,25900 / 138732,r20_gpu_first_pass.rst
+r21,all six levels (release 1.4),"release 1.4's RTL (752335c) synthesized and laid out anew at 850 and 1000 MHz and in the GPU derivative, whole sign-off of each level with --record: SIGNOFF PASS at all six, 10 own checks at each grade; six routed DEFs rebuilt byte for byte from fresh clones",+35.3 / +49.3 (850); +15.5 / +25.7 (1000); +25.1 / +78.4 (GPU),0,+10.5 / +8.5 (850); +13.4 / +8.7 (1000); +10.6 / +9.3 (GPU),3 / 28 (850); 3 / 23 (1000); 6 / 58 (GPU),0,39906 / 15513 (850); 39771 / 15696 (1000); 46960 / 15282 (GPU),23393 / 128914; 25920 / 140619 (GPU),r21_release_14_first_run.rst

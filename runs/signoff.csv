@@ -1,48 +1,52 @@
 name,figure,value
-colfax_tbu,bench_cycles,22895
+colfax_tbu,bench_cycles,37045
 colfax_tbu,bench_hit_latency_max_cycles,6
 colfax_tbu,bench_run_jump_latency_cycles,6
 colfax_tbu,bench_translations_per_cycle_bank_hammer,0.975
 colfax_tbu,bench_translations_per_cycle_fragmented,0.375
-colfax_tbu,bench_translations_per_cycle_inv_burst,0.899
+colfax_tbu,bench_translations_per_cycle_inv_burst,0.89
 colfax_tbu,bench_translations_per_cycle_min,0.996
+colfax_tbu,bench_translations_per_cycle_range_live,0.988
+colfax_tbu,bench_translations_per_cycle_shared_slots,0.962
 colfax_tbu,bench_window_end_ns,17697.6
 colfax_tbu,bench_window_start_ns,3585.6
-colfax_tbu,cell_area_um2,2473.47
+colfax_tbu,cell_area_um2,2340.67
 colfax_tbu,core_area_um2,127203
 colfax_tbu,die_area_um2,128914
 colfax_tbu,excepted_endpoints,356
 colfax_tbu,exceptions,14
-colfax_tbu,hold_slack_ns,0.00935
+colfax_tbu,hold_slack_ns,0.008498
 colfax_tbu,max_delays_ns,1.176
 colfax_tbu,period_ns,1.176
-colfax_tbu,power_mw,103.207
-colfax_tbu,setup_slack_ns,0.068955
-colfax_tbu,synth_cells,10008
+colfax_tbu,power_mw,107.159
+colfax_tbu,setup_slack_ns,0.049265
+colfax_tbu,synth_cells,9911
 colfax_tbu,timed_endpoints,14476
-colfax_tbu,wire_length_um,265663
-colfax_tbu_1000,bench_cycles,22668
+colfax_tbu,wire_length_um,268293
+colfax_tbu_1000,bench_cycles,36802
 colfax_tbu_1000,bench_hit_latency_max_cycles,6
 colfax_tbu_1000,bench_run_jump_latency_cycles,6
 colfax_tbu_1000,bench_translations_per_cycle_bank_hammer,1
 colfax_tbu_1000,bench_translations_per_cycle_fragmented,0.374
-colfax_tbu_1000,bench_translations_per_cycle_inv_burst,0.89
-colfax_tbu_1000,bench_translations_per_cycle_min,0.989
+colfax_tbu_1000,bench_translations_per_cycle_inv_burst,0.872
+colfax_tbu_1000,bench_translations_per_cycle_min,0.99
+colfax_tbu_1000,bench_translations_per_cycle_range_live,0.989
+colfax_tbu_1000,bench_translations_per_cycle_shared_slots,0.94
 colfax_tbu_1000,bench_window_end_ns,15058
 colfax_tbu_1000,bench_window_start_ns,3058
-colfax_tbu_1000,cell_area_um2,2353.98
+colfax_tbu_1000,cell_area_um2,2389.44
 colfax_tbu_1000,core_area_um2,127203
 colfax_tbu_1000,die_area_um2,128914
 colfax_tbu_1000,excepted_endpoints,356
 colfax_tbu_1000,exceptions,14
-colfax_tbu_1000,hold_slack_ns,0.009498
+colfax_tbu_1000,hold_slack_ns,0.008746
 colfax_tbu_1000,max_delays_ns,1
 colfax_tbu_1000,period_ns,1
-colfax_tbu_1000,power_mw,125.035
-colfax_tbu_1000,setup_slack_ns,0.02809
-colfax_tbu_1000,synth_cells,9843
+colfax_tbu_1000,power_mw,126.79
+colfax_tbu_1000,setup_slack_ns,0.025657
+colfax_tbu_1000,synth_cells,9805
 colfax_tbu_1000,timed_endpoints,14476
-colfax_tbu_1000,wire_length_um,267663
+colfax_tbu_1000,wire_length_um,264685
 colfax_tbu_1000_eco1,bench_cycles,22668
 colfax_tbu_1000_eco1,bench_hit_latency_max_cycles,6
 colfax_tbu_1000_eco1,bench_run_jump_latency_cycles,6
@@ -89,29 +93,30 @@ colfax_tbu_eco1,setup_slack_ns,0.068955
 colfax_tbu_eco1,synth_cells,10008
 colfax_tbu_eco1,timed_endpoints,14476
 colfax_tbu_eco1,wire_length_um,265663
-colfax_tbu_gpu,bench_cycles,22881
+colfax_tbu_gpu,bench_cycles,36692
 colfax_tbu_gpu,bench_hit_latency_max_cycles,6
 colfax_tbu_gpu,bench_run_jump_latency_cycles,6
 colfax_tbu_gpu,bench_translations_per_cycle_bank_hammer,1
 colfax_tbu_gpu,bench_translations_per_cycle_fragmented,0.572
-colfax_tbu_gpu,bench_translations_per_cycle_inv_burst,0.998
-colfax_tbu_gpu,bench_translations_per_cycle_min,0.991
+colfax_tbu_gpu,bench_translations_per_cycle_inv_burst,0.984
+colfax_tbu_gpu,bench_translations_per_cycle_min,1
 colfax_tbu_gpu,bench_translations_per_cycle_range_live,0.988
+colfax_tbu_gpu,bench_translations_per_cycle_shared_slots,0.906
 colfax_tbu_gpu,bench_window_end_ns,17697.6
 colfax_tbu_gpu,bench_window_start_ns,3585.6
-colfax_tbu_gpu,cell_area_um2,2347.96
-colfax_tbu_gpu,core_area_um2,138732
-colfax_tbu_gpu,die_area_um2,140516
+colfax_tbu_gpu,cell_area_um2,2368.59
+colfax_tbu_gpu,core_area_um2,138834
+colfax_tbu_gpu,die_area_um2,140619
 colfax_tbu_gpu,excepted_endpoints,356
 colfax_tbu_gpu,exceptions,14
-colfax_tbu_gpu,hold_slack_ns,0.010009
+colfax_tbu_gpu,hold_slack_ns,0.009264
 colfax_tbu_gpu,max_delays_ns,1.176
 colfax_tbu_gpu,period_ns,1.176
-colfax_tbu_gpu,power_mw,119.016
-colfax_tbu_gpu,setup_slack_ns,0.050763
-colfax_tbu_gpu,synth_cells,10008
+colfax_tbu_gpu,power_mw,122.336
+colfax_tbu_gpu,setup_slack_ns,0.078401
+colfax_tbu_gpu,synth_cells,9911
 colfax_tbu_gpu,timed_endpoints,14476
-colfax_tbu_gpu,wire_length_um,268966
+colfax_tbu_gpu,wire_length_um,271465
 tbu_slice,bench_cycles,37045
 tbu_slice,bench_hit_latency_max_cycles,6
 tbu_slice,bench_run_jump_latency_cycles,6
@@ -136,28 +141,30 @@ tbu_slice,setup_slack_ns,0.035285
 tbu_slice,synth_cells,34014
 tbu_slice,timed_endpoints,35538
 tbu_slice,wire_length_um,371774
-tbu_slice_1000,bench_cycles,22668
+tbu_slice_1000,bench_cycles,36802
 tbu_slice_1000,bench_hit_latency_max_cycles,6
 tbu_slice_1000,bench_run_jump_latency_cycles,6
 tbu_slice_1000,bench_translations_per_cycle_bank_hammer,1
 tbu_slice_1000,bench_translations_per_cycle_fragmented,0.374
-tbu_slice_1000,bench_translations_per_cycle_inv_burst,0.89
-tbu_slice_1000,bench_translations_per_cycle_min,0.989
+tbu_slice_1000,bench_translations_per_cycle_inv_burst,0.872
+tbu_slice_1000,bench_translations_per_cycle_min,0.99
+tbu_slice_1000,bench_translations_per_cycle_range_live,0.989
+tbu_slice_1000,bench_translations_per_cycle_shared_slots,0.94
 tbu_slice_1000,bench_window_end_ns,15058
 tbu_slice_1000,bench_window_start_ns,3058
-tbu_slice_1000,cell_area_um2,6324.88
+tbu_slice_1000,cell_area_um2,6296.87
 tbu_slice_1000,core_area_um2,23392.9
 tbu_slice_1000,die_area_um2,23392.9
 tbu_slice_1000,excepted_endpoints,8
 tbu_slice_1000,exceptions,6
-tbu_slice_1000,hold_slack_ns,0.010616
+tbu_slice_1000,hold_slack_ns,0.013372
 tbu_slice_1000,max_delays_ns,1
 tbu_slice_1000,period_ns,1
-tbu_slice_1000,power_mw,29.3949
-tbu_slice_1000,setup_slack_ns,0.016873
-tbu_slice_1000,synth_cells,34090
-tbu_slice_1000,timed_endpoints,35798
-tbu_slice_1000,wire_length_um,366159
+tbu_slice_1000,power_mw,29.7722
+tbu_slice_1000,setup_slack_ns,0.015469
+tbu_slice_1000,synth_cells,34014
+tbu_slice_1000,timed_endpoints,35538
+tbu_slice_1000,wire_length_um,376114
 tbu_slice_1000_eco1,bench_cycles,22668
 tbu_slice_1000_eco1,bench_hit_latency_max_cycles,6
 tbu_slice_1000_eco1,bench_run_jump_latency_cycles,6
@@ -204,26 +211,27 @@ tbu_slice_eco1,setup_slack_ns,0.05269
 tbu_slice_eco1,synth_cells,33930
 tbu_slice_eco1,timed_endpoints,35798
 tbu_slice_eco1,wire_length_um,360219
-tbu_slice_gpu,bench_cycles,22881
+tbu_slice_gpu,bench_cycles,36692
 tbu_slice_gpu,bench_hit_latency_max_cycles,6
 tbu_slice_gpu,bench_run_jump_latency_cycles,6
 tbu_slice_gpu,bench_translations_per_cycle_bank_hammer,1
 tbu_slice_gpu,bench_translations_per_cycle_fragmented,0.572
-tbu_slice_gpu,bench_translations_per_cycle_inv_burst,0.998
-tbu_slice_gpu,bench_translations_per_cycle_min,0.991
+tbu_slice_gpu,bench_translations_per_cycle_inv_burst,0.984
+tbu_slice_gpu,bench_translations_per_cycle_min,1
 tbu_slice_gpu,bench_translations_per_cycle_range_live,0.988
+tbu_slice_gpu,bench_translations_per_cycle_shared_slots,0.906
 tbu_slice_gpu,bench_window_end_ns,17697.6
 tbu_slice_gpu,bench_window_start_ns,3585.6
-tbu_slice_gpu,cell_area_um2,7513.89
-tbu_slice_gpu,core_area_um2,25900.1
-tbu_slice_gpu,die_area_um2,25900.1
+tbu_slice_gpu,cell_area_um2,7507.46
+tbu_slice_gpu,core_area_um2,25920.2
+tbu_slice_gpu,die_area_um2,25920.2
 tbu_slice_gpu,excepted_endpoints,8
 tbu_slice_gpu,exceptions,6
-tbu_slice_gpu,hold_slack_ns,0.013471
+tbu_slice_gpu,hold_slack_ns,0.010584
 tbu_slice_gpu,max_delays_ns,1.176
 tbu_slice_gpu,period_ns,1.176
-tbu_slice_gpu,power_mw,28.1854
-tbu_slice_gpu,setup_slack_ns,0.013207
-tbu_slice_gpu,synth_cells,40303
-tbu_slice_gpu,timed_endpoints,42650
-tbu_slice_gpu,wire_length_um,425200
+tbu_slice_gpu,power_mw,28.9986
+tbu_slice_gpu,setup_slack_ns,0.025128
+tbu_slice_gpu,synth_cells,40559
+tbu_slice_gpu,timed_endpoints,42426
+tbu_slice_gpu,wire_length_um,426240
