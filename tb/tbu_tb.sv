@@ -252,6 +252,9 @@ module tbu_tb;
     bit            inv_ready_before;
     longint        inv_completed [int];
     bit            stop_background;
+    // Raised at each stop, so that a background thread still waiting when
+    // the next one starts ends instead of running beside it
+    int            background_generation;
     pfn_t          fresh_frame;
 
     // Reset tracking
@@ -1370,9 +1373,11 @@ module tbu_tb;
         logic [15:0] ctx;
         logic [35:0] vpn;
         logic [63:0] noise;
-        while (!stop_background) begin
+        int          generation;
+        generation = background_generation;
+        while (!stop_background && generation == background_generation) begin
             wait_tbu(rng.range(low, high));
-            if (stop_background) begin
+            if (stop_background || generation != background_generation) begin
                 break;
             end
             kind = rng.below(100);
@@ -1393,6 +1398,21 @@ module tbu_tb;
                 remap_under_page_invalidation(id, ctx, vpn);
                 raise_invalidation(id, INV_PAGE, ctx, vpn);
             end
+        end
+    endtask
+
+    // Context invalidations of a context that no stream uses, at the
+    // workload's rate. Each scans every set, so one is open for about a third
+    // of the time.
+    task automatic background_context_invalidations(int low, int high);
+        int          generation;
+        generation = background_generation;
+        while (!stop_background && generation == background_generation) begin
+            wait_tbu(rng.range(low, high));
+            if (stop_background || generation != background_generation) begin
+                break;
+            end
+            void'(invalidate(INV_CONTEXT, 16'h0FFE, 36'h0));
         end
     endtask
 
@@ -1493,6 +1513,7 @@ module tbu_tb;
         measure_window(12000, lowest, rates);
         window_end = $realtime;
         stop_background = 1'b1;
+        background_generation++;
         quiesce();
         hit_latency_phase(16'h0100);
         set_lines_phase();
@@ -1532,6 +1553,7 @@ module tbu_tb;
         wait_tbu(2000);
         measure_window(6000, lowest, rates);
         stop_background = 1'b1;
+        background_generation++;
         quiesce();
 
         for (int p = 0; p < 4; p++) begin
@@ -1564,8 +1586,10 @@ module tbu_tb;
     // where the set hash and the walk cache's slot hashes cancel it, so the
     // two take the same bank, set, run slot and walk-cache slots page for
     // page. The odd streams run in a second context from random regions, and
-    // the workload's invalidations run beside them.
-    task automatic test_shared_slots();
+    // the workload's invalidations run beside them, or, with other_context
+    // set, only context invalidations of a context that no stream uses, which
+    // must not disturb the streams.
+    task automatic test_shared_slots(bit other_context);
         real         lowest;
         real         rates [4];
         logic [15:0] ctx;
@@ -1603,16 +1627,25 @@ module tbu_tb;
         set_traffic(100, 100);
         stop_background = 1'b0;
         fork
-            background_invalidations(1000, 2000);
+            if (other_context) begin
+                background_context_invalidations(1000, 2000);
+            end else begin
+                background_invalidations(1000, 2000);
+            end
         join_none
         wait_tbu(2000);
         measure_window(12000, lowest, rates);
         stop_background = 1'b1;
+        background_generation++;
         quiesce();
-        $display("FIGURE translations_per_cycle_shared_slots %0.3f", lowest);
+        if (other_context) begin
+            $display("FIGURE translations_per_cycle_shared_slots_other_context %0.3f", lowest);
+        end else begin
+            $display("FIGURE translations_per_cycle_shared_slots %0.3f", lowest);
+        end
         if (lowest < 0.9) begin
-            fail($sformatf("lowest port throughput %0.3f with streams on shared slots is below 0.9",
-                           lowest));
+            fail($sformatf("lowest port throughput %0.3f with streams on shared slots%s is below 0.9",
+                           lowest, other_context ? " under another context's invalidations" : ""));
         end
     endtask
 
@@ -4129,6 +4162,7 @@ module tbu_tb;
             wait_tbu(rng.range(300, 900));
             pulse_tbu_reset(rng.range(16, 30));
             stop_background = 1'b1;
+            background_generation++;
             wait_tbu(300);
         end
         quiesce();
@@ -4212,6 +4246,7 @@ module tbu_tb;
             ahb_read(bystander, value);
         end
         stop_background = 1'b1;
+        background_generation++;
         quiesce();
     endtask
 
@@ -4733,7 +4768,8 @@ module tbu_tb;
         case (test_name)
             "workload": begin
                 test_workload();
-                test_shared_slots();
+                test_shared_slots(1'b0);
+                test_shared_slots(1'b1);
             end
             "fragmented": test_fragmented();
             "bank": test_bank();

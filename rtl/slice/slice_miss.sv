@@ -405,8 +405,9 @@ module slice_miss #(
         end
     end
 
-    // Runs are learned and prefetches recorded once, at the page write
-    assign learn_valid = write_grant & (write_phase == 2'd0) & (write_run != 3'd0) & ~inv_open;
+    // Runs are learned and prefetches recorded once, at the page write. A
+    // write that the open invalidation could cover teaches no run.
+    assign learn_valid = write_grant & (write_phase == 2'd0) & (write_run != 3'd0) & ~(inv_open & covered[write_slot]);
     assign record_valid = write_grant & (write_phase == 2'd0) & ~demand[write_slot];
     assign record_tracker = tracker[write_slot];
 

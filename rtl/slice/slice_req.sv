@@ -303,10 +303,24 @@ module slice_req (
     assign result_pfn = d4_early_hit ? d4_early_pfn : hit_pfn;
     assign result_attr = d4_early_hit ? d4_early_attr : hit_attr;
 
-    // Bank hits read before an invalidation must not refill anything
+    // Bank hits read before an invalidation must not refill anything. A run
+    // is learned unless the open invalidation could cover the page, so
+    // invalidations of other contexts and regions leave learning on.
+    logic d4_covered;
+
+    slice_inv_match u_learn_block (
+        .open    (inv_open),
+        .op      (inv_op),
+        .inv_ctx (inv_ctx),
+        .inv_vpn (inv_region),
+        .vpn     (d4_vpn[35:4]),
+        .ctx     (d4_ctx),
+        .covered (d4_covered)
+    );
+
     assign check_valid = d4_valid & bank_selected_hit;
     assign refill_valid = check_valid & ~inv_open;
-    assign learn_valid = refill_valid & (hit_run != 3'd0);
+    assign learn_valid = check_valid & ~d4_covered & (hit_run != 3'd0);
     assign hit_vpn = d4_vpn;
     assign hit_ctx = d4_ctx;
 

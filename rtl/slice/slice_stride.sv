@@ -374,12 +374,19 @@ module slice_stride #(
 
     // Learned runs, clock-gated per tracker. A run is learned by the tracker
     // whose last page lies in it, and forgotten when the tracker is reused or
-    // an invalidation touches its context.
+    // an invalidation touches its context. A tracker whose run already holds
+    // its last page and has the same size holds that very run, since runs
+    // are aligned, so it learns nothing: a learn blocks the tracker's run hit
+    // in its cycle, and every bank hit on the run would learn it again.
     logic [TRACKERS-1:0] learn_hit;
+    logic [TRACKERS-1:0] run_cleared;
+    logic [TRACKERS-1:0] run_known;
+    logic [TRACKERS-1:0] last_in_run;
 
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
-            learn_hit[t] = learn_late & valid[t] & (ctx[t] == learn_late_ctx) & (last[t][35:4] == learn_late_vpn[35:4]) & (((last[t][3:0] ^ learn_late_vpn[3:0]) & ~run_mask(learn_late_run)) == 4'd0);
+            run_known[t] = run_valid[t] & last_in_run[t] & (run_size[t] == learn_late_run);
+            learn_hit[t] = learn_late & valid[t] & ~run_known[t] & (ctx[t] == learn_late_ctx) & (last[t][35:4] == learn_late_vpn[35:4]) & (((last[t][3:0] ^ learn_late_vpn[3:0]) & ~run_mask(learn_late_run)) == 4'd0);
         end
     end
 
@@ -388,7 +395,7 @@ module slice_stride #(
             run_valid <= '0;
         end else begin
             for (int t = 0; t < TRACKERS; t++) begin
-                if (inv_start && (inv_op == 2'd0 || ctx[t] == inv_ctx)) begin
+                if (run_cleared[t]) begin
                     run_valid[t] <= 1'b0;
                 end else if (alloc_valid && victim == 4'(t)) begin
                     run_valid[t] <= 1'b0;
@@ -430,7 +437,6 @@ module slice_stride #(
     // Whether each tracker's last page lies in its learned run, valid while
     // the run is. A step up leaves the run when the page's bits under the
     // run mask are all ones, a step down when they are all zeros.
-    logic [TRACKERS-1:0] last_in_run;
     logic [TRACKERS-1:0] run_stays_up;
     logic [TRACKERS-1:0] run_stays_down;
     logic [TRACKERS-1:0] learn_stays_up;
@@ -465,10 +471,13 @@ module slice_stride #(
 
     // Demand run hit at E1, from the tracker that the page trains. Its run
     // fields are read at E2, so a tracker whose run is learned or cleared at
-    // this edge gives no hit.
+    // this edge gives no hit. The start of an invalidation clears only the
+    // runs of its context, or all of them for "invalidate all".
+
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
-            run_page_hit[t] = run_valid[t] & last_in_run[t] & ~learn_hit[t] & (same_page[t] | (step_up[t] & run_stays_up[t]) | (step_down[t] & run_stays_down[t]));
+            run_cleared[t] = inv_start & ((inv_op == 2'd0) | (ctx[t] == inv_ctx));
+            run_page_hit[t] = run_valid[t] & last_in_run[t] & ~learn_hit[t] & ~run_cleared[t] & (same_page[t] | (step_up[t] & run_stays_up[t]) | (step_down[t] & run_stays_down[t]));
         end
     end
 
@@ -476,7 +485,7 @@ module slice_stride #(
     logic [INDEX_BITS-1:0] demand_tracker_e2;
     logic [3:0]            demand_mask_e2;
 
-    assign demand_hit_e1 = train_valid & ~inv_start & run_page_hit[train_tracker[INDEX_BITS-1:0]];
+    assign demand_hit_e1 = train_valid & run_page_hit[train_tracker[INDEX_BITS-1:0]];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -62,7 +62,7 @@ unit-learn-hit: $(LEARN_HIT_DIR)/obj/Vlearn_hit_tb
 $(LEARN_HIT_BAD_REQ): $(LEARN_HIT_REQ) tests/units/learn_hit.mk
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	sed -e 's/assign learn_valid = refill_valid & (hit_run != 3'"'"'d0);/assign learn_valid = refill_valid \& 1'"'"'b0;/' \
+	sed -e 's/assign learn_valid = check_valid & ~d4_covered & (hit_run != 3'"'"'d0);/assign learn_valid = check_valid \& 1'"'"'b0;/' \
 	    $(LEARN_HIT_REQ) > $@.tmp
 	@changed=$$(diff $(LEARN_HIT_REQ) $@.tmp | grep -c '^>'); \
 	if [ "$$changed" -ne 1 ]; then \
