@@ -22,7 +22,9 @@ to 43 in the RTL of release 1.4. Rows 44 to
 stream trackers in every slice. Row 49 was found against release 1.3 by a
 sustained run whose streams share main-TLB slots, and row 50 by working the
 register crossing's reset cases through the RTL. Both are fixed in the RTL of
-release 1.4. Row 51 was found by a seed sweep of row 49's run and stays open. Bench runs are named by their ``+test=NAME``
+release 1.4. Row 51 was found by a seed sweep of row 49's run. Its learning
+fixes are in release 1.4, and its target is still missed in one seed of the
+derivative. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -668,15 +670,32 @@ in *Colfax-TBU verification plan*, and both models are described in
        the reset reaching each flop before or after the edge; fails on the
        earlier RTL with a mixed request and an OKAY without its answer)
    * - 51
-     - Row 49's run with twelve streams on twelve trackers, over seeds 1 to
-       24, gave 0.891 in seed 8 (and four streams on four trackers 0.935 at
-       the lowest). The remaining loss is the first page of each new run,
-       whose slots in the banks and the walk cache the partner stream has
-       taken, and each page invalidation, which clears every run of its
-       context.
+     - Row 49's run with twelve streams on twelve trackers gave 0.891 in seed
+       8 of seeds 1 to 24. Demand pages went to the TCU in three ways that a
+       run hit should have covered. Learning was off while any invalidation
+       was open, and a context invalidation of another context is open for
+       500 to 1,500 cycles. The start of any invalidation dropped every
+       tracker's run hit in its cycle. And each demand bank hit on a tracker's
+       own run learned that run again, which blocked the tracker's run hit in
+       the next cycle. In each case the page's main-TLB slot held the partner
+       stream's page.
      - serious
-     - Open. Clearing only the runs that a page invalidation covers was tried
-       (record r21): twelve trackers gave 0.918 to 0.960, but four trackers
-       fell to 0.899 in one seed, so it was not taken.
-     - ``+test=workload`` with seeds 1 to 24 at both periods and with twelve
-       trackers (record r21)
+     - A run is learned unless the open invalidation covers the entry. A run
+       hit is dropped only by the start of an invalidation that clears that
+       tracker's run. A tracker whose run holds its last page and has the
+       learned run's size already holds that run, and learns nothing. Over
+       seeds 1 to 24 (record r22) four trackers give at least 0.953 and
+       0.948 (1.176 and 1.0 ns), and twelve give at least 0.917 in all but
+       seed 10, which gives 0.897. That is the third attempt, after row 49's
+       run hit and a clear of only the covered runs (record r21, not taken),
+       so the target stands as missed with 0.897 as its best figure. The
+       remaining loss is the first page of each new run. Its prefetch is
+       written to the main TLB and the walk cache, where the partner stream's
+       first page replaces it, and the tracker learns the new run only once
+       its stream has entered it. Holding a second run in each tracker would
+       cover it, at about 40 flops a tracker, and was not tried.
+     - ``+test=workload``: the shared-slot window with twelve trackers over
+       seeds 1 to 24, and the window under another context's invalidations
+       (``translations_per_cycle_shared_slots_other_context``). On the
+       earlier RTL that window fails in 22 and 21 of the 24 seeds at four
+       trackers (lowest 0.814 and 0.786) and in 15 at twelve (lowest 0.870)

@@ -214,8 +214,10 @@ A prefetched page that lies in the run last learned by its tracker is written
 from that run, with no walk, and a demand page in it hits from it (see
 `Translation`_). A tracker learns the run of an entry of its own
 context that a fill writes or a demand hits in the main TLB when the run holds
-the tracker's last page. It forgets the run when it takes a new stream, and when an invalidation
-of its context, or "invalidate all", starts. Any other prefetched page is
+the tracker's last page, except while an open invalidation covers that
+entry. It forgets the run when it takes a new stream, and when an invalidation
+of its context, or "invalidate all", starts. Other invalidations leave its
+run, and its hits from the run, as they are. Any other prefetched page is
 looked up in the main TLB, and ends there when the TLB holds the page's own
 entry. Otherwise it takes one of the slice's eight walk slots if at least three
 are free, and is dropped if not. The walk joins an outstanding walk of the

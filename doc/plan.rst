@@ -1205,7 +1205,8 @@ review case of a run entry that translates only its own page stays open
 
 Release 1.4 is the next RTL revision. It holds ECO 1's fix and the fixes of
 design review rows 41 to 43 and 49 to 51, and both grades and the derivative
-are laid out anew from it. Its RTL is frozen at commit 752335c.
+are laid out anew from it. Its RTL is frozen at commit 60419d1, which took
+row 51's learning fixes after the first freeze at 752335c.
 
 GPU derivative
 --------------
@@ -1330,7 +1331,7 @@ RTL freeze of the derivative
 
 The derivative's first RTL was frozen at commit c48f9a2 (release 1.3's rtl/
 with ECO 1's RTL patch, renamed and set to 12 trackers by ``gpu/derive.py``).
-It now takes release 1.4's RTL, frozen at commit 752335c, through the same
+It now takes release 1.4's RTL, frozen at commit 60419d1, through the same
 derivation, and its derived RTL's hash is in ``build/gpu/src/derive.txt``.
 Every later change to the derivative's RTL, in rtl/ or in the derivation,
 needs a reason from a sign-off report, a review or a failing test, and its

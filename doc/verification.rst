@@ -195,6 +195,15 @@ slot and walk-cache slots page for page. The other streams start at random
 counted over 12,000 cycles, and the run prints the lowest port as
 ``translations_per_cycle_shared_slots`` and fails below 0.9.
 
+The same streams are then played again from new random starts, with context
+invalidations of a context that no stream uses in place of the workload's
+mix, one every 1,000 to 2,000 cycles. Each scans every set, so one is open
+for most of the window. They must not disturb the streams, and the run prints
+the lowest port as ``translations_per_cycle_shared_slots_other_context`` and
+fails below 0.9. A tracker that stops learning runs while any invalidation is
+open, or loses its run hit at the start of one that does not clear its run,
+fails here.
+
 ``+per_page=N`` changes the number of requests per page of the workload and
 fragmented runs, to see how the throughput depends on it. The sign-off figure
 is taken with the default of 16.
@@ -215,10 +224,11 @@ those of the interface's table of where requests meet.
      - Covers
    * - ``workload``
      - The sustained workload above, then the quiet hit-latency phase, then
-       the streams on shared slots
-     - Throughput at least 0.9 on every port in both sustained parts, hit
-       latency at most 6
-     - Throughput and latency requirements, rows 17 and 49
+       the streams on shared slots, with the workload's invalidations and
+       then with another context's
+     - Throughput at least 0.9 on every port in all three sustained parts,
+       hit latency at most 6
+     - Throughput and latency requirements, rows 17, 49 and 51
    * - ``fragmented``
      - 12 streams per port over 4 KB pages with scattered frames for 6,000
        cycles, with the workload's invalidations. Then 8 streams over 16-page
@@ -538,19 +548,20 @@ it ages, ahead of demand, hits of the hammer take 18 and 19 cycles.
 Figures
 -------
 
-==========================================  =========================  ==============================
-Figure                                      Run                        Limit
-==========================================  =========================  ==============================
-``translations_per_cycle_min``              ``workload``               at least 0.9
-``hit_latency_max_cycles``                  ``workload``               at most 6
-``translations_per_cycle_shared_slots``     ``workload``               at least 0.9
-``translations_per_cycle_fragmented``       ``fragmented``             reported
-``translations_per_cycle_inv_burst``        ``fragmented``             reported
-``translations_per_cycle_bank_hammer``      ``bank``                   reported
-``run_jump_latency_cycles``                 ``cases``                  exactly 6
-``window_start_ns``, ``window_end_ns``      ``workload``               the measured window
-``cycles``                                  every run                  length of the run
-==========================================  =========================  ==============================
+======================================================  ==============  ====================
+Figure                                                  Run             Limit
+======================================================  ==============  ====================
+``translations_per_cycle_min``                          ``workload``    at least 0.9
+``hit_latency_max_cycles``                              ``workload``    at most 6
+``translations_per_cycle_shared_slots``                 ``workload``    at least 0.9
+``translations_per_cycle_shared_slots_other_context``   ``workload``    at least 0.9
+``translations_per_cycle_fragmented``                   ``fragmented``  reported
+``translations_per_cycle_inv_burst``                    ``fragmented``  reported
+``translations_per_cycle_bank_hammer``                  ``bank``        reported
+``run_jump_latency_cycles``                             ``cases``       exactly 6
+``window_start_ns``, ``window_end_ns``                  ``workload``    the measured window
+``cycles``                                              every run       length of the run
+======================================================  ==============  ====================
 
 Running
 -------
