@@ -45,6 +45,7 @@ include tests/units/units.mk
 include tests/units/learn_ctx.mk
 include tests/units/learn_hit.mk
 include tests/units/run_fill.mk
+include tests/units/run_known.mk
 include tests/units/eco_rows.mk
 
 clean:
@@ -56,7 +57,7 @@ clean:
 .PHONY: units
 units:
 	$(MAKE) --no-print-directory unit-tests unit-tests-bad unit-learn unit-learn-bad unit-learn-hit unit-learn-hit-bad \
-	    unit-run-fill unit-run-fill-bad unit-regs-edge unit-regs-edge-bad
+	    unit-run-fill unit-run-fill-bad unit-run-known unit-run-known-bad unit-regs-edge unit-regs-edge-bad
 
 # Continuous integration: the README's test command
 .PHONY: ci early-slice early-top equiv-slice-placed

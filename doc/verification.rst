@@ -912,6 +912,19 @@ stream's prefetches inside the run must be written from it with no walk
 (*Colfax-TBU interface*, Prefetch). With the mutant in a copy of the RTL,
 two prefetched pages of each trial are walked (``make unit-learn-hit-bad``).
 
+The 850 MHz top's draw of run r22 left a mutant that inverts the size compare
+by which a tracker sees that it already holds the run it would learn
+(``slice_stride``, ``run_known``). The tracker then learns its own run again
+at every bank hit or fill on it, and each of those learns takes away the run
+hit of a demand in the same cycle. The locked bench's streams find their
+pages in the main TLB in that cycle, so no response changes. The unit bench
+``unit-run-known`` drives the stream trackers alone. A stream learns the
+16-page run that holds its last page, learns it again, and its next page is
+demanded zero to five cycles later, which must hit from the run at E2 with
+the run's frame. With the mutant in a copy of the RTL, and on the RTL before
+row 51's fix, the page demanded in the cycle after the second learn gets no
+run hit (``make unit-run-known-bad``).
+
 Limits of the bench
 -------------------
 
