@@ -1,5 +1,5 @@
-# A tracker that learns its own run again, on the stream trackers alone, run
-# by the simulator
+# Run hits from the stream trackers' learned runs, on the trackers alone, run by
+# the simulator
 
 BUILD ?= build
 VERILATOR ?= verilator
