@@ -130,7 +130,13 @@ STAGE_FILES_cts = flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl flow/scr
 	$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_clock.txt)
 STAGE_FILES_grt = flow/scripts/balance_slice_clocks.tcl flow/scripts/grt_design_repair.tcl
 STAGE_FILES_route =
-STAGE_FILES_final =
+STAGE_FILES_final = $(if $(GRADE_SLICE_HOLD_ECO)$(GRADE_TOP_HOLD_ECO),flow/eco/hold_pick.tcl flow/eco/hold_apply.tcl \
+	flow/eco/hold_setup.tcl)
+
+# The grade's file may ask for the hold ECO on a routed level, run at the
+# end of its final stage
+POST_STAGE_tbu_slice_final := $(if $(GRADE_SLICE_HOLD_ECO),slice-hold-eco)
+POST_STAGE_colfax_tbu_final := $(if $(GRADE_TOP_HOLD_ECO),top-hold-eco)
 
 # Everything handed on from a level, removed whenever one of its stages is redone
 HANDOFF_tbu_slice := $(WORK_tbu_slice)/final.def $(WORK_tbu_slice)/final.gds $(SLICE_VIEW_FILES) \
@@ -183,6 +189,7 @@ $(WORK_$(1))/stamps/$(2).done: $(WORK_$(1))/stamps/$(2).sha256 $(if $(before_$(2
 	$(call stock_flow,$(1),$(STEPS_$(2)),$(THREADS_$(2))) > $(WORK_$(1))/stage_$(2).log 2>&1 \
 	  || { tail -30 $(WORK_$(1))/stage_$(2).log; echo "$(1): $(2) failed"; exit 1; }; \
 	echo $$$$(( $$$$(date +%s) - start )) > $(WORK_$(1))/stamps/$(2).seconds
+	$(if $(POST_STAGE_$(1)_$(2)),$(MAKE) --no-print-directory $(POST_STAGE_$(1)_$(2)))
 	touch $$@
 
 .PRECIOUS: $(WORK_$(1))/stamps/$(2).sha256
@@ -193,6 +200,54 @@ $(foreach level,tbu_slice colfax_tbu,$(foreach stage,$(LAYOUT_STAGES),$(eval $(c
 place: place-slice place-top
 
 # Slice
+
+# Hold ECO on a routed level: hold buffers that their paths no longer need
+# are picked on the final database with its extraction, at the sign-off's
+# constraints, taken out of the routed database before the final stage, and
+# the final stage runs again. The routed database before the ECO is kept
+# beside it. With SETUP set, only buffers on paths that miss setup are tried.
+# $(call hold_eco,LEVEL,SETUP)
+hold_eco_setting = $$(sed -n 's/^$(2): *//p' $(WORK_$(1))/settings.txt)
+hold_eco_session = env -u FLOW_SDC FLOW_DIR=$(abspath flow) ECO_DIR=$(WORK_$(1))/hold_eco PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=$(1) SLICE_MODULE=$(GRADE_SLICE_MODULE) SLICE_VIEWS=$(SLICE_VIEWS) \
+	SDC_IN=constraints/$(CONFIG_$(1))_func.sdc DB_IN=$(RESULTS_$(1))/6_final.odb SPEF_IN=$(RESULTS_$(1))/6_final.spef
+
+define hold_eco
+	@mkdir -p $(WORK_$(1))/hold_eco
+	@if [ -e $(RESULTS_$(1))/5_route.before_eco.odb ]; then \
+	  cp $(RESULTS_$(1))/5_route.before_eco.odb $(RESULTS_$(1))/5_route.odb; \
+	  $(call stock_flow,$(1),do-finish,$(THREADS_final)) > $(WORK_$(1))/hold_eco/final_before.log 2>&1 \
+	    || { tail -30 $(WORK_$(1))/hold_eco/final_before.log; echo "$(1): final stage before the hold ECO failed"; exit 1; }; \
+	else \
+	  cp $(RESULTS_$(1))/5_route.odb $(RESULTS_$(1))/5_route.before_eco.odb; \
+	fi
+	@echo "$(1): hold ECO, logs in $(WORK_$(1))/hold_eco"
+	$(if $(2),$(hold_eco_session) $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/eco/hold_setup.tcl \
+	  > $(WORK_$(1))/hold_eco/setup.log 2>&1 || { tail -30 $(WORK_$(1))/hold_eco/setup.log; echo "$(1): hold ECO setup list failed"; exit 1; })
+	$(hold_eco_session) HOLD_SLACK_MARGIN=$(call hold_eco_setting,$(1),HOLD_SLACK_MARGIN) \
+	  $(if $(2),HOLD_ECO_ONLY=$(WORK_$(1))/hold_eco/hold_setup.txt) \
+	  $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/eco/hold_pick.tcl \
+	  > $(WORK_$(1))/hold_eco/pick.log 2>&1 || { tail -30 $(WORK_$(1))/hold_eco/pick.log; echo "$(1): hold ECO pick failed"; exit 1; }
+	FLOW_DIR=$(abspath flow) ECO_DIR=$(WORK_$(1))/hold_eco PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  DB_IN=$(RESULTS_$(1))/5_route.before_eco.odb DB_OUT=$(RESULTS_$(1))/5_route.odb \
+	  FASTROUTE_TCL=$(call hold_eco_setting,$(1),FASTROUTE_TCL) MIN_ROUTING_LAYER=$(call hold_eco_setting,$(1),MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call hold_eco_setting,$(1),MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call hold_eco_setting,$(1),MIN_CLK_ROUTING_LAYER) \
+	  FILL_CELLS="$(call hold_eco_setting,$(1),FILL_CELLS)" \
+	  DETAILED_ROUTE_END_ITERATION=$(call hold_eco_setting,$(1),DETAILED_ROUTE_END_ITERATION) \
+	  $(OPENROAD_EXE) -threads $(LAYOUT_THREADS) -exit flow/eco/hold_apply.tcl \
+	  > $(WORK_$(1))/hold_eco/apply.log 2>&1 || { tail -30 $(WORK_$(1))/hold_eco/apply.log; echo "$(1): hold ECO failed"; exit 1; }
+	@grep -h -e FLW-0974 -e FLW-0976 -e FLW-0975 $(WORK_$(1))/hold_eco/*.log
+	$(call stock_flow,$(1),do-finish do-gds,$(THREADS_final)) > $(WORK_$(1))/hold_eco/final.log 2>&1 \
+	  || { tail -30 $(WORK_$(1))/hold_eco/final.log; echo "$(1): final stage after the hold ECO failed"; exit 1; }
+endef
+
+.PHONY: slice-hold-eco top-hold-eco
+slice-hold-eco:
+	$(call hold_eco,tbu_slice,)
+
+top-hold-eco:
+	$(call hold_eco,colfax_tbu,setup)
 
 $(WORK_tbu_slice)/floorplan/floorplan.json: $(NETLIST_tbu_slice) flow/floorplan.py
 	python3 flow/floorplan.py tbu_slice --module $(MODULE_tbu_slice) --netlist $< --lef $(FLOW_LEFS) \

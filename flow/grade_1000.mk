@@ -25,3 +25,15 @@ GRADE_LATE_GATE_SWAP := 1
 # +1.8 ps of setup slack; from the 850 MHz netlist it routed to 52.86% with
 # +13.7 ps (run r21).
 GRADE_SLICE_SYNTH_CONFIG := tbu_slice
+
+# The routed slice takes the hold ECO (1): routed without it, the slice came
+# to 53.03% utilization with its fill inputs up to 4.7 ps short of setup
+# behind hold buffers that their paths no longer needed (run r22)
+GRADE_SLICE_HOLD_ECO := 1
+
+# The routed top takes the hold ECO on its paths that miss setup (1): with
+# the ECO'd slice's views the top came to -7.5 ps on walk_req_ready into the
+# walk queue's ID table, behind two hold buffers a path (run r22). The ECO
+# judges hold at the sign-off's constraints, without the flow's 40 ps on the
+# TCU inputs, so flat timing is what shows whether those paths keep enough.
+GRADE_TOP_HOLD_ECO := 1
