@@ -912,21 +912,22 @@ stream's prefetches inside the run must be written from it with no walk
 (*Colfax-TBU interface*, Prefetch). With the mutant in a copy of the RTL,
 two prefetched pages of each trial are walked (``make unit-learn-hit-bad``).
 
-The draws of run r22 left four mutants of the stream trackers' run logic
+The draws of run r22 left five mutants of the stream trackers' run logic
 (``slice_stride``) that change no response, since a page that loses its run
 hit is still found in the main TLB in the locked bench. The 850 MHz top's
 draw inverted the size compare by which a tracker sees that it already holds
-the run it would learn (``run_known``), and the derivative's slice draw held
-that compare at 1, inverted tracker 9's clear at an invalidation's start
-(``run_cleared``), and held the tracker compare of the run clear at a new
-stream at 1. The unit bench ``unit-run-known`` drives twelve stream trackers
+the run it would learn (``run_known``). The derivative's slice draw held that compare at 1,
+inverted tracker 9's clear at an invalidation's start (``run_cleared``), and
+held the tracker compare of the run clear at a new stream at 1, and its top's
+draw inverted a bit of the "invalidate all" decode in ``run_cleared``, so
+that page invalidations cleared every run. The unit bench ``unit-run-known`` drives twelve stream trackers
 alone and checks the run hit at E2 and its frame. A stream learns its run,
 learns it again, and demands its next page zero to five cycles later. A
 stream on every tracker learns its run, and each must hit after all have
 started and at the starts of invalidations of a context that no stream uses,
 and must miss after an invalidation of its own context. A tracker holding a
 run of 2 pages learns the run of 16 that holds it, and its next page, outside
-the smaller run, must hit. Each of the four mutants, put into a copy of the
+the smaller run, must hit. Each of the five mutants, put into a copy of the
 RTL by hand, fails the bench, and the first is also the bench's bad copy
 (``make unit-run-known-bad``). The RTL before row 51's fix fails it too.
 

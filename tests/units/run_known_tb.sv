@@ -141,8 +141,8 @@ module run_known_tb;
         demand_vpn_e2 = vpn[3:0];
         train(ctx, vpn);
         if (demand_hit_e2 != hit) begin
-            $display("ERROR %s: page %h of context %h %s a run hit at E2", what, vpn, ctx,
-                     hit ? "got no" : "got");
+            $display("ERROR %s: page %h of context %h %s at E2", what, vpn, ctx,
+                     hit ? "gave no run hit" : "gave a run hit");
             errors++;
         end else if (hit && demand_pfn_e2 != {pfn[27:4], (pfn[3:0] & ~mask) | (vpn[3:0] & mask)}) begin
             $display("ERROR %s: run hit frame %h for page %h", what, demand_pfn_e2, vpn);
