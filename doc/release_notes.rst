@@ -31,19 +31,22 @@ Release     Commit                            Layout and sign-off built      Vie
 ==========  ================================  =============================  ===================================
 
 Release 1.4 (in progress)
--------------------------
+--------------------------
 
 Release 1.4 is a new RTL revision, laid out anew at both speed grades and in
-the GPU derivative (run r21). Its RTL holds ECO 1's fix and mends rows 41 to
-43, 49 and 50 of the design review. It is not released yet: the release bars
-and the hand-off views have not been run on it.
+the GPU derivative (run r22). Its RTL holds ECO 1's fix and mends rows 41 to
+43 and 49 to 51 of the design review. It is not released yet: the release
+bars and the hand-off views have not been run on it.
 
 What changes at the ports:
 
 * A demand page that lies in the run learned by its stream's tracker hits
   with the fixed latency, even when other streams have taken its slots in the
-  main TLB (row 49). Streams whose pages share every slot now sustain 0.94
-  to 0.96 translations per cycle at four trackers, against 0.57 to 0.62.
+  main TLB (row 49). Trackers keep learning while an invalidation of another
+  context or region is open, keep their run hits at its start, and no longer
+  learn their own run again (row 51). Streams whose pages share every slot
+  now sustain at least 0.948 translations per cycle at four trackers over 24
+  seeds, against 0.57 to 0.62 in release 1.3.
 * A reset of one clock domain, asserted at any point of a cycle, can no
   longer launch a register access made of two transfers, nor end a read with
   OKAY and stale data (row 50).
@@ -53,12 +56,13 @@ What changes at the ports:
   invalidation's start keeps its tracker (row 43).
 
 Every cycle figure of the interface is kept, and the outlines and pins of
-both grades are release 1.3's. The derivative's outline follows its measured
-rule on the new netlist (139.536 x 185.760 um slice, 590.490 x 238.140 um
-top).
+both grades are release 1.3's. The 1000 MHz slice and top take a hold ECO on
+their routed databases as a step of the final stage. The derivative's
+outline follows its measured rule on the new netlist (139.698 x 185.760 um
+slice, 591.084 x 238.140 um top).
 
-Open in 1.4: row 51, the shared-slot workload at twelve trackers, which gave
-0.891 in one of 24 seeds.
+Open in 1.4: row 51's target with twelve trackers, missed in one of 24 seeds
+(0.897) after three attempts.
 
 Release 1.3
 -----------

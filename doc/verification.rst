@@ -804,7 +804,9 @@ With the fix of row 43 a new stream can replace a tracker in the start cycle
 of a page invalidation. In the fragmented run's invalidation burst, 8 streams
 on 4 trackers, ``translations_per_cycle_inv_burst`` therefore falls from 0.899
 to 0.890 at 1.176 ns and from 0.890 to 0.872 at 1.0 ns. That run has more
-streams than trackers and no limit, and every other figure is unchanged.
+streams than trackers and no limit. Row 51's fixes, which keep run hits at
+the starts of other contexts' invalidations, bring it to 0.907 and 0.893
+(run r22).
 
 The interface requires every reset to last at least 16 cycles of the slower
 clock and says nothing of shorter ones. ``unit-eco-regs`` holds a shorter
