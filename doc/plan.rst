@@ -957,6 +957,18 @@ shift   SS      +629.1       +39.9
 shift   FF      +913.3       +10.4
 ======  ======  ===========  ==========
 
+Hold repair after the clock tree works from placement wires, and a buffer on
+a path shared by several endpoints pads them all, so many hold buffers end on
+paths with far more slack than the margin. In the 1000 MHz grade that cost
+the slice its utilization goal and the setup of its fill inputs (run r22). The
+grade's final stage therefore runs a hold ECO on the routed slice and top. It
+picks the hold buffers whose removal keeps the fast corner's hold slack at
+every load above the level's margin plus 2 ps, on the final database with the
+sign-off's constraints, takes them out, routes the joined nets again and
+runs the final stage once more. At the top only buffers on paths that miss
+setup are tried, and their picks ignore the flow's extra 40 ps on the walk
+and invalidation inputs, which flat timing then judges.
+
 Power grid and IR drop
 ----------------------
 
