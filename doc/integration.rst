@@ -415,35 +415,18 @@ With the mode SDC's ``BUFx4_ASAP7_75t_R`` instead, ports with long input wires
 ===========  =====  =================  ==============  ==============  =============================
 Level        Ports  Slacks compared,   Largest gap,    Largest gap,    Left out
                     each mode and      850 MHz, run    1000 MHz, run
-                    corner             r18             r18
+                    corner             r22             r22
 ===========  =====  =================  ==============  ==============  =============================
-tbu_slice    389    724                3.6 ps          4.0 ps          ``slice_id``, and at 850 MHz
-                                                                       the listed shift misses below
-colfax_tbu   779    1,502              3.9 ps          3.9 ps          ``rst_tbu_n``, ``rst_fab_n``
+tbu_slice    389    724                3.95 ps         3.97 ps         ``slice_id``
+colfax_tbu   779    1,502              3.78 ps         3.96 ps         ``rst_tbu_n``, ``rst_fab_n``
 ===========  =====  =================  ==============  ==============  =============================
 
-The 850 MHz slice's shift models are pessimistic at a few ports, and each of
-these stands in ``signoff/pending`` by its mode and corner. The comparison
-fails if a row goes or its miss disappears. The 1000 MHz models have no such
-miss, and neither has the 850 MHz top since release 1.2: its two rows for
-``ahb_haddr[2]`` and ``ahb_haddr[10]`` (5.9 and 5.2 ps in release 1.1) were
-dropped when the top's models agreed within 0.13 ps there.
-
-=============================  ==========  ==========  ===============================
-Port and check, 850 MHz        Mode        Corner      Model against netlist, r18
-=============================  ==========  ==========  ===============================
-``m_rsp_ready`` hold (slice)   shift       every       17.1 to 31.7 ps pessimistic
-``m_rsp_ready`` setup (slice)  shift       slow        5.7 ps pessimistic
-``m_req_valid`` setup (slice)  shift       slow        5.6 ps pessimistic
-=============================  ==========  ==========  ===============================
-
-The slice's paths from ``m_rsp_ready`` and ``m_req_valid`` run through the
-sum output of a full adder (a non-unate arc) into the response counter, and
-the model writer merges those arcs. In release 1.0.1 the functional model was
-5.6 to 6.7 ps optimistic on ``m_req_valid`` there. Since release 1.1 the
-functional models agree within 0.2 ps and the shift models err on the safe
-side. Every miss is pessimistic, so a chip that times with the models pads
-more than it needs, only in shift.
+No port is listed as a miss. The comparison fails if a listed row's miss
+disappears. Up to release 1.3 the 850 MHz slice's shift models were 5.6 to
+31.7 ps pessimistic at ``m_req_valid`` and ``m_rsp_ready``, whose paths run
+through the sum output of a full adder (a non-unate arc) into the response
+counter, whose arcs the model writer merges. On release 1.4's layout (run
+r22) they agree within 5 ps there, and their three rows were dropped.
 
 The two modes give nearly the same models: the slice's differ by under 1 ps
 in five or six table entries at each corner, and the top's by up to 4.9 ps.

@@ -35,8 +35,9 @@ Release 1.4 (in progress)
 
 Release 1.4 is a new RTL revision, laid out anew at both speed grades and in
 the GPU derivative (run r22). Its RTL holds ECO 1's fix and mends rows 41 to
-43 and 49 to 51 of the design review. It is not released yet: the release
-bars and the hand-off views have not been run on it.
+43 and 49 to 51 of the design review. ``make handoff`` and ``make
+handoff-check-bad`` ran on its layouts of both grades. It is not released
+yet: the release bars have not been run on it.
 
 What changes at the ports:
 

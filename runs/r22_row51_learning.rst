@@ -150,9 +150,26 @@ The own checks of the 1000 MHz grade ran the slice's final stage again midway
 (a comment in the ECO's script had changed since the layout), which left the
 same DEF.
 
+Hand-off views
+--------------
+
+``make handoff`` ran for both grades on the signed-off build. Its first run
+failed the slice's shift-mode comparison at 850 MHz, because the three
+pending rows for ``m_req_valid`` and ``m_rsp_ready`` no longer missed:
+
+::
+
+  BOUNDARY FAIL: m_req_valid setup is listed as pending but agrees within 5 ps (+0.34): remove its row
+  BOUNDARY FAIL: m_rsp_ready setup is listed as pending but agrees within 5 ps (+0.02): remove its row
+  BOUNDARY FAIL: m_rsp_ready hold is listed as pending but agrees within 5 ps (+0.00): remove its row
+
+With the rows removed, every model agreed with its netlist within 5 ps (largest
+gaps 3.95 and 3.78 ps at 850 MHz, 3.97 and 3.96 ps at 1000 MHz, slice and
+top), every view read back, and ``make handoff-check-bad`` saw all four
+damaged views fail at each grade. The derivative has no hand-off views yet.
+
 What was not run
 ----------------
 
-The release bars and ``make
-handoff`` were not run, so release 1.4 is not released. Power and IR rest on
+The release bars were not run, so release 1.4 is not released. Power and IR rest on
 the SRAMs' stated power and typical-only timing views, so they are estimates.
