@@ -685,8 +685,9 @@ in *Colfax-TBU verification plan*, and both models are described in
        tracker's run. A tracker whose run holds its last page and has the
        learned run's size already holds that run, and learns nothing. Over
        seeds 1 to 24 (record r22) four trackers give at least 0.953 and
-       0.948 (1.176 and 1.0 ns), and twelve give at least 0.917 in all but
-       seed 10, which gives 0.897. That is the third attempt, after row 49's
+       0.948 (1.176 and 1.0 ns), and twelve give at least 0.921 in all but
+       seed 10, which gives 0.897. Under another context's invalidations
+       the lowest is 0.934, 0.933 and 0.917. That is the third attempt, after row 49's
        run hit and a clear of only the covered runs (record r21, not taken),
        so the target stands as missed with 0.897 as its best figure. The
        remaining loss is the first page of each new run. Its prefetch is
