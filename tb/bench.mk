@@ -11,7 +11,7 @@ VERILATOR ?= verilator
 
 # One entry per run, NAME or NAME:SEED, as +test=NAME [+seed=SEED]
 BENCH_RUNS := workload fragmented bank invalidate cases range tbu_reset fab_reset registers \
-              crossing random:1 random:2
+              crossing random:1 random:2 paired
 
 .PHONY: bench bench-one bench-build
 

@@ -158,6 +158,7 @@ module tbu_tb;
     tbu_random    rng;
     int           requests_per_page;
     int           workload_streams;
+    int           paired_draws;
     logic [15:0]  range_sweep_ctx [4][8];
     logic [7:0]   range_sweep_attr [4][8];
     tbu_main_tlb  tlb_model [4];
@@ -1646,6 +1647,82 @@ module tbu_tb;
         if (lowest < 0.9) begin
             fail($sformatf("lowest port throughput %0.3f with streams on shared slots%s is below 0.9",
                            lowest, other_context ? " under another context's invalidations" : ""));
+        end
+    endtask
+
+    // Every stream paired on shared main-TLB slots. Streams whose number has
+    // bit 1 clear start at random 16 MB-aligned pages, and stream s with bit 1
+    // set starts at stream s - 2's page with m XORed into VPN[25:18] and
+    // VPN[33:26], so each pair takes the same bank, set, run slot and
+    // walk-cache slots page for page. Even streams run in one context and odd
+    // streams in a second, both mapped in aligned 16-page runs. The workload's
+    // invalidations run beside them. Each draw takes new pages and new pairs,
+    // warms up for 3,000 cycles and is measured over 15,000.
+    task automatic test_paired_streams(int draws);
+        real         lowest;
+        real         draw_lowest;
+        real         rates [4];
+        logic [15:0] ctx;
+        logic [35:0] first [$];
+        logic [35:0] vpn;
+        logic [63:0] noise;
+        int          m;
+        int          id;
+        int          below_limit;
+        lowest = 1.0e9;
+        below_limit = 0;
+        for (int p = 0; p < 4; p++) begin
+            ctx = 16'h0E00 + 16'(p);
+            reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'hE1);
+            reference.tables.add_region(ctx ^ 16'h8000, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'hE2);
+        end
+        for (int d = 0; d < draws; d++) begin
+            quiesce();
+            watchdog_limit = $realtime + 30000.0 * tbu_period;
+            // Free trackers, as the workload has after reset
+            id = invalidate(INV_ALL, 16'h0, 36'h0);
+            wait_invalidation(id, 800);
+            for (int p = 0; p < 4; p++) begin
+                ctx = 16'h0E00 + 16'(p);
+                streams[p].clear();
+                first.delete();
+                for (int s = 0; s < workload_streams; s++) begin
+                    if (s % 4 >= 2) begin
+                        m = rng.range(1, 255);
+                        vpn = first[s - 2] ^ (36'(m) << 18) ^ (36'(m) << 26);
+                    end else begin
+                        noise = rng.next();
+                        vpn = {noise[35:12], 12'h000};
+                    end
+                    first.push_back(vpn);
+                    streams[p].add_stream((s % 2 == 0) ? ctx : ctx ^ 16'h8000, {vpn, 12'h000},
+                                          4096 / requests_per_page, 48'h0, 1'b0);
+                end
+                stream_on[p] = 1'b1;
+            end
+            set_traffic(100, 100);
+            stop_background = 1'b0;
+            fork
+                background_invalidations(1000, 2000);
+            join_none
+            wait_tbu(3000);
+            measure_window(15000, draw_lowest, rates);
+            stop_background = 1'b1;
+            background_generation++;
+            note($sformatf("paired streams, draw %0d of %0d: lowest port %0.3f", d + 1, draws,
+                           draw_lowest));
+            if (draw_lowest < 0.9) begin
+                below_limit++;
+            end
+            if (draw_lowest < lowest) begin
+                lowest = draw_lowest;
+            end
+        end
+        quiesce();
+        $display("FIGURE translations_per_cycle_paired_streams %0.3f", lowest);
+        if (below_limit > 0) begin
+            fail($sformatf("lowest port throughput with every stream paired on shared slots is below 0.9 in %0d of %0d draws (lowest %0.3f)",
+                           below_limit, draws, lowest));
         end
     endtask
 
@@ -4753,6 +4830,13 @@ module tbu_tb;
             requests_per_page = 16;
         end
         // One stream for each stream tracker of a slice, as the plan sets them
+        // Draws of the paired-stream window, each with new pages and pairs:
+        // two in the workload run, which every gate-level and mutant run
+        // repeats, and 16 in its own run, which catches a miss that one draw
+        // in three shows with odds of about 600 to 1
+        if (!$value$plusargs("paired_draws=%d", paired_draws)) begin
+            paired_draws = (test_name == "paired") ? 16 : 2;
+        end
         if (!$value$plusargs("streams=%d", workload_streams)) begin
             workload_streams = STREAM_TRACKERS;
         end
@@ -4770,7 +4854,9 @@ module tbu_tb;
                 test_workload();
                 test_shared_slots(1'b0);
                 test_shared_slots(1'b1);
+                test_paired_streams(paired_draws);
             end
+            "paired": test_paired_streams(paired_draws);
             "fragmented": test_fragmented();
             "bank": test_bank();
             "invalidate": test_invalidate();
@@ -4975,7 +5061,6 @@ module tbu_tb;
         int          latency;
         int          trigger;
         int          ticket;
-        int          id;
         int          tickets [$];
         ctx = 16'h0F50 + 16'(p);
         hot_ctx = 16'h0F58 + 16'(p);
@@ -5012,14 +5097,21 @@ module tbu_tb;
         translate_all(p, hot_ctx, hot);
 
         // L is walked and read again, so the micro-TLB holds it. The run of
-        // L+8 takes the region slot in the walk cache, and a page
-        // invalidation elsewhere in the context makes the tracker forget the
-        // run of L, so that it turns at L without it.
+        // L+8 takes the region slot in the walk cache. The hot pages left
+        // every tracker of port p unconfirmed, so L took the lowest one, and
+        // a new stream on a page in a set of its own takes that tracker
+        // again, which forgets the run of L; the stream at L-1 then starts on
+        // a tracker with no run and turns at L.
         translate(p, ctx, first, latency);
         translate(p, ctx, first, latency);
         translate(q, ctx, first + 36'd8, latency);
-        id = invalidate(INV_PAGE, ctx, first + 36'h1_0000);
-        wait_invalidation(id, 1500);
+        while (set inside {used_sets}) begin
+            set = set + 8'h01;
+        end
+        do begin
+            page = page_in_set(hot_ctx, 2'd0, set);
+        end while (!page[4]);
+        translate(p, hot_ctx, page, latency);
         tcu_hold[held[0]] = 1'b1;
         tcu_hold[held[1]] = 1'b1;
         tcu_hold[later] = 1'b1;
