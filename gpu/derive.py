@@ -2,9 +2,10 @@
 """Sources of the GPU derivative, derived from the checkout's sources.
 
 The derivative is the released design with twelve stream trackers in every
-slice: the RTL with its slice and top modules renamed tbu_slice_gpu and
-colfax_tbu_gpu, and the slice's STREAM_TRACKERS default set to 12. The top's slices take that
-default, since a parameter passed down by the top would be an override in
+slice, each also keeping the run ahead of its stream: the RTL with its slice
+and top modules renamed tbu_slice_gpu and colfax_tbu_gpu, and the slice's
+STREAM_TRACKERS default set to 12 and its RUN_AHEAD default set. The top's
+slices take those defaults, since a parameter passed down by the top would be an override in
 the slice level's bench, which holds the top. The bench, the reference model
 and the constraints are copied unchanged: the bench takes the top and the
 tracker count from its defines. Every substitution must match exactly as
@@ -26,7 +27,8 @@ SLICE_GPU, TOP_GPU = "tbu_slice_gpu", "colfax_tbu_gpu"
 RENAMES = [
     (f"rtl/slice/{SLICE}.sv", f"rtl/slice/{SLICE_GPU}.sv", [
         (f"module {SLICE} #(\n", f"module {SLICE_GPU} #(\n", 1),
-        ("    parameter int STREAM_TRACKERS = 4\n", f"    parameter int STREAM_TRACKERS = {TRACKERS}\n", 1),
+        ("    parameter int STREAM_TRACKERS = 4,\n", f"    parameter int STREAM_TRACKERS = {TRACKERS},\n", 1),
+        ("    parameter bit RUN_AHEAD = 1'b0\n", "    parameter bit RUN_AHEAD = 1'b1\n", 1),
     ]),
     (f"rtl/top/{TOP}.sv", f"rtl/top/{TOP_GPU}.sv", [
         (f"module {TOP} (\n", f"module {TOP_GPU} (\n", 1),

@@ -3,11 +3,15 @@
 // up to the distance that the prefetch tracker allows. A tracker also keeps
 // the last run learned near its stream; a prefetch that falls inside that run
 // becomes a run fill written from the run's frame, with no walk, and a demand
-// page inside it hits at E1 like a range hit. Prefetches pass a pick, a page
-// and a request register before the arbiter.
+// page inside it hits at E1 like a range hit. With RUN_AHEAD set, each tracker
+// keeps a second run: the run ahead of its stream, taught by the fill of its
+// own prefetch walk, so that the first page of the next run is answered by
+// the tracker too, and an invalidation clears only the runs that it covers.
+// Prefetches pass a pick, a page and a request register before the arbiter.
 
 module slice_stride #(
-    parameter int TRACKERS = 8
+    parameter int TRACKERS = 8,
+    parameter bit RUN_AHEAD = 1'b0
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
@@ -30,6 +34,8 @@ module slice_stride #(
     input  logic [2:0]                  learn_run,
     input  logic [27:0]                 learn_pfn,
     input  logic [7:0]                  learn_attr,
+    input  logic                        learn_ahead,
+    input  logic [$clog2(TRACKERS)-1:0] learn_tracker,
 
     output logic                        request_valid,
     output logic                        request_write,
@@ -246,13 +252,28 @@ module slice_stride #(
         .set (page_set)
     );
 
+    // The run fill's fields, from the tracker's two runs with RUN_AHEAD
+    logic        fill_in_run;
+    logic [2:0]  fill_run;
+    logic [27:0] fill_pfn;
+    logic [7:0]  fill_attr;
+    logic        ahead_in_run;
+    logic [2:0]  ahead_run;
+    logic [27:0] ahead_pfn;
+    logic [7:0]  ahead_attr;
+
+    assign fill_in_run = RUN_AHEAD ? ahead_in_run : page_in_run;
+    assign fill_run = RUN_AHEAD ? ahead_run : page_run;
+    assign fill_pfn = RUN_AHEAD ? ahead_pfn : page_pfn;
+    assign fill_attr = RUN_AHEAD ? ahead_attr : run_attr[page_index];
+
     always_ff @(posedge clk) begin
         if (!rst_n || inv_start) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
         end else if (request_ready) begin
             request_valid <= page_valid;
-            request_write <= page_in_run;
+            request_write <= fill_in_run;
         end
     end
 
@@ -267,9 +288,9 @@ module slice_stride #(
         if (request_ready) begin
             request_vpn <= page_vpn;
             request_ctx <= page_ctx;
-            request_run <= page_run;
-            request_pfn <= page_pfn;
-            request_attr <= run_attr[page_index];
+            request_run <= fill_run;
+            request_pfn <= fill_pfn;
+            request_attr <= fill_attr;
             request_tracker <= page_tracker;
         end
     end
@@ -386,7 +407,7 @@ module slice_stride #(
     always_comb begin
         for (int t = 0; t < TRACKERS; t++) begin
             run_known[t] = run_valid[t] & last_in_run[t] & (run_size[t] == learn_late_run);
-            learn_hit[t] = learn_late & valid[t] & ~run_known[t] & (ctx[t] == learn_late_ctx) & (last[t][35:4] == learn_late_vpn[35:4]) & (((last[t][3:0] ^ learn_late_vpn[3:0]) & ~run_mask(learn_late_run)) == 4'd0);
+            learn_hit[t] = ~RUN_AHEAD & learn_late & valid[t] & ~run_known[t] & (ctx[t] == learn_late_ctx) & (last[t][35:4] == learn_late_vpn[35:4]) & (((last[t][3:0] ^ learn_late_vpn[3:0]) & ~run_mask(learn_late_run)) == 4'd0);
         end
     end
 
@@ -484,6 +505,11 @@ module slice_stride #(
     logic                  demand_hit_e1;
     logic [INDEX_BITS-1:0] demand_tracker_e2;
     logic [3:0]            demand_mask_e2;
+    logic [27:0]           single_pfn_e2;
+    logic [7:0]            single_attr_e2;
+    logic                  ahead_hit_e1;
+    logic [27:0]           ahead_pfn_e2;
+    logic [7:0]            ahead_attr_e2;
 
     assign demand_hit_e1 = train_valid & run_page_hit[train_tracker[INDEX_BITS-1:0]];
 
@@ -491,7 +517,7 @@ module slice_stride #(
         if (!rst_n) begin
             demand_hit_e2 <= 1'b0;
         end else begin
-            demand_hit_e2 <= demand_hit_e1;
+            demand_hit_e2 <= RUN_AHEAD ? ahead_hit_e1 : demand_hit_e1;
         end
     end
 
@@ -501,8 +527,257 @@ module slice_stride #(
     end
 
     assign demand_mask_e2 = run_mask(run_size[demand_tracker_e2]);
-    assign demand_pfn_e2 = {run_pfn[demand_tracker_e2][27:4], (run_pfn[demand_tracker_e2][3:0] & ~demand_mask_e2) | (demand_vpn_e2 & demand_mask_e2)};
-    assign demand_attr_e2 = run_attr[demand_tracker_e2];
+    assign single_pfn_e2 = {run_pfn[demand_tracker_e2][27:4], (run_pfn[demand_tracker_e2][3:0] & ~demand_mask_e2) | (demand_vpn_e2 & demand_mask_e2)};
+    assign single_attr_e2 = run_attr[demand_tracker_e2];
+    assign demand_pfn_e2 = RUN_AHEAD ? ahead_pfn_e2 : single_pfn_e2;
+    assign demand_attr_e2 = RUN_AHEAD ? ahead_attr_e2 : single_attr_e2;
+
+    // Two runs per tracker, with RUN_AHEAD. Without it the fields above
+    // stand alone and these are tied off.
+    if (RUN_AHEAD) begin : g_ahead
+        // Learn requests, registered as the single run's are, with their
+        // source: the fill of a prefetch walk names its tracker
+        logic                  learn_late_ahead;
+        logic [INDEX_BITS-1:0] learn_late_tracker;
+
+        always_ff @(posedge clk) begin
+            learn_late_ahead <= learn_ahead;
+            learn_late_tracker <= learn_tracker;
+        end
+
+        // Whether a page lies in an aligned run of the given size
+        function automatic logic in_run(input logic [35:0] page, input logic [35:0] run, input logic [2:0] size);
+            in_run = (run[35:4] == page[35:4]) & (((run[3:0] ^ page[3:0]) & ~run_mask(size)) == 4'd0);
+        endfunction
+
+        logic [TRACKERS-1:0][1:0]       entry_valid;
+        logic [TRACKERS-1:0][1:0]       entry_last;
+        logic [TRACKERS-1:0][1:0][35:0] entry_vpn;
+        logic [TRACKERS-1:0][1:0][2:0]  entry_size;
+        logic [TRACKERS-1:0][1:0][27:0] entry_pfn;
+        logic [TRACKERS-1:0][1:0][7:0]  entry_attr;
+        logic [TRACKERS-1:0]            entry_older;
+
+        // The start of an invalidation clears the entries that it covers:
+        // all of them for "invalidate all", a context's for a context, and
+        // for a page only the entries of its context that lie in its aligned
+        // 16-page region, since no run leaves that region. A run learned in
+        // the start cycle is checked the same way and, if covered, not
+        // learned.
+        logic                     learn_covered;
+        logic [TRACKERS-1:0][1:0] entry_cleared;
+
+        slice_inv_match u_learn_cover (
+            .open    (inv_start),
+            .op      (inv_op),
+            .inv_ctx (inv_ctx),
+            .inv_vpn (inv_region),
+            .vpn     (learn_late_vpn[35:4]),
+            .ctx     (learn_late_ctx),
+            .covered (learn_covered)
+        );
+
+        for (genvar t = 0; t < TRACKERS; t++) begin : g_cover
+            for (genvar e = 0; e < 2; e++) begin : g_entry
+                slice_inv_match u_match (
+                    .open    (inv_start),
+                    .op      (inv_op),
+                    .inv_ctx (inv_ctx),
+                    .inv_vpn (inv_region),
+                    .vpn     (entry_vpn[t][e][35:4]),
+                    .ctx     (ctx[t]),
+                    .covered (entry_cleared[t][e])
+                );
+            end
+        end
+
+        // A tracker learns a run that holds its last page into the entry
+        // that holds that page, or else into a free or the older entry. A
+        // tracker that already holds a run of that size over its last page
+        // holds that very run, since runs are aligned, so it learns nothing:
+        // a learn blocks the entry's run hit in its cycle. A run taught by
+        // the fill of the tracker's own prefetch walk that does not hold the
+        // last page is the run ahead, and goes into the entry that does not
+        // hold the last page. Entries are forgotten when the tracker is
+        // reused or an invalidation covers them.
+        logic [TRACKERS-1:0][1:0] entry_learn;
+        logic [TRACKERS-1:0][1:0] holds_last;
+        logic [TRACKERS-1:0]      learn_here;
+        logic [TRACKERS-1:0]      learn_holds_last;
+        logic [TRACKERS-1:0]      entry_known;
+        logic [TRACKERS-1:0]      learn_own;
+        logic [TRACKERS-1:0]      learn_next;
+        logic [TRACKERS-1:0]      own_entry;
+        logic [TRACKERS-1:0]      next_entry;
+        logic [TRACKERS-1:0]      free_entry;
+
+        always_comb begin
+            for (int t = 0; t < TRACKERS; t++) begin
+                for (int e = 0; e < 2; e++) begin
+                    holds_last[t][e] = entry_valid[t][e] & entry_last[t][e];
+                end
+                learn_here[t] = learn_late & ~learn_covered & valid[t] & (ctx[t] == learn_late_ctx);
+                learn_holds_last[t] = in_run(last[t], learn_late_vpn, learn_late_run);
+                entry_known[t] = (holds_last[t][0] & (entry_size[t][0] == learn_late_run)) | (holds_last[t][1] & (entry_size[t][1] == learn_late_run));
+                learn_own[t] = learn_here[t] & learn_holds_last[t] & ~entry_known[t];
+                learn_next[t] = learn_here[t] & ~learn_holds_last[t] & learn_late_ahead & (learn_late_tracker == INDEX_BITS'(t));
+                free_entry[t] = entry_valid[t][0] ? ~entry_valid[t][1] | entry_older[t] : 1'b0;
+                if (holds_last[t][0]) begin
+                    own_entry[t] = 1'b0;
+                    next_entry[t] = 1'b1;
+                end else if (holds_last[t][1]) begin
+                    own_entry[t] = 1'b1;
+                    next_entry[t] = 1'b0;
+                end else begin
+                    own_entry[t] = free_entry[t];
+                    next_entry[t] = free_entry[t];
+                end
+                entry_learn[t][0] = (learn_own[t] & ~own_entry[t]) | (learn_next[t] & ~next_entry[t]);
+                entry_learn[t][1] = (learn_own[t] & own_entry[t]) | (learn_next[t] & next_entry[t]);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                entry_valid <= '0;
+            end else begin
+                for (int t = 0; t < TRACKERS; t++) begin
+                    for (int e = 0; e < 2; e++) begin
+                        if (entry_cleared[t][e]) begin
+                            entry_valid[t][e] <= 1'b0;
+                        end else if (alloc_valid && victim == 4'(t)) begin
+                            entry_valid[t][e] <= 1'b0;
+                        end else if (entry_learn[t][e]) begin
+                            entry_valid[t][e] <= 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+
+        // The older entry is the one learned first, read only while both
+        // are valid
+        always_ff @(posedge clk) begin
+            for (int t = 0; t < TRACKERS; t++) begin
+                if (entry_learn[t][0]) begin
+                    entry_older[t] <= 1'b1;
+                end else if (entry_learn[t][1]) begin
+                    entry_older[t] <= 1'b0;
+                end
+            end
+        end
+
+        for (genvar t = 0; t < TRACKERS; t++) begin : g_run
+            for (genvar e = 0; e < 2; e++) begin : g_entry
+                logic entry_clk;
+
+                tbu_clock_gate u_gate (
+                    .clk       (clk),
+                    .enable    (entry_learn[t][e]),
+                    .scan_en   (scan_en),
+                    .gated_clk (entry_clk)
+                );
+
+                logic [35:0] vpn;
+                logic [2:0]  size;
+                logic [27:0] pfn;
+                logic [7:0]  attr;
+
+                always_ff @(posedge entry_clk) begin
+                    vpn <= learn_late_vpn;
+                    size <= learn_late_run;
+                    pfn <= learn_late_pfn;
+                    attr <= learn_late_attr;
+                end
+
+                assign entry_vpn[t][e] = vpn;
+                assign entry_size[t][e] = size;
+                assign entry_pfn[t][e] = pfn;
+                assign entry_attr[t][e] = attr;
+            end
+        end
+
+        // Whether each tracker's last page lies in each entry, valid while
+        // the entry is. A learn in the cycle of a step takes the new page.
+        logic                     learn_holds_train;
+        logic [TRACKERS-1:0][1:0] train_in_entry;
+
+        assign learn_holds_train = in_run(train_vpn, learn_late_vpn, learn_late_run);
+
+        always_comb begin
+            for (int t = 0; t < TRACKERS; t++) begin
+                for (int e = 0; e < 2; e++) begin
+                    train_in_entry[t][e] = in_run(train_vpn, entry_vpn[t][e], entry_size[t][e]);
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            for (int t = 0; t < TRACKERS; t++) begin
+                for (int e = 0; e < 2; e++) begin
+                    if (entry_learn[t][e]) begin
+                        entry_last[t][e] <= train_update[t] ? learn_holds_train : learn_holds_last[t];
+                    end else if (train_update[t]) begin
+                        entry_last[t][e] <= train_in_entry[t][e];
+                    end
+                end
+            end
+        end
+
+        // Run fill from either entry of the page's tracker
+        logic [1:0] page_in_entry;
+        logic       page_entry;
+        logic [3:0] page_entry_mask;
+
+        always_comb begin
+            for (int e = 0; e < 2; e++) begin
+                page_in_entry[e] = entry_valid[page_index][e] & in_run(page_vpn, entry_vpn[page_index][e], entry_size[page_index][e]);
+            end
+        end
+
+        assign page_entry = ~page_in_entry[0];
+        assign page_entry_mask = run_mask(entry_size[page_index][page_entry]);
+        assign ahead_in_run = |page_in_entry;
+        assign ahead_run = entry_size[page_index][page_entry];
+        assign ahead_pfn = {entry_pfn[page_index][page_entry][27:4], (entry_pfn[page_index][page_entry][3:0] & ~page_entry_mask) | (page_vpn[3:0] & page_entry_mask)};
+        assign ahead_attr = entry_attr[page_index][page_entry];
+
+        // Demand run hit at E1, from either entry of the tracker that the
+        // page trains. Run fields are read at E2, so an entry that is
+        // learned or cleared at this edge gives no hit.
+        logic [TRACKERS-1:0][1:0] entry_hit;
+        logic [TRACKERS-1:0]      entry_page_hit;
+        logic                     hit_entry_e2;
+        logic [3:0]               hit_mask_e2;
+
+        always_comb begin
+            for (int t = 0; t < TRACKERS; t++) begin
+                for (int e = 0; e < 2; e++) begin
+                    entry_hit[t][e] = entry_valid[t][e] & ~entry_learn[t][e] & ~entry_cleared[t][e] & train_in_entry[t][e];
+                end
+                entry_page_hit[t] = train_match[t] & (|entry_hit[t]);
+            end
+        end
+
+        assign ahead_hit_e1 = train_valid & entry_page_hit[train_tracker[INDEX_BITS-1:0]];
+
+        // Read only under demand_hit_e2, with the tracker of the single run
+        always_ff @(posedge clk) begin
+            hit_entry_e2 <= ~entry_hit[train_tracker[INDEX_BITS-1:0]][0];
+        end
+
+        assign hit_mask_e2 = run_mask(entry_size[demand_tracker_e2][hit_entry_e2]);
+        assign ahead_pfn_e2 = {entry_pfn[demand_tracker_e2][hit_entry_e2][27:4], (entry_pfn[demand_tracker_e2][hit_entry_e2][3:0] & ~hit_mask_e2) | (demand_vpn_e2 & hit_mask_e2)};
+        assign ahead_attr_e2 = entry_attr[demand_tracker_e2][hit_entry_e2];
+    end else begin : g_single
+        assign ahead_in_run = 1'b0;
+        assign ahead_run = 3'd0;
+        assign ahead_pfn = 28'd0;
+        assign ahead_attr = 8'd0;
+        assign ahead_hit_e1 = 1'b0;
+        assign ahead_pfn_e2 = 28'd0;
+        assign ahead_attr_e2 = 8'd0;
+    end
 
     // Prefetch lookup after the grant, aligned with the bank stages
     logic        lookup_valid_e2;

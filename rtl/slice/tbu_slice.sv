@@ -1,7 +1,10 @@
 // Colfax-TBU slice: translation for one master port
 
 module tbu_slice #(
-    parameter int STREAM_TRACKERS = 4
+    parameter int STREAM_TRACKERS = 4,
+    // Each stream tracker also keeps the run ahead of its stream
+    // (slice_stride), as the GPU derivative does
+    parameter bit RUN_AHEAD = 1'b0
 ) (
     input  logic        clk_tbu,
     input  logic        rst_tbu_n,
@@ -355,6 +358,11 @@ module tbu_slice #(
     logic [STREAM_TRACKERS-1:0][1:0] distance;
     logic                            alloc_valid;
     logic [TRACKER_BITS-1:0]         alloc_tracker;
+    // A fill of a prefetch walk names its tracker, which may learn the run
+    // ahead of its stream from it
+    logic                            fill_learn;
+    logic                            fill_record;
+    logic [TRACKER_BITS-1:0]         fill_record_tracker;
     logic                            learn_valid;
     logic [35:0]                     learn_vpn;
     logic [15:0]                     learn_ctx;
@@ -380,7 +388,8 @@ module tbu_slice #(
     logic [TRACKER_BITS-1:0]         miss_tracker;
 
     slice_stride #(
-        .TRACKERS (STREAM_TRACKERS)
+        .TRACKERS  (STREAM_TRACKERS),
+        .RUN_AHEAD (RUN_AHEAD)
     ) u_stride (
         .clk             (clk_tbu),
         .rst_n           (rst_n),
@@ -400,6 +409,8 @@ module tbu_slice #(
         .learn_run       (learn_run),
         .learn_pfn       (learn_pfn),
         .learn_attr      (learn_attr),
+        .learn_ahead     (fill_learn & fill_record),
+        .learn_tracker   (fill_record_tracker),
         .request_valid   (prefetch_valid),
         .request_write   (prefetch_write),
         .request_bank    (prefetch_bank),
@@ -441,9 +452,6 @@ module tbu_slice #(
     logic [27:0]             fill_write_pfn;
     logic [7:0]              fill_write_attr;
     logic                    fill_write_grant;
-    logic                    fill_learn;
-    logic                    fill_record;
-    logic [TRACKER_BITS-1:0] fill_record_tracker;
 
     slice_miss #(
         .TRACKERS (STREAM_TRACKERS)

@@ -69,6 +69,8 @@ module run_known_tb;
         .learn_run       (learn_run),
         .learn_pfn       (learn_pfn),
         .learn_attr      (8'h5A),
+        .learn_ahead     (1'b0),
+        .learn_tracker   (4'd0),
         .request_valid   (request_valid),
         .request_write   (request_write),
         .request_bank    (request_bank),
