@@ -3471,6 +3471,150 @@ module tbu_tb;
     endtask
 
     // Prefetch, runs, shared misses, faults, odd descriptors and unknown IDs
+    // With prefetch off, a stream's tracker learns its run from the fill of
+    // its first page. A second stream in the same context, on pages that
+    // share every slot with the first stream's, then takes the run's slot and
+    // the next page's slot in the main TLB, and the first stream's next page
+    // must still hit, from its tracker's run.
+    task automatic own_run_theft_port(int p);
+        logic [15:0] ctx;
+        logic [35:0] first;
+        logic [35:0] other;
+        int          m;
+        int          latency;
+        ctx = 16'h0C90 + 16'(p);
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'hB9);
+        m = rng.range(1, 255);
+        first = 36'h0_00B9_0000 + (36'(p) << 12);
+        other = first ^ (36'(m) << 18) ^ (36'(m) << 26);
+        translate(p, ctx, first + 36'd4, latency);
+        wait_tbu(20);
+        translate(p, ctx, other + 36'd5, latency);
+        wait_tbu(20);
+        expect_hit(p, ctx, first + 36'd5, "next page of a run learned from its fill, its slots taken");
+    endtask
+
+    // Streams through memory mapped in runs of 2 pages, whose frames are
+    // unrelated from run to run: every page must be translated by its own
+    // run, and never by the run before it
+    task automatic short_runs_port(int p, int pass);
+        logic [15:0] ctx;
+        logic [35:0] first;
+        int          latency;
+        ctx = 16'h0C80 + 16'(p);
+        first = 36'h0_00B8_0000 + (36'(p) << 12) + (36'(pass) << 8);
+        for (int k = 0; k < 16; k += 2) begin
+            reference.tables.add_region(ctx, first + 36'(k), first + 36'(k + 1), 1'b1, 1'b0, 1,
+                                        8'(8'hB0 + k));
+        end
+        for (int k = 0; k < 16; k++) begin
+            translate(p, ctx, first + 36'(k), latency);
+            wait_tbu(rng.range(2, 30));
+        end
+    endtask
+
+    // One stream per tracker, each in its own 16-page run, reaches the last
+    // page of its run with prefetch on, so that its tracker holds its run and
+    // the run ahead. Each pair of runs then gets new frames under an
+    // invalidation: the port's context in round 0, a page of each run in
+    // round 1. Every later page must take the new frames.
+    function automatic logic [35:0] tracker_run_base(int p, int round, int s);
+        return 36'h0_00B0_0000 + (36'(round) << 16) + (36'(p) << 12) + (36'(s) << 6);
+    endfunction
+
+    task automatic tracker_runs_port(int p, int round);
+        logic [15:0] ctx;
+        logic [35:0] base;
+        int          latency;
+        ctx = 16'h0C40 + 16'(16 * round) + 16'(p);
+        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'(8'hA0 + round));
+        for (int s = 0; s < STREAM_TRACKERS; s++) begin
+            base = tracker_run_base(p, round, s);
+            for (int k = 13; k < 16; k++) begin
+                translate(p, ctx, base + 36'(k), latency);
+            end
+            wait_tbu(150);
+        end
+    endtask
+
+    task automatic tracker_runs_check_port(int p, int round);
+        logic [15:0] ctx;
+        logic [35:0] base;
+        int          latency;
+        ctx = 16'h0C40 + 16'(16 * round) + 16'(p);
+        for (int s = 0; s < STREAM_TRACKERS; s++) begin
+            base = tracker_run_base(p, round, s);
+            for (int k = 15; k < 18; k++) begin
+                translate(p, ctx, base + 36'(k), latency);
+            end
+        end
+    endtask
+
+    task automatic tracker_runs_phase();
+        int          id;
+        logic [15:0] ctx;
+        logic [35:0] base;
+        quiesce();
+        set_traffic(100, 100);
+        id = invalidate(INV_ALL, 16'h0, 36'h0);
+        wait_invalidation(id, 800);
+        set_prefetch(1'b0);
+        fork
+            own_run_theft_port(0);
+            own_run_theft_port(1);
+            own_run_theft_port(2);
+            own_run_theft_port(3);
+        join
+        for (int pass = 0; pass < 2; pass++) begin
+            fork
+                short_runs_port(0, pass);
+                short_runs_port(1, pass);
+                short_runs_port(2, pass);
+                short_runs_port(3, pass);
+            join
+            set_prefetch(1'b1);
+        end
+        for (int round = 0; round < 2; round++) begin
+            id = invalidate(INV_ALL, 16'h0, 36'h0);
+            wait_invalidation(id, 800);
+            fork
+                tracker_runs_port(0, round);
+                tracker_runs_port(1, round);
+                tracker_runs_port(2, round);
+                tracker_runs_port(3, round);
+            join
+            wait_tbu(200);
+            for (int p = 0; p < 4; p++) begin
+                ctx = 16'h0C40 + 16'(16 * round) + 16'(p);
+                if (round == 0) begin
+                    id = begin_invalidation();
+                    for (int s = 0; s < STREAM_TRACKERS; s++) begin
+                        remap_run(id, ctx, tracker_run_base(p, round, s));
+                        remap_run(id, ctx, tracker_run_base(p, round, s) + 36'd16);
+                    end
+                    raise_invalidation(id, INV_CONTEXT, ctx, 36'h0);
+                    wait_invalidation(id, 8000);
+                end else begin
+                    for (int s = 0; s < STREAM_TRACKERS; s++) begin
+                        for (int r = 0; r < 2; r++) begin
+                            base = tracker_run_base(p, round, s) + 36'(16 * r);
+                            id = begin_invalidation();
+                            remap_run(id, ctx, base);
+                            raise_invalidation(id, INV_PAGE, ctx, base + 36'((3 + s) % 16));
+                            wait_invalidation(id, 1500);
+                        end
+                    end
+                end
+            end
+            fork
+                tracker_runs_check_port(0, round);
+                tracker_runs_check_port(1, round);
+                tracker_runs_check_port(2, round);
+                tracker_runs_check_port(3, round);
+            join
+        end
+    endtask
+
     task automatic test_cases();
         logic [15:0] ctx;
         logic [35:0] page;
@@ -3557,6 +3701,7 @@ module tbu_tb;
         held_run_lookup_phase();
         owed_misses_phase();
         stream_start_phase();
+        tracker_runs_phase();
     endtask
 
     // Every entry of every slice, each with its own context and attributes. The
