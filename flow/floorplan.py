@@ -49,6 +49,14 @@ STRIP_BAND = 3.0
 PORT_BAND = 2.16
 WCACHE_CHANNEL = 20.0
 PIN_EDGE_CLEARANCE = 0.5
+# The slice's north pins share M5 with its supply straps (tbu_slice/pdn.tcl:
+# a VDD strap every 2.16 um from 1.14 um, 0.12 um wide). Where a pin stands
+# beside a VDD strap, no via reaches the top VDD rail there, and a rail fed
+# only from its channel's ends drops too far. At the released slice's phase,
+# pins 0.156 um past a multiple of their 0.48 um pitch, every other VDD strap
+# clears them by 0.144 um, so every outline keeps that phase.
+NORTH_PIN_PITCH_NM = 480
+NORTH_PIN_PHASE_NM = 156
 PIN_LENGTH = 0.24
 PIN_WIDTH = 0.024
 # The bank rows stand one grid step apart. Abutted, the lowest read pin of an
@@ -192,6 +200,21 @@ def spread(names, low, high, pitch_grid, offset=TRACK_OFFSET, pitch_cap=None):
     return {name: round(start + index * pitch, 4) for index, name in enumerate(names)}, pitch
 
 
+def keep_strap_phase(xs, pitch, low, high):
+    """Moves the north pins, all alike, to the phase that clears the straps."""
+    if round(pitch * 1000) != NORTH_PIN_PITCH_NM:
+        sys.exit(f"floorplan: north pins at {pitch:.3f} um; only a {NORTH_PIN_PITCH_NM} nm pitch is "
+                 "known to clear the VDD straps")
+    first = round(min(xs.values()) * 1000)
+    shift = (NORTH_PIN_PHASE_NM - first) % NORTH_PIN_PITCH_NM
+    if shift > NORTH_PIN_PITCH_NM // 2:
+        shift -= NORTH_PIN_PITCH_NM
+    moved = {name: round((round(x * 1000) + shift) / 1000, 4) for name, x in xs.items()}
+    if min(moved.values()) < low - 1e-6 or max(moved.values()) > high + 1e-6:
+        sys.exit("floorplan: the north pins leave the edge at the straps' phase")
+    return moved
+
+
 def group_ports(ports, groups):
     """Splits ports into the ordered groups of (label, regex); every port must fall in one."""
     ordered = {label: [] for label, _ in groups}
@@ -301,6 +324,7 @@ def slice_floorplan(args, sizes):
     control = sorted(north["control"], key=lambda name: (SLICE_CONTROL_ORDER.index(bus_order(name)[0]), bus_order(name)[1]))
     north_names = north["cfg"] + north["walk"] + control + north["fill"] + north["inv"]
     north_x, north_pitch = spread(north_names, PIN_EDGE_CLEARANCE, width - PIN_EDGE_CLEARANCE, M5_PITCH)
+    north_x = keep_strap_phase(north_x, north_pitch, PIN_EDGE_CLEARANCE, width - PIN_EDGE_CLEARANCE)
     south_low = tracker_width + MACRO_HALO + PIN_EDGE_CLEARANCE
     south_x, south_pitch = spread(north["master"], south_low, width - PIN_EDGE_CLEARANCE, M5_PITCH, pitch_cap=1.2)
     pins = {}
