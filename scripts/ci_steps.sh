@@ -19,11 +19,13 @@ step() {
     cat "$log_dir/$name.result"
 }
 
-# Function: lock, design, bench, coverage and mutants of both levels
+# Function: lock, design, bench, coverage and mutants of both levels, the
+# unit benches and the paired-stream run with its 16 draws
 function_lane() {
     step bench_top signoff run signoff/colfax_tbu.toml --only lock,design,bench,coverage,mutants
     step bench_slice signoff run signoff/tbu_slice.toml --only lock,design,bench,coverage,mutants
     step units make units
+    step bench_paired make bench-one TEST=paired
     step units_eco_rows make unit-eco-rows
 }
 
@@ -49,10 +51,12 @@ grade_lane() {
 }
 
 # GPU derivative: lock, design and bench of both levels with twelve trackers,
-# and the slice's constraints and taps before routing
+# the paired-stream run with its 16 draws, and the slice's constraints and
+# taps before routing
 gpu_lane() {
     step bench_slice_gpu signoff run signoff/tbu_slice_gpu.toml --only lock,design,bench --out build/ci/signoff_slice_gpu
     step bench_top_gpu signoff run signoff/colfax_tbu_gpu.toml --only lock,design,bench --out build/ci/signoff_top_gpu
+    step bench_paired_gpu make gpu-bench GPU_RUNS=paired
     step early_slice_gpu make early-slice GRADE=gpu
 }
 
