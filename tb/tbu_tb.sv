@@ -3472,26 +3472,29 @@ module tbu_tb;
 
     // Prefetch, runs, shared misses, faults, odd descriptors and unknown IDs
     // With prefetch off, a stream's tracker learns its run from the fill of
-    // its first page. A second stream in the same context, on pages that
-    // share every slot with the first stream's, then takes the run's slot and
-    // the next page's slot in the main TLB, and the first stream's next page
-    // must still hit, from its tracker's run.
-    task automatic own_run_theft_port(int p);
+    // its first page. After "invalidate all", single pages take trackers 0 to
+    // t-1, so that the stream takes tracker t. A second stream in the same
+    // context, on pages that share every slot with the first stream's, then
+    // takes the run's slot and the next page's slot in the main TLB, and the
+    // first stream's next page must still hit, from its tracker's run.
+    task automatic own_run_theft_port(int p, int t);
         logic [15:0] ctx;
         logic [35:0] first;
         logic [35:0] other;
         int          m;
         int          latency;
         ctx = 16'h0C90 + 16'(p);
-        reference.tables.add_region(ctx, 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'hB9);
         m = rng.range(1, 255);
-        first = 36'h0_00B9_0000 + (36'(p) << 12);
+        first = 36'h0_00B9_0000 + (36'(p) << 12) + (36'(t) << 8);
         other = first ^ (36'(m) << 18) ^ (36'(m) << 26);
+        for (int k = 0; k < t; k++) begin
+            translate(p, ctx, first + 36'(4 * k + 64), latency);
+        end
         translate(p, ctx, first + 36'd4, latency);
         wait_tbu(20);
         translate(p, ctx, other + 36'd5, latency);
         wait_tbu(20);
-        expect_hit(p, ctx, first + 36'd5, "next page of a run learned from its fill, its slots taken");
+        expect_hit(p, ctx, first + 36'd5, $sformatf("tracker %0d: next page of a run learned from its fill, its slots taken", t));
     endtask
 
     // Streams through memory mapped in runs of 2 pages, whose frames are
@@ -3559,12 +3562,23 @@ module tbu_tb;
         id = invalidate(INV_ALL, 16'h0, 36'h0);
         wait_invalidation(id, 800);
         set_prefetch(1'b0);
-        fork
-            own_run_theft_port(0);
-            own_run_theft_port(1);
-            own_run_theft_port(2);
-            own_run_theft_port(3);
-        join
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int p = 0; p < 4; p++) begin
+            reference.tables.add_region(16'h0C90 + 16'(p), 36'h0, 36'hF_FFFF_FFFF, 1'b1, 1'b0, 4, 8'hB9);
+        end
+        for (int t = 0; t < STREAM_TRACKERS; t++) begin
+            id = invalidate(INV_ALL, 16'h0, 36'h0);
+            wait_invalidation(id, 800);
+            fork
+                own_run_theft_port(0, t);
+                own_run_theft_port(1, t);
+                own_run_theft_port(2, t);
+                own_run_theft_port(3, t);
+            join
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
         for (int pass = 0; pass < 2; pass++) begin
             fork
                 short_runs_port(0, pass);
