@@ -3497,20 +3497,27 @@ module tbu_tb;
         expect_hit(p, ctx, first + 36'd5, $sformatf("tracker %0d: next page of a run learned from its fill, its slots taken", t));
     endtask
 
-    // Streams through memory mapped in runs of 2 pages, whose frames are
+    // A stream through memory mapped in runs of 2 pages, whose frames are
     // unrelated from run to run: every page must be translated by its own
-    // run, and never by the run before it
-    task automatic short_runs_port(int p, int pass);
+    // run, and never by the run before it, which its tracker may still hold.
+    // Single pages first take trackers 0 to t-1, so that the stream takes
+    // tracker t, and it starts at the first or the second run of a 4-page
+    // block, so that each of the tracker's two entries holds a run at a
+    // block's start as the stream steps past it.
+    task automatic short_runs_port(int p, int t, int phase, int pass);
         logic [15:0] ctx;
         logic [35:0] first;
         int          latency;
         ctx = 16'h0C80 + 16'(p);
-        first = 36'h0_00B8_0000 + (36'(p) << 12) + (36'(pass) << 8);
+        first = 36'h0_00B8_0000 + (36'(p) << 12) + (36'(pass) << 11) + (36'(t) << 6) + (36'(phase) << 5);
         for (int k = 0; k < 16; k += 2) begin
             reference.tables.add_region(ctx, first + 36'(k), first + 36'(k + 1), 1'b1, 1'b0, 1,
                                         8'(8'hB0 + k));
         end
-        for (int k = 0; k < 16; k++) begin
+        for (int k = 0; k < t; k++) begin
+            translate(p, ctx, 36'h0_00BF_0000 + (36'(p) << 12) + 36'(4 * k), latency);
+        end
+        for (int k = 2 * phase; k < 2 * phase + 8; k++) begin
             translate(p, ctx, first + 36'(k), latency);
             wait_tbu(rng.range(2, 30));
         end
@@ -3579,15 +3586,33 @@ module tbu_tb;
         end
         walk_latency_low = 20;
         walk_latency_high = 80;
-        for (int pass = 0; pass < 2; pass++) begin
-            fork
-                short_runs_port(0, pass);
-                short_runs_port(1, pass);
-                short_runs_port(2, pass);
-                short_runs_port(3, pass);
-            join
-            set_prefetch(1'b1);
+        for (int p = 0; p < 4; p++) begin
+            reference.tables.add_region(16'h0C80 + 16'(p), 36'h0_00BF_0000 + (36'(p) << 12),
+                                        36'h0_00BF_00FF + (36'(p) << 12), 1'b1, 1'b1, 0, 8'hBF);
         end
+        walk_latency_low = 2;
+        walk_latency_high = 6;
+        for (int t = 0; t < STREAM_TRACKERS; t++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                id = invalidate(INV_ALL, 16'h0, 36'h0);
+                wait_invalidation(id, 800);
+                fork
+                    short_runs_port(0, t, phase, 0);
+                    short_runs_port(1, t, phase, 0);
+                    short_runs_port(2, t, phase, 0);
+                    short_runs_port(3, t, phase, 0);
+                join
+            end
+        end
+        walk_latency_low = 20;
+        walk_latency_high = 80;
+        set_prefetch(1'b1);
+        fork
+            short_runs_port(0, 0, 0, 1);
+            short_runs_port(1, 0, 0, 1);
+            short_runs_port(2, 0, 0, 1);
+            short_runs_port(3, 0, 0, 1);
+        join
         for (int round = 0; round < 2; round++) begin
             id = invalidate(INV_ALL, 16'h0, 36'h0);
             wait_invalidation(id, 800);
