@@ -22,9 +22,9 @@ to 43 in the RTL of release 1.4. Rows 44 to
 stream trackers in every slice. Row 49 was found against release 1.3 by a
 sustained run whose streams share main-TLB slots, and row 50 by working the
 register crossing's reset cases through the RTL. Both are fixed in the RTL of
-release 1.4. Row 51 was found by a seed sweep of row 49's run. Its learning
-fixes are in release 1.4, and its target is still missed in one seed of the
-derivative. Bench runs are named by their ``+test=NAME``
+release 1.4. Row 51 was found by a seed sweep of row 49's run and by a run
+with every stream paired on shared slots, and is fixed in the RTL of release
+1.4, its run ahead in the derivative. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -671,32 +671,40 @@ in *Colfax-TBU verification plan*, and both models are described in
        earlier RTL with a mixed request and an OKAY without its answer)
    * - 51
      - Row 49's run with twelve streams on twelve trackers gave 0.891 in seed
-       8 of seeds 1 to 24. Demand pages went to the TCU in three ways that a
-       run hit should have covered. Learning was off while any invalidation
-       was open, and a context invalidation of another context is open for
-       500 to 1,500 cycles. The start of any invalidation dropped every
-       tracker's run hit in its cycle. And each demand bank hit on a tracker's
-       own run learned that run again, which blocked the tracker's run hit in
-       the next cycle. In each case the page's main-TLB slot held the partner
-       stream's page.
+       8 of seeds 1 to 24, and with every stream paired on shared slots and
+       the workload's invalidations the lowest port fell below 0.9 in 5 of 24
+       single draws (lowest 0.868). Demand pages went to the TCU where a run hit
+       should have answered them, while the partner stream held the page's
+       main-TLB slot. Learning was off while any invalidation was open, and a
+       context invalidation of another context is open for 500 to 1,500
+       cycles. The start of any invalidation dropped every tracker's run hit
+       in its cycle. Each demand bank hit on a tracker's own run learned that
+       run again, which blocked the tracker's run hit in the next cycle. The
+       first page of each new run relied on its prefetched main-TLB and
+       walk-cache slots, which the partner stream's first page takes, because
+       the tracker learned the new run only once its stream had entered it.
+       And a page invalidation of a stream's context cleared every run of
+       that context.
      - serious
      - A run is learned unless the open invalidation covers the entry. A run
        hit is dropped only by the start of an invalidation that clears that
-       tracker's run. A tracker whose run holds its last page and has the
-       learned run's size already holds that run, and learns nothing. Over
-       seeds 1 to 24 (record r22) four trackers give at least 0.953 and
-       0.948 (1.176 and 1.0 ns), and twelve give at least 0.921 in all but
-       seed 10, which gives 0.897. Under another context's invalidations
-       the lowest is 0.934, 0.933 and 0.917. That is the third attempt, after row 49's
-       run hit and a clear of only the covered runs (record r21, not taken),
-       so the target stands as missed with 0.897 as its best figure. The
-       remaining loss is the first page of each new run. Its prefetch is
-       written to the main TLB and the walk cache, where the partner stream's
-       first page replaces it, and the tracker learns the new run only once
-       its stream has entered it. Holding a second run in each tracker would
-       cover it, at about 40 flops a tracker, and was not tried.
-     - ``+test=workload``: the shared-slot window with twelve trackers over
-       seeds 1 to 24, and the window under another context's invalidations
-       (``translations_per_cycle_shared_slots_other_context``). On the
-       earlier RTL that window fails in 22 and 21 of the 24 seeds at four
-       trackers (lowest 0.814 and 0.786) and in 15 at twelve (lowest 0.870)
+       run. A tracker that already holds a run of the learned size over its
+       last page learns nothing. In the derivative (``RUN_AHEAD``) each
+       tracker also keeps the run ahead of its stream, which the fill of its
+       own prefetch walk teaches, so the first page of the next run hits from
+       the tracker, and the start of a page invalidation clears only the runs
+       of its context in the page's aligned 64 KB region. The four-tracker
+       slice keeps one run a tracker: the run ahead costs 265 um\ :sup:`2`
+       (2.4%) there at synthesis, its locked outline routes at 52.93% of the
+       53.0% goal, and at four trackers the target holds without it.
+     - ``+test=paired``, 16 draws in each of seeds 1 to 24 (record r23):
+       twelve trackers give at least 0.984, and on the RTL without the run
+       ahead every seed fails (lowest 0.859); four trackers give at least
+       0.921 and 0.919 (1.176 and 1.0 ns). ``+test=workload`` over the same
+       seeds: at twelve trackers at least 0.988 on shared slots and 0.975
+       under another context's invalidations, at four at least 0.953 and
+       0.948, and 0.934 and 0.933. ``+test=cases``, the trackers' runs:
+       a run learned from its fill answers the next page on every tracker
+       once its slots are taken, runs of 2 pages on every tracker, and each
+       tracker's runs under new frames. ``make units`` (``unit-run-known``) drives the
+       single runs of twelve trackers alone

@@ -126,7 +126,9 @@ has learned (see `Prefetch`_), a demand of the stream to that page, or to the
 page next to it on either side within the run, also hits with the latency
 above, whatever has been written to the page's slot and the run's slot since.
 Such a demand can still take the main TLB's outcome when its lookup meets the
-tracker learning a run or the start of an invalidation.
+tracker learning a run or the start of an invalidation. With ``RUN_AHEAD``
+set, as in the GPU derivative, a tracker holds two runs, and such a demand
+hits when the page lies in either of them.
 
 Walk interface
 --------------
@@ -217,7 +219,14 @@ context that a fill writes or a demand hits in the main TLB when the run holds
 the tracker's last page, except while an open invalidation covers that
 entry. It forgets the run when it takes a new stream, and when an invalidation
 of its context, or "invalidate all", starts. Other invalidations leave its
-run, and its hits from the run, as they are. Any other prefetched page is
+run, and its hits from the run, as they are. With ``RUN_AHEAD`` set, as in the
+GPU derivative, a tracker also learns the run of a fill of its own prefetch
+walk whose run does not hold its last page, as the run ahead of its stream,
+and keeps it beside the run of its last page; a prefetched page in either is
+written from it, and a demand page in either hits from it. Such a tracker
+forgets a run when it takes a new stream, and when "invalidate all", an
+invalidation of its context, or a page invalidation of its context in the
+run's aligned 64 KB region starts, and keeps its other run. Any other prefetched page is
 looked up in the main TLB, and ends there when the TLB holds the page's own
 entry. Otherwise it takes one of the slice's eight walk slots if at least three
 are free, and is dropped if not. The walk joins an outstanding walk of the

@@ -1217,8 +1217,10 @@ review case of a run entry that translates only its own page stays open
 
 Release 1.4 is the next RTL revision. It holds ECO 1's fix and the fixes of
 design review rows 41 to 43 and 49 to 51, and both grades and the derivative
-are laid out anew from it. Its RTL is frozen at commit 60419d1, which took
-row 51's learning fixes after the first freeze at 752335c.
+are laid out anew from it. Its RTL is frozen at commit 6f3ad55, which took
+row 51's learning fixes and the derivative's run ahead after the first freeze
+at 752335c. The four-tracker slice synthesizes from it to the same netlist,
+byte for byte, as from 60419d1, where it was frozen before the run ahead.
 
 GPU derivative
 --------------
@@ -1227,7 +1229,9 @@ The GPU units of the SoC see many more concurrent streams per port than the
 display and camera unit, so they take a derivative with twelve stream trackers
 in every slice, the top of the range that the requirements accept. Release 1.3
 stays as it is for the display and camera unit. The derivative's function is
-release 1.3's in every other respect, ECO 1's fix included. It is a new layout
+the released design's in every other respect, ECO 1's fix included, except
+that each of its trackers also keeps the run ahead of its stream
+(``RUN_AHEAD``, *Colfax-TBU design review*, row 51). It is a new layout
 at 850 MHz, with release 1.3's clocks, modes, ports, budgets and pin sides, and
 no 1000 MHz grade of it is built.
 
@@ -1237,6 +1241,7 @@ Item                                Release 1.3                   GPU derivative
 Slice module, macro, cell, GDS      ``tbu_slice``                 ``tbu_slice_gpu``
 Top module and GDS structure        ``colfax_tbu``                ``colfax_tbu_gpu``
 Stream trackers in each slice       4                             12
+Runs kept by each tracker           1                             2 (``RUN_AHEAD``)
 Sign-off configurations             ``signoff/tbu_slice.toml``    ``signoff/tbu_slice_gpu.toml``,
                                     and the others                ``signoff/colfax_tbu_gpu.toml``
 Build                               ``make GRADE=850``            ``make GRADE=gpu``, results
@@ -1252,8 +1257,8 @@ Sources
 The derivative keeps no sources of its own. make derives them
 (``make gpu-src``, ``gpu/derive.py``) from the checkout's RTL, bench,
 reference model and constraints: the slice and top
-modules are renamed, the slice's ``STREAM_TRACKERS`` default becomes 12, and
-every other file is copied unchanged. Each substitution must match as often
+modules are renamed, the slice's ``STREAM_TRACKERS`` default becomes 12 and
+its ``RUN_AHEAD`` default is set, and every other file is copied unchanged. Each substitution must match as often
 as the script expects, so a change to the released sources that moves one
 stops the derivation. The top declares no tracker count. Its slices take the
 count from their module, because a parameter that the top passed down would
@@ -1283,34 +1288,38 @@ therefore sized from those two measurements for 52.5%
 =====================================================  ====================
 Part                                                   Area (um\ :sup:`2`)
 =====================================================  ====================
-Standard cells of the netlist, at their LEF sizes      6,189.4
-Scan flops in place of plain flops                     735.7
-Layout growth, 8.6% (release 1.3)                      597.2
+Standard cells of the netlist, at their LEF sizes      6,936.5
+Scan flops in place of plain flops                     800.4
+Layout growth, 8.6% (release 1.3)                      667.2
 Macros (8 x 16.72 x 42.0 + 16.72 x 21.6)               5,979.1
-Sum                                                    13,501.4
-Core, taps at 0.38% of it, at 52.5%                    25,904
-(13,501.4 / (0.525 - 0.0038))
+Sum                                                    14,383.2
+Core, taps at 0.38% of it, at 52.5%                    27,596
+(14,383.2 / (0.525 - 0.0038))
 =====================================================  ====================
 
-The shape again comes from the 2.5:1 top. With W H = 25,904 the equation of
-`Slice size`_ gives H = 184.81 um, which rounds to 185.76 um on the 2.16 um
-grid. The width is 25,904 / 185.76 = 139.45 um, on the site grid
-139.428 um. The slice is 139.428 x 185.760 um (25,900.1 um\ :sup:`2`), 5.7 um
-wider and 10.8 um taller than release 1.3's, and the bank channels widen from
-33.41 to 36.27 um. The bank rows stand at the north edge, and the south part
-is 99.60 um tall against 88.80 um.
+The netlist is release 1.4's with the run ahead (record r23). The shape again
+comes from the 2.5:1 top. With W H = 27,596 the equation of `Slice size`_
+gives H = 191.32 um, which rounds to 192.24 um on the 2.16 um grid. The width
+is 27,596 / 192.24 = 143.55 um, on the site grid 143.532 um. The slice is
+143.532 x 192.240 um (27,592.6 um\ :sup:`2`), 9.8 um wider and 17.3 um
+taller than release 1.3's, and the bank channels widen from 33.41 to
+38.33 um. The bank rows stand at the north edge, and the south part is
+106.08 um tall against 88.80 um. The north pins keep the released slice's
+phase, 0.156 um past a multiple of their 0.48 um pitch: centred on this
+width they would stand within 0.17 um of every VDD strap on M5, so that no
+via reached the top VDD rail between the bank macros.
 
-The top keeps release 1.3's rules. The slices stand 149.472 um apart on the
-M5 grid, with channels of 10.044 um, on the 2.16 um port band, and the north
+The top keeps release 1.3's rules. The slices stand 153.552 um apart on the
+M5 grid, with channels of 10.020 um, on the 2.16 um port band, and the north
 strip is as released. The die is
 
 ::
 
-   W = 2 x 1.104 + 3 x 149.472 + 139.428 = 590.052 um, to the site grid 590.058 um
-   H = 2 x 1.08 + (2.16 + 185.76 + 48), to the row grid 238.140 um
+   W = 2 x 1.104 + 3 x 153.552 + 143.532 = 606.396 um, to the site grid 606.420 um
+   H = 2 x 1.08 + (2.16 + 192.24 + 48), to the row grid 244.620 um
 
-and W / H = 2.478. The walk-cache pair stands at the strip's east end at
-y = 195.024 um, and the pins keep their released sides.
+and W / H = 2.479. The walk-cache pair stands at the strip's east end at
+y = 201.504 um, and the pins keep their released sides.
 
 Outlines for the limits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1320,8 +1329,8 @@ We propose these outlines for the derivative's limits, as die-area goals.
 =========  ===========================  ============  ==============================
 Level      Outline                      Area          Notes
 =========  ===========================  ============  ==============================
-Slice      139.428 x 185.760 um         25,900.1      Core and die alike; 52.5% routed in r20
-Top        590.058 x 238.140 um         140,516.4     Aspect 2.478, channels 10.044 um
+Slice      143.532 x 192.240 um         27,592.6      Core and die alike; 52.6% routed in r23
+Top        606.420 x 244.620 um         148,342.5     Aspect 2.479, channels 10.020 um
 =========  ===========================  ============  ==============================
 
 Timing

@@ -33,8 +33,8 @@ Release     Commit                            Layout and sign-off built      Vie
 Release 1.4 (in progress)
 --------------------------
 
-Release 1.4 is a new RTL revision, laid out anew at both speed grades and in
-the GPU derivative (run r22). Its RTL holds ECO 1's fix and mends rows 41 to
+Release 1.4 is a new RTL revision, laid out anew at both speed grades (run
+r22) and in the GPU derivative (run r23). Its RTL holds ECO 1's fix and mends rows 41 to
 43 and 49 to 51 of the design review. ``make handoff`` and ``make
 handoff-check-bad`` ran on its layouts of both grades. It is not released
 yet: the release bars have not been run on it.
@@ -48,6 +48,12 @@ What changes at the ports:
   learn their own run again (row 51). Streams whose pages share every slot
   now sustain at least 0.948 translations per cycle at four trackers over 24
   seeds, against 0.57 to 0.62 in release 1.3.
+* In the GPU derivative each tracker also keeps the run ahead of its stream,
+  so the first page of the next run hits from the tracker, and a page
+  invalidation clears only the runs that it covers (row 51). With every
+  stream paired on shared slots and the workload's invalidations, its ports
+  sustain at least 0.984 translations per cycle over 24 seeds of 16 draws,
+  against 0.859 without the run ahead.
 * A reset of one clock domain, asserted at any point of a cycle, can no
   longer launch a register access made of two transfers, nor end a read with
   OKAY and stale data (row 50).
@@ -59,11 +65,8 @@ What changes at the ports:
 Every cycle figure of the interface is kept, and the outlines and pins of
 both grades are release 1.3's. The 1000 MHz slice and top take a hold ECO on
 their routed databases as a step of the final stage. The derivative's
-outline follows its measured rule on the new netlist (139.698 x 185.760 um
-slice, 591.084 x 238.140 um top).
-
-Open in 1.4: row 51's target with twelve trackers, missed in one of 24 seeds
-(0.897) after three attempts.
+outline follows its measured rule on the new netlist (143.532 x 192.240 um
+slice, 606.420 x 244.620 um top).
 
 Release 1.3
 -----------

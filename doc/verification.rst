@@ -204,6 +204,26 @@ fails below 0.9. A tracker that stops learning runs while any invalidation is
 open, or loses its run hit at the start of one that does not clear its run,
 fails here.
 
+Last, every stream is paired on shared slots. After "invalidate all", each
+port plays one stream per tracker over 16-page runs, with 16 requests per
+page, the even streams in context ``c`` and the odd ones in ``c ^ 0x8000``.
+Streams whose number has bit 1 clear start at random 16 MB-aligned pages,
+and stream s with bit 1 set starts at the first page of stream s - 2 with
+``m << 18 ^ m << 26`` XORed in, for a random ``m`` from 1 to 255 for each
+pair, so that every stream shares its bank, set, run slot and walk-cache
+slots page for page with its partner. The workload's invalidations run
+beside them. After a warm-up of 3,000 cycles the responses on each port are
+counted over 15,000 cycles. Each draw takes new pages and new pairs. The
+workload run makes two draws, since every gate-level and mutant run of the
+sign-off repeats it, and the ``paired`` run makes 16, so that a miss that one
+draw in three shows is caught with odds of about 600 to 1. Both print the
+lowest port over their draws as ``translations_per_cycle_paired_streams`` and
+fail if any draw gives less than 0.9. The first page of each new run, whose
+prefetched main-TLB and walk-cache slots the partner stream takes, and
+page invalidations of a stream's own context, fail here at twelve trackers
+unless each tracker also holds the run ahead of its stream and an
+invalidation clears only the runs that it covers.
+
 ``+per_page=N`` changes the number of requests per page of the workload and
 fragmented runs, to see how the throughput depends on it. The sign-off figure
 is taken with the default of 16.
@@ -225,10 +245,14 @@ those of the interface's table of where requests meet.
    * - ``workload``
      - The sustained workload above, then the quiet hit-latency phase, then
        the streams on shared slots, with the workload's invalidations and
-       then with another context's
-     - Throughput at least 0.9 on every port in all three sustained parts,
+       then with another context's, then two draws of every stream paired
+     - Throughput at least 0.9 on every port in all four sustained parts,
        hit latency at most 6
      - Throughput and latency requirements, rows 17, 49 and 51
+   * - ``paired``
+     - 16 draws of every stream paired on shared slots, as above
+     - Throughput at least 0.9 on every port in every draw
+     - Throughput requirement, row 51
    * - ``fragmented``
      - 12 streams per port over 4 KB pages with scattered frames for 6,000
        cycles, with the workload's invalidations. Then 8 streams over 16-page
@@ -367,7 +391,22 @@ those of the interface's table of where requests meet.
        pages whose first page A is accepted 6 edges before to 9 edges after
        the edge at which ``inv_req_valid`` is first sampled high, one offset
        per port and round, for "all", a context and a page invalidation of
-       another context, and then asks for A+1
+       another context, and then asks for A+1. Then the trackers' runs, with
+       the TCU answering in 2 to 6 cycles. With prefetch off, for each
+       tracker t in turn, after "invalidate all" and single pages on
+       trackers 0 to t-1: each port walks page 4 of a 16-page run, a page of
+       another stream in the same context takes the run's slot and page 5's
+       slot, and page 5 is requested; and each port walks 8 pages through
+       memory mapped in runs of 2 with unrelated frames, starting at the
+       first and, after "invalidate all" again, at the second run of a
+       4-page block. Once more with prefetch on, on one tracker. Then, with
+       the TCU at 20 to 80 cycles and twice, one stream per tracker, each in
+       its own 16-page run, takes pages 13 to 15 with prefetch on, so that
+       its tracker holds its run and, in the derivative, the run ahead, after
+       which both runs of every stream get new frames under a context
+       invalidation of the port's context (first round) or a page
+       invalidation of each run (second round), and pages 15 to 17 are
+       requested
      - After each demand of the prefetch part, the pages walked in its
        context are exactly those that the prefetch model expects, each once,
        every page that the model holds hits in exactly 6 cycles, and at the
@@ -389,8 +428,11 @@ those of the interface's table of where requests meet.
        After A+1 of the streams at an invalidation's start, A+1, A+2 and
        A+3 are walked once each, as in the interface's example, and A too
        but for "all", and no other page. For "all" with A accepted no later
-       than one edge after that edge, only A+1 is walked
-     - Prefetch; row 18, row 43 and the three rows of runs; two slices miss
+       than one edge after that edge, only A+1 is walked. Page 5 of the run
+       whose slots were taken hits in exactly 6 cycles, from its tracker's
+       run. Every page of the runs of 2 and every page after the new frames
+       carries its own run's translation, as every response must
+     - Prefetch; row 18, row 43, row 51 and the three rows of runs; two slices miss
        on one page; walk response with an ID not outstanding
    * - ``range``
      - Range entries of slice 2: two overlapping entries, one in another
@@ -555,6 +597,8 @@ Figure                                                  Run             Limit
 ``hit_latency_max_cycles``                              ``workload``    at most 6
 ``translations_per_cycle_shared_slots``                 ``workload``    at least 0.9
 ``translations_per_cycle_shared_slots_other_context``   ``workload``    at least 0.9
+``translations_per_cycle_paired_streams``               ``workload``,   at least 0.9
+                                                        ``paired``
 ``translations_per_cycle_fragmented``                   ``fragmented``  reported
 ``translations_per_cycle_inv_burst``                    ``fragmented``  reported
 ``translations_per_cycle_bank_hammer``                  ``bank``        reported
@@ -579,9 +623,11 @@ Command                       Does
 
 The runs of ``make bench`` are ``workload``, ``fragmented``, ``bank``,
 ``invalidate``, ``cases``, ``range``, ``tbu_reset``, ``fab_reset``,
-``registers``, ``crossing``, and ``random`` with seeds 1 and 2, each given as
-``+test=NAME`` and, for the random runs, ``+seed=N``. The bench entry of the
-design description lists the same twelve. The workload run also prints the
+``registers``, ``crossing``, ``random`` with seeds 1 and 2, and ``paired``,
+each given as ``+test=NAME`` and, for the random runs, ``+seed=N``. The bench
+entry of the design description lists the first twelve, which is as many as
+the sign-off takes; ``paired``, which takes about 16 seconds at twelve
+trackers, runs in ``make bench``, in ``make gpu-bench`` and in CI. The workload run also prints the
 start and end of its measured window (``window_start_ns``,
 ``window_end_ns``), which bound the activity taken for power.
 
@@ -932,6 +978,17 @@ run of 2 pages learns the run of 16 that holds it, and its next page, outside
 the smaller run, must hit. Each of the five mutants, put into a copy of the
 RTL by hand, fails the bench, and the first is also the bench's bad copy
 (``make unit-run-known-bad``). The RTL before row 51's fix fails it too.
+
+The derivative's draw on the run ahead (record r23) first left five
+survivors, four of which the ``cases`` run's phase on the trackers' runs now
+catches, each shown on a copy of the derived RTL: the size-2 run mask forced
+in the train compare, no own learn into a free first entry and the learned
+run's low-bit compare inverted, each on one tracker, and tracker 1's second
+entry kept through a context invalidation. Two survivors stand as missed:
+the flag of the entry that holds the last page stuck at 0 on a step, and a
+tracker that takes another tracker's run ahead. Each changes only which
+entry learns, and so how often a run is learned again or lost, which no run
+measures apart from the throughput windows, and those did not fail.
 
 Limits of the bench
 -------------------
