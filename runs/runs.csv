@@ -21,3 +21,4 @@ r19,four ECO levels,"ECO 1 on the layouts of release 1.2: make signoff with the 
 r20,GPU derivative (tbu_slice_gpu / colfax_tbu_gpu),"first full pass of the 12-tracker derivative from clean clones: synthesis, measured outline, GDS, whole sign-off of each level (first pass failed the bench's cases run; second pass SIGNOFF PASS at both levels) and 10 own checks; released and ECO DEFs rebuilt byte for byte",+13.2 / +50.8,0,+13.5 / +10.0,1 / 35,0,46588 / 15492,25900 / 138732,r20_gpu_first_pass.rst
 r21,all six levels (release 1.4),"release 1.4's RTL (752335c) synthesized and laid out anew at 850 and 1000 MHz and in the GPU derivative, whole sign-off of each level with --record: SIGNOFF PASS at all six, 10 own checks at each grade; six routed DEFs rebuilt byte for byte from fresh clones",+35.3 / +49.3 (850); +15.5 / +25.7 (1000); +25.1 / +78.4 (GPU),0,+10.5 / +8.5 (850); +13.4 / +8.7 (1000); +10.6 / +9.3 (GPU),3 / 28 (850); 3 / 23 (1000); 6 / 58 (GPU),0,39906 / 15513 (850); 39771 / 15696 (1000); 46960 / 15282 (GPU),23393 / 128914; 25920 / 140619 (GPU),r21_release_14_first_run.rst
 r22,all six levels (release 1.4),"row 51's learning fixes (60419d1) synthesized and laid out at 850 and 1000 MHz and in the GPU derivative, with a hold ECO on the routed 1000 MHz slice (209 buffers) and top (7 buffers) in their final stage; whole sign-off of each level with --record: SIGNOFF PASS at all six, 10 own checks at each grade; six routed DEFs rebuilt byte for byte from a fresh clone",+46.2 / +56.1 (850); +26.9 / +24.2 (1000); +19.6 / +44.9 (GPU),0,+3.2 / +9.3 (850); +2.3 / +8.4 (1000); +8.5 / +8.4 (GPU),15 / 39 (850); 19 / 20 (1000); 1 / 30 (GPU),0,39771 / 15392 (850); 39578 / 15271 (1000); 47686 / 15127 (GPU),23393 / 128914; 25950 / 140761 (GPU),r22_row51_learning.rst
+r23,all six levels (release 1.4),"RUN_AHEAD in the derivative's trackers (6f3ad55): the derivative synthesized and laid out anew (first layout 1.69% IR drop from the north pins' phase against the VDD straps, second -7.5 ps hold at an SRAM's write data, third clean); whole sign-off of each of the six levels with --record at cd8e917: SIGNOFF PASS at all six; the grades' netlists and layouts are r22's; own checks 10 of 10 for the derivative and both grades",+29.7 / +50.7 (GPU); +46.2 / +56.1 (850); +26.9 / +24.2 (1000),0,+13.5 / +9.3 (GPU); +3.2 / +9.3 (850); +2.3 / +8.4 (1000),4 / 3 (GPU),0,53404 / 15595 (GPU),27593 / 148342 (GPU),r23_run_ahead.rst
