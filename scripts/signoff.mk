@@ -25,6 +25,9 @@ OWN_PLAN_tbu_slice ?= $(GRADE_BUILD)/flow/tbu_slice/floorplan/floorplan.json
 OWN_PLAN_colfax_tbu ?= $(GRADE_BUILD)/flow/colfax_tbu/floorplan/floorplan.json
 OWN_SLICE_LEF ?= $(GRADE_BUILD)/flow/tbu_slice/tbu_slice.lef
 OWN_CROSSINGS ?= $(BUILD)/signoff/$(SIGNOFF_colfax_tbu)/crossings/crossings.tsv
+OWN_GDS_tbu_slice ?= $(GRADE_BUILD)/flow/tbu_slice/final.gds
+OWN_GDS_colfax_tbu ?= $(GRADE_BUILD)/flow/colfax_tbu/final.gds
+OWN_GAPS_THREADS ?= 4
 
 OWN_CELL_LEFS := $(OWN_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(OWN_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(OWN_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(OWN_PLATFORM)/lef/fakeram_256x64.lef \
@@ -45,7 +48,7 @@ OWN_SRAMS := 38
 
 # Checks
 OWN_CHECKS := flat_timing clock_insertion scan_shift_slice scan_shift_top floorplan_slice floorplan_top \
-	slvt_share no_256x128 crossing_inventory xcheck
+	slvt_share no_256x128 crossing_inventory xcheck metal_gaps_slice metal_gaps_top
 
 # Each check's log keeps its whole output; the summary shows the verdict lines.
 signoff-own:
@@ -104,6 +107,16 @@ own-no_256x128: $(WORK_tbu_slice)/placed.done $(WORK_colfax_tbu)/placed.done
 own-crossing_inventory:
 	python3 $(OWN_SCRIPTS)/crossing_inventory.py --inventory doc/crossings.rst --found $(OWN_CROSSINGS)
 
+# Gaps on M1 to M3, M8 and M9 at every edge length, over the whole die, which
+# the sign-off command's deck does not judge (signoff/pending)
+own-metal_gaps_slice:
+	python3 $(OWN_SCRIPTS)/metal_gaps.py --gds $(OWN_GDS_tbu_slice) --level $(SIGNOFF_tbu_slice) \
+	  --out $(OWN_DIR)/gaps_tbu_slice --threads $(OWN_GAPS_THREADS)
+
+own-metal_gaps_top:
+	python3 $(OWN_SCRIPTS)/metal_gaps.py --gds $(OWN_GDS_colfax_tbu) --level $(SIGNOFF_colfax_tbu) \
+	  --out $(OWN_DIR)/gaps_colfax_tbu --threads $(OWN_GAPS_THREADS)
+
 # Four-state run of the bench on the sources of the levels judged
 own-xcheck: $(if $(filter gpu,$(GRADE)),$(GPU_SRC)/copy.done)
 	$(OWN_MAKE) xcheck \
@@ -113,7 +126,8 @@ own-xcheck: $(if $(filter gpu,$(GRADE)),$(GPU_SRC)/copy.done)
 # Each runs a script on its input in tests/cases and passes only when the
 # script fails for the reason that the case was made for.
 OWN_CASES := tests/cases
-OWN_BAD := flat_timing clock_insertion scan_shift floorplan_targets slvt_share no_256x128 crossing_inventory
+OWN_BAD := flat_timing clock_insertion scan_shift floorplan_targets slvt_share no_256x128 crossing_inventory \
+	metal_gaps
 
 signoff-own-bad:
 	@mkdir -p $(OWN_DIR)/bad
@@ -178,3 +192,15 @@ own-bad-crossing_inventory:
 	@grep -q 'row X5' $(OWN_DIR)/bad/$@.out || { echo "$@: the missing row X5 is not reported"; exit 1; }
 	@python3 $(OWN_SCRIPTS)/crossing_inventory.py --inventory doc/crossings.rst \
 	  --found $(OWN_CASES)/signoff_crossing_inventory/good.tsv || { echo "$@: the matching table failed too"; exit 1; }
+
+# The layouts are written at each run: the bad one must fail on its M3, M5
+# and M8 gaps, and its good twin must pass
+own-bad-metal_gaps:
+	@mkdir -p $(OWN_DIR)/bad
+	@python3 $(OWN_CASES)/signoff_metal_gaps/make_case.py --out $(OWN_DIR)/bad/gaps_case
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/metal_gaps.py --gds $(OWN_DIR)/bad/gaps_case/bad.gds --level case \
+	  --out $(OWN_DIR)/bad/gaps_bad,3 places with a gap under)
+	@grep -q 'gap M3 14.0 nm' $(OWN_DIR)/bad/$@.out && grep -q 'gap M5 30.0 nm' $(OWN_DIR)/bad/$@.out \
+	  && grep -q 'gap M8 30.0 nm' $(OWN_DIR)/bad/$@.out || { echo "$@: the M3, M5 or M8 gap is not reported"; exit 1; }
+	@python3 $(OWN_SCRIPTS)/metal_gaps.py --gds $(OWN_DIR)/bad/gaps_case/good.gds --level case \
+	  --out $(OWN_DIR)/bad/gaps_good || { echo "$@: the good twin failed too"; exit 1; }
