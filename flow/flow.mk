@@ -61,7 +61,8 @@ $(FLOW_WORK)/libs/%_fast.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # Hand-off views of the routed slice, which the top is built from
 SLICE_VIEWS := $(FLOW_WORK)/tbu_slice
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/tbu_slice.lef $(SLICE_VIEWS)/tbu_slice_slow.lib \
-	$(SLICE_VIEWS)/tbu_slice_typical.lib $(SLICE_VIEWS)/tbu_slice_fast.lib $(SLICE_VIEWS)/tbu_slice_clock.txt
+	$(SLICE_VIEWS)/tbu_slice_typical.lib $(SLICE_VIEWS)/tbu_slice_fast.lib $(SLICE_VIEWS)/tbu_slice_clock.txt \
+	$(SLICE_VIEWS)/tbu_slice_beyond.txt
 
 # Stock flow call for one level: $(call stock_flow,LEVEL,TARGETS,THREADS)
 WORK_tbu_slice := $(FLOW_WORK)/tbu_slice
@@ -128,7 +129,8 @@ STAGE_FILES_place = flow/scripts/flow_checks.tcl flow/scripts/checks_global_plac
 	flow/scripts/place_reset_stages.tcl
 STAGE_FILES_cts = flow/scripts/cts_post.tcl flow/scripts/scan_order.tcl flow/scripts/clock_trunk.tcl flow/scripts/balance_slice_clocks.tcl \
 	$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_clock.txt)
-STAGE_FILES_grt = flow/scripts/balance_slice_clocks.tcl flow/scripts/grt_design_repair.tcl
+STAGE_FILES_grt = flow/scripts/balance_slice_clocks.tcl flow/scripts/grt_design_repair.tcl \
+	$(if $(filter colfax_tbu,$(1)),$(SLICE_VIEWS)/tbu_slice_beyond.txt)
 STAGE_FILES_route =
 STAGE_FILES_final = $(if $(GRADE_SLICE_HOLD_ECO)$(GRADE_TOP_HOLD_ECO),flow/eco/hold_pick.tcl flow/eco/hold_apply.tcl \
 	flow/eco/hold_setup.tcl)
@@ -292,9 +294,10 @@ slice-views: $(SLICE_VIEWS)/views.done
 # arc.
 $(WORK_tbu_slice)/stamps/views.sha256: $(WORK_tbu_slice)/stamps/final.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/abstract.tcl flow/scripts/corner_libs.tcl flow/scripts/parasitics.tcl \
-	  flow/clip_lef_obs.py)
+	  flow/clip_lef_obs.py flow/beyond_outline.py)
 
-$(SLICE_VIEWS)/views.done: $(WORK_tbu_slice)/stamps/final.done $(WORK_tbu_slice)/stamps/views.sha256
+$(SLICE_VIEWS)/views.done: $(WORK_tbu_slice)/stamps/final.done $(WORK_tbu_slice)/stamps/views.sha256 \
+		$(WORK_tbu_slice)/final.gds
 	grep -v '^set_driving_cell' $(RESULTS_tbu_slice)/6_final.sdc > $(WORK_tbu_slice)/tbu_slice_views.sdc
 	for corner in slow typical fast; do \
 	  CORNER_NAME=$$corner VIEW_SDC=$(WORK_tbu_slice)/tbu_slice_views.sdc OUT=$(SLICE_VIEWS) \
@@ -303,6 +306,8 @@ $(SLICE_VIEWS)/views.done: $(WORK_tbu_slice)/stamps/final.done $(WORK_tbu_slice)
 	    > $(WORK_tbu_slice)/views_$$corner.log 2>&1 || { tail -20 $(WORK_tbu_slice)/views_$$corner.log; exit 1; }; \
 	done
 	python3 flow/clip_lef_obs.py $(SLICE_VIEWS)/tbu_slice.lef
+	python3 flow/beyond_outline.py --gds $(WORK_tbu_slice)/final.gds --lef $(SLICE_VIEWS)/tbu_slice.lef \
+	  --out $(SLICE_VIEWS)/tbu_slice_beyond.txt
 	touch $@
 
 # Top

@@ -28,6 +28,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/colfax_tbu/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/colfax_tbu/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
@@ -70,6 +71,7 @@ export LATE_GATE_SWAP = $(GRADE_LATE_GATE_SWAP)
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_DIR)/colfax_tbu/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/colfax_tbu/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/colfax_tbu/grt_post.tcl
 
 # Finish
