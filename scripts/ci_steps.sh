@@ -29,9 +29,10 @@ function_lane() {
     step units_eco_rows make unit-eco-rows
 }
 
-# Synthesis, the slice's layout through placement, and the constraints of
-# every level before routing
+# Synthesis, the slice's layout through placement, the constraints of every
+# level before routing, and the metal-gap check on its bad and good layouts
 layout_lane() {
+    step own_bad_metal_gaps make own-bad-metal_gaps
     step synth_slice make synth-slice
     step synth_top make synth-top
     step place_slice make place-slice
