@@ -24,7 +24,9 @@ sustained run whose streams share main-TLB slots, and row 50 by working the
 register crossing's reset cases through the RTL. Both are fixed in the RTL of
 release 1.4. Row 51 was found by a seed sweep of row 49's run and by a run
 with every stream paired on shared slots, and is fixed in the RTL of release
-1.4, its run ahead in the derivative. Bench runs are named by their ``+test=NAME``
+1.4, its run ahead in the derivative. Row 52 was found in the GDS of release
+1.4's 1000 MHz top, which the sign-off command had passed, and is fixed in
+the top's layout flow. Bench runs are named by their ``+test=NAME``
 in *Colfax-TBU verification plan*, and both models are described in
 *Colfax-TBU model check*. The decisions are written into *Colfax-TBU plan* and
 *Colfax-TBU interface*.
@@ -708,3 +710,22 @@ in *Colfax-TBU verification plan*, and both models are described in
        once its slots are taken, runs of 2 pages on every tracker, and each
        tracker's runs under new frames. ``make units`` (``unit-run-known``) drives the
        single runs of twelve trackers alone
+   * - 52
+     - The 1000 MHz top's GDS held a 14 nm M3 gap at (395.540, 178.224) um,
+       between the end of a top-level wire and slice 2's grid via pad, which
+       reaches 17 nm past the slice's north edge; the slice's LEF, clipped to
+       its outline, does not show that metal. The sign-off command's DRC
+       passed it: its deck drops M1 to M3 spacing markers that touch an edge
+       of 36 nm or less, and a whole run reads a fifth of the die's windows.
+       The tops also held eight 24 nm M4 gaps at each grade between the walk
+       cache grid's via pads and the east SRAM's pins.
+     - serious
+     - The slices' metal beyond their outline becomes routing obstructions
+       before the top's global route, and the grid's supply vias beside the
+       SRAMs' pins are removed (*Colfax-TBU plan*, Metal at the slices'
+       edges and the walk cache's pins). The project's own check
+       ``metal_gaps`` measures every level's spacing on M1 to M9 whole; the
+       sign-off command's shortfall stands in ``signoff/pending``.
+     - ``make signoff-own`` (``metal_gaps_slice``, ``metal_gaps_top``) at
+       each grade and the derivative, no gap (record r24);
+       ``make own-bad-metal_gaps`` fails on the bad layout

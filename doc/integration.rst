@@ -415,10 +415,10 @@ With the mode SDC's ``BUFx4_ASAP7_75t_R`` instead, ports with long input wires
 ===========  =====  =================  ==============  ==============  =============================
 Level        Ports  Slacks compared,   Largest gap,    Largest gap,    Left out
                     each mode and      850 MHz, run    1000 MHz, run
-                    corner             r22             r22
+                    corner             r24             r24
 ===========  =====  =================  ==============  ==============  =============================
 tbu_slice    389    724                3.95 ps         3.97 ps         ``slice_id``
-colfax_tbu   779    1,502              3.78 ps         3.96 ps         ``rst_tbu_n``, ``rst_fab_n``
+colfax_tbu   779    1,502              3.78 ps         3.57 ps         ``rst_tbu_n``, ``rst_fab_n``
 ===========  =====  =================  ==============  ==============  =============================
 
 No port is listed as a miss. The comparison fails if a listed row's miss

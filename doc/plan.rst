@@ -1189,6 +1189,33 @@ Walk and invalidation interface            north  184     M5     0.816 um, x = 3
 AHB-Lite, clocks, resets, scan             west   129     M4     0.336 um, y = 181.3 to 224.3
 =========================================  =====  ======  =====  ============================
 
+Metal at the slices' edges and the walk cache's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's supply rails along its north and south edges, and the grid's via
+pads and strap ends on them, reach up to 23 nm past the slice's outline (M3
+pads 17 nm, M4 12 nm, M5 strap ends 23 nm, the rails 9 nm). The slice's LEF
+is clipped to the outline, so that the top's router can reach every pin, and
+does not show that metal. ``flow/beyond_outline.py`` writes it from the
+slice's GDS, and the top's global route stage makes each rectangle a routing
+obstruction at each slice, on M2 to M7 and the cuts between them
+(``flow/colfax_tbu/grt_pre.tcl``: 563 rectangles a slice at either grade,
+573 in the derivative).
+M1 and V1 lie below the top's routing layers and inside the slices' halo,
+where the top places no cell. The router then keeps the spacing of the ASAP7
+PDK Design Rule Manual from that metal, at least 18 nm on M3 (section 3.12,
+M1-M3 design rules).
+
+The walk-cache SRAMs' M4 supply stripes end 24 nm from their M4 signal pins,
+and the macro grid puts an M4-M5 via wherever an M5 strap crosses a stripe.
+The strap at x = 529.163 um crosses the stripe ends beside the east SRAM's
+pins, where a via's M4 pad would stand 24 nm from a pin and the manual asks
+for 40 nm between facing ends (M4.S.2, section 3.14). The grid's last step
+removes every supply via whose M4 pad lies within those spacings of an SRAM
+pin (``flow/colfax_tbu/pdn_post.tcl``: 9 vias at each grade, none in the
+derivative's top); each stripe keeps the vias at its other straps, and the
+step stops the flow if a stripe is left with none.
+
 Outline for the limits
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -36,7 +36,7 @@ Release 1.4 (in progress)
 Release 1.4 is a new RTL revision, laid out anew at both speed grades (run
 r22) and in the GPU derivative (run r23). Its RTL holds ECO 1's fix and mends rows 41 to
 43 and 49 to 51 of the design review. ``make handoff`` and ``make
-handoff-check-bad`` ran on its layouts of both grades. It is not released
+handoff-check-bad`` ran on its layouts of both grades (run r24). It is not released
 yet: the release bars have not been run on it.
 
 What changes at the ports:
@@ -67,6 +67,14 @@ both grades are release 1.3's. The 1000 MHz slice and top take a hold ECO on
 their routed databases as a step of the final stage. The derivative's
 outline follows its measured rule on the new netlist (143.532 x 192.240 um
 slice, 606.420 x 244.620 um top).
+
+The tops of both grades and of the derivative were laid out again in run
+r24, with routing obstructions for the slices' metal beyond their outlines
+and without the walk-cache grid's vias beside the SRAMs' pins, so that their
+GDS keeps the kit's spacing rules there (*Colfax-TBU plan*, Metal at the
+slices' edges and the walk cache's pins). The project's metal-gap check
+measures every level whole, where the sign-off command's DRC can't judge
+such gaps. The layouts of releases 1.0 to 1.3 were not measured by it.
 
 Release 1.3
 -----------
