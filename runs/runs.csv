@@ -22,3 +22,4 @@ r20,GPU derivative (tbu_slice_gpu / colfax_tbu_gpu),"first full pass of the 12-t
 r21,all six levels (release 1.4),"release 1.4's RTL (752335c) synthesized and laid out anew at 850 and 1000 MHz and in the GPU derivative, whole sign-off of each level with --record: SIGNOFF PASS at all six, 10 own checks at each grade; six routed DEFs rebuilt byte for byte from fresh clones",+35.3 / +49.3 (850); +15.5 / +25.7 (1000); +25.1 / +78.4 (GPU),0,+10.5 / +8.5 (850); +13.4 / +8.7 (1000); +10.6 / +9.3 (GPU),3 / 28 (850); 3 / 23 (1000); 6 / 58 (GPU),0,39906 / 15513 (850); 39771 / 15696 (1000); 46960 / 15282 (GPU),23393 / 128914; 25920 / 140619 (GPU),r21_release_14_first_run.rst
 r22,all six levels (release 1.4),"row 51's learning fixes (60419d1) synthesized and laid out at 850 and 1000 MHz and in the GPU derivative, with a hold ECO on the routed 1000 MHz slice (209 buffers) and top (7 buffers) in their final stage; whole sign-off of each level with --record: SIGNOFF PASS at all six, 10 own checks at each grade; six routed DEFs rebuilt byte for byte from a fresh clone",+46.2 / +56.1 (850); +26.9 / +24.2 (1000); +19.6 / +44.9 (GPU),0,+3.2 / +9.3 (850); +2.3 / +8.4 (1000); +8.5 / +8.4 (GPU),15 / 39 (850); 19 / 20 (1000); 1 / 30 (GPU),0,39771 / 15392 (850); 39578 / 15271 (1000); 47686 / 15127 (GPU),23393 / 128914; 25950 / 140761 (GPU),r22_row51_learning.rst
 r23,all six levels (release 1.4),"RUN_AHEAD in the derivative's trackers (6f3ad55): the derivative synthesized and laid out anew (first layout 1.69% IR drop from the north pins' phase against the VDD straps, second -7.5 ps hold at an SRAM's write data, third clean); whole sign-off of each of the six levels with --record at cd8e917: SIGNOFF PASS at all six; the grades' netlists and layouts are r22's; own checks 10 of 10 for the derivative and both grades",+29.7 / +50.7 (GPU); +46.2 / +56.1 (850); +26.9 / +24.2 (1000),0,+13.5 / +9.3 (GPU); +3.2 / +9.3 (850); +2.3 / +8.4 (1000),4 / 3 (GPU),0,53404 / 15595 (GPU),27593 / 148342 (GPU),r23_run_ahead.rst
+r24,the three tops (release 1.4),"the tops of both grades and the derivative laid out again with routing obstructions for the slices' metal beyond their outlines and without the walk-cache grid's nine vias beside the SRAM pins (none in the derivative); whole sign-off of all six levels at cd8e917's sources, --record on the tops: SIGNOFF PASS at all six; own checks 12 of 12 at each grade, the metal-gap check among them; slices' DEFs are r22's and r23's",+56.1 (850); +22.5 (1000); +45.7 (GPU),0,+9.3 (850); +8.6 (1000); +10.1 (GPU),39 (850); 20 (1000); 2 (GPU),0,15392 (850); 15402 (1000); 15562 (GPU),127203 (850); 127203 (1000); 146509 (GPU),r24_metal_gaps.rst

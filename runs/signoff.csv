@@ -38,19 +38,19 @@ colfax_tbu_1000,bench_translations_per_cycle_shared_slots,0.964
 colfax_tbu_1000,bench_translations_per_cycle_shared_slots_other_context,0.951
 colfax_tbu_1000,bench_window_end_ns,15058
 colfax_tbu_1000,bench_window_start_ns,3058
-colfax_tbu_1000,cell_area_um2,2339.97
+colfax_tbu_1000,cell_area_um2,2366.44
 colfax_tbu_1000,core_area_um2,127203
 colfax_tbu_1000,die_area_um2,128914
 colfax_tbu_1000,excepted_endpoints,356
 colfax_tbu_1000,exceptions,14
-colfax_tbu_1000,hold_slack_ns,0.008352
+colfax_tbu_1000,hold_slack_ns,0.008565
 colfax_tbu_1000,max_delays_ns,1
 colfax_tbu_1000,period_ns,1
-colfax_tbu_1000,power_mw,135.776
-colfax_tbu_1000,setup_slack_ns,0.024159
+colfax_tbu_1000,power_mw,135.798
+colfax_tbu_1000,setup_slack_ns,0.022484
 colfax_tbu_1000,synth_cells,9805
 colfax_tbu_1000,timed_endpoints,14476
-colfax_tbu_1000,wire_length_um,263332
+colfax_tbu_1000,wire_length_um,264728
 colfax_tbu_1000_eco1,bench_cycles,22668
 colfax_tbu_1000_eco1,bench_hit_latency_max_cycles,6
 colfax_tbu_1000_eco1,bench_run_jump_latency_cycles,6
@@ -110,19 +110,19 @@ colfax_tbu_gpu,bench_translations_per_cycle_shared_slots,0.999
 colfax_tbu_gpu,bench_translations_per_cycle_shared_slots_other_context,0.982
 colfax_tbu_gpu,bench_window_end_ns,17697.6
 colfax_tbu_gpu,bench_window_start_ns,3585.6
-colfax_tbu_gpu,cell_area_um2,2360.95
+colfax_tbu_gpu,cell_area_um2,2361.74
 colfax_tbu_gpu,core_area_um2,146509
 colfax_tbu_gpu,die_area_um2,148342
 colfax_tbu_gpu,excepted_endpoints,356
 colfax_tbu_gpu,exceptions,14
-colfax_tbu_gpu,hold_slack_ns,0.009254
+colfax_tbu_gpu,hold_slack_ns,0.010056
 colfax_tbu_gpu,max_delays_ns,1.176
 colfax_tbu_gpu,period_ns,1.176
-colfax_tbu_gpu,power_mw,130.999
-colfax_tbu_gpu,setup_slack_ns,0.050654
+colfax_tbu_gpu,power_mw,130.998
+colfax_tbu_gpu,setup_slack_ns,0.045742
 colfax_tbu_gpu,synth_cells,9911
 colfax_tbu_gpu,timed_endpoints,14476
-colfax_tbu_gpu,wire_length_um,281387
+colfax_tbu_gpu,wire_length_um,281186
 tbu_slice,bench_cycles,87089
 tbu_slice,bench_hit_latency_max_cycles,6
 tbu_slice,bench_run_jump_latency_cycles,6
