@@ -158,15 +158,17 @@ metal_gaps, top     no gap            no gap            no gap
 grades: every view read back and matched its netlist, and each damaged view
 failed as it must. ``.ci/run`` on a clean clone of a669e3e with an empty HOME
 passed 22 of 22 steps, the metal-gap check's bad case among them, in about 20
-minutes beside the sign-off runs.
+minutes beside the sign-off runs, and again on a clean clone of d9c4ec9 in
+about 17 minutes. A fresh clone of d9c4ec9 with an empty build folder
+rebuilt all six routed DEFs byte for byte (``make layout`` at each grade and
+the derivative).
 
 What was not run
 ----------------
 
 Release 1.0 to 1.3's layouts were not measured by the new check. The
 derivative has no hand-off views, and ``make handoff`` was not run for it.
-The release bars were not run. A fresh clone was not used to rebuild the new
-DEFs. Power and IR rest on the SRAMs' stated power and typical-only timing
+The release bars were not run. Power and IR rest on the SRAMs' stated power and typical-only timing
 views, so they are estimates.
 
 On M1 to M3 the check also counts the pairs under the manual's larger values
